@@ -1,0 +1,562 @@
+Specification of the profile fusion unit
+========================================
+
+The profile fusion unit (``pfu``) sits between the peak detectors of a
+two-camera laser-line profiler and its profile formatter. Each camera sends one
+profile of 1,024 columns, each with a sub-pixel peak row, an intensity and a
+peak width. The unit maps every column to X and Z with per-column calibration,
+stores the calibrated points, resamples both cameras onto one grid of 1,024 X
+points, estimates how far camera B has drifted against camera A, steers camera
+B's resampler to cancel that drift, and blends the two into one fused profile.
+It sustains one fused point per cycle at 117.5 MHz, so a profile takes at most
+1,100 cycles.
+
+Ports, word formats, registers and resets are given in :doc:`interface`. This
+page gives the data path, the arithmetic and the cycle timing that fix every
+output word and its cycle. The reference model (``model/pfu_model.py``)
+implements this page, and the testbench compares the RTL with it cycle for
+cycle.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_input_a``, ``u_input_b``
+     - ``profile_input``
+     - Two-word input buffer, column count, framing checks, profile admission,
+       profile number
+   * - ``u_calibration_a``, ``u_calibration_b``
+     - ``calibration``
+     - Coefficient read from two 512x64 memories, X offset quadratic, Z
+       polynomial of order ``Z_ORDER``, confidence
+   * - ``u_buffer_a``, ``u_buffer_b``
+     - ``point_buffer``
+     - Two banks of two 512x32 memories (even and odd columns), bank states,
+       read capture
+   * - ``u_resampler_a``, ``u_resampler_b``
+     - ``resampler``
+     - Pair fetch, one-cycle bracket step, pitch reciprocal, fraction, Z and
+       slope
+   * - ``u_estimator``
+     - ``alignment_estimator``
+     - Point pairing, window sums, least-squares solution, correction update
+   * - ``u_fusion``
+     - ``fusion``
+     - Masks and confidence-weighted blend
+   * - ``u_output``
+     - ``output_stage``
+     - 16-word output buffer and its count of points in flight
+   * - ``u_register_port``
+     - ``register_port``
+     - ``reg_clk`` side of the register port
+   * - ``u_register_bank``
+     - ``register_bank``
+     - Core side of the register port, settings, counts, calibration access
+
+``Z_ORDER`` (1 to 3) is a parameter of the package ``pfu_pkg``. The memories,
+clock gates and synchronizers stand behind the wrappers ``sram_512x64``,
+``sram_512x32``, ``clock_gate``, ``synchronizer`` and ``reset_synchronizer``.
+
+Cycle notation
+~~~~~~~~~~~~~~
+
+Edges of ``clk`` are numbered. "At edge n" means that a register takes its new
+value at edge n. "In cycle n" means the period that ends with edge n, in which
+combinational logic sees the register values from edge n-1. A stream word is
+transferred at edge n when valid and ready are high in cycle n.
+
+Input stage
+-----------
+
+Each camera's input stage has a two-word buffer. ``cam_x_ready`` is high in a
+cycle when the buffer held fewer than two words after the previous edge and the
+core is out of reset. The buffer's first word (the head) is handled in each
+cycle by this rule, which looks only at register values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Head
+     - Action in the cycle
+   * - Idle
+     - Start of profile 0
+     - Remove the head, count a word outside a profile
+   * - Idle
+     - Start of profile 1, write bank free
+     - Remove the head, admit a profile in the write bank, send column 0,
+       go to Active
+   * - Idle
+     - Start of profile 1, write bank not free
+     - Keep the head
+   * - Active, column k expected
+     - Start of profile 0
+     - Remove the head, send column k; after column 1,023 go to Idle and
+       mark the profile complete
+   * - Active
+     - Start of profile 1
+     - Keep the head, count a framing error, abandon the profile, go to Idle
+
+A column removed from the buffer in cycle n enters calibration at edge n. A
+word that arrives in cycle n can be removed in cycle n+1 at the earliest, so an
+empty buffer adds one cycle. The profile number is gathered from bit 39 of
+columns 0 to 7 and kept with the bank. An abandoned profile leaves its bank
+free; the next admitted profile rewrites it from column 0.
+
+Calibration
+-----------
+
+Calibration maps the peak row ``r`` (16 bits, unsigned, 11.5) to an X offset
+and a Z with per-column coefficients, and forms a confidence. The coefficient
+word of column c is at address c/2 (rounded down) of ``u_coeff_even`` for even
+c and ``u_coeff_odd`` for odd c.
+
+.. list-table:: Coefficient word
+   :header-rows: 1
+
+   * - Bits
+     - Coefficient
+     - Format
+     - Scale s
+   * - 10:0
+     - x0
+     - signed
+     - 0
+   * - 19:11
+     - x1
+     - signed
+     - 3
+   * - 25:20
+     - x2
+     - signed
+     - 5
+   * - 41:26
+     - z0
+     - unsigned
+     - 0
+   * - 51:42
+     - z1
+     - signed
+     - 7
+   * - 58:52
+     - z2
+     - signed
+     - 9
+   * - 63:59
+     - z3
+     - signed
+     - 11
+
+Both polynomials are evaluated by Horner's rule on integers, where ``>>>`` is
+an arithmetic shift right, which rounds toward minus infinity:
+
+.. code-block:: text
+
+   acc = a[N] << s[N]
+   for k = N-1 down to 0:
+       acc = ((acc * r) >>> 16) + (a[k] << s[k])
+
+The X offset uses x0 to x2 (N = 2) and is clamped to -2048..2047, in 1/32 grid
+pitch. Z uses z0 to z\ ``Z_ORDER`` (N = ``Z_ORDER``) and is clamped to
+0..65535, in Z units. Coefficients above ``Z_ORDER`` are ignored. Every
+intermediate value fits 21 bits signed.
+
+The confidence is 0 when the peak is not valid or is saturated. Otherwise it is
+``(intensity >> 7) - (width >> 4)``, clamped to 1..15. A confidence of 0 marks
+the column as invalid.
+
+The calibrated point is the 32-bit buffer word: Z in bits 15:0, the X offset in
+bits 27:16 and the confidence in bits 31:28.
+
+Calibration timing
+~~~~~~~~~~~~~~~~~~
+
+A column that enters calibration at edge n has its coefficient address in the
+memory's input registers at edge n. The memory samples it at edge n+1, and the
+word is registered beside the memory at edge n+2. Each Horner step takes two
+cycles, a multiply and an add, and both polynomials and the confidence finish
+together at edge n+2+2*max(2, ``Z_ORDER``). The point word is in the point
+buffer's write registers one edge later, and the buffer memory samples the
+write one edge after that. With ``Z_ORDER`` = 2 the write is sampled at edge
+n+8, and in general at edge n+W+1 with W = 3+2*max(2, ``Z_ORDER``).
+
+A register-port access to a coefficient memory loads that memory's input
+registers at the first edge at which the stream does not load them. The stream
+loads ``u_coeff_even`` for even columns and ``u_coeff_odd`` for odd columns,
+one column a cycle at most, so an access waits at most one cycle.
+
+Point buffer
+------------
+
+Each camera has two banks, and each bank has an even and an odd 512x32 memory,
+so that the two neighbours of any grid point, columns c and c+1, are read in
+one cycle. The write side fills bank 0, then bank 1, then bank 0 again; the read
+side reads them in the same order. A bank is free, being written, complete, or
+being read.
+
+A profile's bank becomes complete at the edge at which the memory samples the
+write of column 1,023. The bank is free again at the edge at which the
+resampler emits that profile's grid point 1,023.
+
+Profile start
+~~~~~~~~~~~~~
+
+Both resamplers start a profile at the same edge. In cycle n, if both
+resamplers are idle and both cameras' read banks are complete:
+
+- if the two profile numbers are equal, both resamplers start at edge n,
+- otherwise the older profile's bank is freed at edge n and counted in
+  ``PAIR_DROP_COUNT``. Camera A's profile is the older when (number of B minus
+  number of A) modulo 256 lies in 1 to 127, and camera B's otherwise.
+
+At the start, the resamplers, the estimator's window count and the settings
+copies (pitches, ``MAX_GAP``, ``MAX_SLOPE``, ``MIN_POINTS``, ``DET_MIN``) are
+loaded, and ``PROFILE_COUNT`` counts.
+
+Resampler
+---------
+
+Each resampler walks its bank onto the grid. Grid point i lies at X = i grid
+pitches, which is 32*i in the X unit of 1/32 grid pitch.
+
+Column X
+~~~~~~~~
+
+The X of column c is ``X(c) = ((c * P) >> 3) + xoff(c)``, where P is the
+camera's ``PITCH`` setting (unsigned 4.8) and xoff the stored X offset. X is
+signed and fits 21 bits.
+
+Pairs and fetches
+~~~~~~~~~~~~~~~~~
+
+Pair p holds columns p and p+1 (p = 0 to 1,022): X, Z and confidence of both.
+A fetch of pair p loads the memories' input registers at edge f (read address
+p/2 rounded up for the even memory and p/2 rounded down for the odd memory).
+The memories sample them at edge f+1, the data is registered beside the
+memories at edge f+2, and the pair enters the resampler's queue at edge f+3,
+with X formed. The queue holds up to four pairs.
+
+The resampler has a current pair. Its state is the grid index i, the next pair
+to fetch q, the current pair and the queue. The number of outstanding fetches,
+O, counts pairs fetched but not yet in the queue plus pairs in the queue.
+
+The target of grid point i is ``t = 32*i + Cx``. ``Cx`` is 0 for camera A. For
+camera B it is the X correction of i's window (see Correction hand-over).
+
+Bracket step
+~~~~~~~~~~~~
+
+In each cycle while the resampler runs and i < 1,024, one of these happens,
+decided from register values only. ``hi(p)`` is the X of the upper column of
+pair p, and the last pair is pair 1,022.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - No current pair, queue not empty
+     - Load: the queue head becomes the current pair
+   * - No current pair, queue empty
+     - Wait
+   * - ``t < hi(current)``, or the current pair is the last
+     - Emit point i from the current pair, if allowed
+   * - Otherwise, queue empty
+     - Wait
+   * - Otherwise, ``t < hi(head)`` or the head is the last pair
+     - Advance: emit point i from the head, if allowed, and the head becomes
+       the current pair
+   * - Otherwise
+     - Skip: the head becomes the current pair; no point
+
+An emit is allowed when the camera leads the other by fewer than two points
+(``i < i_other + 2``, with ``i_other`` the other resampler's grid index, or
+1,024 if it is idle), when the camera has fewer than 16 points emitted and not
+yet sent at ``out_data`` (see Output stage), and, for camera B at the first
+point of a window, when the correction for that window has arrived. When an
+emit is not allowed, nothing happens in that cycle (a stop). Camera B at the
+first point of a window whose correction has not arrived also does not skip
+or advance; it stops. An allowed emit
+increments i; the resampler stops running after point 1,023. A stop for want of
+output space is a backpressure stop.
+
+Fetch pacing
+~~~~~~~~~~~~
+
+In each cycle while the resampler runs, with C = 1 if the step takes the queue
+head in that cycle (load, advance or skip) and 0 otherwise, the resampler
+fetches pair q and increments q when q <= 1,022 and O - C < 4.
+
+After a backpressure stop, the fetched pairs are not trusted to the
+correction's latency bound, so they are read again. A backpressure stop in
+cycle n sets a flag at edge n. In a cycle where the flag is set and the
+camera's count of points in flight is below 16, the resampler discards its
+current pair, its queue and its outstanding fetches, sets q to the current
+pair's index, clears the flag, and does nothing else (a refetch). Its next
+fetch is in the following cycle.
+
+A resampler starts with no current pair, an empty queue and q = 0, and makes its
+first fetch in the cycle after its start.
+
+Fraction, Z and slope
+~~~~~~~~~~~~~~~~~~~~~
+
+An emitted point uses its pair (lo, hi) and its target t. With
+``p = X(hi) - X(lo)`` and ``d = t - X(lo)``:
+
+- If p > 0, e is the position of p's leading one (p >= 2**e), and
+  ``m = ((p << 6) >> e) - 64`` (0 to 63). ``R = floor(65536 / (64 + m))``.
+- The fraction is ``f = 0`` if d < 0 or p <= 0, else
+  ``f = min(255, (d * R) >> (e + 2))``, in 1/256.
+- ``dz = Z(hi) - Z(lo)``. The interpolated Z is
+  ``zi = (Z(lo) << 4) + ((dz * f) >>> 4)``, in 1/16 Z unit.
+- The slope is ``g = 0`` if p <= 0, else ``(dz * R) >>> (e + 1)``, clamped to
+  -2048..2047, in 1/16 Z unit a grid pitch.
+
+For camera B, the Z correction of the point's window is added:
+``zi = clamp(zi + Cz, 0, 2**20 - 1)``.
+
+The point's flags:
+
+- in range: ``X(lo) <= t < X(hi)``,
+- valid: in range, p > 0 and both confidences above 0,
+- occluded: p > ``MAX_GAP``,
+- steep: ``|g| > MAX_SLOPE``,
+- usable: valid, not occluded and not steep.
+
+Its weight is ``w = min(conf(lo), conf(hi))`` when usable and 0 otherwise.
+
+Resampler timing
+~~~~~~~~~~~~~~~~
+
+A point emitted by the step in cycle T (registered at edge T) has its
+fraction and slope registered at edge T+1, and its Z, flags and weight at edge
+T+2. Both cameras' points i meet at the estimator's pairing stage, which holds
+up to two points of each camera and lets the later one straight through, so
+the pair is registered at edge ``max(T_A, T_B) + 3``. Let ``T(i)`` be that
+later emit edge.
+
+Fusion
+------
+
+The pair registered at edge T(i)+3 is fused, and the fused word enters the
+output buffer at edge T(i)+6.
+
+- If both points are usable: ``Z = (wA*zA + wB*zB) * Q(wA+wB) >> 16``, where
+  ``Q(s) = floor((65536 + s/2) / s)`` for s = 2 to 30, and
+  ``Z`` is clamped to 0..2**20-1. The confidence is wA+wB, and both source
+  flags are set.
+- If only one is usable, its zi and weight are sent, with its source flag.
+- If neither is, Z, confidence and both source flags are 0.
+
+Valid is 1 when either source flag is set. Start of profile is 1 for i = 0.
+
+Output stage
+------------
+
+The output buffer holds 16 words. ``out_valid`` is high in a cycle when the
+buffer held a word after the previous edge, and ``out_data`` is its oldest
+word, so a word that enters at edge n can be sent at edge n+1 at the earliest.
+For each camera, the unit counts points emitted by that camera's resampler and
+not yet sent at ``out_data``. A camera may emit only when its count is below
+16 after the previous edge. The count covers every point in flight, so the
+output buffer never overflows, and ``out_ready`` stops only the grid counters.
+
+Alignment estimator
+-------------------
+
+The estimator works on windows of 16 grid points, window k holding points 16k
+to 16k+15 of its profile. Windows are numbered on from profile to profile and
+from reset (64 a profile), so the parity of a window is that of its index in
+its profile.
+
+Window sums
+~~~~~~~~~~~
+
+A pair whose two points are both usable is included. For an included pair, the
+residual is ``r = clamp(zA - zB, -2048, 2047)`` (zB with its Z correction) and
+the slope is camera B's g. At edge T(i)+4 the products ``g*g`` and ``g*r`` are
+registered; at edge T(i)+5 they are in the sums. The sums of window k (n,
+Sg, Sr, Sgg, Sgr over included pairs) are complete at edge T(16k+15)+5, which
+is the sum register's value used for the solution.
+
+Solution
+~~~~~~~~
+
+.. code-block:: text
+
+   det   = n*Sgg - Sg*Sg                (never negative)
+   numx  = n*Sgr - Sg*Sr
+   numz  = Sgg*Sr - Sg*Sgr
+
+The window is rejected when ``n < MIN_POINTS``, ``det < DET_MIN`` or
+``det = 0``, or when ``EST_ENABLE`` is 0. Otherwise, with e the position of det's leading one,
+``m = ((det << 6) >> e) - 64`` and ``R = floor(65536 / (64 + m))``, the step
+is
+
+.. code-block:: text
+
+   step_x = clamp((numx * R) >>> (e + 5), -2048, 2047)    in 1/32 grid pitch
+   step_z = clamp((numz * R) >>> (e + 10), -32768, 32767)  in 1/16 Z unit
+
+Correction update
+~~~~~~~~~~~~~~~~~
+
+Window k's residuals measure the error under the correction C(k) that steered
+camera B in window k. The estimator keeps a history H[0], H[1] of the newest
+correction of each window parity. At reset both are 0.
+
+.. code-block:: text
+
+   C(k+2) = H[k%2] + step(k)     if window k was solved
+   C(k+2) = H[(k+1)%2]           if window k was rejected, the newest correction
+   H[k%2] = C(k+2)
+
+Cx is clamped to -32768..32767 and Cz to -2**19..2**19-1. Without the rejection
+rule, a window that is rejected between two solved ones would leave windows of
+one parity with a different correction from the other, and the fused surface
+would ripple with a period of two windows.
+
+Correction timing
+~~~~~~~~~~~~~~~~~
+
+Window k's sums are complete at edge T(16k+15)+5. The determinant and
+numerators take edges +6 and +7, the quotient +8 to +10, the new correction
++11, and it is loaded into camera B's pending register for its parity at
++12.
+
+Correction hand-over
+~~~~~~~~~~~~~~~~~~~~
+
+Camera B has two pending registers, one for each window parity, each with a
+loaded flag. At reset both hold 0 and are loaded. At B's first point of window
+k (i = 16k), the step takes Cx and Cz from the pending register of k's parity,
+makes them the active correction for the rest of the window, and clears that
+flag. A correction for window k+2 therefore never overwrites the one that
+window k+1 is waiting for, including between profiles. B's resampler would
+stop at the start of a window whose correction has not arrived; an RTL
+assertion shows that this never happens in any test.
+
+Latency bound
+~~~~~~~~~~~~~
+
+The correction from window k must reach B's pending register within 16 cycles
+of the edge at which the later camera's buffer memory sampled the read address
+of the pair used by window k's last point. From that edge (cycle 0 below), the
+pair is in the queue at 2, the step uses it at 3+h, where h counts the cycles
+it waits in the queue or as the current pair, and the load is at 15+h.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - Buffer memory samples the read address
+   * - 1
+     - Read data registered beside the memory
+   * - 2
+     - Pair in the queue, X formed
+   * - 3+h
+     - Bracket step of the window's last point
+   * - 4+h
+     - Fraction, pitch reciprocal and slope
+   * - 5+h
+     - Interpolated Z, flags, weight
+   * - 6+h
+     - Pair registered, residual
+   * - 7+h
+     - Slope products
+   * - 8+h
+     - Window sums complete
+   * - 9+h, 10+h
+     - Determinant and numerators
+   * - 11+h to 13+h
+     - Quotient
+   * - 14+h
+     - New correction
+   * - 15+h
+     - Pending register loaded
+
+The bound holds for h <= 1. Under the grid pitch rule below, a pair serves at
+most two points, and fetch pacing keeps the next pair at most one cycle ahead
+of its first use, so h is 0 or 1. A backpressure stop would let fetched pairs
+age, so the resampler fetches again after one. An RTL assertion in the
+estimator checks the bound on every window of every test.
+
+B reaches its first point of window k+2 at least 16 emits after window k's last
+point, which is at least 16 cycles after the step at 3+h, so the correction has
+arrived.
+
+Grid pitch rule
+~~~~~~~~~~~~~~~
+
+Away from the first and last columns of a profile, each camera's column pitch
+in X must lie between 1 and 2 grid pitches. Then every pair serves at most two
+grid points and no pair is skipped. A profile takes 1,024 emitting cycles, one
+cycle for each skipped pair and each stop, and a turnaround of 7 cycles, which
+must fit 1,100 cycles. The calibration must place column 0 within a few
+columns of grid point 0.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs at 8.51 ns and ``reg_clk`` at 50 ns, with no phase relation. The
+crossing between them is the register port's four-phase handshake. The
+``reg_clk`` side raises a request level with the address, data and write flag
+held in registers. The core synchronizes the level in two flip-flops, copies
+the held fields when the synchronized level is high and its acknowledge level
+is low, performs the access and raises its acknowledge level with the read
+data held in a register. It lowers the acknowledge level when the synchronized
+request level is low. The ``reg_clk`` side synchronizes the acknowledge level,
+gives ``reg_ack`` for one cycle when it rises, lowers the request level, and
+raises a new one only when both synchronized levels are low. Only the levels
+and their synchronizers are reset; the held fields and the read data are not,
+so a reset of one side never changes data that the other side is about to
+take.
+
+The core resets synchronously. ``rst_n`` passes through the two-flop
+``reset_synchronizer``: when ``rst_n`` is first sampled low at edge n, every
+core register that has a reset takes its reset value at edges n+2 onward, and
+when ``rst_n`` is first sampled high again at edge m, the last reset edge is
+m+1. Calibration's and the buffers' memory contents, ``COEFF_INDEX`` and the
+staged halves have no reset. Registers that drive memory pins have no reset, and memory
+enables are cleared by the synchronous reset, so every path into a memory pin
+is timed and a reset never changes a memory input inside its setup and hold
+window. The register port side uses ``reg_rst_n``, asserted asynchronously and
+released by ``reset_synchronizer``.
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are low. In
+``shift``, both are high, and the tester drives ``clk`` and ``reg_clk`` at
+40 ns. ``test_mode`` takes both resets straight from their ports, opens every
+clock gate through its test enable and holds every memory enable low.
+
+Clock gating
+~~~~~~~~~~~~
+
+Root clock gates near the clock root stop each camera's front end (calibration
+and buffer write side), each resampler, and the back end (pairing, estimator,
+fusion, output buffer write side) when they have no work. Their enables come
+straight from registers that are computed one cycle ahead, because the gate
+has only the part of the cycle that the insertion delay leaves. Register-enable
+gates at the leaves are inferred by synthesis. Logic that answers a port in
+the same cycle stays on ungated leaves: the input buffers, the output buffer's
+read side with ``out_valid`` and ``out_data``, and the register bank with its
+synchronizers, access slots and settings. A front end's enable also covers a
+pending calibration access, and camera B's resampler and the back end stay
+enabled while a correction is in flight. With both streams quiet and nothing
+in flight, only the ungated leaves and the clock trunk toggle, and every memory
+enable is low.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop after the floorplan, stitched by placement
+into eight chains. Chains 0 to 6 are in ``clk`` and chain 7 in ``reg_clk``, so
+no chain crosses clocks, and no chain ends on a synchronizer's first stage. The
+scan ports are in the RTL, with ``scan_out`` tied low until stitching.
