@@ -1,0 +1,547 @@
+// Grid resampler
+
+module resampler
+  import pfu_pkg::*;
+#(
+  parameter bit IS_B = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // Profile start and settings
+  input  logic        start,
+  input  logic [11:0] pitch,
+  input  logic [11:0] max_gap,
+  input  logic [10:0] max_slope,
+
+  // Step state
+  input  logic [10:0] other_index,
+  input  logic        credit_ok,
+  output logic [10:0] grid_index,
+  output logic        running,
+  output logic        finished,
+  output logic        emitted,
+
+  // Pair fetch
+  output logic        fetch_valid,
+  output logic [9:0]  fetch_pair,
+  input  logic        pair_valid,
+  input  logic [9:0]  pair_index,
+  input  logic [31:0] pair_low_word,
+  input  logic [31:0] pair_high_word,
+
+  // Correction hand-over
+  input  logic        correction_load,
+  input  logic        correction_parity,
+  input  logic [15:0] correction_x,
+  input  logic [19:0] correction_z,
+  output logic [15:0] active_x,
+  output logic [19:0] active_z,
+
+  // Resampled point
+  output logic        point_valid,
+  output logic [9:0]  point_index,
+  output logic [19:0] point_z,
+  output logic [11:0] point_slope,
+  output logic [3:0]  point_weight,
+  output logic        point_usable,
+  output logic [3:0]  point_age,
+
+  output logic        busy
+);
+
+  typedef struct packed {
+    logic [9:0]                  index;
+    logic                        last;
+    logic signed [X_WIDTH-1:0]   x_low;
+    logic signed [X_WIDTH-1:0]   x_high;
+    logic [15:0]                 z_low;
+    logic signed [16:0]          z_delta;
+    logic                        gap_positive;
+    logic [3:0]                  exponent;
+    logic [RECIPROCAL_WIDTH-1:0] inverse;
+    logic                        confident;
+    logic                        occluded;
+    logic [3:0]                  weight;
+  } pair_t;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    REFETCH,
+    LOAD,
+    WAIT,
+    EMIT,
+    ADVANCE,
+    SKIP,
+    STOP
+  } action_t;
+
+  function automatic logic [3:0] leading_one(input logic [12:0] value);
+    leading_one = 4'd0;
+    for (int position = 1; position < 13; position++) begin
+      if (value[position]) begin
+        leading_one = 4'(position);
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] older(input logic [3:0] age);
+    older = (age == 4'd15) ? age : age + 4'd1;
+  endfunction
+
+  // Settings copies
+  logic [11:0] pitch_copy;
+  logic [11:0] max_gap_copy;
+  logic [10:0] max_slope_copy;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pitch_copy <= pitch;
+      max_gap_copy <= max_gap;
+      max_slope_copy <= max_slope;
+    end
+  end
+
+  // Step state
+  logic [9:0]  next_pair;
+  logic [2:0]  outstanding;
+  logic        refetch_flag;
+  pair_t       current;
+  logic        current_valid;
+  logic [3:0]  current_age;
+  pair_t       queue [QUEUE_DEPTH];
+  logic [3:0]  queue_age [QUEUE_DEPTH];
+  logic [2:0]  queue_count;
+
+  // Fetch tracking beside the buffer's read registers
+  logic        request_valid;
+  logic [9:0]  request_index;
+  logic        sample_valid;
+  logic [9:0]  sample_index;
+  logic [21:0] sample_product;
+  logic        read_valid;
+  logic [9:0]  read_index;
+  logic [18:0] read_base_low;
+  logic [18:0] read_base_high;
+  logic [9:0]  read_gap_base;
+
+  // Correction of the current window
+  logic [1:0]  pending_loaded;
+  logic [15:0] pending_x [2];
+  logic [19:0] pending_z [2];
+
+  assign running = !grid_index[10];
+
+  // Form the arriving pair
+  pair_t               arriving;
+  logic signed [11:0]  offset_low;
+  logic signed [11:0]  offset_high;
+  logic signed [13:0]  gap;
+  logic [6:0]          normalized;
+
+  always_comb begin
+    offset_low = signed'(pair_low_word[27:16]);
+    offset_high = signed'(pair_high_word[27:16]);
+    gap = signed'({4'd0, read_gap_base}) + 14'(offset_high) - 14'(offset_low);
+
+    arriving.index = read_index;
+    arriving.last = read_index == 10'(LAST_PAIR);
+    arriving.x_low = signed'({2'b00, read_base_low}) + X_WIDTH'(offset_low);
+    arriving.x_high = signed'({2'b00, read_base_high}) + X_WIDTH'(offset_high);
+    arriving.z_low = pair_low_word[15:0];
+    arriving.z_delta = signed'({1'b0, pair_high_word[15:0]}) - signed'({1'b0, pair_low_word[15:0]});
+    arriving.gap_positive = gap > 14'sd0;
+    arriving.exponent = leading_one(gap[12:0]);
+    normalized = 7'({gap[12:0], 6'd0} >> arriving.exponent);
+    arriving.inverse = reciprocal(normalized[5:0]);
+    arriving.confident = (pair_low_word[31:28] != 4'd0) && (pair_high_word[31:28] != 4'd0);
+    arriving.occluded = gap > signed'({2'b00, max_gap_copy});
+    if (pair_low_word[31:28] < pair_high_word[31:28]) begin
+      arriving.weight = pair_low_word[31:28];
+    end else begin
+      arriving.weight = pair_high_word[31:28];
+    end
+  end
+
+  // Bracket step, decided from registers alone
+  action_t                   action;
+  logic                      window_start;
+  logic                      window_parity;
+  logic                      correction_ready;
+  logic                      lead_ok;
+  logic                      emit_allowed;
+  logic signed [15:0]        step_x;
+  logic signed [19:0]        step_z;
+  logic signed [X_WIDTH-1:0] target;
+  logic                      below_current;
+  logic                      below_head;
+  logic signed [X_WIDTH:0]   offset_current;
+  logic signed [X_WIDTH:0]   offset_head;
+  logic                      emit_now;
+  logic                      pop;
+  logic                      backpressure;
+
+  always_comb begin
+    window_start = IS_B && (grid_index[3:0] == 4'd0);
+    window_parity = grid_index[4];
+    correction_ready = !window_start || pending_loaded[window_parity];
+    if (window_start) begin
+      step_x = signed'(pending_x[window_parity]);
+      step_z = signed'(pending_z[window_parity]);
+    end else begin
+      step_x = signed'(active_x);
+      step_z = signed'(active_z);
+    end
+    target = signed'({6'd0, grid_index[9:0], 5'd0}) + X_WIDTH'(step_x);
+
+    below_current = target < current.x_high;
+    below_head = target < queue[0].x_high;
+    offset_current = (X_WIDTH+1)'(target) - (X_WIDTH+1)'(current.x_low);
+    offset_head = (X_WIDTH+1)'(target) - (X_WIDTH+1)'(queue[0].x_low);
+
+    lead_ok = {1'b0, grid_index} < {1'b0, other_index} + 12'd2;
+    emit_allowed = lead_ok && credit_ok && correction_ready;
+
+    // Choose the action
+    action = IDLE;
+    backpressure = 1'b0;
+    if (running) begin
+      if (refetch_flag && credit_ok) begin
+        action = REFETCH;
+      end else if (!current_valid) begin
+        action = (queue_count != 3'd0) ? LOAD : WAIT;
+      end else if (below_current || current.last) begin
+        action = emit_allowed ? EMIT : STOP;
+        backpressure = !credit_ok;
+      end else if (queue_count == 3'd0) begin
+        action = WAIT;
+      end else if (below_head || queue[0].last) begin
+        action = emit_allowed ? ADVANCE : STOP;
+        backpressure = !credit_ok;
+      end else begin
+        action = correction_ready ? SKIP : STOP;
+      end
+    end
+
+    emit_now = (action == EMIT) || (action == ADVANCE);
+    pop = (action == LOAD) || (action == ADVANCE) || (action == SKIP);
+  end
+
+  assign emitted = emit_now;
+  assign finished = emit_now && (grid_index == 11'd1023);
+
+  // Pace the fetches
+  always_comb begin
+    fetch_valid = running && (action != REFETCH) && (next_pair != 10'd1023) && ((outstanding != 3'd4) || pop);
+    fetch_pair = next_pair;
+  end
+
+  // Update the step state
+  pair_t      queue_next [QUEUE_DEPTH];
+  logic [3:0] queue_age_next [QUEUE_DEPTH];
+  logic [2:0] kept;
+  logic       push;
+
+  always_comb begin
+    push = read_valid && (action != REFETCH);
+    kept = queue_count - 3'(pop);
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (pop && (slot < QUEUE_DEPTH - 1)) begin
+        queue_next[slot] = queue[slot+1];
+        queue_age_next[slot] = older(queue_age[slot+1]);
+      end else begin
+        queue_next[slot] = queue[slot];
+        queue_age_next[slot] = older(queue_age[slot]);
+      end
+      if (push && (kept == 3'(slot))) begin
+        queue_next[slot] = arriving;
+        queue_age_next[slot] = 4'd2;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue <= queue_next;
+    queue_age <= queue_age_next;
+    if (pop) begin
+      current <= queue[0];
+      current_age <= older(queue_age[0]);
+    end else begin
+      current_age <= older(current_age);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grid_index <= 11'd1024;
+      next_pair <= 10'd0;
+      outstanding <= 3'd0;
+      refetch_flag <= 1'b0;
+      current_valid <= 1'b0;
+      queue_count <= 3'd0;
+    end else if (start) begin
+      grid_index <= 11'd0;
+      next_pair <= 10'd0;
+      outstanding <= 3'd0;
+      refetch_flag <= 1'b0;
+      current_valid <= 1'b0;
+      queue_count <= 3'd0;
+    end else if (action == REFETCH) begin
+      next_pair <= current.index;
+      outstanding <= 3'd0;
+      refetch_flag <= 1'b0;
+      current_valid <= 1'b0;
+      queue_count <= 3'd0;
+    end else begin
+      grid_index <= grid_index + 11'(emit_now);
+      next_pair <= next_pair + 10'(fetch_valid);
+      outstanding <= outstanding + 3'(fetch_valid) - 3'(pop);
+      if (action == STOP && backpressure) begin
+        refetch_flag <= 1'b1;
+      end
+      if (pop) begin
+        current_valid <= 1'b1;
+      end
+      queue_count <= kept + 3'(push);
+    end
+  end
+
+  // Track the fetches in flight
+  always_ff @(posedge clk) begin
+    if (rst || start || action == REFETCH) begin
+      request_valid <= 1'b0;
+      sample_valid <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      request_valid <= fetch_valid;
+      sample_valid <= request_valid;
+      read_valid <= sample_valid;
+    end
+  end
+
+  // Scale the column index by the pitch
+  always_ff @(posedge clk) begin
+    request_index <= next_pair;
+    sample_index <= request_index;
+    sample_product <= request_index * pitch_copy;
+    read_index <= sample_index;
+    read_base_low <= sample_product[21:3];
+    read_base_high <= 19'((sample_product + 22'(pitch_copy)) >> 3);
+    read_gap_base <= 10'((13'(pitch_copy) + 13'(sample_product[2:0])) >> 3);
+  end
+
+  // Select the emitted point
+  logic                        selected_valid;
+  logic [9:0]                  selected_index;
+  logic [15:0]                 selected_z_low;
+  logic signed [16:0]          selected_z_delta;
+  logic                        selected_gap_positive;
+  logic [3:0]                  selected_exponent;
+  logic [RECIPROCAL_WIDTH-1:0] selected_inverse;
+  logic                        selected_confident;
+  logic                        selected_occluded;
+  logic [3:0]                  selected_weight;
+  logic [12:0]                 selected_offset;
+  logic                selected_before;
+  logic                selected_in_range;
+  logic signed [19:0]  selected_correction;
+  logic [3:0]          selected_age;
+
+  pair_t                   source;
+  logic signed [X_WIDTH:0] offset;
+
+  always_comb begin
+    source = (action == ADVANCE) ? queue[0] : current;
+    offset = (action == ADVANCE) ? offset_head : offset_current;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      selected_valid <= 1'b0;
+    end else begin
+      selected_valid <= emit_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    selected_index <= grid_index[9:0];
+    selected_z_low <= source.z_low;
+    selected_z_delta <= source.z_delta;
+    selected_gap_positive <= source.gap_positive;
+    selected_exponent <= source.exponent;
+    selected_inverse <= source.inverse;
+    selected_confident <= source.confident;
+    selected_occluded <= source.occluded;
+    selected_weight <= source.weight;
+    if (action == ADVANCE) begin
+      selected_age <= older(queue_age[0]);
+      selected_in_range <= !offset_head[X_WIDTH] && below_head;
+    end else begin
+      selected_age <= older(current_age);
+      selected_in_range <= !offset_current[X_WIDTH] && below_current;
+    end
+    selected_before <= offset[X_WIDTH];
+    if (offset > (X_WIDTH+1)'(8191)) begin
+      selected_offset <= 13'd8191;
+    end else begin
+      selected_offset <= offset[12:0];
+    end
+    selected_correction <= step_z;
+  end
+
+  // Fraction and slope
+  logic                fraction_valid;
+  logic [9:0]          fraction_index;
+  logic [7:0]          fraction;
+  logic signed [11:0]  fraction_slope;
+  logic signed [21:0]  fraction_base;
+  logic signed [16:0]  fraction_delta;
+  logic                fraction_measured;
+  logic                fraction_occluded;
+  logic [3:0]          fraction_weight;
+  logic [3:0]          fraction_age;
+
+  logic [23:0]         ratio_product;
+  logic [23:0]         ratio;
+  logic signed [28:0]  slope_product;
+  logic signed [28:0]  slope;
+  logic signed [21:0]  base;
+
+  always_comb begin
+    ratio_product = selected_offset * selected_inverse;
+    ratio = ratio_product >> (selected_exponent + 4'd2);
+    slope_product = selected_z_delta * signed'({1'b0, selected_inverse});
+    slope = slope_product >>> (selected_exponent + 4'd1);
+    base = signed'({2'b00, selected_z_low, 4'd0});
+    if (IS_B) begin
+      base = base + 22'(selected_correction);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fraction_valid <= 1'b0;
+    end else begin
+      fraction_valid <= selected_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fraction_index <= selected_index;
+    if (selected_before || !selected_gap_positive) begin
+      fraction <= 8'd0;
+    end else if (ratio > 24'd255) begin
+      fraction <= 8'd255;
+    end else begin
+      fraction <= ratio[7:0];
+    end
+    if (!selected_gap_positive) begin
+      fraction_slope <= 12'sd0;
+    end else if (slope > 29'sd2047) begin
+      fraction_slope <= 12'sd2047;
+    end else if (slope < -29'sd2048) begin
+      fraction_slope <= -12'sd2048;
+    end else begin
+      fraction_slope <= slope[11:0];
+    end
+    fraction_base <= base;
+    fraction_delta <= selected_z_delta;
+    fraction_measured <= selected_in_range && selected_gap_positive && selected_confident;
+    fraction_occluded <= selected_occluded;
+    fraction_weight <= selected_weight;
+    fraction_age <= selected_age;
+  end
+
+  // Interpolated Z, flags and weight
+  logic signed [25:0] z_product;
+  logic signed [22:0] z_sum;
+  logic [11:0]        slope_magnitude;
+  logic               usable;
+
+  always_comb begin
+    z_product = fraction_delta * signed'({1'b0, fraction});
+    z_sum = 23'(fraction_base) + 23'(z_product >>> 4);
+    slope_magnitude = fraction_slope[11] ? 12'(-fraction_slope) : 12'(fraction_slope);
+    usable = fraction_measured && !fraction_occluded && (slope_magnitude <= {1'b0, max_slope_copy});
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      point_valid <= 1'b0;
+    end else begin
+      point_valid <= fraction_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    point_index <= fraction_index;
+    if (IS_B && z_sum < 23'sd0) begin
+      point_z <= 20'd0;
+    end else if (IS_B && z_sum > 23'sd1048575) begin
+      point_z <= 20'hFFFFF;
+    end else begin
+      point_z <= z_sum[19:0];
+    end
+    point_slope <= fraction_slope;
+    point_usable <= usable;
+    point_weight <= usable ? fraction_weight : 4'd0;
+    point_age <= fraction_age;
+  end
+
+  assign busy = running || request_valid || sample_valid || read_valid || selected_valid || fraction_valid || point_valid;
+
+  // Pending and active corrections
+  if (IS_B) begin : g_correction
+    logic take;
+
+    assign take = emit_now && window_start;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pending_loaded <= 2'b11;
+        pending_x[0] <= 16'd0;
+        pending_x[1] <= 16'd0;
+        pending_z[0] <= 20'd0;
+        pending_z[1] <= 20'd0;
+        active_x <= 16'd0;
+        active_z <= 20'd0;
+      end else begin
+        if (take) begin
+          pending_loaded[window_parity] <= 1'b0;
+          active_x <= step_x;
+          active_z <= step_z;
+        end
+        if (correction_load) begin
+          pending_loaded[correction_parity] <= 1'b1;
+          pending_x[correction_parity] <= correction_x;
+          pending_z[correction_parity] <= correction_z;
+        end
+      end
+    end
+
+    // B never stops at a window start for want of its correction
+    correction_on_time: assert property (@(posedge clk) disable iff (rst)
+      !(running && action == STOP && !correction_ready));
+  end else begin : g_no_correction
+    assign pending_loaded = 2'b11;
+    assign pending_x[0] = 16'd0;
+    assign pending_x[1] = 16'd0;
+    assign pending_z[0] = 20'd0;
+    assign pending_z[1] = 20'd0;
+    assign active_x = 16'd0;
+    assign active_z = 20'd0;
+  end
+
+  // The step acts once in every cycle while running, and only an emit moves the grid index
+  step_every_cycle: assert property (@(posedge clk) disable iff (rst)
+    running |-> action != IDLE);
+  step_moves_index: assert property (@(posedge clk) disable iff (rst)
+    running |=> grid_index == $past(grid_index) + 11'($past(emit_now)));
+  refetch_has_pair: assert property (@(posedge clk) disable iff (rst)
+    action == REFETCH |-> current_valid);
+  queue_bound: assert property (@(posedge clk) disable iff (rst)
+    queue_count <= 3'(QUEUE_DEPTH) && outstanding <= 3'(QUEUE_DEPTH));
+  pair_in_step: assert property (@(posedge clk) disable iff (rst)
+    read_valid |-> pair_valid && pair_index == read_index);
+
+endmodule
