@@ -278,81 +278,114 @@ module alignment_estimator
     end
   end
 
-  // Determinant and numerator terms
+  // Solve schedule: one multiply-add serves the four sum products and a second
+  // serves both reciprocal products, so each stage below uses them in turn.
   logic               terms_valid;
+  logic               solution_valid;
+  logic               scale_valid;
+  logic               quotient_valid;
+  logic               step_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      terms_valid <= 1'b0;
+      solution_valid <= 1'b0;
+      scale_valid <= 1'b0;
+      quotient_valid <= 1'b0;
+      step_valid <= 1'b0;
+    end else begin
+      terms_valid <= window_done;
+      solution_valid <= terms_valid;
+      scale_valid <= solution_valid;
+      quotient_valid <= scale_valid;
+      step_valid <= quotient_valid;
+    end
+  end
+
+  // Share the sum multiplier
+  logic signed [16:0] sum_factor;
+  logic signed [27:0] sum_multiplicand;
+  logic signed [43:0] sum_addend;
+  logic signed [43:0] sum_product;
+  logic signed [15:0] copy_g;
+  logic signed [16:0] copy_negative_g;
+  logic signed [15:0] copy_r;
+  logic [26:0]        copy_gg;
+  logic signed [27:0] copy_gr;
+  logic signed [43:0] product_gg_r;
+
+  always_comb begin
+    sum_addend = 44'sd0;
+    if (terms_valid) begin
+      sum_factor = 17'(copy_g);
+      sum_multiplicand = 28'(copy_r);
+    end else if (solution_valid) begin
+      sum_factor = 17'(copy_r);
+      sum_multiplicand = signed'({1'b0, copy_gg});
+    end else if (scale_valid) begin
+      sum_factor = copy_negative_g;
+      sum_multiplicand = copy_gr;
+      sum_addend = product_gg_r;
+    end else begin
+      sum_factor = 17'(sum_g);
+      sum_multiplicand = 28'(sum_g);
+    end
+    sum_product = sum_addend + sum_factor * sum_multiplicand;
+  end
+
+  // Square of the slope sum and the products by n
   logic               terms_parity;
   logic               terms_few;
   logic               terms_enabled;
   logic [15:0]        terms_det_min;
   logic [30:0]        terms_n_gg;
-  logic [30:0]        terms_g_g;
   logic signed [31:0] terms_n_gr;
-  logic signed [31:0] terms_g_r;
-  logic signed [42:0] terms_gg_r;
-  logic signed [42:0] terms_g_gr;
-  logic signed [31:0] square_g;
-
-  always_comb begin
-    square_g = sum_g * sum_g;
-  end
+  logic [30:0]        terms_g_g;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      terms_valid <= 1'b0;
-    end else begin
-      terms_valid <= window_done;
+    if (window_done) begin
+      terms_parity <= window_parity;
+      terms_few <= sum_n < min_points_copy;
+      terms_enabled <= enable_copy;
+      terms_det_min <= det_min_copy;
+      terms_n_gg <= sum_n * sum_gg;
+      terms_n_gr <= signed'({1'b0, sum_n}) * sum_gr;
+      terms_g_g <= sum_product[30:0];
+      copy_g <= sum_g;
+      copy_negative_g <= -17'(sum_g);
+      copy_r <= sum_r;
+      copy_gg <= sum_gg;
+      copy_gr <= sum_gr;
     end
   end
 
-  always_ff @(posedge clk) begin
-    terms_parity <= window_parity;
-    terms_few <= sum_n < min_points_copy;
-    terms_enabled <= enable_copy;
-    terms_det_min <= det_min_copy;
-    terms_n_gg <= sum_n * sum_gg;
-    terms_g_g <= square_g[30:0];
-    terms_n_gr <= signed'({1'b0, sum_n}) * sum_gr;
-    terms_g_r <= sum_g * sum_r;
-    terms_gg_r <= signed'({1'b0, sum_gg}) * sum_r;
-    terms_g_gr <= sum_g * sum_gr;
-  end
-
-  // Determinant and numerators
-  logic               solution_valid;
+  // Determinant
   logic               solution_parity;
   logic               solution_few;
   logic               solution_enabled;
   logic [15:0]        solution_det_min;
   logic [30:0]        determinant;
-  logic signed [32:0] numerator_x;
-  logic signed [43:0] numerator_z;
+  logic signed [31:0] solution_n_gr;
+  logic signed [31:0] solution_g_r;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      solution_valid <= 1'b0;
-    end else begin
-      solution_valid <= terms_valid;
+    if (terms_valid) begin
+      solution_parity <= terms_parity;
+      solution_few <= terms_few;
+      solution_enabled <= terms_enabled;
+      solution_det_min <= terms_det_min;
+      determinant <= terms_n_gg - terms_g_g;
+      solution_n_gr <= terms_n_gr;
+      solution_g_r <= sum_product[31:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    solution_parity <= terms_parity;
-    solution_few <= terms_few;
-    solution_enabled <= terms_enabled;
-    solution_det_min <= terms_det_min;
-    determinant <= terms_n_gg - terms_g_g;
-    numerator_x <= 33'(terms_n_gr) - 33'(terms_g_r);
-    numerator_z <= 44'(terms_gg_r) - 44'(terms_g_gr);
-  end
-
-  // Normalize the determinant
-  logic               scale_valid;
+  // Normalize the determinant and form the X numerator
   logic               scale_parity;
   logic               scale_rejected;
   logic [4:0]         scale_exponent;
   logic [RECIPROCAL_WIDTH-1:0] scale_inverse;
-  logic signed [32:0] scale_numerator_x;
-  logic signed [43:0] scale_numerator_z;
+  logic signed [32:0] numerator_x;
   logic [4:0]         exponent;
   logic [6:0]         normalized;
 
@@ -362,84 +395,86 @@ module alignment_estimator
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      scale_valid <= 1'b0;
-    end else begin
-      scale_valid <= solution_valid;
+    if (solution_valid) begin
+      scale_parity <= solution_parity;
+      scale_rejected <= solution_few || !solution_enabled || (determinant < 31'(solution_det_min)) || (determinant == 31'd0);
+      scale_exponent <= exponent;
+      scale_inverse <= reciprocal(normalized[5:0]);
+      numerator_x <= 33'(solution_n_gr) - 33'(solution_g_r);
+      product_gg_r <= sum_product;
     end
   end
 
-  always_ff @(posedge clk) begin
-    scale_parity <= solution_parity;
-    scale_rejected <= solution_few || !solution_enabled || (determinant < 31'(solution_det_min)) || (determinant == 31'd0);
-    scale_exponent <= exponent;
-    scale_inverse <= reciprocal(normalized[5:0]);
-    scale_numerator_x <= numerator_x;
-    scale_numerator_z <= numerator_z;
+  // Share the reciprocal multiplier
+  logic signed [43:0] numerator_z;
+  logic [RECIPROCAL_WIDTH-1:0] quotient_inverse_copy;
+  logic signed [43:0] quotient_factor;
+  logic signed [55:0] quotient_product;
+  logic [RECIPROCAL_WIDTH-1:0] quotient_inverse;
+
+  always_comb begin
+    quotient_factor = quotient_valid ? numerator_z : 44'(numerator_x);
+    quotient_inverse = quotient_valid ? quotient_inverse_copy : scale_inverse;
+    quotient_product = quotient_factor * signed'({1'b0, quotient_inverse});
   end
 
-  // Multiply by the reciprocal
-  logic               quotient_valid;
+  // Form the Z numerator and the X quotient
   logic               quotient_parity;
   logic               quotient_rejected;
   logic [4:0]         quotient_exponent;
   logic signed [44:0] quotient_x;
-  logic signed [55:0] quotient_z;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      quotient_valid <= 1'b0;
-    end else begin
-      quotient_valid <= scale_valid;
+    if (scale_valid) begin
+      quotient_parity <= scale_parity;
+      quotient_rejected <= scale_rejected;
+      quotient_exponent <= scale_exponent;
+      quotient_inverse_copy <= scale_inverse;
+      numerator_z <= sum_product;
+      quotient_x <= quotient_product[44:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    quotient_parity <= scale_parity;
-    quotient_rejected <= scale_rejected;
-    quotient_exponent <= scale_exponent;
-    quotient_x <= scale_numerator_x * signed'({1'b0, scale_inverse});
-    quotient_z <= scale_numerator_z * signed'({1'b0, scale_inverse});
-  end
-
-  // Shift and clamp the step
-  logic               step_valid;
+  // Clamp the X step and form the Z quotient
   logic               step_parity;
   logic               step_rejected;
+  logic [4:0]         step_exponent;
   logic signed [11:0] step_x;
-  logic signed [15:0] step_z;
+  logic signed [55:0] quotient_z;
   logic signed [44:0] shifted_x;
-  logic signed [55:0] shifted_z;
 
   always_comb begin
     shifted_x = quotient_x >>> (6'(quotient_exponent) + 6'd5);
-    shifted_z = quotient_z >>> (6'(quotient_exponent) + 6'd10);
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      step_valid <= 1'b0;
-    end else begin
-      step_valid <= quotient_valid;
+    if (quotient_valid) begin
+      step_parity <= quotient_parity;
+      step_rejected <= quotient_rejected;
+      step_exponent <= quotient_exponent;
+      quotient_z <= quotient_product;
+      if (shifted_x > 45'sd2047) begin
+        step_x <= 12'sd2047;
+      end else if (shifted_x < -45'sd2048) begin
+        step_x <= -12'sd2048;
+      end else begin
+        step_x <= shifted_x[11:0];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    step_parity <= quotient_parity;
-    step_rejected <= quotient_rejected;
-    if (shifted_x > 45'sd2047) begin
-      step_x <= 12'sd2047;
-    end else if (shifted_x < -45'sd2048) begin
-      step_x <= -12'sd2048;
-    end else begin
-      step_x <= shifted_x[11:0];
-    end
+  // Clamp the Z step
+  logic signed [55:0] shifted_z;
+  logic signed [15:0] step_z;
+
+  always_comb begin
+    shifted_z = quotient_z >>> (6'(step_exponent) + 6'd10);
     if (shifted_z > 56'sd32767) begin
-      step_z <= 16'sd32767;
+      step_z = 16'sd32767;
     end else if (shifted_z < -56'sd32768) begin
-      step_z <= -16'sd32768;
+      step_z = -16'sd32768;
     end else begin
-      step_z <= shifted_z[15:0];
+      step_z = shifted_z[15:0];
     end
   end
 
@@ -515,9 +550,9 @@ module alignment_estimator
 
   // The correction reaches B's pending register within 16 edges of that sample
   latency_bound: assert property (@(posedge clk) disable iff (rst)
-    correction_load |-> latency <= 5'd15);
+    !correction_load || latency <= 5'd15);
   pairing_order: assert property (@(posedge clk) disable iff (rst)
-    pairing |-> head_a.index == head_b.index);
+    !pairing || head_a.index == head_b.index);
   pairing_depth: assert property (@(posedge clk) disable iff (rst)
     !(held_count_a != 2'd0 && held_count_b != 2'd0) && !(hold_a && kept_a == 2'd2) && !(hold_b && kept_b == 2'd2));
 

@@ -534,14 +534,14 @@ module resampler
 
   // The step acts once in every cycle while running, and only an emit moves the grid index
   step_every_cycle: assert property (@(posedge clk) disable iff (rst)
-    running |-> action != IDLE);
+    !running || action != IDLE);
   step_moves_index: assert property (@(posedge clk) disable iff (rst)
-    running |=> grid_index == $past(grid_index) + 11'($past(emit_now)));
+    !$past(running) || grid_index == $past(grid_index) + 11'($past(emit_now)));
   refetch_has_pair: assert property (@(posedge clk) disable iff (rst)
-    action == REFETCH |-> current_valid);
+    action != REFETCH || current_valid);
   queue_bound: assert property (@(posedge clk) disable iff (rst)
     queue_count <= 3'(QUEUE_DEPTH) && outstanding <= 3'(QUEUE_DEPTH));
   pair_in_step: assert property (@(posedge clk) disable iff (rst)
-    read_valid |-> pair_valid && pair_index == read_index);
+    !read_valid || (pair_valid && pair_index == read_index));
 
 endmodule
