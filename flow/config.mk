@@ -1,0 +1,71 @@
+# Layout settings for pfu
+
+PFU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PFU_BUILD ?= $(PFU_ROOT)/build/flow
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# Design
+export DESIGN_NAME = pfu
+export DESIGN_NICKNAME = pfu
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= $(PFU_BUILD)
+export SYNTH_NETLIST_FILES ?= $(PFU_BUILD)/synth/pfu.v
+export SDC_FILE = $(PFU_ROOT)/constraints/pfu_flow.sdc
+export PFU_SDC = $(SDC_FILE)
+export NUM_CORES ?= 8
+
+# Macros and corners
+# The fast SRAM views are characterized at -55 C, the cells at -40 C.
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/lef/$(master).lef)
+export ADDITIONAL_GDS = $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/gds/$(master).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(master)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(master)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(master)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Cells
+# Only sg13g2_sdfrbpq_1 serves as a flip-flop once scan is in, and decap
+# cells break Metal1 spacing beside other cells, so fill with fill cells alone.
+export DONT_USE_CELLS += sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Floorplan
+# flow/floorplan.py writes the outline, macro and pin places from the netlist.
+FLOORPLAN_DIR ?= $(PFU_BUILD)/floorplan
+-include $(FLOORPLAN_DIR)/outline.mk
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
+export MAKE_TRACKS = $(PFU_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PFU_ROOT)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PFU_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(PFU_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PFU_ROOT)/flow/scan_stitch.tcl
+
+# Scan chains
+# First stages of the synchronizer and reset_synchronizer wrappers, which
+# no chain may end on.
+export SCAN_FIRST_STAGE_PATTERN = (^|[.])first_stage
+
+# Clock tree
+# Liberty limits every pin to a fanout of 8, clock pins too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export PRE_CTS_TCL = $(PFU_ROOT)/flow/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PFU_ROOT)/flow/post_cts.tcl
+
+# Repair
+# Hold into the SRAM pins at the slow corner needs a margin of 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PFU_ROOT)/flow/global_route.tcl

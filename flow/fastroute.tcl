@@ -1,0 +1,6 @@
+# Routing layers
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Reserve a little of every layer during placement
+set_global_routing_layer_adjustment Metal2-Metal5 0.15

@@ -1,0 +1,23 @@
+# Picture of the placed layout
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+    read_lef $sram_views/lef/$master.lef
+}
+read_def $::env(STAGE_DEF)
+
+# Show cells, macros and pins, not the grid or routing
+set options {}
+foreach {control value} {
+    Layers/* false Nets/* false Instances/* true Instances/Physical/* false Misc/Instances/* true
+    Layers/TopMetal1 false
+} {
+    lappend options -display_option [list $control $value]
+}
+
+# Write about 800 pixels across
+save_image -width 800 {*}$options $::env(IMAGE)
+puts "image: wrote $::env(IMAGE)"
