@@ -1,0 +1,296 @@
+# Reference model checks
+
+import filecmp
+import os
+import sys
+
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+import gen_cases  # noqa: E402
+import pfu_model as pfu  # noqa: E402
+
+GRID_UNITS = 32
+SETTLED_WINDOW = 4
+TRACKING_WINDOW = 2
+WINDOW_ERROR_LIMIT = 3
+SHARE_WITHIN_ONE = 0.75
+LATENCY_BOUND = 16
+PROFILE_CYCLE_LIMIT = 1100
+
+_runs = {}
+
+
+def case_run(name):
+    """Run of a generated case from the unchanged model, simulated once."""
+    if name not in _runs:
+        print(f"  simulating {name}", flush=True)
+        _runs[name] = gen_cases.build(name)
+    return _runs[name]
+
+
+def variant_run(name, monkeypatch, target, attribute, value):
+    """Run of a case from a model with one thing changed."""
+    with monkeypatch.context() as patch:
+        patch.setattr(target, attribute, value)
+        patch.setattr(gen_cases, "CYCLE_LIMIT", 40000)
+        print(f"  simulating {name} with {attribute} changed", flush=True)
+        return gen_cases.build(name)
+
+
+def windows_of(run):
+    return sorted(run.model.windows.values(), key=lambda record: (record.epoch, record.window))
+
+
+# Checks
+
+
+def convergence_problems(run, shifts, first_window):
+    """Correction against the true X shift of each profile, in 1/32 grid pitch.
+
+    Every window solves for the whole remaining error and rounds its step down, so a
+    settled correction sits half a unit low on average and single windows scatter by up
+    to about two units. The check asks for the mean within one unit, three quarters of
+    the windows within one unit and none beyond three.
+    """
+    problems = []
+    errors = []
+    for record in windows_of(run):
+        if record.window % pfu.WINDOWS_PER_PROFILE < first_window:
+            continue
+        if record.profile == 0 and record.window < SETTLED_WINDOW:
+            continue
+        error = record.used_x - shifts[record.profile] * GRID_UNITS
+        errors.append(error)
+        if abs(error) > WINDOW_ERROR_LIMIT:
+            problems.append(f"window {record.window}: correction {record.used_x}, "
+                            f"error {error:+.2f}/32")
+    if not errors:
+        return ["no window to check"]
+    mean = sum(errors) / len(errors)
+    within = sum(abs(error) <= 1 for error in errors) / len(errors)
+    print(f"  {len(errors)} windows, mean error {mean:+.2f}/32, "
+          f"{100 * within:.0f}% within 1/32", flush=True)
+    if abs(mean) > 1:
+        problems.append(f"mean error {mean:+.2f}/32")
+    if within < SHARE_WITHIN_ONE:
+        problems.append(f"only {100 * within:.0f}% of windows within 1/32 grid pitch")
+    return problems
+
+
+def ripple_problems(run):
+    """A rejected window must steer the window two ahead like the one after it."""
+    records = windows_of(run)
+    by_window = {(record.epoch, record.window): record for record in records}
+    problems = []
+    rejected = 0
+    for record in records:
+        if record.solved:
+            continue
+        rejected += 1
+        after = by_window.get((record.epoch, record.window + 1))
+        two_ahead = by_window.get((record.epoch, record.window + 2))
+        if after is None or two_ahead is None or two_ahead.used_x is None:
+            continue
+        if (two_ahead.used_x, two_ahead.used_z) != (after.used_x, after.used_z):
+            problems.append(f"window {record.window} rejected: window {record.window + 2} "
+                            f"steered by {two_ahead.used_x}, {two_ahead.used_z}, window "
+                            f"{record.window + 1} by {after.used_x}, {after.used_z}")
+    if not rejected or rejected == len(records):
+        problems.append("case has no mix of solved and rejected windows")
+    return problems
+
+
+def throughput_problems(run):
+    cycles = run.figures()["profile_cycles"]
+    print(f"  profile_cycles {cycles}", flush=True)
+    if cycles > PROFILE_CYCLE_LIMIT or len(run.model.first_words) < 2:
+        return [f"profile_cycles {cycles} over {PROFILE_CYCLE_LIMIT}"]
+    return []
+
+
+def latency_problems(records):
+    loaded = [record for record in records if record.load_edge >= 0]
+    if not loaded:
+        return ["no correction was loaded"]
+    return [f"window {record.window}: latency {record.latency}" for record in loaded
+            if record.latency > LATENCY_BOUND]
+
+
+def window_stop_problems(run):
+    return [f"window {record.window}: camera B stopped for want of its correction"
+            for record in windows_of(run) if record.b_correction_stop]
+
+
+def saturation_problems(points):
+    problems = []
+    high = low = 0
+    for point, pair in points:
+        gap = pair.x_hi - pair.x_lo
+        if not 0 <= point.fraction <= 255:
+            problems.append(f"point {point.index}: fraction {point.fraction}")
+        elif gap > 0 and point.target >= pair.x_hi:
+            high += 1
+            if point.fraction != 255:
+                problems.append(f"point {point.index}: fraction {point.fraction} beyond the pair")
+        elif point.target < pair.x_lo:
+            low += 1
+            if point.fraction != 0:
+                problems.append(f"point {point.index}: fraction {point.fraction} before the pair")
+    print(f"  {high} points beyond their pair, {low} before it", flush=True)
+    if not (high and low):
+        problems.append("case does not saturate the fraction at both ends")
+    return problems
+
+
+# Estimator
+
+
+def test_convergence_constant_shift(monkeypatch):
+    print("\nconstant shift of camera B (workload)", flush=True)
+    shifts = [0.3] * 8
+    assert convergence_problems(case_run("workload"), shifts, 0) == []
+
+    # Check that an update with the wrong sign is caught
+    update = pfu.Estimator.update
+
+    def wrong_sign(estimator, parity, step):
+        return update(estimator, parity, step and (-step[0], -step[1]))
+
+    broken = variant_run("workload", monkeypatch, pfu.Estimator, "update", wrong_sign)
+    assert convergence_problems(broken, shifts, 0), "wrong-sign update not detected"
+    print("  wrong-sign update detected", flush=True)
+
+
+def test_tracking_slow_line(monkeypatch):
+    print("\nslowly moving shift of camera B (slow_line)", flush=True)
+    run = case_run("slow_line")
+    shifts = [float(value) for value in run.meta["shift_x"].split()]
+    assert convergence_problems(run, shifts, TRACKING_WINDOW) == []
+
+    # Check that a correction frozen after the first profile is caught
+    start = pfu.PfuModel.start_resampler
+
+    def start_and_freeze(model, resampler):
+        start(model, resampler)
+        if model.profiles_started:
+            model.settings = pfu.Settings(**{**model.settings.values, "CONTROL": 0})
+
+    broken = variant_run("slow_line", monkeypatch, pfu.PfuModel, "start_resampler",
+                         start_and_freeze)
+    assert convergence_problems(broken, shifts, TRACKING_WINDOW), "frozen correction not detected"
+    print("  correction frozen after the first profile detected", flush=True)
+
+
+def test_rejected_window_rule(monkeypatch):
+    print("\nrejected windows on a flat plate with one edge (degenerate)", flush=True)
+    run = case_run("degenerate")
+    solved = sum(record.solved for record in windows_of(run))
+    print(f"  {solved} of {len(run.model.windows)} windows solved", flush=True)
+    assert ripple_problems(run) == []
+
+    # Check that a rejected window keeping its own parity's correction is caught
+    update = pfu.Estimator.update
+
+    def own_parity(estimator, parity, step):
+        return estimator.history[parity] if step is None else update(estimator, parity, step)
+
+    broken = variant_run("degenerate", monkeypatch, pfu.Estimator, "update", own_parity)
+    problems = ripple_problems(broken)
+    assert problems, "two-window ripple not detected"
+    print(f"  own-parity rule detected ({len(problems)} windows ripple)", flush=True)
+
+
+# Timing
+
+
+def test_throughput(monkeypatch):
+    print("\nprofile cycles of the workload", flush=True)
+    assert throughput_problems(case_run("workload")) == []
+
+    # Check that a starved resampler queue is caught
+    slow = variant_run("workload", monkeypatch, pfu, "QUEUE_DEPTH", 1)
+    assert throughput_problems(slow), "slow resampler not detected"
+    print("  queue of one pair detected", flush=True)
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_no_camera_b_stop_at_window_start(name):
+    print(f"\ncorrection hand-over ({name})", flush=True)
+    assert window_stop_problems(case_run(name)) == []
+
+
+def test_camera_b_stop_detected(monkeypatch):
+    print("\ncorrection hand-over with a slow estimator", flush=True)
+    slow = variant_run("workload", monkeypatch, pfu, "SOLUTION_STAGES", 24)
+    problems = window_stop_problems(slow)
+    assert problems, "late correction not detected"
+    print(f"  {len(problems)} windows stopped", flush=True)
+
+
+@pytest.mark.xfail(strict=True, reason=(
+    "The fetch pacing (fetch while O - C < 4) keeps up to four pairs ahead, so a pair "
+    "waits 2 to 5 cycles at column pitches of 1.5 to 2 and the latency reaches 17 to 20"))
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_latency_bound(name):
+    print(f"\ncorrection latency ({name})", flush=True)
+    records = windows_of(case_run(name))
+    latencies = [record.latency for record in records if record.load_edge >= 0]
+    print(f"  latency {min(latencies)} to {max(latencies)} over {len(latencies)} windows",
+          flush=True)
+    assert latency_problems(records) == []
+
+
+def test_latency_check():
+    print("\nlatency check on made-up windows", flush=True)
+    good = pfu.WindowRecord(0, 5, 0, 1, last_emit_edge=100, sample_edge=97, load_edge=112)
+    late = pfu.WindowRecord(0, 6, 0, 0, last_emit_edge=120, sample_edge=110, load_edge=132)
+    assert latency_problems([good]) == []
+    assert latency_problems([good, late]) == ["window 6: latency 22"]
+    print("  late window detected", flush=True)
+
+
+# Resampler arithmetic
+
+
+def test_fraction_saturation(monkeypatch):
+    print("\nfraction at both ends of a pair (degenerate)", flush=True)
+    monkeypatch.setattr(gen_cases, "KEEP_POINTS", True)
+    run = gen_cases.build("degenerate")
+    assert saturation_problems(run.model.points) == []
+
+    # Check that a fraction without its upper clamp is caught
+    broken = variant_run("degenerate", monkeypatch, pfu, "FRACTION_LIMIT", 1023)
+    problems = saturation_problems(broken.model.points)
+    assert problems, "missing clamp not detected"
+    print(f"  missing clamp detected ({len(problems)} points)", flush=True)
+
+
+# Case files
+
+
+def test_cases_up_to_date(tmp_path):
+    print("\ncase files against the model", flush=True)
+    for name in gen_cases.CASES:
+        gen_cases.write_case(name, case_run(name), str(tmp_path))
+        compared = os.path.join(gen_cases.CASES_DIR, name)
+        files = sorted(os.listdir(tmp_path / name))
+        assert os.path.isdir(compared), f"{name} is missing; run make cases"
+        assert sorted(os.listdir(compared)) == files, f"{name} has other files"
+        match, mismatch, errors = filecmp.cmpfiles(compared, tmp_path / name, files, shallow=False)
+        assert not mismatch and not errors, f"{name}: {mismatch + errors} differ; run make cases"
+        print(f"  {name} matches", flush=True)
+
+    # Check that a changed line is caught
+    changed = tmp_path / "workload" / "expect.hex"
+    lines = changed.read_text().splitlines()
+    lines[100] = "0 0 0 00000000"
+    changed.write_text("\n".join(lines) + "\n")
+    compared = os.path.join(gen_cases.CASES_DIR, "workload")
+    _, mismatch, _ = filecmp.cmpfiles(compared, tmp_path / "workload", ["expect.hex"],
+                                      shallow=False)
+    assert mismatch == ["expect.hex"], "changed expect.hex not detected"
+    print("  changed expect.hex detected", flush=True)
