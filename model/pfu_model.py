@@ -599,6 +599,7 @@ class PfuModel:
         paired = None
         if available[0] and available[1]:
             paired = (available[0].pop(0), available[1].pop(0))
+            assert paired[0].index == paired[1].index, "pairing out of step"
 
         # Apply the input stages and calibration writes
         for camera in (CAMERA_A, CAMERA_B):
