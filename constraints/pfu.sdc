@@ -29,12 +29,12 @@ set_max_transition 0.15 -clock_path [all_clocks]
 # Hold the test pins
 # The flow leaves scan_en and test_mode free, so that repair sees the shift
 # paths beside the functional ones. Sign-off holds them per mode.
-if {$::pfu_test_pins eq "held"} {
-    if {$::pfu_mode eq "shift"} {
-        set_case_analysis 1 [get_ports {scan_en test_mode}]
-    } else {
-        set_case_analysis 0 [get_ports {scan_en test_mode}]
-    }
+if {$::pfu_test_pins eq "held" && $::pfu_mode eq "shift"} {
+    # Shift through the chains with every clock gate open and resets from the ports
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+} elseif {$::pfu_test_pins eq "held"} {
+    # Run the functional logic with scan and test bypasses off
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # Drive and load the ports
@@ -114,18 +114,23 @@ set_input_delay {*}$register_clock -min 0.2 -add_delay $test_inputs
 # The clocks have no phase relation. Only the request and acknowledge levels
 # cross through synchronizers, and the held fields are stable for two cycles
 # of the receiving clock before they are copied, so one core period bounds the
-# skew between them. Hold has no meaning across unrelated clocks.
+# skew between them.
+# Acknowledge level and read data into the register port
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Request level and held fields into the core
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# No hold check between unrelated clocks, core to register port
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# No hold check between unrelated clocks, register port to core
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Bound the asynchronous resets
 # rst_n and reg_rst_n come from outside with no clock. rst_n feeds the core
 # reset synchronizer and, in test_mode, the core reset itself. reg_rst_n clears
 # the register port asynchronously and is released through its synchronizer.
-# One core period bounds their wires, and hold has no meaning without a clock.
+# One core period bounds their wires.
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# No hold check on an input without a clock
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # rst_n also gates cam_a_ready, cam_b_ready and out_valid combinationally, so
