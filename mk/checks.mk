@@ -9,12 +9,14 @@ PLACED_DEF ?= $(RESULTS)/3_place.def
 SCAN_REPORT ?= build/flow/logs/ihp-sg13g2/pfu/base/3_3_place_gp.log
 CHECK_SRAM_MASTERS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 CHECK_OPENROAD ?= openroad
-bench_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["$(1)"]))')
+bench_field = $(shell python3 -c 'import json; v = json.load(open("design.json"))["bench"]["$(1)"]; print(v if isinstance(v, str) else " ".join(v))')
 CHECK_BENCH_TOP := $(call bench_field,top)
 CHECK_BENCH := $(call bench_field,files)
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 include tools/checks.mk
+
+.DELETE_ON_ERROR:
 
 # Find the kit's views
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -21,7 +21,10 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 read_spef $::env(SPEF)
-set ::clock_tree_built 1
+
+# Read the constraints as before the tree
+# Port delays then count from the clocks themselves rather than from a
+# register's clock pin, which crashed the timer once the clocks were dropped.
 read_sdc $::env(SDC)
 puts "read $::env(DEF), $::env(SPEF) and $::env(SDC)"
 
@@ -50,7 +53,7 @@ foreach line [split $annotation "\n"] {
 }
 
 # Write the power groups and the annotation counts
-with_output_to_variable groups {report_power -format json}
+with_output_to_variable groups {report_power -format json -digits 6}
 set stream [open $::env(OUT) w]
 puts $stream "{\"annotated\": $annotated, \"unannotated\": $unannotated, \"groups\": $groups}"
 close $stream
