@@ -127,6 +127,7 @@ def main():
     print()
     print(f"{'mode':6} {'corner':6} {'pins':>6} {'worst ps':>9} {'limit ps':>9} {'over':>5}  worst pin")
     informational = []
+    offenders = []
     for (mode, _, corner), figures in zip(runs, results):
         worst, pin = max(figures["slews"])
         limit = figures["slew_limit"]
@@ -136,12 +137,17 @@ def main():
             if corner == "typ":
                 informational.append((mode, worst, pin))
         else:
-            count = sum(1 for slew, _ in figures["slews"] if slew > limit)
-            over = str(count)
+            above = sorted((item for item in figures["slews"] if item[0] > limit), reverse=True)
+            offenders += [(mode, corner, slew, name) for slew, name in above[:5]]
+            over = str(len(above))
             limit_text = f"{limit * 1000:.0f}"
-            failed |= count > 0
+            failed |= bool(above)
         print(f"{mode:6} {corner:6} {len(figures['slews']):>6} {worst * 1000:>9.1f} {limit_text:>9} "
               f"{over:>5}  {pin}")
+    if offenders:
+        print("worst pins over the limit, up to five for each mode and corner:")
+        for mode, corner, slew, name in offenders:
+            print(f"  {mode} {corner} {slew * 1000:.1f} ps {name}")
     for mode, worst, pin in informational:
         note = "above" if worst > args.typical_slew else "within"
         print(f"{mode}: no clock slew limit in the constraints; worst at typical {worst * 1000:.1f} ps, "
