@@ -24,8 +24,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 # Build the SRAM grid
 # The macros' VDD!, VDDARRAY! and VSS! pins run upright on Metal4, and
 # VDD! covers only the lowest 39 um of each. A strap pair every 30.24 um on
-# Metal5 crosses every pin band with at least one strap of its net.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 30.24 -offset 7.56
+# Metal5 crosses every pin band with at least one strap of its net. The
+# straps stay over the pins and lie midway between two cell rows, so that
+# their vias up to TopMetal1 never meet those of a rail beside the macro.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_pg_pins
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 30.24 -offset 9.45
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
