@@ -1,0 +1,258 @@
+// Calibrated point buffer
+
+module point_buffer (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_mode,
+
+  // Calibrated points
+  input  logic        point_valid,
+  input  logic [9:0]  point_index,
+  input  logic [31:0] point_word,
+
+  // Profile events from the input stage
+  input  logic        profile_admit,
+  input  logic        profile_complete,
+  input  logic        profile_abandon,
+  input  logic [7:0]  profile_number,
+  output logic        write_bank_free,
+
+  // Read bank
+  output logic        read_bank_complete,
+  output logic [7:0]  read_profile_number,
+  input  logic        read_start,
+  input  logic        read_release,
+  input  logic        read_drop,
+
+  // Pair fetch
+  input  logic        fetch_valid,
+  input  logic [9:0]  fetch_pair,
+  output logic        pair_valid,
+  output logic [9:0]  pair_index,
+  output logic [31:0] pair_low_word,
+  output logic [31:0] pair_high_word,
+
+  output logic [1:0]  bank_complete_status
+);
+
+  typedef enum logic [1:0] {
+    BANK_FREE,
+    BANK_WRITING,
+    BANK_COMPLETE,
+    BANK_READING
+  } bank_state_t;
+
+  bank_state_t bank_state [2];
+  logic [7:0]  bank_number [2];
+  logic        write_bank;
+  logic        fill_bank;
+  logic        point_bank;
+  logic        read_bank;
+
+  // Memory input registers, by bank and by even and odd column
+  logic [1:0][1:0]      memory_enable;
+  logic [1:0][1:0]      memory_write;
+  logic [1:0][1:0][8:0] memory_address;
+  logic [31:0]          write_data;
+  logic [1:0][1:0][31:0] memory_read_data;
+  logic [1:0][8:0]      fetch_address;
+  logic [1:0]           last_write;
+
+  logic        fetch_loaded;
+  logic        fetch_sampled;
+  logic [9:0]  loaded_pair;
+  logic [9:0]  sampled_pair;
+  logic [31:0] even_word;
+  logic [31:0] odd_word;
+
+  // Report the write bank as the input stage's rule sees it
+  // The input stage's pulses are registered, so this buffer applies them one
+  // edge late. In that cycle the bank of an abandoned profile is already free,
+  // and after a completed profile the other bank is already the write bank.
+  always_comb begin
+    if (profile_abandon) begin
+      write_bank_free = 1'b1;
+    end else if (profile_complete) begin
+      write_bank_free = bank_state[!write_bank] == BANK_FREE;
+    end else begin
+      write_bank_free = bank_state[write_bank] == BANK_FREE;
+    end
+  end
+
+  // Tag each point with the bank of its profile
+  // Points of a completed profile still arrive after the write bank has moved
+  // on, so the bank is taken at column 0 and kept for the rest.
+  assign point_bank = (point_index == 10'd0) ? write_bank : fill_bank;
+
+  always_ff @(posedge clk) begin
+    if (point_valid && (point_index == 10'd0)) begin
+      fill_bank <= write_bank;
+    end
+  end
+
+  // Load the memory input registers
+  // The even memory holds column p+1 of an odd pair p, so it reads (p+1)/2.
+  assign fetch_address[0] = fetch_pair[9:1] + 9'(fetch_pair[0]);
+  assign fetch_address[1] = fetch_pair[9:1];
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (rst) begin
+          memory_enable[bank][half] <= 1'b0;
+        end else begin
+          memory_enable[bank][half] <= (point_valid && (point_bank == bank[0]) && (point_index[0] == half[0]))
+                                    || (fetch_valid && (read_bank == bank[0]));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (point_valid && (point_bank == bank[0]) && (point_index[0] == half[0])) begin
+          memory_write[bank][half] <= 1'b1;
+          memory_address[bank][half] <= point_index[9:1];
+        end else if (fetch_valid && (read_bank == bank[0])) begin
+          memory_write[bank][half] <= 1'b0;
+          memory_address[bank][half] <= fetch_address[half];
+        end
+      end
+    end
+    if (point_valid) begin
+      write_data <= point_word;
+    end
+  end
+
+  sram_512x32 u_bank0_even (
+    .clk(clk),
+    .enable(memory_enable[0][0] && !test_mode),
+    .write(memory_write[0][0]),
+    .address(memory_address[0][0]),
+    .write_data(write_data),
+    .read_data(memory_read_data[0][0])
+  );
+
+  sram_512x32 u_bank0_odd (
+    .clk(clk),
+    .enable(memory_enable[0][1] && !test_mode),
+    .write(memory_write[0][1]),
+    .address(memory_address[0][1]),
+    .write_data(write_data),
+    .read_data(memory_read_data[0][1])
+  );
+
+  sram_512x32 u_bank1_even (
+    .clk(clk),
+    .enable(memory_enable[1][0] && !test_mode),
+    .write(memory_write[1][0]),
+    .address(memory_address[1][0]),
+    .write_data(write_data),
+    .read_data(memory_read_data[1][0])
+  );
+
+  sram_512x32 u_bank1_odd (
+    .clk(clk),
+    .enable(memory_enable[1][1] && !test_mode),
+    .write(memory_write[1][1]),
+    .address(memory_address[1][1]),
+    .write_data(write_data),
+    .read_data(memory_read_data[1][1])
+  );
+
+  // Spot the write of column 1,023, which is word 511 of the odd memory
+  assign last_write[0] = memory_enable[0][1] && memory_write[0][1] && (memory_address[0][1] == 9'd511);
+  assign last_write[1] = memory_enable[1][1] && memory_write[1][1] && (memory_address[1][1] == 9'd511);
+
+  // Step the bank states
+  // The read side's pulses act at the edge that ends their cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_state[0] <= BANK_FREE;
+      bank_state[1] <= BANK_FREE;
+      write_bank <= 1'b0;
+      read_bank <= 1'b0;
+    end else begin
+      if (profile_admit) begin
+        bank_state[write_bank] <= BANK_WRITING;
+      end
+      if (profile_abandon) begin
+        bank_state[write_bank] <= BANK_FREE;
+      end
+      if (profile_complete) begin
+        write_bank <= !write_bank;
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        if (last_write[bank]) begin
+          bank_state[bank] <= BANK_COMPLETE;
+        end
+      end
+      if (read_start) begin
+        bank_state[read_bank] <= BANK_READING;
+      end
+      if (read_release || read_drop) begin
+        bank_state[read_bank] <= BANK_FREE;
+        read_bank <= !read_bank;
+      end
+    end
+  end
+
+  // Keep the profile number with its bank
+  always_ff @(posedge clk) begin
+    if (profile_complete) begin
+      bank_number[write_bank] <= profile_number;
+    end
+  end
+
+  assign read_bank_complete = bank_state[read_bank] == BANK_COMPLETE;
+  assign read_profile_number = bank_number[read_bank];
+  assign bank_complete_status = {bank_state[1] == BANK_COMPLETE, bank_state[0] == BANK_COMPLETE};
+
+  // Follow each fetch to the memory outputs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_loaded <= 1'b0;
+      fetch_sampled <= 1'b0;
+      pair_valid <= 1'b0;
+    end else begin
+      fetch_loaded <= fetch_valid;
+      fetch_sampled <= fetch_loaded;
+      pair_valid <= fetch_sampled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      loaded_pair <= fetch_pair;
+    end
+    if (fetch_loaded) begin
+      sampled_pair <= loaded_pair;
+    end
+  end
+
+  // Capture the pair beside the memories
+  assign even_word = memory_read_data[read_bank][0];
+  assign odd_word = memory_read_data[read_bank][1];
+
+  always_ff @(posedge clk) begin
+    if (fetch_sampled) begin
+      pair_index <= sampled_pair;
+      pair_low_word <= sampled_pair[0] ? odd_word : even_word;
+      pair_high_word <= sampled_pair[0] ? even_word : odd_word;
+    end
+  end
+
+  // Keep the two sides of the buffer apart
+  write_apart_from_fetch: assert property (@(posedge clk) disable iff (rst)
+    !(point_valid && fetch_valid && (point_bank == read_bank)));
+  start_on_complete: assert property (@(posedge clk) disable iff (rst)
+    !read_start || read_bank_complete);
+  release_after_reading: assert property (@(posedge clk) disable iff (rst)
+    !read_release || (bank_state[read_bank] == BANK_READING));
+  drop_on_complete: assert property (@(posedge clk) disable iff (rst)
+    !read_drop || read_bank_complete);
+  admit_to_free: assert property (@(posedge clk) disable iff (rst)
+    !profile_admit || (bank_state[write_bank] == BANK_FREE));
+
+endmodule
