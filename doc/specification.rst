@@ -97,12 +97,14 @@ cycle by this rule, which looks only at register values:
    * - Active, column k expected
      - Start of profile 0
      - Remove the head, send column k; after column 1,023 go to Idle and
-       mark the profile complete
+       move the write bank on
    * - Active
      - Start of profile 1
      - Keep the head, count a framing error, abandon the profile, go to Idle
 
-A column removed from the buffer in cycle n enters calibration at edge n. A
+A column removed from the buffer in cycle n enters calibration at edge n.
+The write bank moves on at the edge at which column 1,023 is sent, and that
+bank becomes complete when its last write is sampled (see Point buffer). A
 word that arrives in cycle n can be removed in cycle n+1 at the earliest, so an
 empty buffer adds one cycle. The profile number is gathered from bit 39 of
 columns 0 to 7 and kept with the bank. An abandoned profile leaves its bank
@@ -237,9 +239,10 @@ Pairs and fetches
 Pair p holds columns p and p+1 (p = 0 to 1,022): X, Z and confidence of both.
 A fetch of pair p loads the memories' input registers at edge f (read address
 p/2 rounded up for the even memory and p/2 rounded down for the odd memory).
-The memories sample them at edge f+1, the data is registered beside the
-memories at edge f+2, and the pair enters the resampler's queue at edge f+3,
-with X formed. The queue holds up to four pairs.
+The memories sample them at edge f+1, and the data is registered beside the
+memories at edge f+2. That register is the tail of the resampler's queue, so
+the pair can be used by the bracket step in cycle f+3. X is formed from the
+stored X offset where it is used. The queue holds up to three pairs.
 
 The resampler has a current pair. Its state is the grid index i, the next pair
 to fetch q, the current pair and the queue. The number of outstanding fetches,
@@ -279,9 +282,11 @@ An emit is allowed when the camera leads the other by fewer than two points
 1,024 if it is idle), when the camera has fewer than 16 points emitted and not
 yet sent at ``out_data`` (see Output stage), and, for camera B at the first
 point of a window, when the correction for that window has arrived. When an
-emit is not allowed, nothing happens in that cycle (a stop). Camera B at the
-first point of a window whose correction has not arrived also does not skip
-or advance; it stops. An allowed emit
+emit is not allowed, nothing happens in that cycle (a stop). A blocked emit
+while the count of points in flight is 16 is a backpressure stop, even if the
+lead also blocks it. Camera B at the first point of a window whose correction
+has not arrived may load a pair, but stops instead of emitting, advancing or
+skipping. An allowed emit
 increments i; the resampler stops running after point 1,023. A stop for want of
 output space is a backpressure stop.
 
@@ -290,7 +295,10 @@ Fetch pacing
 
 In each cycle while the resampler runs, with C = 1 if the step takes the queue
 head in that cycle (load, advance or skip) and 0 otherwise, the resampler
-fetches pair q and increments q when q <= 1,022 and O - C < 4.
+fetches pair q and increments q when q <= 1,022 and O - C < 3. Three
+outstanding fetches keep the step supplied at one pair a cycle, and no more
+are made, because a pair that waits longer would break the correction's
+latency bound.
 
 After a backpressure stop, the fetched pairs are not trusted to the
 correction's latency bound, so they are read again. A backpressure stop in
@@ -301,7 +309,8 @@ pair's index, clears the flag, and does nothing else (a refetch). Its next
 fetch is in the following cycle.
 
 A resampler starts with no current pair, an empty queue and q = 0, and makes its
-first fetch in the cycle after its start.
+first fetch in the cycle after its start. A start discards fetches still in
+flight from the previous profile.
 
 Fraction, Z and slope
 ~~~~~~~~~~~~~~~~~~~~~
@@ -316,7 +325,7 @@ An emitted point uses its pair (lo, hi) and its target t. With
 - ``dz = Z(hi) - Z(lo)``. The interpolated Z is
   ``zi = (Z(lo) << 4) + ((dz * f) >>> 4)``, in 1/16 Z unit.
 - The slope is ``g = 0`` if p <= 0, else ``(dz * R) >>> (e + 1)``, clamped to
-  -2048..2047, in 1/16 Z unit a grid pitch.
+  -2047..2047, in 1/16 Z unit a grid pitch.
 
 For camera B, the Z correction of the point's window is added:
 ``zi = clamp(zi + Cz, 0, 2**20 - 1)``.
@@ -334,18 +343,18 @@ Its weight is ``w = min(conf(lo), conf(hi))`` when usable and 0 otherwise.
 Resampler timing
 ~~~~~~~~~~~~~~~~
 
-A point emitted by the step in cycle T (registered at edge T) has its
-fraction and slope registered at edge T+1, and its Z, flags and weight at edge
-T+2. Both cameras' points i meet at the estimator's pairing stage, which holds
-up to two points of each camera and lets the later one straight through, so
-the pair is registered at edge ``max(T_A, T_B) + 3``. Let ``T(i)`` be that
-later emit edge.
+A point emitted by the step in cycle T (registered at edge T) has its pitch
+reciprocal registered at edge T+1, its fraction and slope at edge T+2, and its
+Z, flags and weight at edge T+3. Both cameras' points i meet at the
+estimator's pairing stage, which holds up to two points of each camera and
+lets the later one straight through, so the pair is registered at edge
+``max(T_A, T_B) + 4``. Let ``T(i)`` be that later emit edge.
 
 Fusion
 ------
 
-The pair registered at edge T(i)+3 is fused, and the fused word enters the
-output buffer at edge T(i)+6.
+The pair registered at edge T(i)+4 is fused, and the fused word enters the
+output buffer at edge T(i)+7.
 
 - If both points are usable: ``Z = (wA*zA + wB*zB) * Q(wA+wB) >> 16``, where
   ``Q(s) = floor((65536 + s/2) / s)`` for s = 2 to 30, and
@@ -380,10 +389,10 @@ Window sums
 
 A pair whose two points are both usable is included. For an included pair, the
 residual is ``r = clamp(zA - zB, -2048, 2047)`` (zB with its Z correction) and
-the slope is camera B's g. At edge T(i)+4 the products ``g*g`` and ``g*r`` are
-registered; at edge T(i)+5 they are in the sums. The sums of window k (n,
-Sg, Sr, Sgg, Sgr over included pairs) are complete at edge T(16k+15)+5, which
-is the sum register's value used for the solution.
+the slope is camera B's g. The products ``g*g`` and ``g*r`` are registered
+with the pair at edge T(i)+4, and are in the sums at edge T(i)+5. The sums of
+window k (n, Sg, Sr, Sgg, Sgr over included pairs) are complete at edge
+T(16k+15)+5, which is the sum register's value used for the solution.
 
 Solution
 ~~~~~~~~
@@ -401,8 +410,11 @@ is
 
 .. code-block:: text
 
-   step_x = clamp((numx * R) >>> (e + 5), -2048, 2047)    in 1/32 grid pitch
-   step_z = clamp((numz * R) >>> (e + 10), -32768, 32767)  in 1/16 Z unit
+   step_x = clamp((numx * R + 2**(e+4)) >>> (e + 5), -2048, 2047)    in 1/32 grid pitch
+   step_z = clamp((numz * R + 2**(e+9)) >>> (e + 10), -32768, 32767)  in 1/16 Z unit
+
+The steps are rounded to nearest, because a step rounded down would leave the
+settled correction half a unit low.
 
 Correction update
 ~~~~~~~~~~~~~~~~~
@@ -426,9 +438,14 @@ Correction timing
 ~~~~~~~~~~~~~~~~~
 
 Window k's sums are complete at edge T(16k+15)+5. The determinant and
-numerators take edges +6 and +7, the quotient +8 to +10, the new correction
-+11, and it is loaded into camera B's pending register for its parity at
-+12.
+numerators take edges +6 and +7, and the quotient +8 and +9. The new
+correction is formed from the step and the history and loaded into camera B's
+pending register for its parity, and into the history, at edge +10.
+
+The estimator reads ``EST_ENABLE`` at the edge at which a window's sums are
+complete. It copies ``MIN_POINTS`` and ``DET_MIN`` at each profile start, so the
+last windows of a profile, which are solved after the next start, use the
+next profile's copies.
 
 Correction hand-over
 ~~~~~~~~~~~~~~~~~~~~
@@ -448,8 +465,8 @@ Latency bound
 The correction from window k must reach B's pending register within 16 cycles
 of the edge at which the later camera's buffer memory sampled the read address
 of the pair used by window k's last point. From that edge (cycle 0 below), the
-pair is in the queue at 2, the step uses it at 3+h, where h counts the cycles
-it waits in the queue or as the current pair, and the load is at 15+h.
+pair is in the queue at 1, the step uses it at 2+h, where h counts the cycles
+it waits in the queue or as the current pair, and the load is at 12+h.
 
 .. list-table::
    :header-rows: 1
@@ -459,39 +476,36 @@ it waits in the queue or as the current pair, and the load is at 15+h.
    * - 0
      - Buffer memory samples the read address
    * - 1
-     - Read data registered beside the memory
-   * - 2
-     - Pair in the queue, X formed
-   * - 3+h
+     - Read data registered beside the memory, the queue's tail
+   * - 2+h
      - Bracket step of the window's last point
+   * - 3+h
+     - Pitch reciprocal
    * - 4+h
-     - Fraction, pitch reciprocal and slope
+     - Fraction and slope
    * - 5+h
      - Interpolated Z, flags, weight
    * - 6+h
-     - Pair registered, residual
+     - Pair registered with residual and slope products
    * - 7+h
-     - Slope products
-   * - 8+h
      - Window sums complete
-   * - 9+h, 10+h
+   * - 8+h, 9+h
      - Determinant and numerators
-   * - 11+h to 13+h
+   * - 10+h, 11+h
      - Quotient
-   * - 14+h
-     - New correction
-   * - 15+h
-     - Pending register loaded
+   * - 12+h
+     - New correction in the pending register and the history
 
-The bound holds for h <= 1. Under the grid pitch rule below, a pair serves at
-most two points, and fetch pacing keeps the next pair at most one cycle ahead
-of its first use, so h is 0 or 1. A backpressure stop would let fetched pairs
-age, so the resampler fetches again after one. An RTL assertion in the
+The bound holds for h <= 4. Under the grid pitch rule below, a pair serves at
+most two points, and with three outstanding fetches a pair waits at most two
+cycles before its first use, so h is at most 4 (the reference model measures
+0 to 4 over the testbench's cases). A backpressure stop would let fetched
+pairs age, so the resampler fetches again after one. An RTL assertion in the
 estimator checks the bound on every window of every test.
 
-B reaches its first point of window k+2 at least 16 emits after window k's last
-point, which is at least 16 cycles after the step at 3+h, so the correction has
-arrived.
+B reaches its first point of window k+2 at least 16 emits after the later
+camera's step of window k's last point, at 2+h, so the correction, loaded at
+12+h, has arrived.
 
 Grid pitch rule
 ~~~~~~~~~~~~~~~
@@ -499,8 +513,8 @@ Grid pitch rule
 Away from the first and last columns of a profile, each camera's column pitch
 in X must lie between 1 and 2 grid pitches. Then every pair serves at most two
 grid points and no pair is skipped. A profile takes 1,024 emitting cycles, one
-cycle for each skipped pair and each stop, and a turnaround of 7 cycles, which
-must fit 1,100 cycles. The calibration must place column 0 within a few
+cycle for each skipped pair and each stop, and a turnaround of 7 to 9 cycles,
+which must fit 1,100 cycles. The calibration must place column 0 within a few
 columns of grid point 0.
 
 Clocks, resets and modes

@@ -7,13 +7,13 @@ GRID_POINTS = 1024
 LAST_PAIR = COLUMNS - 2
 WINDOW_POINTS = 16
 WINDOWS_PER_PROFILE = GRID_POINTS // WINDOW_POINTS
-QUEUE_DEPTH = 4
-FETCH_STAGES = 3
+QUEUE_DEPTH = 3
+FETCH_STAGES = 2
 OUTPUT_DEPTH = 16
 LEAD_LIMIT = 2
 FRACTION_LIMIT = 255
-SUM_STAGES = 2
-SOLUTION_STAGES = 6
+SUM_STAGES = 1
+SOLUTION_STAGES = 4
 Z_MAX = (1 << 20) - 1
 
 FREE, WRITING, COMPLETE, READING = "free", "writing", "complete", "reading"
@@ -398,7 +398,7 @@ def interpolate(point, pair, max_gap, max_slope):
         point.saturation = 1 if raw > FRACTION_LIMIT else 0
     delta_z = pair.z_hi - pair.z_lo
     z = (pair.z_lo << 4) + ((delta_z * fraction) >> 4)
-    slope = 0 if gap <= 0 else clamp((delta_z * inverse) >> (exponent + 1), -2048, 2047)
+    slope = 0 if gap <= 0 else clamp((delta_z * inverse) >> (exponent + 1), -2047, 2047)
     if point.camera == CAMERA_B:
         z = clamp(z + point.correction_z, 0, Z_MAX)
 
@@ -450,8 +450,8 @@ class Estimator:
                 or not est_enable):
             return determinant, None
         exponent, inverse = reciprocal(determinant)
-        step_x = clamp((numerator_x * inverse) >> (exponent + 5), -2048, 2047)
-        step_z = clamp((numerator_z * inverse) >> (exponent + 10), -32768, 32767)
+        step_x = clamp((numerator_x * inverse + (1 << (exponent + 4))) >> (exponent + 5), -2048, 2047)
+        step_z = clamp((numerator_z * inverse + (1 << (exponent + 9))) >> (exponent + 10), -32768, 32767)
         return determinant, (step_x, step_z)
 
     def update(self, parity, step):
@@ -498,7 +498,7 @@ class PfuModel:
         self.inputs = [ProfileInput(camera, z_order) for camera in (CAMERA_A, CAMERA_B)]
         self.buffers = [PointBuffer(), PointBuffer()]
         self.resamplers = [Resampler(CAMERA_A), Resampler(CAMERA_B)]
-        self.point_lines = [DelayLine(3), DelayLine(3)]
+        self.point_lines = [DelayLine(4), DelayLine(4)]
         self.fusion_line = DelayLine(3)
         self.estimator = Estimator()
         self.cycle = 0
@@ -784,7 +784,7 @@ class PfuModel:
             resampler.next_pair += 1
         arriving = resampler.fetches.shift(fetched)
         if arriving is not None:
-            resampler.queue.append(self.read_pair(camera, arriving, n - 2))
+            resampler.queue.append(self.read_pair(camera, arriving, n - FETCH_STAGES + 1))
             assert len(resampler.queue) <= QUEUE_DEPTH, "resampler queue overflow"
         return point
 

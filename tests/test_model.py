@@ -231,9 +231,6 @@ def test_camera_b_stop_detected(monkeypatch):
     print(f"  {len(problems)} windows stopped", flush=True)
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "The fetch pacing (fetch while O - C < 4) keeps up to four pairs ahead, so a pair "
-    "waits 2 to 5 cycles at column pitches of 1.5 to 2 and the latency reaches 17 to 20"))
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
 def test_latency_bound(name):
     print(f"\ncorrection latency ({name})", flush=True)
