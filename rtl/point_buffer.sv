@@ -42,8 +42,8 @@ module point_buffer (
     BANK_READING
   } bank_state_t;
 
-  bank_state_t bank_state [2];
-  logic [7:0]  bank_number [2];
+  bank_state_t [1:0] bank_state;
+  logic [1:0][7:0] bank_number;
   logic        write_bank;
   logic        fill_bank;
   logic        point_bank;
