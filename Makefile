@@ -30,7 +30,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 stage_def = STAGE_ODB=$(RESULTS)/$(1).odb STAGE_DEF=$(RESULTS)/$(1).def $(call layout_script,flow/odb_to_def.tcl)
 FLOW_SETTINGS := flow/config.mk $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route final ci-flow check-floorplan equiv early image clean-flow
+.PHONY: all synth floorplan place cts route final ci-flow check-floorplan equiv early feed-points image clean-flow
 
 all: final
 
@@ -134,6 +134,13 @@ equiv: $(RESULTS)/3_place.v
 # Early sign-off on the placed design
 early: $(RESULTS)/3_place.def
 	signoff run signoff/pfu.toml --early $<
+
+# Supply feed points for the drop analysis of sign-off
+feed-points: $(BUILD)/feed_points.toml
+
+$(BUILD)/feed_points.toml: $(RESULTS)/3_place.def flow/feed_points.py
+	openroad -python -exit flow/feed_points.py $< $@ 2>&1 | grep '^feed points'
+	grep -q '^sources.VSS' $@
 
 # Picture of the placed layout
 image: $(RESULTS)/3_place.def
