@@ -11,7 +11,7 @@ package pfu_pkg;
   localparam int GRID_POINTS = 1024;
   localparam int LAST_PAIR = COLUMNS - 2;
   localparam int WINDOW_POINTS = 16;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
   localparam int OUTPUT_DEPTH = 16;
   localparam int LEAD_LIMIT = 2;
 

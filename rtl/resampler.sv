@@ -51,18 +51,15 @@ module resampler
 );
 
   typedef struct packed {
-    logic [9:0]                  index;
-    logic                        last;
-    logic signed [X_WIDTH-1:0]   x_low;
-    logic signed [X_WIDTH-1:0]   x_high;
-    logic [15:0]                 z_low;
-    logic signed [16:0]          z_delta;
-    logic                        gap_positive;
-    logic [3:0]                  exponent;
-    logic [RECIPROCAL_WIDTH-1:0] inverse;
-    logic                        confident;
-    logic                        occluded;
-    logic [3:0]                  weight;
+    logic [9:0]                 index;
+    logic                       last;
+    logic signed [X_WIDTH-1:0]  x_low;
+    logic signed [X_WIDTH-1:0]  x_high;
+    logic signed [13:0]         gap;
+    logic [15:0]                z_low;
+    logic [15:0]                z_high;
+    logic [3:0]                 confidence_low;
+    logic [3:0]                 confidence_high;
   } pair_t;
 
   typedef enum logic [2:0] {
@@ -104,14 +101,14 @@ module resampler
 
   // Step state
   logic [9:0]  next_pair;
-  logic [2:0]  outstanding;
+  logic [1:0]  outstanding;
   logic        refetch_flag;
   pair_t       current;
   logic        current_valid;
   logic [3:0]  current_age;
-  pair_t       queue [QUEUE_DEPTH];
-  logic [3:0]  queue_age [QUEUE_DEPTH];
-  logic [2:0]  queue_count;
+  pair_t       stored [QUEUE_DEPTH];
+  logic [3:0]  stored_age [QUEUE_DEPTH];
+  logic [1:0]  stored_count;
 
   // Fetch tracking beside the buffer's read registers
   logic        request_valid;
@@ -119,11 +116,11 @@ module resampler
   logic        sample_valid;
   logic [9:0]  sample_index;
   logic [21:0] sample_product;
-  logic        read_valid;
-  logic [9:0]  read_index;
-  logic [18:0] read_base_low;
-  logic [18:0] read_base_high;
-  logic [9:0]  read_gap_base;
+  logic        tail_valid;
+  logic [9:0]  tail_index;
+  logic [18:0] tail_base_low;
+  logic [18:0] tail_base_high;
+  logic [9:0]  tail_gap_base;
 
   // Correction of the current window
   logic [1:0]  pending_loaded;
@@ -132,34 +129,38 @@ module resampler
 
   assign running = !grid_index[10];
 
-  // Form the arriving pair
-  pair_t               arriving;
-  logic signed [11:0]  offset_low;
-  logic signed [11:0]  offset_high;
-  logic signed [13:0]  gap;
-  logic [6:0]          normalized;
+  // Form X of the pair in the buffer's read register, the queue's tail
+  pair_t              tail;
+  logic signed [11:0] offset_low;
+  logic signed [11:0] offset_high;
 
   always_comb begin
     offset_low = signed'(pair_low_word[27:16]);
     offset_high = signed'(pair_high_word[27:16]);
-    gap = signed'({4'd0, read_gap_base}) + 14'(offset_high) - 14'(offset_low);
+    tail.index = tail_index;
+    tail.last = tail_index == 10'(LAST_PAIR);
+    tail.x_low = signed'({2'b00, tail_base_low}) + X_WIDTH'(offset_low);
+    tail.x_high = signed'({2'b00, tail_base_high}) + X_WIDTH'(offset_high);
+    tail.gap = signed'({4'd0, tail_gap_base}) + 14'(offset_high) - 14'(offset_low);
+    tail.z_low = pair_low_word[15:0];
+    tail.z_high = pair_high_word[15:0];
+    tail.confidence_low = pair_low_word[31:28];
+    tail.confidence_high = pair_high_word[31:28];
+  end
 
-    arriving.index = read_index;
-    arriving.last = read_index == 10'(LAST_PAIR);
-    arriving.x_low = signed'({2'b00, read_base_low}) + X_WIDTH'(offset_low);
-    arriving.x_high = signed'({2'b00, read_base_high}) + X_WIDTH'(offset_high);
-    arriving.z_low = pair_low_word[15:0];
-    arriving.z_delta = signed'({1'b0, pair_high_word[15:0]}) - signed'({1'b0, pair_low_word[15:0]});
-    arriving.gap_positive = gap > 14'sd0;
-    arriving.exponent = leading_one(gap[12:0]);
-    normalized = 7'({gap[12:0], 6'd0} >> arriving.exponent);
-    arriving.inverse = reciprocal(normalized[5:0]);
-    arriving.confident = (pair_low_word[31:28] != 4'd0) && (pair_high_word[31:28] != 4'd0);
-    arriving.occluded = gap > signed'({2'b00, max_gap_copy});
-    if (pair_low_word[31:28] < pair_high_word[31:28]) begin
-      arriving.weight = pair_low_word[31:28];
+  // Queue head
+  pair_t      head;
+  logic [3:0] head_age;
+  logic       head_valid;
+
+  always_comb begin
+    head_valid = (stored_count != 2'd0) || tail_valid;
+    if (stored_count != 2'd0) begin
+      head = stored[0];
+      head_age = stored_age[0];
     end else begin
-      arriving.weight = pair_high_word[31:28];
+      head = tail;
+      head_age = 4'd1;
     end
   end
 
@@ -195,9 +196,9 @@ module resampler
     target = signed'({6'd0, grid_index[9:0], 5'd0}) + X_WIDTH'(step_x);
 
     below_current = target < current.x_high;
-    below_head = target < queue[0].x_high;
+    below_head = target < head.x_high;
     offset_current = (X_WIDTH+1)'(target) - (X_WIDTH+1)'(current.x_low);
-    offset_head = (X_WIDTH+1)'(target) - (X_WIDTH+1)'(queue[0].x_low);
+    offset_head = (X_WIDTH+1)'(target) - (X_WIDTH+1)'(head.x_low);
 
     lead_ok = {1'b0, grid_index} < {1'b0, other_index} + 12'd2;
     emit_allowed = lead_ok && credit_ok && correction_ready;
@@ -209,13 +210,13 @@ module resampler
       if (refetch_flag && credit_ok) begin
         action = REFETCH;
       end else if (!current_valid) begin
-        action = (queue_count != 3'd0) ? LOAD : WAIT;
+        action = head_valid ? LOAD : WAIT;
       end else if (below_current || current.last) begin
         action = emit_allowed ? EMIT : STOP;
         backpressure = !credit_ok;
-      end else if (queue_count == 3'd0) begin
+      end else if (!head_valid) begin
         action = WAIT;
-      end else if (below_head || queue[0].last) begin
+      end else if (below_head || head.last) begin
         action = emit_allowed ? ADVANCE : STOP;
         backpressure = !credit_ok;
       end else begin
@@ -232,40 +233,38 @@ module resampler
 
   // Pace the fetches
   always_comb begin
-    fetch_valid = running && (action != REFETCH) && (next_pair != 10'd1023) && ((outstanding != 3'd4) || pop);
+    fetch_valid = running && (action != REFETCH) && (next_pair != 10'd1023) && ((outstanding != 2'd3) || pop);
     fetch_pair = next_pair;
   end
 
-  // Update the step state
-  pair_t      queue_next [QUEUE_DEPTH];
-  logic [3:0] queue_age_next [QUEUE_DEPTH];
-  logic [2:0] kept;
-  logic       push;
+  // Keep the pairs that the step has not taken
+  logic [1:0] kept;
+  logic       keep_tail;
 
   always_comb begin
-    push = read_valid && (action != REFETCH);
-    kept = queue_count - 3'(pop);
-    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      if (pop && (slot < QUEUE_DEPTH - 1)) begin
-        queue_next[slot] = queue[slot+1];
-        queue_age_next[slot] = older(queue_age[slot+1]);
-      end else begin
-        queue_next[slot] = queue[slot];
-        queue_age_next[slot] = older(queue_age[slot]);
-      end
-      if (push && (kept == 3'(slot))) begin
-        queue_next[slot] = arriving;
-        queue_age_next[slot] = 4'd2;
-      end
+    if (stored_count != 2'd0) begin
+      kept = stored_count - 2'(pop);
+    end else begin
+      kept = 2'd0;
     end
+    keep_tail = tail_valid && !(pop && (stored_count == 2'd0));
   end
 
   always_ff @(posedge clk) begin
-    queue <= queue_next;
-    queue_age <= queue_age_next;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (keep_tail && (kept == 2'(slot))) begin
+        stored[slot] <= tail;
+        stored_age[slot] <= older(4'd1);
+      end else if (pop && (stored_count != 2'd0) && (slot < QUEUE_DEPTH - 1)) begin
+        stored[slot] <= stored[slot+1];
+        stored_age[slot] <= older(stored_age[slot+1]);
+      end else begin
+        stored_age[slot] <= older(stored_age[slot]);
+      end
+    end
     if (pop) begin
-      current <= queue[0];
-      current_age <= older(queue_age[0]);
+      current <= head;
+      current_age <= older(head_age);
     end else begin
       current_age <= older(current_age);
     end
@@ -275,34 +274,34 @@ module resampler
     if (rst) begin
       grid_index <= 11'd1024;
       next_pair <= 10'd0;
-      outstanding <= 3'd0;
+      outstanding <= 2'd0;
       refetch_flag <= 1'b0;
       current_valid <= 1'b0;
-      queue_count <= 3'd0;
+      stored_count <= 2'd0;
     end else if (start) begin
       grid_index <= 11'd0;
       next_pair <= 10'd0;
-      outstanding <= 3'd0;
+      outstanding <= 2'd0;
       refetch_flag <= 1'b0;
       current_valid <= 1'b0;
-      queue_count <= 3'd0;
+      stored_count <= 2'd0;
     end else if (action == REFETCH) begin
       next_pair <= current.index;
-      outstanding <= 3'd0;
+      outstanding <= 2'd0;
       refetch_flag <= 1'b0;
       current_valid <= 1'b0;
-      queue_count <= 3'd0;
+      stored_count <= 2'd0;
     end else begin
       grid_index <= grid_index + 11'(emit_now);
       next_pair <= next_pair + 10'(fetch_valid);
-      outstanding <= outstanding + 3'(fetch_valid) - 3'(pop);
+      outstanding <= outstanding + 2'(fetch_valid) - 2'(pop);
       if (action == STOP && backpressure) begin
         refetch_flag <= 1'b1;
       end
       if (pop) begin
         current_valid <= 1'b1;
       end
-      queue_count <= kept + 3'(push);
+      stored_count <= kept + 2'(keep_tail);
     end
   end
 
@@ -311,11 +310,11 @@ module resampler
     if (rst || start || action == REFETCH) begin
       request_valid <= 1'b0;
       sample_valid <= 1'b0;
-      read_valid <= 1'b0;
+      tail_valid <= 1'b0;
     end else begin
       request_valid <= fetch_valid;
       sample_valid <= request_valid;
-      read_valid <= sample_valid;
+      tail_valid <= sample_valid;
     end
   end
 
@@ -324,34 +323,31 @@ module resampler
     request_index <= next_pair;
     sample_index <= request_index;
     sample_product <= request_index * pitch_copy;
-    read_index <= sample_index;
-    read_base_low <= sample_product[21:3];
-    read_base_high <= 19'((sample_product + 22'(pitch_copy)) >> 3);
-    read_gap_base <= 10'((13'(pitch_copy) + 13'(sample_product[2:0])) >> 3);
+    tail_index <= sample_index;
+    tail_base_low <= sample_product[21:3];
+    tail_base_high <= 19'((sample_product + 22'(pitch_copy)) >> 3);
+    tail_gap_base <= 10'((13'(pitch_copy) + 13'(sample_product[2:0])) >> 3);
   end
 
   // Select the emitted point
-  logic                        selected_valid;
-  logic [9:0]                  selected_index;
-  logic [15:0]                 selected_z_low;
-  logic signed [16:0]          selected_z_delta;
-  logic                        selected_gap_positive;
-  logic [3:0]                  selected_exponent;
-  logic [RECIPROCAL_WIDTH-1:0] selected_inverse;
-  logic                        selected_confident;
-  logic                        selected_occluded;
-  logic [3:0]                  selected_weight;
-  logic [12:0]                 selected_offset;
-  logic                selected_before;
-  logic                selected_in_range;
-  logic signed [19:0]  selected_correction;
-  logic [3:0]          selected_age;
+  logic               selected_valid;
+  logic [9:0]         selected_index;
+  logic signed [13:0] selected_gap;
+  logic [15:0]        selected_z_low;
+  logic [15:0]        selected_z_high;
+  logic [3:0]         selected_confidence_low;
+  logic [3:0]         selected_confidence_high;
+  logic [12:0]        selected_offset;
+  logic               selected_before;
+  logic               selected_in_range;
+  logic signed [19:0] selected_correction;
+  logic [3:0]         selected_age;
 
   pair_t                   source;
   logic signed [X_WIDTH:0] offset;
 
   always_comb begin
-    source = (action == ADVANCE) ? queue[0] : current;
+    source = (action == ADVANCE) ? head : current;
     offset = (action == ADVANCE) ? offset_head : offset_current;
   end
 
@@ -365,16 +361,13 @@ module resampler
 
   always_ff @(posedge clk) begin
     selected_index <= grid_index[9:0];
+    selected_gap <= source.gap;
     selected_z_low <= source.z_low;
-    selected_z_delta <= source.z_delta;
-    selected_gap_positive <= source.gap_positive;
-    selected_exponent <= source.exponent;
-    selected_inverse <= source.inverse;
-    selected_confident <= source.confident;
-    selected_occluded <= source.occluded;
-    selected_weight <= source.weight;
+    selected_z_high <= source.z_high;
+    selected_confidence_low <= source.confidence_low;
+    selected_confidence_high <= source.confidence_high;
     if (action == ADVANCE) begin
-      selected_age <= older(queue_age[0]);
+      selected_age <= older(head_age);
       selected_in_range <= !offset_head[X_WIDTH] && below_head;
     end else begin
       selected_age <= older(current_age);
@@ -389,32 +382,86 @@ module resampler
     selected_correction <= step_z;
   end
 
-  // Fraction and slope
-  logic                fraction_valid;
-  logic [9:0]          fraction_index;
-  logic [7:0]          fraction;
-  logic signed [11:0]  fraction_slope;
-  logic signed [21:0]  fraction_base;
-  logic signed [16:0]  fraction_delta;
-  logic                fraction_measured;
-  logic                fraction_occluded;
-  logic [3:0]          fraction_weight;
-  logic [3:0]          fraction_age;
+  // Pitch reciprocal
+  logic                        inverse_valid;
+  logic [9:0]                  inverse_index;
+  logic                        inverse_gap_positive;
+  logic [3:0]                  inverse_exponent;
+  logic [RECIPROCAL_WIDTH-1:0] inverse;
+  logic                        inverse_measured;
+  logic                        inverse_occluded;
+  logic [3:0]                  inverse_weight;
+  logic [15:0]                 inverse_z_low;
+  logic signed [16:0]          inverse_delta;
+  logic [12:0]                 inverse_offset;
+  logic                        inverse_before;
+  logic signed [19:0]          inverse_correction;
+  logic [3:0]                  inverse_age;
 
-  logic [23:0]         ratio_product;
-  logic [23:0]         ratio;
-  logic signed [28:0]  slope_product;
-  logic signed [28:0]  slope;
-  logic signed [21:0]  base;
+  logic       gap_positive;
+  logic [3:0] exponent;
+  logic [6:0] normalized;
 
   always_comb begin
-    ratio_product = selected_offset * selected_inverse;
-    ratio = ratio_product >> (selected_exponent + 4'd2);
-    slope_product = selected_z_delta * signed'({1'b0, selected_inverse});
-    slope = slope_product >>> (selected_exponent + 4'd1);
-    base = signed'({2'b00, selected_z_low, 4'd0});
+    gap_positive = selected_gap > 14'sd0;
+    exponent = leading_one(selected_gap[12:0]);
+    normalized = 7'({selected_gap[12:0], 6'd0} >> exponent);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inverse_valid <= 1'b0;
+    end else begin
+      inverse_valid <= selected_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inverse_index <= selected_index;
+    inverse_gap_positive <= gap_positive;
+    inverse_exponent <= exponent;
+    inverse <= reciprocal(normalized[5:0]);
+    inverse_measured <= selected_in_range && gap_positive && (selected_confidence_low != 4'd0) && (selected_confidence_high != 4'd0);
+    inverse_occluded <= selected_gap > signed'({2'b00, max_gap_copy});
+    if (selected_confidence_low < selected_confidence_high) begin
+      inverse_weight <= selected_confidence_low;
+    end else begin
+      inverse_weight <= selected_confidence_high;
+    end
+    inverse_z_low <= selected_z_low;
+    inverse_delta <= signed'({1'b0, selected_z_high}) - signed'({1'b0, selected_z_low});
+    inverse_offset <= selected_offset;
+    inverse_before <= selected_before;
+    inverse_correction <= selected_correction;
+    inverse_age <= selected_age;
+  end
+
+  // Fraction and slope
+  logic               fraction_valid;
+  logic [9:0]         fraction_index;
+  logic [7:0]         fraction;
+  logic signed [11:0] fraction_slope;
+  logic signed [21:0] fraction_base;
+  logic signed [16:0] fraction_delta;
+  logic               fraction_measured;
+  logic               fraction_occluded;
+  logic [3:0]         fraction_weight;
+  logic [3:0]         fraction_age;
+
+  logic [23:0]        ratio_product;
+  logic [23:0]        ratio;
+  logic signed [28:0] slope_product;
+  logic signed [28:0] slope;
+  logic signed [21:0] base;
+
+  always_comb begin
+    ratio_product = inverse_offset * inverse;
+    ratio = ratio_product >> (inverse_exponent + 4'd2);
+    slope_product = inverse_delta * signed'({1'b0, inverse});
+    slope = slope_product >>> (inverse_exponent + 4'd1);
+    base = signed'({2'b00, inverse_z_low, 4'd0});
     if (IS_B) begin
-      base = base + 22'(selected_correction);
+      base = base + 22'(inverse_correction);
     end
   end
 
@@ -422,47 +469,47 @@ module resampler
     if (rst) begin
       fraction_valid <= 1'b0;
     end else begin
-      fraction_valid <= selected_valid;
+      fraction_valid <= inverse_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    fraction_index <= selected_index;
-    if (selected_before || !selected_gap_positive) begin
+    fraction_index <= inverse_index;
+    if (inverse_before || !inverse_gap_positive) begin
       fraction <= 8'd0;
     end else if (ratio > 24'd255) begin
       fraction <= 8'd255;
     end else begin
       fraction <= ratio[7:0];
     end
-    if (!selected_gap_positive) begin
+    if (!inverse_gap_positive) begin
       fraction_slope <= 12'sd0;
     end else if (slope > 29'sd2047) begin
       fraction_slope <= 12'sd2047;
-    end else if (slope < -29'sd2048) begin
-      fraction_slope <= -12'sd2048;
+    end else if (slope < -29'sd2047) begin
+      fraction_slope <= -12'sd2047;
     end else begin
       fraction_slope <= slope[11:0];
     end
     fraction_base <= base;
-    fraction_delta <= selected_z_delta;
-    fraction_measured <= selected_in_range && selected_gap_positive && selected_confident;
-    fraction_occluded <= selected_occluded;
-    fraction_weight <= selected_weight;
-    fraction_age <= selected_age;
+    fraction_delta <= inverse_delta;
+    fraction_measured <= inverse_measured;
+    fraction_occluded <= inverse_occluded;
+    fraction_weight <= inverse_weight;
+    fraction_age <= inverse_age;
   end
 
   // Interpolated Z, flags and weight
   logic signed [25:0] z_product;
   logic signed [22:0] z_sum;
-  logic [11:0]        slope_magnitude;
+  logic [10:0]        slope_magnitude;
   logic               usable;
 
   always_comb begin
     z_product = fraction_delta * signed'({1'b0, fraction});
     z_sum = 23'(fraction_base) + 23'(z_product >>> 4);
-    slope_magnitude = fraction_slope[11] ? 12'(-fraction_slope) : 12'(fraction_slope);
-    usable = fraction_measured && !fraction_occluded && (slope_magnitude <= {1'b0, max_slope_copy});
+    slope_magnitude = fraction_slope[11] ? 11'(-fraction_slope) : 11'(fraction_slope);
+    usable = fraction_measured && !fraction_occluded && (slope_magnitude <= max_slope_copy);
   end
 
   always_ff @(posedge clk) begin
@@ -488,7 +535,7 @@ module resampler
     point_age <= fraction_age;
   end
 
-  assign busy = running || request_valid || sample_valid || read_valid || selected_valid || fraction_valid || point_valid;
+  assign busy = running || request_valid || sample_valid || tail_valid || selected_valid || inverse_valid || fraction_valid || point_valid;
 
   // Pending and active corrections
   if (IS_B) begin : g_correction
@@ -540,8 +587,8 @@ module resampler
   refetch_has_pair: assert property (@(posedge clk) disable iff (rst)
     action != REFETCH || current_valid);
   queue_bound: assert property (@(posedge clk) disable iff (rst)
-    queue_count <= 3'(QUEUE_DEPTH) && outstanding <= 3'(QUEUE_DEPTH));
+    (3'(stored_count) + 3'(tail_valid)) <= 3'(QUEUE_DEPTH) && outstanding <= 2'(QUEUE_DEPTH));
   pair_in_step: assert property (@(posedge clk) disable iff (rst)
-    !read_valid || (pair_valid && pair_index == read_index));
+    !tail_valid || (pair_valid && pair_index == tail_index));
 
 endmodule
