@@ -88,13 +88,11 @@ module alignment_estimator
   end
 
   // Settings copies
-  logic        enable_copy;
   logic [4:0]  min_points_copy;
   logic [15:0] det_min_copy;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      enable_copy <= est_enable;
       min_points_copy <= min_points;
       det_min_copy <= det_min;
     end
@@ -158,14 +156,29 @@ module alignment_estimator
     end
   end
 
-  // Register the pair and its residual
+  // Register the pair with its residual and slope products
   logic signed [11:0] pair_slope;
   logic signed [11:0] pair_residual;
+  logic               pair_included;
+  logic [21:0]        pair_gg;
+  logic signed [23:0] pair_gr;
   logic [3:0]         pair_age;
   logic signed [20:0] difference;
+  logic signed [11:0] residual;
+  logic signed [11:0] head_slope;
+  logic signed [23:0] slope_square;
 
   always_comb begin
+    head_slope = signed'(head_b.slope);
     difference = signed'({1'b0, head_a.z}) - signed'({1'b0, head_b.z});
+    if (difference > 21'sd2047) begin
+      residual = 12'sd2047;
+    end else if (difference < -21'sd2048) begin
+      residual = -12'sd2048;
+    end else begin
+      residual = difference[11:0];
+    end
+    slope_square = head_slope * head_slope;
   end
 
   always_ff @(posedge clk) begin
@@ -184,14 +197,11 @@ module alignment_estimator
     weight_b <= head_b.weight;
     usable_a <= head_a.usable;
     usable_b <= head_b.usable;
-    pair_slope <= signed'(head_b.slope);
-    if (difference > 21'sd2047) begin
-      pair_residual <= 12'sd2047;
-    end else if (difference < -21'sd2048) begin
-      pair_residual <= -12'sd2048;
-    end else begin
-      pair_residual <= difference[11:0];
-    end
+    pair_slope <= head_slope;
+    pair_residual <= residual;
+    pair_included <= head_a.usable && head_b.usable;
+    pair_gg <= slope_square[21:0];
+    pair_gr <= head_slope * residual;
     if (held_count_a != 2'd0) begin
       pair_age <= head_b.age;
     end else if (held_count_b != 2'd0) begin
@@ -201,103 +211,67 @@ module alignment_estimator
     end
   end
 
-  // Slope products
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
-  logic               product_parity;
-  logic               product_included;
-  logic signed [11:0] product_slope;
-  logic signed [11:0] product_residual;
-  logic [22:0]        product_gg;
-  logic signed [23:0] product_gr;
-  logic signed [23:0] slope_square;
-
-  always_comb begin
-    slope_square = pair_slope * pair_slope;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= pair_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    product_first <= pair_index[3:0] == 4'd0;
-    product_last <= pair_index[3:0] == 4'd15;
-    product_parity <= pair_index[4];
-    product_included <= usable_a && usable_b;
-    product_slope <= pair_slope;
-    product_residual <= pair_residual;
-    product_gg <= slope_square[22:0];
-    product_gr <= pair_slope * pair_residual;
-  end
-
   // Window sums
   logic               window_done;
   logic               window_parity;
+  logic               window_enabled;
   logic [4:0]         sum_n;
   logic signed [15:0] sum_g;
   logic signed [15:0] sum_r;
-  logic [26:0]        sum_gg;
+  logic [25:0]        sum_gg;
   logic signed [27:0] sum_gr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       window_done <= 1'b0;
     end else begin
-      window_done <= product_valid && product_last;
+      window_done <= pair_valid && (pair_index[3:0] == 4'd15);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      window_parity <= product_parity;
-      if (product_first && product_included) begin
+    if (pair_valid) begin
+      window_parity <= pair_index[4];
+      window_enabled <= est_enable;
+      if ((pair_index[3:0] == 4'd0) && pair_included) begin
         sum_n <= 5'd1;
-        sum_g <= 16'(product_slope);
-        sum_r <= 16'(product_residual);
-        sum_gg <= 27'(product_gg);
-        sum_gr <= 28'(product_gr);
-      end else if (product_first) begin
+        sum_g <= 16'(pair_slope);
+        sum_r <= 16'(pair_residual);
+        sum_gg <= 26'(pair_gg);
+        sum_gr <= 28'(pair_gr);
+      end else if (pair_index[3:0] == 4'd0) begin
         sum_n <= 5'd0;
         sum_g <= 16'sd0;
         sum_r <= 16'sd0;
-        sum_gg <= 27'd0;
+        sum_gg <= 26'd0;
         sum_gr <= 28'sd0;
-      end else if (product_included) begin
+      end else if (pair_included) begin
         sum_n <= sum_n + 5'd1;
-        sum_g <= sum_g + 16'(product_slope);
-        sum_r <= sum_r + 16'(product_residual);
-        sum_gg <= sum_gg + 27'(product_gg);
-        sum_gr <= sum_gr + 28'(product_gr);
+        sum_g <= sum_g + 16'(pair_slope);
+        sum_r <= sum_r + 16'(pair_residual);
+        sum_gg <= sum_gg + 26'(pair_gg);
+        sum_gr <= sum_gr + 28'(pair_gr);
       end
     end
   end
 
-  // Solve schedule: one multiply-add serves the four sum products and a second
-  // serves both reciprocal products, so each stage below uses them in turn.
-  logic               terms_valid;
-  logic               solution_valid;
-  logic               scale_valid;
-  logic               quotient_valid;
-  logic               step_valid;
+  // Solve schedule: the sum multiply-add serves three stages in turn, and the
+  // reciprocal multiply-add serves the X and then the Z quotient.
+  logic terms_valid;
+  logic solution_valid;
+  logic quotient_valid;
+  logic step_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       terms_valid <= 1'b0;
       solution_valid <= 1'b0;
-      scale_valid <= 1'b0;
       quotient_valid <= 1'b0;
       step_valid <= 1'b0;
     end else begin
       terms_valid <= window_done;
       solution_valid <= terms_valid;
-      scale_valid <= solution_valid;
-      quotient_valid <= scale_valid;
+      quotient_valid <= solution_valid;
       step_valid <= quotient_valid;
     end
   end
@@ -305,27 +279,23 @@ module alignment_estimator
   // Share the sum multiplier
   logic signed [16:0] sum_factor;
   logic signed [27:0] sum_multiplicand;
-  logic signed [43:0] sum_addend;
-  logic signed [43:0] sum_product;
-  logic signed [15:0] copy_g;
+  logic signed [42:0] sum_addend;
+  logic signed [42:0] sum_product;
   logic signed [16:0] copy_negative_g;
   logic signed [15:0] copy_r;
-  logic [26:0]        copy_gg;
+  logic [25:0]        copy_gg;
   logic signed [27:0] copy_gr;
-  logic signed [43:0] product_gg_r;
+  logic signed [42:0] solution_gg_r;
 
   always_comb begin
-    sum_addend = 44'sd0;
+    sum_addend = 43'sd0;
     if (terms_valid) begin
-      sum_factor = 17'(copy_g);
-      sum_multiplicand = 28'(copy_r);
-    end else if (solution_valid) begin
       sum_factor = 17'(copy_r);
-      sum_multiplicand = signed'({1'b0, copy_gg});
-    end else if (scale_valid) begin
+      sum_multiplicand = signed'({2'b00, copy_gg});
+    end else if (solution_valid) begin
       sum_factor = copy_negative_g;
       sum_multiplicand = copy_gr;
-      sum_addend = product_gg_r;
+      sum_addend = solution_gg_r;
     end else begin
       sum_factor = 17'(sum_g);
       sum_multiplicand = 28'(sum_g);
@@ -333,25 +303,26 @@ module alignment_estimator
     sum_product = sum_addend + sum_factor * sum_multiplicand;
   end
 
-  // Square of the slope sum and the products by n
+  // Square of the slope sum, cross product and the products by n
   logic               terms_parity;
   logic               terms_few;
   logic               terms_enabled;
   logic [15:0]        terms_det_min;
-  logic [30:0]        terms_n_gg;
+  logic [29:0]        terms_n_gg;
   logic signed [31:0] terms_n_gr;
-  logic [30:0]        terms_g_g;
+  logic [29:0]        terms_g_g;
+  logic signed [31:0] terms_g_r;
 
   always_ff @(posedge clk) begin
     if (window_done) begin
       terms_parity <= window_parity;
       terms_few <= sum_n < min_points_copy;
-      terms_enabled <= enable_copy;
+      terms_enabled <= window_enabled;
       terms_det_min <= det_min_copy;
       terms_n_gg <= sum_n * sum_gg;
       terms_n_gr <= signed'({1'b0, sum_n}) * sum_gr;
-      terms_g_g <= sum_product[30:0];
-      copy_g <= sum_g;
+      terms_g_g <= sum_product[29:0];
+      terms_g_r <= sum_g * sum_r;
       copy_negative_g <= -17'(sum_g);
       copy_r <= sum_r;
       copy_gg <= sum_gg;
@@ -359,89 +330,76 @@ module alignment_estimator
     end
   end
 
-  // Determinant
+  // Determinant, its reciprocal and the X numerator
   logic               solution_parity;
-  logic               solution_few;
-  logic               solution_enabled;
-  logic [15:0]        solution_det_min;
-  logic [30:0]        determinant;
-  logic signed [31:0] solution_n_gr;
-  logic signed [31:0] solution_g_r;
-
-  always_ff @(posedge clk) begin
-    if (terms_valid) begin
-      solution_parity <= terms_parity;
-      solution_few <= terms_few;
-      solution_enabled <= terms_enabled;
-      solution_det_min <= terms_det_min;
-      determinant <= terms_n_gg - terms_g_g;
-      solution_n_gr <= terms_n_gr;
-      solution_g_r <= sum_product[31:0];
-    end
-  end
-
-  // Normalize the determinant and form the X numerator
-  logic               scale_parity;
-  logic               scale_rejected;
-  logic [4:0]         scale_exponent;
-  logic [RECIPROCAL_WIDTH-1:0] scale_inverse;
-  logic signed [32:0] numerator_x;
+  logic               solution_rejected;
+  logic [4:0]         solution_exponent;
+  logic [RECIPROCAL_WIDTH-1:0] solution_inverse;
+  logic signed [32:0] solution_numerator_x;
+  logic [29:0]        determinant;
   logic [4:0]         exponent;
   logic [6:0]         normalized;
 
   always_comb begin
-    exponent = leading_one(determinant);
+    determinant = terms_n_gg - terms_g_g;
+    exponent = leading_one({1'b0, determinant});
     normalized = 7'({determinant, 6'd0} >> exponent);
   end
 
   always_ff @(posedge clk) begin
-    if (solution_valid) begin
-      scale_parity <= solution_parity;
-      scale_rejected <= solution_few || !solution_enabled || (determinant < 31'(solution_det_min)) || (determinant == 31'd0);
-      scale_exponent <= exponent;
-      scale_inverse <= reciprocal(normalized[5:0]);
-      numerator_x <= 33'(solution_n_gr) - 33'(solution_g_r);
-      product_gg_r <= sum_product;
+    if (terms_valid) begin
+      solution_parity <= terms_parity;
+      solution_rejected <= terms_few || !terms_enabled || (determinant < 30'(terms_det_min)) || (determinant == 30'd0);
+      solution_exponent <= exponent;
+      solution_inverse <= reciprocal(normalized[5:0]);
+      solution_numerator_x <= 33'(terms_n_gr) - 33'(terms_g_r);
+      solution_gg_r <= sum_product;
     end
   end
 
-  // Share the reciprocal multiplier
-  logic signed [43:0] numerator_z;
-  logic [RECIPROCAL_WIDTH-1:0] quotient_inverse_copy;
-  logic signed [43:0] quotient_factor;
-  logic signed [55:0] quotient_product;
+  // Share the reciprocal multiplier, with the rounding half added in
+  logic signed [42:0] quotient_factor;
+  logic signed [54:0] quotient_round;
+  logic signed [54:0] quotient_product;
+  logic [4:0]         quotient_exponent;
   logic [RECIPROCAL_WIDTH-1:0] quotient_inverse;
+  logic signed [42:0] quotient_numerator_z;
 
   always_comb begin
-    quotient_factor = quotient_valid ? numerator_z : 44'(numerator_x);
-    quotient_inverse = quotient_valid ? quotient_inverse_copy : scale_inverse;
-    quotient_product = quotient_factor * signed'({1'b0, quotient_inverse});
-  end
-
-  // Form the Z numerator and the X quotient
-  logic               quotient_parity;
-  logic               quotient_rejected;
-  logic [4:0]         quotient_exponent;
-  logic signed [44:0] quotient_x;
-
-  always_ff @(posedge clk) begin
-    if (scale_valid) begin
-      quotient_parity <= scale_parity;
-      quotient_rejected <= scale_rejected;
-      quotient_exponent <= scale_exponent;
-      quotient_inverse_copy <= scale_inverse;
-      numerator_z <= sum_product;
-      quotient_x <= quotient_product[44:0];
+    if (quotient_valid) begin
+      quotient_factor = quotient_numerator_z;
+      quotient_round = 55'sd1 <<< (6'(quotient_exponent) + 6'd9);
+      quotient_product = quotient_round + quotient_factor * signed'({1'b0, quotient_inverse});
+    end else begin
+      quotient_factor = 43'(solution_numerator_x);
+      quotient_round = 55'sd1 <<< (6'(solution_exponent) + 6'd4);
+      quotient_product = quotient_round + quotient_factor * signed'({1'b0, solution_inverse});
     end
   end
 
-  // Clamp the X step and form the Z quotient
+  // Z numerator and X quotient
+  logic               quotient_parity;
+  logic               quotient_rejected;
+  logic signed [43:0] quotient_x;
+
+  always_ff @(posedge clk) begin
+    if (solution_valid) begin
+      quotient_parity <= solution_parity;
+      quotient_rejected <= solution_rejected;
+      quotient_exponent <= solution_exponent;
+      quotient_inverse <= solution_inverse;
+      quotient_numerator_z <= sum_product;
+      quotient_x <= quotient_product[43:0];
+    end
+  end
+
+  // X step and Z quotient
   logic               step_parity;
   logic               step_rejected;
   logic [4:0]         step_exponent;
   logic signed [11:0] step_x;
-  logic signed [55:0] quotient_z;
-  logic signed [44:0] shifted_x;
+  logic signed [54:0] quotient_z;
+  logic signed [43:0] shifted_x;
 
   always_comb begin
     shifted_x = quotient_x >>> (6'(quotient_exponent) + 6'd5);
@@ -453,9 +411,9 @@ module alignment_estimator
       step_rejected <= quotient_rejected;
       step_exponent <= quotient_exponent;
       quotient_z <= quotient_product;
-      if (shifted_x > 45'sd2047) begin
+      if (shifted_x > 44'sd2047) begin
         step_x <= 12'sd2047;
-      end else if (shifted_x < -45'sd2048) begin
+      end else if (shifted_x < -44'sd2048) begin
         step_x <= -12'sd2048;
       end else begin
         step_x <= shifted_x[11:0];
@@ -463,51 +421,51 @@ module alignment_estimator
     end
   end
 
-  // Clamp the Z step
-  logic signed [55:0] shifted_z;
+  // Z step
+  logic signed [54:0] shifted_z;
   logic signed [15:0] step_z;
 
   always_comb begin
     shifted_z = quotient_z >>> (6'(step_exponent) + 6'd10);
-    if (shifted_z > 56'sd32767) begin
+    if (shifted_z > 55'sd32767) begin
       step_z = 16'sd32767;
-    end else if (shifted_z < -56'sd32768) begin
+    end else if (shifted_z < -55'sd32768) begin
       step_z = -16'sd32768;
     end else begin
       step_z = shifted_z[15:0];
     end
   end
 
-  // Update the correction history
+  // New correction, loaded into B's pending register and the history together
   logic signed [15:0] history_x [2];
   logic signed [19:0] history_z [2];
   logic signed [16:0] updated_x;
   logic signed [20:0] updated_z;
-  logic signed [15:0] next_x;
-  logic signed [19:0] next_z;
 
   always_comb begin
     updated_x = 17'(history_x[step_parity]) + 17'(step_x);
     updated_z = 21'(history_z[step_parity]) + 21'(step_z);
     if (step_rejected) begin
-      next_x = history_x[!step_parity];
-      next_z = history_z[!step_parity];
+      correction_x = history_x[!step_parity];
+      correction_z = history_z[!step_parity];
     end else begin
       if (updated_x > 17'sd32767) begin
-        next_x = 16'sd32767;
+        correction_x = 16'sh7FFF;
       end else if (updated_x < -17'sd32768) begin
-        next_x = -16'sd32768;
+        correction_x = 16'sh8000;
       end else begin
-        next_x = updated_x[15:0];
+        correction_x = updated_x[15:0];
       end
       if (updated_z > 21'sd524287) begin
-        next_z = 20'sd524287;
+        correction_z = 20'sh7FFFF;
       end else if (updated_z < -21'sd524288) begin
-        next_z = -20'sd524288;
+        correction_z = 20'sh80000;
       end else begin
-        next_z = updated_z[19:0];
+        correction_z = updated_z[19:0];
       end
     end
+    correction_load = step_valid;
+    correction_parity = step_parity;
   end
 
   always_ff @(posedge clk) begin
@@ -516,45 +474,29 @@ module alignment_estimator
       history_x[1] <= 16'sd0;
       history_z[0] <= 20'sd0;
       history_z[1] <= 20'sd0;
-      correction_load <= 1'b0;
-    end else begin
-      if (step_valid) begin
-        history_x[step_parity] <= next_x;
-        history_z[step_parity] <= next_z;
-      end
-      correction_load <= step_valid;
+    end else if (step_valid) begin
+      history_x[step_parity] <= correction_x;
+      history_z[step_parity] <= correction_z;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_valid) begin
-      correction_parity <= step_parity;
-      correction_x <= next_x;
-      correction_z <= next_z;
-    end
-  end
-
-  assign busy = (held_count_a != 2'd0) || (held_count_b != 2'd0) || pair_valid || product_valid || window_done || correction_busy;
-  assign correction_busy = terms_valid || solution_valid || scale_valid || quotient_valid || step_valid || correction_load;
+  assign busy = (held_count_a != 2'd0) || (held_count_b != 2'd0) || pair_valid || window_done || correction_busy;
+  assign correction_busy = terms_valid || solution_valid || quotient_valid || step_valid;
 
   // Count edges from the later camera's memory sample of a window's last pair
   logic [4:0] latency;
 
   always_ff @(posedge clk) begin
     if (pair_valid && pair_index[3:0] == 4'd15) begin
-      latency <= 5'(pair_age) + 5'd4;
+      latency <= 5'(pair_age) + 5'd5;
     end else if (latency != 5'd31) begin
       latency <= latency + 5'd1;
     end
   end
 
-  // Warn when the correction reaches B's pending register more than 16 edges
-  // after that sample. The fetch pacing lets a pair wait in the queue for up to
-  // five cycles, which puts the latency at 17 to 20 edges in ordinary profiles,
-  // so this stays a warning; a late correction itself fails in the resampler.
+  // The correction reaches B's pending register within 16 edges of that sample
   latency_bound: assert property (@(posedge clk) disable iff (rst)
-    !correction_load || latency <= 5'd15)
-    else $warning("correction latency above 16 edges");
+    !correction_load || latency <= 5'd15);
   pairing_order: assert property (@(posedge clk) disable iff (rst)
     !pairing || head_a.index == head_b.index);
   pairing_depth: assert property (@(posedge clk) disable iff (rst)
