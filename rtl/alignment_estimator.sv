@@ -359,7 +359,8 @@ module alignment_estimator
 
   // Share the reciprocal multiplier, with the rounding half added in
   logic signed [42:0] quotient_factor;
-  logic signed [54:0] quotient_round;
+  logic [RECIPROCAL_WIDTH-1:0] quotient_factor_inverse;
+  logic [5:0]         quotient_round_position;
   logic signed [54:0] quotient_product;
   logic [4:0]         quotient_exponent;
   logic [RECIPROCAL_WIDTH-1:0] quotient_inverse;
@@ -368,13 +369,14 @@ module alignment_estimator
   always_comb begin
     if (quotient_valid) begin
       quotient_factor = quotient_numerator_z;
-      quotient_round = 55'sd1 <<< (6'(quotient_exponent) + 6'd9);
-      quotient_product = quotient_round + quotient_factor * signed'({1'b0, quotient_inverse});
+      quotient_factor_inverse = quotient_inverse;
+      quotient_round_position = 6'(quotient_exponent) + 6'd9;
     end else begin
       quotient_factor = 43'(solution_numerator_x);
-      quotient_round = 55'sd1 <<< (6'(solution_exponent) + 6'd4);
-      quotient_product = quotient_round + quotient_factor * signed'({1'b0, solution_inverse});
+      quotient_factor_inverse = solution_inverse;
+      quotient_round_position = 6'(solution_exponent) + 6'd4;
     end
+    quotient_product = (55'sd1 <<< quotient_round_position) + quotient_factor * signed'({1'b0, quotient_factor_inverse});
   end
 
   // Z numerator and X quotient
