@@ -1,12 +1,12 @@
 # Project's own layout checks
 
 CHECKS_OUT ?= build/checks
-RESULTS ?= build/flow/results/ihp-sg13g2/pfu/base
+RESULTS ?= build/flow/results/pfu/base
 FINAL_DEF ?= $(RESULTS)/6_final.def
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 PLACED_DEF ?= $(RESULTS)/3_place.def
-SCAN_REPORT ?= build/flow/logs/ihp-sg13g2/pfu/base/3_3_place_gp.log
+SCAN_REPORT ?= $(subst /results/,/logs/,$(RESULTS))/3_3_place_gp.log
 CHECK_SRAM_MASTERS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 CHECK_OPENROAD ?= openroad
 bench_field = $(shell python3 -c 'import json; v = json.load(open("design.json"))["bench"]["$(1)"]; print(v if isinstance(v, str) else " ".join(v))')
