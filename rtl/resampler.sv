@@ -379,7 +379,6 @@ module resampler
     end else begin
       selected_offset <= offset[12:0];
     end
-    selected_correction <= step_z;
   end
 
   // Pitch reciprocal
@@ -432,7 +431,6 @@ module resampler
     inverse_delta <= signed'({1'b0, selected_z_high}) - signed'({1'b0, selected_z_low});
     inverse_offset <= selected_offset;
     inverse_before <= selected_before;
-    inverse_correction <= selected_correction;
     inverse_age <= selected_age;
   end
 
@@ -452,17 +450,12 @@ module resampler
   logic [23:0]        ratio;
   logic signed [28:0] slope_product;
   logic signed [28:0] slope;
-  logic signed [21:0] base;
 
   always_comb begin
     ratio_product = inverse_offset * inverse;
     ratio = ratio_product >> (inverse_exponent + 4'd2);
     slope_product = inverse_delta * signed'({1'b0, inverse});
     slope = slope_product >>> (inverse_exponent + 4'd1);
-    base = signed'({2'b00, inverse_z_low, 4'd0});
-    if (IS_B) begin
-      base = base + 22'(inverse_correction);
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -491,12 +484,30 @@ module resampler
     end else begin
       fraction_slope <= slope[11:0];
     end
-    fraction_base <= base;
     fraction_delta <= inverse_delta;
     fraction_measured <= inverse_measured;
     fraction_occluded <= inverse_occluded;
     fraction_weight <= inverse_weight;
     fraction_age <= inverse_age;
+  end
+
+  // Carry camera B's Z correction to the interpolated Z
+  if (IS_B) begin : g_corrected_base
+    always_ff @(posedge clk) begin
+      selected_correction <= step_z;
+      inverse_correction <= selected_correction;
+      fraction_base <= signed'({2'b00, inverse_z_low, 4'd0}) + 22'(inverse_correction);
+    end
+  end else begin : g_plain_base
+    logic [15:0] fraction_z_low;
+
+    always_ff @(posedge clk) begin
+      fraction_z_low <= inverse_z_low;
+    end
+
+    assign selected_correction = 20'sd0;
+    assign inverse_correction = 20'sd0;
+    assign fraction_base = signed'({2'b00, fraction_z_low, 4'd0});
   end
 
   // Interpolated Z, flags and weight
