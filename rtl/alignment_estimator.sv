@@ -60,11 +60,19 @@ module alignment_estimator
   typedef struct packed {
     logic [9:0]  index;
     logic [19:0] z;
+    logic [3:0]  weight;
+    logic        usable;
+    logic [3:0]  age;
+  } point_a_t;
+
+  typedef struct packed {
+    logic [9:0]  index;
+    logic [19:0] z;
     logic [11:0] slope;
     logic [3:0]  weight;
     logic        usable;
     logic [3:0]  age;
-  } point_t;
+  } point_b_t;
 
   function automatic logic [4:0] leading_one(input logic [30:0] value);
     leading_one = 5'd0;
@@ -99,14 +107,14 @@ module alignment_estimator
   end
 
   // Hold the earlier camera's points
-  point_t     incoming_a;
-  point_t     incoming_b;
-  point_t     held_a [2];
-  point_t     held_b [2];
+  point_a_t   incoming_a;
+  point_b_t   incoming_b;
+  point_a_t   held_a [2];
+  point_b_t   held_b [2];
   logic [1:0] held_count_a;
   logic [1:0] held_count_b;
-  point_t     head_a;
-  point_t     head_b;
+  point_a_t   head_a;
+  point_b_t   head_b;
   logic       pairing;
   logic       take_held_a;
   logic       take_held_b;
@@ -116,7 +124,7 @@ module alignment_estimator
   logic [1:0] kept_b;
 
   always_comb begin
-    incoming_a = '{index: point_index_a, z: point_z_a, slope: 12'd0, weight: point_weight_a,
+    incoming_a = '{index: point_index_a, z: point_z_a, weight: point_weight_a,
                    usable: point_usable_a, age: point_age_a};
     incoming_b = '{index: point_index_b, z: point_z_b, slope: point_slope_b, weight: point_weight_b,
                    usable: point_usable_b, age: point_age_b};
@@ -160,7 +168,8 @@ module alignment_estimator
   logic signed [11:0] pair_slope;
   logic signed [11:0] pair_residual;
   logic               pair_included;
-  logic [21:0]        pair_gg;
+  logic [20:0]        pair_gg;
+  logic [21:0]        pair_square;
   logic signed [23:0] pair_gr;
   logic [3:0]         pair_age;
   logic signed [20:0] difference;
@@ -200,7 +209,7 @@ module alignment_estimator
     pair_slope <= head_slope;
     pair_residual <= residual;
     pair_included <= head_a.usable && head_b.usable;
-    pair_gg <= slope_square[21:0];
+    pair_gg <= {slope_square[21:2], slope_square[0]};
     pair_gr <= head_slope * residual;
     if (held_count_a != 2'd0) begin
       pair_age <= head_b.age;
@@ -210,6 +219,9 @@ module alignment_estimator
       pair_age <= (head_a.age > head_b.age) ? head_a.age : head_b.age;
     end
   end
+
+  // Restore the square's bit 1, which is clear for every integer and not stored
+  assign pair_square = {pair_gg[20:1], 1'b0, pair_gg[0]};
 
   // Window sums
   logic               window_done;
@@ -237,7 +249,7 @@ module alignment_estimator
         sum_n <= 5'd1;
         sum_g <= 16'(pair_slope);
         sum_r <= 16'(pair_residual);
-        sum_gg <= 26'(pair_gg);
+        sum_gg <= 26'(pair_square);
         sum_gr <= 28'(pair_gr);
       end else if (pair_index[3:0] == 4'd0) begin
         sum_n <= 5'd0;
@@ -249,7 +261,7 @@ module alignment_estimator
         sum_n <= sum_n + 5'd1;
         sum_g <= sum_g + 16'(pair_slope);
         sum_r <= sum_r + 16'(pair_residual);
-        sum_gg <= sum_gg + 26'(pair_gg);
+        sum_gg <= sum_gg + 26'(pair_square);
         sum_gr <= sum_gr + 28'(pair_gr);
       end
     end
