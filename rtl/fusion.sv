@@ -93,20 +93,21 @@ module fusion (
   logic [40:0] scaled;
   logic [19:0] blended;
   logic [19:0] fused_z;
-  logic [7:0]  fused_confidence;
+  logic [4:0]  fused_confidence;
+  logic [28:0] packed_word;
 
   always_comb begin
     scaled = blend_sum * blend_scale;
     blended = (scaled[40:16] > 25'hFFFFF) ? 20'hFFFFF : scaled[35:16];
     if (blend_from_a && blend_from_b) begin
       fused_z = blended;
-      fused_confidence = 8'(blend_total);
+      fused_confidence = blend_total;
     end else if (blend_from_a || blend_from_b) begin
       fused_z = blend_single_z;
-      fused_confidence = 8'(blend_single_weight);
+      fused_confidence = 5'(blend_single_weight);
     end else begin
       fused_z = 20'd0;
-      fused_confidence = 8'd0;
+      fused_confidence = 5'd0;
     end
   end
 
@@ -119,8 +120,11 @@ module fusion (
   end
 
   always_ff @(posedge clk) begin
-    word <= {blend_from_b, blend_from_a, blend_from_a || blend_from_b, blend_first, fused_confidence, fused_z};
+    packed_word <= {blend_from_b, blend_from_a, blend_from_a || blend_from_b, blend_first, fused_confidence, fused_z};
   end
+
+  // Widen the confidence to its 8-bit field
+  assign word = {packed_word[28:25], 3'd0, packed_word[24:0]};
 
   assign busy = blend_valid || word_valid;
 

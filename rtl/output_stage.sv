@@ -24,7 +24,8 @@ module output_stage
 );
 
   // Write side, on the back-end clock
-  logic [31:0] storage [OUTPUT_DEPTH];
+  // The confidence field holds at most 30, so bits 27:25 are not stored.
+  logic [28:0] storage [OUTPUT_DEPTH];
   logic [3:0]  write_pointer;
 
   always_ff @(posedge write_clk) begin
@@ -37,7 +38,7 @@ module output_stage
 
   always_ff @(posedge write_clk) begin
     if (word_valid) begin
-      storage[write_pointer] <= word;
+      storage[write_pointer] <= {word[31:28], word[24:0]};
     end
   end
 
@@ -49,7 +50,7 @@ module output_stage
   logic       sent;
 
   assign out_valid_raw = fill != 5'd0;
-  assign out_data = storage[read_pointer];
+  assign out_data = {storage[read_pointer][28:25], 3'd0, storage[read_pointer][24:0]};
   assign sent = out_valid_raw && out_ready;
   assign credit_ok_a = !in_flight_a[4];
   assign credit_ok_b = !in_flight_b[4];
