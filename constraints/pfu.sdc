@@ -27,14 +27,17 @@ if {$clock_tree_built} {
 set_max_transition 0.15 -clock_path [all_clocks]
 
 # Hold the test pins
-# The flow leaves scan_en and test_mode free, so that repair sees the shift
-# paths beside the functional ones. Sign-off holds them per mode.
+# The flow leaves scan_en free, so that repair sees the shift paths beside
+# the functional ones. Sign-off holds both pins per mode.
 if {$::pfu_test_pins eq "held" && $::pfu_mode eq "shift"} {
     # Shift through the chains with every clock gate open and resets from the ports
     set_case_analysis 1 [get_ports {scan_en test_mode}]
 } elseif {$::pfu_test_pins eq "held"} {
     # Run the functional logic with scan and test bypasses off
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+    # Keep the reset bypass out of the flow, since its port to port paths exist in no mode
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drive and load the ports
@@ -94,6 +97,21 @@ if {$::pfu_mode eq "func"} {
     set scan_output_max 10.0
 }
 
+# Start the reset paths at the pins
+# rst_n and reg_rst_n have no clock of their own in functional use. A zero
+# delay on the clock that each one resets lets the timer trace their paths,
+# which the bounds further down then hold. In shift the tester drives them
+# on its own clocks like every other port.
+if {$::pfu_mode eq "shift"} {
+    set_input_delay {*}$core_clock -max 10.0 [get_ports rst_n]
+    set_input_delay {*}$core_clock -min 0.2 [get_ports rst_n]
+    set_input_delay {*}$register_clock -max 10.0 [get_ports reg_rst_n]
+    set_input_delay {*}$register_clock -min 0.2 [get_ports reg_rst_n]
+} else {
+    set_input_delay 0.0 {*}$core_clock [get_ports rst_n]
+    set_input_delay 0.0 {*}$register_clock [get_ports reg_rst_n]
+}
+
 # Budget the scan ports
 set_input_delay {*}$core_clock -max $scan_input_max $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.2 $core_scan_inputs
@@ -126,17 +144,17 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Bound the asynchronous resets
 # rst_n and reg_rst_n come from outside with no clock. rst_n feeds the core
-# reset synchronizer and, in test_mode, the core reset itself. reg_rst_n clears
-# the register port asynchronously and is released through its synchronizer.
-# One core period bounds their wires.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-# No hold check on an input without a clock
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-
-# rst_n also gates cam_a_ready, cam_b_ready and out_valid combinationally, so
-# that no transfer is taken while the core is in reset. The same bound holds
-# that port to port path.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {cam_a_ready cam_b_ready out_valid}]
+# reset synchronizer, and reg_rst_n clears the register port asynchronously
+# and is released through its synchronizer. One core period bounds their
+# wires. In shift both are tester inputs, timed above.
+if {$::pfu_mode ne "shift"} {
+    # Bound both resets from their pins
+    set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+    # No hold check on an input without a clock
+    set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+    # rst_n also gates cam_a_ready, cam_b_ready and out_valid combinationally, so that no transfer is taken in reset
+    set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {cam_a_ready cam_b_ready out_valid}]
+}
 
 # Derate for on-chip variation
 set_timing_derate -early -cell_delay 0.95

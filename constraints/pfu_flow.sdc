@@ -1,7 +1,7 @@
 # Layout constraints
 
-# Time the functional clocks with scan_en and test_mode free, so that repair
-# also fixes hold on the scan shift paths.
+# Time the functional clocks with scan_en free, so that repair also fixes
+# hold on the scan shift paths.
 set ::pfu_mode func
 set ::pfu_test_pins free
 source [file join [file dirname [info script]] pfu.sdc]
