@@ -30,14 +30,14 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 stage_def = STAGE_ODB=$(RESULTS)/$(1).odb STAGE_DEF=$(RESULTS)/$(1).def $(call layout_script,flow/odb_to_def.tcl)
 FLOW_SETTINGS := flow/config.mk $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route final ci-flow check-floorplan equiv early feed-points image clean-flow
+.PHONY: all synth floorplan place cts route final ci-flow check-floorplan equiv early report-place feed-points image clean-flow
 
 all: final
 
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(wildcard $(DESIGN_JSON)) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+$(NETLIST): $(wildcard $(DESIGN_JSON)) $(RTL_FILES) constraints/pfu.sdc constraints/pfu_func.sdc tools/synth.tcl
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) names no RTL files"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	RTL_FILES="$(abspath $(RTL_FILES))" RTL_INCLUDE="$(abspath $(RTL_INCLUDE))" \
@@ -134,6 +134,16 @@ equiv: $(RESULTS)/3_place.v
 # Early sign-off on the placed design
 early: $(RESULTS)/3_place.def
 	signoff run signoff/pfu.toml --early $<
+
+# Slack, channel density and global route overflow after placement
+report-place: $(BUILD)/reports/place_summary.txt
+
+$(BUILD)/reports/place_summary.txt: $(RESULTS)/3_place.odb flow/report_place.tcl
+	mkdir -p $(dir $@)
+	STAGE_ODB=$< PFU_SDC=$(abspath constraints/pfu_flow.sdc) PFU_ROOT=$(CURDIR) REPORT_DIR=$(dir $@) \
+	    $(call layout_script,flow/report_place.tcl) > $@ 2>&1
+	grep '^REPORT done' $@ > /dev/null
+	grep -E '^(REPORT|worst|tns|\[INFO GRT-90)' $@
 
 # Supply feed points for the drop analysis of sign-off
 feed-points: $(BUILD)/feed_points.toml

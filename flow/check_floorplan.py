@@ -236,7 +236,8 @@ def main():
                 loads = scan_loads(inst.findITerm("Q").getNet())
                 continue
             break
-        if port_loads != [f"scan_out[{chain}]"]:
+        scan_ports = [name for name in port_loads if name.startswith("scan_out")]
+        if scan_ports != [f"scan_out[{chain}]"]:
             miss(f"chain {chain} does not end on scan_out[{chain}] after {length} flip-flops")
         wanted = {"reg_clk"} if chain == REGISTER_CHAIN else {"clk"}
         if clocks != wanted:

@@ -24,7 +24,7 @@ read_sdc $::env(PFU_SDC)
 puts "CHECK: constraints read"
 
 # Find unconstrained endpoints, loops and unclocked registers
-if {[check_setup -verbose]} {
+if {![check_setup -verbose]} {
     check_fail "check_setup found unconstrained or unclocked logic"
 }
 puts "CHECK: check_setup done"

@@ -27,7 +27,7 @@ export CORNERS = slow fast
 # Cells
 # Only sg13g2_sdfrbpq_1 serves as a flip-flop once scan is in, and decap
 # cells break Metal1 spacing beside other cells, so fill with fill cells alone.
-export DONT_USE_CELLS += sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+export DONT_USE_CELLS += sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Floorplan

@@ -3,23 +3,34 @@
 # Swap every flip-flop for the scan twin, keeping its name
 # This runs before the power grid, since the scan insertion of the tools
 # crashes on this kit once the grid is built. Synthesis maps every register
-# to sg13g2_dfrbpq_1, and sg13g2_sdfrbpq_1 adds SCD and SCE to its pins.
+# to sg13g2_dfrbpq_1, which repair may have sized up, and sg13g2_sdfrbpq_1
+# adds SCD and SCE to the same pins.
 set block [ord::get_db_block]
-set plain_master [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+set plain_masters [list [[ord::get_db] findMaster sg13g2_dfrbpq_1] [[ord::get_db] findMaster sg13g2_dfrbpq_2]]
 set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set test_mode [[$block findBTerm test_mode] getNet]
-set swapped 0
+
+# List the flip-flops by name first
+# Destroyed instances hand their ids to new ones, so the swap looks each
+# flip-flop up afresh instead of walking one list of handles.
+set plain {}
 set others {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {$master ne $plain_master} {
-        if {[regexp {^sg13g2_(s?df|dl)} [$master getName]]} {
-            lappend others [$inst getName]
-        }
-        continue
+    if {$master in $plain_masters} {
+        lappend plain [$inst getName]
+    } elseif {$master ne $scan_master && [regexp {^sg13g2_(s?df|dl)} [$master getName]]} {
+        lappend others [$inst getName]
     }
-    set name [$inst getName]
+}
+if {[llength $others]} {
+    utl::error FLW 101 "[llength $others] registers have no scan twin, such as [lindex $others 0]"
+}
+
+set swapped 0
+foreach name $plain {
+    set inst [$block findInst $name]
     set pins {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -39,37 +50,53 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     incr swapped
 }
-if {[llength $others]} {
-    utl::error FLW 101 "[llength $others] registers have no scan twin, such as [lindex $others 0]"
-}
 puts "scan: swapped $swapped flip-flops for sg13g2_sdfrbpq_1"
 
 # Open the inferred clock gates in test mode
 # Synthesis ties the test enable of the gates that it infers low. In test
 # mode every gate must pass the clock, so they join the RTL's own gates on
 # test_mode.
-set opened 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
+proc scan_source {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [lindex [$net getBTerms] 0]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
     }
+    return ""
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates [$inst getName]
+    }
+}
+set opened 0
+foreach name $gates {
+    set inst [$block findInst $name]
     set enable [$inst findITerm SCE]
     set net [$enable getNet]
-    if {$net eq $test_mode} {
+    set source [scan_source $net]
+    if {$source ne "" && [$source getName] eq "test_mode"} {
         continue
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_tielo"} {
+    if {$source eq "" || [[$source getMaster] getName] ne "sg13g2_tielo"} {
         utl::error FLW 102 "clock gate [$inst getName] has its test enable on [$net getName]"
     }
+    $enable disconnect
     $enable connect $test_mode
     if {[llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy $driver
+        odb::dbInst_destroy $source
         odb::dbNet_destroy $net
     }
     incr opened
