@@ -8,19 +8,12 @@ package pfu_pkg;
 
   // Profile geometry
   localparam int COLUMNS = 1024;
-  localparam int GRID_POINTS = 1024;
   localparam int LAST_PAIR = COLUMNS - 2;
-  localparam int WINDOW_POINTS = 16;
   localparam int QUEUE_DEPTH = 3;
   localparam int OUTPUT_DEPTH = 16;
-  localparam int LEAD_LIMIT = 2;
 
   // Data widths
   localparam int X_WIDTH = 21;
-  localparam int Z_WIDTH = 20;
-  localparam int SLOPE_WIDTH = 12;
-  localparam int CORRECTION_X_WIDTH = 16;
-  localparam int CORRECTION_Z_WIDTH = 20;
   localparam int RECIPROCAL_WIDTH = 11;
 
   // Reciprocal of a normalized mantissa, floor(65536 / (64 + m))

@@ -340,7 +340,6 @@ module resampler
   logic [12:0]        selected_offset;
   logic               selected_before;
   logic               selected_in_range;
-  logic signed [19:0] selected_correction;
   logic [3:0]         selected_age;
 
   pair_t                   source;
@@ -394,7 +393,6 @@ module resampler
   logic signed [16:0]          inverse_delta;
   logic [12:0]                 inverse_offset;
   logic                        inverse_before;
-  logic signed [19:0]          inverse_correction;
   logic [3:0]                  inverse_age;
 
   logic       gap_positive;
@@ -493,6 +491,9 @@ module resampler
 
   // Carry camera B's Z correction to the interpolated Z
   if (IS_B) begin : g_corrected_base
+    logic signed [19:0] selected_correction;
+    logic signed [19:0] inverse_correction;
+
     always_ff @(posedge clk) begin
       selected_correction <= step_z;
       inverse_correction <= selected_correction;
@@ -505,8 +506,6 @@ module resampler
       fraction_z_low <= inverse_z_low;
     end
 
-    assign selected_correction = 20'sd0;
-    assign inverse_correction = 20'sd0;
     assign fraction_base = signed'({2'b00, fraction_z_low, 4'd0});
   end
 
