@@ -3,7 +3,7 @@
 package pfu_pkg;
 
   // Calibration depth
-  parameter int Z_ORDER = 2;
+  parameter int Z_ORDER = 1;
   localparam int W = 3 + 2 * ((Z_ORDER > 2) ? Z_ORDER : 2);
 
   // Profile geometry

@@ -16,7 +16,7 @@ import pfu_model as pfu  # noqa: E402
 
 CASES_DIR = os.path.join(HERE, "cases")
 COLUMNS = pfu.COLUMNS
-Z_ORDER = 2
+Z_ORDER = 1
 KEEP_POINTS = False
 CYCLE_LIMIT = 12000
 
