@@ -83,7 +83,6 @@ module register_bank (
   logic        access_waiting;
   logic        access_finished;
   logic        complete;
-  logic        release_acknowledge;
   logic [63:0] access_rdata;
   logic [31:0] register_value;
 
@@ -95,6 +94,10 @@ module register_bank (
   logic [7:0]  drop_count_a;
   logic [7:0]  drop_count_b;
   logic [10:0] coeff_index;
+  logic        repeat_pending;
+  logic        taken_repeat;
+  logic [9:0]  repeat_column;
+  logic [1:0]  settle;
   logic [31:0] staged_low;
   logic [31:0] kept_high;
 
@@ -114,6 +117,8 @@ module register_bank (
 
   always_ff @(posedge clk) begin
     if (take) begin
+      taken_repeat <= repeat_pending && (held_write == taken_write)
+                   && (held_address[15:2] == taken_address) && (held_wdata == taken_wdata);
       taken_write <= held_write;
       taken_address <= held_address[15:2];
       taken_wdata <= held_wdata;
@@ -130,11 +135,10 @@ module register_bank (
   assign access_waiting = access_request_a || access_request_b;
   assign access_finished = (access_request_a && access_done_a) || (access_request_b && access_done_b);
   assign complete = busy && (memory_access ? access_finished : 1'b1);
-  assign release_acknowledge = acknowledge_level && !request_seen;
   assign access_rdata = coeff_index[10] ? access_rdata_b : access_rdata_a;
 
   assign access_write = taken_write;
-  assign access_column = coeff_index[9:0];
+  assign access_column = taken_repeat ? repeat_column : coeff_index[9:0];
   assign access_wdata = {taken_wdata, staged_low};
 
   // Step the handshake and the memory request
@@ -152,7 +156,7 @@ module register_bank (
       end
       if (complete) begin
         acknowledge_level <= 1'b1;
-      end else if (release_acknowledge) begin
+      end else if (!request_seen) begin
         acknowledge_level <= 1'b0;
       end
       if (busy && memory_access && !access_waiting) begin
@@ -258,16 +262,28 @@ module register_bank (
   end
 
   // Index, stage and keep the coefficient halves
-  // None of these has a reset. A COEFF_HIGH access moves the column on only
-  // as the acknowledge falls, when the port has seen the access finish. A
-  // core reset before then makes the core perform the access again, and the
-  // repeat must reach the same column.
+  // None of these has a reset. A COEFF_HIGH access moves the column on as it
+  // finishes and notes the column it used until the port drops its request.
+  // A core reset before then makes the core take the same request again, and
+  // that repeat goes to the noted column without moving the index twice.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (complete && taken_write && (taken_address == COEFF_INDEX_ADDRESS[15:2])) begin
       coeff_index <= taken_wdata[10:0];
     end
-    if (release_acknowledge && select_coeff_high) begin
+    if (complete && select_coeff_high && !taken_repeat) begin
       coeff_index[9:0] <= coeff_index[9:0] + 10'd1;
+      repeat_column <= coeff_index[9:0];
+      repeat_pending <= 1'b1;
+    end else if (settle[1] && !request_seen) begin
+      repeat_pending <= 1'b0;
     end
   end
 

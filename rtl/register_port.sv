@@ -35,9 +35,11 @@ module register_port (
   );
 
   // Raise a request only when both levels are low
-  // The fields are not loaded during reset, so that a core that is taking
-  // them as the reset arrives still sees them stable.
-  assign take = reg_req && !request_level && !acknowledge_seen && !reg_rst;
+  // The host still holds a finished request in its reg_ack cycle, so no
+  // request is taken then. After a core reset the acknowledge can fall in that
+  // very cycle. The fields are not loaded during reset, so that a core that is
+  // taking them as the reset arrives still sees them stable.
+  assign take = reg_req && !request_level && !acknowledge_seen && !reg_ack && !reg_rst;
   assign finish = request_level && acknowledge_seen;
 
   always_ff @(posedge reg_clk or posedge reg_rst) begin
@@ -62,8 +64,16 @@ module register_port (
   assign held_address[1:0] = 2'b00;
 
   // Complete the transfer for one cycle
+  // reg_ack falls at once with the port's reset, like the request level.
+  always_ff @(posedge reg_clk or posedge reg_rst) begin
+    if (reg_rst) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= finish;
+    end
+  end
+
   always_ff @(posedge reg_clk) begin
-    reg_ack <= finish;
     if (finish) begin
       reg_rdata <= read_data;
     end
