@@ -112,7 +112,7 @@ module register_bank (
     .q(request_seen)
   );
 
-  // Take a request
+  // Take a request and note whether it repeats the last one
   assign take = request_seen && !acknowledge_level && !busy;
 
   always_ff @(posedge clk) begin
@@ -261,11 +261,7 @@ module register_bank (
     end
   end
 
-  // Index, stage and keep the coefficient halves
-  // None of these has a reset. A COEFF_HIGH access moves the column on as it
-  // finishes and notes the column it used until the port drops its request.
-  // A core reset before then makes the core take the same request again, and
-  // that repeat goes to the noted column without moving the index twice.
+  // Trust the synchronized request two edges after a reset
   always_ff @(posedge clk) begin
     if (rst) begin
       settle <= 2'b00;
@@ -274,6 +270,12 @@ module register_bank (
     end
   end
 
+  // Index, stage and keep the coefficient halves
+  // None of these has a reset. A COEFF_HIGH access moves the column on as it
+  // finishes and keeps the column it used until the port drops its request.
+  // A core reset before then can leave the request up, so that the core takes
+  // the same request again. That repeat reuses the kept column, and the index
+  // moves only once.
   always_ff @(posedge clk) begin
     if (complete && taken_write && (taken_address == COEFF_INDEX_ADDRESS[15:2])) begin
       coeff_index <= taken_wdata[10:0];
