@@ -177,7 +177,7 @@ and holds all four until ``reg_ack`` is high for one ``reg_clk`` cycle, which
 completes the transfer. On a read, ``reg_rdata`` is valid in that cycle. The
 host lowers ``reg_req`` for at least one cycle between transfers. A transfer
 takes about 4 ``reg_clk`` cycles and 4 ``clk`` cycles, and a calibration
-memory read up to 3 ``clk`` cycles more. Addresses are byte addresses of 32-bit
+memory read 3 ``clk`` cycles more, or 4 when the stream holds that memory. Addresses are byte addresses of 32-bit
 registers; bits 1:0 are ignored. An address not listed reads 0 and ignores
 writes, and is acknowledged as usual.
 
@@ -356,7 +356,7 @@ asynchronously and released after two ``reg_clk`` edges. Its minimum length is
        settings (to their reset values), counts
      - Calibration memory, ``COEFF_INDEX``, staged halves
    * - ``reg_rst_n``
-     - Register port request level and its synchronizer
+     - Register port request level, ``reg_ack`` and the acknowledge synchronizer
      - Everything in the core
 
 An access meets a reset in one of these ways. The core copies the request
@@ -378,15 +378,19 @@ access, and raises its acknowledge level.
        setting lands after the reset value); the host gets ``reg_ack``
      - The access is performed; the host gets no ``reg_ack``
    * - Acknowledge level raised, not yet seen by the port
-     - Performed again after the reset ends; the host gets ``reg_ack``
+     - Performed again after the reset ends; the host gets ``reg_ack``. If the
+       port's synchronizer has already taken the level, the host gets
+       ``reg_ack`` for the first access, and a setting written by it returns
+       to its reset value
      - Performed; the host gets no ``reg_ack``
    * - ``reg_ack`` given
      - The transfer has completed
      - The transfer has completed
 
 A host that sees no ``reg_ack`` after a ``reg_rst_n`` repeats the access. A
-write repeated this way writes the same value again, and a ``COEFF_HIGH``
-access moves ``COEFF_INDEX`` on twice, so rewrite ``COEFF_INDEX`` first. After
+write repeated this way writes the same value again. ``COEFF_INDEX`` moves on
+when an access to ``COEFF_HIGH`` finishes, and an access that the core repeats
+after its own reset uses the same column, so it moves on once. After
 either reset, the register port accepts a request in the first ``reg_clk``
 cycle after ``reg_rst_n`` is high again, and the core performs it after its own
 reset ends.
