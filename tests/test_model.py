@@ -291,3 +291,53 @@ def test_cases_up_to_date(tmp_path):
                                       shallow=False)
     assert mismatch == ["expect.hex"], "changed expect.hex not detected"
     print("  changed expect.hex detected", flush=True)
+
+
+# Height steps
+
+
+def height_step_run():
+    """Two profiles whose columns fall back by 20 pitches at four box edges."""
+    boxes = [(150, 250), (350, 450), (550, 650), (750, 850)]
+    words = []
+    for column in range(pfu.COLUMNS):
+        inside = any(start <= column < end for start, end in boxes)
+        x0 = -960 if inside else 0
+        words.append(pfu.pack_coefficients((x0, 0, 0), (2000 + 8 * column % 400, 400, 0, 0)))
+    model = pfu.PfuModel(pfu.Settings(), words, words, z_order=gen_cases.Z_ORDER)
+
+    # Send two profiles on both cameras and let them drain
+    stream = []
+    for profile in range(2):
+        for column in range(pfu.COLUMNS):
+            word = 32768 | 1500 << 16 | 32 << 28 | 1 << 37
+            if column == 0:
+                word |= 1 << 36
+            stream.append(word)
+    sent = [0, 0]
+    for _ in range(6000):
+        words_now = [stream[sent[camera]] if sent[camera] < len(stream) else 0
+                     for camera in (0, 1)]
+        valid = [int(sent[camera] < len(stream)) for camera in (0, 1)]
+        ready_a, ready_b, _, _ = model.clock(1, 1, valid[0], words_now[0], valid[1], words_now[1])
+        for camera, ready in enumerate((ready_a, ready_b)):
+            if ready and valid[camera]:
+                sent[camera] += 1
+    return model
+
+
+@pytest.mark.xfail(strict=True, reason=(
+    "Open: a fall of X by many column pitches costs one skipped pair each, and a rise "
+    "lets one pair serve many points, so four box edges exceed 1,100 cycles and the "
+    "correction's 16-cycle bound; the grid pitch rule excludes such data for now"))
+def test_height_steps():
+    print("\nheight steps of 20 column pitches", flush=True)
+    model = height_step_run()
+    firsts = model.first_words
+    assert len(firsts) >= 2, "fewer than two profiles came out"
+    period = firsts[1] - firsts[0]
+    latencies = [record.latency for record in model.windows.values() if record.load_edge >= 0]
+    print(f"  profile period {period} cycles, correction latency up to {max(latencies)}",
+          flush=True)
+    assert period <= PROFILE_CYCLE_LIMIT
+    assert max(latencies) <= LATENCY_BOUND
