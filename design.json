@@ -32,8 +32,20 @@
     "files": ["tb/pfu_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=slow_line",
+      "+test=degenerate",
+      "+test=framing",
+      "+test=reset",
+      "+test=skew",
+      "+test=recal",
+      "+test=regport",
+      "+test=calreset",
+      "+test=regmap"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pfu_model.py",

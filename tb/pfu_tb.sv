@@ -1,0 +1,1279 @@
+// Profile fusion unit testbench
+
+`timescale 1ns / 1ps
+
+module pfu_tb;
+
+  // Register map
+  localparam logic [15:0] ID_ADDR = 16'h0000;
+  localparam logic [15:0] CONTROL_ADDR = 16'h0004;
+  localparam logic [15:0] STATUS_ADDR = 16'h0008;
+  localparam logic [15:0] PROFILE_COUNT_ADDR = 16'h000C;
+  localparam logic [15:0] ERROR_COUNT_ADDR = 16'h0010;
+  localparam logic [15:0] PAIR_DROP_COUNT_ADDR = 16'h0014;
+  localparam logic [15:0] PITCH_A_ADDR = 16'h0020;
+  localparam logic [15:0] PITCH_B_ADDR = 16'h0024;
+  localparam logic [15:0] MAX_GAP_ADDR = 16'h0028;
+  localparam logic [15:0] MAX_SLOPE_ADDR = 16'h002C;
+  localparam logic [15:0] MIN_POINTS_ADDR = 16'h0030;
+  localparam logic [15:0] DET_MIN_ADDR = 16'h0034;
+  localparam logic [15:0] STEP_BOUND_ADDR = 16'h0038;
+  localparam logic [15:0] CORRECTION_X_ADDR = 16'h0040;
+  localparam logic [15:0] CORRECTION_Z_ADDR = 16'h0044;
+  localparam logic [15:0] COEFF_INDEX_ADDR = 16'h0080;
+  localparam logic [15:0] COEFF_LOW_ADDR = 16'h0084;
+  localparam logic [15:0] COEFF_HIGH_ADDR = 16'h0088;
+
+  localparam logic [31:0] ID_VALUE = 32'h5046_0001;
+
+  // Settings that rst_n returns to their reset values
+  localparam int SETTINGS = 7;
+  localparam logic [15:0] SETTING_ADDR [SETTINGS] = '{16'h0004, 16'h0020, 16'h0024, 16'h0028, 16'h002C, 16'h0030, 16'h0034};
+  localparam logic [31:0] SETTING_MASK [SETTINGS] = '{32'h1, 32'hFFF, 32'hFFF, 32'hFFF, 32'h7FF, 32'h1F, 32'hFFFF};
+  localparam logic [31:0] SETTING_RESET [SETTINGS] = '{32'h1, 32'h180, 32'h180, 32'h100, 32'h7FF, 32'h8, 32'h400};
+
+  // Reset lengths at the interface minimum
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int PORT_RESET_CYCLES = 3;
+
+  // Values used by the reset sweeps
+  localparam logic [31:0] PITCH_OLD = 32'h2A5;
+  localparam logic [31:0] PITCH_NEW = 32'h35A;
+  localparam logic [31:0] GAP_HELD = 32'h0C3;
+
+  // Clocks
+  real clk_period_ns = 8.51;
+  real reg_period_ns = 50.0;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // Drive every input a little after a clock edge, never at it, so that no process race decides
+  // which edge samples it
+  localparam real DRIVE_NS = 1.0;
+
+  // Start reg_clk off the clk grid so that the two never share an edge
+  initial begin
+    #3.3;
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // Ports
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  logic cam_a_valid = 1'b0;
+  logic [39:0] cam_a_data = '0;
+  logic cam_a_ready;
+  logic cam_b_valid = 1'b0;
+  logic [39:0] cam_b_data = '0;
+  logic cam_b_ready;
+  logic out_valid;
+  logic [31:0] out_data;
+  logic out_ready = 1'b1;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  pfu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cam_a_valid(cam_a_valid),
+    .cam_a_data(cam_a_data),
+    .cam_a_ready(cam_a_ready),
+    .cam_b_valid(cam_b_valid),
+    .cam_b_data(cam_b_data),
+    .cam_b_ready(cam_b_ready),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .out_ready(out_ready),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Assert both resets before the first clock edge, so that the core never runs from its
+  // power-up state, and still give the asynchronous paths a falling edge
+  initial begin
+    #(DRIVE_NS);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
+
+  // Verdict
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %s", message);
+    else if (errors == 21)
+      $display("ERROR further errors are counted but not shown");
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic abort_run(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // Watchdog, in simulated time; every wait below has its own bound as well
+  real watchdog_ns = 30.0e6;
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    abort_run($sformatf("watchdog: no verdict after %0.0f ns", watchdog_ns));
+  end
+
+  // Count core cycles
+  longint clk_cycles = 0;
+
+  always @(posedge clk)
+    clk_cycles <= clk_cycles + 1;
+
+  // Check the ports that must be quiet in reset
+  bit port_checks = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst_n && (cam_a_ready || cam_b_ready || out_valid))
+      fail($sformatf("at %0.1f ns rst_n is low but cam_a_ready %b cam_b_ready %b out_valid %b",
+                     $realtime, cam_a_ready, cam_b_ready, out_valid));
+  end
+
+  // Register host
+  bit host_waiting = 1'b0;
+  real ack_ns = 0.0;
+  int reg_timeout_cycles = 64;
+
+  always @(negedge reg_clk) begin
+    if (port_checks && reg_ack && !reg_rst_n)
+      fail($sformatf("at %0.1f ns reg_ack is high while reg_rst_n is low", $realtime));
+    else if (port_checks && reg_ack && !host_waiting)
+      fail($sformatf("at %0.1f ns reg_ack is high with no transfer waiting for it", $realtime));
+  end
+
+  // Raise a request and hold it until reg_ack; the host sits in the reg_rst_n domain,
+  // so it drops the request and gives up when that reset is asserted.
+  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit acked, input bit raise_now);
+    int cycles;
+    if (!raise_now) begin
+      @(posedge reg_clk);
+      #(DRIVE_NS);
+    end
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    host_waiting = 1'b1;
+    acked = 1'b0;
+    rdata = '0;
+    cycles = 0;
+    while (!acked) begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) begin
+        reg_req = 1'b0;
+        host_waiting = 1'b0;
+        return;
+      end
+      if (reg_ack) begin
+        acked = 1'b1;
+        rdata = reg_rdata;
+        ack_ns = $realtime;
+      end else if (++cycles > reg_timeout_cycles) begin
+        abort_run($sformatf("no reg_ack %0d reg_clk cycles after a %s of 0x%04h", cycles, write ? "write" : "read", addr));
+      end
+    end
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_req = 1'b0;
+    host_waiting = 1'b0;
+  endtask
+
+  task automatic reg_write_word(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit acked;
+    reg_access(1'b1, addr, data, unused, acked, 1'b0);
+    if (!acked)
+      abort_run($sformatf("write of 0x%04h was dropped", addr));
+  endtask
+
+  task automatic reg_read_word(input logic [15:0] addr, output logic [31:0] data);
+    bit acked;
+    reg_access(1'b0, addr, '0, data, acked, 1'b0);
+    if (!acked)
+      abort_run($sformatf("read of 0x%04h was dropped", addr));
+  endtask
+
+  task automatic expect_register(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] expected,
+                                 input string where);
+    logic [31:0] value;
+    reg_read_word(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     where, addr, value, expected, mask));
+  endtask
+
+  // Resets
+  task automatic reset_both();
+    @(posedge clk);
+    #(DRIVE_NS);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (2 * CORE_RESET_CYCLES) @(posedge clk);
+    repeat (PORT_RESET_CYCLES + 1) @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_rst_n = 1'b1;
+    @(posedge clk);
+    #(DRIVE_NS);
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    port_checks = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset();
+    @(posedge clk);
+    #(DRIVE_NS);
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #(DRIVE_NS);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic pulse_port_reset();
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_rst_n = 1'b0;
+    repeat (PORT_RESET_CYCLES) @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Case files
+  string case_dir;
+  string meta [string];
+  logic [15:0] setup_addr [$];
+  logic [31:0] setup_data [$];
+  logic [63:0] coeff_a [1024];
+  logic [63:0] coeff_b [1024];
+  logic [63:0] coeff_b_new [1024];
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic string trimmed(string text);
+    int last;
+    last = text.len() - 1;
+    while (last >= 0 && (text[last] == "\n" || text[last] == "\r" || text[last] == " "))
+      last--;
+    return text.substr(0, last);
+  endfunction
+
+  function automatic longint meta_number(string key, longint fallback);
+    if (!meta.exists(key))
+      return fallback;
+    return longint'(meta[key].atoi());
+  endfunction
+
+  task automatic load_case(string name);
+    int fd;
+    string line;
+    string key;
+    logic [15:0] addr;
+    logic [31:0] data;
+
+    case_dir = {"tests/cases/", name};
+    if (!file_exists({case_dir, "/stim.hex"}) || !file_exists({case_dir, "/expect.hex"}))
+      abort_run($sformatf("case %s has no stim.hex or expect.hex", case_dir));
+    if (!file_exists({case_dir, "/coeff_a.hex"}) || !file_exists({case_dir, "/coeff_b.hex"}))
+      abort_run($sformatf("case %s has no coeff_a.hex or coeff_b.hex", case_dir));
+
+    // Read meta.txt
+    meta.delete();
+    fd = $fopen({case_dir, "/meta.txt"}, "r");
+    if (fd != 0) begin
+      while ($fgets(line, fd)) begin
+        if ($sscanf(line, "%s", key) == 1 && line.len() > key.len())
+          meta[key] = trimmed(line.substr(key.len() + 1, line.len() - 1));
+      end
+      $fclose(fd);
+    end
+
+    // Read setup.txt
+    setup_addr.delete();
+    setup_data.delete();
+    fd = $fopen({case_dir, "/setup.txt"}, "r");
+    if (fd != 0) begin
+      while ($fscanf(fd, "%h %h", addr, data) == 2) begin
+        setup_addr.push_back(addr);
+        setup_data.push_back(data);
+      end
+      $fclose(fd);
+    end
+
+    // Read the coefficients
+    $readmemh({case_dir, "/coeff_a.hex"}, coeff_a);
+    $readmemh({case_dir, "/coeff_b.hex"}, coeff_b);
+    if (file_exists({case_dir, "/coeff_b_new.hex"}))
+      $readmemh({case_dir, "/coeff_b_new.hex"}, coeff_b_new);
+    $display("case %s: %0d setup writes, %0d cycles, %0d profiles", case_dir, setup_addr.size(),
+             meta_number("cycles", -1), meta_number("profiles", -1));
+  endtask
+
+  // Calibration access
+  task automatic write_coefficients(input bit camera, input int table_index);
+    logic [63:0] word;
+    reg_write_word(COEFF_INDEX_ADDR, {21'd0, camera, 10'd0});
+    for (int column = 0; column < 1024; column++) begin
+      case (table_index)
+        0: word = coeff_a[column];
+        1: word = coeff_b[column];
+        default: word = coeff_b_new[column];
+      endcase
+      reg_write_word(COEFF_LOW_ADDR, word[31:0]);
+      reg_write_word(COEFF_HIGH_ADDR, word[63:32]);
+    end
+  endtask
+
+  task automatic read_coefficient(input bit camera, input int column, output logic [63:0] word);
+    reg_write_word(COEFF_INDEX_ADDR, {21'd0, camera, 10'(column)});
+    reg_read_word(COEFF_LOW_ADDR, word[31:0]);
+    reg_read_word(COEFF_HIGH_ADDR, word[63:32]);
+  endtask
+
+  // Configure from the case and read part of it back
+  task automatic configure();
+    logic [63:0] word;
+    int columns [4] = '{0, 1, 510, 1023};
+
+    foreach (setup_addr[i])
+      reg_write_word(setup_addr[i], setup_data[i]);
+    $display("config: %0d setup writes done at %0.0f ns", setup_addr.size(), $realtime);
+
+    write_coefficients(1'b0, 0);
+    $display("config: camera A coefficients loaded at %0.0f ns", $realtime);
+    write_coefficients(1'b1, 1);
+    $display("config: camera B coefficients loaded at %0.0f ns", $realtime);
+
+    foreach (setup_addr[i]) begin
+      for (int s = 0; s < SETTINGS; s++) begin
+        if (SETTING_ADDR[s] == {setup_addr[i][15:2], 2'b00})
+          expect_register(setup_addr[i], SETTING_MASK[s], setup_data[i], "setup read-back");
+      end
+    end
+    foreach (columns[i]) begin
+      read_coefficient(1'b0, columns[i], word);
+      if (word !== coeff_a[columns[i]])
+        fail($sformatf("camera A column %0d reads 0x%016h, loaded 0x%016h", columns[i], word, coeff_a[columns[i]]));
+      read_coefficient(1'b1, columns[i], word);
+      if (word !== coeff_b[columns[i]])
+        fail($sformatf("camera B column %0d reads 0x%016h, loaded 0x%016h", columns[i], word, coeff_b[columns[i]]));
+    end
+    $display("config: read-back done at %0.0f ns", $realtime);
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    int reads = 0;
+    do begin
+      reg_read_word(STATUS_ADDR, status);
+      if (++reads > 200)
+        abort_run($sformatf("STATUS stays 0x%08h, the unit never goes idle", status));
+    end while (status[5:0] != 6'd0);
+    repeat (16) @(posedge clk);
+  endtask
+
+  // Replay statistics, kept for the figures
+  int mismatches = 0;
+  int field_mismatches [4] = '{0, 0, 0, 0};
+  longint profile_starts [$];
+  longint last_out_cycle = -1;
+  longint last_in_cycle = -1;
+  real cycle_start_ns [$];
+  int old_only = 0;
+  int new_only = 0;
+  int either = 0;
+
+  function automatic void report_mismatch(longint cycle, int field, logic [31:0] expected, logic [31:0] got);
+    string names [4] = '{"cam_a_ready", "cam_b_ready", "out_valid", "out_data"};
+    mismatches++;
+    field_mismatches[field]++;
+    if (mismatches <= 10)
+      $display("MISMATCH cycle %0d %s expected 0x%0h got 0x%0h", cycle, names[field], expected, got);
+    else if (mismatches == 11)
+      $display("MISMATCH further mismatches are counted but not shown");
+  endfunction
+
+  // While camera B's words are rewritten in column order, each profile reads the new words up to
+  // one column and the old ones after it. The fused words must therefore run new, then at most
+  // MIXED_WORDS words from the pair that straddles that column, then old, starting again at each
+  // profile. A word torn between two halves would break this order.
+  localparam int MIXED_WORDS = 4;
+  int rewrite_phase = 0;
+  int mixed_run = 0;
+  int mixed_words = 0;
+
+  function automatic void judge_rewrite(longint cycle, logic [31:0] old_data, logic [31:0] new_data);
+    bit is_old, is_new;
+    is_old = out_data === old_data;
+    is_new = out_data === new_data;
+    if (out_data[28]) begin
+      rewrite_phase = 0;
+      mixed_run = 0;
+    end
+    if (is_old && is_new) begin
+      either++;
+    end else if (is_new) begin
+      new_only++;
+      if (rewrite_phase != 0) begin
+        report_mismatch(cycle, 3, old_data, out_data);
+        if (mismatches <= 10)
+          $display("MISMATCH cycle %0d out_data is the new calibration's word after old or mixed ones in this profile", cycle);
+      end
+    end else if (is_old) begin
+      old_only++;
+      rewrite_phase = 2;
+    end else begin
+      mixed_words++;
+      mixed_run++;
+      if (rewrite_phase == 2 || mixed_run > MIXED_WORDS) begin
+        report_mismatch(cycle, 3, old_data, out_data);
+        if (mismatches <= 10)
+          $display("MISMATCH cycle %0d out_data is neither the old nor the new (0x%08h) word, and not at the profile's one mixed pair",
+                 cycle, new_data);
+      end
+      rewrite_phase = 1;
+    end
+  endfunction
+
+  // Replay stim.hex from stream cycle 0 and compare every cycle with expect.hex, and with
+  // expect_new.hex as the alternative word where a rewrite may have landed
+  task automatic replay(input bit alternative);
+    int stim_fd, expect_fd, new_fd;
+    logic stim_rst_n, stim_out_ready, stim_a_valid, stim_b_valid;
+    logic [39:0] stim_a_data, stim_b_data;
+    logic expect_a_ready, expect_b_ready, expect_valid;
+    logic [31:0] expect_data;
+    logic new_a_ready, new_b_ready, new_valid;
+    logic [31:0] new_data;
+    longint cycle;
+
+    stim_fd = $fopen({case_dir, "/stim.hex"}, "r");
+    expect_fd = $fopen({case_dir, "/expect.hex"}, "r");
+    new_fd = 0;
+    if (alternative)
+      new_fd = $fopen({case_dir, "/expect_new.hex"}, "r");
+    if (alternative && new_fd == 0)
+      abort_run($sformatf("case %s has no expect_new.hex", case_dir));
+
+    cycle = 0;
+    forever begin
+      @(posedge clk);
+      #(DRIVE_NS);
+      if ($fscanf(stim_fd, "%h %h %h %h %h %h", stim_rst_n, stim_out_ready, stim_a_valid, stim_a_data,
+                  stim_b_valid, stim_b_data) != 6)
+        break;
+      if ($fscanf(expect_fd, "%h %h %h %h", expect_a_ready, expect_b_ready, expect_valid, expect_data) != 4)
+        abort_run($sformatf("expect.hex ends before stim.hex, at cycle %0d", cycle));
+      if (alternative && $fscanf(new_fd, "%h %h %h %h", new_a_ready, new_b_ready, new_valid, new_data) != 4)
+        abort_run($sformatf("expect_new.hex ends before stim.hex, at cycle %0d", cycle));
+      rst_n = stim_rst_n;
+      out_ready = stim_out_ready;
+      cam_a_valid = stim_a_valid;
+      cam_a_data = stim_a_data;
+      cam_b_valid = stim_b_valid;
+      cam_b_data = stim_b_data;
+      cycle_start_ns.push_back($realtime - DRIVE_NS);
+      if (stim_a_valid || stim_b_valid)
+        last_in_cycle = cycle;
+
+      // Compare in the middle of the cycle
+      @(negedge clk);
+      if (cam_a_ready !== expect_a_ready)
+        report_mismatch(cycle, 0, 32'(expect_a_ready), 32'(cam_a_ready));
+      if (cam_b_ready !== expect_b_ready)
+        report_mismatch(cycle, 1, 32'(expect_b_ready), 32'(cam_b_ready));
+      if (out_valid !== expect_valid)
+        report_mismatch(cycle, 2, 32'(expect_valid), 32'(out_valid));
+      if (expect_valid && out_valid) begin
+        if (!alternative) begin
+          if (out_data !== expect_data)
+            report_mismatch(cycle, 3, expect_data, out_data);
+        end else begin
+          judge_rewrite(cycle, expect_data, new_data);
+        end
+      end
+
+      // Gather the figures from the outputs as the design drives them
+      if (out_valid && stim_out_ready) begin
+        last_out_cycle = cycle;
+        if (out_data[28])
+          profile_starts.push_back(cycle);
+      end
+
+      cycle++;
+      if (cycle % 2000 == 0)
+        $display("stream: cycle %0d, %0d profiles out, %0d mismatches", cycle, profile_starts.size(), mismatches);
+    end
+    $fclose(stim_fd);
+    $fclose(expect_fd);
+    if (alternative)
+      $fclose(new_fd);
+
+    // Leave the streams quiet
+    cam_a_valid = 1'b0;
+    cam_b_valid = 1'b0;
+    out_ready = 1'b1;
+    rst_n = 1'b1;
+
+    $display("stream: %0d cycles replayed, %0d profiles out, %0d mismatches (cam_a_ready %0d, cam_b_ready %0d, out_valid %0d, out_data %0d)",
+             cycle, profile_starts.size(), mismatches, field_mismatches[0], field_mismatches[1],
+             field_mismatches[2], field_mismatches[3]);
+    if (meta.exists("cycles") && meta_number("cycles", 0) != cycle)
+      fail($sformatf("meta.txt gives %0d cycles, stim.hex holds %0d", meta_number("cycles", 0), cycle));
+    if (mismatches > 0)
+      fail($sformatf("%0d mismatches against the reference model", mismatches));
+  endtask
+
+  // Compare the counts with the model where meta.txt gives them
+  function automatic bit meta_pair(string key, output int first, output int second);
+    if (!meta.exists(key))
+      return 1'b0;
+    return $sscanf(meta[key], "%d %d", first, second) == 2;
+  endfunction
+
+  function automatic logic [7:0] saturated(int count);
+    return count > 255 ? 8'd255 : 8'(count);
+  endfunction
+
+  task automatic check_counts();
+    logic [31:0] profiles, errors_read, drops;
+    int framing_a, framing_b, outside_a, outside_b, drops_a, drops_b;
+
+    reg_read_word(PROFILE_COUNT_ADDR, profiles);
+    reg_read_word(ERROR_COUNT_ADDR, errors_read);
+    reg_read_word(PAIR_DROP_COUNT_ADDR, drops);
+    $display("counts: PROFILE_COUNT 0x%08h, ERROR_COUNT 0x%08h, PAIR_DROP_COUNT 0x%08h", profiles, errors_read, drops);
+    if (meta.exists("profile_count") && profiles[15:0] !== 16'(meta_number("profile_count", 0)))
+      fail($sformatf("PROFILE_COUNT reads %0d, the model counts %s", profiles[15:0], meta["profile_count"]));
+    if (meta_pair("framing_errors", framing_a, framing_b)
+        && errors_read[15:0] !== {saturated(framing_b), saturated(framing_a)})
+      fail($sformatf("ERROR_COUNT reads framing errors %0d and %0d, the model counts %s", errors_read[7:0],
+                     errors_read[15:8], meta["framing_errors"]));
+    if (meta_pair("outside_words", outside_a, outside_b)
+        && errors_read[31:16] !== {saturated(outside_b), saturated(outside_a)})
+      fail($sformatf("ERROR_COUNT reads words outside a profile %0d and %0d, the model counts %s", errors_read[23:16],
+                     errors_read[31:24], meta["outside_words"]));
+    if ((meta_pair("pair_drops_since_reset", drops_a, drops_b) || meta_pair("pair_drops", drops_a, drops_b))
+        && drops[15:0] !== {saturated(drops_b), saturated(drops_a)})
+      fail($sformatf("PAIR_DROP_COUNT reads %0d and %0d, the model counts %0d and %0d", drops[7:0], drops[15:8],
+                     drops_a, drops_b));
+  endtask
+
+  // Figures of the workload
+  task automatic report_figures();
+    longint most = 0;
+    longint idle_start, idle_end;
+    for (int i = 1; i < profile_starts.size(); i++) begin
+      if (profile_starts[i] - profile_starts[i - 1] > most)
+        most = profile_starts[i] - profile_starts[i - 1];
+    end
+    if (profile_starts.size() < 2) begin
+      fail("fewer than two profiles came out, so profile_cycles was not measured");
+      return;
+    end
+    $display("figures: first fused words of profiles at cycles %0d to %0d, model profile_cycles %s",
+             profile_starts[0], profile_starts[profile_starts.size() - 1],
+             meta.exists("profile_cycles") ? meta["profile_cycles"] : "not given");
+    $display("FIGURE profile_cycles %0d", most);
+    $display("FIGURE profiles %0d", profile_starts.size());
+    $display("FIGURE busy_start_ns %0d", longint'(cycle_start_ns[profile_starts[0]]));
+    $display("FIGURE busy_end_ns %0d", longint'(cycle_start_ns[last_out_cycle]));
+
+    // The idle window starts once the last input and output are well past, so that the last
+    // correction has landed and the root gate enables have settled
+    idle_start = (last_in_cycle > last_out_cycle ? last_in_cycle : last_out_cycle) + 100;
+    idle_end = cycle_start_ns.size() - 1;
+    if (idle_end - idle_start < 1000) begin
+      fail($sformatf("the stream has only %0d quiet cycles at its end, too few for an idle window",
+                     idle_end - idle_start));
+      return;
+    end
+    $display("figures: idle window from cycle %0d to %0d, model %s to %s", idle_start, idle_end,
+             meta.exists("idle_start") ? meta["idle_start"] : "-", meta.exists("idle_end") ? meta["idle_end"] : "-");
+    $display("FIGURE idle_start_ns %0d", longint'(cycle_start_ns[idle_start]));
+    $display("FIGURE idle_end_ns %0d", longint'(cycle_start_ns[idle_end]));
+  endtask
+
+  // Replay runs
+  task automatic run_case(string name);
+    load_case(name);
+    reset_both();
+    configure();
+    wait_idle();
+    $display("stream: start at %0.0f ns", $realtime);
+    replay(1'b0);
+    check_counts();
+  endtask
+
+  // Rewrite camera B's coefficients while the profiles stream
+  task automatic run_recal(string name);
+    longint start_cycle;
+    longint done_cycle = -1;
+    logic [63:0] word;
+
+    load_case(name);
+    if (!file_exists({case_dir, "/coeff_b_new.hex"}))
+      abort_run($sformatf("case %s has no coeff_b_new.hex", case_dir));
+    reset_both();
+    configure();
+    wait_idle();
+    start_cycle = meta_number("recal_start", 0);
+    $display("stream: start at %0.0f ns, rewrite from stream cycle %0d", $realtime, start_cycle);
+    fork
+      replay(1'b1);
+      begin
+        longint begin_cycle;
+        begin_cycle = clk_cycles;
+        while (clk_cycles - begin_cycle < start_cycle)
+          @(posedge clk);
+        write_coefficients(1'b1, 2);
+        done_cycle = clk_cycles - begin_cycle;
+        $display("recal: camera B rewritten by stream cycle %0d", done_cycle);
+      end
+    join
+    $display("recal: %0d words match the old calibration only, %0d the new only, %0d both, %0d neither at the mixed pair",
+             old_only, new_only, either, mixed_words);
+    if (new_only == 0)
+      fail("no fused word shows the new calibration");
+    for (int column = 0; column < 1024; column += 341) begin
+      read_coefficient(1'b1, column, word);
+      if (word !== coeff_b_new[column])
+        fail($sformatf("camera B column %0d reads 0x%016h after the rewrite, expected 0x%016h", column, word,
+                       coeff_b_new[column]));
+    end
+    check_counts();
+  endtask
+
+  // Read every setting and compare with what is expected; one setting may also hold an alternative
+  task automatic check_settings(input logic [31:0] expected [SETTINGS], input int other_index,
+                                input logic [31:0] other_value, input string where);
+    logic [31:0] value;
+    for (int s = 0; s < SETTINGS; s++) begin
+      reg_read_word(SETTING_ADDR[s], value);
+      value &= SETTING_MASK[s];
+      if (value !== expected[s] && !(s == other_index && value === other_value))
+        fail($sformatf("%s: setting 0x%04h reads 0x%03h, expected 0x%03h%s", where, SETTING_ADDR[s], value,
+                       expected[s], s == other_index ? $sformatf(" or 0x%03h", other_value) : ""));
+    end
+  endtask
+
+  // Swept transfer: 0 writes PITCH_A, 1 reads ID, 2 reads MAX_GAP
+  function automatic string kind_name(int kind);
+    case (kind)
+      0: return "write of PITCH_A";
+      1: return "read of ID";
+      default: return "read of MAX_GAP";
+    endcase
+  endfunction
+
+  real swept_ack_ns = 0.0;
+
+  task automatic swept_access(input int kind, output logic [31:0] rdata, output bit acked);
+    case (kind)
+      0: reg_access(1'b1, PITCH_A_ADDR, PITCH_NEW, rdata, acked, 1'b0);
+      1: reg_access(1'b0, ID_ADDR, '0, rdata, acked, 1'b0);
+      default: reg_access(1'b0, MAX_GAP_ADDR, '0, rdata, acked, 1'b0);
+    endcase
+    swept_ack_ns = ack_ns;
+  endtask
+
+  // Set PITCH_A and MAX_GAP, and leave MAX_GAP as the port's held read data
+  task automatic prepare_sweep();
+    reg_write_word(PITCH_A_ADDR, PITCH_OLD);
+    reg_write_word(MAX_GAP_ADDR, GAP_HELD);
+    expect_register(MAX_GAP_ADDR, 32'hFFF, GAP_HELD, "sweep set-up");
+  endtask
+
+  // rst_n alone, asserted in each clk cycle of a transfer
+  task automatic sweep_core_reset(input int kind);
+    logic [31:0] rdata, follow;
+    logic [31:0] expected [SETTINGS];
+    bit acked;
+    real assert_ns, release_ns;
+    int prior = 0, around = 0, later = 0;
+    int offset;
+
+    for (offset = 0; offset < 200; offset++) begin
+      prepare_sweep();
+      acked = 1'b0;
+      fork
+        swept_access(kind, rdata, acked);
+        begin
+          @(posedge reg_clk);
+          repeat (offset) @(posedge clk);
+          #(DRIVE_NS);
+          rst_n = 1'b0;
+          assert_ns = $realtime;
+          repeat (CORE_RESET_CYCLES) @(posedge clk);
+          #(DRIVE_NS);
+          rst_n = 1'b1;
+          release_ns = $realtime;
+        end
+      join
+      if (!acked) begin
+        fail($sformatf("rst_n alone, offset %0d: the %s got no reg_ack", offset, kind_name(kind)));
+        continue;
+      end
+
+      // Access in the first reg_clk cycle after the reset
+      reg_read_word(ID_ADDR, follow);
+      if (follow !== ID_VALUE)
+        fail($sformatf("rst_n alone, offset %0d: the read of ID after the reset returned 0x%08h", offset, follow));
+
+      // Judge by when reg_ack came: before the reset, the access was undone by it; long after the
+      // reset, it was performed after it; in between, either can hold
+      expected = SETTING_RESET;
+      if (swept_ack_ns < assert_ns) begin
+        prior++;
+        if (kind == 1 && rdata !== ID_VALUE)
+          fail($sformatf("rst_n alone, offset %0d: ID read 0x%08h", offset, rdata));
+        if (kind == 2 && (rdata & 32'hFFF) !== GAP_HELD)
+          fail($sformatf("rst_n alone, offset %0d: MAX_GAP read 0x%08h before the reset", offset, rdata));
+        check_settings(expected, -1, '0, $sformatf("rst_n alone, offset %0d, %s acknowledged before it", offset, kind_name(kind)));
+      end else if (swept_ack_ns > release_ns + 3.0 * reg_period_ns + 4.0 * clk_period_ns) begin
+        later++;
+        if (kind == 0)
+          expected[1] = PITCH_NEW;
+        if (kind == 1 && rdata !== ID_VALUE)
+          fail($sformatf("rst_n alone, offset %0d: ID read 0x%08h", offset, rdata));
+        if (kind == 2 && (rdata & 32'hFFF) !== SETTING_RESET[3])
+          fail($sformatf("rst_n alone, offset %0d: MAX_GAP read 0x%08h after the reset, not the reset value", offset, rdata));
+        check_settings(expected, -1, '0, $sformatf("rst_n alone, offset %0d, %s performed after it", offset, kind_name(kind)));
+      end else begin
+        around++;
+        if (kind == 1 && rdata !== ID_VALUE)
+          fail($sformatf("rst_n alone, offset %0d: ID read 0x%08h", offset, rdata));
+        if (kind == 2 && (rdata & 32'hFFF) !== GAP_HELD && (rdata & 32'hFFF) !== SETTING_RESET[3])
+          fail($sformatf("rst_n alone, offset %0d: MAX_GAP read 0x%08h, neither its value nor its reset value", offset, rdata));
+        check_settings(expected, kind == 0 ? 1 : -1, PITCH_NEW,
+                       $sformatf("rst_n alone, offset %0d, %s around it", offset, kind_name(kind)));
+      end
+
+      // Stop once the reset falls after the transfer has returned to zero
+      if (assert_ns > swept_ack_ns + 4.0 * reg_period_ns)
+        break;
+    end
+    $display("port resets: rst_n alone in %0d clk cycles of a %s: %0d acknowledged before it, %0d around it, %0d after it",
+             offset + 1, kind_name(kind), prior, around, later);
+  endtask
+
+  // reg_rst_n alone, or with rst_n, asserted in each reg_clk cycle of a transfer
+  task automatic sweep_port_reset(input int kind, input bit with_core);
+    logic [31:0] rdata, follow;
+    logic [31:0] expected [SETTINGS];
+    bit acked, follow_acked;
+    real assert_ns;
+    int completed = 0, dropped = 0;
+    int offset;
+    string which;
+
+    which = with_core ? "rst_n with reg_rst_n" : "reg_rst_n alone";
+    for (offset = 0; offset < 20; offset++) begin
+      prepare_sweep();
+      acked = 1'b0;
+      follow_acked = 1'b0;
+      fork
+        swept_access(kind, rdata, acked);
+        begin
+          @(posedge reg_clk);
+          repeat (offset) @(posedge reg_clk);
+          #(DRIVE_NS);
+          reg_rst_n = 1'b0;
+          if (with_core)
+            rst_n = 1'b0;
+          assert_ns = $realtime;
+          fork
+            begin
+              repeat (PORT_RESET_CYCLES) @(posedge reg_clk);
+              #(DRIVE_NS);
+              reg_rst_n = 1'b1;
+
+              // Access in the first reg_clk cycle after reg_rst_n rises
+              reg_access(1'b0, ID_ADDR, '0, follow, follow_acked, 1'b1);
+            end
+            begin
+              if (with_core) begin
+                repeat (CORE_RESET_CYCLES) @(posedge clk);
+                #(DRIVE_NS);
+                rst_n = 1'b1;
+              end
+            end
+          join
+        end
+      join
+      if (!follow_acked || follow !== ID_VALUE)
+        fail($sformatf("%s, offset %0d: the read of ID in the first cycle after the reset returned %s 0x%08h", which,
+                       offset, follow_acked ? "acknowledged" : "unacknowledged", follow));
+
+      expected = SETTING_RESET;
+      if (!with_core) begin
+        expected[1] = PITCH_OLD;
+        expected[3] = GAP_HELD;
+      end
+      if (acked) begin
+        completed++;
+        if (kind == 0 && !with_core)
+          expected[1] = PITCH_NEW;
+        if (kind == 1 && rdata !== ID_VALUE)
+          fail($sformatf("%s, offset %0d: ID read 0x%08h", which, offset, rdata));
+        if (kind == 2 && (rdata & 32'hFFF) !== GAP_HELD)
+          fail($sformatf("%s, offset %0d: MAX_GAP read 0x%08h", which, offset, rdata));
+        check_settings(expected, -1, '0, $sformatf("%s, offset %0d, %s completed", which, offset, kind_name(kind)));
+      end else begin
+        dropped++;
+        check_settings(expected, (kind == 0 && !with_core) ? 1 : -1, PITCH_NEW,
+                       $sformatf("%s, offset %0d, %s dropped", which, offset, kind_name(kind)));
+
+        // Repeat the access, as a host does that saw no reg_ack
+        if (kind == 0) begin
+          reg_write_word(PITCH_A_ADDR, PITCH_NEW);
+          expect_register(PITCH_A_ADDR, 32'hFFF, PITCH_NEW, $sformatf("%s, offset %0d, repeated write", which, offset));
+        end
+      end
+      if (acked && assert_ns > swept_ack_ns + 4.0 * reg_period_ns)
+        break;
+    end
+    $display("port resets: %s in %0d reg_clk cycles of a %s: %0d completed, %0d dropped", which, offset + 1,
+             kind_name(kind), completed, dropped);
+  endtask
+
+  task automatic run_register_port_resets();
+    reset_both();
+
+    // A reset with nothing in flight, then an access in the first cycle after it
+    pulse_port_reset();
+    expect_register(ID_ADDR, 32'hFFFF_FFFF, ID_VALUE, "read in the first cycle after reg_rst_n");
+    pulse_core_reset();
+    expect_register(ID_ADDR, 32'hFFFF_FFFF, ID_VALUE, "read in the first cycle after rst_n");
+
+    for (int kind = 0; kind < 3; kind++)
+      sweep_core_reset(kind);
+    for (int kind = 0; kind < 3; kind++)
+      sweep_port_reset(kind, 1'b0);
+    for (int kind = 0; kind < 3; kind++)
+      sweep_port_reset(kind, 1'b1);
+  endtask
+
+  // rst_n in each clk cycle of a COEFF_HIGH write, then a read-back of every coefficient
+  function automatic logic [63:0] rewritten(logic [63:0] word);
+    return ~word ^ 64'h0000_0001_0000_0001;
+  endfunction
+
+  task automatic run_calibration_reset(string name);
+    logic [63:0] word, old_word, new_word;
+    logic [31:0] index, rdata;
+    bit acked;
+    bit target [2][1024];
+    real assert_ns;
+    int phase, written = 0, kept = 0, twice = 0;
+    bit camera;
+    int column;
+
+    load_case(name);
+    reset_both();
+    configure();
+
+    foreach (target[c, i])
+      target[c][i] = 1'b0;
+    for (phase = 0; phase < 200; phase++) begin
+      camera = phase[0];
+      column = (phase * 37 + 5) % 1024;
+      old_word = camera ? coeff_b[column] : coeff_a[column];
+      new_word = rewritten(old_word);
+      target[camera][column] = 1'b1;
+      reg_write_word(COEFF_INDEX_ADDR, {21'd0, camera, 10'(column)});
+      reg_write_word(COEFF_LOW_ADDR, new_word[31:0]);
+      acked = 1'b0;
+      fork
+        begin
+          reg_access(1'b1, COEFF_HIGH_ADDR, new_word[63:32], rdata, acked, 1'b0);
+          swept_ack_ns = ack_ns;
+        end
+        begin
+          @(posedge reg_clk);
+          repeat (phase) @(posedge clk);
+          #(DRIVE_NS);
+          rst_n = 1'b0;
+          assert_ns = $realtime;
+          repeat (CORE_RESET_CYCLES) @(posedge clk);
+          #(DRIVE_NS);
+          rst_n = 1'b1;
+        end
+      join
+      if (!acked)
+        fail($sformatf("rst_n %0d cycles into a COEFF_HIGH write: no reg_ack", phase));
+
+      // See where COEFF_INDEX went; the column itself is judged in the read-back
+      reg_read_word(COEFF_INDEX_ADDR, index);
+      if (index[10:0] == {camera, 10'(column + 2)})
+        twice++;
+      else if (index[10:0] != {camera, 10'(column + 1)})
+        fail($sformatf("rst_n %0d cycles into a COEFF_HIGH write to column %0d of camera %0d: COEFF_INDEX is 0x%03h",
+                       phase, column, camera, index[10:0]));
+      if (assert_ns > swept_ack_ns + 4.0 * reg_period_ns)
+        break;
+    end
+    $display("calibration reset: rst_n in %0d clk cycles of a COEFF_HIGH write, %0d moved COEFF_INDEX twice", phase + 1, twice);
+
+    // Read back every column of both cameras
+    for (int c = 0; c < 2; c++) begin
+      reg_write_word(COEFF_INDEX_ADDR, {21'd0, 1'(c), 10'd0});
+      for (int i = 0; i < 1024; i++) begin
+        reg_read_word(COEFF_LOW_ADDR, word[31:0]);
+        reg_read_word(COEFF_HIGH_ADDR, word[63:32]);
+        old_word = c ? coeff_b[i] : coeff_a[i];
+        if (target[c][i] && word === rewritten(old_word))
+          written++;
+        else if (target[c][i] && word === old_word)
+          kept++;
+        else if (target[c][i])
+          fail($sformatf("camera %0d column %0d reads 0x%016h, neither its old word 0x%016h nor its new one", c, i, word, old_word));
+        else if (word !== old_word)
+          fail($sformatf("camera %0d column %0d reads 0x%016h, but it was not written and holds 0x%016h", c, i, word, old_word));
+      end
+    end
+    $display("calibration reset: read-back of 2048 columns, %0d written columns hold the new word, %0d the old", written, kept);
+
+    // Restore the case calibration, then stream it: the load happens with both cameras quiet
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < 1024; i++) begin
+        if (target[c][i] || (i > 0 && target[c][i - 1])) begin
+          old_word = c ? coeff_b[i] : coeff_a[i];
+          reg_write_word(COEFF_INDEX_ADDR, {21'd0, 1'(c), 10'(i)});
+          reg_write_word(COEFF_LOW_ADDR, old_word[31:0]);
+          reg_write_word(COEFF_HIGH_ADDR, old_word[63:32]);
+        end
+      end
+    end
+    foreach (setup_addr[i])
+      reg_write_word(setup_addr[i], setup_data[i]);
+    wait_idle();
+    $display("stream: start at %0.0f ns", $realtime);
+    replay(1'b0);
+  endtask
+
+  // Camera words for the directed runs
+  function automatic logic [39:0] column_word(int column, logic [7:0] number);
+    logic [39:0] word;
+    word[15:0] = 16'(100 + 40 * column);
+    word[27:16] = 12'h800;
+    word[35:28] = 8'h20;
+    word[36] = column == 0;
+    word[37] = 1'b1;
+    word[38] = 1'b0;
+    word[39] = column < 8 ? number[column & 7] : 1'b0;
+    return word;
+  endfunction
+
+  // Hold one word until the edge that takes it; call right after a clk edge
+  task automatic send_word(input bit camera, input logic [39:0] word);
+    int cycles = 0;
+    #(DRIVE_NS);
+    if (camera) begin
+      cam_b_valid = 1'b1;
+      cam_b_data = word;
+    end else begin
+      cam_a_valid = 1'b1;
+      cam_a_data = word;
+    end
+    forever begin
+      @(negedge clk);
+      if (camera ? cam_b_ready : cam_a_ready)
+        break;
+      if (++cycles > 5000)
+        abort_run($sformatf("camera %s never ready", camera ? "B" : "A"));
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic stop_words(input bit camera);
+    #(DRIVE_NS);
+    if (camera)
+      cam_b_valid = 1'b0;
+    else
+      cam_a_valid = 1'b0;
+  endtask
+
+  task automatic send_columns(input bit camera, input logic [7:0] number, input int first, input int last);
+    @(posedge clk);
+    for (int column = first; column <= last; column++)
+      send_word(camera, column_word(column, number));
+    stop_words(camera);
+  endtask
+
+  task automatic send_outside(input bit camera, input int count);
+    @(posedge clk);
+    for (int i = 0; i < count; i++)
+      send_word(camera, column_word(5, 8'd0));
+    stop_words(camera);
+  endtask
+
+  // Wait until each camera holds the given number of complete banks; the write side keeps
+  // alternating banks after a drop, so which bank holds a profile is not judged
+  task automatic wait_complete_banks(input int banks_a, input int banks_b, input string where);
+    logic [31:0] status;
+    int reads = 0;
+    do begin
+      reg_read_word(STATUS_ADDR, status);
+      if (++reads > 100) begin
+        fail($sformatf("%s: STATUS stays 0x%02h, expected %0d complete banks of camera A and %0d of camera B",
+                       where, status[5:0], banks_a, banks_b));
+        return;
+      end
+    end while ($countones(status[3:2]) != banks_a || $countones(status[5:4]) != banks_b || status[1:0] != 2'b00);
+  endtask
+
+  // Register map, reset values and the count registers
+  task automatic run_register_map();
+    logic [31:0] value, previous;
+    logic [31:0] pattern [SETTINGS];
+    logic [15:0] unlisted [8] = '{16'h0018, 16'h001C, 16'h003C, 16'h0048, 16'h007C, 16'h008C, 16'h0100, 16'hFFFC};
+    logic [15:0] read_only [6] = '{ID_ADDR, STATUS_ADDR, PROFILE_COUNT_ADDR, STEP_BOUND_ADDR, CORRECTION_X_ADDR, CORRECTION_Z_ADDR};
+    logic [63:0] word;
+    longint raise_cycle, ack_cycle, last_cycle;
+    int count_a, count_b;
+
+    reset_both();
+
+    // Reset values
+    expect_register(ID_ADDR, 32'hFFFF_FFFF, ID_VALUE, "reset value of ID");
+    for (int s = 0; s < SETTINGS; s++)
+      expect_register(SETTING_ADDR[s], SETTING_MASK[s], SETTING_RESET[s], "reset value");
+    expect_register(STATUS_ADDR, 32'h3F, 32'h0, "reset value of STATUS");
+    expect_register(PROFILE_COUNT_ADDR, 32'hFFFF, 32'h0, "reset value of PROFILE_COUNT");
+    expect_register(ERROR_COUNT_ADDR, 32'hFFFF_FFFF, 32'h0, "reset value of ERROR_COUNT");
+    expect_register(PAIR_DROP_COUNT_ADDR, 32'hFFFF, 32'h0, "reset value of PAIR_DROP_COUNT");
+    expect_register(STEP_BOUND_ADDR, 32'hFFFF_FFFF, 32'h0, "reset value of STEP_BOUND");
+    expect_register(CORRECTION_X_ADDR, 32'hFFFF, 32'h0, "reset value of CORRECTION_X");
+    expect_register(CORRECTION_Z_ADDR, 32'hF_FFFF, 32'h0, "reset value of CORRECTION_Z");
+    $display("register map: reset values read");
+
+    // Write and read every setting with two patterns
+    for (int s = 0; s < SETTINGS; s++) begin
+      reg_write_word(SETTING_ADDR[s], 32'hFFFF_FFFF);
+      expect_register(SETTING_ADDR[s], SETTING_MASK[s], SETTING_MASK[s], "all ones");
+      reg_write_word(SETTING_ADDR[s], 32'h5555_5555 ^ 32'(s));
+      expect_register(SETTING_ADDR[s], SETTING_MASK[s], 32'h5555_5555 ^ 32'(s), "alternate bits");
+      pattern[s] = (32'hAAAA_AAAA ^ 32'(s << 1)) & SETTING_MASK[s];
+      reg_write_word(SETTING_ADDR[s], pattern[s]);
+    end
+    reg_write_word(COEFF_INDEX_ADDR, 32'h0000_05A5);
+    expect_register(COEFF_INDEX_ADDR, 32'h7FF, 32'h5A5, "COEFF_INDEX");
+
+    // Bits 1:0 of the address are ignored
+    expect_register(16'h0003, 32'hFFFF_FFFF, ID_VALUE, "ID at byte address 0x0003");
+    reg_write_word(PITCH_B_ADDR | 16'h0002, 32'h0000_0123);
+    expect_register(PITCH_B_ADDR, 32'hFFF, 32'h123, "PITCH_B written at byte address 0x0026");
+    reg_write_word(PITCH_B_ADDR, pattern[2]);
+
+    // Unlisted addresses read 0 and ignore writes; read-only registers ignore writes
+    foreach (unlisted[i]) begin
+      reg_write_word(unlisted[i], 32'hFFFF_FFFF);
+      expect_register(unlisted[i], 32'hFFFF_FFFF, 32'h0, "unlisted address");
+    end
+    foreach (read_only[i]) begin
+      reg_read_word(read_only[i], previous);
+      reg_write_word(read_only[i], ~previous);
+      expect_register(read_only[i], 32'hFFFF_FFFF, previous, "write to a read-only register");
+    end
+    check_settings(pattern, -1, '0, "after writes to unlisted and read-only addresses");
+    expect_register(COEFF_INDEX_ADDR, 32'h7FF, 32'h5A5, "COEFF_INDEX after other writes");
+    $display("register map: read and write checked");
+
+    // reg_rst_n keeps everything in the core
+    pulse_port_reset();
+    check_settings(pattern, -1, '0, "after reg_rst_n");
+
+    // rst_n returns the settings to their reset values and keeps COEFF_INDEX and the staged half
+    reg_write_word(COEFF_INDEX_ADDR, 32'h0000_07FF);
+    reg_write_word(COEFF_LOW_ADDR, 32'h1357_9BDF);
+    pulse_core_reset();
+    check_settings(SETTING_RESET, -1, '0, "after rst_n");
+    expect_register(COEFF_INDEX_ADDR, 32'h7FF, 32'h7FF, "COEFF_INDEX after rst_n");
+    reg_write_word(COEFF_HIGH_ADDR, 32'h2468_ACE0);
+
+    // COEFF_HIGH moves the column on, wrapping within the camera
+    expect_register(COEFF_INDEX_ADDR, 32'h7FF, 32'h400, "COEFF_INDEX after a write to column 1023 of camera B");
+    read_coefficient(1'b1, 1023, word);
+    if (word !== 64'h2468_ACE0_1357_9BDF)
+      fail($sformatf("camera B column 1023 reads 0x%016h, the staged half across rst_n gives 0x2468ace013579bdf", word));
+    expect_register(COEFF_INDEX_ADDR, 32'h7FF, 32'h400, "COEFF_INDEX after a read of column 1023 of camera B");
+    reg_write_word(COEFF_INDEX_ADDR, 32'h0000_03FF);
+    reg_write_word(COEFF_LOW_ADDR, 32'hFEDC_BA98);
+    reg_write_word(COEFF_HIGH_ADDR, 32'h7654_3210);
+    reg_write_word(COEFF_LOW_ADDR, 32'h0F0F_0F0F);
+    reg_write_word(COEFF_HIGH_ADDR, 32'hF0F0_F0F0);
+    expect_register(COEFF_INDEX_ADDR, 32'h7FF, 32'h001, "COEFF_INDEX after writes to columns 1023 and 0 of camera A");
+    read_coefficient(1'b0, 1023, word);
+    if (word !== 64'h7654_3210_FEDC_BA98)
+      fail($sformatf("camera A column 1023 reads 0x%016h, expected 0x76543210fedcba98", word));
+    read_coefficient(1'b0, 0, word);
+    if (word !== 64'hF0F0_F0F0_0F0F_0F0F)
+      fail($sformatf("camera A column 0 reads 0x%016h, expected 0xf0f0f0f00f0f0f0f", word));
+    expect_register(COEFF_INDEX_ADDR, 32'h7FF, 32'h001, "COEFF_INDEX after a read of column 0 of camera A");
+    read_coefficient(1'b1, 1023, word);
+    if (word !== 64'h2468_ACE0_1357_9BDF)
+      fail($sformatf("camera B column 1023 reads 0x%016h after writes to camera A", word));
+    $display("register map: calibration access checked");
+
+    // Words outside a profile, counted and saturating
+    fork
+      send_outside(1'b0, 5);
+      send_outside(1'b1, 7);
+    join
+    repeat (8) @(posedge clk);
+    expect_register(ERROR_COUNT_ADDR, 32'hFFFF_FFFF, 32'h0705_0000, "words outside a profile");
+    send_outside(1'b0, 300);
+    repeat (8) @(posedge clk);
+    expect_register(ERROR_COUNT_ADDR, 32'hFFFF_FFFF, 32'h07FF_0000, "saturated count of words outside a profile");
+    reg_write_word(ERROR_COUNT_ADDR, 32'h1234_5678);
+    expect_register(ERROR_COUNT_ADDR, 32'hFFFF_FFFF, 32'h0, "ERROR_COUNT after a write");
+
+    // A write that meets a count in the same cycle clears, and that count is lost: both cameras
+    // count in every cycle, so the write must meet one, and the counts restart from the write
+    fork
+      send_outside(1'b0, 400);
+      send_outside(1'b1, 400);
+      begin
+        repeat (300) @(posedge clk);
+        raise_cycle = clk_cycles;
+        reg_write_word(ERROR_COUNT_ADDR, 32'h0);
+        ack_cycle = clk_cycles;
+      end
+    join
+    last_cycle = clk_cycles;
+    repeat (8) @(posedge clk);
+    reg_read_word(ERROR_COUNT_ADDR, value);
+    count_a = value[23:16];
+    count_b = value[31:24];
+    $display("register map: ERROR_COUNT write raised at cycle %0d, acknowledged at %0d, last word at %0d, counts %0d and %0d",
+             raise_cycle, ack_cycle, last_cycle, count_a, count_b);
+    if (count_a != count_b || count_a < last_cycle - ack_cycle - 2 || count_a > last_cycle - raise_cycle + 2 || value[15:0] != 0)
+      fail($sformatf("ERROR_COUNT reads 0x%08h after a write among counts; words outside a profile after the write: %0d to %0d",
+                     value, last_cycle - ack_cycle, last_cycle - raise_cycle));
+
+    // Framing errors, one on each camera, each leaving the next profile admitted
+    reg_write_word(ERROR_COUNT_ADDR, 32'h0);
+    fork
+      begin
+        send_columns(1'b0, 8'd0, 0, 3);
+        send_columns(1'b0, 8'd0, 0, 1023);
+      end
+      begin
+        send_columns(1'b1, 8'd1, 0, 10);
+        send_columns(1'b1, 8'd1, 0, 1023);
+      end
+    join
+    repeat (8) @(posedge clk);
+    expect_register(ERROR_COUNT_ADDR, 32'hFFFF_FFFF, 32'h0000_0101, "framing errors");
+
+    // Profile numbers 0 on A and 1 on B: A is the older and is dropped
+    wait_complete_banks(0, 1, "camera A profile 0 dropped against camera B profile 1");
+    expect_register(PAIR_DROP_COUNT_ADDR, 32'hFFFF, 32'h0001, "camera A drop");
+
+    // Profile number 2 on A: now B is the older and is dropped
+    send_columns(1'b0, 8'd2, 0, 1023);
+    wait_complete_banks(1, 0, "camera B profile 1 dropped against camera A profile 2");
+    expect_register(PAIR_DROP_COUNT_ADDR, 32'hFFFF, 32'h0101, "camera B drop");
+    expect_register(PROFILE_COUNT_ADDR, 32'hFFFF, 32'h0, "PROFILE_COUNT with no profile started");
+    reg_write_word(PAIR_DROP_COUNT_ADDR, 32'hFFFF_FFFF);
+    expect_register(PAIR_DROP_COUNT_ADDR, 32'hFFFF, 32'h0, "PAIR_DROP_COUNT after a write");
+    expect_register(ERROR_COUNT_ADDR, 32'hFFFF_FFFF, 32'h0000_0101, "ERROR_COUNT after a PAIR_DROP_COUNT write");
+
+    // rst_n marks the banks empty and clears the counts
+    pulse_core_reset();
+    expect_register(STATUS_ADDR, 32'h3F, 32'h0, "STATUS after rst_n");
+    expect_register(ERROR_COUNT_ADDR, 32'hFFFF_FFFF, 32'h0, "ERROR_COUNT after rst_n");
+    $display("register map: counts checked");
+  endtask
+
+  // Main sequence
+  string test = "workload";
+  string case_name;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    case_name = test;
+    void'($value$plusargs("case=%s", case_name));
+
+    // The register port runs at its 50 ns in the workload and in the reset sweeps, whose reset
+    // lengths are counted in its cycles. Elsewhere a faster reg_clk shortens the set-up, and in
+    // the rewrite run it lets the rewrite cross more columns while the profiles stream.
+    if (test == "workload" || test == "regport")
+      reg_period_ns = 50.0;
+    else if (test == "recal")
+      reg_period_ns = 10.0;
+    else
+      reg_period_ns = 20.0;
+    void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
+    $display("run %s: clk %0.2f ns, reg_clk %0.2f ns", test, clk_period_ns, reg_period_ns);
+
+    case (test)
+      "workload": begin
+        run_case(case_name);
+        report_figures();
+      end
+      "backpressure", "slow_line", "degenerate", "framing", "reset", "skew":
+        run_case(case_name);
+      "recal":
+        run_recal(case_name);
+      "regport":
+        run_register_port_resets();
+      "calreset":
+        run_calibration_reset(test == case_name ? "degenerate" : case_name);
+      "regmap":
+        run_register_map();
+      default:
+        fail($sformatf("no run is named %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
