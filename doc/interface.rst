@@ -274,8 +274,9 @@ writes, and is acknowledged as usual.
    * - 0x0080
      - ``COEFF_INDEX``
      - RW
-     - 0
-     - Bits 9:0 column, bit 10 camera (0 for A). Survives no reset
+     - none
+     - Bits 9:0 column, bit 10 camera (0 for A). Has no reset, so it is kept
+       across both resets
    * - 0x0084
      - ``COEFF_LOW``
      - RW

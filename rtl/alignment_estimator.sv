@@ -509,11 +509,11 @@ module alignment_estimator
   end
 
   // The correction reaches B's pending register within 16 edges of that sample
-  latency_bound: assert property (@(posedge clk) disable iff (rst)
+  latency_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !correction_load || latency <= 5'd15);
-  pairing_order: assert property (@(posedge clk) disable iff (rst)
+  pairing_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !pairing || head_a.index == head_b.index);
-  pairing_depth: assert property (@(posedge clk) disable iff (rst)
+  pairing_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(held_count_a != 2'd0 && held_count_b != 2'd0) && !(hold_a && kept_a == 2'd2) && !(hold_b && kept_b == 2'd2));
 
 endmodule

@@ -273,7 +273,7 @@ module calibration (
   assign busy = (valid_stage != '0) || point_valid || access_request;
 
   // An access waits at most one cycle for its memory
-  access_slot: assert property (@(posedge clk) disable iff (rst)
+  access_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !$past(access_open && !access_even && !access_odd && !rst) || access_even || access_odd);
 
 endmodule

@@ -70,7 +70,7 @@ module output_stage
   end
 
   // Every point in flight has a place in the buffer
-  no_overflow: assert property (@(posedge clk) disable iff (rst)
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(fill == 5'd16 && word_valid && !sent) && in_flight_a <= 5'd16 && in_flight_b <= 5'd16);
 
 endmodule

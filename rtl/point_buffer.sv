@@ -244,15 +244,15 @@ module point_buffer (
   end
 
   // Keep the two sides of the buffer apart
-  write_apart_from_fetch: assert property (@(posedge clk) disable iff (rst)
+  write_apart_from_fetch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(point_valid && fetch_valid && (point_bank == read_bank)));
-  start_on_complete: assert property (@(posedge clk) disable iff (rst)
+  start_on_complete: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !read_start || read_bank_complete);
-  release_after_reading: assert property (@(posedge clk) disable iff (rst)
+  release_after_reading: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !read_release || (bank_state[read_bank] == BANK_READING));
-  drop_on_complete: assert property (@(posedge clk) disable iff (rst)
+  drop_on_complete: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !read_drop || read_bank_complete);
-  admit_to_free: assert property (@(posedge clk) disable iff (rst)
+  admit_to_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !profile_admit || (bank_state[write_bank] == BANK_FREE));
 
 endmodule

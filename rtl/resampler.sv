@@ -577,7 +577,7 @@ module resampler
     end
 
     // B never stops at a window start for want of its correction
-    correction_on_time: assert property (@(posedge clk) disable iff (rst)
+    correction_on_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(running && action == STOP && !correction_ready));
   end else begin : g_no_correction
     assign pending_loaded = 2'b11;
@@ -590,15 +590,15 @@ module resampler
   end
 
   // The step acts once in every cycle while running, and only an emit moves the grid index
-  step_every_cycle: assert property (@(posedge clk) disable iff (rst)
+  step_every_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !running || action != IDLE);
-  step_moves_index: assert property (@(posedge clk) disable iff (rst)
+  step_moves_index: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !$past(running) || grid_index == $past(grid_index) + 11'($past(emit_now)));
-  refetch_has_pair: assert property (@(posedge clk) disable iff (rst)
+  refetch_has_pair: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     action != REFETCH || current_valid);
-  queue_bound: assert property (@(posedge clk) disable iff (rst)
+  queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (3'(stored_count) + 3'(tail_valid)) <= 3'(QUEUE_DEPTH) && outstanding <= 2'(QUEUE_DEPTH));
-  pair_in_step: assert property (@(posedge clk) disable iff (rst)
+  pair_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !tail_valid || (pair_valid && pair_index == tail_index));
 
 endmodule
