@@ -574,3 +574,96 @@ Every flip-flop is a scan flip-flop after the floorplan, stitched by placement
 into eight chains. Chains 0 to 6 are in ``clk`` and chain 7 in ``reg_clk``, so
 no chain crosses clocks, and no chain ends on a synchronizer's first stage. The
 scan ports are in the RTL, with ``scan_out`` tied low until stitching.
+
+Floorplan
+---------
+
+The block is a rectangle 1.5 times as wide as it is tall. Its size follows
+from the starting utilization of 52%, which counts the standard cells after
+scan insertion and the macros over the core area. The floorplan script
+(``flow/floorplan.py``) derives it from the synthesized netlist and prints the
+derivation. For the netlist of ``Z_ORDER`` = 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells after synthesis
+     - 39,926 of 604,320 um² (5,403 flip-flops)
+   * - Scan flip-flops in place of plain ones
+     - 78,426 um² more, so 682,746 um² of cells
+   * - Twelve macros
+     - 1,238,169 um²
+   * - Core area at 52%
+     - (682,746 + 1,238,169) / 0.52 = 3,694,067 um²
+   * - Core, 1.5:1, snapped to rows and sites
+     - 2,360.64 x 1,576.26 um
+   * - Die, with a margin of 20 sites and 3 rows
+     - 2,379.84 x 1,598.94 um
+
+Each camera's six macros lie flush with its own edge, camera A west and camera
+B east, with their signal pins facing a channel. The rows from the south are
+given below, with the y of each macro's lower edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros
+     - Orientation
+     - y (um)
+   * - 1
+     - ``u_coeff_even``
+     - MX, pins north
+     - 11.34
+   * - Calibration channel, 300 um
+     - input stage and calibration
+     -
+     -
+   * - 2
+     - ``u_coeff_odd``
+     - R0, pins south
+     - 502.74
+   * - Gap, 62 um
+     -
+     -
+     -
+   * - 3
+     - ``u_bank0_even``, ``u_bank0_odd``
+     - MX, pins north
+     - 756.00
+   * - Buffer channel, 111 um
+     - buffer control and read capture
+     -
+     -
+   * - 4
+     - ``u_bank1_even``, ``u_bank1_odd``
+     - R0, pins south
+     - 1,058.40
+
+A calibration channel of 300 um holds the input stage, the coefficient capture
+and the Horner stages at about 60% density, and the later stages may spill into
+the south of the centre column. The centre column between the two cameras'
+buffer rows is 684 um wide and holds both resamplers at the mouths of their
+buffer channels, the estimator between them and the fusion stage above. The
+north band above row 4 is 338 um tall and holds the output stage and the
+register logic. Each macro has a keep-out of 10 um.
+
+Camera A's pins are on the west edge and camera B's on the east edge, on
+Metal3, at the height of their calibration channel. ``out_*`` and ``reg_*``
+are in the middle of the north edge, and ``clk``, ``rst_n`` and the scan ports
+in the middle of the south edge. Signals route on Metal2 to Metal5.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails follow the cell rows. Vertical TopMetal1 straps, 6 um wide at a
+pitch of 60 um, are the block's supply pins, and the rails reach them through
+via stacks. Metal5 straps run across each macro at a pitch of 30.24 um and join
+its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins to the TopMetal1 straps.
+Metal5 straps over the cell rows, as first planned, would run parallel to the
+rails and join none of them, so the rails go straight up to TopMetal1 instead.
+Nothing is drawn on TopMetal2, which belongs to the chip. The static drop is
+judged with the chip's feed points, where its TopMetal2 straps will cross the
+block's TopMetal1 pins (see :doc:`integration`).

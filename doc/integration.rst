@@ -1,0 +1,125 @@
+Integration notes
+=================
+
+The profile fusion unit is delivered as one hardened block, ``pfu``, with a
+GDS, a LEF abstract, Liberty timing views at the slow, typical and fast
+corners, the routed netlist, the parasitics and the constraints of its two
+modes. ``make views`` writes them under ``build/views/``. This page gives what
+you need to place the block in the chip and to close the chip around it. The
+ports and registers are in :doc:`interface`.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,379.84 x 1,598.94 um, 3.805 mm²
+   * - Core
+     - 2,360.64 x 1,576.26 um, from (9.60, 11.34)
+   * - Camera A pins
+     - West edge, Metal3, y = 216 to 492 um
+   * - Camera B pins
+     - East edge, Metal3, y = 216 to 492 um
+   * - ``out_*``, ``reg_*``
+     - North edge, middle
+   * - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
+     - South edge, middle
+   * - Supply pins
+     - ``VDD`` and ``VSS`` on vertical TopMetal1 straps, 6 um wide, every
+       60 um
+   * - Routing layers used
+     - Metal1 to Metal5 for signals, TopMetal1 for supply
+
+Place camera A's peak detector west of the block and camera B's east of it, as
+their input budget assumes (3.4 ns of input delay). The formatter can sit
+across the die, since the fused output leaves 4.25 ns for the wire.
+
+Supply
+------
+
+The block draws nothing on TopMetal2, so your TopMetal2 straps can cross it
+anywhere. Run them horizontally every 200 um, the first 100 um above the
+block's lower core edge, and drop vias to every TopMetal1 strap where they
+cross; the block's static IR drop was judged with feed points at exactly
+those crossings. Where two TopMetal2 lines wider than 5 um run side by side
+for more than 50 um, keep them 5 um apart (the kit's TM2.bR rule), in straps
+and rings too.
+
+The block's own static drop limit is 3% of the supply on each rail. The chip's
+grid adds its own drop from the pads to the feed points, and the two add, so
+the chip's budget for its share is the chip's limit minus the block's figure
+in the README's table.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+   * - ``clk``
+     - 8.51 ns (117.5 MHz)
+     - 40 ns from the tester
+   * - ``reg_clk``
+     - 50 ns (20 MHz), asynchronous to ``clk``
+     - 40 ns from the tester
+
+The block's clock tree starts at each clock port and counts its own insertion
+delay, at most 3.0 ns at the slow corner. The Liberty views carry it in their
+arcs, so balance the chip's tree to the block's clock pins, not to its
+registers.
+
+``rst_n`` and ``reg_rst_n`` are asynchronous inputs. Hold ``rst_n`` low for at
+least 8 ``clk`` cycles with ``clk`` running, and ``reg_rst_n`` for at least 3
+``reg_clk`` cycles. Each can be applied alone; :doc:`interface` gives what
+each does to a register transfer in progress.
+
+Test
+----
+
+In scan shift, drive ``test_mode`` and ``scan_en`` high and both clocks at
+40 ns. The block has eight scan chains: chains 0 to 6 in ``clk`` and chain 7
+in ``reg_clk``, from ``scan_in[k]`` to ``scan_out[k]``. Every flip-flop is a
+scan flip-flop, and every clock gate opens through its test enable, which is
+tied to ``test_mode``. The memories are disabled in test mode and have no
+built-in self-test connected. ``scan_out`` is driven low outside scan shift.
+
+Timing at the ports
+-------------------
+
+The port budgets below are the specification's, counted from the mean arrival
+of the block's clock at its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (min, max)
+     - Output delay (min, max)
+     - Load
+   * - ``cam_a_*``, ``cam_b_*``
+     - 0.2, 3.4 ns
+     - 0.0, 3.4 ns
+     - 10 fF
+   * - ``out_*``
+     - 0.2, 4.25 ns
+     - 0.0, 4.25 ns
+     - 20 fF
+   * - ``reg_*``
+     - 0.2, 22.5 ns
+     - 0.0, 22.5 ns
+     - 10 fF
+   * - Any port in scan shift
+     - 0.2, 10 ns
+     - 0.0, 10 ns
+     - 10 fF
+
+Inputs are assumed driven by ``sg13g2_buf_4``. ``cam_a_ready``, ``cam_b_ready``
+and ``out_valid`` also depend on ``rst_n`` through logic, since they fall as
+soon as ``rst_n`` falls; that path is bounded to one ``clk`` period.
