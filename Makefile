@@ -105,7 +105,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 ci-flow: $(CHECK_DIR)/layout.ok
 check-floorplan: $(CHECK_DIR)/floorplan.ok
 
-$(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
+$(RESULTS)/%.v: $(RESULTS)/%.odb
 	STAGE_ODB=$< STAGE_NETLIST=$@ $(call layout_script,flow/odb_to_verilog.tcl)
 
 $(CHECK_DIR)/layout.ok: $(RESULTS)/3_place.odb flow/check_layout.tcl flow/check_log.py $(CONSTRAINTS)
@@ -123,7 +123,9 @@ $(CHECK_DIR)/floorplan.ok: $(RESULTS)/3_place.def flow/check_floorplan.py flow/c
 	touch $@
 
 # Equivalence of the placed netlist with the RTL
-equiv: $(RESULTS)/3_place.v
+# EQUIV_STAGE=5_route proves a later stage instead.
+EQUIV_STAGE ?= 3_place
+equiv: $(RESULTS)/$(EQUIV_STAGE).v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_reference,$(EQUIV_DIR)/in/ref.v)
