@@ -18,6 +18,6 @@ foreach {control value} {
     lappend options -display_option [list $control $value]
 }
 
-# Write about 800 pixels across
-save_image -width 800 {*}$options $::env(IMAGE)
+# Write 700 pixels across, the least that still draws the cells
+save_image -width 700 {*}$options $::env(IMAGE)
 puts "image: wrote $::env(IMAGE)"
