@@ -1,0 +1,47 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+in ns, setup at the slow corner and hold at the fast corner. Figures before
+the clock tree rest on ideal clocks, and all figures before sign-off on the
+flow's own parasitic estimate. Area counts cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow (gcell edges)
+     - DRC
+     - Area (um²)
+   * - ``synth-z1``
+     - Synthesis at each Z polynomial order
+     - synthesis
+     - 0.20 (estimate)
+     -
+     -
+     -
+     -
+     - 1,840,901
+   * - ``place-0``
+     - First layout of the full RTL
+     - placement
+     - -2.97
+     - -6.41
+     - -0.43
+     - 0
+     -
+     - 1,974,857
+   * - ``layout-1``
+     - First layout of the full RTL
+     - GDS
+     - 0.67
+     - 0
+     - met
+     - 0
+     - 0
+     - 1,987,012
