@@ -46,6 +46,9 @@ $(NETLIST): $(wildcard $(DESIGN_JSON)) $(RTL_FILES) constraints/pfu.sdc constrai
 	cp $@ $(RESULTS)/1_synth.v
 
 # Floorplan: outline, macros, pins, scan swap and power grid
+# The outline follows the synthesized area until RTL freeze, when it is
+# fixed here, for example FLOORPLAN_ARGS = --core 2354.40 1572.48.
+FLOORPLAN_ARGS ?=
 floorplan: $(RESULTS)/2_floorplan.def
 
 $(FLOORPLAN_DIR)/outline.mk: $(NETLIST) flow/floorplan.py
