@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/sim.mk
 
 # Sources from the design description
 DESIGN_JSON := design.json

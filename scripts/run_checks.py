@@ -16,13 +16,20 @@ CHECKS = {
     "floorplan-targets": "make check-floorplan",
 }
 
+# Checks of the final layout, run by make signoff and not in CI
+LATER = {
+    "xcheck": "make xcheck",
+    "layout-checks": "make checks",
+}
+
 
 def main(names):
     root = Path(__file__).resolve().parent.parent
     logs = root / "build" / "ci"
     logs.mkdir(parents=True, exist_ok=True)
+    known = {**CHECKS, **LATER}
     selected = names or list(CHECKS)
-    unknown = [name for name in selected if name not in CHECKS]
+    unknown = [name for name in selected if name not in known]
     if unknown:
         print(f"unknown checks: {' '.join(unknown)}")
         return 2
@@ -31,10 +38,10 @@ def main(names):
     failed = []
     for name in selected:
         log = logs / f"{name}.log"
-        print(f"--- {name}: {CHECKS[name]}", flush=True)
+        print(f"--- {name}: {known[name]}", flush=True)
         start = time.time()
         with open(log, "w") as handle:
-            result = subprocess.run(CHECKS[name], shell=True, cwd=root,
+            result = subprocess.run(known[name], shell=True, cwd=root,
                                     stdout=handle, stderr=subprocess.STDOUT)
         minutes = (time.time() - start) / 60
         if result.returncode == 0:

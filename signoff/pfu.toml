@@ -1,11 +1,15 @@
 # Profile fusion unit, base revision
-include = "signoff/pfu.limits.toml"
+include = ["signoff/pfu.limits.toml", "signoff/pfu_feed_points.toml"]
 design = "design.json"
+patience = 3
+
+[vars]
+layout = "build/flow/results/pfu/base"
 
 [files]
-synth = "build/flow/results/pfu/base/1_synth.v"
-def = "build/flow/results/pfu/base/6_final.def"
-gds = "build/flow/results/pfu/base/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -25,12 +29,12 @@ sdc = ["constraints/pfu_shift.sdc"]
 # Register port crossing
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request_level"]
+from = ["u_register_port.request_level*"]
 reason = "four-phase request level into the core, two-flop synchronizer in the register bank"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_bank.acknowledge_level"]
+from = ["u_register_bank.acknowledge_level*"]
 reason = "four-phase acknowledge level into the register port, two-flop synchronizer"
 
 [[crossing]]
@@ -65,3 +69,18 @@ reason = "scan flip-flops are swapped and stitched in the layout flow"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["out_data[25]", "out_data[26]", "out_data[27]"]
+reason = "the confidence field is 8 bits wide and carries a sum of two 4-bit weights, at most 30"
+
+[[allow]]
+what = "unread_input"
+names = ["cam_a_data[16]", "cam_a_data[17]", "cam_a_data[18]", "cam_a_data[19]", "cam_a_data[20]", "cam_a_data[21]", "cam_a_data[22]",
+         "cam_a_data[28]", "cam_a_data[29]", "cam_a_data[30]", "cam_a_data[31]",
+         "cam_b_data[16]", "cam_b_data[17]", "cam_b_data[18]", "cam_b_data[19]", "cam_b_data[20]", "cam_b_data[21]", "cam_b_data[22]",
+         "cam_b_data[28]", "cam_b_data[29]", "cam_b_data[30]", "cam_b_data[31]",
+         "reg_addr[0]", "reg_addr[1]"]
+reason = "the confidence uses the upper five bits of intensity and the upper four of width, and the register port ignores the byte address bits"
