@@ -48,8 +48,8 @@ $(NETLIST): $(wildcard $(DESIGN_JSON)) $(RTL_FILES) constraints/pfu.sdc constrai
 
 # Floorplan: outline, macros, pins, scan swap and power grid
 # The outline follows the synthesized area until RTL freeze, when it is
-# fixed here, for example FLOORPLAN_ARGS = --core 2354.40 1572.48.
-FLOORPLAN_ARGS ?=
+# fixed here.
+FLOORPLAN_ARGS ?= --core 2354.40 1572.48
 floorplan: $(RESULTS)/2_floorplan.def
 
 $(FLOORPLAN_DIR)/outline.mk: $(NETLIST) flow/floorplan.py

@@ -40,19 +40,16 @@ module pfu
   localparam logic [2:0] FRONT_HOLD = 3'd4;
 
   // Core reset
-  logic core_reset;
   logic rst;
 
   reset_synchronizer u_core_reset (
     .clk(clk),
     .reset_n(rst_n),
-    .reset(core_reset)
+    .test_mode(test_mode),
+    .reset(rst)
   );
 
-  assign rst = test_mode ? !rst_n : core_reset;
-
   // Register port reset
-  logic port_reset;
   logic reg_rst;
 
   reset_synchronizer #(
@@ -60,10 +57,9 @@ module pfu
   ) u_port_reset (
     .clk(reg_clk),
     .reset_n(reg_rst_n),
-    .reset(port_reset)
+    .test_mode(test_mode),
+    .reset(reg_rst)
   );
-
-  assign reg_rst = test_mode ? !reg_rst_n : port_reset;
 
   // Root clock gates
   logic front_enable_a;

@@ -5,6 +5,7 @@ module reset_synchronizer #(
 ) (
   input  logic clk,
   input  logic reset_n,
+  input  logic test_mode,
   output logic reset
 );
 
@@ -30,6 +31,22 @@ module reset_synchronizer #(
     end
   end
 
-  assign reset = !second_stage;
+  // Take the reset straight from the port in test mode
+  // The bypass is a library mux kept as placed, so that synthesis cannot fold
+  // the port into the functional reset logic, where no case analysis would
+  // cut it and the port would reach every register's data input.
+  logic synchronized_reset;
+  logic port_reset;
+
+  assign synchronized_reset = !second_stage;
+  assign port_reset = !reset_n;
+
+  (* dont_touch = "true" *)
+  sg13g2_mux2_1 u_bypass (
+    .A0(synchronized_reset),
+    .A1(port_reset),
+    .S(test_mode),
+    .X(reset)
+  );
 
 endmodule
