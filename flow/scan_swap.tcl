@@ -57,8 +57,13 @@ puts "scan: swapped $swapped flip-flops for sg13g2_sdfrbpq_1"
 # mode every gate must pass the clock, so they join the RTL's own gates on
 # test_mode.
 proc scan_source {net} {
+    # Follow buffers and pairs of inverters back to a port or another driver
+    set inverted 0
     for {set depth 0} {$depth < 16} {incr depth} {
         if {[llength [$net getBTerms]]} {
+            if {$inverted} {
+                return ""
+            }
             return [lindex [$net getBTerms] 0]
         }
         set driver ""
@@ -67,7 +72,16 @@ proc scan_source {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            if {$inverted} {
+                return ""
+            }
             return $driver
         }
         set net [[$driver findITerm A] getNet]
