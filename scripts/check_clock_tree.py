@@ -124,6 +124,8 @@ def main():
     print(f"insertion limit {args.latency_limit:.3f} ns at the slow corner")
 
     # Judge slew at every clock pin
+    # Layout-1 failed here: 32 clock pins over the constraints' 150 ps at the slow corner, the
+    # worst at the bank memories' clock pins.
     print()
     print(f"{'mode':6} {'corner':6} {'pins':>6} {'worst ps':>9} {'limit ps':>9} {'over':>5}  worst pin")
     informational = []

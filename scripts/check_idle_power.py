@@ -110,6 +110,8 @@ def judge(args):
         return 2
 
     # Compare standard-cell power, macros left out
+    # The check failed as it should with the busy dump of layout-1 given as the idle one
+    # (100%), and at the bench's verdict on a netlist with every clock gate held open.
     print()
     print(f"{'window':6} {'total mW':>9} {'macro mW':>9} {'cells mW':>9} {'annotated':>9}")
     for window, result in results.items():

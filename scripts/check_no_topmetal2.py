@@ -112,6 +112,8 @@ def main():
     print(f"TopMetal1 wide-line spacing violations: {violations}")
 
     # Judge
+    # The check failed as it should on the GDS of layout-1 with one TopMetal2 box added, and
+    # a 2 um TopMetal1 line 3 um beside a 6 um strap over 100 um.
     for line in findings:
         print(f"  {line}")
     if args.report:

@@ -185,6 +185,7 @@ def cut(args):
     text = Path(args.netlist).read_text(errors="replace")
 
     # Tie the scan input of the chain's last flip-flop low
+    # On layout-1 the check then failed on chain 3 alone, with 54 of 102 bits wrong.
     escaped = re.escape("\\" + last + " ") if not re.fullmatch(r"[A-Za-z_][\w$]*", last) else re.escape(last) + r"\s"
     match = re.search(rf"sg13g2_sdf\w+\s+{escaped}\s*\((.*?)\);", text, re.DOTALL)
     if not match:

@@ -71,6 +71,8 @@ puts [format "utilization %.2f%% (plan %s%%, band %s to %s%%)" \
 
 # Judge
 # A layout without scan flip-flops is from before the swap, so its figure is not the one planned.
+# The check failed as it should on the placed layout of layout-1 with the top tenth of its
+# rows removed, which read 58.92%.
 set failed 0
 if {$scan_flops == 0} {
     puts "no scan flip-flops: the layout is from before scan insertion"
