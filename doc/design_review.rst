@@ -37,9 +37,11 @@ First review
        points, waited in a read-ahead, or sat behind a backpressure stop (load
        at cycle 17 to 22).
      - High
-     - Fetches paced to one cycle before first use, refetch after a
-       backpressure stop, reciprocal and slope formed while the pair waits,
-       an extra product stage counted in the bound (load at 15+h, h at most 1).
+     - The memory's read register is the queue's tail and at most three
+       fetches are outstanding, so a pair waits at most two cycles; refetch
+       after a backpressure stop; products registered with the pair; load at
+       12+h with h at most 4. The reference model measures 12 to 16 cycles on
+       every case.
      - RTL assertion of the bound in the estimator, live in every run,
        including ``backpressure`` and ``skew``.
    * - R3
@@ -84,7 +86,7 @@ First review
      - Medium
      - Memory input registers have no reset; the core reset is synchronous, so
        every path into a memory pin is timed (see also S5).
-     - Run ``memreset``: ``rst_n`` in every cycle of a calibration write, then
+     - Run ``calreset``: ``rst_n`` in every cycle of a calibration write, then
        all coefficients read back.
    * - R8
      - A reset of one side of the register crossing cleared data that the
@@ -92,7 +94,7 @@ First review
      - Medium
      - Only the handshake levels and their synchronizers are reset. The
        outcome of each reset in each cycle of a transfer is specified.
-     - Run ``regreset``: each reset alone and both together, at the minimum
+     - Run ``regport``: each reset alone and both together, at the minimum
        length, in each cycle of a transfer, then an access in the first cycle
        after the reset.
    * - R9
@@ -175,4 +177,4 @@ Second review
      - Medium
      - The whole core resets synchronously through a two-flop synchronizer;
        ports are closed combinationally by ``rst_n``.
-     - Timing of every memory input path in sign-off; run ``memreset``.
+     - Timing of every memory input path in sign-off; run ``calreset``.

@@ -17,13 +17,13 @@ Outline and pins
    * - Item
      - Value
    * - Die
-     - 2,379.84 x 1,598.94 um, 3.805 mm²
+     - 2,373.60 x 1,595.16 um, 3.786 mm²
    * - Core
-     - 2,360.64 x 1,576.26 um, from (9.60, 11.34)
+     - 2,354.40 x 1,572.48 um, from (9.60, 11.34)
    * - Camera A pins
-     - West edge, Metal3, y = 216 to 492 um
+     - West edge, Metal3, y = 213 to 493 um
    * - Camera B pins
-     - East edge, Metal3, y = 216 to 492 um
+     - East edge, Metal3, y = 213 to 493 um
    * - ``out_*``, ``reg_*``
      - North edge, middle
    * - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``

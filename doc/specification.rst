@@ -582,7 +582,9 @@ The block is a rectangle 1.5 times as wide as it is tall. Its size follows
 from the starting utilization of 52%, which counts the standard cells after
 scan insertion and the macros over the core area. The floorplan script
 (``flow/floorplan.py``) derives it from the synthesized netlist and prints the
-derivation. For the netlist of ``Z_ORDER`` = 1:
+derivation. The outline was fixed at RTL freeze, and the script now takes it
+as given and reports the utilization that it leaves. For the frozen netlist of
+``Z_ORDER`` = 1 (run ``layout-2``):
 
 .. list-table::
    :header-rows: 1
@@ -590,17 +592,18 @@ derivation. For the netlist of ``Z_ORDER`` = 1:
    * - Item
      - Value
    * - Cells after synthesis
-     - 39,926 of 604,320 um² (5,403 flip-flops)
+     - 39,713 of 601,149 um² (5,400 flip-flops)
    * - Scan flip-flops in place of plain ones
-     - 78,426 um² more, so 682,746 um² of cells
+     - 78,382 um² more, so 679,531 um² of cells
    * - Twelve macros
      - 1,238,169 um²
    * - Core area at 52%
-     - (682,746 + 1,238,169) / 0.52 = 3,694,067 um²
-   * - Core, 1.5:1, snapped to rows and sites
-     - 2,360.64 x 1,576.26 um
+     - (679,531 + 1,238,169) / 0.52 = 3,687,884 um², 2,352.00 x 1,568.70 um
+       at 1.5:1
+   * - Core as frozen, snapped to rows and sites
+     - 2,354.40 x 1,572.48 um (3,702,207 um²), 51.8% starting utilization
    * - Die, with a margin of 20 sites and 3 rows
-     - 2,379.84 x 1,598.94 um
+     - 2,373.60 x 1,595.16 um (3,786,311 um²)
 
 Each camera's six macros lie flush with its own edge, camera A west and camera
 B east, with their signal pins facing a channel. The rows from the south are
@@ -645,9 +648,9 @@ given below, with the y of each macro's lower edge.
 A calibration channel of 300 um holds the input stage, the coefficient capture
 and the Horner stages at about 60% density, and the later stages may spill into
 the south of the centre column. The centre column between the two cameras'
-buffer rows is 684 um wide and holds both resamplers at the mouths of their
+buffer rows is 678 um wide and holds both resamplers at the mouths of their
 buffer channels, the estimator between them and the fusion stage above. The
-north band above row 4 is 338 um tall and holds the output stage and the
+north band above row 4 is 334 um tall and holds the output stage and the
 register logic. Each macro has a keep-out of 10 um.
 
 Camera A's pins are on the west edge and camera B's on the east edge, on
@@ -667,3 +670,28 @@ rails and join none of them, so the rails go straight up to TopMetal1 instead.
 Nothing is drawn on TopMetal2, which belongs to the chip. The static drop is
 judged with the chip's feed points, where its TopMetal2 straps will cross the
 block's TopMetal1 pins (see :doc:`integration`).
+
+Clock tree
+~~~~~~~~~~
+
+Each clock's tree starts at its port in the middle of the south or north edge.
+Leaves carry at most 8 sinks, which is the library's fanout limit, and the
+insertion delay must stay within 3.0 ns at the slow corner, counting root
+gates, leaf gates and the buffers after them. A root gate and every leaf gate
+drive at most four flip-flops directly or one clock buffer, because
+``sg13g2_slgcp_1`` has drive strength 1. The memories are taken off the tree
+while it is built and hung back on it where they arrive about 0.5 ns ahead of
+the registers beside them, never behind a register-enable gate. That advance
+covers the 0.9 to 1.04 ns of hold on their address, data and mask pins at the
+slow corner, and helps the read path, whose data leaves the memory 6.4 to
+6.7 ns after its clock. The constraints limit the slew at every clock-tree pin
+to 150 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen with ``Z_ORDER`` = 1, at 39,725 cells after synthesis
+(5,400 of them registers), with a core of 2,354.40 x 1,572.48 um and a die of
+2,373.60 x 1,595.16 um, 3,786,311 um². Every RTL change after the freeze has a
+reason from a report, a review finding or a failing test, recorded in
+``runs/``.
