@@ -57,6 +57,9 @@ export SCAN_FIRST_STAGE_PATTERN = (^|[.])first_stage
 # Liberty limits every pin to a fanout of 8, clock pins too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+# The constraints allow 0.15 ns on clock pins, and routed tree nets came out
+# up to 1.32 times the placement estimate, so the tree is built to 0.11 ns.
+export CTS_CLOCK_SLEW = 0.11
 export PRE_CTS_TCL = $(PFU_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PFU_ROOT)/flow/post_cts.tcl

@@ -21,3 +21,78 @@ foreach inst [$block getInsts] {
     $clock_pin connect [odb::dbNet_create $block "[$inst getName]_clock"]
 }
 puts "sram clock: took [dict size $::sram_clock_roots] SRAM clock pins off the tree"
+
+# Put a clock buffer behind each gate that would drive several cells
+# A gate has drive strength 1, so it drives four flip-flops at most or one
+# buffer. The tree builder cuts a gate's flip-flops into clusters no wider
+# than CTS_CLUSTER_DIAMETER and drives each cluster from the gate, and in the
+# first layouts it split gates whose flip-flops spanned 59 um or more. Root
+# gates, and leaf gates whose flip-flops span over four fifths of the
+# diameter, get a buffer beside them now, and the tree is built from it. The
+# buffer is kept from the builder, which would copy it or move it away from
+# the gate.
+proc buffer_gate {gate} {
+    set block [ord::get_db_block]
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    set name [string map {$ ""} [$gate getName]]
+    set gated [odb::dbNet_create $block "${name}_gated"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${name}_gated_buffer"]
+    $output disconnect
+    $output connect $gated
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+}
+
+proc gate_loads {gate} {
+    # Cells on the gate's output, flip-flops among them, and their span in um
+    set xs {}
+    set ys {}
+    set flops 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+            incr flops
+        }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) /
+                    double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    list [llength $xs] $flops $span
+}
+
+set cluster_span [expr {0.8 * $::env(CTS_CLUSTER_DIAMETER)}]
+set root_gates 0
+set leaf_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    lassign [gate_loads $inst] loads flops span
+    if {$loads > 4 || $flops < $loads} {
+        incr root_gates
+    } elseif {$span > $cluster_span} {
+        incr leaf_gates
+    } else {
+        continue
+    }
+    buffer_gate $inst
+}
+global_connect
+detailed_placement
+puts "gate buffers: $root_gates root gates, $leaf_gates leaf gates with flip-flops over $cluster_span um apart"
+
+# Build the tree to a sharper edge than the constraints ask
+# Routed clock nets between tree cells came out up to 1.32 times as slow as
+# the placement estimate that the builder sizes by, so it aims at
+# CTS_CLOCK_SLEW here. The constraints are read again after the tree.
+set_max_transition $::env(CTS_CLOCK_SLEW) -clock_path [all_clocks]
