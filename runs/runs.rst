@@ -45,3 +45,12 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      - 1,987,012
+   * - ``clock-1``
+     - Clock slew at the slow corner
+     - GDS
+     - 0.78
+     - 0
+     - met
+     - 0
+     - 0
+     - 1,988,290
