@@ -1,5 +1,6 @@
 # Profile fusion unit cycle model
 
+import os
 from dataclasses import dataclass, field
 
 COLUMNS = 1024
@@ -75,6 +76,12 @@ class Settings:
     def copy(self):
         return Settings(**self.values)
 
+    def write(self, address, data):
+        """Register write to a setting; other addresses are ignored."""
+        for name, (setting_address, mask) in REGISTERS.items():
+            if setting_address == address & ~3:
+                self.values[name] = data & mask
+
     def setup_lines(self):
         """Register writes for every setting that differs from its reset value."""
         lines = []
@@ -85,13 +92,11 @@ class Settings:
 
     @classmethod
     def from_setup(cls, lines):
-        by_address = {address: name for name, (address, _) in REGISTERS.items()}
-        values = {}
+        settings = cls()
         for line in lines:
             if line.strip():
-                address, data = (int(text, 16) for text in line.split())
-                values[by_address[address & ~3]] = data
-        return cls(**values)
+                settings.write(*(int(text, 16) for text in line.split()))
+        return settings
 
 
 # Calibration
@@ -206,6 +211,7 @@ class Statistics:
     skips: list = field(default_factory=lambda: [0, 0])
     lead_stops: list = field(default_factory=lambda: [0, 0])
     backpressure_stops: list = field(default_factory=lambda: [0, 0])
+    advance_backpressure_stops: list = field(default_factory=lambda: [0, 0])
     refetches: list = field(default_factory=lambda: [0, 0])
     saturated_high: list = field(default_factory=lambda: [0, 0])
     saturated_low: list = field(default_factory=lambda: [0, 0])
@@ -296,6 +302,7 @@ class PointBuffer:
 class Step:
     kind: str
     fetch: bool = False
+    blocked: str = ""
     backpressure: bool = False
     correction_stop: bool = False
     lead_stop: bool = False
@@ -374,6 +381,7 @@ class Resampler:
             lead = self.index < other_index + LEAD_LIMIT
             if not (space and lead):
                 step.kind = "stop"
+                step.blocked = kind
                 step.lead_stop = not lead
             step.backpressure = not space
 
@@ -506,6 +514,7 @@ class PfuModel:
         self.synchronizer = [1, 1]
         self.windows = {}
         self.first_words = []
+        self.start_edges = []
         self.statistics = Statistics()
         self.points = [] if keep_points else None
         self.in_reset = False
@@ -615,6 +624,7 @@ class PfuModel:
             self.estimator.min_points = self.settings["MIN_POINTS"]
             self.estimator.det_min = self.settings["DET_MIN"]
             self.profiles_started += 1
+            self.start_edges.append(n)
         elif drop is not None:
             buffers[drop].free_read_bank()
             self.pair_drops[drop] = min(255, self.pair_drops[drop] + 1)
@@ -747,6 +757,8 @@ class PfuModel:
             if step.backpressure:
                 resampler.refetch_flag = True
                 statistics.backpressure_stops[camera] += 1
+                if step.blocked == "advance":
+                    statistics.advance_backpressure_stops[camera] += 1
             if step.lead_stop:
                 statistics.lead_stops[camera] += 1
             if step.correction_stop:
@@ -859,9 +871,16 @@ def replay(folder, expected_name="expect.hex", coefficients_b="coeff_b.hex"):
     coefficients = [[int(word, 16) for word in read_lines(f"{folder}/{name}")]
                     for name in ("coeff_a.hex", coefficients_b)]
     model = PfuModel(settings, *coefficients, z_order=z_order)
+    writes = {}
+    if os.path.exists(f"{folder}/writes.txt"):
+        for line in read_lines(f"{folder}/writes.txt"):
+            cycle, address, data = line.split()
+            writes.setdefault(int(cycle), []).append((int(address, 16), int(data, 16)))
     expected = read_lines(f"{folder}/{expected_name}")
     mismatches = []
     for cycle, line in enumerate(read_lines(f"{folder}/stim.hex")):
+        for address, data in writes.get(cycle, []):
+            model.settings.write(address, data)
         outputs = model.clock(*(int(text, 16) for text in line.split()))
         got = "{:X} {:X} {:X} {:08X}".format(*outputs)
         want = expected[cycle]

@@ -20,6 +20,9 @@ Z_ORDER = 1
 KEEP_POINTS = False
 CYCLE_LIMIT = 12000
 
+# Cycles after its stream cycle within which a case's register write must land
+WRITE_LANDING = 64
+
 
 # Camera calibration
 
@@ -181,10 +184,16 @@ class Run:
                                   keep_points=KEEP_POINTS)
         self.z_order = z_order
         self.sources = (Source(), Source())
+        self.writes = []
+        self.write_delay = 0
         self.stimulus = []
         self.expected = []
         self.out_words = []
         self.meta = {}
+
+    def write(self, cycle, name, value):
+        """Setting written through the register port from a stream cycle on."""
+        self.writes.append((cycle, pfu.REGISTERS[name][0], value & pfu.REGISTERS[name][1]))
 
     def replay(self, stimulus):
         """Run a recorded stimulus again, for another set of coefficients."""
@@ -207,6 +216,9 @@ class Run:
             ready_value = out_ready(cycle)
             valid_a, word_a = self.sources[0].present(cycle)
             valid_b, word_b = self.sources[1].present(cycle)
+            for write_cycle, address, data in self.writes:
+                if write_cycle + self.write_delay == cycle:
+                    model.settings.write(address, data)
             outputs = model.clock(reset_value, ready_value, valid_a, word_a, valid_b, word_b)
             ready_a, ready_b, out_valid, out_data = outputs
             self.sources[0].advance(valid_a and ready_a)
@@ -478,10 +490,18 @@ def case_skew():
     run = Run(pfu.Settings(MAX_SLOPE=0x600), *cameras)
     for profile in range(3):
         add_profile(run, cameras, part_surface(profile, steps=False), profile, rng)
-    run.run()
+
+    # Stall the output while B leads A by one point, long enough that B alone finds its
+    # count of points in flight full, and at a step that advances to the next pair
+    stall_start, stall_cycles = 2300, 7
+    run.run(out_ready=lambda cycle: 0 if stall_start <= cycle < stall_start + stall_cycles else 1)
     statistics = run.model.statistics
+    if statistics.backpressure_stops != [0, 1] or statistics.advance_backpressure_stops != [0, 1]:
+        raise RuntimeError(f"the stall stops A {statistics.backpressure_stops[0]} and B "
+                           f"{statistics.backpressure_stops[1]} times, not B alone at an advance")
     run.meta.update(skips="{} {}".format(*statistics.skips),
-                    lead_stops="{} {}".format(*statistics.lead_stops))
+                    lead_stops="{} {}".format(*statistics.lead_stops),
+                    stall=f"{stall_start}+{stall_cycles}")
     return run
 
 
@@ -511,6 +531,52 @@ def case_recal():
     return run
 
 
+def case_settings():
+    rng_seed = 909
+    old_det_min, new_det_min = pfu.RESET_VALUES["DET_MIN"], 0x4000
+    last_window = pfu.WINDOWS_PER_PROFILE - 1
+
+    def build(hold, write_delay=0):
+        rng = np.random.default_rng(rng_seed)
+        cameras = standard_cameras(rng)
+        settings = pfu.Settings(PITCH_A=0x180, PITCH_B=0x174, MAX_SLOPE=0x600)
+        run = Run(settings, *cameras)
+        run.write_delay = write_delay
+        run.write(1500, "DET_MIN", new_det_min)
+        add_profile(run, cameras, Surface(30000, ((20, 97, 0.0),)), 0, rng)
+        for source in run.sources:
+            source.until(hold)
+        add_profile(run, cameras, part_surface(1), 1, rng)
+        run.run()
+        return run
+
+    def last_record(run):
+        return next(record for record in run.model.windows.values() if record.window == last_window)
+
+    def start_offset(run):
+        return run.model.start_edges[1] - (last_record(run).last_emit_edge + 5)
+
+    # Hold the second profile back until it starts on the edge at which the first
+    # profile's last window completes its sums, so that this window takes the new copy
+    hold = 1030
+    hold -= start_offset(build(hold))
+    run = build(hold)
+    if start_offset(run) != 0:
+        raise RuntimeError("the second start misses the last window's sum edge")
+    record = last_record(run)
+    if not old_det_min <= record.determinant < new_det_min:
+        raise RuntimeError(f"the last window's determinant {record.determinant} does not tell "
+                           "the two DET_MIN values apart")
+
+    # The testbench's write lands some cycles late, which must not matter
+    late = build(hold, WRITE_LANDING)
+    if late.stimulus != run.stimulus or late.expected != run.expected:
+        raise RuntimeError("the outputs depend on when the DET_MIN write lands")
+    run.meta.update(write_landing=WRITE_LANDING, hold=hold, second_start=run.model.start_edges[1],
+                    last_window_determinant=record.determinant, last_window_solved=int(record.solved))
+    return run
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -520,6 +586,7 @@ CASES = {
     "reset": case_reset,
     "skew": case_skew,
     "recal": case_recal,
+    "settings": case_settings,
 }
 
 
@@ -545,6 +612,9 @@ def write_case(name, run, root):
     write_lines(os.path.join(folder, "coeff_b.hex"), hex_words(run.coefficients[1]))
     write_lines(os.path.join(folder, "stim.hex"), run.stimulus)
     write_lines(os.path.join(folder, "expect.hex"), run.expected)
+    if run.writes:
+        write_lines(os.path.join(folder, "writes.txt"),
+                    [f"{cycle} {address:04X} {data:08X}" for cycle, address, data in run.writes])
     for file_name, lines in getattr(run, "extra_files", {}).items():
         write_lines(os.path.join(folder, file_name), lines)
     meta = ["generated_by tests/gen_cases.py"]
