@@ -44,7 +44,8 @@
       "+test=recal",
       "+test=regport",
       "+test=calreset",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=settings"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,6 +36,9 @@ module pfu_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int PORT_RESET_CYCLES = 3;
 
+  // A core reset long enough that the host finishes one access and raises the next inside it
+  localparam int LONG_RESET_CYCLES = 40;
+
   // Values used by the reset sweeps
   localparam logic [31:0] PITCH_OLD = 32'h2A5;
   localparam logic [31:0] PITCH_NEW = 32'h35A;
@@ -159,6 +162,12 @@ module pfu_tb;
 
   always @(posedge clk)
     clk_cycles <= clk_cycles + 1;
+
+  // Count register port cycles
+  longint reg_cycles = 0;
+
+  always @(posedge reg_clk)
+    reg_cycles <= reg_cycles + 1;
 
   // Check the ports that must be quiet in reset
   bit port_checks = 1'b0;
@@ -287,6 +296,9 @@ module pfu_tb;
   logic [63:0] coeff_a [1024];
   logic [63:0] coeff_b [1024];
   logic [63:0] coeff_b_new [1024];
+  longint write_cycle [$];
+  logic [15:0] write_addr [$];
+  logic [31:0] write_data [$];
 
   function automatic bit file_exists(string path);
     int fd;
@@ -343,6 +355,21 @@ module pfu_tb;
       while ($fscanf(fd, "%h %h", addr, data) == 2) begin
         setup_addr.push_back(addr);
         setup_data.push_back(data);
+      end
+      $fclose(fd);
+    end
+
+    // Read writes.txt
+    write_cycle.delete();
+    write_addr.delete();
+    write_data.delete();
+    fd = $fopen({case_dir, "/writes.txt"}, "r");
+    if (fd != 0) begin
+      longint cycle;
+      while ($fscanf(fd, "%d %h %h", cycle, addr, data) == 3) begin
+        write_cycle.push_back(cycle);
+        write_addr.push_back(addr);
+        write_data.push_back(data);
       end
       $fclose(fd);
     end
@@ -641,6 +668,26 @@ module pfu_tb;
     $display("FIGURE idle_end_ns %0d", longint'(cycle_start_ns[idle_end]));
   endtask
 
+  // Make the case's register writes while the stream runs, each from its stream cycle on. The
+  // model takes a write in that cycle, and the case gives the same outputs for a write that lands
+  // up to write_landing cycles later.
+  task automatic stream_writes();
+    longint begin_cycle, done_cycle, landing;
+    begin_cycle = clk_cycles;
+    landing = meta_number("write_landing", 0);
+    foreach (write_cycle[i]) begin
+      while (clk_cycles - begin_cycle < write_cycle[i])
+        @(posedge clk);
+      reg_write_word(write_addr[i], write_data[i]);
+      done_cycle = clk_cycles - begin_cycle;
+      $display("settings: 0x%04h written with 0x%08h from stream cycle %0d, acknowledged at %0d",
+               write_addr[i], write_data[i], write_cycle[i], done_cycle);
+      if (done_cycle > write_cycle[i] + landing)
+        fail($sformatf("the write of 0x%04h from stream cycle %0d was acknowledged at %0d, later than the %0d cycles the case allows",
+                       write_addr[i], write_cycle[i], done_cycle, landing));
+    end
+  endtask
+
   // Replay runs
   task automatic run_case(string name);
     load_case(name);
@@ -648,7 +695,18 @@ module pfu_tb;
     configure();
     wait_idle();
     $display("stream: start at %0.0f ns", $realtime);
-    replay(1'b0);
+    fork
+      replay(1'b0);
+      stream_writes();
+    join
+    for (int s = 0; s < SETTINGS; s++) begin
+      int last = -1;
+      foreach (write_addr[i])
+        if ({write_addr[i][15:2], 2'b00} == SETTING_ADDR[s])
+          last = i;
+      if (last >= 0)
+        expect_register(SETTING_ADDR[s], SETTING_MASK[s], write_data[last], "read-back of a write during the stream");
+    end
     check_counts();
   endtask
 
@@ -962,6 +1020,61 @@ module pfu_tb;
     end
     $display("calibration reset: rst_n in %0d clk cycles of a COEFF_HIGH write, %0d moved COEFF_INDEX twice", phase + 1, twice);
 
+    // Hold rst_n long across the end of a COEFF_HIGH write, so that the host raises its next
+    // access, a read of the next column, inside the reset, and let the reset bounce: rst_n is
+    // released for one cycle and asserted again as the read reaches the request synchronizer. The
+    // core must take that read as a new access, not as a repeat of the write.
+    for (phase = 0; phase < 60; phase++) begin
+      logic [63:0] next_word, next_old;
+      bit read_acked;
+      camera = phase[0];
+      column = (phase * 53 + 11) % 1023;
+      old_word = camera ? coeff_b[column] : coeff_a[column];
+      new_word = rewritten(old_word);
+      next_old = camera ? coeff_b[column + 1] : coeff_a[column + 1];
+      target[camera][column] = 1'b1;
+      reg_write_word(COEFF_INDEX_ADDR, {21'd0, camera, 10'(column)});
+      reg_write_word(COEFF_LOW_ADDR, new_word[31:0]);
+      acked = 1'b0;
+      read_acked = 1'b0;
+      fork
+        begin
+          reg_access(1'b1, COEFF_HIGH_ADDR, new_word[63:32], rdata, acked, 1'b0);
+          swept_ack_ns = ack_ns;
+          reg_access(1'b0, COEFF_LOW_ADDR, '0, rdata, read_acked, 1'b0);
+          next_word[31:0] = rdata;
+        end
+        begin
+          @(posedge reg_clk);
+          repeat (phase) @(posedge clk);
+          #(DRIVE_NS);
+          rst_n = 1'b0;
+          assert_ns = $realtime;
+          repeat (LONG_RESET_CYCLES) @(posedge clk);
+          #(DRIVE_NS);
+          rst_n = 1'b1;
+          @(posedge clk);
+          #(DRIVE_NS);
+          rst_n = 1'b0;
+          repeat (CORE_RESET_CYCLES) @(posedge clk);
+          #(DRIVE_NS);
+          rst_n = 1'b1;
+        end
+      join
+      if (!acked || !read_acked) begin
+        fail($sformatf("rst_n %0d cycles into a COEFF_HIGH write and the read after it: no reg_ack", phase));
+        continue;
+      end
+      reg_read_word(COEFF_HIGH_ADDR, next_word[63:32]);
+      if (next_word !== next_old && !(target[camera][column + 1] && next_word === rewritten(next_old)))
+        fail($sformatf("rst_n %0d cycles into a COEFF_HIGH write to column %0d of camera %0d: the read after it returned 0x%016h, not column %0d",
+                       phase, column, camera, next_word, column + 1));
+      if (assert_ns > swept_ack_ns + 4.0 * reg_period_ns)
+        break;
+    end
+    $display("calibration reset: rst_n of %0d cycles with a bounce, in %0d clk cycles of a COEFF_HIGH write, with the next read raised inside it",
+             LONG_RESET_CYCLES, phase + 1);
+
     // Read back every column of both cameras
     for (int c = 0; c < 2; c++) begin
       reg_write_word(COEFF_INDEX_ADDR, {21'd0, 1'(c), 10'd0});
@@ -1070,6 +1183,64 @@ module pfu_tb;
     end while ($countones(status[3:2]) != banks_a || $countones(status[5:4]) != banks_b || status[1:0] != 2'b00);
   endtask
 
+  // Time COEFF_LOW reads of column 1023 of one camera, each raised at a given reg_clk cycle, in
+  // reg_clk cycles from the raise to reg_ack
+  localparam int TIMED_READS = 8;
+  localparam int TIMED_READ_SPACING = 24;
+
+  task automatic time_coefficient_reads(input bit camera, input longint first_cycle, output int cycles [TIMED_READS]);
+    logic [31:0] unused;
+    longint raised;
+    for (int i = 0; i < TIMED_READS; i++) begin
+      while (reg_cycles < first_cycle + i * TIMED_READ_SPACING)
+        @(posedge reg_clk);
+      reg_write_word(COEFF_INDEX_ADDR, {21'd0, camera, 10'd1023});
+      raised = reg_cycles + 1;
+      reg_read_word(COEFF_LOW_ADDR, unused);
+      cycles[i] = int'(reg_cycles - raised);
+    end
+  endtask
+
+  // Both cameras' calibration accesses are the same logic, so with both cameras idle a read of
+  // either, raised in the same phase of reg_clk against clk, must be acknowledged in the same cycle.
+  // The phases repeat after the least common multiple of the two periods.
+  task automatic compare_coefficient_reads();
+    longint clk_ps, reg_ps, common, remainder, repeat_cycles, first;
+    int cycles_a [TIMED_READS];
+    int cycles_b [TIMED_READS];
+    int fastest, slowest;
+    clk_ps = longint'(clk_period_ns * 1000.0);
+    reg_ps = longint'(reg_period_ns * 1000.0);
+    common = clk_ps;
+    remainder = reg_ps;
+    while (remainder != 0) begin
+      longint next;
+      next = common % remainder;
+      common = remainder;
+      remainder = next;
+    end
+    repeat_cycles = clk_ps / common;
+    if (repeat_cycles > 20000) begin
+      $display("register map: the clock phases repeat only after %0d reg_clk cycles, so the cameras' read times are not compared",
+               repeat_cycles);
+      return;
+    end
+    first = reg_cycles + 4;
+    time_coefficient_reads(1'b1, first, cycles_b);
+    time_coefficient_reads(1'b0, first + repeat_cycles * ((TIMED_READS * TIMED_READ_SPACING) / repeat_cycles + 1), cycles_a);
+    fastest = cycles_b[0];
+    slowest = cycles_b[0];
+    for (int i = 0; i < TIMED_READS; i++) begin
+      if (cycles_a[i] != cycles_b[i])
+        fail($sformatf("COEFF_LOW read %0d took %0d reg_clk cycles on camera A and %0d on camera B in the same clock phase",
+                       i, cycles_a[i], cycles_b[i]));
+      fastest = cycles_b[i] < fastest ? cycles_b[i] : fastest;
+      slowest = cycles_b[i] > slowest ? cycles_b[i] : slowest;
+    end
+    $display("register map: %0d COEFF_LOW reads of each camera in matching clock phases took %0d to %0d reg_clk cycles",
+             TIMED_READS, fastest, slowest);
+  endtask
+
   // Register map, reset values and the count registers
   task automatic run_register_map();
     logic [31:0] value, previous;
@@ -1162,6 +1333,7 @@ module pfu_tb;
     if (word !== 64'h2468_ACE0_1357_9BDF)
       fail($sformatf("camera B column 1023 reads 0x%016h after writes to camera A", word));
     $display("register map: calibration access checked");
+    compare_coefficient_reads();
 
     // Words outside a profile, counted and saturating
     fork
@@ -1260,7 +1432,7 @@ module pfu_tb;
         run_case(case_name);
         report_figures();
       end
-      "backpressure", "slow_line", "degenerate", "framing", "reset", "skew":
+      "backpressure", "slow_line", "degenerate", "framing", "reset", "skew", "settings":
         run_case(case_name);
       "recal":
         run_recal(case_name);
