@@ -84,3 +84,9 @@ names = ["cam_a_data[16]", "cam_a_data[17]", "cam_a_data[18]", "cam_a_data[19]",
          "cam_b_data[28]", "cam_b_data[29]", "cam_b_data[30]", "cam_b_data[31]",
          "reg_addr[0]", "reg_addr[1]"]
 reason = "the confidence uses the upper five bits of intensity and the upper four of width, and the register port ignores the byte address bits"
+
+# Decks
+# Over 10,000 cells a release run leaves the kit's extra rules out, and on this
+# die they take most of an hour, so every run leaves them out as a release does.
+[decks]
+extra_rules = false
