@@ -54,3 +54,12 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      - 1,988,290
+   * - ``mutants-1``
+     - Tests for the surviving mutants
+     - RTL, bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -

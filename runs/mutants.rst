@@ -1,0 +1,200 @@
+Tests for the surviving mutants
+===============================
+
+The mutant check of sign-off passed its bars on the RTL, with 26 of 30 drawn
+mutants and 18 of 20 control mutants caught, but six mutants survived every
+run of the testbench. Each was traced in the RTL and simulated beside the
+unchanged design, with all ports compared in every cycle. Five of them can
+change a port, and the bench now has a run or a check that catches each. The
+sixth changes neither a port nor a clock enable and stays listed.
+
+You can repeat both runs from the project's root:
+
+.. code-block:: text
+
+   signoff run signoff/pfu.toml --only mutants --out build/mutants_fix/m0
+   signoff run signoff/pfu.toml --only design,bench,coverage,mutants --out build/mutants_fix/m1
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Before
+     - After
+     - Caught by
+   * - 6
+     - ``front_hold_b[0]`` inverted (``rtl/pfu.sv``)
+     - survived
+     - caught
+     - ``test=regmap``
+   * - 13
+     - ``u_request_sync`` second stage without the core reset
+       (``rtl/synchronizer.sv``)
+     - survived
+     - caught
+     - ``test=calreset``
+   * - 23
+     - camera B's ``backpressure`` held at 0 for an advance
+       (``rtl/resampler.sv``)
+     - survived
+     - caught
+     - ``test=skew``
+   * - 29
+     - ``held_count_a[0]`` stuck at 0 in the estimator's ``busy``
+       (``rtl/alignment_estimator.sv``)
+     - survived
+     - survived
+     - none, see below
+   * - 90
+     - ``window_done`` inverted as the load of ``terms_det_min``
+       (``rtl/alignment_estimator.sv``)
+     - survived
+     - caught
+     - ``test=settings``
+   * - 94
+     - camera A's calibration ``busy`` held at 1 (``rtl/calibration.sv``)
+     - survived
+     - caught
+     - ``test=regmap``
+
+Front-end clock enables (6 and 94)
+----------------------------------
+
+Both mutants hold a front end's root clock gate open. Mutant 6 leaves camera
+B's hold count reading 5 after every reload, so it never runs out, and mutant
+94 keeps camera A's calibration busy. They were expected to change power
+alone, but they also change the time of a calibration access. Each gate
+enable is registered one cycle ahead, and an idle front end's enable is still
+low for the first edge after ``access_request`` rises, so the memory takes the
+access one ``clk`` cycle later than with the gate open. With the gate held
+open the access is one cycle faster, and in about two accesses of five
+``reg_ack`` comes one ``reg_clk`` cycle earlier.
+
+The ``regmap`` run now times eight ``COEFF_LOW`` reads of each camera with
+both cameras idle. Each read of camera A is raised exactly 851 ``reg_clk``
+cycles after its read of camera B, the common multiple of 20 ns and 8.51 ns,
+so both see the same phase of the two clocks. The two cameras are the same
+logic, so every pair must take the same number of ``reg_clk`` cycles.
+
+.. code-block:: text
+
+   register map: 8 COEFF_LOW reads of each camera in matching clock phases took 8 to 9 reg_clk cycles
+   mutant 6:  ERROR COEFF_LOW read 1 took 8 reg_clk cycles on camera A and 7 on camera B in the same clock phase
+   mutant 94: ERROR COEFF_LOW read 1 took 7 reg_clk cycles on camera A and 8 on camera B in the same clock phase
+
+Request synchronizer and a bouncing reset (13)
+----------------------------------------------
+
+The mutant removes the reset of the synchronizer's second stage only, so it
+differs at the first edge of a reset, where that stage takes the first
+stage's value instead of 0. In the next cycle the core takes the request that
+the port holds, although it is in reset. This is seen only when that request
+is a new one and the note that marks a finished ``COEFF_HIGH`` access for a
+repeat (``repeat_pending``) is still set. The note survives a reset that
+starts before the core sees the write's request fall, and the host can raise
+its next access inside that reset. A second reset that starts as the new
+request reaches the synchronizer then lets the mutant copy the request, and
+after the reset it takes the request as a repeat of the write and uses the
+written column.
+
+The ``calreset`` run now has a second sweep. In each of 29 ``clk`` cycles of
+a ``COEFF_HIGH`` write it asserts ``rst_n`` for 40 cycles, releases it for
+one cycle and asserts it again for 8. The host reads ``COEFF_LOW`` of the
+next column as soon as the write is acknowledged, and the read must return
+that column. The read-back of all 2,048 columns that follows covers the
+written columns.
+
+.. code-block:: text
+
+   mutant 13: ERROR rst_n 11 cycles into a COEFF_HIGH write to column 594 of camera 1: the read after it returned 0xfff92bdfb00fd01a, not column 595
+
+Backpressure at an advance of camera B (23)
+-------------------------------------------
+
+Without the mutant, camera B's stop at a full count of points in flight sets
+the refetch flag when the step would advance to the next pair. In the old
+cases both cameras stay in step, fill their counts together and refetch
+together, so B's refetch never decided an output. In the ``skew`` case camera
+A skips six pairs at the start of each profile, and B leads by one point from
+then on. The case now stalls ``out_ready`` for 7 cycles from stream cycle
+2,300, so that only B finds its count full, at an advance. With B's refetch
+the third profile's first fused word comes at cycle 3,115, and without it at
+3,111. The generator fails if the stall stops camera A, or stops B at any
+other step.
+
+.. code-block:: text
+
+   mutant 23: MISMATCH cycle 3111 out_valid expected 0x0 got 0x1
+
+Settings copy at a profile start (90)
+-------------------------------------
+
+The mutant loads ``terms_det_min`` at every back-end edge except the one at
+which a window's sums complete, so it holds the copy of ``DET_MIN`` from one
+edge earlier. This matters only when a profile starts on that very edge,
+``DET_MIN`` changed between the two profiles, and the window's determinant
+lies between the old and the new value.
+
+The new ``settings`` case writes ``DET_MIN`` from 0x400 to 0x4000 at stream
+cycle 1,500, while the first of its two profiles streams. The second profile
+is held back until it starts at edge 2,067, on which window 63 completes its
+sums (last emit at 2,062). The window's determinant is 5,168, so the new copy
+rejects it and the mutant's old copy solves it, which steers window 65. For
+this the case format gained ``writes.txt``, register writes at a given stream
+cycle (see ``tests/cases/README.rst``). The generator checks that the outputs
+stay the same when the write lands up to 64 cycles late, and the testbench
+checks that the write is acknowledged within that time (cycle 1,515 here).
+
+.. code-block:: text
+
+   mutant 90: MISMATCH cycle 2096 out_data expected 0xe0c76dec got 0xe0a76e68
+
+Redundant term of the back-end enable (29)
+------------------------------------------
+
+The estimator's ``busy`` feeds only ``back_end_enable``. A point of camera A
+is held only while camera B's point of the same index is still in B's
+resampler pipeline or not yet emitted, and in both cases ``resampler_busy_b``
+is high and already keeps the back end enabled. A start never discards an
+emitted point, and a core reset clears the held points. The mutant therefore
+changes no port, and not even the enable, so neither a test nor the idle-power
+check can see it. The proof gave no answer within its time because it needs
+this invariant across both resamplers.
+
+Run beside the unchanged design over all twelve runs, the mutant showed no
+difference at any port in any cycle, and ``back_end_enable`` never differed.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``m0``)
+     - After (``m1``)
+   * - Drawn mutants caught
+     - 26 of 30
+     - 29 of 30
+   * - Control mutants caught
+     - 18 of 20
+     - 20 of 20
+   * - Survivors
+     - 6, 13, 23, 29, 90, 94
+     - 29
+   * - Bench runs
+     - 11
+     - 12
+
+After the change the twelve runs take 4.8 s of simulation together, and they
+reach 95.8% of the RTL's lines and 93.1% of its branches. The gate-level
+runs of sign-off (``--only gatesim``, on the synthesized and the final
+netlist of ``layout-1``) pass all 24 items, and the four changed runs also
+pass in the four-state simulator. The model tests pass with the changed
+``skew`` case and the new ``settings`` case. The simulation target of the
+Makefile stops after the first run that prints no ``FIGURE`` line, so the
+runs were started one by one.
