@@ -28,15 +28,14 @@ define sim_each_run
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  log=$(SIM_DIR)/logs/$(2).$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(1) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
-	  status=$$?; \
+	  status=0; $(1) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$?; \
 	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	    passed=$$((passed + 1)); echo "PASS $$name ($$seconds s)"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$name ($$seconds s), see $$log"; grep -m 5 -E "ERROR|MISMATCH|%Error|Assertion" $$log | sed 's/^/    /'; \
+	    failed=$$((failed + 1)); echo "FAIL $$name ($$seconds s), see $$log"; { grep -m 5 -E "ERROR|MISMATCH|%Error|Assertion" $$log || true; } | sed 's/^/    /'; \
 	  fi; \
-	  grep "^FIGURE" $$log | sed 's/^/    /'; \
+	  { grep "^FIGURE" $$log || true; } | sed 's/^/    /'; \
 	done < <($(SIM_RUNS)); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
