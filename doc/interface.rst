@@ -177,7 +177,8 @@ and holds all four until ``reg_ack`` is high for one ``reg_clk`` cycle, which
 completes the transfer. On a read, ``reg_rdata`` is valid in that cycle. The
 host lowers ``reg_req`` for at least one cycle between transfers. A transfer
 takes about 4 ``reg_clk`` cycles and 4 ``clk`` cycles, and a calibration
-memory read 3 ``clk`` cycles more, or 4 when the stream holds that memory. Addresses are byte addresses of 32-bit
+memory read 3 ``clk`` cycles more, or 4 when the stream holds that memory
+or when that camera's front end is idle and its clock must first start. Addresses are byte addresses of 32-bit
 registers; bits 1:0 are ignored. An address not listed reads 0 and ignores
 writes, and is acknowledged as usual.
 
