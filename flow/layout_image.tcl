@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of the layout
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -9,11 +9,11 @@ foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 }
 read_def $::env(STAGE_DEF)
 
-# Show cells, macros and pins, not the grid or routing
+# Show cells, macros, pins and the signal routing, not the grid
 set options {}
 foreach {control value} {
-    Layers/* false Nets/* false Instances/* true Instances/Physical/* false Misc/Instances/* true
-    Layers/TopMetal1 false
+    Layers/* true Nets/* true Nets/Power false Nets/Ground false Instances/* true
+    Instances/Physical/* false Misc/Instances/* true Layers/TopMetal1 false Layers/TopMetal2 false
 } {
     lappend options -display_option [list $control $value]
 }
