@@ -45,6 +45,24 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      - 1,987,012
+   * - ``signoff-1``
+     - First whole sign-off
+     - sign-off, DRC not finished
+     - met
+     - 0
+     - met
+     - 0
+     - not finished
+     - 1,987,012
+   * - ``layout-2``
+     - First whole sign-off (the reset bypass fix), outline frozen
+     - GDS
+     - 0.63
+     - 0
+     - met
+     - 0
+     - 0
+     - 1,981,760
    * - ``clock-1``
      - Clock slew at the slow corner
      - GDS
