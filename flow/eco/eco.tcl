@@ -1,0 +1,354 @@
+# Step bound ECO on the routed base
+
+set base_odb $::env(ECO_BASE_ODB)
+set out_dir $::env(ECO_OUT)
+source $::env(ECO_PATCH_CELLS)
+file mkdir $out_dir
+
+read_db $base_odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set prefix "u_eco_step_bound"
+set touched_nets {}
+set new_insts {}
+
+proc eco_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 301 "ECO: net $name is not in the base"
+    }
+    return $net
+}
+
+proc eco_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 302 "ECO: instance $name is not in the base"
+    }
+    return $inst
+}
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc eco_touch {net} {
+    if {[lsearch -exact $::touched_nets $net] < 0} {
+        lappend ::touched_nets $net
+    }
+}
+
+proc eco_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_create {master_name name} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 303 "ECO: no master $master_name"
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    lappend ::new_insts $inst
+    return $inst
+}
+
+proc eco_connect {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        eco_touch [$iterm getNet]
+        $iterm disconnect
+    }
+    $iterm connect $net
+    eco_touch $net
+}
+
+# Start an incremental global route before any edit
+# The router then keeps the base's plan and replans only the nets that change.
+source $::env(PFU_ROOT)/flow/fastroute.tcl
+source $::env(PFU_ROOT)/flow/global_route.tcl
+global_route -start_incremental
+
+# Find the base registers that the patch reads and writes
+set bank "u_register_bank"
+set flop_master sg13g2_sdfrbpq_1
+set port_nets [dict create busy [eco_net "$bank.busy"] taken_write [eco_net "$bank.taken_write"]]
+for {set bit 2} {$bit < 16} {incr bit} {
+    dict set port_nets "taken_address\[$bit\]" [eco_net "$bank.taken_address\[$bit\]"]
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+    dict set port_nets "taken_wdata\[$bit\]" [eco_net "$bank.taken_wdata\[$bit\]"]
+}
+puts "ECO: base registers found"
+
+# Split each X step register from its functional loads
+# The register keeps its scan path, and the patch drives the old net, so
+# buffers that repair put on the old net stay in front of the adder.
+for {set bit 0} {$bit < 12} {incr bit} {
+    set flop [eco_inst "u_estimator.step_x\[$bit\]\$_DFFE_PP_"]
+    set old_net [[$flop findITerm Q] getNet]
+    set raw_net [odb::dbNet_create $block "$prefix.step_x\[$bit\]"]
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+            eco_connect [$iterm getInst] SCD $raw_net
+        }
+    }
+    eco_connect $flop Q $raw_net
+    dict set port_nets "step_x\[$bit\]" $raw_net
+    dict set port_nets "bounded_x\[$bit\]" $old_net
+}
+
+# Split each low read data bit from its value
+for {set bit 0} {$bit < 8} {incr bit} {
+    set flop [eco_inst "$bank.read_data\[$bit\]\$_DFFE_PP_"]
+    set value_net [[$flop findITerm D] getNet]
+    set next_net [odb::dbNet_create $block "$prefix.read_value_next\[$bit\]"]
+    eco_connect $flop D $next_net
+    dict set port_nets "read_value\[$bit\]" $value_net
+    dict set port_nets "read_value_next\[$bit\]" $next_net
+}
+
+# Choose a clock leaf and a chain position for each new register
+# Candidates are the bank's flip-flops on ungated leaves of clk, one per
+# leaf, fewest sinks first, so that no leaf passes the fanout limit of 8.
+set anchor [eco_center [eco_inst "$bank.busy\$_SDFFE_PP0P_"]]
+set candidates {}
+set seen_leaves {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne $flop_master || ![string match "$bank.*" $name]
+        || [string match "*first_stage*" $name] || [string match "*sync*" $name]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set scan_net [[$inst findITerm SCD] getNet]
+    if {![string match "clknet_leaf_*_clk" [$clock_net getName]] || [lsearch -exact $seen_leaves $clock_net] >= 0} {
+        continue
+    }
+    set scan_driver [eco_driver $scan_net]
+    if {$scan_driver eq "" || [[[$scan_driver getInst] getMaster] getName] ne $flop_master
+        || [string match "*first_stage*" [[$scan_driver getInst] getName]]} {
+        continue
+    }
+    lappend seen_leaves $clock_net
+    lassign [eco_center $inst] x y
+    set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
+    lappend candidates [list $inst [llength [$clock_net getITerms]] $distance]
+}
+set candidates [lsort -integer -index 2 $candidates]
+set candidates [lsort -integer -index 1 [lrange $candidates 0 15]]
+if {[llength $candidates] < 8} {
+    utl::error FLW 304 "ECO: only [llength $candidates] clock leaves for the new registers"
+}
+
+# Add the step bound registers
+# Each joins its neighbour's leaf and enters its chain just ahead of it.
+set tie [eco_create sg13g2_tiehi "$prefix.tie_high"]
+set tie_net [odb::dbNet_create $block "$prefix.reset_high"]
+eco_connect $tie L_HI $tie_net
+set reset_values {0 0 1 0 0 0 0 0}
+for {set bit 0} {$bit < 8} {incr bit} {
+    lassign [lindex $candidates $bit] neighbour sinks
+    set kind [expr {[lindex $reset_values $bit] ? "PP1P" : "PP0P"}]
+    set flop [eco_create $flop_master "$bank.step_bound\[$bit\]\$_SDFFE_${kind}_"]
+    set q_net [odb::dbNet_create $block "$bank.step_bound\[$bit\]"]
+    set d_net [odb::dbNet_create $block "$prefix.step_bound_next\[$bit\]"]
+    eco_connect $flop Q $q_net
+    eco_connect $flop D $d_net
+    eco_connect $flop RESET_B $tie_net
+    eco_connect $flop CLK [[$neighbour findITerm CLK] getNet]
+    eco_connect $flop SCE [[$neighbour findITerm SCE] getNet]
+    eco_connect $flop SCD [[$neighbour findITerm SCD] getNet]
+    eco_connect $neighbour SCD $q_net
+    dict set port_nets "step_bound\[$bit\]" $q_net
+    dict set port_nets "step_bound_next\[$bit\]" $d_net
+    puts "ECO: step_bound\[$bit\] on [[[$neighbour findITerm CLK] getNet] getName] ($sinks sinks), ahead of [$neighbour getName]"
+}
+
+# Take the core reset from the nearest net of its buffer tree
+set reset_net [[[eco_inst "u_core_reset.u_bypass"] findITerm X] getNet]
+set queue [list $reset_net]
+set best_distance -1
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [eco_center [[eco_driver $net] getInst]] x y
+    set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set reset_net $net
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+            lappend queue [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+}
+dict set port_nets rst $reset_net
+puts "ECO: core reset taken from [$reset_net getName]"
+
+# Add the patch cells
+foreach cell $patch_cells {
+    lassign $cell master name pins
+    set inst [eco_create $master "$prefix.cell[string trim $name _]"]
+    foreach {pin net_name} $pins {
+        if {[dict exists $port_nets $net_name]} {
+            set net [dict get $port_nets $net_name]
+        } else {
+            set net [$block findNet "$prefix.$net_name"]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "$prefix.$net_name"]
+            }
+        }
+        eco_connect $inst $pin $net
+    }
+}
+global_connect
+puts "ECO: [llength $new_insts] cells added, [llength $touched_nets] nets touched"
+
+# Place each new cell at the mean of what it connects to
+# Base pins stay put; new cells start at the anchor and settle in a few rounds.
+set anchor_x [lindex $anchor 0]
+set anchor_y [lindex $anchor 1]
+foreach inst $new_insts {
+    set place($inst) [list $anchor_x $anchor_y]
+}
+for {set round 0} {$round < 30} {incr round} {
+    foreach inst $new_insts {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match "clknet*" [$net getName]]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} {
+                    continue
+                }
+                if {[info exists place($other_inst)]} {
+                    lassign $place($other_inst) x y
+                } else {
+                    lassign [eco_center $other_inst] x y
+                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count} {
+            set place($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+}
+
+# Clear fill around the new cells
+# The legalizer needs free sites near each target. Fill that no new cell
+# lands on is put back later under its own name and place.
+set reach [expr {int($::env(ECO_FILL_REACH) * $dbu)}]
+set cleared_fill {}
+foreach inst [$block getInsts] {
+    if {![string match "sg13g2_fill_*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [eco_center $inst] x y
+    foreach new $new_insts {
+        lassign $place($new) new_x new_y
+        if {abs($x - $new_x) < $reach && abs($y - $new_y) < $reach / 2} {
+            lappend cleared_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+                                      [$inst getOrient] [$inst getPlacementStatus]]
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
+}
+puts "ECO: [llength $cleared_fill] fill cells cleared"
+
+# Legalize the new cells alone
+# Every base cell is locked for the legalizer and gets its status back after.
+set statuses {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_insts $inst] >= 0} {
+        lassign $place($inst) x y
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+    } else {
+        lappend statuses $inst [$inst getPlacementStatus]
+        if {[$inst isPlaced] && ![$inst isFixed]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+detailed_placement -max_displacement {200 40}
+foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+}
+set moved 0
+foreach inst $new_insts {
+    lassign [eco_center $inst] x y
+    lassign $place($inst) target_x target_y
+    set moved [expr {max($moved, abs($x - $target_x) + abs($y - $target_y))}]
+}
+puts "ECO: new cells legalized, largest move [format %.1f [expr {double($moved) / $dbu}]] um"
+
+# Put back the fill that no new cell covers
+set new_boxes {}
+foreach inst $new_insts {
+    set box [$inst getBBox]
+    lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set removed_fill 0
+foreach fill $cleared_fill {
+    lassign $fill name master_name x y orient status
+    set master [[ord::get_db] findMaster $master_name]
+    set x_max [expr {$x + [$master getWidth]}]
+    set y_max [expr {$y + [$master getHeight]}]
+    set covered 0
+    foreach box $new_boxes {
+        lassign $box left bottom right top
+        if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
+            set covered 1
+            break
+        }
+    }
+    if {$covered} {
+        incr removed_fill
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+}
+global_connect
+puts "ECO: $removed_fill fill cells removed under new cells"
+check_placement -verbose
+
+# Route the touched nets again
+# Their old wires are taken off, and the global router plans them alone
+# around the base wiring.
+foreach net $touched_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -guide_file $out_dir/route.guide
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $out_dir/eco_route_drc.rpt -save_guide_updates -verbose 1
+puts "ECO: routed"
+
+# Fill the gaps again
+filler_placement -prefix ECO_FILL_ {sg13g2_fill_1 sg13g2_fill_2}
+check_placement -verbose
+
+write_db $out_dir/6_1_fill.odb
+puts "ECO: done, [llength $new_insts] cells added, $removed_fill fill cells removed, [llength $touched_nets] nets routed again"

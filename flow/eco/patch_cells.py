@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+# Patch netlist to Tcl
+
+import re
+import sys
+
+
+def main():
+    netlist_path, tcl_path = sys.argv[1:3]
+    text = re.sub(r"/\*.*?\*/", "", open(netlist_path).read(), flags=re.S)
+
+    # Read the ports and the cell instances
+    ports = re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", text, flags=re.M)
+    cells = re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, flags=re.M | re.S)
+    assigns = re.findall(r"^\s*assign\b", text, flags=re.M)
+    if assigns:
+        sys.exit("patch_cells: the patch netlist has assign statements, which the layout cannot take")
+    if not cells:
+        sys.exit(f"patch_cells: no cells in {netlist_path}")
+
+    # Write each cell with its pin to net pairs
+    lines = ["set patch_ports {"]
+    for direction, high, low, name in ports:
+        if high:
+            bits = [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
+        else:
+            bits = [name]
+        lines.append(f"    {direction} {{{' '.join(bits)}}}")
+    lines.append("}")
+    lines.append("set patch_cells {")
+    for master, name, body in cells:
+        pins = re.findall(r"\.(\w+)\s*\(\s*([^)\s]+(?:\s*\[\d+\])?)\s*\)", body)
+        pairs = " ".join(f"{pin} {{{net.replace(' ', '')}}}" for pin, net in pins)
+        lines.append(f"    {{{master} {name.lstrip(chr(92))} {{{pairs}}}}}")
+    lines.append("}")
+    open(tcl_path, "w").write("\n".join(lines) + "\n")
+    print(f"patch_cells: {len(cells)} cells, {len(ports)} ports written to {tcl_path}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,74 @@
+# ECO revision: the step bound
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_BUILD := $(abspath $(ECO_DIR))/flow
+ECO_RESULTS := $(abspath $(ECO_DIR))/results
+ECO_PATCHES := eco/rtl.patch eco/tests.patch
+ECO_BASE := $(BUILD)/results/pfu/base
+
+.PHONY: eco-source eco-copy eco-model eco-sim eco-synth eco eco-equiv eco-signoff
+
+# Copy the committed base and apply the patches
+# The copy is taken from HEAD so that it never holds another change in progress.
+# The cases are generated in the copy from the patched model.
+eco-copy: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	git archive HEAD | tar -x -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch; \
+	done
+	cd $(ECO_SRC) && python3 tests/gen_cases.py
+	touch $@
+
+# Check the model and the bench on the patched copy
+eco-model: eco-copy
+	$(MAKE) --no-print-directory -C $(ECO_SRC) model-test
+
+eco-sim: eco-copy
+	$(MAKE) --no-print-directory -C $(ECO_SRC) sim SIM_DIR=$(abspath $(ECO_DIR))/bench
+
+eco-source: eco-model eco-sim
+	@echo "eco: model and bench pass on the patched copy"
+
+# Synthesize the patched RTL into the ECO's own folder
+eco-synth: eco-copy
+	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) synth
+
+# Synthesize the patch logic
+# It holds the decode, the write and read of STEP_BOUND and the clamp. The
+# new registers themselves are placed by the layout script.
+$(ECO_DIR)/patch/step_bound_patch.v: flow/eco/step_bound_patch.sv flow/eco/step_bound_patch.sdc tools/tools.mk
+	mkdir -p $(dir $@)
+	$(call synthesize_patch,$@,step_bound_patch,flow/eco/step_bound_patch.sdc,$<) 2>&1 | tee $(ECO_DIR)/patch/synth.log
+
+$(ECO_DIR)/patch/patch_cells.tcl: $(ECO_DIR)/patch/step_bound_patch.v flow/eco/patch_cells.py
+	python3 flow/eco/patch_cells.py $< $@
+
+# Patch the routed base
+# Fill within 12 um of a new cell's target is cleared for the legalizer and put
+# back where no new cell lands.
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    OPENROAD_EXE=$(FLOW_OPENROAD_EXE) WORK_HOME=$(abspath $(ECO_DIR)) PFU_BUILD=$(abspath $(BUILD)) NUM_CORES=8 \
+    RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(abspath $(ECO_DIR))/logs \
+    REPORTS_DIR=$(abspath $(ECO_DIR))/reports OBJECTS_DIR=$(abspath $(ECO_DIR))/objects
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE)/6_final.odb $(ECO_DIR)/patch/patch_cells.tcl flow/eco/eco.tcl \
+                             flow/fastroute.tcl flow/global_route.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_DIR)/logs
+	ECO_BASE_ODB=$(abspath $<) ECO_OUT=$(ECO_RESULTS) ECO_PATCH_CELLS=$(abspath $(ECO_DIR))/patch/patch_cells.tcl \
+	    ECO_FILL_REACH=12 PFU_ROOT=$(CURDIR) $(call layout_script,flow/eco/eco.tcl) 2>&1 | tee $(ECO_DIR)/logs/6_0_eco.log
+	grep -q '^ECO: done' $(ECO_DIR)/logs/6_0_eco.log
+	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_BASE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# Report, write the final views and merge the GDS
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
+
+eco: eco-synth $(ECO_RESULTS)/6_final.gds
+	@echo "eco: layout in $(ECO_RESULTS)"
