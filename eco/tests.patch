@@ -138,7 +138,21 @@
  
    // Reset lengths at the interface minimum
    localparam int CORE_RESET_CYCLES = 8;
-@@ -1246,7 +1246,7 @@
+@@ -329,8 +329,12 @@
+     string key;
+     logic [15:0] addr;
+     logic [31:0] data;
++    string case_root;
+ 
+-    case_dir = {"tests/cases/", name};
++    // Take the cases from another folder where a run names one
++    case_root = "tests/cases";
++    void'($value$plusargs("case_root=%s", case_root));
++    case_dir = {case_root, "/", name};
+     if (!file_exists({case_dir, "/stim.hex"}) || !file_exists({case_dir, "/expect.hex"}))
+       abort_run($sformatf("case %s has no stim.hex or expect.hex", case_dir));
+     if (!file_exists({case_dir, "/coeff_a.hex"}) || !file_exists({case_dir, "/coeff_b.hex"}))
+@@ -1246,7 +1250,7 @@
      logic [31:0] value, previous;
      logic [31:0] pattern [SETTINGS];
      logic [15:0] unlisted [8] = '{16'h0018, 16'h001C, 16'h003C, 16'h0048, 16'h007C, 16'h008C, 16'h0100, 16'hFFFC};
@@ -147,7 +161,7 @@
      logic [63:0] word;
      longint raise_cycle, ack_cycle, last_cycle;
      int count_a, count_b;
-@@ -1261,7 +1261,6 @@
+@@ -1261,7 +1265,6 @@
      expect_register(PROFILE_COUNT_ADDR, 32'hFFFF, 32'h0, "reset value of PROFILE_COUNT");
      expect_register(ERROR_COUNT_ADDR, 32'hFFFF_FFFF, 32'h0, "reset value of ERROR_COUNT");
      expect_register(PAIR_DROP_COUNT_ADDR, 32'hFFFF, 32'h0, "reset value of PAIR_DROP_COUNT");

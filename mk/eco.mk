@@ -12,7 +12,7 @@ ECO_BASE := $(BUILD)/results/pfu/base
 # Copy the committed base and apply the patches
 # The copy is taken from HEAD so that it never holds another change in progress.
 # The cases are generated in the copy from the patched model.
-eco-copy: $(ECO_SRC)/.patched
+eco-copy: $(ECO_SRC)/.patched $(ECO_DIR)/design.json
 
 $(ECO_SRC)/.patched: $(ECO_PATCHES)
 	rm -rf $(ECO_SRC)
@@ -24,6 +24,28 @@ $(ECO_SRC)/.patched: $(ECO_PATCHES)
 	done
 	cd $(ECO_SRC) && python3 tests/gen_cases.py
 	touch $@
+
+# Write the ECO's design description with paths into the copy
+# The sign-off command reads paths from the project's root, and the bench
+# reads the copy's cases, which follow the patched model.
+$(ECO_DIR)/design.json: $(ECO_SRC)/.patched
+	python3 -c "$$ECO_DESIGN_JSON" $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+define ECO_DESIGN_JSON
+import json, sys
+source, prefix, target = sys.argv[1:4]
+design = json.load(open(source))
+moved = lambda path: prefix + "/" + path
+design["files"] = [moved(path) for path in design["files"]]
+design["inc"] = [moved(path) for path in design.get("inc") or []]
+for key in ("files", "inc", "data"):
+    design["bench"][key] = [moved(path) for path in design["bench"].get(key) or []]
+design["bench"]["plusargs"] = [args + " +case_root=" + moved("tests/cases") for args in design["bench"]["plusargs"]]
+design["spec"] = moved(design["spec"])
+design["model"] = moved(design["model"])
+json.dump(design, open(target, "w"), indent=2)
+endef
+export ECO_DESIGN_JSON
 
 # Check the model and the bench on the patched copy
 eco-model: eco-copy
@@ -72,3 +94,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 eco: eco-synth $(ECO_RESULTS)/6_final.gds
 	@echo "eco: layout in $(ECO_RESULTS)"
+
+# Prove the patched layout equal to the patched RTL
+# The copy's own equivalence target runs on the final netlist of the ECO.
+eco-equiv: eco-synth $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) RESULTS=$(ECO_RESULTS) EQUIV_STAGE=6_final equiv
+
+# Sign off the ECO revision
+eco-signoff: eco-copy eco-synth $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/pfu_eco.toml --out $(ECO_DIR)/signoff
