@@ -1,0 +1,149 @@
+Step bound ECO
+==============
+
+The ECO revision of ``pfu`` limits how far one window can move camera B's X
+correction. A glossy part can give a window a large, wrong X step, and the
+base revision adds that step to the history in full, so the tracking loop
+jumps. In the ECO revision the estimator clamps each solved window's X step to
+a programmable bound before it is added. The Z step is not bounded. The base
+revision ships without the change and both revisions are delivered, because
+the changed response needs the customer's approval.
+
+Register
+--------
+
+``STEP_BOUND`` takes the address that the base revision reserves for it. All
+other registers are as in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x0038
+     - ``STEP_BOUND``
+     - RW
+     - 4
+     - Bits 7:0 largest X step magnitude that one window may add, unsigned, in
+       1/32 grid pitch. Bits 31:8 read 0 and ignore writes
+
+The reset value of 4 is 1/8 grid pitch. ``rst_n`` returns the register to 4,
+as it does every other setting. In the base revision the address reads 0 and
+ignores writes.
+
+Response
+--------
+
+The correction update of :doc:`specification` becomes:
+
+.. code-block:: text
+
+   C(k+2) = H[k%2] + bound(step(k))     if window k was solved
+   C(k+2) = H[(k+1)%2]                  if window k was rejected
+   bound(s) = min(max(s.x, -B), B), s.z  with B = STEP_BOUND
+
+The clamp acts on the X step after its own saturation to 12 bits and before
+the 16-bit saturation of the sum. A rejected window is unchanged. With
+``STEP_BOUND`` at 0 the X correction holds its value, and at 255 the
+response equals the base for every step of up to 255.
+
+Note that the estimator reads ``STEP_BOUND`` at edge +10 of each window,
+when the new correction is formed, rather than copying it at the profile
+start as it copies ``MIN_POINTS`` and ``DET_MIN``. A write therefore acts on
+the next window to be solved. The latency of the correction does not change.
+
+With the default bound, a constant shift of camera B takes more windows to
+settle. A shift of S units needs at least S/B solved windows of each parity,
+so a shift of 0.3 grid pitch (about 10 units) needs three. You can write 255
+to ``STEP_BOUND`` where a part is known to be matte and fast settling matters
+more.
+
+Verification
+------------
+
+The RTL and test changes are kept as patches, ``eco/rtl.patch`` and
+``eco/tests.patch``, which make applies to a copy of the committed base under
+``build/eco/src``. The base sources are never edited. The patches change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/register_bank.sv``
+     - ``STEP_BOUND`` register, its write, reset and read
+   * - ``rtl/alignment_estimator.sv``
+     - ``step_bound`` input and the X step clamp ahead of the correction adder
+   * - ``rtl/pfu.sv``
+     - ``step_bound`` from the register bank to the estimator
+   * - ``model/pfu_model.py``
+     - ``STEP_BOUND`` setting and the clamp in ``Estimator.update``
+   * - ``tests/gen_cases.py``
+     - The degenerate case sets ``STEP_BOUND`` to 255, so that its large
+       jumps still saturate the resampler's fraction
+   * - ``tests/test_model.py``
+     - ``test_step_bound``, which checks that no solved window moves X by more
+       than the bound and that an unbounded update is caught
+   * - ``tb/pfu_tb.sv``
+     - ``STEP_BOUND`` joins the settings that the register map test writes,
+       reads and resets
+
+The test cases are generated in the copy from the patched model, so the
+expected outputs of every case follow the clamp.
+
+Layout
+------
+
+The ECO is a script on the routed base database. It adds the change as
+logic of its own and leaves every base cell in place:
+
+1. The patched RTL is synthesized in full. This netlist is the reference for
+   the equivalence check and for sign-off.
+2. The change itself (``flow/eco/step_bound_patch.sv``) is synthesized alone
+   against ``flow/eco/step_bound_patch.sdc``. It contains the address decode,
+   the write and reset of the bound, an OR into the low eight read data bits
+   and the clamp. It reads only registers that exist in the base.
+3. ``flow/eco/eco.tcl`` opens the base's ``6_final.odb``, cuts each
+   ``u_estimator.step_x`` register from its functional loads and drives them
+   from the clamp, puts the OR in front of ``u_register_bank.read_data[7:0]``,
+   and adds the eight ``u_register_bank.step_bound`` registers.
+4. Each new register takes the clock leaf of a register bank flip-flop on an
+   ungated leaf of ``clk``, one register a leaf and the least loaded leaves
+   first, and is put into that flip-flop's scan chain just ahead of it.
+5. The new cells start at the mean place of the pins they connect to. Fill
+   within 12 um of them is cleared and every base cell is locked while the
+   legalizer places them. Fill that no new cell covers is put back under its
+   own name.
+6. The wires of the touched nets are removed, and the global and detailed
+   router route them again around the base wiring. The gaps are filled and
+   the stock flow's final report and GDS merge follow.
+
+An ECO that copies the changed registers' fan-in cones from the new
+netlist was not used. The cones of ``history_x``, ``pending_x`` and
+``read_data`` take in the whole correction adder and read multiplexer, which
+is over the budget of 300 added or moved cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make eco-source``
+     - Makes the patched copy and runs the model tests and every bench run
+       there
+   * - ``make eco-synth``
+     - Synthesizes the patched RTL into ``build/eco/flow/synth``
+   * - ``make eco``
+     - Patches the routed base and writes ``build/eco/results/6_final.*``
+   * - ``make eco-equiv``
+     - Proves the ECO's final netlist equal to the patched RTL
+   * - ``make eco-signoff``
+     - Runs sign-off with ``signoff/pfu_eco.toml``
+
+The base must be built first (``make final``). ``signoff/pfu_eco.toml`` uses
+the same limits as the base, and its ``[frozen]`` table holds the base's
+placement, clock tree, pins and outline. The new cells and the fill under
+them are its only exceptions. The results are in ``runs/eco.rst``.
