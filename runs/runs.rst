@@ -81,3 +81,30 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      -
      -
+   * - ``layout-3``
+     - Sign-off of the frozen layout
+     - GDS
+     - 0.78
+     - 0
+     - met
+     - 0
+     - 0
+     - 1,988,294
+   * - ``signoff-2``
+     - Sign-off of the frozen layout
+     - sign-off, all checks but record
+     - 0.811
+     - 0
+     - 0.091
+     - 0
+     - 0
+     - 1,988,294
+   * - ``checks-3``
+     - Sign-off of the frozen layout
+     - own checks on layout-3
+     -
+     -
+     -
+     -
+     -
+     -
