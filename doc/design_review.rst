@@ -123,7 +123,9 @@ First review
      - Medium
      - At least 2.5 ns of setup slack kept in the stage that forms the new
        correction, with free rows beside it.
-     - Timing report of that stage at the slow corner in ``runs/``.
+     - Timing report of that stage at the slow corner in ``runs/``: +2.44 ns on
+       the X update, which the clamp changes, a little short of 2.5 ns and
+       listed in ``signoff/pending``.
 
 Second review
 -------------
