@@ -38,6 +38,11 @@ proc eco_driver {net} {
     return ""
 }
 
+# Name one bit as the base names it, with escaped brackets
+proc eco_bit {name bit} {
+    return [format {%s\[%d\]} $name $bit]
+}
+
 proc eco_touch {net} {
     if {[lsearch -exact $::touched_nets $net] < 0} {
         lappend ::touched_nets $net
@@ -93,7 +98,7 @@ puts "ECO: base registers found"
 for {set bit 0} {$bit < 12} {incr bit} {
     set flop [eco_inst "u_estimator.step_x\[$bit\]\$_DFFE_PP_"]
     set old_net [[$flop findITerm Q] getNet]
-    set raw_net [odb::dbNet_create $block "$prefix.step_x\[$bit\]"]
+    set raw_net [odb::dbNet_create $block [eco_bit $prefix.step_x $bit]]
     foreach iterm [$old_net getITerms] {
         if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
             eco_connect [$iterm getInst] SCD $raw_net
@@ -108,7 +113,7 @@ for {set bit 0} {$bit < 12} {incr bit} {
 for {set bit 0} {$bit < 8} {incr bit} {
     set flop [eco_inst "$bank.read_data\[$bit\]\$_DFFE_PP_"]
     set value_net [[$flop findITerm D] getNet]
-    set next_net [odb::dbNet_create $block "$prefix.read_value_next\[$bit\]"]
+    set next_net [odb::dbNet_create $block [eco_bit $prefix.read_value_next $bit]]
     eco_connect $flop D $next_net
     dict set port_nets "read_value\[$bit\]" $value_net
     dict set port_nets "read_value_next\[$bit\]" $next_net
@@ -139,7 +144,7 @@ foreach inst [$block getInsts] {
     lappend seen_leaves $clock_net
     lassign [eco_center $inst] x y
     set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
-    lappend candidates [list $inst [llength [$clock_net getITerms]] $distance]
+    lappend candidates [list $inst [expr {[llength [$clock_net getITerms]] - 1}] $distance]
 }
 set candidates [lsort -integer -index 2 $candidates]
 set candidates [lsort -integer -index 1 [lrange $candidates 0 15]]
@@ -156,9 +161,9 @@ set reset_values {0 0 1 0 0 0 0 0}
 for {set bit 0} {$bit < 8} {incr bit} {
     lassign [lindex $candidates $bit] neighbour sinks
     set kind [expr {[lindex $reset_values $bit] ? "PP1P" : "PP0P"}]
-    set flop [eco_create $flop_master "$bank.step_bound\[$bit\]\$_SDFFE_${kind}_"]
-    set q_net [odb::dbNet_create $block "$bank.step_bound\[$bit\]"]
-    set d_net [odb::dbNet_create $block "$prefix.step_bound_next\[$bit\]"]
+    set flop [eco_create $flop_master "[eco_bit $bank.step_bound $bit]\$_SDFFE_${kind}_"]
+    set q_net [odb::dbNet_create $block [eco_bit $bank.step_bound $bit]]
+    set d_net [odb::dbNet_create $block [eco_bit $prefix.step_bound_next $bit]]
     eco_connect $flop Q $q_net
     eco_connect $flop D $d_net
     eco_connect $flop RESET_B $tie_net
@@ -349,6 +354,59 @@ puts "ECO: routed"
 # Fill the gaps again
 filler_placement -prefix ECO_FILL_ {sg13g2_fill_1 sg13g2_fill_2}
 check_placement -verbose
+
+# Trace every scan chain from its input port
+# The lines take the stitching step's form, so that the shift check can read
+# the ECO's chains.
+set flop_total 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set first ""
+    set last ""
+    while {$net ne "NULL"} {
+        set flop ""
+        set nets [list $net]
+        for {set depth 0} {$depth < 4 && $flop eq "" && [llength $nets]} {incr depth} {
+            set outputs {}
+            foreach search $nets {
+                foreach iterm [$search getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    set inst [$iterm getInst]
+                    if {$pin eq "SCD"} {
+                        set flop $inst
+                        break
+                    }
+                    if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                        lappend outputs [[$inst findITerm X] getNet]
+                    }
+                }
+                if {$flop ne ""} {
+                    break
+                }
+            }
+            set nets $outputs
+        }
+        if {$flop eq ""} {
+            break
+        }
+        incr length
+        if {$first eq ""} {
+            set first [$flop getName]
+        }
+        set last [$flop getName]
+        set net [[$flop findITerm Q] getNet]
+        if {$length > 10000} {
+            utl::error FLW 305 "ECO: scan chain $chain does not end"
+        }
+    }
+    incr flop_total $length
+    puts "scan: chain $chain holds $length flip-flops, from $first to $last"
+}
+puts "scan: $flop_total flip-flops on the chains"
 
 write_db $out_dir/6_1_fill.odb
 puts "ECO: done, [llength $new_insts] cells added, $removed_fill fill cells removed, [llength $touched_nets] nets routed again"
