@@ -103,3 +103,8 @@ eco-equiv: eco-synth $(ECO_RESULTS)/6_final.gds
 # Sign off the ECO revision
 eco-signoff: eco-copy eco-synth $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/pfu_eco.toml --out $(ECO_DIR)/signoff
+
+# Shift through every chain of the patched netlist, and see a cut link caught
+eco-scan-shift: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-cut FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    SCAN_REPORT=$(ECO_DIR)/logs/6_0_eco.log CHECKS_OUT=$(ECO_DIR)/checks CHECK_SIM_CACHE=$(ECO_DIR)/sim-cache
