@@ -21,6 +21,13 @@ keep = ["placement", "clock_tree", "pins", "outline"]
 except = ["u_register_bank.step_bound*"]
 reason = "the eight STEP_BOUND registers are new sinks on existing leaves of the clk tree"
 
+# ECO size
+# At most 300 cells may be added to or moved in the base.
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -78,7 +85,7 @@ reason = "scan flip-flops are swapped and stitched in the layout flow"
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,case_root=cases"
 
 # Structure
 [[allow]]
