@@ -7,7 +7,6 @@ file mkdir $out_dir
 
 read_db $base_odb
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set prefix "u_eco_step_bound"
 set touched_nets {}
