@@ -7,7 +7,7 @@ ECO_RESULTS := $(abspath $(ECO_DIR))/results
 ECO_PATCHES := eco/rtl.patch eco/tests.patch
 ECO_BASE := $(BUILD)/results/pfu/base
 
-.PHONY: eco-source eco-copy eco-model eco-sim eco-synth eco eco-equiv eco-signoff
+.PHONY: eco-source eco-copy eco-model eco-sim eco-synth eco eco-equiv eco-signoff eco-scan-shift
 
 # Copy the committed base and apply the patches
 # The copy is taken from HEAD so that it never holds another change in progress.
@@ -28,24 +28,8 @@ $(ECO_SRC)/.patched: $(ECO_PATCHES)
 # Write the ECO's design description with paths into the copy
 # The sign-off command reads paths from the project's root, and the bench
 # reads the copy's cases, which follow the patched model.
-$(ECO_DIR)/design.json: $(ECO_SRC)/.patched
-	python3 -c "$$ECO_DESIGN_JSON" $(ECO_SRC)/design.json $(ECO_SRC) $@
-
-define ECO_DESIGN_JSON
-import json, sys
-source, prefix, target = sys.argv[1:4]
-design = json.load(open(source))
-moved = lambda path: prefix + "/" + path
-design["files"] = [moved(path) for path in design["files"]]
-design["inc"] = [moved(path) for path in design.get("inc") or []]
-for key in ("files", "inc", "data"):
-    design["bench"][key] = [moved(path) for path in design["bench"].get(key) or []]
-design["bench"]["plusargs"] = [args + " +case_root=" + moved("tests/cases") for args in design["bench"]["plusargs"]]
-design["spec"] = moved(design["spec"])
-design["model"] = moved(design["model"])
-json.dump(design, open(target, "w"), indent=2)
-endef
-export ECO_DESIGN_JSON
+$(ECO_DIR)/design.json: $(ECO_SRC)/.patched flow/eco/design_json.py
+	python3 flow/eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $@
 
 # Check the model and the bench on the patched copy
 eco-model: eco-copy
