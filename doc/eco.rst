@@ -140,6 +140,9 @@ is over the budget of 300 added or moved cells.
      - Patches the routed base and writes ``build/eco/results/6_final.*``
    * - ``make eco-equiv``
      - Proves the ECO's final netlist equal to the patched RTL
+   * - ``make eco-scan-shift``
+     - Shifts through every scan chain of the ECO's final netlist, and checks
+       that a cut link is caught
    * - ``make eco-signoff``
      - Runs sign-off with ``signoff/pfu_eco.toml``
 
