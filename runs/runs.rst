@@ -108,3 +108,12 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      -
      -
+   * - ``eco-1``
+     - Step bound ECO on the frozen layout
+     - sign-off of the ECO revision
+     - 0.287
+     - 0
+     - 0.091
+     - not reported
+     - 0
+     - 1,990,020
