@@ -217,7 +217,8 @@ global_connect
 puts "ECO: [llength $new_insts] cells added, [llength $touched_nets] nets touched"
 
 # Place each new cell at the mean of what it connects to
-# Base pins stay put; new cells start at the anchor and settle in a few rounds.
+# Base pins stay put, while new cells start at the anchor and settle in a few
+# rounds.
 set anchor_x [lindex $anchor 0]
 set anchor_y [lindex $anchor 1]
 foreach inst $new_insts {
