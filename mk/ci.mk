@@ -10,12 +10,15 @@ ci:
 signoff-function:
 	signoff run signoff/pfu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Sign off the base revision from its sources
-# The sign-off command runs every check on the final layout, then the
-# project's own checks cover the targets that it does not measure.
+# Sign off both revisions from their sources
+# The sign-off command runs every check on each final layout, then the
+# project's own checks cover the targets that it does not measure. The ECO
+# revision is patched onto the base's routed layout and signed off against the
+# same limits.
 signoff: final
 	signoff run signoff/pfu.toml --out build/signoff/pfu
 	$(MAKE) signoff-own
+	$(MAKE) eco-source eco-signoff eco-scan-shift
 
 signoff-own:
 	python3 scripts/run_checks.py model xcheck layout-checks
