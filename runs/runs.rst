@@ -117,3 +117,12 @@ flow's own parasitic estimate. Area counts cells and macros.
      - not reported
      - 0
      - 1,990,020
+   * - ``signoff-3``
+     - Sign-off of the frozen layout
+     - SIGNOFF PASS, figures recorded in ``signoff.csv``
+     - 0.811
+     - 0
+     - 0.091
+     - 0
+     - 0
+     - 1,988,294

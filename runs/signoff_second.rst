@@ -21,7 +21,17 @@ project's own checks (``make checks``) on the same layout.
 
 Every check passed but ``record``, which needs the main figures in
 ``runs/signoff.csv``. No such file had been written, so run ``signoff-3``
-repeated the whole run on the same layout with ``--record``.
+repeated the whole run on the same layout with ``--record``. It wrote the 19
+main figures to ``runs/signoff.csv`` and ended in SIGNOFF PASS, with the same
+figures as ``signoff-2``:
+
+.. code-block:: text
+
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pfu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A clean clone of commit 5e8408d rebuilt the layout with ``make signoff``, and
+its final DEF was byte for byte the one of ``layout-3``.
 
 .. list-table::
    :header-rows: 1
