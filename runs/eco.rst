@@ -99,7 +99,7 @@ the configuration. Power on the workload rose from 6.27 to 6.33 mW.
 
 The ECO's final netlist is also proved equal to the patched RTL by
 ``make eco-equiv`` in about one minute. The base's netlist against the
-patched RTL fails there (eqcheck exit 1), as it must. ``make eco-scan-shift``
+patched RTL fails there (the equivalence check exits with 1), as it must. ``make eco-scan-shift``
 shifts through all eight chains of the ECO netlist and catches a cut link.
 
 Not checked
