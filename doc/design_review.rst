@@ -69,8 +69,9 @@ First review
      - High
      - Calibration channel about 300 um, buffer channel about 110 um, north
        band about 290 um; late calibration stages may use the centre column.
-     - Placement run with channel densities and global-route overflow, in
-       ``runs/``.
+     - Placement runs ``place-z1`` and ``place-z3`` in ``runs/``: calibration
+       channels 32 to 36% full, no global-route overflow, at ``Z_ORDER`` 1
+       and 3.
    * - R6
      - Memory hold was quoted at 0.37 ns; at the slow corner address, data and
        mask hold is 0.9 to 1.04 ns, enable setup up to 0.97 ns and read access

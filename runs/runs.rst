@@ -126,3 +126,30 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      - 1,988,294
+   * - ``place-z1``
+     - Channel densities at Z orders 1 and 3
+     - placement (layout-3)
+     - 0.364
+     - 0
+     -
+     - 0
+     -
+     -
+   * - ``place-z3``
+     - Channel densities at Z orders 1 and 3
+     - placement, ``Z_ORDER`` = 3
+     - 0.373
+     - 0
+     -
+     - 0
+     -
+     -
+   * - ``signoff-4``
+     - Sign-off of the frozen layout
+     - ``make signoff`` from a clean clone: SIGNOFF PASS, own checks pass
+     - 0.811
+     - 0
+     - 0.091
+     - 0
+     - 0
+     - 1,988,294
