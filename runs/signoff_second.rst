@@ -94,3 +94,19 @@ clamp; the Z update, which the clamp does not touch, has +1.18 ns.
    PASS check-clock-tree: insertion 2.160 ns, worst clock slew 110.2 ps
    PASS check-scan-shift: 8 chains, 5368 flip-flops
    PASS check-idle-power: idle 3.318 mW over busy 47.423 mW = 7.0% (limit 15%)
+
+Run ``signoff-4`` was ``make signoff`` in a clean clone of commit 5e8408d,
+which holds ``runs/signoff.csv``: synthesis to GDS, the sign-off command and
+the project's own checks. The layout came out the same, and every check
+passed, ``record`` included.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   --- layout-checks: make checks
+   PASS layout-checks (7.3 min)
+   3 passed, 0 failed
+
+The ECO revision was not part of ``make signoff`` at that commit; it has been
+since.
