@@ -91,6 +91,22 @@ check passed but record, which has no row for ``pfu_eco`` in
            error run: runs/signoff.csv has no row for pfu_eco: run once with --record, and commit it
    SIGNOFF FAIL pfu_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
+Run ``eco-2`` repeated the whole run with ``--record``. It wrote the 20 main
+figures of ``pfu_eco`` to ``runs/signoff.csv`` and passed the same 30 checks,
+and its record check then failed only because the pending row for the missing
+figures no longer covered a failure:
+
+.. code-block:: text
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row pfu_eco:record: remove the row
+   SIGNOFF FAIL pfu_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+With the row removed, a run of the record check alone passes (``record 2 of 2
+items passed``). The whole run was not repeated after that, so the ECO
+revision's last whole run still ends in SIGNOFF FAIL on that stale row; every
+other check passed.
+
 The frozen check counted 146 cells added and none moved, removed or resized,
 and 255 nets routed again. Only the eight new registers are exceptions, to
 the clock tree. The ECO's own goal of at most 300 added or moved cells reads

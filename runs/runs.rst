@@ -153,3 +153,12 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      - 1,988,294
+   * - ``eco-2``
+     - Step bound ECO on the frozen layout
+     - sign-off of the ECO revision with ``--record``; record failed on a stale pending row
+     - 0.287
+     - 0
+     - 0.091
+     -
+     - 0
+     - 1,990,020
