@@ -102,10 +102,16 @@ figures no longer covered a failure:
            fail pending/*: nothing fails under the pending row pfu_eco:record: remove the row
    SIGNOFF FAIL pfu_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
-With the row removed, a run of the record check alone passes (``record 2 of 2
-items passed``). The whole run was not repeated after that, so the ECO
-revision's last whole run still ends in SIGNOFF FAIL on that stale row; every
-other check passed.
+With the row removed, run ``eco-3`` repeated the whole run and ended in
+SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 404 s
+   PASS  drc          3 of 3 items passed, 1474 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The frozen check counted 146 cells added and none moved, removed or resized,
 and 255 nets routed again. Only the eight new registers are exceptions, to

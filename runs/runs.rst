@@ -162,3 +162,12 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      - 0
      - 1,990,020
+   * - ``eco-3``
+     - Step bound ECO on the frozen layout
+     - SIGNOFF PASS of the ECO revision
+     - 0.287
+     - 0
+     - 0.091
+     -
+     - 0
+     - 1,990,020
