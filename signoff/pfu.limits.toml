@@ -85,3 +85,9 @@ max = 1100
 figure = "macro_area_um2"
 min = 1238000
 max = 1238400
+
+# Outline fixed at RTL freeze: die 2,373.60 x 1,595.16 um, from 52% starting utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 3786000
+max = 3786600
