@@ -228,7 +228,8 @@ writes, and is acknowledged as usual.
      - ``PITCH_A``
      - RW
      - 0x180
-     - Bits 11:0 nominal column pitch of camera A, unsigned 4.8, in grid pitches
+     - Bits 11:0 nominal column pitch of camera A, unsigned 4.8, in grid
+       pitches. Copied when a profile of camera A is admitted
    * - 0x0024
      - ``PITCH_B``
      - RW
@@ -239,7 +240,8 @@ writes, and is acknowledged as usual.
      - RW
      - 0x100
      - Bits 11:0 largest column spacing that is not an occlusion, in 1/32 grid
-       pitch
+       pitch. A spacing over 2,047 is stored with a filler entry and its
+       points are invalid whatever this setting is
    * - 0x002C
      - ``MAX_SLOPE``
      - RW
@@ -289,9 +291,12 @@ writes, and is acknowledged as usual.
      -
      - High half of a coefficient word
 
-Settings (``PITCH_A`` to ``DET_MIN``) are copied into the resamplers and the
-estimator when a profile starts, so a write during a profile takes effect with
-the next profile. ``CONTROL`` is read by the estimator at the end of each
+``PITCH_A`` and ``PITCH_B`` are copied by the camera's input stage when it
+admits a profile, so a write takes effect with the next profile admitted on
+that camera, and a profile that is being written keeps the pitch that it was
+admitted with. The other settings (``MAX_GAP`` to ``DET_MIN``) are copied into
+the resamplers and the estimator when both resamplers start a profile, so a
+write during a profile takes effect with the next profile start. ``CONTROL`` is read by the estimator at the end of each
 window.
 
 Calibration memory access

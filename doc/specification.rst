@@ -36,12 +36,12 @@ Units and data flow
        polynomial of order ``Z_ORDER``, confidence
    * - ``u_buffer_a``, ``u_buffer_b``
      - ``point_buffer``
-     - Two banks of two 512x32 memories (even and odd columns), bank states,
-       read capture
+     - Column X, column selection and packing, two banks of two 512x32
+       memories (even and odd entries), bank states, read capture
    * - ``u_resampler_a``, ``u_resampler_b``
      - ``resampler``
-     - Pair fetch, one-cycle bracket step, pitch reciprocal, fraction, Z and
-       slope
+     - Pair fetch and X sum, re-read of a window's last pair, one-cycle
+       bracket step, pitch reciprocal, fraction, Z and slope
    * - ``u_estimator``
      - ``alignment_estimator``
      - Point pairing, window sums, least-squares solution, correction update
@@ -107,8 +107,10 @@ The write bank moves on at the edge at which column 1,023 is sent, and that
 bank becomes complete when its last write is sampled (see Point buffer). A
 word that arrives in cycle n can be removed in cycle n+1 at the earliest, so an
 empty buffer adds one cycle. The profile number is gathered from bit 39 of
-columns 0 to 7 and kept with the bank. An abandoned profile leaves its bank
-free; the next admitted profile rewrites it from column 0.
+columns 0 to 7 and kept with the bank. The camera's ``PITCH`` setting is copied
+when a profile is admitted and used for every column of that profile. An
+abandoned profile leaves its bank free; the next admitted profile rewrites it
+from column 0.
 
 Calibration
 -----------
@@ -172,8 +174,8 @@ The confidence is 0 when the peak is not valid or is saturated. Otherwise it is
 ``(intensity >> 7) - (width >> 4)``, clamped to 1..15. A confidence of 0 marks
 the column as invalid.
 
-The calibrated point is the 32-bit buffer word: Z in bits 15:0, the X offset in
-bits 27:16 and the confidence in bits 31:28.
+The calibrated point (Z, X offset and confidence) goes to the point buffer's
+write stage, which forms the column's X and decides what is stored.
 
 Calibration timing
 ~~~~~~~~~~~~~~~~~~
@@ -182,7 +184,7 @@ A column that enters calibration at edge n has its coefficient address in the
 memory's input registers at edge n. The memory samples it at edge n+1, and the
 word is registered beside the memory at edge n+2. Each Horner step takes two
 cycles, a multiply and an add, and both polynomials and the confidence finish
-together at edge n+2+2*max(2, ``Z_ORDER``). The point word is in the point
+together at edge n+2+2*max(2, ``Z_ORDER``). The write stage loads the point
 buffer's write registers one edge later, and the buffer memory samples the
 write one edge after that. With ``Z_ORDER`` = 2 the write is sampled at edge
 n+8, and in general at edge n+W+1 with W = 3+2*max(2, ``Z_ORDER``).
@@ -195,15 +197,76 @@ one column a cycle at most, so an access waits at most one cycle.
 Point buffer
 ------------
 
-Each camera has two banks, and each bank has an even and an odd 512x32 memory,
-so that the two neighbours of any grid point, columns c and c+1, are read in
-one cycle. The write side fills bank 0, then bank 1, then bank 0 again; the read
-side reads them in the same order. A bank is free, being written, complete, or
-being read.
+Each camera has two banks, and each bank has an even and an odd 512x32 memory.
+The write stage stores only the columns that the resampler needs, packed into
+entries 0, 1, 2 and so on, with entry j at address j/2 (rounded down) of the
+even memory for even j and of the odd memory for odd j. The two entries of a
+pair, j and j+1, are then read in one cycle. The write side fills bank 0, then
+bank 1, then bank 0 again; the read side reads them in the same order. A bank
+is free, being written, complete, or being read.
+
+Column X and selection
+~~~~~~~~~~~~~~~~~~~~~~
+
+The X of column c is ``X(c) = ((c * P) >> 3) + xoff(c)``, where P is the
+profile's copy of ``PITCH`` (unsigned 4.8) and xoff the calibrated X offset, in
+1/32 grid pitch. X is signed and fits 21 bits. The write stage keeps L, the X
+of the last stored column. At column 0 of a profile it sets L to -1,056, clears
+its entry count and clears its gap mark. For each column, in column order:
+
+- the column is stored when its confidence is above 0 and X >= L + 32, and the
+  entries that it needs fit in the bank's 1,024,
+- a column with confidence 0, or with X < L (a fall), sets the gap mark,
+- a valid column with L <= X < L + 32 is dropped without a mark.
+
+Every stored pair is thus at least one grid pitch wide, so it holds at least one
+grid point and none is skipped on the way up. A fall drops columns until X
+climbs above the last stored column, and columns denser than the grid (a steep
+flank) keep about one a grid pitch. Columns below X = -1,024 are never stored,
+which bounds the pairs that lie below grid point 0 to 32.
+
+Entries
+~~~~~~~
+
+A stored column's rise is ``r = X - L``. With r <= 2,047 the column takes one
+point entry. With a longer rise it takes a filler entry with the rise r - 32,
+followed by a point entry with the rise 32, and both are written at the same
+edge (one to each memory). L becomes X, and a point entry takes the gap mark,
+which is then cleared.
+
+.. list-table:: Point buffer entry
+   :header-rows: 1
+
+   * - Field
+     - Point entry
+     - Filler entry
+   * - Z
+     - 15:0
+     -
+   * - Rise
+     - 26:16 (32 to 2,047)
+     - 20:0
+   * - Gap mark
+     - 27
+     -
+   * - Confidence
+     - 31:28 (1 to 15)
+     - 31:28 (0)
+
+Unused bits are 0. The X of entry j is the X of entry j-1 plus its rise, and the X of entry 0 is
+kept with the bank. A filler carries no point: a pair that contains one has
+confidence 0, so a span of more than 2,047 without a stored column gives only
+invalid points. The gap mark says that an invalid column or a fall lies between
+the entry and the one before, so the points of that pair are invalid too.
+
+Bank complete and free
+~~~~~~~~~~~~~~~~~~~~~~
 
 A profile's bank becomes complete at the edge at which the memory samples the
-write of column 1,023. The bank is free again at the edge at which the
-resampler emits that profile's grid point 1,023.
+write of column 1,023, or would sample it if the column is not stored. The
+entry count and the X of entry 0 are kept with the bank at that edge. The bank
+is free again at the edge at which the resampler emits that profile's grid point
+1,023.
 
 Profile start
 ~~~~~~~~~~~~~
@@ -217,8 +280,8 @@ resamplers are idle and both cameras' read banks are complete:
   number of A) modulo 256 lies in 1 to 127, and camera B's otherwise.
 
 At the start, the resamplers, the estimator's window count and the settings
-copies (pitches, ``MAX_GAP``, ``MAX_SLOPE``, ``MIN_POINTS``, ``DET_MIN``) are
-loaded, and ``PROFILE_COUNT`` counts.
+copies (``MAX_GAP``, ``MAX_SLOPE``, ``MIN_POINTS``, ``DET_MIN``) are loaded,
+and ``PROFILE_COUNT`` counts.
 
 Resampler
 ---------
@@ -226,23 +289,21 @@ Resampler
 Each resampler walks its bank onto the grid. Grid point i lies at X = i grid
 pitches, which is 32*i in the X unit of 1/32 grid pitch.
 
-Column X
-~~~~~~~~
-
-The X of column c is ``X(c) = ((c * P) >> 3) + xoff(c)``, where P is the
-camera's ``PITCH`` setting (unsigned 4.8) and xoff the stored X offset. X is
-signed and fits 21 bits.
-
 Pairs and fetches
 ~~~~~~~~~~~~~~~~~
 
-Pair p holds columns p and p+1 (p = 0 to 1,022): X, Z and confidence of both.
-A fetch of pair p loads the memories' input registers at edge f (read address
-p/2 rounded up for the even memory and p/2 rounded down for the odd memory).
-The memories sample them at edge f+1, and the data is registered beside the
-memories at edge f+2. That register is the tail of the resampler's queue, so
-the pair can be used by the bracket step in cycle f+3. X is formed from the
-stored X offset where it is used. The queue holds up to three pairs.
+Pair p holds entries p and p+1: X, Z, confidence and the upper entry's rise and
+gap mark. With N entries in the bank, the last pair is N-2. A fetch of pair p
+loads the memories' input registers at edge f (read address p/2 rounded up for
+the even memory and p/2 rounded down for the odd memory). The memories sample
+them at edge f+1, and the data is registered beside the memories at edge f+2.
+That register is the tail of the resampler's queue, so the pair can be used by
+the bracket step in cycle f+3. The queue holds up to three pairs.
+
+Pairs arrive in index order, and the resampler keeps a running X, the X of the
+lower entry of the next pair to arrive. At the start it is the X of entry 0. A
+pair that arrives takes the running X as its lower X, adds the upper entry's
+rise for its upper X, and moves the running X on to that sum.
 
 The resampler has a current pair. Its state is the grid index i, the next pair
 to fetch q, the current pair and the queue. The number of outstanding fetches,
@@ -251,12 +312,15 @@ O, counts pairs fetched but not yet in the queue plus pairs in the queue.
 The target of grid point i is ``t = 32*i + Cx``. ``Cx`` is 0 for camera A. For
 camera B it is the X correction of i's window (see Correction hand-over).
 
+A bank with fewer than two entries has no pair. The resampler then makes no
+fetch, and each step emits point i as an invalid point, if allowed.
+
 Bracket step
 ~~~~~~~~~~~~
 
 In each cycle while the resampler runs and i < 1,024, one of these happens,
-decided from register values only. ``hi(p)`` is the X of the upper column of
-pair p, and the last pair is pair 1,022.
+decided from register values only. ``hi(p)`` is the X of the upper entry of
+pair p.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +359,8 @@ Fetch pacing
 
 In each cycle while the resampler runs, with C = 1 if the step takes the queue
 head in that cycle (load, advance or skip) and 0 otherwise, the resampler
-fetches pair q and increments q when q <= 1,022 and O - C < 3. Three
+fetches pair q and increments q when q is at most the last pair and O - C < 3.
+Three
 outstanding fetches keep the step supplied at one pair a cycle, and no more
 are made, because a pair that waits longer would break the correction's
 latency bound.
@@ -304,13 +369,36 @@ After a backpressure stop, the fetched pairs are not trusted to the
 correction's latency bound, so they are read again. A backpressure stop in
 cycle n sets a flag at edge n. In a cycle where the flag is set and the
 camera's count of points in flight is below 16, the resampler discards its
-current pair, its queue and its outstanding fetches, sets q to the current
-pair's index, clears the flag, and does nothing else (a refetch). Its next
-fetch is in the following cycle.
+current pair, its queue, its outstanding fetches and any re-read, sets q to the
+current pair's index and the running X to the current pair's lower X, clears
+the flag, and does nothing else (a refetch). Its next fetch is in the following
+cycle.
 
 A resampler starts with no current pair, an empty queue and q = 0, and makes its
-first fetch in the cycle after its start. A start discards fetches still in
-flight from the previous profile.
+first fetch in the cycle after its start. A start discards fetches and re-reads
+still in flight from the previous profile.
+
+Re-read of a window's last pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One pair can serve many grid points, above all after a gap, and while it does
+the pairs in the queue wait. The pair that serves a window's last point could
+then be far older than the correction's latency bound allows. The resampler
+therefore reads that pair again shortly before it is needed, in cycles in which
+the memories would be idle, so the step never stops for it.
+
+In a cycle in which the resampler runs, has a bank with two or more entries,
+makes no fetch and no refetch, and its grid index i lies at position 11 to 15
+of its window, it finds the due pair: the first of the current pair and the
+queue, in queue order, for which ``tL < hi`` or which is the last pair, where
+``tL = 32*(i | 15) + Cx`` is the target of the window's last point. When there
+is one, the resampler re-reads it: the memories' input registers are loaded
+with its addresses at edge D, exactly as for a fetch, and the data is
+registered in a spare capture register at edge D+2. At edge D+3, if the current
+pair or a queue entry holds that pair after the step of that cycle, its Z,
+confidences and gap mark are loaded from the spare register, and it counts as
+read at edge D+1. Its X stays as summed. A re-read does not count in O.
+
 
 Fraction, Z and slope
 ~~~~~~~~~~~~~~~~~~~~~
@@ -333,7 +421,8 @@ For camera B, the Z correction of the point's window is added:
 The point's flags:
 
 - in range: ``X(lo) <= t < X(hi)``,
-- valid: in range, p > 0 and both confidences above 0,
+- valid: in range, p > 0, both confidences above 0 and no gap mark on the
+  upper entry,
 - occluded: p > ``MAX_GAP``,
 - steep: ``|g| > MAX_SLOPE``,
 - usable: valid, not occluded and not steep.
@@ -496,26 +585,32 @@ it waits in the queue or as the current pair, and the load is at 12+h.
    * - 12+h
      - New correction in the pending register and the history
 
-The bound holds for h <= 4. Under the grid pitch rule below, a pair serves at
-most two points, and with three outstanding fetches a pair waits at most two
-cycles before its first use, so h is at most 4 (the reference model measures
-0 to 4 over the testbench's cases). A backpressure stop would let fetched
-pairs age, so the resampler fetches again after one. An RTL assertion in the
-estimator checks the bound on every window of every test.
+The bound holds for h <= 4. While each pair serves one or two points, three
+outstanding fetches keep h at most 4. While one pair serves more, no pair is
+taken from the queue, the queue stays full and the memories are idle, so the
+due pair of the window's last point is read again in each idle cycle from
+position 11 of the window on. The step of the last point then uses a copy read
+at most a few cycles earlier (the reference model measures h over every
+testbench case, see ``runs/``). A backpressure stop would let fetched pairs
+age, so the resampler fetches again after one. A point emitted without a pair,
+from a bank with fewer than two entries, counts as h = 0. An RTL assertion in
+the estimator checks the bound on every window of every test.
 
 B reaches its first point of window k+2 at least 16 emits after the later
 camera's step of window k's last point, at 2+h, so the correction, loaded at
 12+h, has arrived.
 
-Grid pitch rule
-~~~~~~~~~~~~~~~
+Profile time
+~~~~~~~~~~~~
 
-Away from the first and last columns of a profile, each camera's column pitch
-in X must lie between 1 and 2 grid pitches. Then every pair serves at most two
-grid points and no pair is skipped. A profile takes 1,024 emitting cycles, one
-cycle for each skipped pair and each stop, and a turnaround of 7 to 9 cycles,
-which must fit 1,100 cycles. The calibration must place column 0 within a few
-columns of grid point 0.
+No rule binds the camera data. Every stored pair is at least one grid pitch
+wide, so a pair is skipped only below grid point 0 (at most 32 pairs) or when
+B's X correction jumps forward at a window start. A profile takes 1,024
+emitting cycles, one cycle for each skip and each stop, and a turnaround of 7
+to 9 cycles, which must fit 1,100 cycles. Height steps, gaps and dense flanks
+change what is stored, not the time. A profile that would need more than 1,024
+entries loses its last columns, which takes filler entries, and so rises of
+more than 64 grid pitches, between most of its columns.
 
 Clocks, resets and modes
 ------------------------
