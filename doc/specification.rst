@@ -394,10 +394,11 @@ queue, in queue order, for which ``tL < hi`` or which is the last pair, where
 ``tL = 32*(i | 15) + Cx`` is the target of the window's last point. When there
 is one, the resampler re-reads it: the memories' input registers are loaded
 with its addresses at edge D, exactly as for a fetch, and the data is
-registered in a spare capture register at edge D+2. At edge D+3, if the current
-pair or a queue entry holds that pair after the step of that cycle, its Z,
-confidences and gap mark are loaded from the spare register, and it counts as
-read at edge D+1. Its X stays as summed. A re-read does not count in O.
+registered beside the memories at edge D+2, where no fetched pair can be in
+that cycle, but does not enter the queue. At edge D+3, if the current pair or a
+queue entry holds that pair after the step of that cycle, its Z, confidences
+and gap mark are loaded from the re-read data, and it counts as read at edge
+D+1. Its X stays as summed. A re-read does not count in O.
 
 
 Fraction, Z and slope
