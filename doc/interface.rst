@@ -330,8 +330,13 @@ Where requests meet
      - The stream reads; the access takes the next cycle
    * - ``ERROR_COUNT`` or ``PAIR_DROP_COUNT`` write and a count in one cycle
      - The write clears; that count is lost
-   * - Settings write during a profile
+   * - Write of ``MAX_GAP`` to ``DET_MIN`` during a profile
      - Used from the next profile start
+   * - Write of ``PITCH_A`` or ``PITCH_B`` during a profile's input
+     - Used from that camera's next profile admitted
+   * - ``PITCH_A`` or ``PITCH_B`` write and that camera's profile admission in
+       one cycle
+     - The admitted profile takes the value held before the write
    * - ``COEFF_LOW`` write, then ``COEFF_HIGH`` write from a second host
      - One staging register is shared; the word is made of the last low half
        written, whoever wrote it

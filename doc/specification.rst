@@ -107,8 +107,10 @@ The write bank moves on at the edge at which column 1,023 is sent, and that
 bank becomes complete when its last write is sampled (see Point buffer). A
 word that arrives in cycle n can be removed in cycle n+1 at the earliest, so an
 empty buffer adds one cycle. The profile number is gathered from bit 39 of
-columns 0 to 7 and kept with the bank. The camera's ``PITCH`` setting is copied
-when a profile is admitted and used for every column of that profile. An
+columns 0 to 7 and kept with the bank. The camera's ``PITCH`` setting, as held
+after the previous edge, is copied when a profile is admitted. Each column's
+product of index and pitch is formed as it enters calibration, so every column
+of a profile uses the copy of its own admission. An
 abandoned profile leaves its bank free; the next admitted profile rewrites it
 from column 0.
 
@@ -217,7 +219,8 @@ its entry count and clears its gap mark. For each column, in column order:
 - the column is stored when its confidence is above 0 and X >= L + 32, and the
   entries that it needs fit in the bank's 1,024,
 - a column with confidence 0, or with X < L (a fall), sets the gap mark,
-- a valid column with L <= X < L + 32 is dropped without a mark.
+- a valid column with L <= X < L + 32 is dropped without a mark,
+- once a column does not fit, no later column of the profile is stored.
 
 Every stored pair is thus at least one grid pitch wide, so it holds at least one
 grid point and none is skipped on the way up. A fall drops columns until X
@@ -230,7 +233,8 @@ Entries
 
 A stored column's rise is ``r = X - L``. With r <= 2,047 the column takes one
 point entry. With a longer rise it takes a filler entry with the rise r - 32,
-followed by a point entry with the rise 32, and both are written at the same
+which places the filler at X - 32, followed by a point entry with the rise 32,
+and both are written at the same
 edge (one to each memory). L becomes X, and a point entry takes the gap mark,
 which is then cleared.
 
@@ -313,7 +317,8 @@ The target of grid point i is ``t = 32*i + Cx``. ``Cx`` is 0 for camera A. For
 camera B it is the X correction of i's window (see Correction hand-over).
 
 A bank with fewer than two entries has no pair. The resampler then makes no
-fetch, and each step emits point i as an invalid point, if allowed.
+fetch and no re-read, sets no refetch flag, and each step emits point i as an
+invalid point, if allowed. This rule comes before the bracket step below.
 
 Bracket step
 ~~~~~~~~~~~~
@@ -388,17 +393,20 @@ therefore reads that pair again shortly before it is needed, in cycles in which
 the memories would be idle, so the step never stops for it.
 
 In a cycle in which the resampler runs, has a bank with two or more entries,
-makes no fetch and no refetch, and its grid index i lies at position 11 to 15
-of its window, it finds the due pair: the first of the current pair and the
-queue, in queue order, for which ``tL < hi`` or which is the last pair, where
-``tL = 32*(i | 15) + Cx`` is the target of the window's last point. When there
-is one, the resampler re-reads it: the memories' input registers are loaded
-with its addresses at edge D, exactly as for a fetch, and the data is
-registered beside the memories at edge D+2, where no fetched pair can be in
-that cycle, but does not enter the queue. At edge D+3, if the current pair or a
-queue entry holds that pair after the step of that cycle, its Z, confidences
-and gap mark are loaded from the re-read data, and it counts as read at edge
-D+1. Its X stays as summed. A re-read does not count in O.
+makes no fetch and no refetch, and its grid index i lies at position 8 to 15
+of its window, it finds the due pair. This is the first of the current pair and
+the queue, in queue order, for which ``tL < hi`` or which is the last pair,
+where ``tL = 32*(i | 15) + Cx`` is the target of the window's last point. When
+none of them is, the due pair is the pair after the last one held, if it has
+been fetched and is still on its way from the memories. The resampler then
+re-reads the due pair: the memories' input registers are loaded with its
+addresses at edge D, exactly as for a fetch, and the data is registered beside
+the memories at edge D+2, where no fetched pair can be in that cycle, but does
+not enter the queue. A step in cycle D+3 that emits from that pair takes its
+Z, confidences and gap mark from the re-read data, and at edge D+3 the current
+pair or queue entry that holds the pair after the step takes them too. From
+cycle D+3 on, the pair counts as read at edge D+1. Its X stays as summed. A
+re-read does not count in O.
 
 
 Fraction, Z and slope
@@ -542,9 +550,10 @@ Correction hand-over
 
 Camera B has two pending registers, one for each window parity, each with a
 loaded flag. At reset both hold 0 and are loaded. At B's first point of window
-k (i = 16k), the step takes Cx and Cz from the pending register of k's parity,
-makes them the active correction for the rest of the window, and clears that
-flag. A correction for window k+2 therefore never overwrites the one that
+k (i = 16k), the target uses Cx from the pending register of k's parity in
+every cycle, and at the edge at which point 16k is emitted the step makes that
+register the active correction for the rest of the window and clears its
+flag. A load, skip or stop at i = 16k takes nothing. A correction for window k+2 therefore never overwrites the one that
 window k+1 is waiting for, including between profiles. B's resampler would
 stop at the start of a window whose correction has not arrived; an RTL
 assertion shows that this never happens in any test.
@@ -590,9 +599,13 @@ The bound holds for h <= 4. While each pair serves one or two points, three
 outstanding fetches keep h at most 4. While one pair serves more, no pair is
 taken from the queue, the queue stays full and the memories are idle, so the
 due pair of the window's last point is read again in each idle cycle from
-position 11 of the window on. The step of the last point then uses a copy read
-at most a few cycles earlier (the reference model measures h over every
-testbench case, see ``runs/``). A backpressure stop would let fetched pairs
+position 8 of the window on. The last point's step U then has a read of its
+pair at an edge D with U-7 <= D <= U-3: before U-7 the pair waits behind at most
+two others and the current pair, so at most three of the five cycles from U-7
+to U-3 take a pair from the queue and fetch, and in the two or more idle ones
+the pair is found, in the queue or on its way. That read gives h <= 4 (the
+reference model measures the latency over every testbench case, see
+``runs/``). A backpressure stop would let fetched pairs
 age, so the resampler fetches again after one. A point emitted without a pair,
 from a bank with fewer than two entries, counts as h = 0. An RTL assertion in
 the estimator checks the bound on every window of every test.
@@ -609,9 +622,18 @@ wide, so a pair is skipped only below grid point 0 (at most 32 pairs) or when
 B's X correction jumps forward at a window start. A profile takes 1,024
 emitting cycles, one cycle for each skip and each stop, and a turnaround of 7
 to 9 cycles, which must fit 1,100 cycles. Height steps, gaps and dense flanks
-change what is stored, not the time. A profile that would need more than 1,024
-entries loses its last columns, which takes filler entries, and so rises of
-more than 64 grid pitches, between most of its columns.
+change what is stored, not the time.
+
+Two things still cost time and are left to the correction's size. A forward
+jump of B's X correction at a window start skips one pair for each grid pitch
+of the jump, and a steady positive Cx skips pairs at each profile start, so the
+forward travel of Cx and the pairs below grid point 0 together must stay under
+about 60 skips a profile. The step bound of the ECO revision limits each jump
+to its setting. A backward jump makes B's first points of the window fall
+before their pair, which gives invalid points. A profile whose stored columns
+and fillers would exceed 1,024 entries keeps its first columns only (one filler
+at column 0 is enough for a profile of 1,024 valid columns one grid pitch
+apart).
 
 Clocks, resets and modes
 ------------------------

@@ -4,8 +4,8 @@ import os
 from dataclasses import dataclass, field
 
 COLUMNS = 1024
+ENTRIES = 1024
 GRID_POINTS = 1024
-LAST_PAIR = COLUMNS - 2
 WINDOW_POINTS = 16
 WINDOWS_PER_PROFILE = GRID_POINTS // WINDOW_POINTS
 QUEUE_DEPTH = 3
@@ -16,6 +16,11 @@ FRACTION_LIMIT = 255
 SUM_STAGES = 1
 SOLUTION_STAGES = 4
 Z_MAX = (1 << 20) - 1
+X_ORIGIN = -1056
+GRID_PITCH = 32
+RISE_LIMIT = 2047
+REREAD_FROM = 8
+REREAD_STAGES = 2
 
 FREE, WRITING, COMPLETE, READING = "free", "writing", "complete", "reading"
 CAMERA_A, CAMERA_B = 0, 1
@@ -149,6 +154,29 @@ def calibration_stages(z_order):
     return 3 + 2 * max(2, z_order)
 
 
+# Point buffer entries
+
+
+def point_entry(z, rise, gap, confidence_value):
+    return z | rise << 16 | gap << 27 | confidence_value << 28
+
+
+def filler_entry(rise):
+    return rise
+
+
+def entry_confidence(word):
+    return word >> 28
+
+
+def entry_rise(word):
+    return word & 0x1FFFFF if entry_confidence(word) == 0 else (word >> 16) & 0x7FF
+
+
+def entry_gap(word):
+    return (word >> 27) & 1 if entry_confidence(word) else 0
+
+
 # Records
 
 
@@ -161,6 +189,7 @@ class Pair:
     z_hi: int
     confidence_lo: int
     confidence_hi: int
+    gap_mark: int
     sample_edge: int
 
 
@@ -213,6 +242,7 @@ class Statistics:
     backpressure_stops: list = field(default_factory=lambda: [0, 0])
     advance_backpressure_stops: list = field(default_factory=lambda: [0, 0])
     refetches: list = field(default_factory=lambda: [0, 0])
+    rereads: list = field(default_factory=lambda: [0, 0])
     saturated_high: list = field(default_factory=lambda: [0, 0])
     saturated_low: list = field(default_factory=lambda: [0, 0])
     correction_stops: int = 0
@@ -255,6 +285,12 @@ class ProfileInput:
         self.active = False
         self.column = 0
         self.write_bank = 0
+        self.pitch = RESET_VALUES["PITCH_A"]
+        self.last_x = X_ORIGIN
+        self.entries = 0
+        self.gap = 0
+        self.first_x = 0
+        self.full = False
         self.framing_errors = 0
         self.outside_words = 0
         self.calibration.clear()
@@ -276,12 +312,14 @@ class ProfileInput:
 
 class PointBuffer:
     def __init__(self):
-        self.memory = [[0] * COLUMNS for _ in range(2)]
+        self.memory = [[0] * ENTRIES for _ in range(2)]
         self.reset()
 
     def reset(self):
         self.state = [FREE, FREE]
         self.number = [0, 0]
+        self.count = [0, 0]
+        self.first_x = [0, 0]
         self.read_bank = 0
 
     def read_state(self):
@@ -308,12 +346,14 @@ class Step:
     lead_stop: bool = False
     target: int = 0
     correction_z: int = 0
+    reread: int | None = None
 
 
 class Resampler:
     def __init__(self, camera):
         self.camera = camera
         self.fetches = DelayLine(FETCH_STAGES)
+        self.rereads = DelayLine(REREAD_STAGES)
         self.reset()
 
     def reset(self):
@@ -323,8 +363,10 @@ class Resampler:
         self.current = None
         self.queue = []
         self.fetches.clear()
+        self.rereads.clear()
         self.refetch_flag = False
-        self.pitch = RESET_VALUES["PITCH_A"]
+        self.last_pair = -1
+        self.running_x = 0
         self.max_gap = RESET_VALUES["MAX_GAP"]
         self.max_slope = RESET_VALUES["MAX_SLOPE"]
         self.profile = -1
@@ -344,6 +386,9 @@ class Resampler:
             return pending[0], pending[1]
         return self.active_x, self.active_z
 
+    def empty(self):
+        return self.last_pair < 0
+
     def decide(self, in_flight, other_index):
         if not self.running:
             return Step("idle")
@@ -355,13 +400,16 @@ class Resampler:
         target = 32 * self.index + correction_x
         current = self.current
         head = self.queue[0] if self.queue else None
-        if current is None:
+        last = self.last_pair
+        if self.empty():
+            kind = "emit"
+        elif current is None:
             kind = "load" if head else "wait"
-        elif target < current.x_hi or current.index == LAST_PAIR:
+        elif target < current.x_hi or current.index == last:
             kind = "emit"
         elif head is None:
             kind = "wait"
-        elif target < head.x_hi or head.index == LAST_PAIR:
+        elif target < head.x_hi or head.index == last:
             kind = "advance"
         else:
             kind = "skip"
@@ -387,12 +435,29 @@ class Resampler:
 
         # Pace the fetches
         taken = 1 if step.kind in ("load", "advance", "skip") else 0
-        step.fetch = self.next_pair <= LAST_PAIR and self.outstanding() - taken < QUEUE_DEPTH
+        step.fetch = self.next_pair <= last and self.outstanding() - taken < QUEUE_DEPTH
+
+        # Re-read the pair due for the window's last point while the memories are idle
+        if not step.fetch and not self.empty() and self.index % WINDOW_POINTS >= REREAD_FROM:
+            last_target = 32 * (self.index | (WINDOW_POINTS - 1)) + correction_x
+            held = ([current] if current else []) + self.queue
+            for pair in held:
+                if last_target < pair.x_hi or pair.index == last:
+                    step.reread = pair.index
+                    break
+            else:
+                # The due pair may still be on its way from the memories
+                following = held[-1].index + 1 if held else self.next_pair
+                if following < self.next_pair:
+                    step.reread = following
         return step
 
 
 def interpolate(point, pair, max_gap, max_slope):
     """Fraction, Z, slope, flags and weight of an emitted point."""
+    if pair is None:
+        point.z = 0
+        return point
     gap = pair.x_hi - pair.x_lo
     offset = point.target - pair.x_lo
     if gap > 0:
@@ -411,7 +476,8 @@ def interpolate(point, pair, max_gap, max_slope):
         z = clamp(z + point.correction_z, 0, Z_MAX)
 
     in_range = pair.x_lo <= point.target < pair.x_hi
-    valid = in_range and gap > 0 and pair.confidence_lo > 0 and pair.confidence_hi > 0
+    valid = (in_range and gap > 0 and pair.confidence_lo > 0 and pair.confidence_hi > 0
+             and not pair.gap_mark)
     occluded = gap > max_gap
     steep = abs(slope) > max_slope
     point.fraction = fraction
@@ -515,6 +581,7 @@ class PfuModel:
         self.windows = {}
         self.first_words = []
         self.start_edges = []
+        self.admissions = ([], [])
         self.statistics = Statistics()
         self.points = [] if keep_points else None
         self.in_reset = False
@@ -667,6 +734,8 @@ class PfuModel:
             unit.outside_words = min(255, unit.outside_words + 1)
         elif action == "admit":
             head = unit.words.pop(0)
+            unit.pitch = self.settings["PITCH_A" if camera == CAMERA_A else "PITCH_B"]
+            self.admissions[camera].append(n)
             buffer.state[unit.write_bank] = WRITING
             buffer.number[unit.write_bank] = (head >> 39) & 1
             entering = (unit.write_bank, 0, head)
@@ -687,20 +756,60 @@ class PfuModel:
                 unit.write_bank ^= 1
             unit.column = column + 1
 
-        # Write the calibrated point
+        # Calibrate the column and scale its index by the profile's pitch
         if entering is not None:
             bank, column, head = entering
             point = calibrate(head, self.coefficients[camera][column], self.z_order)
-            entering = (bank, column, point)
+            entering = (bank, column, point, (column * unit.pitch) >> 3)
         leaving = unit.calibration.shift(entering)
         if leaving is not None:
-            bank, column, point = leaving
-            buffer.memory[bank][column] = point
-            if column == COLUMNS - 1:
-                buffer.state[bank] = COMPLETE
+            self.write_column(unit, buffer, *leaving)
 
         if transferred:
             unit.words.append(word)
+
+    @staticmethod
+    def write_column(unit, buffer, bank, column, point, base):
+        """Write stage: column X, selection and packing into entries."""
+        if column == 0:
+            unit.last_x = X_ORIGIN
+            unit.entries = 0
+            unit.gap = 0
+            unit.first_x = 0
+            unit.full = False
+        z = point & 0xFFFF
+        x = base + signed(point >> 16, 12)
+        confidence_value = point >> 28
+        memory = buffer.memory[bank]
+
+        # Store, drop or mark the column
+        if confidence_value == 0 or x < unit.last_x:
+            unit.gap = 1
+        elif x >= unit.last_x + GRID_PITCH and not unit.full:
+            rise = x - unit.last_x
+            needed = 1 if rise <= RISE_LIMIT else 2
+            if unit.entries + needed > ENTRIES:
+                unit.full = True
+            else:
+                if needed == 2:
+                    if unit.entries == 0:
+                        unit.first_x = x - GRID_PITCH
+                    memory[unit.entries] = filler_entry(rise - GRID_PITCH)
+                    unit.entries += 1
+                    rise = GRID_PITCH
+                if unit.entries == 0:
+                    unit.first_x = x
+                memory[unit.entries] = point_entry(z, rise, unit.gap, confidence_value)
+                unit.entries += 1
+                unit.last_x = x
+                unit.gap = 0
+
+        # Complete the bank at the last column, stored or not
+        if column == COLUMNS - 1:
+            buffer.state[bank] = COMPLETE
+            buffer.count[bank] = unit.entries
+            buffer.first_x[bank] = unit.first_x
+        return
 
     def start_resampler(self, resampler):
         resampler.running = True
@@ -709,23 +818,26 @@ class PfuModel:
         resampler.current = None
         resampler.queue = []
         resampler.fetches.clear()
+        resampler.rereads.clear()
         resampler.refetch_flag = False
-        resampler.pitch = self.settings["PITCH_A" if resampler.camera == CAMERA_A else "PITCH_B"]
+        buffer = self.buffers[resampler.camera]
+        resampler.last_pair = buffer.count[buffer.read_bank] - 2
+        resampler.running_x = buffer.first_x[buffer.read_bank]
         resampler.max_gap = self.settings["MAX_GAP"]
         resampler.max_slope = self.settings["MAX_SLOPE"]
         resampler.profile = self.profiles_started
 
     def read_pair(self, camera, index, sample_edge):
+        """Pair at the queue's tail, with X summed in fetch order."""
         resampler = self.resamplers[camera]
         buffer = self.buffers[camera]
         memory = buffer.memory[buffer.read_bank]
-        columns = []
-        for column in (index, index + 1):
-            word = memory[column]
-            x = ((column * resampler.pitch) >> 3) + signed(word >> 16, 12)
-            columns.append((x, word & 0xFFFF, word >> 28))
-        (x_lo, z_lo, confidence_lo), (x_hi, z_hi, confidence_hi) = columns
-        return Pair(index, x_lo, x_hi, z_lo, z_hi, confidence_lo, confidence_hi, sample_edge)
+        low, high = memory[index], memory[index + 1]
+        x_lo = resampler.running_x
+        x_hi = x_lo + entry_rise(high)
+        resampler.running_x = x_hi
+        return Pair(index, x_lo, x_hi, low & 0xFFFF, high & 0xFFFF, entry_confidence(low),
+                    entry_confidence(high), entry_gap(high), sample_edge)
 
     def commit_resampler(self, n, camera, step):
         resampler = self.resamplers[camera]
@@ -735,15 +847,18 @@ class PfuModel:
         if step.kind == "refetch":
             statistics.refetches[camera] += 1
             resampler.next_pair = resampler.current.index
+            resampler.running_x = resampler.current.x_lo
             resampler.current = None
             resampler.queue = []
             resampler.fetches.clear()
+            resampler.rereads.clear()
             resampler.refetch_flag = False
             return None
 
         # Take the queue head or emit
         point = None
         pair = None
+        emitted = False
         if step.kind == "load":
             resampler.current = resampler.queue.pop(0)
         elif step.kind == "skip":
@@ -751,10 +866,12 @@ class PfuModel:
             statistics.skips[camera] += 1
         elif step.kind == "emit":
             pair = resampler.current
+            emitted = True
         elif step.kind == "advance":
             pair = resampler.current = resampler.queue.pop(0)
+            emitted = True
         elif step.kind == "stop":
-            if step.backpressure:
+            if step.backpressure and not resampler.empty():
                 resampler.refetch_flag = True
                 statistics.backpressure_stops[camera] += 1
                 if step.blocked == "advance":
@@ -766,9 +883,11 @@ class PfuModel:
                 record = self.window_record(resampler.profile, resampler.index)
                 record.b_correction_stop = True
 
-        if pair is not None:
+        if emitted:
             index = resampler.index
-            point = Point(camera, index, resampler.profile, n, pair.sample_edge,
+            # A point without a pair counts as read two edges before its step
+            sample_edge = pair.sample_edge if pair is not None else n - FETCH_STAGES
+            point = Point(camera, index, resampler.profile, n, sample_edge,
                           step.target, step.correction_z)
             interpolate(point, pair, resampler.max_gap, resampler.max_slope)
             if self.points is not None:
@@ -798,6 +917,15 @@ class PfuModel:
         if arriving is not None:
             resampler.queue.append(self.read_pair(camera, arriving, n - FETCH_STAGES + 1))
             assert len(resampler.queue) <= QUEUE_DEPTH, "resampler queue overflow"
+
+        # Refresh the held copy of a re-read pair
+        if step.reread is not None:
+            statistics.rereads[camera] += 1
+        reread = resampler.rereads.shift(step.reread)
+        if reread is not None:
+            for pair in ([resampler.current] if resampler.current else []) + resampler.queue:
+                if pair.index == reread:
+                    pair.sample_edge = n - REREAD_STAGES + 1
         return point
 
     def commit_estimator(self, n, paired):

@@ -23,6 +23,10 @@ CYCLE_LIMIT = 12000
 # Cycles after its stream cycle within which a case's register write must land
 WRITE_LANDING = 64
 
+# X offset slope of the height cameras, and the height of a box
+HEIGHT_X1 = 240
+BOX_HEIGHT = 27500
+
 
 # Camera calibration
 
@@ -38,7 +42,8 @@ def horner(coefficients, scales, rows):
 class Camera:
     """Coefficients of one camera and the inverse mapping from a surface to rows."""
 
-    def __init__(self, pitch, column_x, rng, x1=5, x2=-1, z_curve=True, z_order=Z_ORDER):
+    def __init__(self, pitch, column_x, rng, x1=5, x2=-1, z_curve=True, z_order=Z_ORDER,
+                 reference_row=32768, z_spread=True):
         columns = np.arange(COLUMNS, dtype=np.int64)
         self.pitch = pitch
         self.z_order = z_order
@@ -46,8 +51,8 @@ class Camera:
         self.x1 = np.full(COLUMNS, x1, dtype=np.int64)
         self.x2 = np.full(COLUMNS, x2, dtype=np.int64)
 
-        # Place each column at its X for a mid-range row
-        middle = np.full(COLUMNS, 32768, dtype=np.int64)
+        # Place each column at its X for a reference row
+        middle = np.full(COLUMNS, reference_row, dtype=np.int64)
         row_term = horner([np.zeros(COLUMNS, dtype=np.int64), self.x1, self.x2],
                           pfu.X_SCALES, middle)
         x0 = np.rint(np.asarray(column_x) * 32 - self.nominal - row_term).astype(np.int64)
@@ -60,6 +65,11 @@ class Camera:
         self.z1 = (430 + rng.integers(-20, 20, COLUMNS)).astype(np.int64)
         self.z2 = rng.integers(-30, 30, COLUMNS).astype(np.int64)
         self.z3 = rng.integers(-4, 4, COLUMNS).astype(np.int64)
+
+        # Keep the Z gain of every column equal where X follows the row closely
+        if not z_spread:
+            self.z0[:] = 2000
+            self.z1[:] = 430
 
         # Keep Z linear in the row where every integer height must be reachable
         if not z_curve:
@@ -320,17 +330,36 @@ def columns_in(camera, rows, start, end):
 # Cases
 
 
+def height_cameras(rng, pitch_b=0x174):
+    """Cameras whose X moves by about 20 column pitches over a box's height."""
+    column_x_a = column_positions(-0.6, lambda c: 1.5 + 0.35 * np.sin(2 * np.pi * c / 173))
+    column_x_b = column_positions(-1.3, lambda c: 1.45 + 0.3 * np.sin(2 * np.pi * c / 131 + 1))
+    return (Camera(0x180, column_x_a, rng, x1=HEIGHT_X1, x2=0, z_spread=False),
+            Camera(pitch_b, column_x_b, rng, x1=-HEIGHT_X1, x2=0, reference_row=16384,
+                   z_spread=False))
+
+
+def box_surface(profile):
+    """Four boxes on a low base, each about 27,500 Z units tall."""
+    edges = []
+    for start, width in ((90, 70), (260, 110), (470, 60), (700, 150)):
+        start += 5 * profile
+        edges += [(start, BOX_HEIGHT), (start + width, -BOX_HEIGHT)]
+    return Surface(15000, ((300, 83, 0.3 * profile),), edges)
+
+
 def case_workload():
     rng = np.random.default_rng(101)
-    cameras = standard_cameras(rng)
+    cameras = height_cameras(rng)
     settings = pfu.Settings(PITCH_A=0x180, PITCH_B=0x174, MAX_SLOPE=0x600)
     run = Run(settings, *cameras)
     for profile in range(8):
-        add_profile(run, cameras, part_surface(profile), profile, rng)
+        surface = box_surface(profile) if profile % 2 else part_surface(profile)
+        add_profile(run, cameras, surface, profile, rng)
     run.run(tail=1500)
     last_word = run.out_words[-1][0]
     run.meta.update(idle_start=last_word + 100, idle_end=len(run.stimulus) - 1,
-                    shift_x=0.3, shift_z=8)
+                    shift_x=0.3, shift_z=8, height_profiles="1 3 5 7")
     return run
 
 
@@ -577,6 +606,136 @@ def case_settings():
     return run
 
 
+def case_height_steps():
+    rng = np.random.default_rng(1001)
+    cameras = height_cameras(rng)
+    settings = pfu.Settings(PITCH_A=0x180, PITCH_B=0x174, MAX_SLOPE=0x600)
+    run = Run(settings, *cameras)
+    for profile in range(4):
+        add_profile(run, cameras, box_surface(profile), profile, rng)
+    run.run()
+    run.meta.update(shift_x=0.3, shift_z=8, boxes=4)
+    return run
+
+
+def garbage_rows(rows, invalid, rng):
+    """Rows of invalid columns replaced by values that mean nothing."""
+    rows = rows.copy()
+    rows[invalid] = rng.integers(0, 65536, int(invalid.sum()))
+    return rows
+
+
+def case_gaps():
+    rng = np.random.default_rng(1101)
+    cameras = height_cameras(rng)
+    settings = pfu.Settings(PITCH_A=0x180, PITCH_B=0x174, MAX_SLOPE=0x600)
+    run = Run(settings, *cameras)
+    columns = np.arange(COLUMNS)
+
+    # Leading run of 100, column 1,023, and runs of 40 and 50 that span 60 and 75 grid pitches
+    patterns = (
+        ((columns < 100) | (columns == 1023), (columns >= 300) & (columns < 340)),
+        ((columns >= 200) & (columns < 250) | (columns == 1023), (columns < 100)),
+        ((columns >= 450) & (columns < 490), (columns >= 120) & (columns < 170) | (columns == 1023)),
+    )
+    for profile, (invalid_a, invalid_b) in enumerate(patterns):
+        surface = box_surface(profile) if profile == 1 else part_surface(profile)
+        rows_a = garbage_rows(cameras[0].profile_rows(surface), invalid_a, rng)
+        rows_b = garbage_rows(cameras[1].profile_rows(surface, 0.3, 8.0), invalid_b, rng)
+        run.sources[0].words(camera_words(rows_a, profile, rng, invalid=invalid_a))
+        run.sources[1].words(camera_words(rows_b, profile, rng, invalid=invalid_b))
+    run.run()
+    run.meta.update(shift_x=0.3, shift_z=8)
+    return run
+
+
+def case_sparse():
+    rng = np.random.default_rng(1201)
+    cameras = standard_cameras(rng)
+    settings = pfu.Settings(PITCH_A=0x180, PITCH_B=0x174, MAX_SLOPE=0x600)
+    run = Run(settings, *cameras)
+    columns = np.arange(COLUMNS)
+    none = np.ones(COLUMNS, dtype=bool)
+    one = columns != 300
+    every = np.zeros(COLUMNS, dtype=bool)
+
+    # Zero and one valid column on either camera, then on both
+    patterns = ((none, every), (one, none), (every, one), (none, none), (one, one))
+    for profile, (invalid_a, invalid_b) in enumerate(patterns):
+        surface = part_surface(profile)
+        rows_a = garbage_rows(cameras[0].profile_rows(surface), invalid_a, rng)
+        rows_b = garbage_rows(cameras[1].profile_rows(surface, 0.3, 8.0), invalid_b, rng)
+        run.sources[0].words(camera_words(rows_a, profile, rng, invalid=invalid_a))
+        run.sources[1].words(camera_words(rows_b, profile, rng, invalid=invalid_b))
+
+    # Stall the output while camera A walks a bank without entries
+    stall = (1500, 20)
+    run.run(out_ready=lambda cycle: 0 if stall[0] <= cycle < stall[0] + stall[1] else 1)
+    run.meta.update(valid_columns="0/all 1/0 all/1 0/0 1/1", stall=f"{stall[0]}+{stall[1]}")
+    return run
+
+
+def wall_rows(camera, rows, start, count, rise):
+    """Rows that place each column of a wall a fixed rise above the one before."""
+    rows = rows.copy()
+    x = int(camera.x_of(rows[start - 1:start])[0])
+    for column in range(start, start + count):
+        x += rise
+        offset = x - int(camera.nominal[column]) - int(camera.x0[column])
+        rows[column] = np.clip((offset * 65536) // (int(camera.x1[column]) << 3), 0, 65535)
+    return rows
+
+
+def case_walls():
+    rng = np.random.default_rng(1301)
+    column_x = column_positions(-0.4, lambda c: 1.0 + 0.1 * np.sin(2 * np.pi * c / 97))
+    cameras = (Camera(0x100, column_x, rng, x1=-HEIGHT_X1, x2=0, reference_row=16384),
+               Camera(0x100, column_x - 0.3, rng, x1=-HEIGHT_X1, x2=0, reference_row=16384))
+    settings = pfu.Settings(PITCH_A=0x100, PITCH_B=0x100, MAX_SLOPE=0x7FF)
+    run = Run(settings, *cameras)
+
+    # Two walls of 50 columns that rise 4 units each on each camera
+    walls = ((200, 600), (230, 640), (180, 560))
+    for profile, (first, second) in enumerate(walls):
+        surface = Surface(12000, ((200, 71, 0.2 * profile),))
+        for camera, source in zip(cameras, run.sources):
+            rows = camera.profile_rows(surface)
+            rows = wall_rows(camera, rows, first, 50, 4)
+            rows = wall_rows(camera, rows, second, 50, 4)
+            source.words(camera_words(rows, profile, rng))
+    run.run()
+    run.meta.update(walls="50 columns rising 4 units at each of two places")
+    return run
+
+
+def case_pitch_write():
+    def build(write_delay):
+        rng = np.random.default_rng(1401)
+        cameras = standard_cameras(rng)
+        settings = pfu.Settings(PITCH_A=0x180, PITCH_B=0x174, MAX_SLOPE=0x600)
+        run = Run(settings, *cameras)
+        run.write_delay = write_delay
+        for profile in range(3):
+            add_profile(run, cameras, part_surface(profile), profile, rng)
+
+        # Write both pitches halfway through the second profile's write phase
+        run.write(1600, "PITCH_B", 0x176)
+        run.write(1600, "PITCH_A", 0x17E)
+        run.run()
+        return run
+
+    run = build(0)
+    late = build(WRITE_LANDING)
+    if late.stimulus != run.stimulus or late.expected != run.expected:
+        raise RuntimeError("the outputs depend on when the pitch writes land")
+    admissions = run.model.admissions
+    run.meta.update(write_cycle=1600, write_landing=WRITE_LANDING,
+                    admissions_b=" ".join(str(cycle) for cycle in admissions[1]))
+    if not admissions[1][1] < 1600 < admissions[1][2] - WRITE_LANDING:
+        raise RuntimeError("the pitch write does not land in the second profile's write phase")
+    return run
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -587,6 +746,11 @@ CASES = {
     "skew": case_skew,
     "recal": case_recal,
     "settings": case_settings,
+    "height_steps": case_height_steps,
+    "gaps": case_gaps,
+    "sparse": case_sparse,
+    "walls": case_walls,
+    "pitch_write": case_pitch_write,
 }
 
 

@@ -150,9 +150,9 @@ def saturation_problems(points):
 
 
 def test_convergence_constant_shift(monkeypatch):
-    print("\nconstant shift of camera B (workload)", flush=True)
-    shifts = [0.3] * 8
-    assert convergence_problems(case_run("workload"), shifts, 0) == []
+    print("\nconstant shift of camera B (backpressure)", flush=True)
+    shifts = [0.3] * 4
+    assert convergence_problems(case_run("backpressure"), shifts, 0) == []
 
     # Check that an update with the wrong sign is caught
     update = pfu.Estimator.update
@@ -160,7 +160,7 @@ def test_convergence_constant_shift(monkeypatch):
     def wrong_sign(estimator, parity, step):
         return update(estimator, parity, step and (-step[0], -step[1]))
 
-    broken = variant_run("workload", monkeypatch, pfu.Estimator, "update", wrong_sign)
+    broken = variant_run("backpressure", monkeypatch, pfu.Estimator, "update", wrong_sign)
     assert convergence_problems(broken, shifts, 0), "wrong-sign update not detected"
     print("  wrong-sign update detected", flush=True)
 
@@ -326,10 +326,6 @@ def height_step_run():
     return model
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "Open: a fall of X by many column pitches costs one skipped pair each, and a rise "
-    "lets one pair serve many points, so four box edges exceed 1,100 cycles and the "
-    "correction's 16-cycle bound; the grid pitch rule excludes such data for now"))
 def test_height_steps():
     print("\nheight steps of 20 column pitches", flush=True)
     model = height_step_run()
@@ -341,3 +337,79 @@ def test_height_steps():
           flush=True)
     assert period <= PROFILE_CYCLE_LIMIT
     assert max(latencies) <= LATENCY_BOUND
+
+
+# Packed point buffer
+
+
+def stored_pairs(run):
+    return [pair for _, pair in run.model.points if pair is not None]
+
+
+def packing_problems(pairs):
+    problems = [f"pair {pair.index}: {pair.x_hi - pair.x_lo} wide" for pair in pairs
+                if pair.x_hi - pair.x_lo < GRID_UNITS]
+    return problems[:5]
+
+
+def test_packing(monkeypatch):
+    print("\npacked entries (gaps)", flush=True)
+    monkeypatch.setattr(gen_cases, "KEEP_POINTS", True)
+    pairs = stored_pairs(gen_cases.build("gaps"))
+    fillers = [pair for pair in pairs if min(pair.confidence_lo, pair.confidence_hi) == 0]
+    marked = [pair for pair in pairs if pair.gap_mark]
+    print(f"  {len(pairs)} points from pairs, {len(fillers)} with a filler, "
+          f"{len(marked)} with a gap mark", flush=True)
+    assert packing_problems(pairs) == []
+    assert fillers and marked, "case has no filler entry or no gap mark"
+    assert all(pair.x_hi - pair.x_lo > pfu.RISE_LIMIT for pair in fillers
+               if pair.confidence_hi == 0)
+
+    # Check that a store rule without the grid pitch spacing is caught
+    monkeypatch.setattr(pfu, "GRID_PITCH", 1)
+    loose = stored_pairs(gen_cases.build("walls"))
+    assert packing_problems(loose), "pairs narrower than a grid pitch not detected"
+    print("  store rule without the spacing detected", flush=True)
+
+
+def test_reread_keeps_latency(monkeypatch):
+    print("\nre-read of a window's last pair (height_steps)", flush=True)
+    assert latency_problems(windows_of(case_run("height_steps"))) == []
+    without = variant_run("height_steps", monkeypatch, pfu, "REREAD_FROM", pfu.WINDOW_POINTS)
+    found = latency_problems(windows_of(without))
+    print(f"  without re-reads {len(found)} windows over the bound", flush=True)
+    assert found, "missing re-reads not detected"
+
+
+def write_profile(x_of_column, valid=lambda column: True):
+    """Entries that the write stage makes of one profile with the given column X."""
+    unit = pfu.ProfileInput(pfu.CAMERA_A, gen_cases.Z_ORDER)
+    buffer = pfu.PointBuffer()
+    for column in range(pfu.COLUMNS):
+        x = x_of_column(column)
+        point = 1000 | (x & 0xFFF) << 16 | (5 if valid(column) else 0) << 28
+        pfu.PfuModel.write_column(unit, buffer, 0, column, point, x - pfu.signed(x, 12))
+    return buffer
+
+
+def test_entry_overflow():
+    print("\nentries of a profile that needs more than 1,024", flush=True)
+    buffer = write_profile(lambda column: 1000 + 32 * column)
+    print(f"  {buffer.count[0]} entries, entry 0 at X {buffer.first_x[0]}", flush=True)
+    assert buffer.count[0] == pfu.ENTRIES
+    assert buffer.first_x[0] == 1000 - pfu.GRID_PITCH
+    assert pfu.entry_confidence(buffer.memory[0][0]) == 0
+
+    # A column that does not fit ends the storing, so no pair spans it
+    last = 1000 + 32 * 1021
+
+    def x_of_column(column):
+        return {1022: last + 3000, 1023: last + 100}.get(column, 1000 + 32 * column)
+
+    buffer = write_profile(x_of_column)
+    xs = [buffer.first_x[0]]
+    for entry in range(1, buffer.count[0]):
+        xs.append(xs[-1] + pfu.entry_rise(buffer.memory[0][entry]))
+    print(f"  {buffer.count[0]} entries, last at X {xs[-1]}", flush=True)
+    assert buffer.count[0] == pfu.ENTRIES - 1
+    assert xs[-1] == last
