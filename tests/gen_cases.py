@@ -736,6 +736,24 @@ def case_pitch_write():
     return run
 
 
+def case_overflow():
+    rng = np.random.default_rng(1501)
+
+    # Column 0 lies 31 grid pitches up, so it needs a filler and 1,025 entries are asked for
+    column_x = 31.0 + 1.02 * np.arange(COLUMNS)
+    cameras = (Camera(0x105, column_x, rng, x1=0, x2=0), Camera(0x105, column_x - 0.3, rng, x1=0, x2=0))
+    settings = pfu.Settings(PITCH_A=0x105, PITCH_B=0x105, MAX_SLOPE=0x600)
+    run = Run(settings, *cameras)
+    for profile in range(2):
+        add_profile(run, cameras, part_surface(profile, steps=False), profile, rng, shift=0.0)
+    run.run()
+    counts = [unit.entries for unit in run.model.inputs]
+    if counts != [pfu.ENTRIES, pfu.ENTRIES]:
+        raise RuntimeError(f"the profiles fill {counts} entries, not all 1,024")
+    run.meta.update(entries="1024 1024")
+    return run
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -751,6 +769,7 @@ CASES = {
     "sparse": case_sparse,
     "walls": case_walls,
     "pitch_write": case_pitch_write,
+    "overflow": case_overflow,
 }
 
 
