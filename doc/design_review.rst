@@ -154,12 +154,14 @@ Second review
      - A height step moves column X by many pitches. A fall of 20 pitches
        costs 20 skipped pairs, so four such edges exceed 1,100 cycles; a rise
        of 20 pitches lets one pair serve about 20 points, and the correction
-       bound grows to 33 cycles. The grid pitch rule excludes both.
+       bound grows to 33 cycles.
      - High
-     - None yet. Storing only valid columns with rising X, packed, and reading
-       a held pair again before a window's last point would remove both. Until
-       then the grid pitch rule binds the camera data.
-     - Open; listed in ``signoff/pending``.
+     - The point buffer stores only valid columns a grid pitch above the last
+       stored one, packed, and the resampler reads the pair due for a window's
+       last point again before it is used (see the height-step review below).
+     - Runs ``height_steps``, ``gaps``, ``walls`` and ``workload`` against the
+       model; ``test_height_steps`` and ``test_wide_pairs`` in
+       ``test_model.py``; the latency assertion on every run.
    * - S3
      - A rejected window k gave window k+2 the correction of window k, so on a
        flat plate with one solved window alternate windows kept different
@@ -182,3 +184,127 @@ Second review
      - The whole core resets synchronously through a two-flop synchronizer;
        ports are closed combinationally by ``rst_n``.
      - Timing of every memory input path in sign-off; run ``calreset``.
+
+Review of the height-step change
+--------------------------------
+
+The fix for S2 changes the architecture, so it was reviewed as the plan was.
+Findings H1 to H5 come from a reading of the planned direction, and J1 to J8
+from working concrete cases through the changed specification with only the
+requirements beside it. The specification carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With columns 0 to 99 invalid, column 100 lands in entry 0, and an X
+       formed from the entry index is 150 grid pitches off. The 32-bit word
+       has no room for an absolute X.
+     - Critical
+     - Each entry holds its rise over the entry before and a gap mark; the
+       resampler sums X in fetch order. A rise over 2,047 takes a filler
+       entry, whose Z field carries the rise.
+     - Runs ``gaps`` (leading run of 100) and ``overflow``;
+       ``test_packing``.
+   * - H2
+     - With column 1,023 invalid, its write never comes and the bank never
+       completes; with no valid column on B, B never emits point 1,023 and A
+       stops at the lead limit.
+     - Critical
+     - The bank completes when column 1,023 leaves the write stage, stored or
+       not. A bank of fewer than two entries gives 1,024 invalid points
+       without reads.
+     - Runs ``gaps`` (column 1,023 invalid) and ``sparse`` (zero and one
+       valid column on each camera and on both).
+   * - H3
+     - A part over columns 100 to 500 lets pair 0 serve points 0 to 151, so
+       27 windows end on old pairs; a refetch-style re-read with a stop of 4
+       cycles gives 1,141 cycles.
+     - High
+     - The pair due for a window's last point is read again in idle cycles,
+       with no stop.
+     - ``test_reread_keeps_latency`` (fails without the re-read), the latency
+       assertion and ``FIGURE profile_cycles`` on every run.
+   * - H4
+     - Two drafted walls of 50 columns rising 4 units each: every column
+       rises, about 86 skips give 1,119 cycles, and a correction reaches 53
+       cycles.
+     - High
+     - A column is stored only at one grid pitch or more above the last
+       stored one, so every pair holds a grid point.
+     - Run ``walls``; ``test_packing`` (fails without the spacing).
+   * - H5
+     - A ``PITCH_B`` write while profile n is written either mixes two
+       pitches inside the profile or keeps the old one.
+     - Medium
+     - Both pitches are copied at profile admission, and each column's
+       product is formed as it enters calibration.
+     - Run ``pitch_write`` (writes in the second profile's input, outputs
+       independent of when the write lands).
+   * - J1
+     - Re-reads from window position 11 only miss the last pair: at
+       position 11 the step often takes a pair and fetches, and a re-read
+       lands at D+3. A flat part at 3 column pitches a grid pitch gave a
+       correction 19 cycles after its read, a box edge 44.
+     - Critical
+     - Re-reads from position 8, of a due pair in the queue or still on its
+       way, and the step uses the re-read data from cycle D+3. The
+       specification derives the bound.
+     - ``test_wide_pairs`` (spacing of 3 and 5 grid pitches, random invalid
+       runs), run ``height_steps``, the latency assertion on every run.
+   * - J2
+     - Whether a skip or stop at i = 16k takes B's pending correction was not
+       stated. If a skip took it, the next cycle would stop and the unit
+       would hang at the lead limit.
+     - High
+     - The target uses the pending register in every cycle at i = 16k, and
+       the take happens only at the edge that emits point 16k.
+     - The model and the RTL compared on every run; the assertion that B
+       never stops at a window start. A case with a forward jump of Cx at a
+       window start was not built.
+   * - J3
+     - The profile time counts skips, but a forward jump of Cx skips one pair
+       a grid pitch: a step of +2,047 at P = 1.0 gave 1,126 cycles.
+     - Medium
+     - The limit on the forward travel of Cx is stated in the specification.
+       The ECO revision's step bound limits each jump.
+     - Not tested in the base revision. Open, listed in the closure notes.
+   * - J4
+     - One outlier column at X offset +2,047 raises the last stored X, so the
+       next 40 columns count as falls and about 68 grid points become
+       invalid on that camera.
+     - Medium
+     - None. A one-column hold that discards a column followed by a fall
+       larger than ``MAX_GAP`` would limit the loss to a few points; the
+       peak detector is expected to reject such reflections.
+     - Open, listed in the closure notes.
+   * - J5
+     - With a single pitch copy, columns 1,017 to 1,023 of a profile still in
+       calibration take the next profile's pitch.
+     - Low
+     - The product of index and pitch is formed at calibration entry; a write
+       in the admission cycle is not seen by that admission.
+     - Run ``pitch_write``; interface table of requests that meet.
+   * - J6
+     - A bank with no pair has no current pair for a refetch to restart from.
+     - Low
+     - Such a bank sets no refetch flag and makes no re-read.
+     - Run ``sparse`` (20-cycle stall while A walks an empty bank).
+   * - J7
+     - After a column that needs a filler does not fit, a later column could
+       still take the last entry, and its pair would span the dropped column.
+     - Low
+     - Once a column does not fit, no later column is stored.
+     - Run ``overflow``; ``test_entry_overflow``.
+   * - J8
+     - A backward jump of Cx puts B's first points of a window before their
+       pair, so they are invalid.
+     - Low
+     - Stated as the behaviour.
+     - Covered by the cycle comparison on every run.

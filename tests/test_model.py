@@ -4,6 +4,7 @@ import filecmp
 import os
 import sys
 
+import numpy as np
 import pytest
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -413,3 +414,31 @@ def test_entry_overflow():
     print(f"  {buffer.count[0]} entries, last at X {xs[-1]}", flush=True)
     assert buffer.count[0] == pfu.ENTRIES - 1
     assert xs[-1] == last
+
+
+def flat_run(pitch, invalid_runs=0):
+    """Three flat-ish profiles with a uniform column spacing and random invalid runs."""
+    rng = np.random.default_rng(11)
+    columns = np.arange(pfu.COLUMNS)
+    column_x = pitch / 256 * columns - 0.2
+    cameras = [gen_cases.Camera(pitch, column_x, rng, x1=0, x2=0) for _ in range(2)]
+    run = gen_cases.Run(pfu.Settings(PITCH_A=pitch, PITCH_B=pitch), *cameras)
+    surface = gen_cases.part_surface(0, steps=False)
+    for profile in range(3):
+        invalid = np.zeros(pfu.COLUMNS, dtype=bool)
+        for _ in range(invalid_runs):
+            start = rng.integers(0, 1000)
+            invalid[start:start + rng.integers(1, 25)] = True
+        for camera, source in zip(cameras, run.sources):
+            rows = camera.profile_rows(surface, 0.3 if camera is cameras[1] else 0.0)
+            source.words(gen_cases.camera_words(rows, profile, rng, invalid=invalid))
+    return run.run()
+
+
+@pytest.mark.parametrize("pitch,invalid_runs", [(0x300, 0), (0x500, 0), (0x180, 40)])
+def test_wide_pairs(pitch, invalid_runs):
+    print(f"\nuniform spacing of {pitch / 256:.2f} grid pitches, {invalid_runs} invalid runs",
+          flush=True)
+    run = flat_run(pitch, invalid_runs)
+    assert throughput_problems(run) == []
+    assert latency_problems(windows_of(run)) == []
