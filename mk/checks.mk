@@ -110,3 +110,14 @@ check-no-topmetal2: $(FINAL_GDS)
 check-utilization: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) LEFS="$(CHECK_LEFS)" UTIL_TARGET=52 UTIL_MIN=50 UTIL_MAX=54 \
 	    $(CHECK_OPENROAD) -no_init -exit scripts/check_utilization.tcl
+
+# Break the cells that layout adds down by class
+# The layout files are read as they stand and are no prerequisites, because
+# make would otherwise rerun synthesis and layout into RESULTS to renew them.
+CELL_CLASSES_SYNTH ?= $(RESULTS)/1_synth.v
+CELL_CLASSES_OUT ?= $(CHECKS_OUT)/cell_classes.txt
+
+.PHONY: report-cell-classes
+report-cell-classes: scripts/cell_classes.py
+	python3 scripts/cell_classes.py --synth $(CELL_CLASSES_SYNTH) --placed $(PLACED_DEF) --final $(FINAL_DEF) \
+	    --lef $(CHECK_LEFS) --out $(CELL_CLASSES_OUT)
