@@ -58,7 +58,7 @@ $(FLOORPLAN_DIR)/outline.mk: $(NETLIST) flow/floorplan.py
 	grep -q '^export CORE_AREA' $@
 
 $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOORPLAN_DIR)/outline.mk $(FLOW_SETTINGS) flow/tracks.tcl \
-                            flow/fastroute.tcl flow/scan_swap.tcl flow/pdn.tcl
+                            flow/fastroute.tcl flow/scan_swap.tcl flow/share_ties.tcl flow/pdn.tcl
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	echo "source $(abspath constraints/pfu_flow.sdc)" > $(RESULTS)/1_2_yosys.sdc

@@ -116,3 +116,6 @@ foreach name $gates {
     incr opened
 }
 puts "scan: tied the test enable of $opened inferred clock gates to test_mode"
+
+# Share the memories' tie cells
+source [file join [file dirname [info script]] share_ties.tcl]
