@@ -289,6 +289,8 @@ module pfu_tb;
   endtask
 
   // Case files
+  string cases_root = "tests/cases";
+  string loaded_case;
   string case_dir;
   string meta [string];
   logic [15:0] setup_addr [$];
@@ -330,7 +332,8 @@ module pfu_tb;
     logic [15:0] addr;
     logic [31:0] data;
 
-    case_dir = {"tests/cases/", name};
+    loaded_case = name;
+    case_dir = {cases_root, "/", name};
     if (!file_exists({case_dir, "/stim.hex"}) || !file_exists({case_dir, "/expect.hex"}))
       abort_run($sformatf("case %s has no stim.hex or expect.hex", case_dir));
     if (!file_exists({case_dir, "/coeff_a.hex"}) || !file_exists({case_dir, "/coeff_b.hex"}))
@@ -456,6 +459,14 @@ module pfu_tb;
   int old_only = 0;
   int new_only = 0;
   int either = 0;
+  int fused_words = 0;
+
+  // What the stimulus itself holds back, for the log
+  int ready_low_cycles = 0;
+  int reset_cycles = 0;
+  longint first_valid [2] = '{-1, -1};
+  longint last_valid [2] = '{-1, -1};
+  longint valid_cycles [2] = '{0, 0};
 
   function automatic void report_mismatch(longint cycle, int field, logic [31:0] expected, logic [31:0] got);
     string names [4] = '{"cam_a_ready", "cam_b_ready", "out_valid", "out_data"};
@@ -509,6 +520,21 @@ module pfu_tb;
     end
   endfunction
 
+  function automatic void note_stimulus(longint cycle, logic stim_rst_n, logic stim_out_ready, logic [1:0] stim_valid);
+    if (!stim_out_ready)
+      ready_low_cycles++;
+    if (!stim_rst_n)
+      reset_cycles++;
+    for (int camera = 0; camera < 2; camera++) begin
+      if (stim_valid[camera]) begin
+        if (first_valid[camera] < 0)
+          first_valid[camera] = cycle;
+        last_valid[camera] = cycle;
+        valid_cycles[camera]++;
+      end
+    end
+  endfunction
+
   // Replay stim.hex from stream cycle 0 and compare every cycle with expect.hex, and with
   // expect_new.hex as the alternative word where a rewrite may have landed
   task automatic replay(input bit alternative);
@@ -549,6 +575,7 @@ module pfu_tb;
       cycle_start_ns.push_back($realtime - DRIVE_NS);
       if (stim_a_valid || stim_b_valid)
         last_in_cycle = cycle;
+      note_stimulus(cycle, stim_rst_n, stim_out_ready, {stim_b_valid, stim_a_valid});
 
       // Compare in the middle of the cycle
       @(negedge clk);
@@ -569,6 +596,7 @@ module pfu_tb;
 
       // Gather the figures from the outputs as the design drives them
       if (out_valid && stim_out_ready) begin
+        fused_words++;
         last_out_cycle = cycle;
         if (out_data[28])
           profile_starts.push_back(cycle);
@@ -596,6 +624,7 @@ module pfu_tb;
       fail($sformatf("meta.txt gives %0d cycles, stim.hex holds %0d", meta_number("cycles", 0), cycle));
     if (mismatches > 0)
       fail($sformatf("%0d mismatches against the reference model", mismatches));
+    check_profiles();
   endtask
 
   // Compare the counts with the model where meta.txt gives them
@@ -633,23 +662,68 @@ module pfu_tb;
                      drops_a, drops_b));
   endtask
 
-  // Figures of the workload
-  task automatic report_figures();
+  // Profile time and count, from the fused words as the design sends them
+  localparam int PROFILE_CYCLES_LIMIT = 1100;
+  int profile_cycles_limit = PROFILE_CYCLES_LIMIT;
+
+  // These cases hold the output low, pause a camera, reset the core or lose a profile on
+  // purpose, so their profile time is set by the stimulus and is compared with the model only
+  function automatic bit stimulus_sets_time(string name);
+    case (name)
+      "backpressure", "slow_line", "framing", "reset": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic check_profiles();
     longint most = 0;
-    longint idle_start, idle_end;
-    for (int i = 1; i < profile_starts.size(); i++) begin
-      if (profile_starts[i] - profile_starts[i - 1] > most)
-        most = profile_starts[i] - profile_starts[i - 1];
-    end
+    longint gaps [2];
+
+    // Report what the stimulus holds back
+    for (int camera = 0; camera < 2; camera++)
+      gaps[camera] = first_valid[camera] < 0 ? 0 : last_valid[camera] - first_valid[camera] + 1 - valid_cycles[camera];
+    $display("stimulus: out_ready low in %0d cycles, rst_n low in %0d, valid low between words in %0d cycles of camera A and %0d of camera B",
+             ready_low_cycles, reset_cycles, gaps[0], gaps[1]);
+
+    // Count the fused profiles and words
+    $display("profiles: %0d fused profiles and %0d fused words out, the model sends %s and %s", profile_starts.size(),
+             fused_words, meta.exists("profiles") ? meta["profiles"] : "-", meta.exists("fused_words") ? meta["fused_words"] : "-");
+    if (!meta.exists("profiles"))
+      fail("meta.txt gives no count of profiles");
+    else if (profile_starts.size() != meta_number("profiles", 0))
+      fail($sformatf("%0d fused profiles came out, meta.txt expects %s", profile_starts.size(), meta["profiles"]));
+    if (meta.exists("fused_words") && fused_words != meta_number("fused_words", 0))
+      fail($sformatf("%0d fused words came out, meta.txt expects %s", fused_words, meta["fused_words"]));
+
+    // Measure the longest time from one profile's first fused word to the next
     if (profile_starts.size() < 2) begin
       fail("fewer than two profiles came out, so profile_cycles was not measured");
       return;
     end
-    $display("figures: first fused words of profiles at cycles %0d to %0d, model profile_cycles %s",
-             profile_starts[0], profile_starts[profile_starts.size() - 1],
-             meta.exists("profile_cycles") ? meta["profile_cycles"] : "not given");
+    for (int i = 1; i < profile_starts.size(); i++) begin
+      if (profile_starts[i] - profile_starts[i - 1] > most)
+        most = profile_starts[i] - profile_starts[i - 1];
+    end
     $display("FIGURE profile_cycles %0d", most);
     $display("FIGURE profiles %0d", profile_starts.size());
+    if (meta.exists("profile_cycles") && most != meta_number("profile_cycles", 0))
+      fail($sformatf("profile_cycles is %0d, the model gives %s", most, meta["profile_cycles"]));
+    if (stimulus_sets_time(loaded_case))
+      $display("profile time: the stimulus of %s sets profile_cycles %0d, so it is not held to %0d cycles",
+               loaded_case, most, profile_cycles_limit);
+    else if (most > profile_cycles_limit)
+      fail($sformatf("profile_cycles is %0d, over the limit of %0d cycles", most, profile_cycles_limit));
+    else
+      $display("profile time: profile_cycles %0d is within the limit of %0d cycles", most, profile_cycles_limit);
+  endtask
+
+  // Figures of the workload
+  task automatic report_figures();
+    longint idle_start, idle_end;
+    if (profile_starts.size() < 2)
+      return;
+    $display("figures: first fused words of profiles at cycles %0d to %0d", profile_starts[0],
+             profile_starts[profile_starts.size() - 1]);
     $display("FIGURE busy_start_ns %0d", longint'(cycle_start_ns[profile_starts[0]]));
     $display("FIGURE busy_end_ns %0d", longint'(cycle_start_ns[last_out_cycle]));
 
@@ -680,8 +754,8 @@ module pfu_tb;
         @(posedge clk);
       reg_write_word(write_addr[i], write_data[i]);
       done_cycle = clk_cycles - begin_cycle;
-      $display("settings: 0x%04h written with 0x%08h from stream cycle %0d, acknowledged at %0d",
-               write_addr[i], write_data[i], write_cycle[i], done_cycle);
+      $display("settings: 0x%04h written with 0x%08h from stream cycle %0d, acknowledged at %0d, the case allows %0d to %0d",
+               write_addr[i], write_data[i], write_cycle[i], done_cycle, write_cycle[i], write_cycle[i] + landing);
       if (done_cycle > write_cycle[i] + landing)
         fail($sformatf("the write of 0x%04h from stream cycle %0d was acknowledged at %0d, later than the %0d cycles the case allows",
                        write_addr[i], write_cycle[i], done_cycle, landing));
@@ -1414,6 +1488,8 @@ module pfu_tb;
     void'($value$plusargs("test=%s", test));
     case_name = test;
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases_dir=%s", cases_root));
+    void'($value$plusargs("profile_cycles_limit=%d", profile_cycles_limit));
 
     // The register port runs at its 50 ns in the workload and in the reset sweeps, whose reset
     // lengths are counted in its cycles. Elsewhere a faster reg_clk shortens the set-up, and in
@@ -1432,16 +1508,21 @@ module pfu_tb;
         run_case(case_name);
         report_figures();
       end
-      "backpressure", "slow_line", "degenerate", "framing", "reset", "skew", "settings":
+      "backpressure", "slow_line", "degenerate", "framing", "reset", "skew", "settings", "height_steps", "gaps",
+      "sparse", "walls", "pitch_write", "overflow":
         run_case(case_name);
       "recal":
         run_recal(case_name);
-      "regport":
+      "regport": begin
         run_register_port_resets();
+        $display("figures: run %s streams no profile, so profile_cycles is not measured", test);
+      end
       "calreset":
         run_calibration_reset(test == case_name ? "degenerate" : case_name);
-      "regmap":
+      "regmap": begin
         run_register_map();
+        $display("figures: run %s streams no profile, so profile_cycles is not measured", test);
+      end
       default:
         fail($sformatf("no run is named %s", test));
     endcase
