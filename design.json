@@ -45,7 +45,13 @@
       "+test=regport",
       "+test=calreset",
       "+test=regmap",
-      "+test=settings"
+      "+test=settings",
+      "+test=height_steps",
+      "+test=gaps",
+      "+test=sparse",
+      "+test=walls",
+      "+test=pitch_write",
+      "+test=overflow"
     ]
   },
   "spec": "doc/specification.rst",
