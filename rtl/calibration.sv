@@ -9,6 +9,7 @@ module calibration (
   input  logic        column_valid,
   input  logic [9:0]  column_index,
   input  logic [39:0] column_data,
+  input  logic [11:0] column_pitch,
 
   // Register port access
   input  logic        access_request,
@@ -21,7 +22,10 @@ module calibration (
   // Calibrated point
   output logic        point_valid,
   output logic [9:0]  point_index,
-  output logic [31:0] point_word,
+  output logic [18:0] point_base,
+  output logic [11:0] point_offset,
+  output logic [15:0] point_z,
+  output logic [3:0]  point_confidence,
 
   output logic        busy
 );
@@ -57,6 +61,7 @@ module calibration (
   logic [LAST_STAGE:1] valid_stage;
   logic [9:0]          index_stage [1:LAST_STAGE];
   logic [3:0]          confidence_stage [1:LAST_STAGE];
+  logic [11:0]         pitch_stage [1:LAST_STAGE];
   logic [15:0]         row_stage [1:2*STEPS];
 
   logic signed [5:0]   confidence_difference;
@@ -141,10 +146,12 @@ module calibration (
   always_ff @(posedge clk) begin
     index_stage[1] <= column_index;
     confidence_stage[1] <= confidence;
+    pitch_stage[1] <= column_pitch;
     row_stage[1] <= column_data[15:0];
     for (int stage = 2; stage <= LAST_STAGE; stage++) begin
       index_stage[stage] <= index_stage[stage-1];
       confidence_stage[stage] <= confidence_stage[stage-1];
+      pitch_stage[stage] <= pitch_stage[stage-1];
     end
     for (int stage = 2; stage <= 2 * STEPS; stage++) begin
       row_stage[stage] <= row_stage[stage-1];
@@ -256,6 +263,11 @@ module calibration (
     end
   end
 
+  // Scale the column index by the pitch
+  logic [21:0] base_product;
+
+  assign base_product = index_stage[LAST_STAGE] * pitch_stage[LAST_STAGE];
+
   // Register the point
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -267,7 +279,10 @@ module calibration (
 
   always_ff @(posedge clk) begin
     point_index <= index_stage[LAST_STAGE];
-    point_word <= {confidence_stage[LAST_STAGE], x_offset, z_value};
+    point_base <= base_product[21:3];
+    point_offset <= x_offset;
+    point_z <= z_value;
+    point_confidence <= confidence_stage[LAST_STAGE];
   end
 
   assign busy = (valid_stage != '0) || point_valid || access_request;

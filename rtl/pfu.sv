@@ -113,6 +113,7 @@ module pfu
   logic        column_valid_a;
   logic [9:0]  column_index_a;
   logic [39:0] column_data_a;
+  logic [11:0] column_pitch_a;
   logic        profile_admit_a;
   logic        profile_complete_a;
   logic        profile_abandon_a;
@@ -125,10 +126,15 @@ module pfu
   logic [63:0] access_rdata_a;
   logic        calibrated_valid_a;
   logic [9:0]  calibrated_index_a;
-  logic [31:0] calibrated_word_a;
+  logic [18:0] calibrated_base_a;
+  logic [11:0] calibrated_offset_a;
+  logic [15:0] calibrated_z_a;
+  logic [3:0]  calibrated_confidence_a;
   logic        calibration_busy_a;
   logic        read_complete_a;
   logic [7:0]  read_number_a;
+  logic [10:0] read_entry_count_a;
+  logic [X_WIDTH-1:0] read_first_x_a;
   logic [1:0]  bank_status_a;
 
   // Camera B front end
@@ -136,6 +142,7 @@ module pfu
   logic        column_valid_b;
   logic [9:0]  column_index_b;
   logic [39:0] column_data_b;
+  logic [11:0] column_pitch_b;
   logic        profile_admit_b;
   logic        profile_complete_b;
   logic        profile_abandon_b;
@@ -148,10 +155,15 @@ module pfu
   logic [63:0] access_rdata_b;
   logic        calibrated_valid_b;
   logic [9:0]  calibrated_index_b;
-  logic [31:0] calibrated_word_b;
+  logic [18:0] calibrated_base_b;
+  logic [11:0] calibrated_offset_b;
+  logic [15:0] calibrated_z_b;
+  logic [3:0]  calibrated_confidence_b;
   logic        calibration_busy_b;
   logic        read_complete_b;
   logic [7:0]  read_number_b;
+  logic [10:0] read_entry_count_b;
+  logic [X_WIDTH-1:0] read_first_x_b;
   logic [1:0]  bank_status_b;
 
   // Shared calibration access
@@ -299,9 +311,11 @@ module pfu
     .cam_data(cam_a_data),
     .cam_ready_raw(cam_ready_raw_a),
     .write_bank_free(write_bank_free_a),
+    .pitch(pitch_a),
     .column_valid(column_valid_a),
     .column_index(column_index_a),
     .column_data(column_data_a),
+    .column_pitch(column_pitch_a),
     .profile_admit(profile_admit_a),
     .profile_complete(profile_complete_a),
     .profile_abandon(profile_abandon_a),
@@ -317,6 +331,7 @@ module pfu
     .column_valid(column_valid_a),
     .column_index(column_index_a),
     .column_data(column_data_a),
+    .column_pitch(column_pitch_a),
     .access_request(access_request_a),
     .access_write(access_write),
     .access_column(access_column),
@@ -325,7 +340,10 @@ module pfu
     .access_rdata(access_rdata_a),
     .point_valid(calibrated_valid_a),
     .point_index(calibrated_index_a),
-    .point_word(calibrated_word_a),
+    .point_base(calibrated_base_a),
+    .point_offset(calibrated_offset_a),
+    .point_z(calibrated_z_a),
+    .point_confidence(calibrated_confidence_a),
     .busy(calibration_busy_a)
   );
 
@@ -335,7 +353,10 @@ module pfu
     .test_mode(test_mode),
     .point_valid(calibrated_valid_a),
     .point_index(calibrated_index_a),
-    .point_word(calibrated_word_a),
+    .point_base(calibrated_base_a),
+    .point_offset(calibrated_offset_a),
+    .point_z(calibrated_z_a),
+    .point_confidence(calibrated_confidence_a),
     .profile_admit(profile_admit_a),
     .profile_complete(profile_complete_a),
     .profile_abandon(profile_abandon_a),
@@ -343,6 +364,8 @@ module pfu
     .write_bank_free(write_bank_free_a),
     .read_bank_complete(read_complete_a),
     .read_profile_number(read_number_a),
+    .read_entry_count(read_entry_count_a),
+    .read_first_x(read_first_x_a),
     .read_start(start),
     .read_release(finished_a),
     .read_drop(drop_a),
@@ -361,7 +384,8 @@ module pfu
     .clk(resampler_clock_a),
     .rst(rst),
     .start(start),
-    .pitch(pitch_a),
+    .entry_count(read_entry_count_a),
+    .first_x(read_first_x_a),
     .max_gap(max_gap),
     .max_slope(max_slope),
     .other_index(grid_index_b),
@@ -400,9 +424,11 @@ module pfu
     .cam_data(cam_b_data),
     .cam_ready_raw(cam_ready_raw_b),
     .write_bank_free(write_bank_free_b),
+    .pitch(pitch_b),
     .column_valid(column_valid_b),
     .column_index(column_index_b),
     .column_data(column_data_b),
+    .column_pitch(column_pitch_b),
     .profile_admit(profile_admit_b),
     .profile_complete(profile_complete_b),
     .profile_abandon(profile_abandon_b),
@@ -418,6 +444,7 @@ module pfu
     .column_valid(column_valid_b),
     .column_index(column_index_b),
     .column_data(column_data_b),
+    .column_pitch(column_pitch_b),
     .access_request(access_request_b),
     .access_write(access_write),
     .access_column(access_column),
@@ -426,7 +453,10 @@ module pfu
     .access_rdata(access_rdata_b),
     .point_valid(calibrated_valid_b),
     .point_index(calibrated_index_b),
-    .point_word(calibrated_word_b),
+    .point_base(calibrated_base_b),
+    .point_offset(calibrated_offset_b),
+    .point_z(calibrated_z_b),
+    .point_confidence(calibrated_confidence_b),
     .busy(calibration_busy_b)
   );
 
@@ -436,7 +466,10 @@ module pfu
     .test_mode(test_mode),
     .point_valid(calibrated_valid_b),
     .point_index(calibrated_index_b),
-    .point_word(calibrated_word_b),
+    .point_base(calibrated_base_b),
+    .point_offset(calibrated_offset_b),
+    .point_z(calibrated_z_b),
+    .point_confidence(calibrated_confidence_b),
     .profile_admit(profile_admit_b),
     .profile_complete(profile_complete_b),
     .profile_abandon(profile_abandon_b),
@@ -444,6 +477,8 @@ module pfu
     .write_bank_free(write_bank_free_b),
     .read_bank_complete(read_complete_b),
     .read_profile_number(read_number_b),
+    .read_entry_count(read_entry_count_b),
+    .read_first_x(read_first_x_b),
     .read_start(start),
     .read_release(finished_b),
     .read_drop(drop_b),
@@ -462,7 +497,8 @@ module pfu
     .clk(resampler_clock_b),
     .rst(rst),
     .start(start),
-    .pitch(pitch_b),
+    .entry_count(read_entry_count_b),
+    .first_x(read_first_x_b),
     .max_gap(max_gap),
     .max_slope(max_slope),
     .other_index(grid_index_a),

@@ -8,7 +8,6 @@ package pfu_pkg;
 
   // Profile geometry
   localparam int COLUMNS = 1024;
-  localparam int LAST_PAIR = COLUMNS - 2;
   localparam int QUEUE_DEPTH = 3;
   localparam int OUTPUT_DEPTH = 16;
 

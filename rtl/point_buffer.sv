@@ -1,6 +1,8 @@
 // Calibrated point buffer
 
-module point_buffer (
+module point_buffer
+  import pfu_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        test_mode,
@@ -8,7 +10,10 @@ module point_buffer (
   // Calibrated points
   input  logic        point_valid,
   input  logic [9:0]  point_index,
-  input  logic [31:0] point_word,
+  input  logic [18:0] point_base,
+  input  logic [11:0] point_offset,
+  input  logic [15:0] point_z,
+  input  logic [3:0]  point_confidence,
 
   // Profile events from the input stage
   input  logic        profile_admit,
@@ -20,6 +25,8 @@ module point_buffer (
   // Read bank
   output logic        read_bank_complete,
   output logic [7:0]  read_profile_number,
+  output logic [10:0] read_entry_count,
+  output logic [X_WIDTH-1:0] read_first_x,
   input  logic        read_start,
   input  logic        read_release,
   input  logic        read_drop,
@@ -44,19 +51,23 @@ module point_buffer (
 
   bank_state_t [1:0] bank_state;
   logic [1:0][7:0] bank_number;
+  logic [1:0][10:0] bank_entry_count;
+  logic [1:0][X_WIDTH-1:0] bank_first_x;
   logic        write_bank;
   logic        fill_bank;
   logic        point_bank;
   logic        read_bank;
 
-  // Memory input registers, by bank and by even and odd column
-  logic [1:0][1:0]      memory_enable;
-  logic [1:0][1:0]      memory_write;
-  logic [1:0][1:0][8:0] memory_address;
-  logic [31:0]          write_data;
+  // Memory input registers, by bank and by even and odd entry
+  logic [1:0][1:0]       memory_enable;
+  logic [1:0][1:0]       memory_write;
+  logic [1:0][1:0][8:0]  memory_address;
+  logic [1:0][31:0]      write_data;
   logic [1:0][1:0][31:0] memory_read_data;
-  logic [1:0][8:0]      fetch_address;
-  logic [1:0]           last_write;
+  logic [1:0][8:0]       fetch_address;
+  logic [1:0][8:0]       entry_address;
+  logic                  last_column;
+  logic                  last_bank;
 
   logic        fetch_loaded;
   logic        fetch_sampled;
@@ -90,10 +101,100 @@ module point_buffer (
     end
   end
 
+  // Write stage
+  logic signed [X_WIDTH-1:0] last_x;
+  logic [10:0]               entry_count;
+  logic                      gap_mark;
+  logic                      bank_full;
+
+  logic                      first_column;
+  logic signed [X_WIDTH-1:0] column_x;
+  logic signed [X_WIDTH-1:0] previous_x;
+  logic [10:0]               previous_count;
+  logic                      previous_mark;
+  logic                      previous_full;
+  logic signed [X_WIDTH-1:0] rise;
+  logic [X_WIDTH-1:0]        filler_rise;
+  logic                      column_valid;
+  logic                      fall;
+  logic                      climb;
+  logic                      long_rise;
+  logic                      fits;
+  logic                      store;
+  logic [10:0]               next_count;
+  logic [9:0]                entry_index;
+  logic [1:0]                entry_write;
+  logic [31:0]               point_entry;
+  logic [31:0]               filler_entry;
+
+  // Start from the profile's first column or from the last stored one
+  // Column 0 restarts the stage when it gets here rather than at admission,
+  // because columns of an abandoned profile can still be ahead of it.
+  always_comb begin
+    first_column = point_index == 10'd0;
+    previous_x = first_column ? X_WIDTH'(-1056) : last_x;
+    previous_count = first_column ? 11'd0 : entry_count;
+    previous_mark = first_column ? 1'b0 : gap_mark;
+    previous_full = first_column ? 1'b0 : bank_full;
+  end
+
+  // Form the column X and its rise
+  // Both X values lie within -2,048..525,695, so the rise fits X_WIDTH bits.
+  always_comb begin
+    column_x = signed'(X_WIDTH'(point_base)) + X_WIDTH'(signed'(point_offset));
+    rise = column_x - previous_x;
+    filler_rise = rise - X_WIDTH'(32);
+  end
+
+  // Decide what is stored
+  // The first column that does not fit closes the bank for the profile.
+  always_comb begin
+    column_valid = point_confidence != 4'd0;
+    fall = rise < 0;
+    climb = rise >= X_WIDTH'(32);
+    long_rise = rise > X_WIDTH'(2047);
+    if (long_rise) begin
+      fits = previous_count < 11'd1023;
+    end else begin
+      fits = !previous_count[10];
+    end
+    store = point_valid && column_valid && climb && fits && !previous_full;
+    next_count = previous_count + 11'(store) + 11'(store && long_rise);
+  end
+
+  // Pack the entries
+  // A long rise takes a filler and a point entry, one in each memory.
+  always_comb begin
+    entry_index = previous_count[9:0];
+    point_entry = {point_confidence, previous_mark, long_rise ? 11'd32 : rise[10:0], point_z};
+    filler_entry = {11'd0, filler_rise};
+    entry_write[0] = store && (long_rise || !entry_index[0]);
+    entry_write[1] = store && (long_rise || entry_index[0]);
+  end
+
+  // Move the stage on to the next column
+  always_ff @(posedge clk) begin
+    if (point_valid) begin
+      last_x <= store ? column_x : previous_x;
+      entry_count <= next_count;
+      gap_mark <= !store && (previous_mark || !column_valid || fall);
+      bank_full <= previous_full || (column_valid && climb && !fits);
+    end
+  end
+
+  // Keep the X of entry 0 with its bank
+  always_ff @(posedge clk) begin
+    if (store && (entry_index == 10'd0)) begin
+      bank_first_x[point_bank] <= long_rise ? column_x - X_WIDTH'(32) : column_x;
+    end
+  end
+
   // Load the memory input registers
-  // The even memory holds column p+1 of an odd pair p, so it reads (p+1)/2.
+  // The even memory holds entry p+1 of an odd pair p, so it reads (p+1)/2.
   assign fetch_address[0] = fetch_pair[9:1] + 9'(fetch_pair[0]);
   assign fetch_address[1] = fetch_pair[9:1];
+  assign entry_address[0] = entry_index[9:1] + 9'(entry_index[0]);
+  assign entry_address[1] = entry_index[9:1];
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
@@ -101,7 +202,7 @@ module point_buffer (
         if (rst) begin
           memory_enable[bank][half] <= 1'b0;
         end else begin
-          memory_enable[bank][half] <= (point_valid && (point_bank == bank[0]) && (point_index[0] == half[0]))
+          memory_enable[bank][half] <= (entry_write[half] && (point_bank == bank[0]))
                                     || (fetch_valid && (read_bank == bank[0]));
         end
       end
@@ -111,17 +212,19 @@ module point_buffer (
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int half = 0; half < 2; half++) begin
-        if (point_valid && (point_bank == bank[0]) && (point_index[0] == half[0])) begin
+        if (entry_write[half] && (point_bank == bank[0])) begin
           memory_write[bank][half] <= 1'b1;
-          memory_address[bank][half] <= point_index[9:1];
+          memory_address[bank][half] <= entry_address[half];
         end else if (fetch_valid && (read_bank == bank[0])) begin
           memory_write[bank][half] <= 1'b0;
           memory_address[bank][half] <= fetch_address[half];
         end
       end
     end
-    if (point_valid) begin
-      write_data <= point_word;
+    for (int half = 0; half < 2; half++) begin
+      if (entry_write[half]) begin
+        write_data[half] <= (long_rise && (entry_index[0] == half[0])) ? filler_entry : point_entry;
+      end
     end
   end
 
@@ -130,7 +233,7 @@ module point_buffer (
     .enable(memory_enable[0][0] && !test_mode),
     .write(memory_write[0][0]),
     .address(memory_address[0][0]),
-    .write_data(write_data),
+    .write_data(write_data[0]),
     .read_data(memory_read_data[0][0])
   );
 
@@ -139,7 +242,7 @@ module point_buffer (
     .enable(memory_enable[0][1] && !test_mode),
     .write(memory_write[0][1]),
     .address(memory_address[0][1]),
-    .write_data(write_data),
+    .write_data(write_data[1]),
     .read_data(memory_read_data[0][1])
   );
 
@@ -148,7 +251,7 @@ module point_buffer (
     .enable(memory_enable[1][0] && !test_mode),
     .write(memory_write[1][0]),
     .address(memory_address[1][0]),
-    .write_data(write_data),
+    .write_data(write_data[0]),
     .read_data(memory_read_data[1][0])
   );
 
@@ -157,13 +260,24 @@ module point_buffer (
     .enable(memory_enable[1][1] && !test_mode),
     .write(memory_write[1][1]),
     .address(memory_address[1][1]),
-    .write_data(write_data),
+    .write_data(write_data[1]),
     .read_data(memory_read_data[1][1])
   );
 
-  // Spot the write of column 1,023, which is word 511 of the odd memory
-  assign last_write[0] = memory_enable[0][1] && memory_write[0][1] && (memory_address[0][1] == 9'd511);
-  assign last_write[1] = memory_enable[1][1] && memory_write[1][1] && (memory_address[1][1] == 9'd511);
+  // Mark column 1,023 as it leaves the write stage, stored or not
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_column <= 1'b0;
+    end else begin
+      last_column <= point_valid && (point_index == 10'd1023);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (point_valid) begin
+      last_bank <= point_bank;
+    end
+  end
 
   // Step the bank states
   // The read side's pulses act at the edge that ends their cycle.
@@ -183,10 +297,8 @@ module point_buffer (
       if (profile_complete) begin
         write_bank <= !write_bank;
       end
-      for (int bank = 0; bank < 2; bank++) begin
-        if (last_write[bank]) begin
-          bank_state[bank] <= BANK_COMPLETE;
-        end
+      if (last_column) begin
+        bank_state[last_bank] <= BANK_COMPLETE;
       end
       if (read_start) begin
         bank_state[read_bank] <= BANK_READING;
@@ -198,15 +310,20 @@ module point_buffer (
     end
   end
 
-  // Keep the profile number with its bank
+  // Keep the profile number and the entry count with the bank
   always_ff @(posedge clk) begin
     if (profile_complete) begin
       bank_number[write_bank] <= profile_number;
+    end
+    if (last_column) begin
+      bank_entry_count[last_bank] <= entry_count;
     end
   end
 
   assign read_bank_complete = bank_state[read_bank] == BANK_COMPLETE;
   assign read_profile_number = bank_number[read_bank];
+  assign read_entry_count = bank_entry_count[read_bank];
+  assign read_first_x = bank_first_x[read_bank];
   assign bank_complete_status = {bank_state[1] == BANK_COMPLETE, bank_state[0] == BANK_COMPLETE};
 
   // Follow each fetch to the memory outputs
@@ -254,5 +371,11 @@ module point_buffer (
     !read_drop || read_bank_complete);
   admit_to_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !profile_admit || (bank_state[write_bank] == BANK_FREE));
+
+  // No entry lands past the bank's 1,024
+  // Coefficients that were never loaded leave the choice unknown in a
+  // four-state run, so only a known store is checked.
+  entries_in_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (store !== 1'b1) || (next_count <= 11'(COLUMNS)));
 
 endmodule

@@ -12,10 +12,14 @@ module profile_input (
   // Point buffer state
   input  logic        write_bank_free,
 
+  // Pitch setting
+  input  logic [11:0] pitch,
+
   // Column into calibration
   output logic        column_valid,
   output logic [9:0]  column_index,
   output logic [39:0] column_data,
+  output logic [11:0] column_pitch,
 
   // Profile events
   output logic        profile_admit,
@@ -111,6 +115,15 @@ module profile_input (
     end
     if (send_column && (column_count < 10'd8)) begin
       profile_number[column_count[2:0]] <= head_word[39];
+    end
+  end
+
+  // Copy the pitch for the admitted profile
+  // The next admission comes at least one edge after the last column is sent,
+  // so calibration takes every column's pitch from here in its first stage.
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      column_pitch <= pitch;
     end
   end
 

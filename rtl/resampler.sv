@@ -10,7 +10,8 @@ module resampler
 
   // Profile start and settings
   input  logic        start,
-  input  logic [11:0] pitch,
+  input  logic [10:0] entry_count,
+  input  logic [X_WIDTH-1:0] first_x,
   input  logic [11:0] max_gap,
   input  logic [10:0] max_slope,
 
@@ -22,7 +23,7 @@ module resampler
   output logic        finished,
   output logic        emitted,
 
-  // Pair fetch
+  // Pair fetch and re-read
   output logic        fetch_valid,
   output logic [9:0]  fetch_pair,
   input  logic        pair_valid,
@@ -55,11 +56,12 @@ module resampler
     logic                       last;
     logic signed [X_WIDTH-1:0]  x_low;
     logic signed [X_WIDTH-1:0]  x_high;
-    logic signed [13:0]         gap;
+    logic [10:0]                gap;
     logic [15:0]                z_low;
     logic [15:0]                z_high;
     logic [3:0]                 confidence_low;
     logic [3:0]                 confidence_high;
+    logic                       mark;
   } pair_t;
 
   typedef enum logic [2:0] {
@@ -73,9 +75,9 @@ module resampler
     STOP
   } action_t;
 
-  function automatic logic [3:0] leading_one(input logic [12:0] value);
+  function automatic logic [3:0] leading_one(input logic [10:0] value);
     leading_one = 4'd0;
-    for (int position = 1; position < 13; position++) begin
+    for (int position = 1; position < 11; position++) begin
       if (value[position]) begin
         leading_one = 4'(position);
       end
@@ -86,16 +88,18 @@ module resampler
     older = (age == 4'd15) ? age : age + 4'd1;
   endfunction
 
-  // Settings copies
-  logic [11:0] pitch_copy;
+  // Settings and bank copies
   logic [11:0] max_gap_copy;
   logic [10:0] max_slope_copy;
+  logic        paired;
+  logic [9:0]  last_pair;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      pitch_copy <= pitch;
       max_gap_copy <= max_gap;
       max_slope_copy <= max_slope;
+      paired <= entry_count > 11'd1;
+      last_pair <= 10'(entry_count - 11'd2);
     end
   end
 
@@ -110,17 +114,15 @@ module resampler
   logic [3:0]  stored_age [QUEUE_DEPTH];
   logic [1:0]  stored_count;
 
-  // Fetch tracking beside the buffer's read registers
+  logic signed [X_WIDTH-1:0] running_x;
+
+  // Fetch and re-read tracking beside the buffer's read registers
   logic        request_valid;
-  logic [9:0]  request_index;
   logic        sample_valid;
-  logic [9:0]  sample_index;
-  logic [21:0] sample_product;
   logic        tail_valid;
-  logic [9:0]  tail_index;
-  logic [18:0] tail_base_low;
-  logic [18:0] tail_base_high;
-  logic [9:0]  tail_gap_base;
+  logic        reread_requested;
+  logic        reread_sampled;
+  logic        reread_arrived;
 
   // Correction of the current window
   logic [1:0]  pending_loaded;
@@ -130,22 +132,30 @@ module resampler
   assign running = !grid_index[10];
 
   // Form X of the pair in the buffer's read register, the queue's tail
-  pair_t              tail;
-  logic signed [11:0] offset_low;
-  logic signed [11:0] offset_high;
+  // A filler entry has confidence 0 and keeps its longer rise in bits 20:0.
+  // Both sums are formed and the confidence picks one, which keeps the
+  // selection out of the adder's path from the memory's read register.
+  pair_t                     tail;
+  logic                      filler_high;
+  logic [X_WIDTH-1:0]        rise_high;
+  logic signed [X_WIDTH-1:0] point_x_high;
+  logic signed [X_WIDTH-1:0] filler_x_high;
 
   always_comb begin
-    offset_low = signed'(pair_low_word[27:16]);
-    offset_high = signed'(pair_high_word[27:16]);
-    tail.index = tail_index;
-    tail.last = tail_index == 10'(LAST_PAIR);
-    tail.x_low = signed'({2'b00, tail_base_low}) + X_WIDTH'(offset_low);
-    tail.x_high = signed'({2'b00, tail_base_high}) + X_WIDTH'(offset_high);
-    tail.gap = signed'({4'd0, tail_gap_base}) + 14'(offset_high) - 14'(offset_low);
+    filler_high = pair_high_word[31:28] == 4'd0;
+    rise_high = filler_high ? pair_high_word[X_WIDTH-1:0] : X_WIDTH'(pair_high_word[26:16]);
+    point_x_high = running_x + X_WIDTH'(pair_high_word[26:16]);
+    filler_x_high = running_x + pair_high_word[X_WIDTH-1:0];
+    tail.index = pair_index;
+    tail.last = pair_index == last_pair;
+    tail.x_low = running_x;
+    tail.x_high = filler_high ? filler_x_high : point_x_high;
+    tail.gap = pair_high_word[26:16];
     tail.z_low = pair_low_word[15:0];
     tail.z_high = pair_high_word[15:0];
     tail.confidence_low = pair_low_word[31:28];
     tail.confidence_high = pair_high_word[31:28];
+    tail.mark = pair_high_word[27];
   end
 
   // Queue head
@@ -204,11 +214,15 @@ module resampler
     emit_allowed = lead_ok && credit_ok && correction_ready;
 
     // Choose the action
+    // A bank without a pair emits every point as invalid, as from a current pair.
     action = IDLE;
     backpressure = 1'b0;
     if (running) begin
       if (refetch_flag && credit_ok) begin
         action = REFETCH;
+      end else if (!paired) begin
+        action = emit_allowed ? EMIT : STOP;
+        backpressure = !credit_ok;
       end else if (!current_valid) begin
         action = head_valid ? LOAD : WAIT;
       end else if (below_current || current.last) begin
@@ -232,14 +246,67 @@ module resampler
   assign finished = emit_now && (grid_index == 11'd1023);
 
   // Pace the fetches
+  logic fetch;
+
   always_comb begin
-    fetch_valid = running && (action != REFETCH) && (next_pair != 10'd1023) && ((outstanding != 2'd3) || pop);
-    fetch_pair = next_pair;
+    fetch = running && paired && (action != REFETCH) && (next_pair <= last_pair) && ((outstanding != 2'd3) || pop);
+  end
+
+  // Find the pair due for the window's last point
+  // The target of point i | 15 is tested against the current pair, then the
+  // queue in order. When none is due, the pair after the last one held is,
+  // if it is still on its way from the memories.
+  logic signed [X_WIDTH-1:0] window_end_target;
+  logic                      held;
+  logic [9:0]                last_held;
+  logic                      due_found;
+  logic [9:0]                due_pair;
+  logic                      reread;
+
+  always_comb begin
+    window_end_target = signed'({6'd0, grid_index[9:4], 4'hF, 5'd0}) + X_WIDTH'(signed'(active_x));
+    due_found = 1'b0;
+    due_pair = current.index;
+    held = current_valid;
+    last_held = current.index;
+    if (current_valid && ((window_end_target < current.x_high) || current.last)) begin
+      due_found = 1'b1;
+    end
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (2'(slot) < stored_count) begin
+        held = 1'b1;
+        last_held = stored[slot].index;
+        if (!due_found && ((window_end_target < stored[slot].x_high) || stored[slot].last)) begin
+          due_found = 1'b1;
+          due_pair = stored[slot].index;
+        end
+      end
+    end
+    if (tail_valid) begin
+      held = 1'b1;
+      last_held = tail.index;
+      if (!due_found && ((window_end_target < tail.x_high) || tail.last)) begin
+        due_found = 1'b1;
+        due_pair = tail.index;
+      end
+    end
+    if (!due_found && held && (last_held + 10'd1 != next_pair)) begin
+      due_found = 1'b1;
+      due_pair = last_held + 10'd1;
+    end
+  end
+
+  // Re-read it in a cycle without a fetch, from position 8 of the window
+  always_comb begin
+    reread = running && paired && !fetch && (action != REFETCH) && grid_index[3] && due_found;
+    fetch_valid = fetch || reread;
+    fetch_pair = fetch ? next_pair : due_pair;
   end
 
   // Keep the pairs that the step has not taken
   logic [1:0] kept;
   logic       keep_tail;
+  logic       shift;
 
   always_comb begin
     if (stored_count != 2'd0) begin
@@ -248,25 +315,79 @@ module resampler
       kept = 2'd0;
     end
     keep_tail = tail_valid && !(pop && (stored_count == 2'd0));
+    shift = pop && (stored_count != 2'd0);
+  end
+
+  pair_t      next_stored [QUEUE_DEPTH];
+  logic [3:0] next_stored_age [QUEUE_DEPTH];
+  pair_t      next_current;
+  logic [3:0] next_current_age;
+
+  always_comb begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      next_stored[slot] = stored[slot];
+      next_stored_age[slot] = older(stored_age[slot]);
+      if (keep_tail && (kept == 2'(slot))) begin
+        next_stored[slot] = tail;
+        next_stored_age[slot] = older(4'd1);
+      end else if (shift && (slot < QUEUE_DEPTH - 1)) begin
+        next_stored[slot] = stored[slot+1];
+        next_stored_age[slot] = older(stored_age[slot+1]);
+      end
+    end
+    if (pop) begin
+      next_current = head;
+      next_current_age = older(head_age);
+    end else begin
+      next_current = current;
+      next_current_age = older(current_age);
+    end
+  end
+
+  // Refresh the slot that holds the re-read pair after this cycle's step
+  // The refreshed pair ages as if it had been stored from the tail now. The
+  // indices are compared before the step's choice, which comes late.
+  logic [QUEUE_DEPTH-1:0] stored_matches;
+  logic                   current_matches;
+  logic                   head_matches;
+  logic                   current_refreshed;
+  logic [QUEUE_DEPTH-1:0] stored_refreshed;
+
+  always_comb begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      stored_matches[slot] = stored[slot].index == pair_index;
+    end
+    current_matches = current.index == pair_index;
+    head_matches = stored_matches[0];
+    current_refreshed = reread_arrived && (pop ? head_matches : current_matches);
+    for (int slot = 0; slot < QUEUE_DEPTH - 1; slot++) begin
+      stored_refreshed[slot] = reread_arrived && (shift ? stored_matches[slot+1] : stored_matches[slot]);
+    end
+    stored_refreshed[QUEUE_DEPTH-1] = reread_arrived && stored_matches[QUEUE_DEPTH-1];
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      if (keep_tail && (kept == 2'(slot))) begin
-        stored[slot] <= tail;
+      stored[slot] <= next_stored[slot];
+      stored_age[slot] <= next_stored_age[slot];
+      if (stored_refreshed[slot]) begin
+        stored[slot].z_low <= tail.z_low;
+        stored[slot].z_high <= tail.z_high;
+        stored[slot].confidence_low <= tail.confidence_low;
+        stored[slot].confidence_high <= tail.confidence_high;
+        stored[slot].mark <= tail.mark;
         stored_age[slot] <= older(4'd1);
-      end else if (pop && (stored_count != 2'd0) && (slot < QUEUE_DEPTH - 1)) begin
-        stored[slot] <= stored[slot+1];
-        stored_age[slot] <= older(stored_age[slot+1]);
-      end else begin
-        stored_age[slot] <= older(stored_age[slot]);
       end
     end
-    if (pop) begin
-      current <= head;
-      current_age <= older(head_age);
-    end else begin
-      current_age <= older(current_age);
+    current <= next_current;
+    current_age <= next_current_age;
+    if (current_refreshed) begin
+      current.z_low <= tail.z_low;
+      current.z_high <= tail.z_high;
+      current.confidence_low <= tail.confidence_low;
+      current.confidence_high <= tail.confidence_high;
+      current.mark <= tail.mark;
+      current_age <= older(4'd1);
     end
   end
 
@@ -293,9 +414,9 @@ module resampler
       stored_count <= 2'd0;
     end else begin
       grid_index <= grid_index + 11'(emit_now);
-      next_pair <= next_pair + 10'(fetch_valid);
-      outstanding <= outstanding + 2'(fetch_valid) - 2'(pop);
-      if (action == STOP && backpressure) begin
+      next_pair <= next_pair + 10'(fetch);
+      outstanding <= outstanding + 2'(fetch) - 2'(pop);
+      if (action == STOP && backpressure && paired) begin
         refetch_flag <= 1'b1;
       end
       if (pop) begin
@@ -305,38 +426,45 @@ module resampler
     end
   end
 
-  // Track the fetches in flight
+  // Track the fetches and re-reads in flight
   always_ff @(posedge clk) begin
     if (rst || start || action == REFETCH) begin
       request_valid <= 1'b0;
       sample_valid <= 1'b0;
       tail_valid <= 1'b0;
+      reread_requested <= 1'b0;
+      reread_sampled <= 1'b0;
+      reread_arrived <= 1'b0;
     end else begin
-      request_valid <= fetch_valid;
+      request_valid <= fetch;
       sample_valid <= request_valid;
       tail_valid <= sample_valid;
+      reread_requested <= reread;
+      reread_sampled <= reread_requested;
+      reread_arrived <= reread_sampled;
     end
   end
 
-  // Scale the column index by the pitch
+  // Sum X in arrival order
   always_ff @(posedge clk) begin
-    request_index <= next_pair;
-    sample_index <= request_index;
-    sample_product <= request_index * pitch_copy;
-    tail_index <= sample_index;
-    tail_base_low <= sample_product[21:3];
-    tail_base_high <= 19'((sample_product + 22'(pitch_copy)) >> 3);
-    tail_gap_base <= 10'((13'(pitch_copy) + 13'(sample_product[2:0])) >> 3);
+    if (start) begin
+      running_x <= signed'(first_x);
+    end else if (action == REFETCH) begin
+      running_x <= current.x_low;
+    end else if (tail_valid) begin
+      running_x <= tail.x_high;
+    end
   end
 
   // Select the emitted point
   logic               selected_valid;
   logic [9:0]         selected_index;
-  logic signed [13:0] selected_gap;
+  logic [10:0]        selected_gap;
   logic [15:0]        selected_z_low;
   logic [15:0]        selected_z_high;
   logic [3:0]         selected_confidence_low;
   logic [3:0]         selected_confidence_high;
+  logic               selected_mark;
   logic [12:0]        selected_offset;
   logic               selected_before;
   logic               selected_in_range;
@@ -344,10 +472,20 @@ module resampler
 
   pair_t                   source;
   logic signed [X_WIDTH:0] offset;
+  logic                    source_refreshed;
 
+  // Take a pair re-read in this cycle from the buffer's read register
   always_comb begin
     source = (action == ADVANCE) ? head : current;
     offset = (action == ADVANCE) ? offset_head : offset_current;
+    source_refreshed = reread_arrived && ((action == ADVANCE) ? head_matches : current_matches);
+    if (source_refreshed) begin
+      source.z_low = tail.z_low;
+      source.z_high = tail.z_high;
+      source.confidence_low = tail.confidence_low;
+      source.confidence_high = tail.confidence_high;
+      source.mark = tail.mark;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -365,12 +503,20 @@ module resampler
     selected_z_high <= source.z_high;
     selected_confidence_low <= source.confidence_low;
     selected_confidence_high <= source.confidence_high;
+    selected_mark <= source.mark;
     if (action == ADVANCE) begin
+      selected_in_range <= paired && !offset_head[X_WIDTH] && below_head;
+    end else begin
+      selected_in_range <= paired && !offset_current[X_WIDTH] && below_current;
+    end
+
+    // Age a point without a pair, or from a re-read pair, as from the tail
+    if (!paired || source_refreshed) begin
+      selected_age <= older(4'd1);
+    end else if (action == ADVANCE) begin
       selected_age <= older(head_age);
-      selected_in_range <= !offset_head[X_WIDTH] && below_head;
     end else begin
       selected_age <= older(current_age);
-      selected_in_range <= !offset_current[X_WIDTH] && below_current;
     end
     selected_before <= offset[X_WIDTH];
     if (offset > (X_WIDTH+1)'(8191)) begin
@@ -383,7 +529,6 @@ module resampler
   // Pitch reciprocal
   logic                        inverse_valid;
   logic [9:0]                  inverse_index;
-  logic                        inverse_gap_positive;
   logic [3:0]                  inverse_exponent;
   logic [RECIPROCAL_WIDTH-1:0] inverse;
   logic                        inverse_measured;
@@ -395,14 +540,14 @@ module resampler
   logic                        inverse_before;
   logic [3:0]                  inverse_age;
 
-  logic       gap_positive;
+  // A pair with a point entry above is at least 32 wide, and one with a
+  // filler is invalid, so the gap needs no test for zero.
   logic [3:0] exponent;
   logic [6:0] normalized;
 
   always_comb begin
-    gap_positive = selected_gap > 14'sd0;
-    exponent = leading_one(selected_gap[12:0]);
-    normalized = 7'({selected_gap[12:0], 6'd0} >> exponent);
+    exponent = leading_one(selected_gap);
+    normalized = 7'({selected_gap, 6'd0} >> exponent);
   end
 
   always_ff @(posedge clk) begin
@@ -415,11 +560,10 @@ module resampler
 
   always_ff @(posedge clk) begin
     inverse_index <= selected_index;
-    inverse_gap_positive <= gap_positive;
     inverse_exponent <= exponent;
     inverse <= reciprocal(normalized[5:0]);
-    inverse_measured <= selected_in_range && gap_positive && (selected_confidence_low != 4'd0) && (selected_confidence_high != 4'd0);
-    inverse_occluded <= selected_gap > signed'({2'b00, max_gap_copy});
+    inverse_measured <= selected_in_range && !selected_mark && (selected_confidence_low != 4'd0) && (selected_confidence_high != 4'd0);
+    inverse_occluded <= 12'(selected_gap) > max_gap_copy;
     if (selected_confidence_low < selected_confidence_high) begin
       inverse_weight <= selected_confidence_low;
     end else begin
@@ -466,16 +610,14 @@ module resampler
 
   always_ff @(posedge clk) begin
     fraction_index <= inverse_index;
-    if (inverse_before || !inverse_gap_positive) begin
+    if (inverse_before) begin
       fraction <= 8'd0;
     end else if (ratio > 24'd255) begin
       fraction <= 8'd255;
     end else begin
       fraction <= ratio[7:0];
     end
-    if (!inverse_gap_positive) begin
-      fraction_slope <= 12'sd0;
-    end else if (slope > 29'sd2047) begin
+    if (slope > 29'sd2047) begin
       fraction_slope <= 12'sd2047;
     end else if (slope < -29'sd2047) begin
       fraction_slope <= -12'sd2047;
@@ -545,7 +687,8 @@ module resampler
     point_age <= fraction_age;
   end
 
-  assign busy = running || request_valid || sample_valid || tail_valid || selected_valid || inverse_valid || fraction_valid || point_valid;
+  assign busy = running || request_valid || sample_valid || tail_valid || reread_requested || reread_sampled || reread_arrived
+             || selected_valid || inverse_valid || fraction_valid || point_valid;
 
   // Pending and active corrections
   if (IS_B) begin : g_correction
@@ -599,6 +742,14 @@ module resampler
   queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (3'(stored_count) + 3'(tail_valid)) <= 3'(QUEUE_DEPTH) && outstanding <= 2'(QUEUE_DEPTH));
   pair_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !tail_valid || (pair_valid && pair_index == tail_index));
+    !(tail_valid || reread_arrived) || pair_valid);
+  reread_apart_from_fetch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(tail_valid && reread_arrived));
+
+  // Every stored pair holds at least one grid pitch
+  // Fetches still in flight after the last point read the next bank, so only
+  // pairs that arrive while running count.
+  pair_at_least_pitch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(running && tail_valid) || (rise_high >= X_WIDTH'(32)));
 
 endmodule
