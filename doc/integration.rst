@@ -4,9 +4,10 @@ Integration notes
 The profile fusion unit is delivered as one hardened block, ``pfu``, with a
 GDS, a LEF abstract, Liberty timing views at the slow, typical and fast
 corners, the routed netlist, the parasitics and the constraints of its two
-modes. ``make views`` writes them under ``build/views/``. This page gives what
-you need to place the block in the chip and to close the chip around it. The
-ports and registers are in :doc:`interface`.
+modes. ``make views`` writes them under ``build/views/``, and
+``make check-views`` reads them back against the final layout and the block's
+own timing. This page gives what you need to place the block in the chip and
+to close the chip around it. The ports and registers are in :doc:`interface`.
 
 Outline and pins
 ----------------
