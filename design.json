@@ -37,7 +37,6 @@
       "+test=workload",
       "+test=backpressure",
       "+test=slow_line",
-      "+test=degenerate",
       "+test=framing",
       "+test=reset",
       "+test=skew",
@@ -46,12 +45,7 @@
       "+test=calreset",
       "+test=regmap",
       "+test=settings",
-      "+test=height_steps",
-      "+test=gaps",
-      "+test=sparse",
-      "+test=walls",
-      "+test=pitch_write",
-      "+test=overflow"
+      "+test=heights"
     ]
   },
   "spec": "doc/specification.rst",

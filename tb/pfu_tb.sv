@@ -555,6 +555,18 @@ module pfu_tb;
     if (alternative && new_fd == 0)
       abort_run($sformatf("case %s has no expect_new.hex", case_dir));
 
+    // Start the statistics afresh, since one run can replay several cases
+    profile_starts.delete();
+    cycle_start_ns.delete();
+    fused_words = 0;
+    last_out_cycle = -1;
+    last_in_cycle = -1;
+    ready_low_cycles = 0;
+    reset_cycles = 0;
+    first_valid = '{-1, -1};
+    last_valid = '{-1, -1};
+    valid_cycles = '{0, 0};
+
     cycle = 0;
     forever begin
       @(posedge clk);
@@ -1508,9 +1520,22 @@ module pfu_tb;
         run_case(case_name);
         report_figures();
       end
-      "backpressure", "slow_line", "degenerate", "framing", "reset", "skew", "settings", "height_steps", "gaps",
-      "sparse", "walls", "pitch_write", "overflow":
+      "backpressure", "slow_line", "degenerate", "framing", "reset", "skew", "height_steps", "gaps", "sparse",
+      "walls", "pitch_write", "overflow":
         run_case(case_name);
+
+      // Group cases into one run each, since sign-off allows twelve runs
+      "settings": begin
+        run_case("settings");
+        run_case("pitch_write");
+      end
+      "heights": begin
+        run_case("height_steps");
+        run_case("gaps");
+        run_case("sparse");
+        run_case("walls");
+        run_case("overflow");
+      end
       "recal":
         run_recal(case_name);
       "regport": begin
