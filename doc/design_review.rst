@@ -243,8 +243,8 @@ requirements beside it. The specification carries every fix.
      - A ``PITCH_B`` write while profile n is written either mixes two
        pitches inside the profile or keeps the old one.
      - Medium
-     - Both pitches are copied at profile admission, and each column's
-       product is formed as it enters calibration.
+     - Both pitches are copied at profile admission, and each column carries
+       its profile's copy through calibration.
      - Run ``pitch_write`` (writes in the second profile's input, outputs
        independent of when the write lands).
    * - J1
@@ -288,8 +288,8 @@ requirements beside it. The specification carries every fix.
      - With a single pitch copy, columns 1,017 to 1,023 of a profile still in
        calibration take the next profile's pitch.
      - Low
-     - The product of index and pitch is formed at calibration entry; a write
-       in the admission cycle is not seen by that admission.
+     - Each column carries its profile's pitch copy; a write in the
+       admission cycle is not seen by that admission.
      - Run ``pitch_write``; interface table of requests that meet.
    * - J6
      - A bank with no pair has no current pair for a refetch to restart from.

@@ -108,9 +108,9 @@ bank becomes complete when its last write is sampled (see Point buffer). A
 word that arrives in cycle n can be removed in cycle n+1 at the earliest, so an
 empty buffer adds one cycle. The profile number is gathered from bit 39 of
 columns 0 to 7 and kept with the bank. The camera's ``PITCH`` setting, as held
-after the previous edge, is copied when a profile is admitted. Each column's
-product of index and pitch is formed as it enters calibration, so every column
-of a profile uses the copy of its own admission. An
+after the previous edge, is copied when a profile is admitted. Each column
+carries that copy through calibration, so every column of a profile uses the
+copy of its own admission, even after the next profile is admitted. An
 abandoned profile leaves its bank free; the next admitted profile rewrites it
 from column 0.
 
