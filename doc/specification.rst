@@ -617,6 +617,11 @@ camera's step of window k's last point, at 2+h, so the correction, loaded at
 Profile time
 ~~~~~~~~~~~~
 
+The unit sends a profile every 1,100 cycles or less, counted between the first
+fused words of consecutive profiles, while both cameras offer each next word
+as soon as it can be taken and ``out_ready`` stays high. Pauses of either
+stream or of ``out_ready`` add their own length.
+
 No rule binds the camera data. Every stored pair is at least one grid pitch
 wide, so a pair is skipped only below grid point 0 (at most 32 pairs) or when
 B's X correction jumps forward at a window start. A profile takes 1,024
@@ -657,7 +662,9 @@ The core resets synchronously. ``rst_n`` passes through the two-flop
 core register that has a reset takes its reset value at edges n+2 onward, and
 when ``rst_n`` is first sampled high again at edge m, the last reset edge is
 m+1. Calibration's and the buffers' memory contents, ``COEFF_INDEX`` and the
-staged halves have no reset. Registers that drive memory pins have no reset, and memory
+staged halves have no reset. Columns calibrated from coefficients that were
+never written give undefined points, and with them an undefined choice of
+stored columns, so the calibration must be loaded before profiles are sent. Registers that drive memory pins have no reset, and memory
 enables are cleared by the synchronous reset, so every path into a memory pin
 is timed and a reset never changes a memory input inside its setup and hold
 window. The register port side uses ``reg_rst_n``, asserted asynchronously and
