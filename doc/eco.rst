@@ -26,13 +26,17 @@ other registers are as in :doc:`interface`.
    * - 0x0038
      - ``STEP_BOUND``
      - RW
-     - 4
+     - 6
      - Bits 7:0 largest X step magnitude that one window may add, unsigned, in
        1/32 grid pitch. Bits 31:8 read 0 and ignore writes
 
-The reset value of 4 is 1/8 grid pitch. ``rst_n`` returns the register to 4,
-as it does every other setting. In the base revision the address reads 0 and
-ignores writes.
+The reset value of 6 is 1/8 column. A column here is camera B's nominal column
+pitch at the reset value of ``PITCH_B`` (1.5 grid pitches, 48 units), because
+the correction steers camera B and a step is a shift of B's columns. The bound
+is held in grid units rather than derived from ``PITCH_B``, so a different
+pitch needs a matching write (1/8 of its column is ``PITCH_B`` / 64, rounded).
+``rst_n`` returns the register to 6, as it does every other setting. In the
+base revision the address reads 0 and ignores writes.
 
 Response
 --------
@@ -57,7 +61,7 @@ the next window to be solved. The latency of the correction does not change.
 
 With the default bound, a constant shift of camera B takes more windows to
 settle. A shift of S units needs at least S/B solved windows of each parity,
-so a shift of 0.3 grid pitch (about 10 units) needs three. You can write 255
+so a shift of 0.3 grid pitch (about 10 units) needs two. You can write 255
 to ``STEP_BOUND`` where a part is known to be matte and fast settling matters
 more.
 

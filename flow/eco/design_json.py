@@ -18,7 +18,7 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path) for path in bench.get(key) or []]
-    bench["plusargs"] = [f"{args} +case_root={moved('tests/cases')}" for args in bench["plusargs"]]
+    bench["plusargs"] = [f"{args} +cases_dir={moved('tests/cases')}" for args in bench["plusargs"]]
     design["spec"] = moved(design["spec"])
     design["model"] = moved(design["model"])
 

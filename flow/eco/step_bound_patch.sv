@@ -23,7 +23,7 @@ module step_bound_patch (
   assign selected = taken_address == 14'h000E;
 
   // Write and reset the bound
-  assign step_bound_next = rst ? 8'd4 : (busy && taken_write && selected) ? taken_wdata : step_bound;
+  assign step_bound_next = rst ? 8'd6 : (busy && taken_write && selected) ? taken_wdata : step_bound;
 
   // Add the bound to the read value
   assign read_value_next = read_value | ({8{selected}} & step_bound);
