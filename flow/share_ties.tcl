@@ -3,7 +3,9 @@
 # Give each memory's constant pins one tie cell for every eight pins
 # The floorplan's tie repair leaves a tie cell on every pin, and each memory
 # has over a hundred pins held constant (bit masks, test and delay inputs).
-# Pins next to each other in the memory's pin row share a cell.
+# Pins next to each other in the memory's pin row share a cell, and the
+# shared nets are kept whole, since repair would give each pin its own cell
+# again.
 set block [ord::get_db_block]
 set memories {}
 foreach inst [$block getInsts] {
@@ -13,6 +15,7 @@ foreach inst [$block getInsts] {
 }
 set kept 0
 set removed 0
+set whole {}
 foreach name $memories {
     set memory [$block findInst $name]
 
@@ -49,10 +52,14 @@ foreach name $memories {
                 $iterm connect $shared_net
                 odb::dbInst_destroy $tie
                 odb::dbNet_destroy $net
+                lappend whole $shared_net
                 incr removed
             }
             incr index
         }
     }
+}
+foreach net [lsort -unique $whole] {
+    $net setDoNotTouch 1
 }
 puts "ties: memory pins share $kept tie cells, $removed removed"
