@@ -60,6 +60,11 @@ export CTS_CLUSTER_DIAMETER = 60
 # The constraints allow 0.15 ns on clock pins, and routed tree nets came out
 # up to 1.32 times the placement estimate, so the tree is built to 0.11 ns.
 export CTS_CLOCK_SLEW = 0.11
+# Build the tree from buffers alone
+# Left to choose, the tree builder used pairs of inverters on clk, 3,172
+# cells against 1,722 with buffers, for a shorter latency that the timing
+# does not need.
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PRE_CTS_TCL = $(PFU_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PFU_ROOT)/flow/post_cts.tcl
