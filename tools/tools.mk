@@ -34,4 +34,4 @@ PATCH_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 synthesize_patch = $(SYNTH_EXE) --top $(2) --lib $(PATCH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     --lef $(PATCH_PLATFORM)/lef/sg13g2_tech.lef --lef $(PATCH_PLATFORM)/lef/sg13g2_stdcell.lef --threads 8 --same-polarity \
     --dont-use 'sg13g2_dfrbp*' --dont-use 'sg13g2_sdf*' --dont-use 'sg13g2_dlygate*' --dont-use sg13g2_antennanp \
-    --dont-use 'sg13g2_slgcp*' --dont-use 'sg13g2_lgcp*' --dont-use 'sg13g2_dl*' --sdc $(3) -o $(1) $(4)
+    --dont-use 'sg13g2_slgcp*' --dont-use 'sg13g2_lgcp*' --dont-use 'sg13g2_dl*' --dont-use 'sg13g2_*_1' --sdc $(3) -o $(1) $(4)
