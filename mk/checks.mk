@@ -56,13 +56,13 @@ POWER_OUT := $(CHECKS_OUT)/power
 
 $(POWER_OUT)/workload.log: $(FINAL_NETLIST) $(CHECK_BENCH)
 	mkdir -p $(POWER_OUT)
-	$(call gate_sim,$(CHECK_BENCH_TOP),$(CHECK_BENCH) $(FINAL_NETLIST),+test=workload) > $@ 2>&1 || { tail -20 $@; exit 1; }
+	$(call gate_sim,$(CHECK_BENCH_TOP),$(CHECK_BENCH) $(FINAL_NETLIST),+test=workload $(CHECK_BENCH_ARGS)) > $@ 2>&1 || { tail -20 $@; exit 1; }
 
 $(POWER_OUT)/idle.args $(POWER_OUT)/busy.args &: $(POWER_OUT)/workload.log scripts/check_idle_power.py
 	python3 scripts/check_idle_power.py windows --log $< --out-dir $(POWER_OUT)
 
 $(POWER_OUT)/%.vcd: $(POWER_OUT)/%.args scripts/vcd_window.sv
-	$(call gate_sim_window,$(CHECK_BENCH_TOP),$(CHECK_BENCH) $(FINAL_NETLIST),+test=workload +vcd_file=$@ $$(cat $<),$(CHECK_BENCH_TOP).dut) \
+	$(call gate_sim_window,$(CHECK_BENCH_TOP),$(CHECK_BENCH) $(FINAL_NETLIST),+test=workload $(CHECK_BENCH_ARGS) +vcd_file=$@ $$(cat $<),$(CHECK_BENCH_TOP).dut) \
 	    > $(POWER_OUT)/$*.log 2>&1 || { tail -20 $(POWER_OUT)/$*.log; exit 1; }
 
 check-idle-power: $(POWER_OUT)/idle.vcd $(POWER_OUT)/busy.vcd $(SPEF_OUT)/typ.spef
@@ -107,8 +107,12 @@ check-no-topmetal2: $(FINAL_GDS)
 	    --report $(CHECKS_OUT)/topmetal.txt
 
 # Measure the starting utilization after scan insertion
+UTIL_TARGET ?= 52
+UTIL_MIN ?= 50
+UTIL_MAX ?= 54
+
 check-utilization: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) LEFS="$(CHECK_LEFS)" UTIL_TARGET=52 UTIL_MIN=50 UTIL_MAX=54 \
+	DEF=$(PLACED_DEF) LEFS="$(CHECK_LEFS)" UTIL_TARGET=$(UTIL_TARGET) UTIL_MIN=$(UTIL_MIN) UTIL_MAX=$(UTIL_MAX) \
 	    $(CHECK_OPENROAD) -no_init -exit scripts/check_utilization.tcl
 
 # Break the cells that layout adds down by class

@@ -7,7 +7,7 @@ ECO_RESULTS := $(abspath $(ECO_DIR))/results
 ECO_PATCHES := eco/rtl.patch eco/tests.patch
 ECO_BASE := $(BUILD)/results/pfu/base
 
-.PHONY: eco-source eco-copy eco-model eco-sim eco-synth eco eco-equiv eco-signoff eco-scan-shift
+.PHONY: eco-source eco-copy eco-model eco-sim eco-synth eco eco-equiv eco-signoff eco-scan-shift eco-checks
 
 # Copy the committed base and apply the patches
 # The copy is taken from HEAD so that it never holds another change in progress.
@@ -92,3 +92,18 @@ eco-signoff: eco-copy eco-synth $(ECO_RESULTS)/6_final.gds
 eco-scan-shift: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-cut FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
 	    SCAN_REPORT=$(ECO_DIR)/logs/6_0_eco.log CHECKS_OUT=$(ECO_DIR)/checks CHECK_SIM_CACHE=$(ECO_DIR)/sim-cache
+
+# Run the project's own checks on the ECO layout, as on the base
+# The four-state run and the workload use the patched copy's RTL, bench and
+# cases. Utilization is taken on the final layout, so its band is the base's
+# final 54.70% (run layout-7) plus the at most 300 cells of the ECO.
+ECO_CHECKS := $(ECO_DIR)/checks
+
+eco-checks: eco-copy $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -C $(ECO_SRC) xcheck SIM_DIR=$(abspath $(ECO_DIR))/xcheck
+	$(MAKE) --no-print-directory check-utilization check-no-topmetal2 check-clock-tree check-scan-shift \
+	    check-scan-shift-cut check-idle-power FINAL_DEF=$(ECO_RESULTS)/6_final.def \
+	    FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_GDS=$(ECO_RESULTS)/6_final.gds \
+	    PLACED_DEF=$(ECO_RESULTS)/6_final.def UTIL_TARGET=54.7 UTIL_MIN=54.6 UTIL_MAX=54.9 \
+	    SCAN_REPORT=$(ECO_DIR)/logs/6_0_eco.log CHECKS_OUT=$(ECO_CHECKS) CHECK_SIM_CACHE=$(ECO_DIR)/sim-cache \
+	    CHECK_BENCH=$(ECO_SRC)/tb/pfu_tb.sv CHECK_BENCH_ARGS=+cases_dir=$(ECO_SRC)/tests/cases

@@ -119,11 +119,13 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 
 # Choose a clock leaf and a chain position for each new register
-# Candidates are the bank's flip-flops on ungated leaves of clk, one per
-# leaf, fewest sinks first, so that no leaf passes the fanout limit of 8.
-set anchor [eco_center [eco_inst "$bank.busy\$_SDFFE_PP0P_"]]
+# Candidates are the bank's flip-flops on ungated leaves of clk. The nearest
+# to the estimator's X history come first, since the bound feeds the clamp
+# ahead of the correction adder in the same cycle, while its write and read
+# have a whole cycle to cross to the bank. A leaf takes new registers only up
+# to the fanout limit of 8.
+set anchor [eco_center [eco_inst "u_estimator.history_x\[0\]\[0\]\$_SDFFE_PP0P_"]]
 set candidates {}
-set seen_leaves {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] getName] ne $flop_master || ![string match "$bank.*" $name]
@@ -132,7 +134,7 @@ foreach inst [$block getInsts] {
     }
     set clock_net [[$inst findITerm CLK] getNet]
     set scan_net [[$inst findITerm SCD] getNet]
-    if {![string match "clknet_leaf_*_clk" [$clock_net getName]] || [lsearch -exact $seen_leaves $clock_net] >= 0} {
+    if {![string match "clknet_leaf_*_clk" [$clock_net getName]]} {
         continue
     }
     set scan_driver [eco_driver $scan_net]
@@ -140,23 +142,38 @@ foreach inst [$block getInsts] {
         || [string match "*first_stage*" [[$scan_driver getInst] getName]]} {
         continue
     }
-    lappend seen_leaves $clock_net
     lassign [eco_center $inst] x y
     set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
-    lappend candidates [list $inst [expr {[llength [$clock_net getITerms]] - 1}] $distance]
+    lappend candidates [list $inst $clock_net $distance]
 }
-set candidates [lsort -integer -index 2 $candidates]
-set candidates [lsort -integer -index 1 [lrange $candidates 0 15]]
-if {[llength $candidates] < 8} {
-    utl::error FLW 304 "ECO: only [llength $candidates] clock leaves for the new registers"
+set chosen {}
+set added [dict create]
+foreach candidate [lsort -integer -index 2 $candidates] {
+    lassign $candidate inst clock_net distance
+    set sinks [expr {[llength [$clock_net getITerms]] - 1}]
+    if {[dict exists $added $clock_net]} {
+        incr sinks [dict get $added $clock_net]
+    }
+    if {$sinks >= 8} {
+        continue
+    }
+    dict incr added $clock_net
+    lappend chosen [list $inst $sinks]
+    if {[llength $chosen] == 8} {
+        break
+    }
 }
+if {[llength $chosen] < 8} {
+    utl::error FLW 304 "ECO: only [llength $chosen] places on clock leaves for the new registers"
+}
+set candidates $chosen
 
 # Add the step bound registers
 # Each joins its neighbour's leaf and enters its chain just ahead of it.
 set tie [eco_create sg13g2_tiehi "$prefix.tie_high"]
 set tie_net [odb::dbNet_create $block "$prefix.reset_high"]
 eco_connect $tie L_HI $tie_net
-set reset_values {0 0 1 0 0 0 0 0}
+set reset_values {0 1 1 0 0 0 0 0}
 for {set bit 0} {$bit < 8} {incr bit} {
     lassign [lindex $candidates $bit] neighbour sinks
     set kind [expr {[lindex $reset_values $bit] ? "PP1P" : "PP0P"}]
