@@ -739,17 +739,25 @@ def case_pitch_write():
 def case_overflow():
     rng = np.random.default_rng(1501)
 
-    # Column 0 lies 31 grid pitches up, so it needs a filler and 1,025 entries are asked for
-    column_x = 31.0 + 1.02 * np.arange(COLUMNS)
-    cameras = (Camera(0x105, column_x, rng, x1=0, x2=0), Camera(0x105, column_x - 0.3, rng, x1=0, x2=0))
-    settings = pfu.Settings(PITCH_A=0x105, PITCH_B=0x105, MAX_SLOPE=0x600)
+    # Every column lies a grid pitch above the last, and a step of the part at column
+    # 600 lifts X by over 64 grid pitches, which takes a filler, so 1,025 entries are
+    # asked for. Entry 0 serves grid point 0, so an entry written past the end shows.
+    columns = np.arange(COLUMNS)
+    column_x = 1.02 * columns - 0.3 + np.where(columns >= 600, 61.5, 0.0)
+    cameras = [Camera(0x105, column_x - shift, rng, x1=HEIGHT_X1, x2=0, z_spread=False,
+                      reference_row=33800) for shift in (0.0, 0.2)]
+    settings = pfu.Settings(PITCH_A=0x105, PITCH_B=0x105, MAX_SLOPE=0x7FF)
     run = Run(settings, *cameras)
     for profile in range(2):
-        add_profile(run, cameras, part_surface(profile, steps=False), profile, rng, shift=0.0)
+        surface = Surface(30400 + 40 * profile, steps=((float(column_x[600]) - 0.5, 2000),))
+        rows_a = cameras[0].profile_rows(surface)
+        rows_b = cameras[1].profile_rows(surface, 0.2, 8.0)
+        run.sources[0].words(camera_words(rows_a, profile, rng))
+        run.sources[1].words(camera_words(rows_b, profile, rng))
     run.run()
     counts = [unit.entries for unit in run.model.inputs]
-    if counts != [pfu.ENTRIES, pfu.ENTRIES]:
-        raise RuntimeError(f"the profiles fill {counts} entries, not all 1,024")
+    if counts != [pfu.ENTRIES, pfu.ENTRIES] or not all(unit.full for unit in run.model.inputs):
+        raise RuntimeError(f"the profiles fill {counts} entries and do not overflow")
     run.meta.update(entries="1024 1024")
     return run
 
