@@ -14,11 +14,12 @@ signoff-function:
 # The sign-off command runs every check on each final layout, then the
 # project's own checks cover the targets that it does not measure. The ECO
 # revision is patched onto the base's routed layout and signed off against the
-# same limits.
+# same limits, and its own checks and both revisions' hand-off views follow.
 signoff: final
 	signoff run signoff/pfu.toml --out build/signoff/pfu
 	$(MAKE) signoff-own
-	$(MAKE) eco-source eco-signoff eco-scan-shift
+	$(MAKE) eco-source eco-signoff
+	python3 scripts/run_checks.py eco-checks views
 
 signoff-own:
 	python3 scripts/run_checks.py model xcheck layout-checks

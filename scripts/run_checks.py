@@ -20,6 +20,8 @@ CHECKS = {
 LATER = {
     "xcheck": "make xcheck",
     "layout-checks": "make checks",
+    "eco-checks": "make eco-checks",
+    "views": "make views check-views views-eco check-views-eco",
 }
 
 
