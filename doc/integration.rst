@@ -50,10 +50,23 @@ those crossings. Where two TopMetal2 lines wider than 5 um run side by side
 for more than 50 um, keep them 5 um apart (the kit's TM2.bR rule), in straps
 and rings too.
 
-The block's own static drop limit is 3% of the supply on each rail. The chip's
-grid adds its own drop from the pads to the feed points, and the two add, so
-the chip's budget for its share is the chip's limit minus the block's figure
-in the README's table.
+The block's own static drop limit is 3% of the supply on each rail. It is
+judged at full load, with the power of the workload's busy window (about
+68 mW at the slow corner). The chip's grid adds its own drop from the pads to
+the feed points, and the two add, so the chip's budget for its share is the
+chip's limit minus the block's figure in the README's table (0.12% on the
+worst rail). If your TopMetal2 straps are farther apart than 200 um, the
+block's share grows and must be judged again with your feed points.
+
+Fill and density
+----------------
+
+The block contains filler cells in every free site but no metal fill, and the
+kit's density rules were not run on it. Density is a rule of the whole die,
+judged after the chip's fill, and the fill of the block's area must be drawn
+with the chip's so that the windows at the block's edges see both. Run the
+kit's fill and density deck on the chip, with the block in place. The block's
+own metal density was not measured.
 
 Clocks and resets
 -----------------

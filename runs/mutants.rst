@@ -198,3 +198,59 @@ pass in the four-state simulator. The model tests pass with the changed
 ``skew`` case and the new ``settings`` case. The simulation target of the
 Makefile stops after the first run that prints no ``FIGURE`` line, so the
 runs were started one by one.
+
+Survivors after the packed point buffer
+---------------------------------------
+
+The sign-off run ``signoff-7`` drew its mutants from the RTL with the packed
+point buffer and the re-read. It caught 28 of 30 and 19 of 20 control
+mutants. Three survived, all in the new logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Before
+     - After
+     - Caught by
+   * - 2
+     - ``point_valid`` stuck at 0 in camera A's resampler ``busy``
+       (``rtl/resampler.sv``)
+     - survived
+     - survived
+     - none, see below
+   * - 21
+     - the due-pair test of the held slots inverted in camera B's re-read
+       (``rtl/resampler.sv``)
+     - survived
+     - survived
+     - the latency assertion, which the mutant runs leave out
+   * - 111
+     - ``previous_count[10]`` stuck at 0 in camera B's test whether an entry
+       fits (``rtl/point_buffer.sv``)
+     - survived
+     - caught
+     - ``test=heights`` (``overflow`` case)
+
+Mutant 111 lets a column take entry 1,024, which wraps onto entry 0. In the
+old ``overflow`` case entry 0 was a filler below grid point 0, so nothing at
+the ports changed. The case now starts its columns at grid point 0 and makes
+its filler with a step of the part at column 600, so entry 0 serves point 0.
+A model built with the same fault differs in 1,890 output cycles, and the
+run ``mut-1`` (``--only mutants``) caught the mutant in ``test=heights``:
+28 of 30 and 20 of 20.
+
+Mutant 2 removes ``point_valid`` from the resampler's ``busy``. That signal
+only feeds the resampler's root clock gate enable, which is registered one
+cycle ahead, so the edge that clears ``point_valid`` still passes the gate.
+The term is redundant and the mutant changes no port. All twelve runs pass
+with it applied by hand, which, since every run matches the model cycle for
+cycle, means the ports were the same as without it.
+
+Mutant 21 makes the re-read pick another held pair. The re-read reloads data
+that the bank already holds, so no port can change; what changes is how old
+the copy of a window's last pair is. Applied by hand, it fails the
+``workload``, ``calreset`` and ``heights`` runs on the estimator's latency
+assertion. Sign-off's mutant runs read the RTL without its assertions, so it
+stays a survivor there.

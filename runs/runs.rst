@@ -171,3 +171,93 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      - 0
      - 1,990,020
+   * - ``synth-h``
+     - Height steps: packed point buffer
+     - synthesis of the RTL with the packed point buffer, 42,326 cells
+     - 0.14 (estimate)
+     -
+     -
+     -
+     -
+     - 1,876,703
+   * - ``layout-5``
+     - Cells that the layout adds
+     - GDS of the new RTL in the frozen outline; utilization 54.18% over the band
+     - 0.71
+     - 0
+     - met
+     - 0
+     - 0
+     -
+   * - ``signoff-5``
+     - Cells that the layout adds
+     - whole sign-off of ``layout-5``, stopped before DRC and LVS with every other check passed
+     - met
+     - 0
+     - met
+     - 0
+     - not run
+     -
+   * - ``layout-6``
+     - Cells that the layout adds
+     - GDS with shared memory tie cells; slack and electrical checks of sign-off passed
+     - 0.700
+     - 0
+     - 0.077
+     - 0
+     - 0
+     -
+   * - ``layout-7``
+     - Cells that the layout adds
+     - GDS with a buffer-only clock tree
+     - 0.58
+     - 0
+     - met
+     - 0
+     - 0
+     -
+   * - ``signoff-7``
+     - Sign-off of the packed point buffer
+     - SIGNOFF PASS of the base with ``--record``
+     - 0.530
+     - 0
+     - 0.067
+     - 0
+     - 0
+     - 2,025,129
+   * - ``checks-7``
+     - Sign-off of the packed point buffer
+     - the project's own checks on ``layout-7``: all pass; ``make check-views`` fails on 30 figures
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``mut-1``
+     - Tests for the surviving mutants
+     - ``--only mutants`` with the new ``overflow`` case: 28 of 30, 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``eco-4``
+     - Step bound ECO on the packed-buffer base
+     - four ECO layouts on ``layout-7`` that missed setup on the X update path
+     - -0.53
+     - -22.3
+     - met
+     -
+     - 0
+     -
+   * - ``eco-5``
+     - Step bound ECO on the packed-buffer base
+     - ECO layout with the bound registers near the estimator and a faster patch, 256 cells added
+     - 0.07
+     - 0
+     - met
+     -
+     - 0
+     -

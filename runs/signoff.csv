@@ -1,23 +1,23 @@
 name,figure,value
-pfu,bench_busy_end_ns,1.4204e+06
-pfu,bench_busy_start_ns,1.35032e+06
-pfu,bench_idle_end_ns,1.43317e+06
-pfu,bench_idle_start_ns,1.42125e+06
-pfu,bench_profile_cycles,1032
+pfu,bench_busy_end_ns,1.42093e+06
+pfu,bench_busy_start_ns,1.35039e+06
+pfu,bench_idle_end_ns,1.4337e+06
+pfu,bench_idle_start_ns,1.42178e+06
+pfu,bench_profile_cycles,1038
 pfu,bench_profiles,8
-pfu,cell_area_um2,750126
+pfu,cell_area_um2,786956
 pfu,core_area_um2,3.70225e+06
 pfu,die_area_um2,3.78627e+06
 pfu,excepted_endpoints,347
 pfu,exceptions,9
-pfu,hold_slack_ns,0.090942
+pfu,hold_slack_ns,0.06725
 pfu,max_delays_ns,8.51
 pfu,period_ns,8.51
-pfu,power_mw,6.27351
-pfu,setup_slack_ns,0.810843
-pfu,synth_cells,39713
-pfu,timed_endpoints,23740
-pfu,wire_length_um,2.58768e+06
+pfu,power_mw,68.2875
+pfu,setup_slack_ns,0.530124
+pfu,synth_cells,42314
+pfu,timed_endpoints,25148
+pfu,wire_length_um,2.78131e+06
 pfu_eco,bench_busy_end_ns,1.4204e+06
 pfu_eco,bench_busy_start_ns,1.35032e+06
 pfu_eco,bench_idle_end_ns,1.43317e+06

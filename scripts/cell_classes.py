@@ -25,6 +25,7 @@ ADDED_CLASSES = [
     ("timing and repair buffers",
      lambda name, master, kind: bool(re.match(
          r"(rebuffer|split|fanout|load_slew|max_cap|max_length|wire|gain|clone|buffer)\d+$", name))),
+    ("logic rebuilt by timing repair", lambda name, master, kind: bool(re.match(r"remap\d+$", name))),
     ("scan chain buffers", lambda name, master, kind: bool(re.match(r"scan_chain\d+_(in|out)_buffer$", name))),
     ("input port buffers", lambda name, master, kind: bool(re.match(r"input\d+$", name))),
     ("output port buffers", lambda name, master, kind: bool(re.match(r"output\d+$", name))),
