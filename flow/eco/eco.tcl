@@ -119,22 +119,23 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 
 # Choose a clock leaf and a chain position for each new register
-# Candidates are the bank's flip-flops on ungated leaves of clk. The nearest
-# to the estimator's X history come first, since the bound feeds the clamp
-# ahead of the correction adder in the same cycle, while its write and read
-# have a whole cycle to cross to the bank. A leaf takes new registers only up
-# to the fanout limit of 8.
+# Candidates are flip-flops on ungated leaves of clk, nearest the estimator's
+# X history first, since the bound feeds the clamp ahead of the correction
+# adder in the same cycle, while its write and read have a whole cycle to
+# cross to the bank. A leaf takes at most three new registers and stays
+# within the fanout limit of 8, and a candidate can take several, each
+# entering its chain just ahead of it.
 set anchor [eco_center [eco_inst "u_estimator.history_x\[0\]\[0\]\$_SDFFE_PP0P_"]]
 set candidates {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[[$inst getMaster] getName] ne $flop_master || ![string match "$bank.*" $name]
+    if {[[$inst getMaster] getName] ne $flop_master
         || [string match "*first_stage*" $name] || [string match "*sync*" $name]} {
         continue
     }
     set clock_net [[$inst findITerm CLK] getNet]
     set scan_net [[$inst findITerm SCD] getNet]
-    if {![string match "clknet_leaf_*_clk" [$clock_net getName]]} {
+    if {![regexp {^clknet_leaf_[0-9]+_clk$} [$clock_net getName]]} {
         continue
     }
     set scan_driver [eco_driver $scan_net]
@@ -150,17 +151,14 @@ set chosen {}
 set added [dict create]
 foreach candidate [lsort -integer -index 2 $candidates] {
     lassign $candidate inst clock_net distance
-    set sinks [expr {[llength [$clock_net getITerms]] - 1}]
-    if {[dict exists $added $clock_net]} {
-        incr sinks [dict get $added $clock_net]
-    }
-    if {$sinks >= 8} {
-        continue
-    }
-    dict incr added $clock_net
-    lappend chosen [list $inst $sinks]
-    if {[llength $chosen] == 8} {
-        break
+    while {[llength $chosen] < 8} {
+        set extra [expr {[dict exists $added $clock_net] ? [dict get $added $clock_net] : 0}]
+        set sinks [expr {[llength [$clock_net getITerms]] - 1 + $extra}]
+        if {$extra >= 3 || $sinks >= 8} {
+            break
+        }
+        dict incr added $clock_net
+        lappend chosen [list $inst $sinks]
     }
 }
 if {[llength $chosen] < 8} {
@@ -169,7 +167,10 @@ if {[llength $chosen] < 8} {
 set candidates $chosen
 
 # Add the step bound registers
-# Each joins its neighbour's leaf and enters its chain just ahead of it.
+# Each joins its neighbour's leaf and enters its chain just ahead of it. They
+# take the drive-2 scan flip-flop, because each drives the clamp beside the
+# estimator and the read multiplexer in the register bank.
+set bound_master sg13g2_sdfrbpq_2
 set tie [eco_create sg13g2_tiehi "$prefix.tie_high"]
 set tie_net [odb::dbNet_create $block "$prefix.reset_high"]
 eco_connect $tie L_HI $tie_net
@@ -177,7 +178,7 @@ set reset_values {0 1 1 0 0 0 0 0}
 for {set bit 0} {$bit < 8} {incr bit} {
     lassign [lindex $candidates $bit] neighbour sinks
     set kind [expr {[lindex $reset_values $bit] ? "PP1P" : "PP0P"}]
-    set flop [eco_create $flop_master "[eco_bit $bank.step_bound $bit]\$_SDFFE_${kind}_"]
+    set flop [eco_create $bound_master "[eco_bit $bank.step_bound $bit]\$_SDFFE_${kind}_"]
     set q_net [odb::dbNet_create $block [eco_bit $bank.step_bound $bit]]
     set d_net [odb::dbNet_create $block [eco_bit $prefix.step_bound_next $bit]]
     eco_connect $flop Q $q_net
