@@ -104,17 +104,21 @@ ECO revision
 ------------
 
 The ECO revision adds ``STEP_BOUND`` and the X step clamp (:doc:`eco`) as a
-script on the routed base: ``make eco``, run ``eco-5``. It adds 256 cells and
-moves none, and the eight new registers take clock leaves and scan chain
-places of register bank flip-flops nearest the estimator.
+script on the routed base: ``make eco``. It adds 194 cells and moves none,
+and the eight new registers take clock leaves and chain places of flip-flops
+on ungated ``clk`` leaves beside the estimator, as many to a leaf as its
+buffer can drive within the slew limit.
 
 The clamp sits between the X step register and the correction adder, so it
 lives on the 2.38 ns that the base keeps there. Placed as in the first ECO,
-with the bound registers in the register bank's north leaves and the patch
-mapped for 1.6 ns, the path missed by 0.79 ns. Three changes closed it: the
-registers moved to bank flip-flops near the estimator, the patch was mapped
-for 1.2 ns, and drive-1 cells were left out of the patch. Its margins are in
-the README's table, from ``eco-6``.
+with the bound registers on register bank leaves 440 um away and the patch
+mapped for 1.6 ns, the path missed by 0.79 ns. It closed with the registers
+beside the estimator as drive-2 flip-flops and the patch mapped for 1.0 ns
+without drive-1 cells (``runs/eco.rst``). Timing, clock tree, grid and
+routing are otherwise the base's, and the ECO's margins are in the README's
+table. The bound registers' leaves now carry up to 5 sinks, and the worst
+clock-pin slew of the ECO layout, 133.9 ps at the slow corner, is on one of
+them.
 
 What was not run or is estimated
 --------------------------------

@@ -8,6 +8,18 @@ modes. ``make views`` writes them under ``build/views/``, and
 ``make check-views`` reads them back against the final layout and the block's
 own timing. This page gives what you need to place the block in the chip and
 to close the chip around it. The ports and registers are in :doc:`interface`.
+``make views-eco`` and ``make check-views-eco`` do the same for the ECO
+revision.
+
+The LEF abstract matches the layout: its size, all 225 pins with their
+layers, and obstructions over Metal1 to TopMetal1 with nothing on TopMetal2.
+The Liberty views' delay arcs carry no on-chip variation: the late
+clock-to-output and clock-tree arcs read up to 0.28 ns below the block's own
+timing with its 5% derate at the slow corner, and the register port's and
+scan inputs' checks differ by up to 0.16 ns, while the camera inputs' checks
+and every early arc agree within 50 ps or 5%. Apply your own derate to the
+block's arcs, and time a chip path that comes within 0.3 ns of its limit
+against the block's netlist and parasitics instead.
 
 Outline and pins
 ----------------

@@ -85,8 +85,11 @@ eco-equiv: eco-synth $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) RESULTS=$(ECO_RESULTS) EQUIV_STAGE=6_final equiv
 
 # Sign off the ECO revision
+# ECO_SIGNOFF_ARGS=--record writes the figures of a changed ECO layout.
+ECO_SIGNOFF_ARGS ?=
+
 eco-signoff: eco-copy eco-synth $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/pfu_eco.toml --out $(ECO_DIR)/signoff
+	signoff run signoff/pfu_eco.toml --out $(ECO_DIR)/signoff $(ECO_SIGNOFF_ARGS)
 
 # Shift through every chain of the patched netlist, and see a cut link caught
 eco-scan-shift: $(ECO_RESULTS)/6_final.gds

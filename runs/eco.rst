@@ -131,3 +131,71 @@ The kit's extra DRC rules and density were left out, as in the base's runs.
 The ECO uses the base's feed points, because the power grid is unchanged.
 Runs of ``make eco`` from a clean checkout have not been timed as part of
 ``make signoff``.
+
+The ECO on the packed-buffer base
+---------------------------------
+
+The base was rebuilt with the packed point buffer (``layout-7``, run
+``signoff-7``), so the ECO was applied again. The patches applied with small
+offsets; the bench's own ``cases_dir`` plusarg replaced the patch's
+``case_root``, and the bound's reset value became 6, 1/8 column at camera B's
+reset pitch (see :doc:`../doc/eco`). In the patched copy the model tests
+passed (46, with 9 workload steps bounded to 6) and all twelve bench runs
+passed.
+
+The first ECO layouts (``eco-4``) missed setup on the X update path, from a
+bound register through the clamp into the correction adder:
+
+.. code-block:: text
+
+   Startpoint: u_register_bank.step_bound[2]$_SDFFE_PP1P_
+   Endpoint: u_estimator.history_x[0][8]$_SDFFE_PP0P_
+      2.08 ^ u_register_bank.step_bound[2]$_SDFFE_PP1P_/CLK
+      2.62 ^ u_register_bank.step_bound[2]$_SDFFE_PP1P_/Q
+      5.67 ^ u_eco_step_bound.cell229/Y (sg13g2_o21ai_1)
+     10.51   data arrival time
+     -0.79   slack (VIOLATED)
+
+The base keeps 2.38 ns on that path from the X step register, a little less
+than the 2.5 ns planned. The clamp took 3.05 ns once placed, because the bound
+registers sat on register bank leaves in the north band, 440 um from the
+estimator, the patch's drive-1 cells drove long wires, and those leaves'
+clock arrived 0.3 ns after the capture register's. Repair of the new cells
+alone, with every base cell held, was tried and gained nothing by its own
+estimate. The changes that were kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Setup, flow's report
+     - Setup, sign-off
+   * - First ECO on the new base
+     - -0.79 ns
+     - not run
+   * - Patch without drive-1 cells, mapped for 1.2 ns
+     - +0.07 ns
+     - -0.136 ns (``eco-6``, whole run)
+   * - Bound registers on ungated leaves nearest the estimator, drive-2
+     - +0.21 ns
+     - +0.005 ns (slack only)
+   * - Patch mapped for 1.0 ns
+     - +0.50 ns
+     - +0.392 ns (slack only)
+   * - No more bound registers on a leaf than its buffer drives
+     - +0.48 ns
+     - +0.386 ns (slack only)
+
+Mapped for 1.0 ns, the synthesis of the patch missed its own clock by more
+and gave a smaller and faster netlist, 185 cells, than for 1.2 ns. The ECO
+now adds 194 cells and moves none. With three bound registers on one
+drive-2 leaf buffer the own clock-tree check found 151.2 ps of slew at the
+slow corner (limit 150), and with two on a drive-1 leaf 221.4 ps, so a leaf
+now takes none behind drive 1, two behind drive 2 and four behind drive 4 or
+more. The eight registers share three clock leaves beside the estimator
+(``clknet_leaf_64_clk``, ``clknet_leaf_62_clk``, ``clknet_leaf_53_clk``),
+entering the chains of ``u_register_bank.profile_count[13]``,
+``back_end_enable`` and ``u_register_bank.profile_count[12]``, and the
+worst clock-pin slew is 133.9 ps. ``make eco-equiv`` proved the final
+netlist equal to the patched RTL. The correction update's reserve in the
+base, 2.38 ns against 2.5 ns, stays a near miss; the ECO closed with it.

@@ -261,3 +261,12 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      - 0
      -
+   * - ``eco-6``
+     - Step bound ECO on the packed-buffer base
+     - whole sign-off of the ECO with the patch mapped for 1.2 ns; failed on setup
+     - -0.136
+     - -1.256
+     - 0.067
+     -
+     - 0
+     -

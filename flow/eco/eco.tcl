@@ -122,9 +122,12 @@ for {set bit 0} {$bit < 8} {incr bit} {
 # Candidates are flip-flops on ungated leaves of clk, nearest the estimator's
 # X history first, since the bound feeds the clamp ahead of the correction
 # adder in the same cycle, while its write and read have a whole cycle to
-# cross to the bank. A leaf takes at most three new registers and stays
-# within the fanout limit of 8, and a candidate can take several, each
-# entering its chain just ahead of it.
+# cross to the bank. How many new registers a leaf takes follows its
+# buffer: none behind drive 1, two behind drive 2 up to 5 sinks, four behind
+# drive 4 or more up to the fanout limit of 8. Three on a drive-2 leaf took
+# its clock-pin slew to 151 ps at the slow corner, and two on a drive-1 leaf
+# to 221 ps. A candidate can take several, each entering its chain just
+# ahead of it.
 set anchor [eco_center [eco_inst "u_estimator.history_x\[0\]\[0\]\$_SDFFE_PP0P_"]]
 set candidates {}
 foreach inst [$block getInsts] {
@@ -151,10 +154,13 @@ set chosen {}
 set added [dict create]
 foreach candidate [lsort -integer -index 2 $candidates] {
     lassign $candidate inst clock_net distance
+    regexp {_([0-9]+)$} [[[[eco_driver $clock_net] getInst] getMaster] getName] -> drive
+    set most_new [expr {$drive >= 4 ? 4 : $drive >= 2 ? 2 : 0}]
+    set most_sinks [expr {$drive >= 4 ? 8 : 5}]
     while {[llength $chosen] < 8} {
         set extra [expr {[dict exists $added $clock_net] ? [dict get $added $clock_net] : 0}]
         set sinks [expr {[llength [$clock_net getITerms]] - 1 + $extra}]
-        if {$extra >= 3 || $sinks >= 8} {
+        if {$extra >= $most_new || $sinks >= $most_sinks} {
             break
         }
         dict incr added $clock_net
