@@ -110,8 +110,10 @@ Test
 ----
 
 In scan shift, drive ``test_mode`` and ``scan_en`` high and both clocks at
-40 ns. The block has eight scan chains: chains 0 to 6 in ``clk`` and chain 7
-in ``reg_clk``, from ``scan_in[k]`` to ``scan_out[k]``. Every flip-flop is a
+40 ns. The block has eight scan chains: chains 0 to 6 in ``clk``, of 797 or
+798 flip-flops, and chain 7 in ``reg_clk``, of 85, from ``scan_in[k]`` to
+``scan_out[k]``; 5,669 flip-flops in all. The ECO revision puts its eight
+new registers into chains of ``clk``. Every flip-flop is a
 scan flip-flop, and every clock gate opens through its test enable, which is
 tied to ``test_mode``. The memories are disabled in test mode and have no
 built-in self-test connected. ``scan_out`` is driven low outside scan shift.
