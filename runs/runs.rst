@@ -270,3 +270,30 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      - 0
      -
+   * - ``fdrc-1``, ``fdrc-2``
+     - The kit's full DRC deck
+     - ``--only drc`` with the extra rules on the previous base and on ``layout-7``; stopped with two parts unfinished
+     -
+     -
+     -
+     -
+     - 0 in finished parts
+     -
+   * - ``release-1``
+     - Release 1.0
+     - ``make signoff`` in a clean clone: SIGNOFF PASS on both revisions, own checks pass but the views' read-back
+     - 0.530 (ECO 0.386)
+     - 0
+     - 0.067
+     - 0
+     - 0
+     - 2,025,129
+   * - ``release-base``, ``release-eco``
+     - Release 1.0
+     - ``signoff run --release`` on both configurations: SIGNOFF PASS
+     - 0.530 (ECO 0.386)
+     - 0
+     - 0.067
+     - 0
+     - 0
+     -

@@ -18,23 +18,23 @@ pfu,setup_slack_ns,0.530124
 pfu,synth_cells,42314
 pfu,timed_endpoints,25148
 pfu,wire_length_um,2.78131e+06
-pfu_eco,bench_busy_end_ns,1.4204e+06
-pfu_eco,bench_busy_start_ns,1.35032e+06
-pfu_eco,bench_idle_end_ns,1.43317e+06
-pfu_eco,bench_idle_start_ns,1.42125e+06
-pfu_eco,bench_profile_cycles,1032
+pfu_eco,bench_busy_end_ns,1.42093e+06
+pfu_eco,bench_busy_start_ns,1.35039e+06
+pfu_eco,bench_idle_end_ns,1.4337e+06
+pfu_eco,bench_idle_start_ns,1.42178e+06
+pfu_eco,bench_profile_cycles,1038
 pfu_eco,bench_profiles,8
-pfu_eco,cell_area_um2,751851
+pfu_eco,cell_area_um2,789701
 pfu_eco,core_area_um2,3.70225e+06
 pfu_eco,die_area_um2,3.78627e+06
-pfu_eco,eco_cells,146
+pfu_eco,eco_cells,194
 pfu_eco,excepted_endpoints,347
 pfu_eco,exceptions,9
-pfu_eco,hold_slack_ns,0.090931
+pfu_eco,hold_slack_ns,0.067202
 pfu_eco,max_delays_ns,8.51
 pfu_eco,period_ns,8.51
-pfu_eco,power_mw,6.32775
-pfu_eco,setup_slack_ns,0.28682
-pfu_eco,synth_cells,39725
-pfu_eco,timed_endpoints,23772
-pfu_eco,wire_length_um,2.59876e+06
+pfu_eco,power_mw,68.3469
+pfu_eco,setup_slack_ns,0.385941
+pfu_eco,synth_cells,42543
+pfu_eco,timed_endpoints,25180
+pfu_eco,wire_length_um,2.80082e+06

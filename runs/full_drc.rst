@@ -1,0 +1,45 @@
+The kit's full DRC deck
+=======================
+
+Sign-off leaves the kit's extra DRC rules out, as its release runs do for a
+design of over 10,000 cells. They were run once in the background with
+``signoff/pfu_full_drc.toml``, the base configuration with
+``extra_rules = true``, as ``signoff run signoff/pfu_full_drc.toml --only drc``
+with its own ``--out`` and a patience of 12. Two runs were made: ``fdrc-1``
+on the GDS of the previous base (the layout that ``signoff-4`` passed), which
+started at the beginning of the work on height steps, and ``fdrc-2`` on the
+GDS of ``layout-7``, the base that ``signoff-7`` and ``release-1`` passed.
+
+The deck runs in parts, each in a KLayout process of its own. Every part that
+finished found no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rules
+     - ``fdrc-1``
+     - ``fdrc-2``
+   * - main deck (front, back, wells)
+     - the rules that sign-off always runs
+     - 0 markers, 54 min
+     - 0 markers, 59 min
+   * - extra1, extra2, extra3, extra5
+     - the extra rules of the metal, via and slot layers
+     - 0 markers, 20 to 42 min
+     - 0 markers, 20 to 44 min
+   * - extra0
+     - 179 extra front-end rules (``NW.a`` and on)
+     - not finished after 3 h 50 min
+     - not finished after 1 h 50 min
+   * - extra4
+     - the latch-up rules ``LU.c`` and ``LU.c1``
+     - not finished after 3 h 50 min
+     - not finished after 1 h 50 min
+
+Both runs were stopped by hand when the work was landed, so extra0 and extra4
+gave no result on either layout. Each of them runs on one core, and the
+sign-off command's notes give over an hour with the extra rules for a 3 x
+3 mm die. Density rules were
+not run. The markers, where any, would be in
+``build/signoff/full_drc_7/drc/*.lyrdb``.
