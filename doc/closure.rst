@@ -77,7 +77,7 @@ Margins
      - +7.46, +0.36 ns
      - +1.69 ns removal (slow)
 
-All from ``signoff-7``. Port skew at the port registers is 0.091 ns on
+All from ``signoff-7``, and the same in ``release-1``. Port skew at the port registers is 0.091 ns on
 ``clk`` at the slow corner (limit 0.5 ns), the worst pin slew is 0.334 ns
 (limit 0.595 ns) and the static drop 0.12% on VDD and 0.13% on VSS (limit
 3%). The hold margin at the fast corner is small, 0.067 ns on a memory
@@ -115,10 +115,36 @@ with the bound registers on register bank leaves 440 um away and the patch
 mapped for 1.6 ns, the path missed by 0.79 ns. It closed with the registers
 beside the estimator as drive-2 flip-flops and the patch mapped for 1.0 ns
 without drive-1 cells (``runs/eco.rst``). Timing, clock tree, grid and
-routing are otherwise the base's, and the ECO's margins are in the README's
-table. The bound registers' leaves now carry up to 5 sinks, and the worst
-clock-pin slew of the ECO layout, 133.9 ps at the slow corner, is on one of
-them.
+routing are otherwise the base's. The bound registers' leaves now carry up to
+5 sinks, and the worst clock-pin slew of the ECO layout, 133.9 ps at the slow
+corner, is on one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow, func
+     - Typical, func
+     - Fast, func
+     - Worst, shift
+   * - Setup
+     - +0.386 ns
+     - +2.099 ns
+     - +2.770 ns
+     - +4.805 ns (slow)
+   * - Hold
+     - +0.229 ns
+     - +0.129 ns
+     - +0.067 ns
+     - +0.091 ns (fast)
+   * - Output setup
+     - +0.826 ns
+     - +2.116 ns
+     - +2.828 ns
+     - +17.68 ns (slow)
+
+All from the ECO's sign-off in ``release-1``. The worst setup path is the
+new one, from a bound register through the clamp into the X history.
 
 What was not run or is estimated
 --------------------------------
