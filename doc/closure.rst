@@ -158,9 +158,11 @@ What was not run or is estimated
   their timing is not an estimate. Their internal layout is a black box to
   DRC and LVS, which check only their pins and the metal around them.
 - Power comes from a run without cell delays, so glitch power is left out.
-- The hand-off Liberty views read back 0.07 to 0.16 ns below the block's own
-  timing on late arcs (``make check-views``); use the block's timing where a
-  chip path comes within that of its limit.
+- The hand-off Liberty views read back up to 0.28 ns below the block's own
+  timing on late arcs at the slow corner (``make check-views``); use the
+  block's timing where a chip path comes within that of its limit. A slow
+  model written once by OpenROAD's own writer from the same layout agreed on
+  the late arcs but was off on the input checks instead, so it was not used.
 
 Open items
 ----------

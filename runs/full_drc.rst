@@ -30,16 +30,16 @@ finished found no marker:
      - 0 markers, 20 to 44 min
    * - extra0
      - 179 extra front-end rules (``NW.a`` and on)
-     - not finished after 3 h 50 min
-     - not finished after 1 h 50 min
+     - 0 markers, 4 h 7 min
+     - not finished, see below
    * - extra4
      - the latch-up rules ``LU.c`` and ``LU.c1``
-     - not finished after 3 h 50 min
-     - not finished after 1 h 50 min
+     - not finished after 4 h 12 min
+     - not finished, see below
 
-Both runs were stopped by hand when the work was landed, so extra0 and extra4
-gave no result on either layout. Each of them runs on one core, and the
-sign-off command's notes give over an hour with the extra rules for a 3 x
-3 mm die. Density rules were
+``fdrc-1`` was stopped by hand after 4 h 12 min, with only extra4 left. So
+on the previous base every extra rule but the two latch-up rules ran and found
+nothing. Each part runs on one core, and the sign-off command's notes give
+over an hour with the extra rules for a 3 x 3 mm die. Density rules were
 not run. The markers, where any, would be in
 ``build/signoff/full_drc_7/drc/*.lyrdb``.
