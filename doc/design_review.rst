@@ -124,10 +124,12 @@ First review
      - Medium
      - At least 2.5 ns of setup slack kept in the stage that forms the new
        correction, with free rows beside it.
-     - Timing report of that stage at the slow corner in ``runs/``: +2.44 ns on
-       the X update in the base, a little short of 2.5 ns. The ECO run
-       ``eco-1`` then placed the clamp in that stage and closed with +0.287 ns
-       of setup slack, so the reserve sufficed.
+     - Timing report of that stage at the slow corner in ``runs/``: with the
+       packed point buffer the base keeps +2.38 ns on the X update from the X
+       step register, a little short of 2.5 ns. The ECO placed the clamp in
+       that stage and closed with +0.386 ns of setup slack (``release-1``),
+       after its bound registers moved beside the estimator
+       (``runs/eco.rst``).
 
 Second review
 -------------
