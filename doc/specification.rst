@@ -728,7 +728,7 @@ as given and reports the utilization that it leaves. For the frozen netlist of
    * - Core as frozen, snapped to rows and sites
      - 2,354.40 x 1,572.48 um (3,702,207 um²), 51.8% starting utilization
    * - Die, with a margin of 20 sites and 3 rows
-     - 2,373.60 x 1,595.16 um (3,786,311 um²)
+     - 2,373.60 x 1,595.16 um (3,786,272 um²)
 
 Each camera's six macros lie flush with its own edge, camera A west and camera
 B east, with their signal pins facing a channel. The rows from the south are
@@ -817,6 +817,9 @@ RTL freeze
 
 The RTL is frozen with ``Z_ORDER`` = 1, at 39,725 cells after synthesis
 (5,400 of them registers), with a core of 2,354.40 x 1,572.48 um and a die of
-2,373.60 x 1,595.16 um, 3,786,311 um². Every RTL change after the freeze has a
+2,373.60 x 1,595.16 um, 3,786,272 um². Every RTL change after the freeze has a
 reason from a report, a review finding or a failing test, recorded in
-``runs/``.
+``runs/``. The largest, the packed point buffer for review case S2
+(``runs/height_steps.rst``), raised synthesis to 42,326 cells (5,701
+registers) in the same outline, which leaves a starting utilization of
+53.89%.
