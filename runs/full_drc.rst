@@ -31,15 +31,18 @@ finished found no marker:
    * - extra0
      - 179 extra front-end rules (``NW.a`` and on)
      - 0 markers, 4 h 7 min
-     - not finished, see below
+     - not finished after 2 h 38 min
    * - extra4
      - the latch-up rules ``LU.c`` and ``LU.c1``
      - not finished after 4 h 12 min
-     - not finished, see below
+     - not finished after 2 h 38 min
 
-``fdrc-1`` was stopped by hand after 4 h 12 min, with only extra4 left. So
+``fdrc-1`` was stopped by hand after 4 h 12 min, with only extra4 left, so
 on the previous base every extra rule but the two latch-up rules ran and found
-nothing. Each part runs on one core, and the sign-off command's notes give
+nothing. ``fdrc-2`` was stopped by hand after 2 h 38 min, when the work was
+landed; extra0 took 4 h 7 min on the previous base, so it would have needed
+about 1.5 h more. On the released base, the front-end and latch-up extra
+rules therefore have no result. Each part runs on one core, and the sign-off command's notes give
 over an hour with the extra rules for a 3 x 3 mm die. Density rules were
 not run. The markers, where any, would be in
 ``build/signoff/full_drc_7/drc/*.lyrdb``.
