@@ -292,7 +292,9 @@ requirements beside it. The specification carries every fix.
      - Low
      - Each column carries its profile's pitch copy; a write in the
        admission cycle is not seen by that admission.
-     - Run ``pitch_write``; interface table of requests that meet.
+     - Runs ``pitch_write`` and ``pitch_admit`` (a ``PITCH_A`` and a
+       ``PITCH_B`` write landing in that camera's admission cycle, and one
+       cycle before it); interface table of requests that meet.
    * - J6
      - A bank with no pair has no current pair for a refetch to restart from.
      - Low

@@ -582,6 +582,7 @@ class PfuModel:
         self.first_words = []
         self.start_edges = []
         self.admissions = ([], [])
+        self.admitted_pitches = ([], [])
         self.statistics = Statistics()
         self.points = [] if keep_points else None
         self.in_reset = False
@@ -736,6 +737,7 @@ class PfuModel:
             head = unit.words.pop(0)
             unit.pitch = self.settings["PITCH_A" if camera == CAMERA_A else "PITCH_B"]
             self.admissions[camera].append(n)
+            self.admitted_pitches[camera].append(unit.pitch)
             buffer.state[unit.write_bank] = WRITING
             buffer.number[unit.write_bank] = (head >> 39) & 1
             entering = (unit.write_bank, 0, head)
@@ -1004,6 +1006,10 @@ def replay(folder, expected_name="expect.hex", coefficients_b="coeff_b.hex"):
         for line in read_lines(f"{folder}/writes.txt"):
             cycle, address, data = line.split()
             writes.setdefault(int(cycle), []).append((int(address, 16), int(data, 16)))
+    if os.path.exists(f"{folder}/edge_writes.txt"):
+        for line in read_lines(f"{folder}/edge_writes.txt"):
+            edge, address, data = line.split()
+            writes.setdefault(int(edge) + 1, []).append((int(address, 16), int(data, 16)))
     expected = read_lines(f"{folder}/{expected_name}")
     mismatches = []
     for cycle, line in enumerate(read_lines(f"{folder}/stim.hex")):

@@ -59,10 +59,18 @@ module pfu_tb;
   // which edge samples it
   localparam real DRIVE_NS = 1.0;
 
-  // Start reg_clk off the clk grid so that the two never share an edge
+  // Start reg_clk off the clk grid so that the two never share an edge. A host that must place
+  // its next request against clk sets reg_rise_ns, and reg_clk then stays low until that time.
+  real reg_rise_ns = 0.0;
+
   initial begin
     #3.3;
-    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+    forever begin
+      #(reg_period_ns / 2.0);
+      if (!reg_clk && $realtime < reg_rise_ns)
+        #(reg_rise_ns - $realtime);
+      reg_clk = ~reg_clk;
+    end
   end
 
   // Ports
@@ -301,6 +309,9 @@ module pfu_tb;
   longint write_cycle [$];
   logic [15:0] write_addr [$];
   logic [31:0] write_data [$];
+  longint landing_edge [$];
+  logic [15:0] landing_addr [$];
+  logic [31:0] landing_data [$];
 
   function automatic bit file_exists(string path);
     int fd;
@@ -373,6 +384,21 @@ module pfu_tb;
         write_cycle.push_back(cycle);
         write_addr.push_back(addr);
         write_data.push_back(data);
+      end
+      $fclose(fd);
+    end
+
+    // Read edge_writes.txt
+    landing_edge.delete();
+    landing_addr.delete();
+    landing_data.delete();
+    fd = $fopen({case_dir, "/edge_writes.txt"}, "r");
+    if (fd != 0) begin
+      longint edge_number;
+      while ($fscanf(fd, "%d %h %h", edge_number, addr, data) == 3) begin
+        landing_edge.push_back(edge_number);
+        landing_addr.push_back(addr);
+        landing_data.push_back(data);
       end
       $fclose(fd);
     end
@@ -774,6 +800,110 @@ module pfu_tb;
     end
   endtask
 
+  // Numbers of a meta.txt list, such as the admission edges of a camera
+  function automatic void meta_list(string key, output longint values [$]);
+    string text;
+    int start = 0;
+    values.delete();
+    if (!meta.exists(key))
+      return;
+    text = {meta[key], " "};
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == " ") begin
+        if (i > start)
+          values.push_back(longint'(text.substr(start, i - 1).atoi()));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Make the case's writes that must land at one stream edge each. The request level rises at the
+  // first reg_clk edge after reg_req, and the setting changes at the fourth clk edge after that:
+  // two synchronizer stages, the copy of the held fields and the access. reg_clk is held low so
+  // that the request level rises in the middle of stream cycle landing - 3, clear of both clk
+  // edges. The port must be idle then, or the core takes the request late, so the previous
+  // reg_ack must lie IDLE_REG_CYCLES before. The case holds the head of each admission met for a
+  // free bank, so the ready comparison shows the RTL admitting at the model's edge.
+  localparam int SETTING_EDGES = 4;
+  localparam int IDLE_REG_CYCLES = 6;
+
+  task automatic land_writes();
+    logic [31:0] unused;
+    bit acked;
+    real first_ns, step_ns, rise_ns, land_ns, expected_ack_ns;
+    longint landing, admission;
+    longint admissions [$];
+    bit camera;
+    bit met [2] = '{1'b0, 1'b0};
+    bit wanted [2] = '{1'b0, 1'b0};
+
+    if (landing_edge.size() == 0)
+      return;
+    for (int c = 0; c < 2; c++) begin
+      string suffix = c ? "b" : "a";
+      if (meta.exists({"admissions_", suffix}) && meta.exists({"admitted_pitches_", suffix}))
+        $display("pitch: the model admits camera %s at edges %s with pitches %s", c ? "B" : "A",
+                 meta[{"admissions_", suffix}], meta[{"admitted_pitches_", suffix}]);
+    end
+
+    // Take the edge times from the first stream cycles
+    while (cycle_start_ns.size() < 2)
+      @(posedge clk);
+    first_ns = cycle_start_ns[0];
+    step_ns = cycle_start_ns[1] - cycle_start_ns[0];
+
+    foreach (landing_edge[i]) begin
+      landing = landing_edge[i];
+      land_ns = first_ns + real'(landing + 1) * step_ns;
+      rise_ns = land_ns - real'(SETTING_EDGES) * step_ns + step_ns / 2.0;
+
+      // Raise reg_req after the last reg_clk edge that lies a whole period before the rise
+      while ($realtime < rise_ns - 4.0 * reg_period_ns)
+        @(posedge clk);
+      do
+        @(posedge reg_clk);
+      while ($realtime + 2.0 * reg_period_ns <= rise_ns);
+      if ($realtime + reg_period_ns > rise_ns)
+        abort_run($sformatf("the write of 0x%04h comes too late to land at edge %0d", landing_addr[i], landing));
+      if (ack_ns + real'(IDLE_REG_CYCLES) * reg_period_ns > rise_ns)
+        abort_run($sformatf("the write of 0x%04h to land at edge %0d follows the previous access too closely",
+                            landing_addr[i], landing));
+      #(DRIVE_NS);
+      reg_rise_ns = rise_ns;
+      reg_access(1'b1, landing_addr[i], landing_data[i], unused, acked, 1'b1);
+      if (!acked)
+        abort_run($sformatf("the write of 0x%04h to land at edge %0d was dropped", landing_addr[i], landing));
+      $display("settings: 0x%04h written with 0x%08h, request level up at %0.1f ns in stream cycle %0d, lands at edge %0d, reg_ack in stream cycle %0d",
+               landing_addr[i], landing_data[i], rise_ns, landing - SETTING_EDGES + 1, landing,
+               longint'((ack_ns - first_ns) / step_ns));
+
+      // Check reg_ack against the landing. The port's synchronizer takes the acknowledge level at
+      // the first two reg_clk edges after the landing edge, and reg_ack follows at the third.
+      expected_ack_ns = rise_ns + reg_period_ns * $ceil((land_ns - rise_ns) / reg_period_ns) + 2.5 * reg_period_ns;
+      if (ack_ns > expected_ack_ns + 1.0 || ack_ns < expected_ack_ns - 1.0)
+        fail($sformatf("reg_ack of the write of 0x%04h came at %0.1f ns, a landing at edge %0d gives it at %0.1f ns",
+                       landing_addr[i], ack_ns, landing, expected_ack_ns));
+
+      // Compare the landing with the camera's admissions in the model
+      if (landing_addr[i][15:2] != PITCH_A_ADDR[15:2] && landing_addr[i][15:2] != PITCH_B_ADDR[15:2])
+        continue;
+      camera = landing_addr[i][15:2] == PITCH_B_ADDR[15:2];
+      meta_list(camera ? "admissions_b" : "admissions_a", admissions);
+      admission = -1;
+      foreach (admissions[k])
+        if (admission < 0 && admissions[k] >= landing)
+          admission = admissions[k];
+      wanted[camera] = 1'b1;
+      if (admission == landing)
+        met[camera] = 1'b1;
+      $display("pitch: PITCH_%s lands at edge %0d, camera %s admits at edge %0d, %0d edges apart",
+               camera ? "B" : "A", landing, camera ? "B" : "A", admission, admission - landing);
+    end
+    for (int c = 0; c < 2; c++)
+      if (wanted[c] && !met[c])
+        fail($sformatf("no write of PITCH_%s lands at an admission edge of camera %s", c ? "B" : "A", c ? "B" : "A"));
+  endtask
+
   // Replay runs
   task automatic run_case(string name);
     load_case(name);
@@ -783,15 +913,28 @@ module pfu_tb;
     $display("stream: start at %0.0f ns", $realtime);
     fork
       replay(1'b0);
-      stream_writes();
+      begin
+        stream_writes();
+        land_writes();
+      end
     join
+
+    // Read back the last value written to each setting
     for (int s = 0; s < SETTINGS; s++) begin
-      int last = -1;
+      longint last_cycle = -1;
+      logic [31:0] last_data;
       foreach (write_addr[i])
-        if ({write_addr[i][15:2], 2'b00} == SETTING_ADDR[s])
-          last = i;
-      if (last >= 0)
-        expect_register(SETTING_ADDR[s], SETTING_MASK[s], write_data[last], "read-back of a write during the stream");
+        if ({write_addr[i][15:2], 2'b00} == SETTING_ADDR[s] && write_cycle[i] >= last_cycle) begin
+          last_cycle = write_cycle[i];
+          last_data = write_data[i];
+        end
+      foreach (landing_addr[i])
+        if ({landing_addr[i][15:2], 2'b00} == SETTING_ADDR[s] && landing_edge[i] + 1 >= last_cycle) begin
+          last_cycle = landing_edge[i] + 1;
+          last_data = landing_data[i];
+        end
+      if (last_cycle >= 0)
+        expect_register(SETTING_ADDR[s], SETTING_MASK[s], last_data, "read-back of a write during the stream");
     end
     check_counts();
   endtask
@@ -1521,13 +1664,14 @@ module pfu_tb;
         report_figures();
       end
       "backpressure", "slow_line", "degenerate", "framing", "reset", "skew", "height_steps", "gaps", "sparse",
-      "walls", "pitch_write", "overflow":
+      "walls", "pitch_write", "pitch_admit", "overflow":
         run_case(case_name);
 
       // Group cases into one run each, since sign-off allows twelve runs
       "settings": begin
         run_case("settings");
         run_case("pitch_write");
+        run_case("pitch_admit");
       end
       "heights": begin
         run_case("height_steps");

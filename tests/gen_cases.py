@@ -195,6 +195,7 @@ class Run:
         self.z_order = z_order
         self.sources = (Source(), Source())
         self.writes = []
+        self.edge_writes = []
         self.write_delay = 0
         self.stimulus = []
         self.expected = []
@@ -204,6 +205,10 @@ class Run:
     def write(self, cycle, name, value):
         """Setting written through the register port from a stream cycle on."""
         self.writes.append((cycle, pfu.REGISTERS[name][0], value & pfu.REGISTERS[name][1]))
+
+    def write_at_edge(self, edge, name, value):
+        """Setting written through the register port so that it changes at exactly this edge."""
+        self.edge_writes.append((edge, pfu.REGISTERS[name][0], value & pfu.REGISTERS[name][1]))
 
     def replay(self, stimulus):
         """Run a recorded stimulus again, for another set of coefficients."""
@@ -228,6 +233,9 @@ class Run:
             valid_b, word_b = self.sources[1].present(cycle)
             for write_cycle, address, data in self.writes:
                 if write_cycle + self.write_delay == cycle:
+                    model.settings.write(address, data)
+            for write_edge, address, data in self.edge_writes:
+                if write_edge + 1 == cycle:
                     model.settings.write(address, data)
             outputs = model.clock(reset_value, ready_value, valid_a, word_a, valid_b, word_b)
             ready_a, ready_b, out_valid, out_data = outputs
@@ -736,6 +744,63 @@ def case_pitch_write():
     return run
 
 
+def case_pitch_admit():
+    # Land PITCH_A on camera A's third admission and PITCH_B on camera B's fourth, then
+    # land each again one edge before that camera's admission two profiles later
+    plan = (("PITCH_A", pfu.CAMERA_A, 2, 0, 0x17E), ("PITCH_B", pfu.CAMERA_B, 3, 0, 0x176),
+            ("PITCH_A", pfu.CAMERA_A, 4, -1, 0x182), ("PITCH_B", pfu.CAMERA_B, 5, -1, 0x172))
+
+    def build(edges):
+        rng = np.random.default_rng(1601)
+        cameras = standard_cameras(rng)
+        settings = pfu.Settings(PITCH_A=0x180, PITCH_B=0x174, MAX_SLOPE=0x600)
+        run = Run(settings, *cameras)
+        for profile in range(6):
+            add_profile(run, cameras, part_surface(profile), profile, rng)
+        for edge, (name, *_, value) in zip(edges, plan):
+            run.write_at_edge(edge, name, value)
+        run.run()
+        return run
+
+    def planned(run):
+        return [run.model.admissions[camera][profile] + offset
+                for _, camera, profile, offset, _ in plan]
+
+    # Place the writes on their admissions, which a new pitch may move
+    edges = []
+    for _ in range(4):
+        run = build(edges)
+        if planned(run) == edges:
+            break
+        edges = planned(run)
+    else:
+        raise RuntimeError("the pitch writes do not settle on their admissions")
+
+    # Each admission must hold a head back for a free bank, so that the camera's ready
+    # rises right after it and the admission edge shows at the port
+    ready = [[line.split()[camera] for line in run.expected] for camera in (0, 1)]
+    for _, camera, profile, _, _ in plan:
+        admission = run.model.admissions[camera][profile]
+        if (ready[camera][admission], ready[camera][admission + 1]) != ("0", "1"):
+            raise RuntimeError(f"the admission at edge {admission} does not show at the ready of "
+                               f"camera {'AB'[camera]}")
+
+    # Check that each write moved one edge across its admission changes the fused words
+    for index, (name, _, _, offset, _) in enumerate(plan):
+        moved = list(edges)
+        moved[index] += -1 if offset == 0 else 1
+        if build(moved).expected == run.expected:
+            raise RuntimeError(f"the {name} write at edge {edges[index]} gives the same words "
+                               f"at edge {moved[index]}")
+
+    model = run.model
+    for camera, letter in enumerate("ab"):
+        pitches = model.admitted_pitches[camera]
+        run.meta[f"admissions_{letter}"] = " ".join(str(edge) for edge in model.admissions[camera])
+        run.meta[f"admitted_pitches_{letter}"] = " ".join(f"{pitch:03X}" for pitch in pitches)
+    return run
+
+
 def case_overflow():
     rng = np.random.default_rng(1501)
 
@@ -777,6 +842,7 @@ CASES = {
     "sparse": case_sparse,
     "walls": case_walls,
     "pitch_write": case_pitch_write,
+    "pitch_admit": case_pitch_admit,
     "overflow": case_overflow,
 }
 
@@ -806,6 +872,9 @@ def write_case(name, run, root):
     if run.writes:
         write_lines(os.path.join(folder, "writes.txt"),
                     [f"{cycle} {address:04X} {data:08X}" for cycle, address, data in run.writes])
+    if run.edge_writes:
+        write_lines(os.path.join(folder, "edge_writes.txt"),
+                    [f"{edge} {address:04X} {data:08X}" for edge, address, data in run.edge_writes])
     for file_name, lines in getattr(run, "extra_files", {}).items():
         write_lines(os.path.join(folder, file_name), lines)
     meta = ["generated_by tests/gen_cases.py"]

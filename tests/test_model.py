@@ -294,6 +294,45 @@ def test_cases_up_to_date(tmp_path):
     print("  changed expect.hex detected", flush=True)
 
 
+# Pitch copy at admission
+
+
+def pitch_copy_problems(reset_pitch, landings, admissions, pitches):
+    """Pitch of each admitted profile against the value held after the edge before it."""
+    problems = []
+    for admission, pitch in zip(admissions, pitches):
+        held = [data for edge, data in sorted(landings) if edge < admission]
+        expected = held[-1] if held else reset_pitch
+        if pitch != expected:
+            problems.append(f"profile admitted at edge {admission} takes 0x{pitch:03X}, "
+                            f"not 0x{expected:03X}")
+    return problems
+
+
+def test_pitch_write_at_admission():
+    print("\npitch writes that land at profile admissions (pitch_admit)", flush=True)
+    run = case_run("pitch_admit")
+    for camera, name in enumerate(("PITCH_A", "PITCH_B")):
+        address = pfu.REGISTERS[name][0]
+        landings = [(edge, data) for edge, setting, data in run.edge_writes if setting == address]
+        admissions = run.model.admissions[camera]
+        pitches = run.model.admitted_pitches[camera]
+        print(f"  {name} lands at edges {[edge for edge, _ in landings]}, admissions at "
+              f"{admissions} take {[f'{pitch:03X}' for pitch in pitches]}", flush=True)
+        assert any(edge in admissions for edge, _ in landings), \
+            f"no {name} write meets an admission"
+        assert any(edge + 1 in admissions for edge, _ in landings), \
+            f"no {name} write lands one edge before an admission"
+        assert pitch_copy_problems(run.settings[name], landings, admissions, pitches) == []
+
+        # Check that a profile taking the value written at its own admission edge is caught
+        written = dict(landings)
+        wrong = [written.get(admission, pitch) for admission, pitch in zip(admissions, pitches)]
+        problems = pitch_copy_problems(run.settings[name], landings, admissions, wrong)
+        assert problems, "copy of a write at the admission edge not detected"
+        print(f"  {problems[0]}: detected", flush=True)
+
+
 # Height steps
 
 
