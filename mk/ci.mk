@@ -19,7 +19,7 @@ signoff: final
 	signoff run signoff/pfu.toml --out build/signoff/pfu
 	$(MAKE) signoff-own
 	$(MAKE) eco-source eco-signoff
-	python3 scripts/run_checks.py eco-checks views
+	python3 scripts/run_checks.py eco-checks views view-checks
 
 signoff-own:
 	python3 scripts/run_checks.py model xcheck layout-checks

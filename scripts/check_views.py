@@ -9,11 +9,11 @@ import subprocess
 import sys
 import time
 
+from timing_model import clock_pin, lookup, read_model, read_report, write_harness, write_harness_sdc
+
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 FREE_LAYER = "TopMetal2"
 SUPPLY_LAYER = "TopMetal1"
-DEFAULT_PORTS = ["cam_a_data[0]", "cam_b_data[0]", "cam_b_valid", "out_valid", "out_data[0]",
-                 "reg_wdata[0]", "reg_req", "reg_ack", "reg_rdata[0]", "scan_in[0]", "scan_out[0]"]
 failures = []
 
 
@@ -208,223 +208,144 @@ def check_abstract(lef_path, def_path):
 
 # Timing side
 
-def parse_liberty(path):
-    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S).replace("\\\n", " ")
-    root = {"name": "root", "args": "", "attrs": {}, "groups": []}
-    stack = [root]
-    token = re.compile(r'\s*(?:(\w+)\s*\(([^)]*)\)\s*\{|(\w+)\s*:\s*("[^"]*"|[^;]*?)\s*;|(\w+)\s*\(([^)]*)\)\s*;|(\}))', re.S)
-    position = 0
-    while True:
-        match = token.match(text, position)
-        if not match:
-            if text[position:].strip():
-                raise ValueError(f"cannot parse near: {text[position:position + 60]!r}")
-            break
-        position = match.end()
-        if match[1]:
-            group = {"name": match[1], "args": match[2].strip().strip('"'), "attrs": {}, "groups": []}
-            stack[-1]["groups"].append(group)
-            stack.append(group)
-        elif match[3]:
-            stack[-1]["attrs"][match[3]] = match[4].strip('"')
-        elif match[5]:
-            stack[-1]["attrs"][match[5]] = match[6]
-        else:
-            stack.pop()
-    return root
+INTERFACES = [
+    ("clocks", r"^(clk|reg_clk)$"),
+    ("resets", r"^(rst_n|reg_rst_n)$"),
+    ("camera A", r"^cam_a_"),
+    ("camera B", r"^cam_b_"),
+    ("fused output", r"^out_"),
+    ("register port", r"^reg_"),
+    ("scan", r"^scan_(in|out)"),
+    ("test", r"^(scan_en|test_mode)$"),
+]
 
 
-def numbers(text):
-    return [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", text)]
+def interface(port):
+    return next((name for name, pattern in INTERFACES if re.match(pattern, port)), "other")
 
 
-def interpolate(axis, values, at):
-    if len(axis) == 1:
-        return values[0]
-    index = max(0, min(len(axis) - 2, sum(1 for point in axis if point <= at) - 1))
-    x1, x2 = axis[index], axis[index + 1]
-    return values[index] + (values[index + 1] - values[index]) * (at - x1) / (x2 - x1)
+def view_name(mode, corner, suffix):
+    return f"pfu_{corner}{suffix}" if mode == "func" else f"pfu_{mode}_{corner}{suffix}"
 
 
-def lookup(table, templates, slew, load):
-    template = templates.get(table["args"], {})
-    values = numbers(table["attrs"]["values"])
-    if table["args"] == "scalar" or not values[1:]:
-        return values[0]
-    axes = []
-    for number in ("1", "2"):
-        variable = template.get(f"variable_{number}")
-        axis = table["attrs"].get(f"index_{number}", template.get(f"index_{number}"))
-        if variable:
-            axes.append((variable, numbers(axis)))
-    point = [load if "capacitance" in variable or variable == "constrained_pin_transition" else slew
-             for variable, _ in axes]
-    if len(axes) == 1:
-        return interpolate(axes[0][1], values, point[0])
-    width = len(axes[1][1])
-    rows = [interpolate(axes[1][1], values[row * width:(row + 1) * width], point[1]) for row in range(len(axes[0][1]))]
-    return interpolate(axes[0][1], rows, point[0])
+def worst_slacks(paths):
+    """Worst slack of each port, path delay and edge, in ns
+
+    A bounded path that ends in logic at a pin with no check, where case
+    analysis stops it, is no arc of a model and is left out.
+    """
+    slacks = {}
+    for key, checks in paths.items():
+        timed = [check["slack"] for check in checks if check.get("target_clock") and "/" in check["endpoint"]
+                 or "/" not in check["endpoint"]]
+        if timed:
+            slacks[key] = min(timed) * 1e9
+    return slacks
 
 
-def read_model(path):
-    library = parse_liberty(path)
-    templates = {}
-    pins = {}
-    cell = next(group for group in library["groups"][0]["groups"] if group["name"] == "cell")
-    for group in library["groups"][0]["groups"]:
-        if group["name"].endswith("_template"):
-            templates[group["args"]] = group["attrs"]
-    members = [group for group in cell["groups"] if group["name"] == "pin"]
-    members += [pin for bus in cell["groups"] if bus["name"] == "bus" for pin in bus["groups"] if pin["name"] == "pin"]
-    for pin in members:
-        arcs = []
-        for timing in (group for group in pin["groups"] if group["name"] == "timing"):
-            arcs.append({"related": timing["attrs"].get("related_pin", pin["args"]),
-                         "type": timing["attrs"].get("timing_type", "combinational"),
-                         "early": "sdf_cond" in timing["attrs"],
-                         "tables": {table["name"]: table for table in timing["groups"]}})
-        pins[pin["args"]] = {"direction": pin["attrs"].get("direction"), "clock": pin["attrs"].get("clock") == "true",
-                             "capacitance": float(pin["attrs"].get("capacitance", 0)), "arcs": arcs}
-    return pins, templates
-
-
-def read_report(path):
-    paths, latencies = {}, {}
-    chunks = re.split(r"^@@ ", open(path).read(), flags=re.M)[1:]
-    for chunk in chunks:
-        head, _, body = chunk.partition("\n")
-        words = head.split()
-        if words[0] == "latency":
-            found = re.search(r"rise -> rise.*?^\s*([-\d.]+)\s+([-\d.]+) latency", body, re.S | re.M)
-            if not found:
-                raise ValueError(f"cannot parse the latency of {words[1]}")
-            latencies[words[1]] = (float(found[1]), float(found[2]))
+def check_timing(mode, corner, model_path, block_dir, harness_dir, tolerance):
+    """Compare the harness's port slacks and the clock tree arcs with the block"""
+    block_paths, latencies, _ = read_report(block_dir)
+    harness_paths, _, _ = read_report(harness_dir)
+    block, harness = worst_slacks(block_paths), worst_slacks(harness_paths)
+    optimistic, pessimistic = tolerance
+    rows = []
+    groups = {}
+    for key in sorted(set(block_paths) | set(harness_paths)):
+        port, delay, edge = key
+        name = interface(port)
+        group = groups.setdefault(name, {"ports": set(), "differences": [], "untimed": 0})
+        group["ports"].add(port)
+        ours, theirs = block.get(key), harness.get(key)
+        if ours is None and theirs is None:
+            group["untimed"] += 1
             continue
-        body = "\n".join(line for line in body.splitlines() if not line.startswith("Warning")).strip()
-        if body.startswith("error") or (body and not body.startswith("{")):
-            raise ValueError(f"cannot parse the report of {words[1]} {words[2]}: {body[:80]}")
-        checks = json.loads(body)["checks"] if body else []
-        paths[(words[1], words[2])] = checks
-    return paths, latencies
+        if ours is None or theirs is None:
+            report("FAIL", f"{mode} {corner} {port}", f"{delay} {edge}: "
+                   + ("no path in the view" if theirs is None else "no path in the block"))
+            continue
+        difference = theirs - ours
+        group["differences"].append((difference, port, delay, edge, ours, theirs))
+        rows.append(f"{mode},{corner},{port},{delay},{edge},{ours:.4f},{theirs:.4f},{difference:+.4f}")
+        if difference > optimistic or difference < -pessimistic:
+            kind = "optimistic" if difference > 0 else "pessimistic"
+            report("FAIL", f"{mode} {corner} {port}", f"{delay} {edge}: view slack {theirs:.3f} ns, block "
+                   f"{ours:.3f} ns, {kind} by {abs(difference):.3f} ns")
 
+    # Summarize each interface
+    for name, group in groups.items():
+        differences = group["differences"]
+        if not differences:
+            report("INFO", f"{mode} {corner} {name}", f"{len(group['ports'])} ports, no timed path in block or view")
+            continue
+        low, high = min(differences), max(differences)
+        bad = sum(1 for entry in differences if entry[0] > optimistic or entry[0] < -pessimistic)
+        report("FAIL" if bad else "PASS", f"{mode} {corner} {name}",
+               f"{len(group['ports'])} ports, {len(differences)} slacks, view minus block "
+               f"{low[0]:+.3f} ({low[1]} {low[2]}) to {high[0]:+.3f} ns ({high[1]} {high[2]})"
+               + (f", {group['untimed']} untimed in both" if group["untimed"] else ""))
 
-def port_figures(checks, port, direction):
-    figures = {}
-    for check in checks:
-        if direction == "input":
-            capture, endpoint = check.get("target_clock"), check["endpoint"]
-            if check["type"] != "check" or not capture or "/" not in endpoint:
-                continue
-            start = check["source_path"][0]["arrival"]
-            delay = check["data_arrival_time"] - start
-            latency = check["target_clock_path"][-1]["arrival"] - check["target_clock_path"][0]["arrival"]
-            margin = check["margin"]
-            value = delay + margin - latency if check["path_type"] == "max" else latency + margin - delay
-            figures.setdefault(capture, []).append(value * 1e9)
-        else:
-            launch = check.get("source_clock")
-            if not launch or not check.get("source_clock_path"):
-                continue
-            points = check["source_path"]
-            load = next((point["capacitance"] for point in reversed(points) if "capacitance" in point), 0.0)
-            value = check["data_arrival_time"] - check["source_clock_path"][0]["arrival"]
-            figures.setdefault(launch, []).append((value * 1e9, load * 1e12))
-    return figures
-
-
-def check_corner(corner, model_path, report_path, ports, tolerance):
-    print(f"check views: {corner} model {model_path} against {report_path}", flush=True)
+    # Compare the clock tree arcs with the block's latency
+    # The arcs start at the clock pin, which the harness's driver reaches first.
     pins, templates = read_model(model_path)
-    paths, latencies = read_report(report_path)
-    names = sorted({name for name, _ in paths})
-    for name in names:
-        if name not in pins:
-            report("FAIL", f"{corner} {name}", "port missing from the model")
-    arc_count = 0
-
-    # List each port's arcs and find those that should be there
-    for name in names:
-        pin = pins.get(name)
-        if pin is None:
-            continue
-        kinds = sorted({f"{arc['type']}/{arc['related']}" for arc in pin["arcs"]})
-        arc_count += len(pin["arcs"])
-        direction = "input" if pin["direction"] == "input" else "output"
-        late = port_figures(paths[(name, "max")], name, direction)
-        early = port_figures(paths[(name, "min")], name, direction)
-        expected = {f"setup_rising/{clock}" for clock in late} | {f"hold_rising/{clock}" for clock in early}
-        if direction == "output":
-            expected = {f"rising_edge/{clock}" for clock in late}
-        if pin["clock"]:
-            expected = {"max_clock_tree_path/", "min_clock_tree_path/"}
-            kinds = [kind if "clock_tree" not in kind else kind.split("/")[0] + "/" for kind in kinds]
-        missing = sorted(expected - set(kinds))
-        listed = ", ".join(kinds) if kinds else "no arcs"
-        if missing:
-            report("FAIL", f"{corner} {name}", f"{listed}; missing {', '.join(missing)}")
-        elif name in ports or pin["clock"]:
-            report("INFO", f"{corner} {name}", listed)
-
-        # Compare the chosen ports with the block's own paths
-        if name not in ports and not pin["clock"]:
-            continue
-        for arc in pin["arcs"]:
-            tables = arc["tables"]
-            if pin["clock"] and "clock_tree" in arc["type"]:
-                values = [lookup(tables[key], templates, 0.0, 0.0) for key in ("cell_rise", "cell_fall") if key in tables]
-                model = max(values) if arc["type"].startswith("max") else min(values)
-                block = latencies.get(name, (None, None))[1 if arc["type"].startswith("max") else 0]
-                compare(corner, name, arc["type"], model, block, "slew 0 ns", tolerance)
-            elif arc["type"] in ("setup_rising", "hold_rising"):
-                figures = (late if arc["type"] == "setup_rising" else early).get(arc["related"])
-                values = [lookup(tables[key], templates, 0.0, 0.0) for key in ("rise_constraint", "fall_constraint") if key in tables]
-                compare(corner, name, f"{arc['type']} {arc['related']}", max(values),
-                        max(figures) if figures else None, "slews 0 ns", tolerance)
-            elif arc["type"] == "rising_edge":
-                figures = (early if arc["early"] else late).get(arc["related"])
-                load = min(figure[1] for figure in figures) if figures else pin["capacitance"]
-                values = [lookup(tables[key], templates, 0.0, load) for key in ("cell_rise", "cell_fall") if key in tables]
-                pick = min if arc["early"] else max
-                block = pick(figure[0] for figure in figures) if figures else None
-                compare(corner, name, f"{'min' if arc['early'] else 'max'} {arc['related']}->{name}", pick(values),
-                        block, f"slew 0 ns, load {load * 1000:.1f} fF", tolerance)
-    print(f"check views: {corner} has {len(pins)} ports and {arc_count} arcs", flush=True)
+    for clock, (early, late) in sorted(latencies.items()):
+        points = clock_pin(harness_paths, "u_pfu", clock)
+        for arc in pins[clock]["arcs"]:
+            if not arc["type"].endswith("clock_tree_path"):
+                continue
+            is_max = arc["type"].startswith("max")
+            point = points["late" if is_max else "early"]
+            if point is None:
+                report("FAIL", f"{mode} {corner} {clock}", f"{arc['type']}: no path reaches the clock pin")
+                continue
+            values = [point[0] + lookup(arc["tables"][key], templates, point[1], 0.0)
+                      for key in ("cell_rise", "cell_fall") if key in arc["tables"]]
+            model = max(values) if is_max else min(values)
+            ours = late if is_max else early
+            difference = (ours - model) if is_max else (model - ours)
+            good = -pessimistic <= difference <= optimistic
+            report("PASS" if good else "FAIL", f"{mode} {corner} {clock}",
+                   f"{arc['type']}: pin {point[0]:.3f} ns plus view {model - point[0]:.3f} ns, block {ours:.3f} ns, "
+                   f"view {'optimistic' if difference > 0 else 'pessimistic'} by {abs(difference):.3f} ns")
+    return rows
 
 
-def compare(corner, port, arc, model, block, point, tolerance):
-    item = f"{corner} {port}"
-    if block is None:
-        report("FAIL", item, f"{arc}: model {model:.3f} ns, no path in the block")
-        return
-    limit = max(tolerance[0], tolerance[1] * abs(block))
-    status = "PASS" if abs(model - block) <= limit else "FAIL"
-    report(status, item, f"{arc}: model {model:.3f} ns, block {block:.3f} ns, "
-           f"difference {model - block:+.3f} ns (limit {limit:.3f}) at {point}")
+def run_sta(script, environment, log, sta):
+    return subprocess.Popen([sta, "-no_init", "-exit", script], env=dict(os.environ, **environment),
+                            stdout=open(log, "w"), stderr=subprocess.STDOUT)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off views with the final layout")
     parser.add_argument("--view-dir", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef-dir", required=True)
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--netlist", required=True, help="the signed-off netlist")
+    parser.add_argument("--spef", nargs=2, action="append", required=True, metavar=("CORNER", "SPEF"))
+    parser.add_argument("--sdc-dir", required=True, help="folder of the mode constraints, pfu_MODE.sdc")
     parser.add_argument("--libs", nargs="+", action="append", required=True, metavar=("CORNER", "LIB"))
-    parser.add_argument("--ports", nargs="+", default=DEFAULT_PORTS)
-    parser.add_argument("--tolerance-ps", type=float, default=50.0)
-    parser.add_argument("--tolerance-percent", type=float, default=5.0)
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--chip-derate", nargs=2, type=float, default=[1.05, 0.95], metavar=("LATE", "EARLY"),
+                        help="the chip's own derate, which the harness sets on all but the block")
+    parser.add_argument("--optimistic-ps", type=float, default=10.0)
+    parser.add_argument("--pessimistic-ps", type=float, default=30.0)
     parser.add_argument("--work-dir", required=True)
+    parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--sta", default="sta")
-    parser.add_argument("--reuse", action="store_true", help="read the corner reports already in --work-dir")
+    parser.add_argument("--block-reports", help="read the block's reports from this earlier work folder")
     args = parser.parse_args()
     started = time.time()
     corners = {entry[0]: entry[1:] for entry in args.libs}
+    spefs = dict(args.spef)
     os.makedirs(args.work_dir, exist_ok=True)
 
     # Find every input
-    inputs = [args.def_path, args.netlist, args.sdc, os.path.join(args.view_dir, "pfu.lef")]
+    inputs = [args.def_path, args.netlist, os.path.join(args.view_dir, "pfu.lef")]
     for corner, libs in corners.items():
-        inputs += libs + [os.path.join(args.spef_dir, f"{corner}.spef"), os.path.join(args.view_dir, f"pfu_{corner}.lib")]
+        inputs += libs + [spefs.get(corner, f"no parasitics given for {corner}")]
+        for mode in args.modes:
+            inputs += [os.path.join(args.sdc_dir, f"pfu_{mode}.sdc"),
+                       os.path.join(args.view_dir, view_name(mode, corner, ".lib")),
+                       os.path.join(args.view_dir, view_name(mode, corner, "_ports.sdc"))]
     for path in inputs:
         if not os.path.isfile(path):
             report("FAIL", "file", f"missing {path}")
@@ -432,37 +353,66 @@ def main():
         print(f"check views: FAIL, {len(failures)} inputs missing")
         return 1
 
-    # Time the block at each corner in the background
-    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_views.tcl")
-    runs = {}
-    for corner, libs in corners.items():
-        report_path = os.path.join(args.work_dir, f"{corner}.rpt")
-        if args.reuse and os.path.isfile(report_path):
-            continue
-        environment = dict(os.environ, CORNER=corner, LIBS=" ".join(libs), NETLIST=args.netlist, SDC=args.sdc,
-                           SPEF=os.path.join(args.spef_dir, f"{corner}.spef"), REPORT=report_path)
-        log = open(os.path.join(args.work_dir, f"{corner}.log"), "w")
-        runs[corner] = subprocess.Popen([args.sta, "-no_init", "-exit", script], env=environment,
-                                        stdout=log, stderr=subprocess.STDOUT)
-        print(f"check views: timing {corner} in the background", flush=True)
+    # Time the block and the harness at each corner and mode, a few at a time
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "port_timing.tcl")
+    harness = os.path.join(args.work_dir, "pfu_chip.v")
+    write_harness(args.netlist, harness)
+    jobs = []
+    for mode in args.modes:
+        for corner, libs in corners.items():
+            name = f"{mode}_{corner}"
+            block_dir = os.path.join(args.block_reports or args.work_dir, f"block_{name}")
+            if not args.block_reports:
+                jobs.append((f"block {name}", block_dir, dict(
+                    LIBS=" ".join(libs), NETLIST=args.netlist, SPEF=spefs[corner], DRIVE="sdc",
+                    SDC=os.path.join(args.sdc_dir, f"pfu_{mode}.sdc"), REPORT=block_dir)))
+            late, early = args.chip_derate
+            harness_sdc = os.path.join(args.work_dir, f"harness_{name}.sdc")
+            write_harness_sdc(os.path.join(args.view_dir, view_name(mode, corner, "_ports.sdc")), late, early,
+                              harness_sdc)
+            jobs.append((f"harness {name}", os.path.join(args.work_dir, f"harness_{name}"), dict(
+                LIBS=" ".join([os.path.join(args.view_dir, view_name(mode, corner, ".lib")), libs[0]]),
+                NETLIST=harness, TOP="pfu_chip", SPEF="none", DRIVE="sdc", SDC=harness_sdc,
+                REPORT=os.path.join(args.work_dir, f"harness_{name}"))))
+    running = []
+    failed_runs = set()
+    while jobs or running:
+        while jobs and len(running) < args.jobs:
+            label, folder, environment = jobs.pop(0)
+            print(f"check views: timing {label} in the background", flush=True)
+            running.append((label, run_sta(script, environment, folder + ".log", args.sta)))
+        for label, process in list(running):
+            if process.poll() is not None:
+                running.remove((label, process))
+                if process.returncode != 0:
+                    report("FAIL", label, f"timing failed, exit {process.returncode}")
+                    failed_runs.add(label)
+        time.sleep(1)
 
     check_abstract(os.path.join(args.view_dir, "pfu.lef"), args.def_path)
 
-    tolerance = (args.tolerance_ps / 1000, args.tolerance_percent / 100)
-    for corner in corners:
-        if corner in runs and runs[corner].wait() != 0:
-            report("FAIL", f"{corner} timing", f"sta failed, see {args.work_dir}/{corner}.log")
-            continue
-        try:
-            check_corner(corner, os.path.join(args.view_dir, f"pfu_{corner}.lib"),
-                         os.path.join(args.work_dir, f"{corner}.rpt"), args.ports, tolerance)
-        except (ValueError, KeyError, StopIteration, json.JSONDecodeError) as error:
-            report("FAIL", f"{corner} model", f"cannot read: {error}")
+    # Compare each corner and mode
+    tolerance = (args.optimistic_ps / 1000, args.pessimistic_ps / 1000)
+    rows = ["mode,corner,port,path,edge,block_slack_ns,view_slack_ns,difference_ns"]
+    for mode in args.modes:
+        for corner in corners:
+            name = f"{mode}_{corner}"
+            if {f"block {name}", f"harness {name}"} & failed_runs:
+                continue
+            print(f"check views: {mode} {corner}", flush=True)
+            try:
+                rows += check_timing(mode, corner, os.path.join(args.view_dir, view_name(mode, corner, ".lib")),
+                                     os.path.join(args.block_reports or args.work_dir, f"block_{name}"),
+                                     os.path.join(args.work_dir, f"harness_{name}"), tolerance)
+            except (ValueError, KeyError, StopIteration, json.JSONDecodeError, OSError) as error:
+                report("FAIL", f"{mode} {corner}", f"cannot compare: {error}")
+    with open(os.path.join(args.work_dir, "slacks.csv"), "w") as handle:
+        handle.write("\n".join(rows) + "\n")
 
     elapsed = time.time() - started
     status = "FAIL" if failures else "PASS"
-    print(f"check views: {status}, {len(failures)} failures, tolerance {args.tolerance_ps:.0f} ps or "
-          f"{args.tolerance_percent:.0f}%, {elapsed:.0f} s")
+    print(f"check views: {status}, {len(failures)} failures, a view may read {args.optimistic_ps:.0f} ps optimistic "
+          f"or {args.pessimistic_ps:.0f} ps pessimistic, {elapsed:.0f} s")
     return 1 if failures else 0
 
 

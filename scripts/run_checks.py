@@ -21,7 +21,8 @@ LATER = {
     "xcheck": "make xcheck",
     "layout-checks": "make checks",
     "eco-checks": "make eco-checks",
-    "views": "make views check-views views-eco check-views-eco",
+    "views": "make views views-eco",
+    "view-checks": "make -k check-views check-views-eco check-views-damaged",
 }
 
 
