@@ -158,11 +158,13 @@ What was not run or is estimated
   their timing is not an estimate. Their internal layout is a black box to
   DRC and LVS, which check only their pins and the metal around them.
 - Power comes from a run without cell delays, so glitch power is left out.
-- The hand-off Liberty views read back up to 0.28 ns below the block's own
-  timing on late arcs at the slow corner (``make check-views``); use the
-  block's timing where a chip path comes within that of its limit. A slow
-  model written once by OpenROAD's own writer from the same layout agreed on
-  the late arcs but was off on the input checks instead, so it was not used.
+- The hand-off Liberty views hold the block's derate and are calibrated at
+  the specification's port drive and loads, where ``make check-views`` and
+  ``make check-views-eco`` find every port's slack in a chip harness within
+  1 ps of the block's own, in both modes and at every corner
+  (``runs/views.rst``). With another input driver they read up to 14 ps
+  optimistic at the register port and scan inputs; :doc:`integration` gives
+  the margin.
 
 Open items
 ----------

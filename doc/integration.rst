@@ -2,24 +2,19 @@ Integration notes
 =================
 
 The profile fusion unit is delivered as one hardened block, ``pfu``, with a
-GDS, a LEF abstract, Liberty timing views at the slow, typical and fast
-corners, the routed netlist, the parasitics and the constraints of its two
-modes. ``make views`` writes them under ``build/views/``, and
+GDS, a LEF abstract, Liberty timing views of both modes at the slow, typical
+and fast corners with the port constraints that go with them, the routed
+netlist, the parasitics and the constraints of its two modes. ``make views`` writes them under ``build/views/``, and
 ``make check-views`` reads them back against the final layout and the block's
-own timing. This page gives what you need to place the block in the chip and
+own signed-off timing. This page gives what you need to place the block in the chip and
 to close the chip around it. The ports and registers are in :doc:`interface`.
 ``make views-eco`` and ``make check-views-eco`` do the same for the ECO
 revision.
 
 The LEF abstract matches the layout: its size, all 225 pins with their
 layers, and obstructions over Metal1 to TopMetal1 with nothing on TopMetal2.
-The Liberty views' delay arcs carry no on-chip variation: the late
-clock-to-output and clock-tree arcs read up to 0.28 ns below the block's own
-timing with its 5% derate at the slow corner, and the register port's and
-scan inputs' checks differ by up to 0.16 ns, while the camera inputs' checks
-and every early arc agree within 50 ps or 5%. Apply your own derate to the
-block's arcs, and time a chip path that comes within 0.3 ns of its limit
-against the block's netlist and parasitics instead.
+The Liberty views and their port constraints are described under Timing views
+below.
 
 Outline and pins
 ----------------
@@ -151,3 +146,88 @@ of the block's clock at its registers.
 Inputs are assumed driven by ``sg13g2_buf_4``. ``cam_a_ready``, ``cam_b_ready``
 and ``out_valid`` also depend on ``rst_n`` through logic, since they fall as
 soon as ``rst_n`` falls; that path is bounded to one ``clk`` period.
+
+Timing views
+------------
+
+Each corner has two Liberty views of the block, one per mode, and a file of
+port constraints that goes with each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Liberty view
+     - Port constraints
+   * - Functional
+     - ``pfu_slow.lib``, ``pfu_typ.lib``, ``pfu_fast.lib``
+     - ``pfu_slow_ports.sdc`` and so on
+   * - Scan shift
+     - ``pfu_shift_slow.lib`` and so on
+     - ``pfu_shift_slow_ports.sdc`` and so on
+
+The views already hold the block's own on-chip variation, the 5% late and
+early derate on cells and nets with which it was signed off. Set a derate of
+1.0 on the block's instance, so that your chip's derate is not applied to it
+a second time:
+
+.. code-block:: tcl
+
+   set_timing_derate -late  -cell_delay 1.0 [get_cells u_pfu]
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_pfu]
+   set_timing_derate -late  -cell_check 1.0 [get_cells u_pfu]
+   set_timing_derate -early -cell_check 1.0 [get_cells u_pfu]
+
+This covers every arc class in the views: clock-to-output delays, the
+combinational arcs from ``rst_n`` to ``cam_a_ready``, ``cam_b_ready`` and
+``out_valid``, the clock tree arcs, and the setup and hold checks at the
+inputs. The views have no recovery or removal arcs. The reset inputs are
+bounded by ``set_max_delay -ignore_clock_latency`` in the block's constraints,
+and their setup checks are written with the clock latency left out, as that
+bound reads them. Time ``rst_n`` and ``reg_rst_n`` with the same kind of
+bound. A clocked check of them against these arcs is pessimistic by the
+clock insertion delay.
+
+The port constraints carry the budgets of the table above to the block's pins.
+The budgets count from the mean arrival of the clock at the block's
+registers, so each input and output delay in the file has the arrival of one
+reference register added in, late for maximum and early for minimum delays.
+The file's header names the register and gives its arrival, which is the
+same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` reference, early and late
+     - ``reg_clk`` reference, early and late
+   * - Slow
+     - 1.876, 2.122 ns
+     - 0.656, 0.747 ns
+   * - Typical
+     - 1.183, 1.355 ns
+     - 0.424, 0.485 ns
+   * - Fast
+     - 0.805, 0.925 ns
+     - 0.296, 0.341 ns
+
+These are the base revision's, from run ``views-1`` with ``sg13g2_buf_4``
+driving the clock pins. The ECO revision's files give its own. The file also
+holds the clocks, their uncertainty, the drivers and loads, and the bounds of
+the clock crossings and resets. Use it to budget the chip's paths to the
+block, or source it around the block in a timing run of its own.
+
+The views are written from the routed block with the sign-off parasitics, one
+corner and mode in a session of its own. The timing-model writer leaves the
+derate out, so the generator ``scripts/derate_views.py`` scales the delay
+arcs by the derate and moves the check arcs to the block's own derated paths.
+It then calibrates every table at the port conditions of the specification
+(``sg13g2_buf_4`` driving each input and the clock pins, the loads of the
+table above). At those conditions the views give the block's own signed-off
+slack at every port to within 1 ps. Away from them the tables' slopes are the
+writer's. With ``sg13g2_buf_1`` or ``sg13g2_buf_16`` driving the inputs in
+place of ``sg13g2_buf_4``, the views read at most 14 ps optimistic, on
+register port and scan inputs whose pins carry long wires (up to 146 fF),
+which a Liberty pin can only show as a lumped capacitance. If you drive the
+``reg_*`` or ``scan_in`` inputs by another cell, leave 15 ps of margin on
+their setup and hold. ``runs/views.rst`` gives the figures.
