@@ -4,12 +4,13 @@ Integration notes
 The profile fusion unit is delivered as one hardened block, ``pfu``, with a
 GDS, a LEF abstract, Liberty timing views of both modes at the slow, typical
 and fast corners with the port constraints that go with them, the routed
-netlist, the parasitics and the constraints of its two modes. ``make views`` writes them under ``build/views/``, and
-``make check-views`` reads them back against the final layout and the block's
-own signed-off timing. This page gives what you need to place the block in the chip and
-to close the chip around it. The ports and registers are in :doc:`interface`.
-``make views-eco`` and ``make check-views-eco`` do the same for the ECO
-revision.
+netlist, the parasitics and the constraints of its two modes.
+``make views`` writes them under ``build/views/``, and ``make check-views``
+reads them back against the final layout and the block's own signed-off
+timing. ``make views-eco`` and ``make check-views-eco`` do the same for the
+ECO revision. This page gives what you need to place the block in the chip
+and to close the chip around it. The ports and registers are in
+:doc:`interface`.
 
 The LEF abstract matches the layout: its size, all 225 pins with their
 layers, and obstructions over Metal1 to TopMetal1 with nothing on TopMetal2.
