@@ -1,5 +1,102 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Run ``release-2`` was ``make signoff ECO_SIGNOFF_ARGS=--record`` in a clean
+clone of commit f7b1c81, placed beside the project so that the sign-off
+command compared the locked limits, with an empty build folder. It took
+112 minutes on this machine, with the two ``--release`` runs below
+started while the views were built. It rebuilt the base from synthesis to GDS
+and ran everything that release 1.0 ran, and then wrote and read back both
+revisions' views of both modes (``runs/views.rst``). ``make signoff`` ended
+with exit status 0.
+
+The base layout was byte for byte the one of ``layout-7``, and the ECO's
+figures equalled those recorded at release 1.0, so the ECO's record left
+``runs/signoff.csv`` unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS model (0.7 min)
+   PASS xcheck (0.0 min)
+   PASS layout-checks (5.6 min)
+   SIGNOFF PASS pfu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS eco-checks (6.2 min)
+   PASS views (24.1 min)
+   PASS view-checks (13.3 min)
+   3 passed, 0 failed
+
+``lock`` passed on both revisions. The bench now has the ``pitch_admit``
+case in its ``settings`` run, and coverage and mutants came out as at
+release 1.0.
+
+In the same clone, ``signoff run --release`` ran on both configurations
+(``release-base-2``, ``release-eco-2``), each with three cores, and both
+ended in SIGNOFF PASS, the ECO's with its ``record`` compared with the
+recorded figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - Setup slack, slow corner, func
+     - +0.530 ns
+     - +0.386 ns
+   * - Hold slack, fast corner
+     - +0.067 ns
+     - +0.067 ns
+   * - Cells after synthesis, in the final layout
+     - 42,314, 49,668
+     - 42,543, 49,862
+   * - ECO cells added and moved
+     -
+     - 194 and 0
+   * - Power, busy window, slow corner
+     - 68.29 mW
+     - 68.35 mW
+   * - Worst static drop
+     - 0.129%
+     - 0.129%
+   * - Coverage, lines and branches
+     - 96.7%, 94.5%
+     - 96.7%, 94.6%
+   * - Mutants caught, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - DRC markers, LVS
+     - 0, matched
+     - 0, matched
+   * - Utilization (own check)
+     - 53.89% placed
+     - 54.77% final
+   * - Clock insertion, worst clock-pin slew (own check)
+     - 2.269 ns, 118.8 ps
+     - 2.270 ns, 133.9 ps
+   * - Scan chains, flip-flops shifted (own check)
+     - 8, 5,669
+     - 8, 5,677
+   * - Idle power over full load (own check)
+     - 7.1%
+     - 7.3%
+   * - Views read back through a chip harness
+     - LEF matches, all 4,593 slacks within 1 ps
+     - LEF matches, all 4,593 within 1 ps
+
+The kit's extra DRC rules were left out of every run, as at a release of
+this size (``runs/full_drc.rst``).
+
 Release 1.0
-===========
+-----------
 
 Run ``release-1`` was ``make signoff ECO_SIGNOFF_ARGS=--record`` in a clean
 clone of commit 79f378f, with an empty build folder. It took 86 minutes on
@@ -36,8 +133,7 @@ with its ``record`` of 22 figures compared with those just written:
    SIGNOFF PASS pfu: 29 passed; not applicable: frozen, rebuilt, lock, levels, faults
    SIGNOFF PASS pfu_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-Figures
--------
+Figures of release 1.0:
 
 .. list-table::
    :header-rows: 1

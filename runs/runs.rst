@@ -297,3 +297,57 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      -
+   * - ``views-1``, ``views-eco-1``
+     - Liberty views that hold the block's timing
+     - views of both modes written, derated and calibrated; ``make check-views`` and ``make check-views-eco`` pass, all 4,593 slacks of each within 1 ps; ``make check-views-damaged`` fails the damaged view as it should
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``views-1.0-check``, ``views-derated-check``
+     - Liberty views that hold the block's timing
+     - the new read-back on the release 1.0 views (up to 640 ps optimistic) and on views derated at ideal edges (up to 32 ps optimistic, 61 ps pessimistic)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``views-drive-buf_1``, ``views-drive-buf_16``
+     - Liberty views that hold the block's timing
+     - block and harness with other input drivers, slow corner, functional mode: at most 14 ps optimistic
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``fdrc-3``
+     - The kit's full DRC deck
+     - ``--only drc`` with the extra rules on the released base
+     -
+     -
+     -
+     -
+     - 0 in the main deck
+     -
+   * - ``release-2``
+     - Release 1.1
+     - ``make signoff`` in a clean clone beside the locked limits: SIGNOFF PASS on both revisions, own checks and views' read-back pass, exit status 0
+     - 0.530 (ECO 0.386)
+     - 0
+     - 0.067
+     - 0
+     - 0
+     - 2,025,129
+   * - ``release-base-2``, ``release-eco-2``
+     - Release 1.1
+     - ``signoff run --release`` on both configurations: SIGNOFF PASS
+     - 0.530 (ECO 0.386)
+     - 0
+     - 0.067
+     - 0
+     - 0
+     -
