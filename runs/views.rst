@@ -132,6 +132,9 @@ All 4,593 slacks and the clock tree arcs agree within 1 ps. The ECO's
 reference registers arrive within 4 ps of the base's (``clk`` late 2.126 ns
 at the slow corner, against 2.122 ns).
 
+The views that ``release-2`` wrote in a clean clone are byte for byte those
+of ``views-1``.
+
 Times
 -----
 
