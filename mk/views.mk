@@ -13,7 +13,12 @@ VIEW_JOBS ?= 6
 
 view_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter fast,$(1)),fast_1p32V_m40C,typ_1p20V_25C))
 view_spef = $(VIEW_SIGNOFF)/parasitics/$(call view_corner,$(1)).spef
-view_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYP_LIBS)))
+# Time the views with the cell libraries that sign-off reads, the flow's own
+# copy, which differs from the kit's newer release by up to 170 ps at a port.
+VIEW_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+view_sram_corner = $(if $(filter fast,$(1)),fast_1p32V_m55C,$(call view_corner,$(1)))
+view_libs = $(VIEW_CELL_LIBS)/sg13g2_stdcell_$(call view_corner,$(1)).lib \
+    $(foreach master,$(CHECK_SRAM_MASTERS),$(CHECK_SRAM_VIEWS)/lib/$(master)_$(call view_sram_corner,$(1)).lib)
 view_name = $(VIEW_DIR)/pfu_$(if $(filter func,$(1)),,$(1)_)$(2)
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner_of = $(word 2,$(subst _, ,$(1)))
@@ -32,7 +37,7 @@ view-files: $(VIEW_LIBS) $(VIEW_DIR)/pfu.lef
 	cp constraints/pfu.sdc constraints/pfu_func.sdc constraints/pfu_shift.sdc $(VIEW_DIR)/
 
 # Write each corner and mode's timing model in a session of its own
-$(VIEW_DIR)/raw/%_writer.lib: $(VIEW_ODB) $(VIEW_NETLIST) flow/write_views.tcl $(CONSTRAINTS)
+$(VIEW_DIR)/raw/%_writer.lib: $(VIEW_ODB) $(VIEW_NETLIST) flow/write_views.tcl $(CONSTRAINTS) mk/views.mk
 	mkdir -p $(VIEW_DIR)/raw
 	STAGE_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR) MODEL=$@ CORNER=$(call view_corner_of,$*) \
 	    SPEF=$(call view_spef,$(call view_corner_of,$*)) SDC=constraints/pfu_$(call view_mode,$*).sdc \
@@ -48,10 +53,10 @@ view_timing = mkdir -p $(VIEW_DIR)/timing && LIBS="$(call view_libs,$(call view_
     sta -no_init -exit scripts/port_timing.tcl > $(VIEW_DIR)/timing/$(1)_$(2).log 2>&1 \
     || { tail -20 $(VIEW_DIR)/timing/$(1)_$(2).log; exit 1; }
 
-$(VIEW_DIR)/timing/%_none/index: $(VIEW_NETLIST) scripts/port_timing.tcl $(CONSTRAINTS)
+$(VIEW_DIR)/timing/%_none/index: $(VIEW_NETLIST) scripts/port_timing.tcl $(CONSTRAINTS) mk/views.mk
 	$(call view_timing,$*,none)
 
-$(VIEW_DIR)/timing/%_sdc/index: $(VIEW_NETLIST) scripts/port_timing.tcl $(CONSTRAINTS)
+$(VIEW_DIR)/timing/%_sdc/index: $(VIEW_NETLIST) scripts/port_timing.tcl $(CONSTRAINTS) mk/views.mk
 	$(call view_timing,$*,sdc)
 
 # Derate the models and count the port budgets from the clock pins
@@ -90,7 +95,7 @@ CHECK_VIEWS_ARGS ?=
 check-views:
 	python3 scripts/check_views.py --view-dir $(VIEW_DIR) --def $(FINAL_DEF) --netlist $(VIEW_NETLIST) \
 	    $(foreach corner,$(VIEW_CORNERS),--spef $(corner) $(call view_spef,$(corner))) --sdc-dir constraints \
-	    --libs slow $(SLOW_LIBS) --libs typ $(TYP_LIBS) --libs fast $(FAST_LIBS) --modes $(VIEW_MODES) \
+	    $(foreach corner,$(VIEW_CORNERS),--libs $(corner) $(call view_libs,$(corner))) --modes $(VIEW_MODES) \
 	    --jobs $(VIEW_JOBS) --work-dir $(CHECK_VIEWS_OUT) $(CHECK_VIEWS_ARGS)
 
 # Show that the check fails on a damaged view
