@@ -164,9 +164,9 @@ What was not run or is estimated
   the specification's port drive and loads, where ``make check-views`` and
   ``make check-views-eco`` find every port's slack in a chip harness within
   1 ps of the block's own, in both modes and at every corner (runs
-  ``views-1``, ``views-eco-1`` and ``release-2``, ``runs/views.rst``). With another input driver they read up to 14 ps
-  optimistic at the register port and scan inputs; :doc:`integration` gives
-  the margin.
+  ``views-2`` and ``release-3``, ``runs/views.rst``). With another input
+  driver they read up to 13 ps optimistic at the register port and scan
+  inputs, and :doc:`integration` gives the margin.
 
 Open items
 ----------

@@ -203,16 +203,16 @@ same in both modes:
      - ``clk`` reference, early and late
      - ``reg_clk`` reference, early and late
    * - Slow
-     - 1.876, 2.122 ns
-     - 0.656, 0.747 ns
+     - 1.900, 2.100 ns
+     - 0.667, 0.737 ns
    * - Typical
-     - 1.183, 1.355 ns
-     - 0.424, 0.485 ns
+     - 1.206, 1.333 ns
+     - 0.432, 0.478 ns
    * - Fast
-     - 0.805, 0.925 ns
-     - 0.296, 0.341 ns
+     - 0.823, 0.909 ns
+     - 0.303, 0.335 ns
 
-These are the base revision's, from run ``views-1`` with ``sg13g2_buf_4``
+These are the base revision's, from run ``views-2`` with ``sg13g2_buf_4``
 driving the clock pins. The ECO revision's files give its own. The file also
 holds the clocks, their uncertainty, the drivers and loads, and the bounds of
 the clock crossings and resets. Use it to budget the chip's paths to the
@@ -227,7 +227,7 @@ It then calibrates every table at the port conditions of the specification
 table above). At those conditions the views give the block's own signed-off
 slack at every port to within 1 ps. Away from them the tables' slopes are the
 writer's. With ``sg13g2_buf_1`` or ``sg13g2_buf_16`` driving the inputs in
-place of ``sg13g2_buf_4``, the views read at most 14 ps optimistic, on
+place of ``sg13g2_buf_4``, the views read at most 13 ps optimistic, on
 register port and scan inputs whose pins carry long wires (up to 146 fF),
 which a Liberty pin can only show as a lumped capacitance. If you drive the
 ``reg_*`` or ``scan_in`` inputs by another cell, leave 15 ps of margin on

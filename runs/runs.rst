@@ -280,7 +280,7 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0 in finished parts
      -
    * - ``release-1``
-     - Release 1.0
+     - Releases
      - ``make signoff`` in a clean clone: SIGNOFF PASS on both revisions, own checks pass but the views' read-back
      - 0.530 (ECO 0.386)
      - 0
@@ -289,7 +289,7 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 2,025,129
    * - ``release-base``, ``release-eco``
-     - Release 1.0
+     - Releases
      - ``signoff run --release`` on both configurations: SIGNOFF PASS
      - 0.530 (ECO 0.386)
      - 0
@@ -299,7 +299,16 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
    * - ``views-1``, ``views-eco-1``
      - Liberty views that hold the block's timing
-     - views of both modes written, derated and calibrated; ``make check-views`` and ``make check-views-eco`` pass, all 4,593 slacks of each within 1 ps; ``make check-views-damaged`` fails the damaged view as it should
+     - views of both modes written, derated and calibrated with the kit's newer cell libraries; the read-back passed, but against sign-off's libraries the views were up to 170 ps pessimistic
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``views-2``
+     - Liberty views that hold the block's timing
+     - views written and read back with sign-off's cell libraries: ``make check-views`` passes, all 4,593 slacks within 1 ps; ``make check-views-damaged`` fails the damaged view as it should
      -
      -
      -
@@ -334,8 +343,8 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0 in the main deck
      -
    * - ``release-2``
-     - Release 1.1
-     - ``make signoff`` in a clean clone beside the locked limits: SIGNOFF PASS on both revisions, own checks and views' read-back pass, exit status 0
+     - Releases
+     - release candidate at f7b1c81, ``make signoff`` in a clean clone beside the locked limits: SIGNOFF PASS on both revisions, own checks and views' read-back pass, exit status 0; superseded, since its views used the kit's newer cell libraries
      - 0.530 (ECO 0.386)
      - 0
      - 0.067
@@ -343,8 +352,8 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 2,025,129
    * - ``release-base-2``, ``release-eco-2``
-     - Release 1.1
-     - ``signoff run --release`` on both configurations: SIGNOFF PASS
+     - Releases
+     - ``signoff run --release`` on both configurations at f7b1c81: SIGNOFF PASS
      - 0.530 (ECO 0.386)
      - 0
      - 0.067
