@@ -77,7 +77,7 @@ Margins
      - +7.46, +0.36 ns
      - +1.69 ns removal (slow)
 
-All from ``signoff-7``, and the same in ``release-1`` and ``release-2``, whose
+All from ``signoff-7``, and the same in ``release-1`` to ``release-3``, whose
 base layout is byte for byte the same. Port skew at the port registers is
 0.091 ns on ``clk`` at the slow corner (limit 0.5 ns), the worst pin slew is
 0.334 ns (limit 0.595 ns) and the static drop 0.12% on VDD and 0.13% on VSS (limit
@@ -144,9 +144,9 @@ corner, is on one of them.
      - +2.828 ns
      - +17.68 ns (slow)
 
-All from the ECO's sign-off in ``release-1``. ``release-2`` gave the same
-recorded figures. The worst setup path is the new one, from a bound register
-through the clamp into the X history.
+All from the ECO's sign-off in ``release-1``. ``release-2`` and
+``release-3`` gave the same recorded figures. The worst setup path is the new
+one, from a bound register through the clamp into the X history.
 
 What was not run or is estimated
 --------------------------------

@@ -46,3 +46,40 @@ rules therefore have no result. Each part runs on one core, and the sign-off com
 over an hour with the extra rules for a 3 x 3 mm die. Density rules were
 not run. The markers, where any, would be in
 ``build/signoff/full_drc_7/drc/*.lyrdb``.
+
+Run ``fdrc-3``
+--------------
+
+``fdrc-3`` ran the same configuration on the GDS of the released base (taken
+from a clean clone's build of release 1.0, whose DEF is byte for byte that of
+``layout-7`` and of release 1.1's base) with two cores (``-j 2``), from the
+start of the release 1.1 work. With two cores the sign-off command ran the
+main deck in three parts one after the other, and the extra rules as the
+kit's whole maximal deck in one flat, single-threaded KLayout process, which
+writes no progress log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+     - Time
+   * - Wells
+     - 0 markers
+     - 11 min
+   * - Front end
+     - 0 markers
+     - 10 min
+   * - Back end
+     - 0 markers
+     - 8 min
+   * - Extra rules (maximal deck, flat)
+     - not finished, stopped by hand
+     - 5 h 17 min
+
+The main deck found nothing on the released base. The extra rules were
+stopped unfinished when the work was landed, so on the released base they
+have no result in any run, and the latch-up rules have never finished on any
+layout. In ``fdrc-1`` every extra part but the latch-up rules found no marker
+on the previous base. The markers of the finished parts are in
+``build/signoff/full_drc_8/drc/*.lyrdb``. Density rules were not run.

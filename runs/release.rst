@@ -4,14 +4,14 @@ Releases
 Release 1.1
 -----------
 
-Run ``release-2`` was ``make signoff ECO_SIGNOFF_ARGS=--record`` in a clean
-clone of commit f7b1c81, placed beside the project so that the sign-off
+Run ``release-3`` was ``make signoff ECO_SIGNOFF_ARGS=--record`` in a clean
+clone of commit 7db534e, placed beside the project so that the sign-off
 command compared the locked limits, with an empty build folder. It took
-112 minutes on this machine, with the two ``--release`` runs below
-started while the views were built. It rebuilt the base from synthesis to GDS
-and ran everything that release 1.0 ran, and then wrote and read back both
-revisions' views of both modes (``runs/views.rst``). ``make signoff`` ended
-with exit status 0.
+106 minutes on this machine, with the two ``--release`` runs below
+started once each revision's layout was built. It rebuilt the base from
+synthesis to GDS and ran everything that release 1.0 ran, and then wrote and
+read back both revisions' views of both modes (``runs/views.rst``).
+``make signoff`` ended with exit status 0.
 
 The base layout was byte for byte the one of ``layout-7``, and the ECO's
 figures equalled those recorded at release 1.0, so the ECO's record left
@@ -22,11 +22,11 @@ figures equalled those recorded at release 1.0, so the ECO's record left
    SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
    PASS model (0.7 min)
    PASS xcheck (0.0 min)
-   PASS layout-checks (5.6 min)
+   PASS layout-checks (5.7 min)
    SIGNOFF PASS pfu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-   PASS eco-checks (6.2 min)
-   PASS views (24.1 min)
-   PASS view-checks (13.3 min)
+   PASS eco-checks (6.1 min)
+   PASS views (16.6 min)
+   PASS view-checks (10.3 min)
    3 passed, 0 failed
 
 ``lock`` passed on both revisions. The bench now has the ``pitch_admit``
@@ -34,9 +34,9 @@ case in its ``settings`` run, and coverage and mutants came out as at
 release 1.0.
 
 In the same clone, ``signoff run --release`` ran on both configurations
-(``release-base-2``, ``release-eco-2``), each with three cores, and both
-ended in SIGNOFF PASS, the ECO's with its ``record`` compared with the
-recorded figures:
+(``release-base-3``, ``release-eco-3``), each with three cores. Both ended
+in SIGNOFF PASS, with ``lock`` passed and the ``record`` of each compared
+(21 figures of the base, 22 of the ECO):
 
 .. code-block:: text
 
@@ -94,6 +94,19 @@ recorded figures:
 
 The kit's extra DRC rules were left out of every run, as at a release of
 this size (``runs/full_drc.rst``).
+
+Release candidate ``release-2``
+-------------------------------
+
+An earlier ``make signoff`` in a clean clone of commit f7b1c81 beside the
+project (``release-2``, 112 minutes) also ended with exit status 0 and
+SIGNOFF PASS on both revisions, with the same figures as above, and
+``signoff run --release`` passed on both (``release-base-2``,
+``release-eco-2``). Its views were timed with the kit's newer standard-cell
+libraries rather than the flow's copy that sign-off reads, which made them up
+to 170 ps pessimistic against the signed-off timing (``runs/views.rst``).
+Commit 7db534e changed the views' libraries alone, and release 1.1 was made
+again from it.
 
 Release 1.0
 -----------

@@ -335,7 +335,7 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
    * - ``fdrc-3``
      - The kit's full DRC deck
-     - ``--only drc`` with the extra rules on the released base
+     - ``--only drc`` with the extra rules on the released base, two cores; main deck finished, extra rules stopped after 5 h 17 min
      -
      -
      -
@@ -354,6 +354,24 @@ flow's own parasitic estimate. Area counts cells and macros.
    * - ``release-base-2``, ``release-eco-2``
      - Releases
      - ``signoff run --release`` on both configurations at f7b1c81: SIGNOFF PASS
+     - 0.530 (ECO 0.386)
+     - 0
+     - 0.067
+     - 0
+     - 0
+     -
+   * - ``release-3``
+     - Releases
+     - release 1.1 at 7db534e, ``make signoff`` in a clean clone beside the locked limits: SIGNOFF PASS on both revisions, own checks and views' read-back pass, exit status 0
+     - 0.530 (ECO 0.386)
+     - 0
+     - 0.067
+     - 0
+     - 0
+     - 2,025,129
+   * - ``release-base-3``, ``release-eco-3``
+     - Releases
+     - ``signoff run --release`` on both configurations at 7db534e: SIGNOFF PASS
      - 0.530 (ECO 0.386)
      - 0
      - 0.067
