@@ -187,7 +187,9 @@ module calibration (
     if (k > Z_ORDER) begin : g_zero
       assign z_term[k] = '0;
     end else begin : g_line
-      localparam int DELAY = (k == STEPS) ? 0 : 2 * STEPS - 1 - 2 * k;
+      // The leading coefficient below the last step takes one stage more
+      // in place of its step's sum register.
+      localparam int DELAY = (k == STEPS) ? 0 : 2 * STEPS - 1 - 2 * k + ((k == Z_ORDER) ? 1 : 0);
       logic [Z_FIELD_WIDTH[k]-1:0] field_line [DELAY+1];
 
       always_ff @(posedge clk) begin
@@ -212,30 +214,51 @@ module calibration (
 
   for (genvar k = 0; k < STEPS; k++) begin : g_step
     logic signed [X_SUM_WIDTH+15:0] x_full_product;
-    logic signed [Z_SUM_WIDTH+15:0] z_full_product;
     logic signed [X_SUM_WIDTH-1:0]  x_product;
-    logic signed [Z_SUM_WIDTH-1:0]  z_product;
     logic signed [X_SUM_WIDTH-1:0]  x_step_sum;
     logic signed [Z_SUM_WIDTH-1:0]  z_step_sum;
 
     // Multiply by the row and round toward minus infinity
     assign x_full_product = x_sum[k+1] * signed'({1'b0, row_stage[2*STEPS-2*k]});
-    assign z_full_product = z_sum[k+1] * signed'({1'b0, row_stage[2*STEPS-2*k]});
 
     always_ff @(posedge clk) begin
       x_product <= x_full_product[X_SUM_WIDTH+15:16];
-      z_product <= z_full_product[Z_SUM_WIDTH+15:16];
     end
 
     // Add the next coefficient, into the point register for the last step
-    if (k > 0) begin : g_register
+    if (k > 0) begin : g_x_register
       always_ff @(posedge clk) begin
         x_step_sum <= x_product + x_term[k];
-        z_step_sum <= z_product + z_term[k];
       end
-    end else begin : g_last
+    end else begin : g_x_last
       assign x_step_sum = x_product + x_term[k];
-      assign z_step_sum = z_product + z_term[k];
+    end
+
+    // Run the Z steps from its leading coefficient on
+    // From Z_ORDER on the sum into a step is zero, so the step at Z_ORDER
+    // only passes its coefficient on, which its term's line already delays
+    // by the step's cycle.
+    if (k < Z_ORDER) begin : g_z_multiply
+      logic signed [Z_SUM_WIDTH+15:0] z_full_product;
+      logic signed [Z_SUM_WIDTH-1:0]  z_product;
+
+      assign z_full_product = z_sum[k+1] * signed'({1'b0, row_stage[2*STEPS-2*k]});
+
+      always_ff @(posedge clk) begin
+        z_product <= z_full_product[Z_SUM_WIDTH+15:16];
+      end
+
+      if (k > 0) begin : g_register
+        always_ff @(posedge clk) begin
+          z_step_sum <= z_product + z_term[k];
+        end
+      end else begin : g_last
+        assign z_step_sum = z_product + z_term[k];
+      end
+    end else if (k == Z_ORDER) begin : g_z_lead
+      assign z_step_sum = z_term[k];
+    end else begin : g_z_zero
+      assign z_step_sum = '0;
     end
 
     assign x_sum[k] = x_step_sum;
