@@ -43,9 +43,11 @@ set_reset_inputs {rst_n reg_rst_n}
 
 # Gate leaf register enables
 # The library marks sg13g2_slgcp_1 dont_use. It is the only gate with a test
-# enable, and with drive strength 1 it takes at most four flops.
+# enable. With drive strength 1 it drives four flops itself, and a gate of
+# five to eight gets a clock buffer behind it in layout, which costs less
+# area and clock power than a second gate.
 unset_dont_use sg13g2_slgcp_1
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 4
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
 
 # Read the design
 set include_options {}
