@@ -46,6 +46,13 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Leave the netlist alone during timing-driven placement
+# Its two repair passes kept 35,100 um2 of buffers and upsized cells in
+# release 1.1, sized on ideal clocks and early wires. Left to the repairs
+# after placement and after the tree, the same netlist ended with the same
+# area and 0.27 ns more setup slack at global routing, which the area
+# recovery after the tree spends.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(PFU_ROOT)/flow/scan_stitch.tcl
 
 # Scan chains
@@ -55,11 +62,13 @@ export SCAN_FIRST_STAGE_PATTERN = (^|[.])first_stage
 
 # Clock tree
 # Liberty limits every pin to a fanout of 8, clock pins too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
 # The constraints allow 0.15 ns on clock pins, and routed tree nets came out
-# up to 1.32 times the placement estimate, so the tree is built to 0.11 ns.
-export CTS_CLOCK_SLEW = 0.11
+# up to 1.32 times the placement estimate, so the tree is built to 0.12 ns.
+# Clusters of up to 90 um fill more leaves: on one placement the tree took
+# 1,479 buffers so, against 1,702 at 0.11 ns and 60 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 90
+export CTS_CLOCK_SLEW = 0.12
 # Build the tree from buffers alone
 # Left to choose, the tree builder used pairs of inverters on clk, 3,172
 # cells against 1,722 with buffers, for a shorter latency that the timing
@@ -70,8 +79,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PFU_ROOT)/flow/post_cts.tcl
 
 # Repair
-# Hold into the SRAM pins at the slow corner needs a margin of 0.1 ns.
-export HOLD_SLACK_MARGIN = 0.1
+# The memories' pins get 0.05 ns more hold margin from constraints/pfu_flow.sdc.
+export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 

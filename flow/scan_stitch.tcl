@@ -97,6 +97,8 @@ foreach chain $chains {
 }
 
 # Wire each chain from scan_in to scan_out
+# The port buffers are kept from later repair, which would take them out
+# where timing allows, and every port needs one.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
     set flops [lindex $ordered $chain]
@@ -107,6 +109,7 @@ for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
     set buffer [odb::dbInst_create $block $buffer_master "scan_chain${chain}_in_buffer"]
     [$buffer findITerm A] connect [$in_port getNet]
     [$buffer findITerm X] connect $head_net
+    $buffer setDoNotTouch 1
     lassign [lindex $flops 0] head_inst x y
     scan_place_near $buffer $x $y
 
@@ -141,6 +144,7 @@ for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
         set buffer [odb::dbInst_create $block $buffer_master "scan_chain${chain}_out_buffer"]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm X] connect $tie_net
+        $buffer setDoNotTouch 1
         lassign [lindex $flops end] tail_inst x y
         scan_place_near $buffer $x $y
     }
@@ -156,3 +160,6 @@ for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
 
 # Join the new buffers to the supplies
 global_connect
+
+# Build the scan enable and test mode trees
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
