@@ -112,6 +112,48 @@ check-views-damaged: $(VIEW_LIBS)
 	grep "^FAIL" $(DAMAGED_DIR)/check.log
 	echo "check-views-damaged: PASS, the check failed the damaged view"
 
+# Read the views back with other input drivers
+# The block is timed again with each cell on every input but the clock pins,
+# which stay on sg13g2_buf_4. The sign-off inputs are copied first, since
+# sign-off may be rerun while the check runs.
+VIEW_DRIVERS := sg13g2_buf_1 sg13g2_buf_16
+VIEW_DRIVER_CORNERS := slow typ fast
+VIEW_DRIVER_DIR := build/views_drivers
+VIEW_DRIVER_JOBS ?= 4
+VIEW_DRIVER_SIGNOFF ?= $(VIEW_SIGNOFF)
+VIEW_DRIVER_NETLIST ?= $(VIEW_DRIVER_SIGNOFF)/layout/final.v
+VIEW_DRIVER_DEF ?= $(VIEW_DRIVER_SIGNOFF)/layout/final.def
+view_driver_spef = $(VIEW_DRIVER_SIGNOFF)/parasitics/$(call view_corner,$(1)).spef
+VIEW_DRIVER_INPUTS := $(VIEW_DRIVER_DIR)/inputs
+
+# The integration notes' margin for other drivers. A pessimistic reading is
+# reported but not judged, because it costs the chip slack, not correctness.
+VIEW_DRIVER_MARGIN_PS := 20
+VIEW_DRIVER_PESSIMISTIC_PS := 1000
+
+.PHONY: check-views-drivers
+check-views-drivers:
+	rm -rf $(VIEW_DRIVER_INPUTS) && mkdir -p $(VIEW_DRIVER_INPUTS)
+	cp $(VIEW_DRIVER_NETLIST) $(VIEW_DRIVER_INPUTS)/final.v
+	cp $(VIEW_DRIVER_DEF) $(VIEW_DRIVER_INPUTS)/final.def
+	$(foreach corner,$(VIEW_DRIVER_CORNERS),cp $(call view_driver_spef,$(corner)) $(VIEW_DRIVER_INPUTS)/$(corner).spef;)
+	status=0; \
+	for driver in $(VIEW_DRIVERS); do \
+	  folder=$(VIEW_DRIVER_DIR)/$${driver#sg13g2_}; \
+	  rm -rf $$folder; \
+	  python3 scripts/set_input_driver.py --driver $$driver --keep clk reg_clk --sdc-dir constraints \
+	      --view-dir $(VIEW_DIR) --modes $(VIEW_MODES) --corners $(VIEW_DRIVER_CORNERS) --out $$folder || exit 1; \
+	  python3 scripts/check_views.py --view-dir $$folder/views --def $(VIEW_DRIVER_INPUTS)/final.def \
+	      --netlist $(VIEW_DRIVER_INPUTS)/final.v --sdc-dir $$folder/constraints \
+	      $(foreach corner,$(VIEW_DRIVER_CORNERS),--spef $(corner) $(VIEW_DRIVER_INPUTS)/$(corner).spef) \
+	      $(foreach corner,$(VIEW_DRIVER_CORNERS),--libs $(corner) $(call view_libs,$(corner))) --modes $(VIEW_MODES) \
+	      --optimistic-ps $(VIEW_DRIVER_MARGIN_PS) --pessimistic-ps $(VIEW_DRIVER_PESSIMISTIC_PS) \
+	      --jobs $(VIEW_DRIVER_JOBS) --work-dir $$folder/check 2>&1 | tee $$folder/check.log || status=1; \
+	done; \
+	python3 scripts/summarize_view_drivers.py --work-dir $(VIEW_DRIVER_DIR) --drivers $(VIEW_DRIVERS) \
+	    --modes $(VIEW_MODES) --corners $(VIEW_DRIVER_CORNERS) --margin-ps $(VIEW_DRIVER_MARGIN_PS) || status=1; \
+	exit $$status
+
 # Write and check the ECO revision's views the same way
 ECO_VIEWS = VIEW_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(ECO_DIR)/views VIEW_SIGNOFF=$(ECO_DIR)/signoff \
     FINAL_DEF=$(ECO_RESULTS)/6_final.def

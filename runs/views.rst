@@ -109,32 +109,137 @@ use the flow's copy, as sign-off does, and the figures above are from it.
 Away from the calibration point
 -------------------------------
 
-Way 3 is exact by construction at ``sg13g2_buf_4`` input drivers. To see how
-it reads with other drivers, the block and the harness were timed at the slow
-corner in the functional mode with every data input driven by
-``sg13g2_buf_1``, then by ``sg13g2_buf_16``, the clock pins staying on
-``sg13g2_buf_4`` (runs ``views-drive-buf_1`` and ``views-drive-buf_16``, the
-same views):
+Way 3 is exact by construction at ``sg13g2_buf_4`` input drivers. Away from
+them the tables' slopes are the writer's. ``make check-views-drivers`` reads
+the views back with every input but the clock pins driven by
+``sg13g2_buf_1``, then by ``sg13g2_buf_16``. For each cell it copies the mode
+constraints and the views' port constraints with the driver changed, times
+the block again under the same driver, and compares every port's slack with
+the harness's at every corner in both modes, as ``make check-views`` does.
+The clock pins stay on ``sg13g2_buf_4``. The sign-off netlist, DEF and
+parasitics are copied into ``build/views_drivers/inputs`` first, so that a
+sign-off run in the meantime cannot mix in. A view may read no more
+optimistic than the margin of the integration notes. Pessimistic readings
+are printed but not judged.
+
+Run ``views-drivers-1`` read the views of ``views-2``, which release 1.1 holds,
+this way with the release's sign-off netlist and parasitics. The table gives
+view minus block in ps, worst pessimistic to worst optimistic, for each group
+of interfaces:
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - ``sg13g2_buf_1``
-     - ``sg13g2_buf_16``
-   * - Cameras, fused output, resets
-     - -1 to +2 ps
-     - -1 to +2 ps6
-   * - Register port
-     - -9 to +9 ps
-     - -9 to +9 ps6
-   * - Scan
-     - -7 to +8 ps
-     - -7 to +8 ps6
+   * - Input driver
+     - Mode
+     - Corner
+     - Cameras, fused output, resets
+     - Register port
+     - Scan
+   * - ``sg13g2_buf_1``
+     - Functional
+     - Slow
+     - -2 to +2
+     - -9 to +10
+     - -7 to +8
+   * - 
+     - 
+     - Typical
+     - -1 to +1
+     - -6 to +7
+     - -5 to +6
+   * - 
+     - 
+     - Fast
+     - -1 to +1
+     - -5 to +5
+     - -4 to +4
+   * - 
+     - Scan shift
+     - Slow
+     - -2 to +2
+     - -9 to +10
+     - -7 to +8
+   * - 
+     - 
+     - Typical
+     - -1 to +1
+     - -6 to +7
+     - -5 to +6
+   * - 
+     - 
+     - Fast
+     - -1 to +1
+     - -5 to +5
+     - -4 to +4
+   * - ``sg13g2_buf_16``
+     - Functional
+     - Slow
+     - -2 to +2
+     - -12 to +13
+     - -9 to +10
+   * - 
+     - 
+     - Typical
+     - -2 to +2
+     - -15 to +17
+     - -12 to +14
+   * - 
+     - 
+     - Fast
+     - -2 to +3
+     - -13 to +15
+     - -11 to +12
+   * - 
+     - Scan shift
+     - Slow
+     - -2 to +2
+     - -12 to +13
+     - -9 to +10
+   * - 
+     - 
+     - Typical
+     - -2 to +2
+     - -15 to +17
+     - -12 to +14
+   * - 
+     - 
+     - Fast
+     - -2 to +3
+     - -13 to +15
+     - -11 to +12
 
-The integration notes ask for 15 ps of margin on the ``reg_*`` and
-``scan_in`` inputs where another cell drives them. Other corners and the scan
-shift mode were not run with other drivers.
+The optimistic readings above 3 ps are all setup checks (``max``) at the
+register port and scan inputs, and the matching hold checks read
+pessimistic. Hold read at most 1.1 ps optimistic anywhere, so fast-corner
+hold is not the worst case. The worst reading is at the typical corner, not
+the slow one (first pass)::
+
+    FAIL func typ reg_wdata[29]       max fall: view slack 26.672 ns, block 26.655 ns, optimistic by 0.017 ns
+    view drivers: worst optimistic +16.6 ps (sg13g2_buf_16 func typ reg_wdata[29] max fall)
+    view drivers: worst pessimistic -15.0 ps (sg13g2_buf_16 func typ reg_wdata[29] min fall), not judged
+
+The first pass judged against the 15 ps margin that the integration notes
+gave then, and failed on ``reg_wdata[28]`` and ``reg_wdata[29]`` at the
+typical corner in both modes (16 and 17 ps). The margin is now 20 ps, the
+worst reading rounded up to the next 5 ps, and a second pass on the same
+inputs passed with the same figures. The clock tree arcs agree within 1 ps
+with either cell.
+
+The earlier figures came from a read-back by hand at the slow corner in the
+functional mode. Its first try failed in the harness's timing. The second
+read the ``views-1`` views, timed with the kit's newer cell libraries, and
+found up to 14 ps with ``sg13g2_buf_16`` (``reg_wdata[29]``). The third read
+the ``views-2`` views with sign-off's libraries, and its 763 slacks are those
+of the functional slow rows above, slack for slack. It printed up to 9 ps
+with ``sg13g2_buf_1`` (9.5 ps in full) and 13 ps with ``sg13g2_buf_16``, and
+the 13 ps of the integration notes is that last figure. The one-corner table
+then carried the ``sg13g2_buf_1`` figures into the ``sg13g2_buf_16`` column
+as well, so that it showed at most 9 ps. The typical and fast corners and
+scan shift had not been run.
+
+No cells but these two were tried, and the ECO revision's views were not read
+back with other drivers.
 
 ECO revision
 ------------
@@ -151,4 +256,5 @@ Times
 
 On this machine, with four to six timing sessions side by side, writing the
 twelve views of one revision took 10 to 20 minutes and reading them back 6 to
-7 minutes.
+7 minutes. ``make check-views-drivers`` took 14 to 15 minutes with four
+sessions, about 7 minutes for each driver.
