@@ -27,6 +27,8 @@ ADDED_CLASSES = [
          r"(rebuffer|split|fanout|load_slew|max_cap|max_length|wire|gain|clone|buffer)\d+$", name))),
     ("logic rebuilt by timing repair", lambda name, master, kind: bool(re.match(r"remap\d+$", name))),
     ("scan chain buffers", lambda name, master, kind: bool(re.match(r"scan_chain\d+_(in|out)_buffer$", name))),
+    ("scan_en and test_mode trees",
+     lambda name, master, kind: bool(re.match(r"(scan_en|test_mode)_(tree|inverted)_\d+_\d+$", name))),
     ("input port buffers", lambda name, master, kind: bool(re.match(r"input\d+$", name))),
     ("output port buffers", lambda name, master, kind: bool(re.match(r"output\d+$", name))),
     ("antenna diodes", lambda name, master, kind: name.startswith("ANTENNA") or kind == "ANTENNACELL"),
