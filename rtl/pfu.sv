@@ -626,6 +626,7 @@ module pfu
   register_bank u_register_bank (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .request_level(request_level),
     .held_write(held_write),
     .held_address(held_address),

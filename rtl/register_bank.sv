@@ -3,6 +3,7 @@
 module register_bank (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // Handshake with the register port
   input  logic        request_level,
@@ -200,6 +201,24 @@ module register_bank (
     end
   end
 
+  // Gate the clock of the counts
+  // The counts hold through whole profiles, and synthesis leaves their
+  // enables ungated, so they get a gate of their own that opens only in
+  // reset, during a register access and on a counted event. The gate opens
+  // for a superset of the enables below, which still decide every write.
+  logic counts_open;
+  logic counts_clock;
+
+  assign counts_open = rst || busy || start || framing_error_a || framing_error_b
+                    || stray_word_a || stray_word_b || drop_a || drop_b;
+
+  clock_gate u_gate_counts (
+    .clk(clk),
+    .enable(counts_open),
+    .test_enable(test_mode),
+    .gated_clk(counts_clock)
+  );
+
   // Write the settings
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -227,7 +246,7 @@ module register_bank (
   // Count the events
   // A write to a count register clears it, and the clear wins over an event
   // in the same cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge counts_clock) begin
     if (rst) begin
       profile_count <= 16'd0;
       framing_count_a <= 8'd0;
