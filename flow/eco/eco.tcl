@@ -64,12 +64,20 @@ proc eco_create {master_name name} {
 }
 
 proc eco_connect {inst pin net} {
+    # Open kept nets, such as the leaves of the scan enable tree, for the pin
     set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-        eco_touch [$iterm getNet]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        eco_touch $old
+        set kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $kept
     }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $kept
     eco_touch $net
 }
 
@@ -200,6 +208,16 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 
 # Take the core reset from the nearest net of its buffer tree
+# Only a net with room for the patch's reset pins under the fanout limit of
+# 8 will do.
+set reset_loads 0
+foreach cell $patch_cells {
+    foreach {pin net_name} [lindex $cell 2] {
+        if {$net_name eq "rst"} {
+            incr reset_loads
+        }
+    }
+}
 set reset_net [[[eco_inst "u_core_reset.u_bypass"] findITerm X] getNet]
 set queue [list $reset_net]
 set best_distance -1
@@ -208,7 +226,8 @@ while {[llength $queue]} {
     set queue [lrange $queue 1 end]
     lassign [eco_center [[eco_driver $net] getInst]] x y
     set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
-    if {$best_distance < 0 || $distance < $best_distance} {
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads + $reset_loads <= 8 && ($best_distance < 0 || $distance < $best_distance)} {
         set best_distance $distance
         set reset_net $net
     }
@@ -218,8 +237,11 @@ while {[llength $queue]} {
         }
     }
 }
+if {$best_distance < 0} {
+    utl::error FLW 305 "ECO: no net of the core reset tree has room for $reset_loads more pins"
+}
 dict set port_nets rst $reset_net
-puts "ECO: core reset taken from [$reset_net getName]"
+puts "ECO: core reset taken from [$reset_net getName] for $reset_loads pins"
 
 # Add the patch cells
 foreach cell $patch_cells {
