@@ -5,6 +5,7 @@ module alignment_estimator
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // Profile start
   input  logic        complete_a,
@@ -482,7 +483,22 @@ module alignment_estimator
     correction_parity = step_parity;
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the history's clock
+  // The history changes once a window, so its gate opens only in reset and
+  // with a new step. The condition below still decides each write.
+  logic history_open;
+  logic history_clock;
+
+  assign history_open = rst || step_valid;
+
+  clock_gate u_gate_history (
+    .clk(clk),
+    .enable(history_open),
+    .test_enable(test_mode),
+    .gated_clk(history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
     if (rst) begin
       history_x[0] <= 16'sd0;
       history_x[1] <= 16'sd0;

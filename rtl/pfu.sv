@@ -383,6 +383,7 @@ module pfu
   ) u_resampler_a (
     .clk(resampler_clock_a),
     .rst(rst),
+    .test_mode(test_mode),
     .start(start),
     .entry_count(read_entry_count_a),
     .first_x(read_first_x_a),
@@ -496,6 +497,7 @@ module pfu
   ) u_resampler_b (
     .clk(resampler_clock_b),
     .rst(rst),
+    .test_mode(test_mode),
     .start(start),
     .entry_count(read_entry_count_b),
     .first_x(read_first_x_b),
@@ -533,6 +535,7 @@ module pfu
   alignment_estimator u_estimator (
     .clk(back_end_clock),
     .rst(rst),
+    .test_mode(test_mode),
     .complete_a(read_complete_a),
     .complete_b(read_complete_b),
     .number_a(read_number_a),

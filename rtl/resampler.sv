@@ -7,6 +7,7 @@ module resampler
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // Profile start and settings
   input  logic        start,
@@ -693,10 +694,25 @@ module resampler
   // Pending and active corrections
   if (IS_B) begin : g_correction
     logic take;
+    logic correction_open;
+    logic correction_clock;
 
     assign take = emit_now && window_start;
 
-    always_ff @(posedge clk) begin
+    // Gate the corrections' clock
+    // They change at most twice in a window of 16 grid points, so their gate
+    // opens only in reset, at a window start and as a new correction arrives.
+    // The conditions below still decide each write.
+    assign correction_open = rst || window_start || correction_load;
+
+    clock_gate u_gate_correction (
+      .clk(clk),
+      .enable(correction_open),
+      .test_enable(test_mode),
+      .gated_clk(correction_clock)
+    );
+
+    always_ff @(posedge correction_clock) begin
       if (rst) begin
         pending_loaded <= 2'b11;
         pending_x[0] <= 16'd0;
