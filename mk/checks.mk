@@ -52,7 +52,9 @@ check-clock-tree: $(SPEF_OUT)/slow.spef $(SPEF_OUT)/typ.spef $(SPEF_OUT)/fast.sp
 	    --clock clk reg_clk --latency-limit 3.0 --out-dir $(CHECKS_OUT)/clock_tree --openroad $(CHECK_OPENROAD)
 
 # Compare standard-cell power with both streams quiet against the sustained workload
+# The busy window's own power is held to 10% below release 1.1's 46.6 mW.
 POWER_OUT := $(CHECKS_OUT)/power
+BUSY_POWER_LIMIT ?= 41.9
 
 $(POWER_OUT)/workload.log: $(FINAL_NETLIST) $(CHECK_BENCH)
 	mkdir -p $(POWER_OUT)
@@ -68,6 +70,7 @@ $(POWER_OUT)/%.vcd: $(POWER_OUT)/%.args scripts/vcd_window.sv
 check-idle-power: $(POWER_OUT)/idle.vcd $(POWER_OUT)/busy.vcd $(SPEF_OUT)/typ.spef
 	python3 scripts/check_idle_power.py judge --def $(FINAL_DEF) --lef $(CHECK_LEFS) --lib $(TYP_LIBS) \
 	    --spef $(SPEF_OUT)/typ.spef --sdc constraints/pfu_func.sdc --scope $(CHECK_BENCH_TOP)/dut --limit 15 \
+	    --busy-limit $(BUSY_POWER_LIMIT) \
 	    --out-dir $(POWER_OUT) --openroad $(CHECK_OPENROAD)
 
 # Shift through every scan chain of the routed netlist

@@ -133,6 +133,15 @@ def judge(args):
         print(f"FAIL check-idle-power: {summary}")
         return 1
     print(f"PASS check-idle-power: {summary}")
+
+    # Hold the busy window's standard-cell power to its own limit
+    # The check failed as it should on the layout of release 1.1 (46.6 mW).
+    if args.busy_limit is not None:
+        busy = results["busy"]["cells"] * 1e3
+        verdict = "PASS" if busy <= args.busy_limit else "FAIL"
+        print(f"{verdict} check-busy-power: busy {busy:.3f} mW (limit {args.busy_limit:.1f} mW)")
+        if verdict == "FAIL":
+            return 1
     return 0
 
 
@@ -153,6 +162,7 @@ def main():
     power.add_argument("--scope", default="pfu_tb/dut")
     power.add_argument("--out-dir", required=True)
     power.add_argument("--limit", type=float, default=15.0, help="percent")
+    power.add_argument("--busy-limit", type=float, help="mW of standard-cell power in the busy window")
     power.add_argument("--openroad", default="openroad")
     power.add_argument("--threads", type=int, default=4)
     power.add_argument("--timeout", type=int, default=7200)
