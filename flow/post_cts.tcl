@@ -26,17 +26,17 @@ foreach inst [$block getInsts] {
 }
 puts "gate buffers: $late_buffers gates buffered after the tree"
 
-# Hang each SRAM on the register tree about 0.7 ns ahead of its registers
+# Hang each SRAM on the register tree about 0.5 ns ahead of its registers
 # Hold into the SRAM pins is 0.9 to 1.04 ns at the slow corner, and the read
-# data leaves little of the period. An earlier SRAM clock serves both, and
-# the SRAM's own inputs have over 4 ns to spare. At 0.5 ns the hold repair
-# put 337 buffers on SRAM pins, at 0.7 ns 224. The tap lies on the way up
-# from the leaf of the SRAM's own clock that clocks most of its registers to
-# the root: never behind a register enable gate, which would stop the SRAM
-# with its registers. A buffer at the tap drives the wire to the SRAM,
-# repeaters cut it into segments, and the tap moves up or down the way until
-# the SRAM arrives near its target.
-set advance 0.7
+# data leaves little of the period. An earlier SRAM clock serves both. The
+# tap lies on the way up from the leaf of the SRAM's own clock that clocks
+# most of its registers to the root: never behind a register enable gate,
+# which would stop the SRAM with its registers. A buffer at the tap drives
+# the wire to the SRAM, repeaters cut it into segments, and the tap moves up
+# or down the way until the SRAM arrives near its target. Aimed at 0.7 ns,
+# the taps climbed to the nets just below the root gates, and four tap
+# buffers on one of them took its slew to 187 ps at the slow corner.
+set advance 0.5
 set tolerance 0.08
 set fanout_limit 8
 set ::sram_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]

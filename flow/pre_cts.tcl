@@ -30,14 +30,16 @@ puts "sram clock: took [dict size $::sram_clock_roots] SRAM clock pins off the t
 # gates, and leaf gates whose flip-flops span over four fifths of the
 # diameter, get a buffer beside them now, and the tree is built from it. The
 # buffer is kept from the builder, which would copy it or move it away from
-# the gate.
-proc buffer_gate {gate} {
+# the gate. A root gate's buffer also drives the taps of its memories'
+# clocks (flow/post_cts.tcl), and three of them took a drive-4 buffer's
+# output to 151 ps at the slow corner, so root gates get drive 8.
+proc buffer_gate {gate {master sg13g2_buf_4}} {
     set block [ord::get_db_block]
     set output [$gate findITerm GCLK]
     set net [$output getNet]
     set name [string map {$ ""} [$gate getName]]
     set gated [odb::dbNet_create $block "${name}_gated"]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${name}_gated_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_gated_buffer"]
     $output disconnect
     $output connect $gated
     [$buffer findITerm A] connect $gated
@@ -78,18 +80,17 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [gate_loads $inst] loads flops span
-    if {$loads > 4 || $flops < $loads} {
+    if {$flops < $loads} {
         incr root_gates
-    } elseif {$span > $cluster_span} {
+        buffer_gate $inst sg13g2_buf_8
+    } elseif {$loads > 4 || $span > $cluster_span} {
         incr leaf_gates
-    } else {
-        continue
+        buffer_gate $inst
     }
-    buffer_gate $inst
 }
 global_connect
 detailed_placement
-puts "gate buffers: $root_gates root gates, $leaf_gates leaf gates with flip-flops over $cluster_span um apart"
+puts "gate buffers: $root_gates root gates, $leaf_gates leaf gates with over four flip-flops or flip-flops over $cluster_span um apart"
 
 # Build the tree to a sharper edge than the constraints ask
 # Routed clock nets between tree cells came out up to 1.32 times as slow as
