@@ -33,7 +33,7 @@ FAST_LIBS = $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 .PHONY: checks check-clock-tree check-idle-power check-scan-shift check-scan-shift-cut \
     check-no-topmetal2 check-utilization
 
-checks: check-utilization check-no-topmetal2 check-clock-tree check-scan-shift check-idle-power
+checks: check-utilization check-no-topmetal2 check-clock-tree check-scan-shift check-idle-power check-eco-reserve
 
 # Extract the final layout at three corners
 SPEF_OUT := $(CHECKS_OUT)/spef
@@ -100,6 +100,19 @@ check-scan-shift-cut: $(SCAN_OUT)/cut.log
 	status=0; python3 scripts/check_scan_shift.py judge --chains $(SCAN_REPORT) --log $< || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "check-scan-shift-cut: expected FAIL (exit 1), got exit $$status"; exit 1; fi; \
 	echo "check-scan-shift-cut: the cut link was caught"
+
+# Keep the correction update's reserve for the ECO's clamp
+# It is read on the signed-off netlist and parasitics, so sign-off runs first.
+RESERVE_SIGNOFF ?= build/signoff/pfu
+ECO_RESERVE ?= 2.5
+RESERVE_LIBS = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach master,$(CHECK_SRAM_MASTERS),$(CHECK_SRAM_VIEWS)/lib/$(master)_slow_1p08V_125C.lib)
+
+.PHONY: check-eco-reserve
+check-eco-reserve:
+	LIBS="$(RESERVE_LIBS)" NETLIST=$(RESERVE_SIGNOFF)/layout/final.v \
+	    SPEF=$(RESERVE_SIGNOFF)/parasitics/slow_1p08V_125C.spef SDC=constraints/pfu_func.sdc \
+	    RESERVE=$(ECO_RESERVE) FROM='u_estimator.step_x*' sta -no_init -exit scripts/check_eco_reserve.tcl
 
 # Look for TopMetal2 and check TopMetal1 wide-line spacing
 check-no-topmetal2: $(FINAL_GDS)
