@@ -93,3 +93,16 @@ reason = "the confidence uses the upper five bits of intensity and the upper fou
 # die they take most of an hour, so every run leaves them out as a release does.
 [decks]
 extra_rules = false
+
+# Power and area recovery
+# Release 1.1 had 786,956 um2 of standard cells and 45.83 mW of standard-cell
+# power at the slow corner over the busy window. The goals are 8% and 10%
+# below those, in the frozen outline.
+[[goal]]
+figure = "cell_area_um2"
+max = 724000
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 41.25
