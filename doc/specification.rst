@@ -683,9 +683,16 @@ and buffer write side), each resampler, and the back end (pairing, estimator,
 fusion, output buffer write side) when they have no work. Their enables come
 straight from registers that are computed one cycle ahead, because the gate
 has only the part of the cycle that the insertion delay leaves. Register-enable
-gates at the leaves are inferred by synthesis. Logic that answers a port in
-the same cycle stays on ungated leaves: the input buffers, the output buffer's
-read side with ``out_valid`` and ``out_data``, and the register bank with its
+gates at the leaves are inferred by synthesis, one for every four to eight
+bits of an enable. Synthesis left the 381 registers with a synchronous reset
+and an enable ungated, so three groups of them that hold for most of a
+profile have a gate of their own in the RTL: the register bank's event counts (``u_gate_counts``), camera
+B's pending and active corrections (``u_gate_correction``) and the
+estimator's correction history (``u_gate_history``). Each gate opens in
+reset and whenever its registers may change, and the registers' own
+conditions still decide each write. Logic that answers a port in the same
+cycle stays on ungated leaves: the input buffers, the output buffer's read
+side with ``out_valid`` and ``out_data``, and the register bank with its
 synchronizers, access slots and settings. A front end's enable also covers a
 pending calibration access, and camera B's resampler and the back end stay
 enabled while a correction is in flight. With both streams quiet and nothing
@@ -807,10 +814,11 @@ drive at most four flip-flops directly or one clock buffer, because
 ``sg13g2_slgcp_1`` has drive strength 1. The memories are taken off the tree
 while it is built and hung back on it where they arrive about 0.5 ns ahead of
 the registers beside them, never behind a register-enable gate. That advance
-covers the 0.9 to 1.04 ns of hold on their address, data and mask pins at the
-slow corner, and helps the read path, whose data leaves the memory 6.4 to
-6.7 ns after its clock. The constraints limit the slew at every clock-tree pin
-to 150 ps.
+covers most of the 0.9 to 1.04 ns of hold on their address, data and mask
+pins at the slow corner, and helps the read path, whose data leaves the
+memory 6.4 to 6.7 ns after its clock. The constraints limit the slew at every
+clock-tree pin to 150 ps, and the tree is built to 120 ps in leaf clusters of
+up to 90 um.
 
 RTL freeze
 ----------
@@ -823,3 +831,23 @@ reason from a report, a review finding or a failing test, recorded in
 (``runs/height_steps.rst``), raised synthesis to 42,326 cells (5,701
 registers) in the same outline, which leaves a starting utilization of
 53.89%.
+
+Release 1.2 takes power and area out of the base in the same outline, and
+``runs/recovery.rst`` gives the breakdown that justifies each change. Three
+RTL changes were made, each checked by the bench cycle for cycle and by the
+netlist's proof against the RTL:
+
+- Calibration no longer runs the first Z Horner step at ``Z_ORDER`` = 1.
+  That step multiplied a sum that is always zero and kept 19 constant product
+  bits and 7 constant sum bits as registers in each camera, which also hid
+  the zero low bits of the next multiplier's input from synthesis. The
+  leading coefficient now passes on through its delay line, one stage longer
+  (1,463 cells and 16,200 um² less after synthesis).
+- The register bank's event counts have their own clock gate.
+- Camera B's corrections and the estimator's correction history have their
+  own clock gates. These change once in a window of 16 points but were
+  clocked in every cycle.
+
+The three gates are described under Clock gating above. Synthesis of the
+release 1.2 RTL gives 40,228 cells (5,647 registers), and the starting
+utilization in the frozen outline is 52.91%.

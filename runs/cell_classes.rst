@@ -138,3 +138,9 @@ Size against the estimate
 Synthesis alone is over the estimate: the estimator, the resamplers and now
 the write stages and re-read logic are larger than planned, and no layout
 setting can bring the count near 32,000.
+
+Release 1.2
+-----------
+
+Release 1.2 changed most of these classes. ``runs/recovery.rst`` gives them
+for its base layout ``recovery-7``, beside those of ``layout-7``.

@@ -378,3 +378,102 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      -
+   * - ``views-drivers-1``
+     - Liberty views that hold the block's timing
+     - release 1.1 views read back with ``sg13g2_buf_1`` and ``sg13g2_buf_16`` on every data input, both modes, slow, typical and fast corners: at most 16.6 ps optimistic, fails at a margin of 15 ps and passes at 20 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``synth-trials``
+     - Power and area recovery
+     - synthesis of the release 1.1 RTL: highest effort -990 um², area goal 0, clock of 9.0 ns -3,183 um², 9.5 ns -5,457 um², registers not kept -18,305 um² (54 registers fewer, 52 of them constant bits in calibration)
+     -
+     -
+     -
+     -
+     -
+     - 1,876,703 before
+   * - ``recovery-1``
+     - Power and area recovery
+     - GDS; placement leaves the netlist alone, hold margin at the memories only: no area gained (786,339 um² of cells)
+     - 0.807 (flow, global route)
+     - 0
+     -
+     - 0
+     -
+     - 2,024,508
+   * - ``recovery-2``
+     - Power and area recovery
+     - GDS; Z lead step, clock gates of up to eight bits, scan enable trees, area recovery after the tree, clock tree at 0.12 ns in 90 um: 759,283 um² of cells, 42.87 mW in the busy window (typical)
+     - 0.300
+     - 0
+     - 0.070
+     - 0
+     -
+     - 1,997,452
+   * - ``recovery-3``
+     - Power and area recovery
+     - GDS; memories clocked 0.7 ns ahead, scan port buffers kept from repair: 751,606 um², 42.91 mW
+     - 0.318
+     - 0
+     - 0.074
+     - 0
+     -
+     - 1,989,775
+   * - ``recovery-4``
+     - Power and area recovery
+     - GDS; clock tree leaves of up to 200 um and a gate on the register bank's counts: 750,871 um², 43.17 mW, the wider leaves took 0.26 mW more in the tree
+     - 0.407
+     - 0
+     - 0.088
+     - 0
+     -
+     - 1,989,040
+   * - ``recovery-5``
+     - Power and area recovery
+     - GDS; leaves back at 90 um, gates on the correction registers: 749,775 um², 40.95 mW; release 1.2's base
+     - 0.221
+     - 0
+     - 0.089
+     - 0
+     -
+     - 1,987,944
+   * - ``recovery-6``
+     - Power and area recovery
+     - GDS; memories clocked 0.5 ns ahead again: 747,170 um², own clock tree check 151.1 ps on a root gate's net
+     - 0.233
+     - 0
+     - 0.050
+     - 0
+     -
+     - 1,985,339
+   * - ``recovery-7``
+     - Power and area recovery
+     - GDS; root gates buffered at drive 8: 746,560 um², 40.49 mW, worst clock-pin slew 129.1 ps; release 1.2's base
+     - 0.134
+     - 0
+     - 0.048
+     - 0
+     -
+     - 1,984,729
+   * - ``signoff-8``
+     - Power and area recovery
+     - sign-off of recovery-7 and its ECO with ``--record``, checks whose figures are recorded: OPEN on the area goal, the ECO's checks pass
+     - 0.134
+     - 0
+     - 0.048
+     - 0
+     -
+     - 1,984,729
+   * - ``checks-8``
+     - Power and area recovery
+     - own checks on recovery-7: utilization 52.87%, clock tree 2.103 ns and 129.1 ps, scan shift through 8 chains of 5,615 flip-flops, busy power 40.49 mW, idle 6.0%, ECO reserve 2.931 ns
+     -
+     -
+     -
+     -
+     -
+     -

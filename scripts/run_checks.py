@@ -22,7 +22,7 @@ LATER = {
     "layout-checks": "make checks",
     "eco-checks": "make eco-checks",
     "views": "make views views-eco",
-    "view-checks": "make -k check-views check-views-eco check-views-damaged",
+    "view-checks": "make -k check-views check-views-eco check-views-damaged check-views-drivers",
 }
 
 
