@@ -199,3 +199,40 @@ entering the chains of ``u_register_bank.profile_count[13]``,
 worst clock-pin slew is 133.9 ps. ``make eco-equiv`` proved the final
 netlist equal to the patched RTL. The correction update's reserve in the
 base, 2.38 ns against 2.5 ns, stays a near miss; the ECO closed with it.
+
+Release 1.2
+-----------
+
+On the base of release 1.2 (layout ``recovery-7``) the script needed four
+changes before the ECO layout passed its checks again. The fewer ungated
+leaves near the estimator now lie by the register bank and both cameras'
+input stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seen
+     - Cause
+     - Change
+   * - The layout database refused to connect a new register's scan
+       enable
+     - The leaves of the new scan enable tree are kept from repair
+     - A kept net is opened for the moment of the connection
+   * - Sign-off's fanout check: 9 loads on the core reset's root
+     - The nearest net of the reset tree was its root, with 8 loads
+     - The reset comes from the nearest net with room for the patch's pins
+   * - Own clock tree check: 212 ps, then 176 ps at the slow corner
+     - One more sink on a drive-2 leaf, then a register that the
+       legalizer set 398 um off its drive-4 leaf
+     - No new register behind drive 2; each register is set on a free run
+       of sites beside its neighbour, one to a neighbour
+   * - Own scan shift check: chains traced from the ECO layout held 1,498
+       flip-flops
+     - Repair had put pairs of inverters on chain links, and on the X step
+       registers' outputs, so the trace and the split of those registers
+       lost the scan path
+     - Both follow buffers and pairs of inverters, and the trace goes on
+       from copies that repair made of a flip-flop
+
+The ECO adds 194 cells and moves none. Its worst clock-pin slew is 129.2 ps,
+and all 5,623 flip-flops are on the eight chains.

@@ -34,8 +34,8 @@ pfu_eco,exceptions,9
 pfu_eco,hold_slack_ns,0.047513
 pfu_eco,max_delays_ns,8.51
 pfu_eco,period_ns,8.51
-pfu_eco,power_mw,62.3526
-pfu_eco,setup_slack_ns,0.13417
+pfu_eco,power_mw,62.3407
+pfu_eco,setup_slack_ns,0.134171
 pfu_eco,synth_cells,40372
 pfu_eco,timed_endpoints,24222
-pfu_eco,wire_length_um,2.65395e+06
+pfu_eco,wire_length_um,2.65879e+06

@@ -101,15 +101,37 @@ puts "ECO: base registers found"
 
 # Split each X step register from its functional loads
 # The register keeps its scan path, and the patch drives the old net, so
-# buffers that repair put on the old net stay in front of the adder.
+# buffers that repair put on the old net stay in front of the adder. The
+# next scan input can sit behind those buffers or a pair of inverters, and
+# then takes the register's output straight.
 for {set bit 0} {$bit < 12} {incr bit} {
     set flop [eco_inst "u_estimator.step_x\[$bit\]\$_DFFE_PP_"]
     set old_net [[$flop findITerm Q] getNet]
     set raw_net [odb::dbNet_create $block [eco_bit $prefix.step_x $bit]]
-    foreach iterm [$old_net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
-            eco_connect [$iterm getInst] SCD $raw_net
+    set scan_loads {}
+    set front [list $old_net 0]
+    for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+        set next {}
+        foreach {net inverted} $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getMTerm] eq "NULL" || [$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SCD" && !$inverted} {
+                    lappend scan_loads $inst
+                } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                    lappend next [[$inst findITerm X] getNet] $inverted
+                } elseif {[regexp {^sg13g2_inv_} $master]} {
+                    lappend next [[$inst findITerm Y] getNet] [expr {!$inverted}]
+                }
+            }
         }
+        set front $next
+    }
+    foreach inst $scan_loads {
+        eco_connect $inst SCD $raw_net
     }
     eco_connect $flop Q $raw_net
     dict set port_nets "step_x\[$bit\]" $raw_net
@@ -131,12 +153,101 @@ for {set bit 0} {$bit < 8} {incr bit} {
 # X history first, since the bound feeds the clamp ahead of the correction
 # adder in the same cycle, while its write and read have a whole cycle to
 # cross to the bank. How many new registers a leaf takes follows its
-# buffer: none behind drive 1, two behind drive 2 up to 5 sinks, four behind
-# drive 4 or more up to the fanout limit of 8. Three on a drive-2 leaf took
-# its clock-pin slew to 151 ps at the slow corner, and two on a drive-1 leaf
-# to 221 ps. A candidate can take several, each entering its chain just
-# ahead of it.
+# buffer: none behind drive 1 or 2, two behind drive 4 up to 7 sinks, four
+# behind drive 8 or more up to the fanout limit of 8. The tree is built to
+# 0.12 ns in leaves of up to 90 um, and one more sink took a drive-2 leaf's
+# clock pins to 212 ps at the slow corner. Each new register enters its
+# chain just ahead of a candidate of its own.
 set anchor [eco_center [eco_inst "u_estimator.history_x\[0\]\[0\]\$_SDFFE_PP0P_"]]
+
+# Map the fill cells that the legalizer may clear around a new register
+# A candidate needs a free run of a row as wide as a new register within
+# the fill reach, the box that is cleared around each new cell, and each
+# register is set on such a run. Left to the legalizer, a register went
+# 398 um off its leaf on the base of release 1.2, which took that leaf's
+# clock pins to 174 ps.
+set reach_x [expr {int($::env(ECO_FILL_REACH) * $dbu)}]
+set reach_y [expr {$reach_x / 2}]
+set fill_bins [dict create]
+foreach inst [$block getInsts] {
+    if {[string match "sg13g2_fill_*" [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        dict lappend fill_bins "[expr {$x / $reach_y}],[expr {$y / $reach_y}]" \
+            [list $y $x [expr {$x + [[$inst getMaster] getWidth]}]]
+    }
+}
+set room_needed [[[ord::get_db] findMaster sg13g2_sdfrbpq_2] getWidth]
+
+proc eco_runs {x y} {
+    # Runs of touching fill cells in one row near the point
+    set column [expr {$x / $::reach_y}]
+    set row [expr {$y / $::reach_y}]
+    set fills {}
+    for {set dx -3} {$dx <= 3} {incr dx} {
+        for {set dy -2} {$dy <= 2} {incr dy} {
+            set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+            if {![dict exists $::fill_bins $key]} {
+                continue
+            }
+            foreach fill [dict get $::fill_bins $key] {
+                lassign $fill fill_y fill_left fill_right
+                if {abs($fill_left - $x) < $::reach_x && abs($fill_y - $y) < $::reach_y} {
+                    lappend fills $fill
+                }
+            }
+        }
+    }
+    set runs {}
+    set run {}
+    foreach fill [lsort -integer -index 0 [lsort -integer -index 1 $fills]] {
+        lassign $fill fill_y fill_left fill_right
+        if {[llength $run] && [lindex $run 0] == $fill_y && [lindex $run 2] == $fill_left} {
+            lset run 2 $fill_right
+        } else {
+            if {[llength $run]} {
+                lappend runs $run
+            }
+            set run $fill
+        }
+    }
+    if {[llength $run]} {
+        lappend runs $run
+    }
+    return $runs
+}
+
+proc eco_room {x y} {
+    set widest 0
+    foreach run [eco_runs $x $y] {
+        set widest [expr {max($widest, [lindex $run 2] - [lindex $run 1])}]
+    }
+    return $widest
+}
+
+proc eco_slot {x y width} {
+    # Nearest free run for a new cell, taken from the runs left
+    set best ""
+    foreach run [eco_runs $x $y] {
+        lassign $run run_y run_left run_right
+        if {[dict exists $::taken_slots "$run_y,$run_left"]} {
+            set run_left [dict get $::taken_slots "$run_y,$run_left"]
+        }
+        if {$run_right - $run_left < $width} {
+            continue
+        }
+        set distance [expr {abs($run_left + $width / 2 - $x) + abs($run_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $run_y [lindex $run 1] $run_left]
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    lassign $best distance run_y run_start left
+    dict set ::taken_slots "$run_y,$run_start" [expr {$left + $width}]
+    return [list $left $run_y]
+}
+
 set candidates {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -155,6 +266,9 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [eco_center $inst] x y
+    if {[eco_room $x $y] < $room_needed} {
+        continue
+    }
     set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
     lappend candidates [list $inst $clock_net $distance]
 }
@@ -163,14 +277,11 @@ set added [dict create]
 foreach candidate [lsort -integer -index 2 $candidates] {
     lassign $candidate inst clock_net distance
     regexp {_([0-9]+)$} [[[[eco_driver $clock_net] getInst] getMaster] getName] -> drive
-    set most_new [expr {$drive >= 4 ? 4 : $drive >= 2 ? 2 : 0}]
-    set most_sinks [expr {$drive >= 4 ? 8 : 5}]
-    while {[llength $chosen] < 8} {
-        set extra [expr {[dict exists $added $clock_net] ? [dict get $added $clock_net] : 0}]
-        set sinks [expr {[llength [$clock_net getITerms]] - 1 + $extra}]
-        if {$extra >= $most_new || $sinks >= $most_sinks} {
-            break
-        }
+    set most_new [expr {$drive >= 8 ? 4 : $drive >= 4 ? 2 : 0}]
+    set most_sinks [expr {$drive >= 8 ? 8 : 7}]
+    set extra [expr {[dict exists $added $clock_net] ? [dict get $added $clock_net] : 0}]
+    set sinks [expr {[llength [$clock_net getITerms]] - 1 + $extra}]
+    if {[llength $chosen] < 8 && $extra < $most_new && $sinks < $most_sinks} {
         dict incr added $clock_net
         lappend chosen [list $inst $sinks]
     }
@@ -185,6 +296,10 @@ set candidates $chosen
 # take the drive-2 scan flip-flop, because each drives the clamp beside the
 # estimator and the read multiplexer in the register bank.
 set bound_master sg13g2_sdfrbpq_2
+set held_places {}
+set taken_slots [dict create]
+set bound_width [[[ord::get_db] findMaster $bound_master] getWidth]
+set bound_height [[[ord::get_db] findMaster $bound_master] getHeight]
 set tie [eco_create sg13g2_tiehi "$prefix.tie_high"]
 set tie_net [odb::dbNet_create $block "$prefix.reset_high"]
 eco_connect $tie L_HI $tie_net
@@ -193,6 +308,13 @@ for {set bit 0} {$bit < 8} {incr bit} {
     lassign [lindex $candidates $bit] neighbour sinks
     set kind [expr {[lindex $reset_values $bit] ? "PP1P" : "PP0P"}]
     set flop [eco_create $bound_master "[eco_bit $bank.step_bound $bit]\$_SDFFE_${kind}_"]
+    lassign [eco_center $neighbour] x y
+    set slot [eco_slot $x $y $bound_width]
+    if {$slot eq ""} {
+        utl::error FLW 306 "ECO: no free run of sites beside [$neighbour getName]"
+    }
+    lassign $slot left bottom
+    dict set held_places $flop [list [expr {$left + $bound_width / 2}] [expr {$bottom + $bound_height / 2}]]
     set q_net [odb::dbNet_create $block [eco_bit $bank.step_bound $bit]]
     set d_net [odb::dbNet_create $block [eco_bit $prefix.step_bound_next $bit]]
     eco_connect $flop Q $q_net
@@ -264,14 +386,21 @@ puts "ECO: [llength $new_insts] cells added, [llength $touched_nets] nets touche
 
 # Place each new cell at the mean of what it connects to
 # Base pins stay put, while new cells start at the anchor and settle in a few
-# rounds.
+# rounds. The bound registers stay beside the neighbour whose clock leaf they
+# join, since a register pulled away by its data lengthens the leaf's wire.
 set anchor_x [lindex $anchor 0]
 set anchor_y [lindex $anchor 1]
 foreach inst $new_insts {
     set place($inst) [list $anchor_x $anchor_y]
+    if {[dict exists $held_places $inst]} {
+        set place($inst) [dict get $held_places $inst]
+    }
 }
 for {set round 0} {$round < 30} {incr round} {
     foreach inst $new_insts {
+        if {[dict exists $held_places $inst]} {
+            continue
+        }
         set sum_x 0
         set sum_y 0
         set count 0
@@ -409,25 +538,30 @@ foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
         continue
     }
-    set net [$bterm getNet]
+    set net [list [$bterm getNet] 0]
     set length 0
     set first ""
     set last ""
-    while {$net ne "NULL"} {
+    while {[lindex $net 0] ne "NULL"} {
+        # Follow buffers, delay cells and pairs of inverters to the next scan input
+        # Repair may put either on a chain's link.
         set flop ""
-        set nets [list $net]
-        for {set depth 0} {$depth < 4 && $flop eq "" && [llength $nets]} {incr depth} {
+        set nets $net
+        for {set depth 0} {$depth < 6 && $flop eq "" && [llength $nets]} {incr depth} {
             set outputs {}
-            foreach search $nets {
+            foreach {search inverted} $nets {
                 foreach iterm [$search getITerms] {
                     set pin [[$iterm getMTerm] getName]
                     set inst [$iterm getInst]
-                    if {$pin eq "SCD"} {
+                    set master [[$inst getMaster] getName]
+                    if {$pin eq "SCD" && !$inverted} {
                         set flop $inst
                         break
                     }
-                    if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-                        lappend outputs [[$inst findITerm X] getNet]
+                    if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+                        lappend outputs [[$inst findITerm X] getNet] $inverted
+                    } elseif {$pin eq "A" && [regexp {^sg13g2_inv_} $master]} {
+                        lappend outputs [[$inst findITerm Y] getNet] [expr {!$inverted}]
                     }
                 }
                 if {$flop ne ""} {
@@ -444,7 +578,18 @@ foreach bterm [$block getBTerms] {
             set first [$flop getName]
         }
         set last [$flop getName]
-        set net [[$flop findITerm Q] getNet]
+
+        # Go on from the flip-flop and from any copy that repair made of it
+        # A copy shares the original's data and scan inputs, so it shifts the
+        # same bit, and the link may leave from either.
+        set net [list [[$flop findITerm Q] getNet] 0]
+        foreach iterm [[[$flop findITerm SCD] getNet] getITerms] {
+            set copy [$iterm getInst]
+            if {$copy ne $flop && [[$iterm getMTerm] getName] eq "SCD"
+                && [[$copy findITerm D] getNet] eq [[$flop findITerm D] getNet]} {
+                lappend net [[$copy findITerm Q] getNet] 0
+            }
+        }
         if {$length > 10000} {
             utl::error FLW 305 "ECO: scan chain $chain does not end"
         }
