@@ -12,8 +12,10 @@ Base revision
 
 The base revision is the RTL with the packed point buffer, frozen with
 ``Z_ORDER`` = 1 in the outline fixed at the first freeze (die 2,373.60 x
-1,595.16 um). ``make final`` builds it in about two minutes of layout after
-synthesis, and the run that signed it off is ``signoff-7`` on ``layout-7``.
+1,595.16 um). Release 1.2 took power and area out of it with three RTL
+changes and a recovery in the layout flow (``runs/recovery.rst``). ``make
+final`` builds it in about four minutes after synthesis, and the layout of
+release 1.2 is ``recovery-7``, signed off in ``signoff-8``.
 
 How it was closed
 ~~~~~~~~~~~~~~~~~
@@ -21,25 +23,31 @@ How it was closed
 Setup. The slow corner binds. The memories' read data leaves them 6.4 to
 6.7 ns after their clock, so every read goes straight into a register beside
 the memory, and the memories are hung on the clock tree about 0.5 ns ahead of
-those registers (``flow/post_cts.tcl``). The worst path is still a read into
-its capture register (+0.530 ns). The estimator's correction update is the
-deepest logic path; it keeps 2.38 ns from the X step register, against the
-2.5 ns planned as a reserve for the ECO (see below).
+those registers (``flow/post_cts.tcl``). After the tree the flow gives the
+spare setup slack back as area (``repair_timing -recover_power``), so the
+worst path is now a calibration result into the point buffer's write register
+(+0.134 ns). The estimator's correction update is the deepest logic path. A
+bound of 6.01 ns in the layout's constraints (``constraints/pfu_flow.sdc``)
+keeps 2.5 ns of it for the ECO's clamp, and ``make check-eco-reserve`` reads
+2.931 ns on the signed-off base.
 
 Hold into the memories. The memories need 0.9 to 1.04 ns of hold on address,
 data and mask pins at the slow corner. The 0.5 ns advance of their clock
-covers most of it, and the flow repairs the rest with a hold margin of
-0.1 ns. 130 hold buffers sit on memory pins.
+covers most of it, and the flow repairs the rest with a hold margin of 0.1 ns
+at the memories' pins and 0.05 ns elsewhere. The tree of release 1.2 is
+shallower, two of camera B's memories arrive only 0.32 and 0.34 ns ahead, and
+339 hold buffers sit on memory pins (130 in release 1.1).
 
-Clock tree. Leaves carry at most 8 sinks within 60 um, built from buffers only
-and aimed at 0.11 ns of slew so that the routed tree stays under the 0.15 ns
-limit. Root and wide leaf gates, which have drive strength 1, get a buffer
-behind them (``flow/pre_cts.tcl``). Insertion is 2.27 ns at the slow corner
-and the worst clock-pin slew 118.8 ps (``checks-7``).
+Clock tree. Leaves carry at most 8 sinks within 90 um, built from buffers only
+and aimed at 0.12 ns of slew so that the routed tree stays under the 0.15 ns
+limit. Leaf gates of five to eight flip-flops, or of flip-flops far apart, get
+a drive-4 buffer behind them, and the five root gates a drive-8 buffer
+(``flow/pre_cts.tcl``). Insertion is 2.103 ns at the slow corner and the worst
+clock-pin slew 129.1 ps (``checks-8``).
 
 Power grid. The rails reach vertical TopMetal1 straps through via stacks, and
 Metal5 straps tie each memory's Metal4 supply pins to them. The static drop is
-judged at full load, over the workload's busy window (68.3 mW at the slow
+judged at full load, over the workload's busy window (62.3 mW at the slow
 corner), with the chip's feed points every 200 um on each strap.
 
 Routing. Signals use Metal2 to Metal5. The router ended with no violation,
@@ -57,32 +65,34 @@ Margins
      - Fast, func
      - Worst, shift
    * - Setup
-     - +0.530 ns
-     - +2.096 ns
-     - +2.768 ns
-     - +4.880 ns (slow)
+     - +0.134 ns (1.1: +0.530)
+     - +2.024 ns (+2.096)
+     - +2.729 ns (+2.768)
+     - +5.859 ns, slow (+4.880)
    * - Hold
-     - +0.229 ns
-     - +0.129 ns
-     - +0.067 ns
-     - +0.090 ns (fast)
+     - +0.159 ns (+0.229)
+     - +0.093 ns (+0.129)
+     - +0.048 ns (+0.067)
+     - +0.082 ns, fast (+0.090)
    * - Output setup
-     - +0.829 ns
-     - +2.118 ns
-     - +2.829 ns
-     - +18.09 ns (slow)
+     - +0.888 ns (+0.829)
+     - +2.175 ns (+2.118)
+     - +2.897 ns (+2.829)
+     - +17.87 ns, slow (+18.09)
    * - Recovery, removal
-     - +5.98, +1.01 ns
-     - +6.94, +0.59 ns
-     - +7.46, +0.36 ns
-     - +1.69 ns removal (slow)
+     - +6.59, +0.84 ns (+5.98, +1.01)
+     - +7.31, +0.50 ns (+6.94, +0.59)
+     - +7.71, +0.31 ns (+7.46, +0.36)
+     - +1.12 ns removal, slow (+1.69)
 
-All from ``signoff-7``, and the same in ``release-1`` to ``release-3``, whose
-base layout is byte for byte the same. Port skew at the port registers is
-0.091 ns on ``clk`` at the slow corner (limit 0.5 ns), the worst pin slew is
-0.334 ns (limit 0.595 ns) and the static drop 0.12% on VDD and 0.13% on VSS (limit
-3%). The hold margin at the fast corner is small, 0.067 ns on a memory
-address pin, and any change near the memories needs the hold repair again.
+Release 1.2's figures are from ``signoff-8`` and ``release-4``, and release
+1.1's, in brackets, from ``signoff-7``. Area recovery spent 0.4 ns of setup
+slack at the slow corner, and hold at the fast corner lost 0.02 ns. Port
+skew at the port registers is 0.095 ns on ``clk`` at the slow corner (limit
+0.5 ns), the worst pin slew is 0.523 ns (limit 0.595 ns) and the static drop
+0.11% on VDD and 0.10% on VSS (limit 3%). The hold margin at the fast
+corner is small, 0.048 ns on a memory data pin, and any change near the
+memories needs the hold repair again.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -105,20 +115,22 @@ ECO revision
 ------------
 
 The ECO revision adds ``STEP_BOUND`` and the X step clamp (:doc:`eco`) as a
-script on the routed base: ``make eco``. It adds 194 cells and moves none,
-and the eight new registers take clock leaves and chain places of flip-flops
-on ungated ``clk`` leaves beside the estimator, as many to a leaf as its
-buffer can drive within the slew limit.
+script on the routed base: ``make eco``. On the base of release 1.2 it adds
+194 cells and moves none, and the eight new registers take clock leaves and
+chain places of flip-flops on ungated ``clk`` leaves nearest the estimator,
+as many to a leaf as its buffer can drive within the slew limit, each set
+on a free run of sites beside a flip-flop of its leaf. Fewer ungated leaves
+are left near the estimator now, so the registers sit by the register bank
+and both cameras' input stages (``runs/eco.rst``).
 
 The clamp sits between the X step register and the correction adder, so it
-lives on the 2.38 ns that the base keeps there. Placed as in the first ECO,
-with the bound registers on register bank leaves 440 um away and the patch
-mapped for 1.6 ns, the path missed by 0.79 ns. It closed with the registers
-beside the estimator as drive-2 flip-flops and the patch mapped for 1.0 ns
-without drive-1 cells (``runs/eco.rst``). Timing, clock tree, grid and
-routing are otherwise the base's. The bound registers' leaves now carry up to
-5 sinks, and the worst clock-pin slew of the ECO layout, 133.9 ps at the slow
-corner, is on one of them.
+lives on the reserve that the base keeps there, 2.931 ns in release 1.2. In
+the ECO layout the paths from the X step register keep 1.078 ns and those
+from the bound registers 0.349 ns (``make check-eco-reserve`` on the ECO's
+sign-off with the reserve set to 0). The first ECO on release 1.0's base,
+with 2.38 ns kept, missed by 0.79 ns until the bound registers moved next to
+the estimator (``runs/eco.rst``). Timing, clock tree, grid and routing are
+otherwise the base's.
 
 .. list-table::
    :header-rows: 1
@@ -129,24 +141,25 @@ corner, is on one of them.
      - Fast, func
      - Worst, shift
    * - Setup
-     - +0.386 ns
-     - +2.099 ns
-     - +2.770 ns
-     - +4.805 ns (slow)
+     - +0.134 ns (1.1: +0.386)
+     - +2.024 ns (+2.099)
+     - +2.729 ns (+2.770)
+     - +5.857 ns, slow (+4.805)
    * - Hold
-     - +0.229 ns
-     - +0.129 ns
-     - +0.067 ns
-     - +0.091 ns (fast)
+     - +0.159 ns (+0.229)
+     - +0.093 ns (+0.129)
+     - +0.048 ns (+0.067)
+     - +0.078 ns, fast (+0.091)
    * - Output setup
-     - +0.826 ns
-     - +2.116 ns
-     - +2.828 ns
-     - +17.68 ns (slow)
+     - +0.882 ns (+0.826)
+     - +2.172 ns (+2.116)
+     - +2.895 ns (+2.828)
+     - +17.53 ns, slow (+17.68)
 
-All from the ECO's sign-off in ``release-1``. ``release-2`` and
-``release-3`` gave the same recorded figures. The worst setup path is the new
-one, from a bound register through the clamp into the X history.
+Release 1.2's figures are from the ECO's sign-off in ``signoff-8`` and
+``release-4``, release 1.1's from ``release-1`` to ``release-3``. The worst
+setup path is the base's, from calibration into the point buffer's write
+register.
 
 What was not run or is estimated
 --------------------------------
@@ -177,7 +190,11 @@ Open items
   1,100 cycles. The ECO revision's step bound limits each jump.
 - J4 of the design review: one outlier column far above its neighbours makes
   about 68 grid points invalid on that camera.
-- The correction update keeps 2.38 ns in the base against the 2.5 ns planned
-  for the ECO, a near miss. The ECO closed anyway (see above).
-- The block is about 15,200 cells over the estimate of 32,000 as placed
-  (47,176 placed, 49,668 in the final layout, ``runs/cell_classes.rst``).
+- The base's standard-cell area is 746,560 um² against the goal of
+  724,000 um² of release 1.2, listed in ``signoff/pending`` after three
+  attempts (``runs/recovery.rst``).
+- Setup at the slow corner keeps +0.134 ns on both revisions, since area
+  recovery gave the rest back. A change in the point buffer's write path or
+  the calibration's output needs the recovery step run again.
+- The block is about 14,000 cells over the estimate of 32,000 as placed
+  (46,060 in the final layout, ``runs/recovery.rst``).
