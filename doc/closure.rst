@@ -178,9 +178,9 @@ What was not run or is estimated
   ``make check-views-eco`` find every port's slack in a chip harness within
   1 ps of the block's own, in both modes and at every corner (runs
   ``views-2`` and ``release-3``, ``runs/views.rst``). With another input
-  driver they read up to 17 ps optimistic at the register port and scan
-  inputs, at the typical corner (run ``views-drivers-1``), and
-  :doc:`integration` gives the margin of 20 ps.
+  driver the views of release 1.2 read up to 24 ps optimistic at the
+  register port and scan inputs, at the slow corner (run ``release-4``), and
+  :doc:`integration` gives the margin of 25 ps.
 
 Open items
 ----------

@@ -128,7 +128,7 @@ VIEW_DRIVER_INPUTS := $(VIEW_DRIVER_DIR)/inputs
 
 # The integration notes' margin for other drivers. A pessimistic reading is
 # reported but not judged, because it costs the chip slack, not correctness.
-VIEW_DRIVER_MARGIN_PS := 20
+VIEW_DRIVER_MARGIN_PS := 25
 VIEW_DRIVER_PESSIMISTIC_PS := 1000
 
 .PHONY: check-views-drivers

@@ -477,3 +477,21 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      -
      -
+   * - ``release-4``
+     - Releases
+     - release 1.2 at 1687f96, ``make signoff`` in a clean clone beside the locked limits and bench: base SIGNOFF OPEN on the area goal, ECO SIGNOFF PASS, own checks and views' read-back pass, read-back with other drivers 24.0 ps against a 20 ps margin, exit status 2
+     - 0.134 (ECO 0.134)
+     - 0
+     - 0.048
+     - 0
+     - 0
+     - 1,984,729
+   * - ``release-base-4``, ``release-eco-4``
+     - Releases
+     - ``signoff run --release`` at 1687f96: base FAIL on the open area goal alone, ECO SIGNOFF PASS
+     - 0.134 (ECO 0.134)
+     - 0
+     - 0.048
+     - 0
+     - 0
+     -
