@@ -495,3 +495,12 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      -
+   * - ``release-4b``
+     - Releases
+     - ``make check-views-drivers`` at a margin of 25 ps in the clone of ``release-4``, on its views and inputs: worst +24.0 ps, PASS
+     -
+     -
+     -
+     -
+     -
+     -
