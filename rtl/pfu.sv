@@ -123,7 +123,8 @@ module pfu
   logic        write_bank_free_a;
   logic        access_request_a;
   logic        access_done_a;
-  logic [63:0] access_rdata_a;
+  logic        access_sampled_a;
+  logic [63:0] access_word_a;
   logic        calibrated_valid_a;
   logic [9:0]  calibrated_index_a;
   logic [18:0] calibrated_base_a;
@@ -152,7 +153,8 @@ module pfu
   logic        write_bank_free_b;
   logic        access_request_b;
   logic        access_done_b;
-  logic [63:0] access_rdata_b;
+  logic        access_sampled_b;
+  logic [63:0] access_word_b;
   logic        calibrated_valid_b;
   logic [9:0]  calibrated_index_b;
   logic [18:0] calibrated_base_b;
@@ -337,7 +339,8 @@ module pfu
     .access_column(access_column),
     .access_wdata(access_wdata),
     .access_done(access_done_a),
-    .access_rdata(access_rdata_a),
+    .access_sampled(access_sampled_a),
+    .access_word(access_word_a),
     .point_valid(calibrated_valid_a),
     .point_index(calibrated_index_a),
     .point_base(calibrated_base_a),
@@ -451,7 +454,8 @@ module pfu
     .access_column(access_column),
     .access_wdata(access_wdata),
     .access_done(access_done_b),
-    .access_rdata(access_rdata_b),
+    .access_sampled(access_sampled_b),
+    .access_word(access_word_b),
     .point_valid(calibrated_valid_b),
     .point_index(calibrated_index_b),
     .point_base(calibrated_base_b),
@@ -663,8 +667,10 @@ module pfu
     .access_wdata(access_wdata),
     .access_done_a(access_done_a),
     .access_done_b(access_done_b),
-    .access_rdata_a(access_rdata_a),
-    .access_rdata_b(access_rdata_b)
+    .access_sampled_a(access_sampled_a),
+    .access_sampled_b(access_sampled_b),
+    .access_word_a(access_word_a),
+    .access_word_b(access_word_b)
   );
 
   // Gate the stream handshakes with the raw reset
