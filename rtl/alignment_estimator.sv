@@ -165,18 +165,14 @@ module alignment_estimator
     end
   end
 
-  // Register the pair with its residual and slope products
+  // Register the pair with its residual
   logic signed [11:0] pair_slope;
   logic signed [11:0] pair_residual;
   logic               pair_included;
-  logic [20:0]        pair_gg;
-  logic [21:0]        pair_square;
-  logic signed [23:0] pair_gr;
   logic [3:0]         pair_age;
   logic signed [20:0] difference;
   logic signed [11:0] residual;
   logic signed [11:0] head_slope;
-  logic signed [23:0] slope_square;
 
   always_comb begin
     head_slope = signed'(head_b.slope);
@@ -188,7 +184,6 @@ module alignment_estimator
     end else begin
       residual = difference[11:0];
     end
-    slope_square = head_slope * head_slope;
   end
 
   always_ff @(posedge clk) begin
@@ -210,8 +205,6 @@ module alignment_estimator
     pair_slope <= head_slope;
     pair_residual <= residual;
     pair_included <= head_a.usable && head_b.usable;
-    pair_gg <= {slope_square[21:2], slope_square[0]};
-    pair_gr <= head_slope * residual;
     if (held_count_a != 2'd0) begin
       pair_age <= head_b.age;
     end else if (held_count_b != 2'd0) begin
@@ -221,8 +214,17 @@ module alignment_estimator
     end
   end
 
-  // Restore the square's bit 1, which is clear for every integer and not stored
-  assign pair_square = {pair_gg[20:1], 1'b0, pair_gg[0]};
+  // Form the slope products of the pair
+  // Bit 1 of a square is clear for every integer, and bit 22 is dropped.
+  logic signed [23:0] slope_square;
+  logic [21:0]        pair_square;
+  logic signed [23:0] pair_gr;
+
+  always_comb begin
+    slope_square = pair_slope * pair_slope;
+    pair_square = {slope_square[21:2], 1'b0, slope_square[0]};
+    pair_gr = pair_slope * pair_residual;
+  end
 
   // Window sums
   logic               window_done;
@@ -298,7 +300,7 @@ module alignment_estimator
   logic signed [15:0] copy_r;
   logic [25:0]        copy_gg;
   logic signed [27:0] copy_gr;
-  logic signed [42:0] solution_gg_r;
+  logic signed [42:0] numerator_z;
 
   always_comb begin
     sum_addend = 43'sd0;
@@ -308,7 +310,7 @@ module alignment_estimator
     end else if (solution_valid) begin
       sum_factor = copy_negative_g;
       sum_multiplicand = copy_gr;
-      sum_addend = solution_gg_r;
+      sum_addend = numerator_z;
     end else begin
       sum_factor = 17'(sum_g);
       sum_multiplicand = 28'(sum_g);
@@ -316,7 +318,8 @@ module alignment_estimator
     sum_product = sum_addend + sum_factor * sum_multiplicand;
   end
 
-  // Square of the slope sum, cross product and the products by n
+  // Determinant and X numerator from the square of the slope sum, the cross
+  // product and the products by n
   logic               terms_parity;
   logic               terms_few;
   logic               terms_enabled;
@@ -325,6 +328,15 @@ module alignment_estimator
   logic signed [31:0] terms_n_gr;
   logic [29:0]        terms_g_g;
   logic signed [31:0] terms_g_r;
+  logic [29:0]        determinant;
+  logic signed [32:0] numerator_x;
+
+  always_comb begin
+    terms_n_gg = sum_n * sum_gg;
+    terms_n_gr = signed'({1'b0, sum_n}) * sum_gr;
+    terms_g_g = sum_product[29:0];
+    terms_g_r = sum_g * sum_r;
+  end
 
   always_ff @(posedge clk) begin
     if (window_done) begin
@@ -332,10 +344,8 @@ module alignment_estimator
       terms_few <= sum_n < min_points_copy;
       terms_enabled <= window_enabled;
       terms_det_min <= det_min_copy;
-      terms_n_gg <= sum_n * sum_gg;
-      terms_n_gr <= signed'({1'b0, sum_n}) * sum_gr;
-      terms_g_g <= sum_product[29:0];
-      terms_g_r <= sum_g * sum_r;
+      determinant <= terms_n_gg - terms_g_g;
+      numerator_x <= 33'(terms_n_gr) - 33'(terms_g_r);
       copy_negative_g <= -17'(sum_g);
       copy_r <= sum_r;
       copy_gg <= sum_gg;
@@ -348,13 +358,10 @@ module alignment_estimator
   logic               solution_rejected;
   logic [4:0]         solution_exponent;
   logic [RECIPROCAL_WIDTH-1:0] solution_inverse;
-  logic signed [32:0] solution_numerator_x;
-  logic [29:0]        determinant;
   logic [4:0]         exponent;
   logic [6:0]         normalized;
 
   always_comb begin
-    determinant = terms_n_gg - terms_g_g;
     exponent = leading_one({1'b0, determinant});
     normalized = 7'({determinant, 6'd0} >> exponent);
   end
@@ -365,67 +372,67 @@ module alignment_estimator
       solution_rejected <= terms_few || !terms_enabled || (determinant < 30'(terms_det_min)) || (determinant == 30'd0);
       solution_exponent <= exponent;
       solution_inverse <= reciprocal(normalized[5:0]);
-      solution_numerator_x <= 33'(terms_n_gr) - 33'(terms_g_r);
-      solution_gg_r <= sum_product;
+    end
+  end
+
+  // Hold r times gg, then the Z numerator, in one register
+  // Windows end at least 16 cycles apart, so each solve has the registers
+  // from its own window to itself.
+  always_ff @(posedge clk) begin
+    if (terms_valid || solution_valid) begin
+      numerator_z <= sum_product;
     end
   end
 
   // Share the reciprocal multiplier, with the rounding half added in
   logic signed [42:0] quotient_factor;
-  logic [RECIPROCAL_WIDTH-1:0] quotient_factor_inverse;
   logic [5:0]         quotient_round_position;
   logic signed [54:0] quotient_product;
-  logic [4:0]         quotient_exponent;
-  logic [RECIPROCAL_WIDTH-1:0] quotient_inverse;
-  logic signed [42:0] quotient_numerator_z;
 
   always_comb begin
     if (quotient_valid) begin
-      quotient_factor = quotient_numerator_z;
-      quotient_factor_inverse = quotient_inverse;
-      quotient_round_position = 6'(quotient_exponent) + 6'd9;
+      quotient_factor = numerator_z;
+      quotient_round_position = 6'(solution_exponent) + 6'd9;
     end else begin
-      quotient_factor = 43'(solution_numerator_x);
-      quotient_factor_inverse = solution_inverse;
+      quotient_factor = 43'(numerator_x);
       quotient_round_position = 6'(solution_exponent) + 6'd4;
     end
-    quotient_product = (55'sd1 <<< quotient_round_position) + quotient_factor * signed'({1'b0, quotient_factor_inverse});
+    quotient_product = (55'sd1 <<< quotient_round_position) + quotient_factor * signed'({1'b0, solution_inverse});
   end
 
   // Z numerator and X quotient
   logic               quotient_parity;
   logic               quotient_rejected;
-  logic signed [43:0] quotient_x;
+  logic signed [54:0] quotient;
 
   always_ff @(posedge clk) begin
     if (solution_valid) begin
       quotient_parity <= solution_parity;
       quotient_rejected <= solution_rejected;
-      quotient_exponent <= solution_exponent;
-      quotient_inverse <= solution_inverse;
-      quotient_numerator_z <= sum_product;
-      quotient_x <= quotient_product[43:0];
+    end
+  end
+
+  // Hold the X quotient, then the Z quotient
+  always_ff @(posedge clk) begin
+    if (solution_valid || quotient_valid) begin
+      quotient <= quotient_product;
     end
   end
 
   // X step and Z quotient
   logic               step_parity;
   logic               step_rejected;
-  logic [4:0]         step_exponent;
   logic signed [11:0] step_x;
-  logic signed [54:0] quotient_z;
   logic signed [43:0] shifted_x;
 
   always_comb begin
-    shifted_x = quotient_x >>> (6'(quotient_exponent) + 6'd5);
+    shifted_x = signed'(quotient[43:0]) >>> (6'(solution_exponent) + 6'd5);
   end
 
   always_ff @(posedge clk) begin
     if (quotient_valid) begin
       step_parity <= quotient_parity;
       step_rejected <= quotient_rejected;
-      step_exponent <= quotient_exponent;
-      quotient_z <= quotient_product;
       if (shifted_x > 44'sd2047) begin
         step_x <= 12'sd2047;
       end else if (shifted_x < -44'sd2048) begin
@@ -441,7 +448,7 @@ module alignment_estimator
   logic signed [15:0] step_z;
 
   always_comb begin
-    shifted_z = quotient_z >>> (6'(step_exponent) + 6'd10);
+    shifted_z = quotient >>> (6'(solution_exponent) + 6'd10);
     if (shifted_z > 55'sd32767) begin
       step_z = 16'sd32767;
     end else if (shifted_z < -55'sd32768) begin
@@ -527,6 +534,8 @@ module alignment_estimator
   // The correction reaches B's pending register within 16 edges of that sample
   latency_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !correction_load || latency <= 5'd15);
+  solve_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(window_done && correction_busy));
   pairing_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !pairing || head_a.index == head_b.index);
   pairing_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0)
