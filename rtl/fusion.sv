@@ -60,7 +60,6 @@ module fusion (
   logic        blend_from_a;
   logic        blend_from_b;
   logic [24:0] blend_sum;
-  logic [15:0] blend_scale;
   logic [4:0]  blend_total;
   logic [19:0] blend_single_z;
   logic [3:0]  blend_single_weight;
@@ -83,13 +82,13 @@ module fusion (
     blend_from_a <= usable_a;
     blend_from_b <= usable_b;
     blend_sum <= 25'(weight_a * z_a) + 25'(weight_b * z_b);
-    blend_scale <= blend_factor(total);
     blend_total <= total;
     blend_single_z <= usable_a ? z_a : z_b;
     blend_single_weight <= usable_a ? weight_a : weight_b;
   end
 
   // Blend and pack the fused word
+  logic [15:0] blend_scale;
   logic [40:0] scaled;
   logic [19:0] blended;
   logic [19:0] fused_z;
@@ -97,6 +96,7 @@ module fusion (
   logic [28:0] packed_word;
 
   always_comb begin
+    blend_scale = blend_factor(blend_total);
     scaled = blend_sum * blend_scale;
     blended = (scaled[40:16] > 25'hFFFFF) ? 20'hFFFFF : scaled[35:16];
     if (blend_from_a && blend_from_b) begin

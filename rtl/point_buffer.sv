@@ -59,13 +59,14 @@ module point_buffer
   logic        read_bank;
 
   // Memory input registers, by bank and by even and odd entry
+  // The two memories of a bank share the entry register. A memory that the
+  // entry does not enable ignores its address.
   logic [1:0][1:0]       memory_enable;
-  logic [1:0][1:0]       memory_write;
+  logic [1:0]            memory_write;
+  logic [1:0][9:0]       memory_entry;
   logic [1:0][1:0][8:0]  memory_address;
   logic [1:0][31:0]      write_data;
   logic [1:0][1:0][31:0] memory_read_data;
-  logic [1:0][8:0]       fetch_address;
-  logic [1:0][8:0]       entry_address;
   logic                  last_column;
   logic                  last_bank;
 
@@ -190,12 +191,6 @@ module point_buffer
   end
 
   // Load the memory input registers
-  // The even memory holds entry p+1 of an odd pair p, so it reads (p+1)/2.
-  assign fetch_address[0] = fetch_pair[9:1] + 9'(fetch_pair[0]);
-  assign fetch_address[1] = fetch_pair[9:1];
-  assign entry_address[0] = entry_index[9:1] + 9'(entry_index[0]);
-  assign entry_address[1] = entry_index[9:1];
-
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int half = 0; half < 2; half++) begin
@@ -211,14 +206,12 @@ module point_buffer
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      for (int half = 0; half < 2; half++) begin
-        if (entry_write[half] && (point_bank == bank[0])) begin
-          memory_write[bank][half] <= 1'b1;
-          memory_address[bank][half] <= entry_address[half];
-        end else if (fetch_valid && (read_bank == bank[0])) begin
-          memory_write[bank][half] <= 1'b0;
-          memory_address[bank][half] <= fetch_address[half];
-        end
+      if (store && (point_bank == bank[0])) begin
+        memory_write[bank] <= 1'b1;
+        memory_entry[bank] <= entry_index;
+      end else if (fetch_valid && (read_bank == bank[0])) begin
+        memory_write[bank] <= 1'b0;
+        memory_entry[bank] <= fetch_pair;
       end
     end
     for (int half = 0; half < 2; half++) begin
@@ -228,10 +221,17 @@ module point_buffer
     end
   end
 
+  // Address the memories from the entry
+  // The even memory holds entry p+1 of an odd pair p, so it takes (p+1)/2.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_address
+    assign memory_address[bank][0] = memory_entry[bank][9:1] + 9'(memory_entry[bank][0]);
+    assign memory_address[bank][1] = memory_entry[bank][9:1];
+  end
+
   sram_512x32 u_bank0_even (
     .clk(clk),
     .enable(memory_enable[0][0] && !test_mode),
-    .write(memory_write[0][0]),
+    .write(memory_write[0]),
     .address(memory_address[0][0]),
     .write_data(write_data[0]),
     .read_data(memory_read_data[0][0])
@@ -240,7 +240,7 @@ module point_buffer
   sram_512x32 u_bank0_odd (
     .clk(clk),
     .enable(memory_enable[0][1] && !test_mode),
-    .write(memory_write[0][1]),
+    .write(memory_write[0]),
     .address(memory_address[0][1]),
     .write_data(write_data[1]),
     .read_data(memory_read_data[0][1])
@@ -249,7 +249,7 @@ module point_buffer
   sram_512x32 u_bank1_even (
     .clk(clk),
     .enable(memory_enable[1][0] && !test_mode),
-    .write(memory_write[1][0]),
+    .write(memory_write[1]),
     .address(memory_address[1][0]),
     .write_data(write_data[0]),
     .read_data(memory_read_data[1][0])
@@ -258,7 +258,7 @@ module point_buffer
   sram_512x32 u_bank1_odd (
     .clk(clk),
     .enable(memory_enable[1][1] && !test_mode),
-    .write(memory_write[1][1]),
+    .write(memory_write[1]),
     .address(memory_address[1][1]),
     .write_data(write_data[1]),
     .read_data(memory_read_data[1][1])
