@@ -163,3 +163,6 @@ global_connect
 
 # Build the scan enable and test mode trees
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# Share the reset ties of the flip-flops
+source [file join [file dirname [info script]] share_reset_ties.tcl]
