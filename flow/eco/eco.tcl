@@ -153,11 +153,13 @@ for {set bit 0} {$bit < 8} {incr bit} {
 # X history first, since the bound feeds the clamp ahead of the correction
 # adder in the same cycle, while its write and read have a whole cycle to
 # cross to the bank. How many new registers a leaf takes follows its
-# buffer: none behind drive 1 or 2, two behind drive 4 up to 7 sinks, four
-# behind drive 8 or more up to the fanout limit of 8. The tree is built to
-# 0.12 ns in leaves of up to 90 um, and one more sink took a drive-2 leaf's
-# clock pins to 212 ps at the slow corner. Each new register enters its
-# chain just ahead of a candidate of its own.
+# buffer: none behind drive 1, one behind drive 2 up to 4 sinks, two behind
+# drive 4 up to 7 sinks, four behind drive 8 or more up to the fanout limit
+# of 8. Leaves of drive 4 and more are taken first. The tree is built to
+# 0.12 ns in leaves of up to 90 um. One more sink on a drive-2 leaf of five
+# took its clock pins to 212 ps at the slow corner, while the tree itself
+# builds drive-2 leaves of four. Each new register enters its chain just
+# ahead of a candidate of its own.
 set anchor [eco_center [eco_inst "u_estimator.history_x\[0\]\[0\]\$_SDFFE_PP0P_"]]
 
 # Map the fill cells that the legalizer may clear around a new register
@@ -272,18 +274,33 @@ foreach inst [$block getInsts] {
     set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
     lappend candidates [list $inst $clock_net $distance]
 }
+# Reserve each new register's run of sites with its leaf
+set bound_master sg13g2_sdfrbpq_2
+set bound_width [[[ord::get_db] findMaster $bound_master] getWidth]
+set bound_height [[[ord::get_db] findMaster $bound_master] getHeight]
+set taken_slots [dict create]
 set chosen {}
 set added [dict create]
-foreach candidate [lsort -integer -index 2 $candidates] {
-    lassign $candidate inst clock_net distance
-    regexp {_([0-9]+)$} [[[[eco_driver $clock_net] getInst] getMaster] getName] -> drive
-    set most_new [expr {$drive >= 8 ? 4 : $drive >= 4 ? 2 : 0}]
-    set most_sinks [expr {$drive >= 8 ? 8 : 7}]
-    set extra [expr {[dict exists $added $clock_net] ? [dict get $added $clock_net] : 0}]
-    set sinks [expr {[llength [$clock_net getITerms]] - 1 + $extra}]
-    if {[llength $chosen] < 8 && $extra < $most_new && $sinks < $most_sinks} {
-        dict incr added $clock_net
-        lappend chosen [list $inst $sinks]
+foreach smallest_drive {4 2} {
+    foreach candidate [lsort -integer -index 2 $candidates] {
+        lassign $candidate inst clock_net distance
+        regexp {_([0-9]+)$} [[[[eco_driver $clock_net] getInst] getMaster] getName] -> drive
+        if {$drive < $smallest_drive || [lsearch -exact -index 0 $chosen $inst] >= 0} {
+            continue
+        }
+        set most_new [expr {$drive >= 8 ? 4 : $drive >= 4 ? 2 : $drive >= 2 ? 1 : 0}]
+        set most_sinks [expr {$drive >= 8 ? 8 : $drive >= 4 ? 7 : 4}]
+        set extra [expr {[dict exists $added $clock_net] ? [dict get $added $clock_net] : 0}]
+        set sinks [expr {[llength [$clock_net getITerms]] - 1 + $extra}]
+        if {[llength $chosen] < 8 && $extra < $most_new && $sinks < $most_sinks} {
+            lassign [eco_center $inst] x y
+            set slot [eco_slot $x $y $bound_width]
+            if {$slot eq ""} {
+                continue
+            }
+            dict incr added $clock_net
+            lappend chosen [list $inst $sinks $slot]
+        }
     }
 }
 if {[llength $chosen] < 8} {
@@ -295,24 +312,15 @@ set candidates $chosen
 # Each joins its neighbour's leaf and enters its chain just ahead of it. They
 # take the drive-2 scan flip-flop, because each drives the clamp beside the
 # estimator and the read multiplexer in the register bank.
-set bound_master sg13g2_sdfrbpq_2
 set held_places {}
-set taken_slots [dict create]
-set bound_width [[[ord::get_db] findMaster $bound_master] getWidth]
-set bound_height [[[ord::get_db] findMaster $bound_master] getHeight]
 set tie [eco_create sg13g2_tiehi "$prefix.tie_high"]
 set tie_net [odb::dbNet_create $block "$prefix.reset_high"]
 eco_connect $tie L_HI $tie_net
 set reset_values {0 1 1 0 0 0 0 0}
 for {set bit 0} {$bit < 8} {incr bit} {
-    lassign [lindex $candidates $bit] neighbour sinks
+    lassign [lindex $candidates $bit] neighbour sinks slot
     set kind [expr {[lindex $reset_values $bit] ? "PP1P" : "PP0P"}]
     set flop [eco_create $bound_master "[eco_bit $bank.step_bound $bit]\$_SDFFE_${kind}_"]
-    lassign [eco_center $neighbour] x y
-    set slot [eco_slot $x $y $bound_width]
-    if {$slot eq ""} {
-        utl::error FLW 306 "ECO: no free run of sites beside [$neighbour getName]"
-    }
     lassign $slot left bottom
     dict set held_places $flop [list [expr {$left + $bound_width / 2}] [expr {$bottom + $bound_height / 2}]]
     set q_net [odb::dbNet_create $block [eco_bit $bank.step_bound $bit]]
