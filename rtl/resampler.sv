@@ -65,6 +65,20 @@ module resampler
     logic                       mark;
   } pair_t;
 
+  // Queue entry
+  // An entry holds pair current.index + slot + 1, and its lower X is the
+  // upper X of the pair ahead, so neither is kept.
+  typedef struct packed {
+    logic                       last;
+    logic signed [X_WIDTH-1:0]  x_high;
+    logic [10:0]                gap;
+    logic [15:0]                z_low;
+    logic [15:0]                z_high;
+    logic [3:0]                 confidence_low;
+    logic [3:0]                 confidence_high;
+    logic                       mark;
+  } entry_t;
+
   typedef enum logic [2:0] {
     IDLE,
     REFETCH,
@@ -111,7 +125,7 @@ module resampler
   pair_t       current;
   logic        current_valid;
   logic [3:0]  current_age;
-  pair_t       stored [QUEUE_DEPTH];
+  entry_t      stored [QUEUE_DEPTH];
   logic [3:0]  stored_age [QUEUE_DEPTH];
   logic [1:0]  stored_count;
 
@@ -159,6 +173,43 @@ module resampler
     tail.mark = pair_high_word[27];
   end
 
+  // Queue the tail without its index and lower X
+  entry_t tail_entry;
+
+  always_comb begin
+    tail_entry.last = tail.last;
+    tail_entry.x_high = tail.x_high;
+    tail_entry.gap = tail.gap;
+    tail_entry.z_low = tail.z_low;
+    tail_entry.z_high = tail.z_high;
+    tail_entry.confidence_low = tail.confidence_low;
+    tail_entry.confidence_high = tail.confidence_high;
+    tail_entry.mark = tail.mark;
+  end
+
+  // Rebuild the queued pairs
+  // Pairs arrive in index order, take the running X and are queued only
+  // behind a valid current pair.
+  pair_t queued [QUEUE_DEPTH];
+
+  always_comb begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      queued[slot].index = current.index + 10'(slot + 1);
+      queued[slot].last = stored[slot].last;
+      queued[slot].x_high = stored[slot].x_high;
+      queued[slot].gap = stored[slot].gap;
+      queued[slot].z_low = stored[slot].z_low;
+      queued[slot].z_high = stored[slot].z_high;
+      queued[slot].confidence_low = stored[slot].confidence_low;
+      queued[slot].confidence_high = stored[slot].confidence_high;
+      queued[slot].mark = stored[slot].mark;
+    end
+    queued[0].x_low = current.x_high;
+    for (int slot = 1; slot < QUEUE_DEPTH; slot++) begin
+      queued[slot].x_low = stored[slot-1].x_high;
+    end
+  end
+
   // Queue head
   pair_t      head;
   logic [3:0] head_age;
@@ -167,7 +218,7 @@ module resampler
   always_comb begin
     head_valid = (stored_count != 2'd0) || tail_valid;
     if (stored_count != 2'd0) begin
-      head = stored[0];
+      head = queued[0];
       head_age = stored_age[0];
     end else begin
       head = tail;
@@ -276,10 +327,10 @@ module resampler
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
       if (2'(slot) < stored_count) begin
         held = 1'b1;
-        last_held = stored[slot].index;
-        if (!due_found && ((window_end_target < stored[slot].x_high) || stored[slot].last)) begin
+        last_held = queued[slot].index;
+        if (!due_found && ((window_end_target < queued[slot].x_high) || queued[slot].last)) begin
           due_found = 1'b1;
-          due_pair = stored[slot].index;
+          due_pair = queued[slot].index;
         end
       end
     end
@@ -319,7 +370,7 @@ module resampler
     shift = pop && (stored_count != 2'd0);
   end
 
-  pair_t      next_stored [QUEUE_DEPTH];
+  entry_t     next_stored [QUEUE_DEPTH];
   logic [3:0] next_stored_age [QUEUE_DEPTH];
   pair_t      next_current;
   logic [3:0] next_current_age;
@@ -329,7 +380,7 @@ module resampler
       next_stored[slot] = stored[slot];
       next_stored_age[slot] = older(stored_age[slot]);
       if (keep_tail && (kept == 2'(slot))) begin
-        next_stored[slot] = tail;
+        next_stored[slot] = tail_entry;
         next_stored_age[slot] = older(4'd1);
       end else if (shift && (slot < QUEUE_DEPTH - 1)) begin
         next_stored[slot] = stored[slot+1];
@@ -356,7 +407,7 @@ module resampler
 
   always_comb begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      stored_matches[slot] = stored[slot].index == pair_index;
+      stored_matches[slot] = queued[slot].index == pair_index;
     end
     current_matches = current.index == pair_index;
     head_matches = stored_matches[0];
