@@ -194,7 +194,9 @@ n+8, and in general at edge n+W+1 with W = 3+2*max(2, ``Z_ORDER``).
 A register-port access to a coefficient memory loads that memory's input
 registers at the first edge at which the stream does not load them. The stream
 loads ``u_coeff_even`` for even columns and ``u_coeff_odd`` for odd columns,
-one column a cycle at most, so an access waits at most one cycle.
+one column a cycle at most, so an access waits at most one cycle. The register
+bank takes a read's word straight from the memory at the next edge, since the
+stream may read that memory again in the cycle after.
 
 Point buffer
 ------------
@@ -487,8 +489,9 @@ Window sums
 
 A pair whose two points are both usable is included. For an included pair, the
 residual is ``r = clamp(zA - zB, -2048, 2047)`` (zB with its Z correction) and
-the slope is camera B's g. The products ``g*g`` and ``g*r`` are registered
-with the pair at edge T(i)+4, and are in the sums at edge T(i)+5. The sums of
+the slope is camera B's g. The pair is registered with its residual at edge
+T(i)+4, and the products ``g*g`` and ``g*r`` formed from it are in the sums at
+edge T(i)+5. The sums of
 window k (n, Sg, Sr, Sgg, Sgr over included pairs) are complete at edge
 T(16k+15)+5, which is the sum register's value used for the solution.
 
@@ -585,7 +588,7 @@ it waits in the queue or as the current pair, and the load is at 12+h.
    * - 5+h
      - Interpolated Z, flags, weight
    * - 6+h
-     - Pair registered with residual and slope products
+     - Pair registered with its residual
    * - 7+h
      - Window sums complete
    * - 8+h, 9+h
@@ -848,6 +851,31 @@ netlist's proof against the RTL:
   own clock gates. These change once in a window of 16 points but were
   clocked in every cycle.
 
-The three gates are described under Clock gating above. Synthesis of the
-release 1.2 RTL gives 40,228 cells (5,647 registers), and the starting
-utilization in the frozen outline is 52.91%.
+The three gates are described under Clock gating above. Synthesis of that
+RTL gives 40,228 cells (5,647 registers), and the starting utilization in the
+frozen outline is 52.91%.
+
+That left the standard cells 3.1% over the area goal of release 1.2, with
+the scan flip-flops at 48% of the area, so registers were then taken out of
+the RTL where two of them hold the same value or one is never read before it
+is loaded again. Every output keeps its value in every cycle:
+
+- The register bank takes a coefficient read's word straight from the memory
+  into its read data and its kept high half, one edge before the access
+  completes, in place of a 64-bit copy in each calibration stage (128
+  registers).
+- The estimator registers the determinant and the X numerator at the
+  window's end in place of the four products, keeps r*gg and then the Z
+  numerator in one register and the X and then the Z quotient in another,
+  and reads the exponent, the reciprocal and the X numerator where they were
+  first registered. Windows end at least 16 cycles apart, so each solve has
+  these registers to itself, and an assertion (``solve_apart``) holds the
+  spacing. The pair's slope products are formed after the pair register
+  (239 registers in all).
+- The fusion stage looks up the reciprocal of the weight total after its
+  register (16 registers).
+- Each point buffer bank has one entry register for both memories, since a
+  memory that the entry does not enable ignores its address (34 registers).
+
+Synthesis of the release 1.2 RTL gives 40,114 cells (5,230 registers), and
+the starting utilization in the frozen outline is 51.4%.
