@@ -72,6 +72,47 @@ proc gate_loads {gate} {
     list [llength $xs] $flops $span
 }
 
+# Bring each leaf gate to its flip-flops
+# Placement can leave a gate by the logic of its enable, on the far side of
+# a memory from its flip-flops. One gate of camera B's write data sat 330 um
+# from them, and the tree's wire across took 191 ps at the slow corner. A
+# gate over 150 um from the centre of its flip-flops moves to that centre,
+# and the repair after the tree mends its enable path.
+proc gate_centre {gate} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    lassign [gate_loads $inst] loads flops span
+    if {$flops < $loads} {
+        continue
+    }
+    lassign [gate_centre $inst] centre_x centre_y
+    lassign [$inst getLocation] x y
+    if {abs($centre_x - $x) + abs($centre_y - $y) > 150 * $dbu} {
+        $inst setLocation $centre_x $centre_y
+        incr moved_gates
+    }
+}
+puts "gate moves: $moved_gates leaf gates moved to their flip-flops"
+
 set cluster_span [expr {0.8 * $::env(CTS_CLUSTER_DIAMETER)}]
 set root_gates 0
 set leaf_gates 0
