@@ -17,8 +17,7 @@ module calibration (
   input  logic [9:0]  access_column,
   input  logic [63:0] access_wdata,
   output logic        access_done,
-  output logic        access_sampled,
-  output logic [63:0] access_word,
+  output logic [63:0] access_rdata,
 
   // Calibrated point
   output logic        point_valid,
@@ -54,6 +53,7 @@ module calibration (
   logic        access_open;
   logic        access_even;
   logic        access_odd;
+  logic        access_sampled;
   logic [63:0] even_word;
   logic [63:0] odd_word;
   logic [63:0] coefficient_word;
@@ -113,8 +113,11 @@ module calibration (
     end
   end
 
-  // Hand the memory's word to the register bank, which takes it at once
-  assign access_word = access_column[0] ? odd_word : even_word;
+  always_ff @(posedge clk) begin
+    if (access_sampled) begin
+      access_rdata <= access_column[0] ? odd_word : even_word;
+    end
+  end
 
   // Form the confidence
   assign confidence_difference = 6'(column_data[27:23]) - 6'(column_data[35:32]);

@@ -123,8 +123,7 @@ module pfu
   logic        write_bank_free_a;
   logic        access_request_a;
   logic        access_done_a;
-  logic        access_sampled_a;
-  logic [63:0] access_word_a;
+  logic [63:0] access_rdata_a;
   logic        calibrated_valid_a;
   logic [9:0]  calibrated_index_a;
   logic [18:0] calibrated_base_a;
@@ -153,8 +152,7 @@ module pfu
   logic        write_bank_free_b;
   logic        access_request_b;
   logic        access_done_b;
-  logic        access_sampled_b;
-  logic [63:0] access_word_b;
+  logic [63:0] access_rdata_b;
   logic        calibrated_valid_b;
   logic [9:0]  calibrated_index_b;
   logic [18:0] calibrated_base_b;
@@ -339,8 +337,7 @@ module pfu
     .access_column(access_column),
     .access_wdata(access_wdata),
     .access_done(access_done_a),
-    .access_sampled(access_sampled_a),
-    .access_word(access_word_a),
+    .access_rdata(access_rdata_a),
     .point_valid(calibrated_valid_a),
     .point_index(calibrated_index_a),
     .point_base(calibrated_base_a),
@@ -454,8 +451,7 @@ module pfu
     .access_column(access_column),
     .access_wdata(access_wdata),
     .access_done(access_done_b),
-    .access_sampled(access_sampled_b),
-    .access_word(access_word_b),
+    .access_rdata(access_rdata_b),
     .point_valid(calibrated_valid_b),
     .point_index(calibrated_index_b),
     .point_base(calibrated_base_b),
@@ -667,10 +663,8 @@ module pfu
     .access_wdata(access_wdata),
     .access_done_a(access_done_a),
     .access_done_b(access_done_b),
-    .access_sampled_a(access_sampled_a),
-    .access_sampled_b(access_sampled_b),
-    .access_word_a(access_word_a),
-    .access_word_b(access_word_b)
+    .access_rdata_a(access_rdata_a),
+    .access_rdata_b(access_rdata_b)
   );
 
   // Gate the stream handshakes with the raw reset

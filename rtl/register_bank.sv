@@ -47,10 +47,8 @@ module register_bank (
   output logic [63:0] access_wdata,
   input  logic        access_done_a,
   input  logic        access_done_b,
-  input  logic        access_sampled_a,
-  input  logic        access_sampled_b,
-  input  logic [63:0] access_word_a,
-  input  logic [63:0] access_word_b
+  input  logic [63:0] access_rdata_a,
+  input  logic [63:0] access_rdata_b
 );
 
   // Register addresses
@@ -86,8 +84,7 @@ module register_bank (
   logic        access_waiting;
   logic        access_finished;
   logic        complete;
-  logic        coeff_taken;
-  logic [63:0] coeff_word;
+  logic [63:0] access_rdata;
   logic [31:0] register_value;
 
   logic [15:0] profile_count;
@@ -139,7 +136,7 @@ module register_bank (
   assign access_waiting = access_request_a || access_request_b;
   assign access_finished = (access_request_a && access_done_a) || (access_request_b && access_done_b);
   assign complete = busy && (memory_access ? access_finished : 1'b1);
-  assign coeff_word = coeff_index[10] ? access_word_b : access_word_a;
+  assign access_rdata = coeff_index[10] ? access_rdata_b : access_rdata_a;
 
   assign access_write = taken_write;
   assign access_column = taken_repeat ? repeat_column : coeff_index[9:0];
@@ -191,23 +188,15 @@ module register_bank (
       CORRECTION_X_ADDRESS: register_value = {16'd0, correction_x};
       CORRECTION_Z_ADDRESS: register_value = {12'd0, correction_z};
       COEFF_INDEX_ADDRESS: register_value = {21'd0, coeff_index};
-      COEFF_LOW_ADDRESS: register_value = read_data;
+      COEFF_LOW_ADDRESS: register_value = access_rdata[31:0];
       COEFF_HIGH_ADDRESS: register_value = kept_high;
       default: register_value = 32'd0;
     endcase
   end
 
-  // Take the coefficient word as the memory gives it
-  // The stream can read the memory again at the next edge, so a COEFF_LOW
-  // read loads its low half into the read data and keeps its high half one
-  // cycle ahead of the access's completion.
-  assign coeff_taken = (access_sampled_a || access_sampled_b) && !taken_write && !rst;
-
   // Perform the access
   always_ff @(posedge clk) begin
-    if (coeff_taken) begin
-      read_data <= coeff_word[31:0];
-    end else if (complete && !taken_write) begin
+    if (complete && !taken_write) begin
       read_data <= register_value;
     end
   end
@@ -323,8 +312,8 @@ module register_bank (
     if (complete && taken_write && select_coeff_low) begin
       staged_low <= taken_wdata;
     end
-    if (coeff_taken) begin
-      kept_high <= coeff_word[63:32];
+    if (complete && !taken_write && select_coeff_low) begin
+      kept_high <= access_rdata[63:32];
     end
   end
 
