@@ -401,6 +401,33 @@ foreach round {1 2 3 4 5 6 7 8} {
     }
 }
 
+# Give each tree buffer that drives a tap drive 8
+# A tap's drive-8 buffer loads the net that it hangs on. Two taps and two
+# tree buffers on a drive-1 tree buffer took its output to 179 ps at the
+# slow corner.
+set tap_drivers 0
+foreach inst [$block getInsts] {
+    if {![string match *_clock_buffer [$inst getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {[lsearch -exact {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} [[$driver getMaster] getName]] < 0} {
+            continue
+        }
+        set kept [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        $driver setDoNotTouch $kept
+        puts "sram clock: [$driver getName] drives the tap of [$inst getName], now at drive 8"
+        incr tap_drivers
+    }
+}
+puts "sram clock: $tap_drivers tree buffers moved to drive 8 for their taps"
+
 # Keep the taps and repeaters from repair, then legalize
 foreach inst [$block getInsts] {
     if {[string match *_clock_buffer [$inst getName]] || [string match *_clock_repeater_* [$inst getName]]} {
