@@ -103,7 +103,8 @@ puts "ECO: base registers found"
 # The register keeps its scan path, and the patch drives the old net, so
 # buffers that repair put on the old net stay in front of the adder. The
 # next scan input can sit behind those buffers or a pair of inverters, and
-# then takes the register's output straight.
+# then takes the register's output straight. So does a chain's output
+# buffer, where the register ends a chain.
 for {set bit 0} {$bit < 12} {incr bit} {
     set flop [eco_inst "u_estimator.step_x\[$bit\]\$_DFFE_PP_"]
     set old_net [[$flop findITerm Q] getNet]
@@ -120,7 +121,9 @@ for {set bit 0} {$bit < 12} {incr bit} {
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
                 if {[[$iterm getMTerm] getName] eq "SCD" && !$inverted} {
-                    lappend scan_loads $inst
+                    lappend scan_loads [list $inst SCD]
+                } elseif {[string match scan_chain*_out_buffer [$inst getName]] && !$inverted} {
+                    lappend scan_loads [list $inst A]
                 } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
                     lappend next [[$inst findITerm X] getNet] $inverted
                 } elseif {[regexp {^sg13g2_inv_} $master]} {
@@ -130,8 +133,12 @@ for {set bit 0} {$bit < 12} {incr bit} {
         }
         set front $next
     }
-    foreach inst $scan_loads {
-        eco_connect $inst SCD $raw_net
+    foreach load $scan_loads {
+        lassign $load inst pin
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        eco_connect $inst $pin $raw_net
+        $inst setDoNotTouch $kept
     }
     eco_connect $flop Q $raw_net
     dict set port_nets "step_x\[$bit\]" $raw_net
