@@ -54,6 +54,7 @@ module calibration (
   logic        access_even;
   logic        access_odd;
   logic        access_sampled;
+  logic        access_from_odd;
   logic [63:0] even_word;
   logic [63:0] odd_word;
   logic [63:0] coefficient_word;
@@ -113,9 +114,18 @@ module calibration (
     end
   end
 
+  // Note the memory that the access takes
+  // The column stays put through the access, so its parity is kept here
+  // rather than fetched again from the register bank, across the block.
+  always_ff @(posedge clk) begin
+    if (access_even || access_odd) begin
+      access_from_odd <= access_odd;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (access_sampled) begin
-      access_rdata <= access_column[0] ? odd_word : even_word;
+      access_rdata <= access_from_odd ? odd_word : even_word;
     end
   end
 
