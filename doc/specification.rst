@@ -194,9 +194,7 @@ n+8, and in general at edge n+W+1 with W = 3+2*max(2, ``Z_ORDER``).
 A register-port access to a coefficient memory loads that memory's input
 registers at the first edge at which the stream does not load them. The stream
 loads ``u_coeff_even`` for even columns and ``u_coeff_odd`` for odd columns,
-one column a cycle at most, so an access waits at most one cycle. The register
-bank takes a read's word straight from the memory at the next edge, since the
-stream may read that memory again in the cycle after.
+one column a cycle at most, so an access waits at most one cycle.
 
 Point buffer
 ------------
@@ -857,13 +855,10 @@ frozen outline is 52.91%.
 
 That left the standard cells 3.1% over the area goal of release 1.2, with
 the scan flip-flops at 48% of the area, so registers were then taken out of
-the RTL where two of them hold the same value or one is never read before it
-is loaded again. Every output keeps its value in every cycle:
+the RTL where two of them hold the same value, where one is loaded again
+before it is read, or where logic can follow a register instead of feeding
+it. Every output keeps its value in every cycle:
 
-- The register bank takes a coefficient read's word straight from the memory
-  into its read data and its kept high half, one edge before the access
-  completes, in place of a 64-bit copy in each calibration stage (128
-  registers).
 - The estimator registers the determinant and the X numerator at the
   window's end in place of the four products, keeps r*gg and then the Z
   numerator in one register and the X and then the Z quotient in another,
@@ -876,6 +871,12 @@ is loaded again. Every output keeps its value in every cycle:
   register (16 registers).
 - Each point buffer bank has one entry register for both memories, since a
   memory that the entry does not enable ignores its address (34 registers).
+- Each queued pair of a resampler keeps neither its index nor its lower X.
+  Pairs are fetched in index order and queued only behind a valid current
+  pair, so the index is the current pair's plus the slot and one, and the
+  lower X is the upper X of the pair ahead (186 registers).
 
-Synthesis of the release 1.2 RTL gives 40,114 cells (5,230 registers), and
-the starting utilization in the frozen outline is 51.4%.
+Each calibration stage also notes which of its memories a register access
+takes, one register, so that the select of the read's word no longer
+crosses the block from the register bank. Synthesis of the release 1.2 RTL
+gives 39,810 cells (5,172 registers).

@@ -234,5 +234,41 @@ input stages.
      - Both follow buffers and pairs of inverters, and the trace goes on
        from copies that repair made of a flip-flop
 
-The ECO adds 194 cells and moves none. Its worst clock-pin slew is 129.2 ps,
-and all 5,623 flip-flops are on the eight chains.
+On ``recovery-7`` the ECO adds 194 cells and moves none. Its worst clock-pin
+slew is 129.2 ps, and all 5,623 flip-flops are on the eight chains.
+
+The second round of recovery took registers out of the RTL, and the base of
+release 1.2 became ``recovery-15``. Two more changes to the script followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seen
+     - Cause
+     - Change
+   * - Only two places for the eight bound registers (``recovery-11``)
+     - The ungated leaves of drive 4 and more now drive clock gates, not
+       flip-flops
+     - A drive-2 leaf of up to three sinks takes one register, since the
+       tree itself builds drive-2 leaves of four; leaves of drive 4 and more
+       are still taken first. Each candidate's run of sites is reserved as it
+       is chosen, because a place chosen without that was later found
+       without room
+   * - Own scan shift check: chain 4 gave neither its pattern nor a shifted
+       copy of it (``recovery-14``)
+     - An X step register ends chain 4, and the split of the step registers
+       left the chain's output buffer on the clamp's result
+     - The chain's output buffer moves to the register's own output with the
+       next scan inputs
+
+On ``recovery-14`` all eight registers went to drive-2 leaves of two or
+three sinks, by the register bank, the input stages and the output stage, and
+with the output buffer moved every chain shifted. On ``recovery-15`` all
+eight went to drive-4 leaves by the register bank and camera B's front end.
+
+.. code-block:: text
+
+   ECO: step_bound[0] on clknet_leaf_55_clk (5 sinks), ahead of u_register_bank.max_slope\[7\]$_SDFFE_PP1P_
+   ECO: done, 194 cells added, 784 fill cells removed, 261 nets routed again
+
+The ECO's own utilization band follows the new base's final 52.75%.

@@ -83,3 +83,14 @@ have no result in any run, and the latch-up rules have never finished on any
 layout. In ``fdrc-1`` every extra part but the latch-up rules found no marker
 on the previous base. The markers of the finished parts are in
 ``build/signoff/full_drc_8/drc/*.lyrdb``. Density rules were not run.
+
+Run ``fdrc-4``
+--------------
+
+``fdrc-4`` ran the same configuration with six cores on the GDS of
+``recovery-7``, then the base of release 1.2, from the start of the work on
+the area goal. The main deck and the extra parts extra1, extra2, extra3 and
+extra5 found no marker within 1 h 40 min. It was stopped by hand after
+1 h 53 min, with extra0 and extra4 unfinished, once ``recovery-15`` had
+replaced ``recovery-7`` as the base. On ``recovery-15``, the base of release
+1.2, the extra rules have not run.

@@ -694,11 +694,12 @@ slow corner against the 150 ps limit. Only 3 of its 12 memories reached the
 1.1. recovery-6 went back to 0.5 ns and still read 151 ps on that net, so
 recovery-7 gives the five root gates a drive-8 buffer: 129.1 ps.
 
-Results
--------
+Results of the first round
+--------------------------
 
-recovery-7 is the base of release 1.2. Its tables were made by
-``make report-recovery`` on its layout (``build/recovery/r7``).
+recovery-7 ended the first round, which took no register out of the RTL. Its
+tables were made by ``make report-recovery`` on its layout
+(``build/recovery/r7``).
 
 .. list-table:: Power and area by class, ``release-3`` and ``recovery-7``
    :header-rows: 1
@@ -771,11 +772,198 @@ memories of camera B's point buffer arrive only 0.32 and 0.34 ns ahead of
 their registers, and four more 0.44 to 0.47 ns, where release 1.1 gave every
 memory 0.42 to 0.57 ns.
 
+Registers out of the RTL
+------------------------
+
+recovery-7 met both power figures but left the standard cells 22,560 um²
+(3.1%) over the area goal. Synthesis already mapped the logic for area at the
+clock: in the synthesis trials on the release 1.1 RTL (run ``synth-trials``),
+a clock of 9.5 ns took only 5,457 um² off the netlist and the highest effort
+990 um². The scan flip-flops covered 356,575 um², 48% of the area, so the
+second round took registers out of the RTL. Each change removes a register
+whose value another register already holds, or one that is loaded again
+before it is read, or moves logic behind a register, and every output keeps
+its value in every cycle.
+
+.. list-table:: Registers taken out, by synthesis
+   :header-rows: 1
+
+   * - Change
+     - Registers
+     - Where
+   * - The estimator registers the determinant and the X numerator at the
+       window's end in place of the four products, keeps r*gg and then the Z
+       numerator in one register and the X and then the Z quotient in
+       another, reads the exponent, reciprocal and X numerator where they
+       were first registered, and forms the pair's slope products after the
+       pair register. Windows end at least 16 cycles apart, which the new
+       assertion ``solve_apart`` holds in the bench.
+     - 239
+     - ``rtl/alignment_estimator.sv``
+   * - The fusion stage looks up the blend factor after its register.
+     - 16
+     - ``rtl/fusion.sv``
+   * - Each point buffer bank has one entry register for its two memories,
+       since a memory that the entry does not enable ignores its address.
+     - 34
+     - ``rtl/point_buffer.sv``
+   * - Each queued pair's index and lower X are rebuilt from the pair ahead,
+       because pairs are fetched in index order and queued only behind a
+       valid current pair.
+     - 186
+     - ``rtl/resampler.sv``
+
+Synthesis then gives 39,810 cells and 5,172 registers, against 40,228 and
+5,647. A fifth change, taking the coefficient word of a register read
+straight from the calibration memories into the register bank (128
+registers), was made in recovery-8 and taken back in recovery-13, and
+recovery-15 added one register to each calibration stage: see below. The bench passes cycle for cycle in both simulators, with the RTL
+assertions in Poppy, and so does the four-state run. Sign-off proves each
+netlist equal to the RTL. The resampler change was also held against the
+previous resampler in a unit-level miter, with every output compared in every
+cycle: 1-induction proved the queue, the step and the selected point, and SAT
+proved the point stages behind it, with the point buffer's read latency of
+three edges assumed. That miter ran once, in a scratch folder, and is not in
+the repository.
+
+Two layout changes came with the RTL. The flip-flops' reset ties are
+regrouped after placement, eight neighbours to the tie cell nearest their
+centre (``flow/share_reset_ties.tcl``), and a leaf clock gate over 150 um
+from the centre of its flip-flops is moved there before the tree is built
+(``flow/pre_cts.tcl``).
+
+.. list-table:: Attempts of the second round
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Area (um²)
+     - Busy power (mW)
+     - Cell power (mW)
+     - Setup, hold (ns)
+   * - ``recovery-8``
+     - coefficient word, estimator's solve registers
+     - about 728,700
+     -
+     -
+     -
+   * - ``recovery-9``
+     - blend factor, bank entry registers
+     - 727,560
+     -
+     - 39.995
+     - +0.141, +0.053
+   * - ``recovery-10``
+     - reset ties regrouped
+     - 724,290
+     -
+     - 40.057
+     - +0.261, +0.064
+   * - ``recovery-11``
+     - pair products after the pair register
+     - 717,270
+     -
+     - 39.771
+     - +0.235, +0.069
+   * - ``recovery-12``
+     - resampler queue, leaf gates at their flip-flops
+     - 708,521
+     - 39.31
+     - 38.774
+     - +0.289, +0.072
+   * - ``recovery-13``
+     - coefficient word beside the memories again
+     - about 706,800
+     -
+     -
+     -
+   * - ``recovery-14``
+     - tree buffers that drive memory taps at drive 8
+     - about 707,200
+     - 39.09
+     -
+     - -0.607, setup failed
+   * - ``recovery-15``
+     - parity of a register access kept in calibration
+     - 714,944
+     - 39.27
+     - 38.609
+     - +0.509, +0.077
+
+recovery-8 was measured by its cell list alone. Its memory outputs now cross
+to the register bank, and the repeaters on them grew from 1,205 to 3,233 um².
+recovery-10's first layout moved each shared tie cell to the centre of its
+run, and legalizing the moved cells disturbed placement enough to add about
+4,000 um² of repair, so the tie cell nearest the centre is taken instead.
+recovery-11 met the goal but failed the own clock tree check at 190.7 ps: a
+gate of camera B's write data sat 330 um from its flip-flops, across a
+memory, and the wire between the two buffers below it took the slew over
+150 ps. Cutting long clock wires after the tree (``repair_clock_nets`` at
+200 um) brought 948 hold buffers and 740,410 um². Moving lone tree buffers
+halfway along their wire still left 171.2 ps on the gate's own buffer. Moving
+the gate to its flip-flops before the tree gave 134.8 ps, at about
+722,200 um² by the cell list. recovery-12 added the resampler change.
+
+recovery-12's ECO failed setup at the slow corner by 0.337 ns. The memories'
+read data leaves them 6.65 ns after their clock, and since recovery-8 it
+crossed the block to the register bank, where the base kept 0.468 ns. The
+ECO's new read multiplexer in front of the read data took the rest.
+recovery-13 keeps the word beside the memories again, as before. It is
+1,356 um² smaller than recovery-12 by the cell list, since the repeaters on
+the long wire and the repair around it went too. Its own clock tree check
+failed at 179.4 ps: two memory taps and two tree buffers hung on a tree
+buffer of drive 1. recovery-14 gives every tree buffer that drives a tap
+drive 8 (``flow/post_cts.tcl``), which brought the worst clock pin to
+141.1 ps. Its sign-off then missed setup by 0.607 ns at the slow corner, on
+23 endpoints: the select of a register read's word is bit 0 of the access
+column, which the register bank forms from its taken request, and it
+crossed the block to 64 registers in each calibration stage. recovery-15
+keeps the parity of the access in the calibration stage, one register each,
+since the column stays put through the access. recovery-15 is the base of
+release 1.2.
+
+.. list-table:: recovery-7 and recovery-15
+   :header-rows: 1
+
+   * - Figure
+     - recovery-7
+     - recovery-15
+   * - Standard-cell area (um²)
+     - 746,560
+     - 714,944
+   * - Busy power at the typical corner (mW)
+     - 40.49
+     - 39.27
+   * - Standard-cell power at the slow corner (mW)
+     - 39.84
+     - 38.61
+   * - Idle over busy power
+     - 6.0%
+     - 6.4%
+   * - Synthesized cells, registers
+     - 40,228, 5,647
+     - 39,810, 5,172
+   * - Scan flip-flops on 8 chains
+     - 5,615
+     - 5,140
+   * - Clock insertion, worst clock pin slew (slow corner)
+     - 2.103 ns, 129.1 ps
+     - 2.105 ns, 136.2 ps
+   * - Setup at the slow corner, hold at the fast corner (ns)
+     - +0.134, +0.048
+     - +0.509, +0.077
+
+Busy power fell by 1.2 mW with the registers, while the idle window's
+power rose from 2.41 to 2.50 mW. Setup and hold margin came back in the
+same layouts, though no change aimed at it. recovery-12, with the
+coefficient word in the register bank, had drawn 2.97 mW when idle, which
+this round did not trace.
+
 Margins traded
 --------------
 
 Setup and hold slack of both revisions at every corner and mode, release 1.1
-(run ``release-3``) against release 1.2 (run ``signoff-8``), in ns:
+(run ``release-3``) against release 1.2 (run ``signoff-9``), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -787,91 +975,80 @@ Setup and hold slack of both revisions at every corner and mode, release 1.1
      - ECO, 1.2
    * - Setup, func, slow
      - +0.530
-     - +0.134
+     - +0.509
      - +0.386
-     - +0.134
+     - +0.509
    * - Setup, func, typical
      - +2.096
-     - +2.024
+     - +2.180
      - +2.099
-     - +2.024
+     - +2.184
    * - Setup, func, fast
      - +2.768
-     - +2.729
+     - +2.815
      - +2.770
-     - +2.729
+     - +2.817
    * - Setup, shift, slow
      - +4.880
-     - +5.859
+     - +5.953
      - +4.805
-     - +5.857
+     - +5.952
    * - Setup, shift, typical
      - +6.378
-     - +6.954
+     - +6.987
      - +6.337
-     - +6.953
+     - +6.987
    * - Setup, shift, fast
      - +7.206
-     - +7.540
+     - +7.561
      - +7.184
-     - +7.539
+     - +7.561
    * - Hold, func, slow
      - +0.229
-     - +0.159
+     - +0.245
      - +0.229
-     - +0.159
+     - +0.245
    * - Hold, func, typical
      - +0.129
-     - +0.093
+     - +0.146
      - +0.129
-     - +0.093
+     - +0.146
    * - Hold, func, fast
      - +0.067
-     - +0.048
+     - +0.077
      - +0.067
-     - +0.048
+     - +0.077
    * - Hold, shift, slow
      - +0.251
-     - +0.264
+     - +0.245
      - +0.250
-     - +0.263
+     - +0.245
    * - Hold, shift, typical
      - +0.167
-     - +0.151
+     - +0.160
      - +0.167
-     - +0.150
+     - +0.162
    * - Hold, shift, fast
      - +0.090
-     - +0.082
+     - +0.077
      - +0.091
      - +0.078
 
-Area recovery spent 0.40 ns of the base's setup slack at the slow corner in
-the functional mode, and hold at the fast corner lost 0.02 ns. The
-correction update kept its reserve: 2.931 ns from the X step register on the
-base (``make check-eco-reserve``), of which the ECO's clamp takes 1.85 ns.
+The first round spent 0.40 ns of the base's setup slack at the slow corner in
+the functional mode, and the second round gave most of it back: the base of
+release 1.2 keeps +0.509 ns against +0.530 ns in release 1.1, and hold at the
+fast corner +0.077 ns against +0.067 ns. The correction update keeps its
+reserve: 3.331 ns from the X step register on the base (``make
+check-eco-reserve``), of which the ECO's clamp takes 2.14 ns.
 
 The ECO on the new base
 -----------------------
 
-``make eco`` patched recovery-7 with 194 cells added and none moved, the
+``make eco`` patched recovery-15 with 194 cells added and none moved, the
 bound registers on existing ``clk`` leaves and chains, and sign-off's
-``frozen`` check passed (``signoff-8``). The ECO revision's standard cells
-cover 749,305 um² and draw 40.55 mW in the busy window at the typical
-corner, and its idle-power ratio is 6.1% (``make eco-checks`` on the ECO
-layout of ``signoff-8``).
-
-What limits the area
---------------------
-
-The area goal of 724,000 um² is missed by 22,560 um² (3.1%), and it stays in
-``signoff/pending``. The scan flip-flops alone cover 356,575 um², 48% of the
-standard-cell area, and synthesis already maps the logic for area at the
-clock. In the synthesis trials on the release 1.1 RTL (run ``synth-trials``),
-a clock of 9.5 ns took only 5,457 um² off the synthesized netlist, the
-highest effort 990 um², and the area goal nothing. What the layout adds
-(repeaters on long wires, ties on the reset pins of registers without a
-reset, hold buffers, the scan enable trees and the clock tree) is 71,600 um²
-after recovery, against 84,600 um² in release 1.1. Closing the rest needs
-registers taken out of the RTL, above all in the estimator (12,576 cells
-against the plan's 5,000), the point buffers and camera B's resampler.
+``frozen`` check passed (``signoff-9``). The ECO revision's standard cells
+cover 717,690 um² and draw 39.32 mW in the busy window at the typical
+corner, and its idle-power ratio is 6.5% (``make eco-checks`` on the ECO
+layout of ``signoff-9``). The script needed two more changes on the new base
+(``runs/eco.rst``). On recovery-7 the ECO had covered 749,305 um² and drawn
+40.55 mW.

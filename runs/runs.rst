@@ -504,3 +504,102 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      -
      -
+   * - ``fdrc-4``
+     - The kit's full DRC deck
+     - ``--only drc`` with the extra rules on ``recovery-7``, stopped by hand after 1 h 53 min once ``recovery-15`` replaced it: main deck and extra1, 2, 3, 5 without a marker, extra0 and extra4 unfinished
+     -
+     -
+     -
+     -
+     - 0 in finished parts
+     -
+   * - ``recovery-8``
+     - Power and area recovery
+     - GDS; coefficient word into the register bank, estimator's solve registers shared: about 728,700 um² by the cell list, not signed off
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``recovery-9``
+     - Power and area recovery
+     - GDS; blend factor after its register, one entry register per bank: 727,560 um²
+     - 0.141
+     - 0
+     - 0.053
+     - 0
+     -
+     - 1,965,729
+   * - ``recovery-10``
+     - Power and area recovery
+     - GDS; reset ties regrouped after placement: 724,290 um²
+     - 0.261
+     - 0
+     - 0.064
+     - 0
+     -
+     - 1,962,459
+   * - ``recovery-11``
+     - Power and area recovery
+     - GDS; pair products after the pair register: 717,270 um², own clock tree check failed at 190.7 ps; two tree repairs tried on it
+     - 0.235
+     - 0
+     - 0.069
+     - 0
+     -
+     - 1,955,439
+   * - ``recovery-12``
+     - Power and area recovery
+     - GDS; resampler queue without index and lower X, leaf gates moved to their flip-flops: 708,521 um², worst clock-pin slew 128.2 ps; its ECO missed setup by 0.337 ns
+     - 0.289
+     - 0
+     - 0.072
+     - 0
+     -
+     - 1,946,690
+   * - ``recovery-13``
+     - Power and area recovery
+     - GDS; coefficient word beside the memories again: about 706,800 um² by the cell list, own clock tree check failed at 179.4 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``recovery-14``
+     - Power and area recovery
+     - GDS; tree buffers that drive memory taps at drive 8: 141.1 ps, sign-off setup -0.607 ns on a register access's select; its ECO broke scan chain 4
+     - -0.607
+     -
+     -
+     - 0
+     -
+     -
+   * - ``recovery-15``
+     - Power and area recovery
+     - GDS; parity of a register access kept in calibration: 714,944 um², 39.27 mW, worst clock-pin slew 136.2 ps; release 1.2's base
+     - 0.509
+     - 0
+     - 0.077
+     - 0
+     -
+     - 1,953,113
+   * - ``signoff-9``
+     - Power and area recovery
+     - sign-off of recovery-15 and its ECO, the checks whose figures are recorded and the bench: all pass, area goal met, figures recorded
+     - 0.509
+     - 0
+     - 0.077
+     - 0
+     -
+     - 1,953,113
+   * - ``checks-9``
+     - Power and area recovery
+     - own checks on recovery-15 and its ECO: utilization 51.92% after placement (final 52.75%), clock tree 2.105 ns and 136.2 ps, scan shift through 8 chains of 5,140 (ECO 5,148) flip-flops, busy power 39.27 mW, idle 6.4%, ECO reserve 3.331 ns
+     -
+     -
+     -
+     -
+     -
+     -
