@@ -254,3 +254,38 @@ the copy of a window's last pair is. Applied by hand, it fails the
 ``workload``, ``calreset`` and ``heights`` runs on the estimator's latency
 assertion. Sign-off's mutant runs read the RTL without its assertions, so it
 stays a survivor there.
+
+Survivors after the second round of recovery
+--------------------------------------------
+
+The RTL of release 1.2 lost registers in the estimator, the fusion stage,
+the point buffers and the resamplers (``runs/recovery.rst``), so sign-off
+draws other mutants from it. The run of ``make ci`` at commit 3886def caught
+28 of 30 mutants and 19 of 20 in control logic, with coverage at 97.1% of
+lines and 94.8% of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Draw
+   * - 2
+     - ``point_valid`` stuck at 0 in camera A's resampler ``busy``, as
+       before
+     - all
+   * - 29
+     - ``held_count_a`` taken as empty in the estimator's ``busy``
+     - all
+   * - 93
+     - ``stored_matches[2]`` stuck at 0 in camera B's resampler, so a re-read
+       of the pair in the third queue slot no longer refreshes it
+     - control
+
+Mutant 29 is of the kind of mutant 2: the estimator's ``busy`` only feeds the
+back end's clock gate enable, through a register. Mutant 93 is in the line
+that the queue change rewrote. A refresh reloads data that the bank already
+holds, so it changes the pair's age rather than its data, as mutant 21 did.
+Neither was applied by hand in this round.
+The bench and its cases are locked for release 1.2, so no case was added for
+mutant 93, and it stays a survivor.

@@ -826,11 +826,12 @@ proved the point stages behind it, with the point buffer's read latency of
 three edges assumed. That miter ran once, in a scratch folder, and is not in
 the repository.
 
-Two layout changes came with the RTL. The flip-flops' reset ties are
+Three layout changes came with the RTL. The flip-flops' reset ties are
 regrouped after placement, eight neighbours to the tie cell nearest their
-centre (``flow/share_reset_ties.tcl``), and a leaf clock gate over 150 um
-from the centre of its flip-flops is moved there before the tree is built
-(``flow/pre_cts.tcl``).
+centre (``flow/share_reset_ties.tcl``). A leaf clock gate over 150 um from
+the centre of its flip-flops is moved there before the tree is built
+(``flow/pre_cts.tcl``), and a tree buffer that drives a memory's clock tap
+gets drive 8 (``flow/post_cts.tcl``).
 
 .. list-table:: Attempts of the second round
    :header-rows: 1

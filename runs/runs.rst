@@ -603,3 +603,12 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      -
      -
+   * - ``release-5``
+     - Releases
+     - release 1.2 at 201595a on recovery-7, ``make signoff`` in a clean clone beside the locked limits and bench: base SIGNOFF OPEN on the area goal, ECO SIGNOFF PASS, own checks and views' read-back pass, other drivers +24.0 ps against 25 ps, exit status 0
+     - 0.134 (ECO 0.134)
+     - 0
+     - 0.048
+     - 0
+     - 0
+     - 1,984,729
