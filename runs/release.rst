@@ -4,6 +4,122 @@ Releases
 Release 1.2
 -----------
 
+Run ``release-6`` was ``make signoff`` in a clean clone of commit 3886def,
+placed beside the project so that the sign-off command compared the locked
+limits and the locked bench, with an empty build folder. It took
+102 minutes on this machine, with the two ``--release`` runs
+below started once each revision's layout was built. It rebuilt the base
+from synthesis to GDS, ran the sign-off command and the project's own checks
+on it, patched the ECO onto the routed base and signed it off, and then ran
+the ECO's own checks, wrote both revisions' views and read them back, with
+other input drivers too. ``make signoff`` ended with exit status
+0.
+
+The base layout was byte for byte the one of ``recovery-15``, on which
+``runs/signoff.csv`` was recorded, and both revisions' ``record`` passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS model (0.5 min)
+   PASS xcheck (0.0 min)
+   PASS layout-checks (4.6 min)
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS eco-checks (5.4 min)
+   PASS views (12.6 min)
+   view drivers: worst optimistic +19.4 ps (sg13g2_buf_16 func slow reg_wdata[25] max fall)
+   view drivers: PASS, 0 failures, margin 25 ps optimistic
+   PASS view-checks (19.7 min)
+   3 passed, 0 failed
+
+In the same clone, ``signoff run --release`` ran on both configurations
+(``release-base-6``, ``release-eco-6``), each with three cores:
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - Setup slack, slow corner, func
+     - +0.509 ns
+     - +0.509 ns
+   * - Hold slack, fast corner
+     - +0.077 ns
+     - +0.077 ns
+   * - Standard-cell area
+     - 714,944 um²
+     - 717,690 um²
+   * - Cells after synthesis, in the final layout
+     - 39,798, 45,155
+     - 40,005, 45,349
+   * - ECO cells added and moved
+     -
+     - 194 and 0
+   * - Power, busy window, slow corner, and its standard cells
+     - 61.06 mW, 38.61 mW
+     - 61.12 mW
+   * - Standard-cell power, busy window, typical corner (own check)
+     - 39.27 mW
+     - 39.32 mW
+   * - Idle power over full load (own check)
+     - 6.4%
+     - 6.5%
+   * - Worst static drop
+     - 0.111%
+     - 0.111%
+   * - Coverage, lines and branches
+     - 97.1%, 94.8%
+     - 97.2%, 94.9%
+   * - Mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - DRC markers, LVS
+     - 0, matched
+     - 0, matched
+   * - Utilization (own check)
+     - 51.92% placed
+     - 52.83% final
+   * - Clock insertion, worst clock-pin slew (own check)
+     - 2.105 ns, 136.2 ps
+     - 2.105 ns, 136.2 ps
+   * - Scan chains, flip-flops shifted (own check)
+     - 8, 5,140
+     - 8, 5,148
+   * - ECO reserve on the correction update (own check)
+     - 3.331 ns
+     -
+   * - Views read back through a chip harness
+     - LEF matches, all slacks within 1 ps; other drivers up to 19.4 ps
+     - LEF matches, all slacks within 1 ps
+
+The kit's extra DRC rules were left out of every run, as at a release of
+this size (``runs/full_drc.rst``).
+
+Earlier runs of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``release-5`` was ``make signoff`` in a clean clone of commit 201595a,
+with the margin of 25 ps for other input drivers and the base of
+``recovery-7``, before the second round of recovery. It ended with exit
+status 0 after 115 minutes. The base gave SIGNOFF OPEN on the area goal, then
+still in ``signoff/pending``, and the ECO SIGNOFF PASS. The own checks, the
+views and their read-back passed, and the read-back with other input drivers
+read +24.0 ps at worst against the 25 ps margin:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pfu (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   view drivers: worst optimistic +24.0 ps (sg13g2_buf_16 func slow reg_wdata[30] max fall)
+   view drivers: PASS, 0 failures, margin 25 ps optimistic
+   3 passed, 0 failed
+
 Run ``release-4`` was ``make signoff`` in a clean clone of commit 1687f96,
 placed beside the project so that the sign-off command compared the locked
 limits and the locked bench, with an empty build folder. It took 110
@@ -37,8 +153,8 @@ read-back with other input drivers passed with ``sg13g2_buf_1`` and failed
 with ``sg13g2_buf_16`` against the 20 ps margin that the integration notes
 gave at commit 1687f96. The margin was then set to 25 ps from this reading,
 and ``make check-views-drivers`` passed with it in the same clone on the
-same views (``release-4b``). No whole ``make signoff`` has run with the new
-margin, so release 1.2 has no run that ended with exit status 0.
+same views (``release-4b``). The whole ``make signoff`` ran with the new
+margin in ``release-5`` and ``release-6``, above.
 
 The base is open on one item only, the area goal in ``signoff/pending``
 (746,560 um² against 724,000 um²). ``lock`` passed on both revisions, with

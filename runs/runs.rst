@@ -612,3 +612,21 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      - 1,984,729
+   * - ``release-6``
+     - Releases
+     - release 1.2 at 3886def on recovery-15, ``make signoff`` in a clean clone beside the locked limits and bench: base and ECO SIGNOFF PASS, own checks and views' read-back pass, other drivers +19.4 ps against 25 ps, exit status 0
+     - 0.509 (ECO 0.509)
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - 1,953,113
+   * - ``release-base-6``, ``release-eco-6``
+     - Releases
+     - ``signoff run --release`` at 3886def: SIGNOFF PASS on both
+     - 0.509 (ECO 0.509)
+     - 0
+     - 0.077
+     - 0
+     - 0
+     -

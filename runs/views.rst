@@ -236,6 +236,14 @@ views and inputs (run ``release-4b``)::
     view drivers: worst optimistic +24.0 ps (sg13g2_buf_16 func slow reg_wdata[30] max fall)
     view drivers: worst pessimistic -21.7 ps (sg13g2_buf_16 func slow reg_wdata[30] min fall), not judged
 
+On the views of the final base of release 1.2 (``recovery-15``, run
+``release-6``) it read up to 19.4 ps, within the 25 ps margin, and
+``make check-views`` and ``make check-views-eco`` found every slack of both
+revisions within 1 ps::
+
+    view drivers: worst optimistic +19.4 ps (sg13g2_buf_16 func slow reg_wdata[25] max fall)
+    view drivers: worst pessimistic -17.4 ps (sg13g2_buf_16 func slow reg_wdata[25] min fall), not judged
+
 The earlier figures came from a read-back by hand at the slow corner in the
 functional mode. Its first try failed in the harness's timing. The second
 read the ``views-1`` views, timed with the kit's newer cell libraries, and
