@@ -821,6 +821,93 @@ memory 6.4 to 6.7 ns after its clock. The constraints limit the slew at every
 clock-tree pin to 150 ps, and the tree is built to 120 ps in leaf clusters of
 up to 90 um.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells so that a functional ECO can be made in the
+metal and via layers alone, and the ECO revision then reuses every base-layer
+mask. The layout script adds them right after global placement, before the
+scan chains are stitched (``flow/spares.tcl``). They are not in the RTL,
+which is frozen, and synthesis would remove cells that drive nothing. The
+netlist proofs compare the final netlist, spares included, with the RTL and
+the synthesized netlist. A spare gate drives nothing, and a spare flip-flop
+only feeds the next link of its chain, so no output depends on them in
+functional mode.
+
+There are two pools:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pool
+     - Types
+     - Place
+   * - Step bound
+     - The types of the step bound ECO of release 1.2 (``runs/eco.rst``),
+       each with the larger of its count there and its count in the patch
+       synthesized into these types alone, plus 10% of that, at least one.
+       Two ``buf_4`` and two ``dlygate4sd3_1`` are added for repair, and the
+       eight bound registers have nine ``sdfrbpq_2``.
+     - Each cell where that ECO placed a cell of its type, beside the
+       correction update and the register bank. The generated list
+       ``flow/spare_bound_places.csv`` holds the types and places.
+   * - General
+     - Kits of ``inv_2``, ``inv_4``, ``nand2_1``, ``nor2_1``, ``a21oi_1``,
+       ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``xnor2_1``, ``buf_2``, ``buf_4``
+       and ``dlygate4sd3_1``. Kits 0, 4, 8 and on add a scan flip-flop with
+       reset (``sdfrbpq_1``), kits 2, 6, 10 and on one with set and reset
+       (``sdfbbp_1``), and kits 3, 7, 11 and on a ``buf_8``.
+     - 38 kits over the units' regions, roughly in proportion to their
+       registers: four in each resampler, calibration stage, the estimator
+       and the output stage, and two in each point buffer, input stage, the
+       register bank, the register port and the fusion stage. A unit's placed registers are
+       halved along the longer side until there is one part for each kit, and
+       the kit goes to the median of its part.
+
+The step bound pool holds 237 cells and the general pool 484, about 1% of
+the cells, with 180 tie cells, 11,369 um² in all (run ``spares-4``). The cells are placed where
+the lists put them and legalized with the rest.
+
+Every input of a spare gate is tied low, in runs of at most eight pins on one
+``tielo``, which keeps the library's fanout limit. A spare gate's output is
+left open. A spare flip-flop has its data input tied low, its clock on
+``clk`` and its scan enable on ``scan_en``. Its reset is tied high and shares
+the regrouped reset ties of the base, and the set flip-flop's set and reset
+pins go to their own ``tiehi``. The tree builder hangs each spare flip-flop on
+a leaf of ``clk`` near it, and the stitch puts it on a chain by its place, so
+using one changes neither the tree nor the chain order. The spare cells are
+kept from repair: the gates and tie cells from the start, and the flip-flops
+once the tree is built, since the tree builder stops on a kept sink.
+
+A spare register has no reset of its own. A reset value comes from the
+patch logic as a synchronous reset, as the step bound's reset value of 6
+does. A register that needs an asynchronous reset or set takes the reset or
+set pin of a spare, which is rewired from its tie to the reset net.
+
+A metal-only ECO is made in this order (``make eco``):
+
+1. The patch is synthesized into the types of the step bound pool alone, and
+   any other type stops the flow.
+2. Each patch cell first settles at the mean of the pins it connects to. Each
+   type is then matched to its nearest free spares, and swaps that shorten
+   the patch's nets are kept. Nets of the clamp between the X step register
+   and the correction adder count three times, since that path holds the
+   correction update's reserve, while the decode, the write and the read
+   of ``STEP_BOUND`` have a whole cycle.
+3. The spares' pins leave their tie nets and join the patch's nets, on the
+   routed database.
+4. The touched nets lose their wires and are routed again.
+5. Paths through the patch are timed with extracted wires. A hold miss takes
+   a free spare delay cell, or a buffer, in front of its endpoint. A setup
+   miss stops the flow, since a resize would be a new cell in the base
+   layers.
+
+``make spare-inventory`` writes each revision's list of spares, with their
+type, place, nearest unit, clock leaf, chain input and whether they are used
+(``doc/spares/``). ``make check-spares`` holds the base to no used spare and
+every spare flip-flop on a ``clk`` leaf and a chain, and the ECO to at most
+300 used spares, of which exactly eight are flip-flops.
+
 RTL freeze
 ----------
 
