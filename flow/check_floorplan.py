@@ -15,7 +15,7 @@ CHAINS = 8
 REGISTER_CHAIN = 7
 FANOUT_LIMIT = 8
 TOP_SIGNAL_LAYER = "Metal5"
-SCAN_FLOP = "sg13g2_sdfrbpq_1"
+SCAN_FLOPS = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfbbp_1"}
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
 
@@ -103,7 +103,7 @@ def scan_loads(net, depth=0):
             continue
         inst = iterm.getInst()
         name = iterm.getMTerm().getName()
-        if inst.getMaster().getName() == SCAN_FLOP and name == "SCD":
+        if inst.getMaster().getName() in SCAN_FLOPS and name == "SCD":
             found.append(("flop", inst))
         elif PASS_THROUGH.match(inst.getMaster().getName()):
             output = next(term for term in inst.getITerms() if term.isOutputSignal())
@@ -212,7 +212,7 @@ def main():
                 break
 
     # Scan chains from scan_in to scan_out
-    flops = [inst for inst in insts if inst.getMaster().getName() == SCAN_FLOP]
+    flops = [inst for inst in insts if inst.getMaster().getName() in SCAN_FLOPS]
     plain = [inst.getName() for inst in insts if re.match(r"sg13g2_(dfrbp|dlh|dll)", inst.getMaster().getName())]
     if plain:
         miss(f"{len(plain)} registers are no scan flip-flops, such as {plain[0]}")

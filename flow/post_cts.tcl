@@ -7,6 +7,14 @@ set ::clock_tree_built 1
 source $::env(PFU_SDC)
 estimate_parasitics -placement
 
+# Keep the spare flip-flops from repair, now that they are on the tree
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Buffer every gate that still drives several cells
 # The buffers put in before the tree (flow/pre_cts.tcl, whose procs serve
 # here too) should leave none.

@@ -40,11 +40,14 @@ proc scan_place_near {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# Add the spare cells, whose flip-flops join the chains
+source [file join [file dirname [info script]] spares.tcl]
+
 # Sort the flip-flops by clock
 set core_flops {}
 set register_flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    if {![regexp {^sg13g2_sdf(rbpq_[12]|bbp_1)$} [[$inst getMaster] getName]]} {
         continue
     }
     set clock [scan_clock_port [[$inst findITerm CLK] getNet]]
