@@ -14,5 +14,7 @@ set_clock_uncertainty -hold 0.10 [get_pins */A_CLK]
 
 # Keep the correction update's reserve
 # The step bound clamp of the ECO revision goes between the X step register
-# and the correction adder, and needs 2.5 ns there.
-set_max_delay 6.01 -from [get_cells {u_estimator.step_x*}]
+# and the correction adder, and needs 2.5 ns there. The bound ends on data
+# inputs alone, since the register's scan path to the next chain link and
+# scan_out[4] takes no clamp.
+set_max_delay 6.01 -from [get_cells {u_estimator.step_x*}] -to [get_pins */D]
