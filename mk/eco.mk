@@ -45,32 +45,43 @@ eco-source: eco-model eco-sim
 eco-synth: eco-copy
 	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) synth
 
-# Synthesize the patch logic
+# Synthesize the patch logic into the types of the step bound spares
 # It holds the decode, the write and read of STEP_BOUND and the clamp. The
-# new registers themselves are placed by the layout script.
-$(ECO_DIR)/patch/step_bound_patch.v: flow/eco/step_bound_patch.sv flow/eco/step_bound_patch.sdc tools/tools.mk
-	mkdir -p $(dir $@)
-	$(call synthesize_patch,$@,step_bound_patch,flow/eco/step_bound_patch.sdc,$<) 2>&1 | tee $(ECO_DIR)/patch/synth.log
+# bound registers themselves are spare flip-flops, wired by the layout script.
+SPARE_BOUND_PLACES := flow/spare_bound_places.csv
+SPARE_BOUND_TYPES := $(shell sed -n 's/^\(sg13g2_[a-z0-9_]*\),.*/\1/p' $(SPARE_BOUND_PLACES) | sort -u)
 
-$(ECO_DIR)/patch/patch_cells.tcl: $(ECO_DIR)/patch/step_bound_patch.v flow/eco/patch_cells.py
-	python3 flow/eco/patch_cells.py $< $@
+$(ECO_DIR)/patch/step_bound_patch.v: flow/eco/step_bound_patch.sv flow/eco/step_bound_patch.sdc tools/tools.mk $(SPARE_BOUND_PLACES)
+	mkdir -p $(dir $@)
+	$(call synthesize_patch,$@,step_bound_patch,flow/eco/step_bound_patch.sdc,$<,$(SPARE_BOUND_TYPES)) 2>&1 \
+	    | tee $(ECO_DIR)/patch/synth.log
+
+$(ECO_DIR)/patch/patch_cells.tcl: $(ECO_DIR)/patch/step_bound_patch.v flow/eco/patch_cells.py $(SPARE_BOUND_PLACES)
+	python3 flow/eco/patch_cells.py $< $@ --types $(SPARE_BOUND_PLACES)
 
 # Patch the routed base
-# Fill within 12 um of a new cell's target is cleared for the legalizer and put
-# back where no new cell lands.
+# The patch is wired into free spares of the base, so only metal and vias
+# change. The patch spends the correction update's reserve, so the ECO's own
+# timing report leaves out the flow's bound on it.
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     OPENROAD_EXE=$(FLOW_OPENROAD_EXE) WORK_HOME=$(abspath $(ECO_DIR)) PFU_BUILD=$(abspath $(BUILD)) NUM_CORES=8 \
     RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(abspath $(ECO_DIR))/logs \
     REPORTS_DIR=$(abspath $(ECO_DIR))/reports OBJECTS_DIR=$(abspath $(ECO_DIR))/objects
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE)/6_final.odb $(ECO_DIR)/patch/patch_cells.tcl flow/eco/eco.tcl \
-                             flow/fastroute.tcl flow/global_route.tcl
+$(ECO_RESULTS)/6_0_patch.odb: $(ECO_BASE)/6_final.odb $(ECO_DIR)/patch/patch_cells.tcl flow/eco/eco.tcl \
+                              flow/fastroute.tcl flow/global_route.tcl flow/eco/drop_reserve.py
 	mkdir -p $(ECO_RESULTS) $(ECO_DIR)/logs
 	ECO_BASE_ODB=$(abspath $<) ECO_OUT=$(ECO_RESULTS) ECO_PATCH_CELLS=$(abspath $(ECO_DIR))/patch/patch_cells.tcl \
-	    ECO_FILL_REACH=12 PFU_ROOT=$(CURDIR) $(call layout_script,flow/eco/eco.tcl) 2>&1 | tee $(ECO_DIR)/logs/6_0_eco.log
+	    PFU_ROOT=$(CURDIR) $(call layout_script,flow/eco/eco.tcl) 2>&1 | tee $(ECO_DIR)/logs/6_0_eco.log
 	grep -q '^ECO: done' $(ECO_DIR)/logs/6_0_eco.log
-	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(ECO_BASE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	python3 flow/eco/drop_reserve.py $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	python3 flow/eco/drop_reserve.py $(ECO_BASE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# Repair hold through the patch with spare delay cells, and stop on any miss
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_patch.odb flow/eco/repair.tcl
+	ECO_OUT=$(ECO_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_VIEWS=$(SRAM_VIEWS) \
+	    $(call layout_script,flow/eco/repair.tcl) 2>&1 | tee $(ECO_DIR)/logs/6_0_repair.log
+	grep -q '^ECO repair: done' $(ECO_DIR)/logs/6_0_repair.log
 
 # Report, write the final views and merge the GDS
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
@@ -98,8 +109,8 @@ eco-scan-shift: $(ECO_RESULTS)/6_final.gds
 
 # Run the project's own checks on the ECO layout, as on the base
 # The four-state run and the workload use the patched copy's RTL, bench and
-# cases. Utilization is taken on the final layout, so its band is the base's
-# final 52.75% (run recovery-15) plus the at most 300 cells of the ECO.
+# cases. Utilization is taken on the final layout, and the ECO adds no cell, so
+# its band is the base's final 52.88% (run spares-4).
 ECO_CHECKS := $(ECO_DIR)/checks
 
 eco-checks: eco-copy $(ECO_RESULTS)/6_final.gds
@@ -107,6 +118,7 @@ eco-checks: eco-copy $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-utilization check-no-topmetal2 check-clock-tree check-scan-shift \
 	    check-scan-shift-cut check-idle-power FINAL_DEF=$(ECO_RESULTS)/6_final.def \
 	    FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_GDS=$(ECO_RESULTS)/6_final.gds \
-	    PLACED_DEF=$(ECO_RESULTS)/6_final.def UTIL_TARGET=52.8 UTIL_MIN=52.7 UTIL_MAX=52.9 \
+	    PLACED_DEF=$(ECO_RESULTS)/6_final.def UTIL_TARGET=52.88 UTIL_MIN=52.86 UTIL_MAX=52.90 \
 	    SCAN_REPORT=$(ECO_DIR)/logs/6_0_eco.log CHECKS_OUT=$(ECO_CHECKS) CHECK_SIM_CACHE=$(ECO_DIR)/sim-cache \
 	    CHECK_BENCH=$(ECO_SRC)/tb/pfu_tb.sv CHECK_BENCH_ARGS=+cases_dir=$(ECO_SRC)/tests/cases
+	$(MAKE) --no-print-directory check-spares-eco

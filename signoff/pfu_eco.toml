@@ -13,20 +13,29 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # Base layout held by the ECO
-# The patch cells go into free sites with every base cell locked, so only the
-# new registers join the clock tree.
+# The patch is wired into spares of the base, so every cell, the fill and
+# the clock tree stay as they are, and only metal and vias change.
 [frozen]
 start = "$base/6_final.def"
-keep = ["placement", "clock_tree", "pins", "outline"]
-except = ["u_register_bank.step_bound*"]
-reason = "the eight STEP_BOUND registers are new sinks on existing leaves of the clk tree"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 
 # ECO size
-# At most 300 cells may be added to or moved in the base.
+# No cell may be added, moved or resized. The spares used, at most 300, are
+# counted by the project's own spare check.
 [[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_moved"
-max = 300
+figure = "eco_cells_added"
+value = "cells_added"
+max = 0
+
+[[goal]]
+figure = "eco_cells_moved"
+value = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+max = 0
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -10,7 +10,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set prefix "u_eco_step_bound"
 set touched_nets {}
-set new_insts {}
 
 proc eco_net {name} {
     set net [$::block findNet $name]
@@ -51,16 +50,6 @@ proc eco_touch {net} {
 proc eco_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc eco_create {master_name name} {
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        utl::error FLW 303 "ECO: no master $master_name"
-    }
-    set inst [odb::dbInst_create $::block $master $name]
-    lappend ::new_insts $inst
-    return $inst
 }
 
 proc eco_connect {inst pin net} {
@@ -111,7 +100,7 @@ for {set bit 0} {$bit < 12} {incr bit} {
     set raw_net [odb::dbNet_create $block [eco_bit $prefix.step_x $bit]]
     set scan_loads {}
     set front [list $old_net 0]
-    for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
         set next {}
         foreach {net inverted} $front {
             foreach iterm [$net getITerms] {
@@ -155,193 +144,51 @@ for {set bit 0} {$bit < 8} {incr bit} {
     dict set port_nets "read_value_next\[$bit\]" $next_net
 }
 
-# Choose a clock leaf and a chain position for each new register
-# Candidates are flip-flops on ungated leaves of clk, nearest the estimator's
-# X history first, since the bound feeds the clamp ahead of the correction
-# adder in the same cycle, while its write and read have a whole cycle to
-# cross to the bank. How many new registers a leaf takes follows its
-# buffer: none behind drive 1, one behind drive 2 up to 4 sinks, two behind
-# drive 4 up to 7 sinks, four behind drive 8 or more up to the fanout limit
-# of 8. Leaves of drive 4 and more are taken first. The tree is built to
-# 0.12 ns in leaves of up to 90 um. One more sink on a drive-2 leaf of five
-# took its clock pins to 212 ps at the slow corner, while the tree itself
-# builds drive-2 leaves of four. Each new register enters its chain just
-# ahead of a candidate of its own.
-set anchor [eco_center [eco_inst "u_estimator.history_x\[0\]\[0\]\$_SDFFE_PP0P_"]]
-
-# Map the fill cells that the legalizer may clear around a new register
-# A candidate needs a free run of a row as wide as a new register within
-# the fill reach, the box that is cleared around each new cell, and each
-# register is set on such a run. Left to the legalizer, a register went
-# 398 um off its leaf on the base of release 1.2, which took that leaf's
-# clock pins to 174 ps.
-set reach_x [expr {int($::env(ECO_FILL_REACH) * $dbu)}]
-set reach_y [expr {$reach_x / 2}]
-set fill_bins [dict create]
-foreach inst [$block getInsts] {
-    if {[string match "sg13g2_fill_*" [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        dict lappend fill_bins "[expr {$x / $reach_y}],[expr {$y / $reach_y}]" \
-            [list $y $x [expr {$x + [[$inst getMaster] getWidth]}]]
+# Find the free spares of the step bound pool
+# A spare is free while every input sits on a tie net. A spare flip-flop is
+# judged by its data input alone, since its clock, scan and reset pins are
+# wired in the base.
+proc eco_tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
     }
-}
-set room_needed [[[ord::get_db] findMaster sg13g2_sdfrbpq_2] getWidth]
-
-proc eco_runs {x y} {
-    # Runs of touching fill cells in one row near the point
-    set column [expr {$x / $::reach_y}]
-    set row [expr {$y / $::reach_y}]
-    set fills {}
-    for {set dx -3} {$dx <= 3} {incr dx} {
-        for {set dy -2} {$dy <= 2} {incr dy} {
-            set key "[expr {$column + $dx}],[expr {$row + $dy}]"
-            if {![dict exists $::fill_bins $key]} {
-                continue
-            }
-            foreach fill [dict get $::fill_bins $key] {
-                lassign $fill fill_y fill_left fill_right
-                if {abs($fill_left - $x) < $::reach_x && abs($fill_y - $y) < $::reach_y} {
-                    lappend fills $fill
-                }
-            }
-        }
-    }
-    set runs {}
-    set run {}
-    foreach fill [lsort -integer -index 0 [lsort -integer -index 1 $fills]] {
-        lassign $fill fill_y fill_left fill_right
-        if {[llength $run] && [lindex $run 0] == $fill_y && [lindex $run 2] == $fill_left} {
-            lset run 2 $fill_right
-        } else {
-            if {[llength $run]} {
-                lappend runs $run
-            }
-            set run $fill
-        }
-    }
-    if {[llength $run]} {
-        lappend runs $run
-    }
-    return $runs
+    set driver [eco_driver $net]
+    return [expr {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 
-proc eco_room {x y} {
-    set widest 0
-    foreach run [eco_runs $x $y] {
-        set widest [expr {max($widest, [lindex $run 2] - [lindex $run 1])}]
-    }
-    return $widest
-}
-
-proc eco_slot {x y width} {
-    # Nearest free run for a new cell, taken from the runs left
-    set best ""
-    foreach run [eco_runs $x $y] {
-        lassign $run run_y run_left run_right
-        if {[dict exists $::taken_slots "$run_y,$run_left"]} {
-            set run_left [dict get $::taken_slots "$run_y,$run_left"]
-        }
-        if {$run_right - $run_left < $width} {
-            continue
-        }
-        set distance [expr {abs($run_left + $width / 2 - $x) + abs($run_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $run_y [lindex $run 1] $run_left]
-        }
-    }
-    if {$best eq ""} {
-        return ""
-    }
-    lassign $best distance run_y run_start left
-    dict set ::taken_slots "$run_y,$run_start" [expr {$left + $width}]
-    return [list $left $run_y]
-}
-
-set candidates {}
+set free_spares [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[[$inst getMaster] getName] ne $flop_master
-        || [string match "*first_stage*" $name] || [string match "*sync*" $name]} {
+    if {![string match spare_bound_* $name] || [string match *_tie_* $name]} {
         continue
     }
-    set clock_net [[$inst findITerm CLK] getNet]
-    set scan_net [[$inst findITerm SCD] getNet]
-    if {![regexp {^clknet_leaf_[0-9]+_clk$} [$clock_net getName]]} {
-        continue
-    }
-    set scan_driver [eco_driver $scan_net]
-    if {$scan_driver eq "" || [[[$scan_driver getInst] getMaster] getName] ne $flop_master
-        || [string match "*first_stage*" [[$scan_driver getInst] getName]]} {
-        continue
-    }
-    lassign [eco_center $inst] x y
-    if {[eco_room $x $y] < $room_needed} {
-        continue
-    }
-    set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
-    lappend candidates [list $inst $clock_net $distance]
-}
-# Reserve each new register's run of sites with its leaf
-set bound_master sg13g2_sdfrbpq_2
-set bound_width [[[ord::get_db] findMaster $bound_master] getWidth]
-set bound_height [[[ord::get_db] findMaster $bound_master] getHeight]
-set taken_slots [dict create]
-set chosen {}
-set added [dict create]
-foreach smallest_drive {4 2} {
-    foreach candidate [lsort -integer -index 2 $candidates] {
-        lassign $candidate inst clock_net distance
-        regexp {_([0-9]+)$} [[[[eco_driver $clock_net] getInst] getMaster] getName] -> drive
-        if {$drive < $smallest_drive || [lsearch -exact -index 0 $chosen $inst] >= 0} {
+    set master [[$inst getMaster] getName]
+    set free 1
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || ([string match sg13g2_sdf* $master] && $pin ne "D")} {
             continue
         }
-        set most_new [expr {$drive >= 8 ? 4 : $drive >= 4 ? 2 : $drive >= 2 ? 1 : 0}]
-        set most_sinks [expr {$drive >= 8 ? 8 : $drive >= 4 ? 7 : 4}]
-        set extra [expr {[dict exists $added $clock_net] ? [dict get $added $clock_net] : 0}]
-        set sinks [expr {[llength [$clock_net getITerms]] - 1 + $extra}]
-        if {[llength $chosen] < 8 && $extra < $most_new && $sinks < $most_sinks} {
-            lassign [eco_center $inst] x y
-            set slot [eco_slot $x $y $bound_width]
-            if {$slot eq ""} {
-                continue
-            }
-            dict incr added $clock_net
-            lappend chosen [list $inst $sinks $slot]
+        if {![eco_tied $iterm]} {
+            set free 0
         }
     }
+    if {$free} {
+        dict lappend free_spares $master $inst
+    }
 }
-if {[llength $chosen] < 8} {
-    utl::error FLW 304 "ECO: only [llength $chosen] places on clock leaves for the new registers"
-}
-set candidates $chosen
+puts "ECO: [tcl::mathop::+ 0 {*}[lmap {master insts} $free_spares {llength $insts}]] free spares in the step bound pool"
 
-# Add the step bound registers
-# Each joins its neighbour's leaf and enters its chain just ahead of it. They
-# take the drive-2 scan flip-flop, because each drives the clamp beside the
-# estimator and the read multiplexer in the register bank.
-set held_places {}
-set tie [eco_create sg13g2_tiehi "$prefix.tie_high"]
-set tie_net [odb::dbNet_create $block "$prefix.reset_high"]
-eco_connect $tie L_HI $tie_net
-set reset_values {0 1 1 0 0 0 0 0}
+# List the bound registers beside the patch cells
+# Each takes a spare flip-flop of the pool, which already sits on a leaf of
+# clk and on a chain. Its output net stays the chain link and becomes the
+# bound, and the reset value comes from the patch's synchronous reset.
+set anchor [eco_center [eco_inst "u_estimator.history_x\[0\]\[0\]\$_SDFFE_PP0P_"]]
+set bound_master sg13g2_sdfrbpq_2
+set mapped_cells {}
 for {set bit 0} {$bit < 8} {incr bit} {
-    lassign [lindex $candidates $bit] neighbour sinks slot
-    set kind [expr {[lindex $reset_values $bit] ? "PP1P" : "PP0P"}]
-    set flop [eco_create $bound_master "[eco_bit $bank.step_bound $bit]\$_SDFFE_${kind}_"]
-    lassign $slot left bottom
-    dict set held_places $flop [list [expr {$left + $bound_width / 2}] [expr {$bottom + $bound_height / 2}]]
-    set q_net [odb::dbNet_create $block [eco_bit $bank.step_bound $bit]]
-    set d_net [odb::dbNet_create $block [eco_bit $prefix.step_bound_next $bit]]
-    eco_connect $flop Q $q_net
-    eco_connect $flop D $d_net
-    eco_connect $flop RESET_B $tie_net
-    eco_connect $flop CLK [[$neighbour findITerm CLK] getNet]
-    eco_connect $flop SCE [[$neighbour findITerm SCE] getNet]
-    eco_connect $flop SCD [[$neighbour findITerm SCD] getNet]
-    eco_connect $neighbour SCD $q_net
-    dict set port_nets "step_bound\[$bit\]" $q_net
-    dict set port_nets "step_bound_next\[$bit\]" $d_net
-    puts "ECO: step_bound\[$bit\] on [[[$neighbour findITerm CLK] getNet] getName] ($sinks sinks), ahead of [$neighbour getName]"
+    lappend mapped_cells [list $bound_master "bound_$bit" [list D "step_bound_next\[$bit\]" Q "step_bound\[$bit\]"]]
 }
 
 # Take the core reset from the nearest net of its buffer tree
@@ -380,11 +227,257 @@ if {$best_distance < 0} {
 dict set port_nets rst $reset_net
 puts "ECO: core reset taken from [$reset_net getName] for $reset_loads pins"
 
-# Add the patch cells
+# Map the patch onto free spares by place
+# Each cell first settles at the mean of what it connects to, with base
+# pins fixed, and takes the nearest free spare of its type in a greedy
+# match. Swaps between cells of a type, or with a free spare, are then
+# kept while they shorten the patch's nets.
 foreach cell $patch_cells {
     lassign $cell master name pins
-    set inst [eco_create $master "$prefix.cell[string trim $name _]"]
+    lappend mapped_cells [list $master "cell[string trim $name _]" $pins]
+}
+set cell_count [llength $mapped_cells]
+array unset net_cells
+array unset net_fixed
+for {set index 0} {$index < $cell_count} {incr index} {
+    lassign [lindex $mapped_cells $index] master name pins
+    if {![dict exists $free_spares $master] || [llength [dict get $free_spares $master]] == 0} {
+        utl::error FLW 306 "ECO: no free spare of type $master for $name"
+    }
     foreach {pin net_name} $pins {
+        lappend net_cells($net_name) $index
+        if {![info exists net_fixed($net_name)]} {
+            set net_fixed($net_name) {}
+            if {[dict exists $port_nets $net_name]} {
+                foreach iterm [[dict get $port_nets $net_name] getITerms] {
+                    lappend net_fixed($net_name) [eco_center [$iterm getInst]]
+                }
+            }
+        }
+    }
+}
+set patch_nets [array names net_cells]
+
+# Weight the clamp's nets
+# The clamp lies between the X step register and the correction adder, on
+# the path that holds the reserve, so its nets count three times.
+array unset net_weight
+foreach net_name $patch_nets {
+    set net_weight($net_name) 1
+}
+set cone {}
+for {set bit 0} {$bit < 12} {incr bit} {
+    lappend cone "bounded_x\[$bit\]"
+}
+while {[llength $cone]} {
+    set net_name [lindex $cone 0]
+    set cone [lrange $cone 1 end]
+    if {![info exists net_cells($net_name)] || $net_weight($net_name) == 3} {
+        continue
+    }
+    set net_weight($net_name) 3
+    foreach index $net_cells($net_name) {
+        set pins [lindex $mapped_cells $index 2]
+        set drives 0
+        foreach {pin output} $pins {
+            if {$pin in {X Y} && $output eq $net_name} {
+                set drives 1
+            }
+        }
+        if {!$drives} {
+            continue
+        }
+        foreach {pin input} $pins {
+            if {$pin ni {X Y Q}} {
+                lappend cone $input
+            }
+        }
+    }
+}
+puts "ECO: [llength [lmap net_name $patch_nets {expr {$net_weight($net_name) == 3 ? $net_name : [continue]}}]] clamp nets weighted"
+
+proc eco_net_length {net_name} {
+    set xs {}
+    set ys {}
+    foreach point $::net_fixed($net_name) {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    foreach index $::net_cells($net_name) {
+        lassign $::cell_place($index) x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    return [expr {$::net_weight($net_name) * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+proc eco_cell_length {indices} {
+    set nets {}
+    foreach index $indices {
+        foreach {pin net_name} [lindex $::mapped_cells $index 2] {
+            if {[lsearch -exact $nets $net_name] < 0} {
+                lappend nets $net_name
+            }
+        }
+    }
+    set length 0
+    foreach net_name $nets {
+        incr length [eco_net_length $net_name]
+    }
+    return $length
+}
+
+# Settle the cells at the mean of their pins
+for {set index 0} {$index < $cell_count} {incr index} {
+    set cell_place($index) $anchor
+}
+for {set round 0} {$round < 30} {incr round} {
+    for {set index 0} {$index < $cell_count} {incr index} {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach {pin net_name} [lindex $mapped_cells $index 2] {
+            foreach point $net_fixed($net_name) {
+                incr sum_x [lindex $point 0]
+                incr sum_y [lindex $point 1]
+                incr count
+            }
+            foreach other $net_cells($net_name) {
+                if {$other != $index} {
+                    incr sum_x [lindex $cell_place($other) 0]
+                    incr sum_y [lindex $cell_place($other) 1]
+                    incr count
+                }
+            }
+        }
+        if {$count} {
+            set cell_place($index) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+}
+
+# Match each type's cells to its nearest spares
+set spare_of {}
+set free_of [dict create]
+foreach master [lsort -unique [lmap cell $mapped_cells {lindex $cell 0}]] {
+    set pairs {}
+    set cells [lsearch -all -exact -index 0 $mapped_cells $master]
+    if {[llength $cells] > [llength [dict get $free_spares $master]]} {
+        utl::error FLW 307 "ECO: [llength $cells] cells of type $master, [llength [dict get $free_spares $master]] free spares"
+    }
+    foreach index $cells {
+        lassign $cell_place($index) x y
+        foreach spare [dict get $free_spares $master] {
+            lassign [eco_center $spare] spare_x spare_y
+            lappend pairs [list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] $index $spare]
+        }
+    }
+    set taken {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance index spare
+        if {[dict exists $spare_of $index] || [lsearch -exact $taken $spare] >= 0} {
+            continue
+        }
+        dict set spare_of $index $spare
+        lappend taken $spare
+    }
+    dict set free_of $master [lmap spare [dict get $free_spares $master] {
+        expr {[lsearch -exact $taken $spare] < 0 ? $spare : [continue]}
+    }]
+}
+dict for {index spare} $spare_of {
+    set cell_place($index) [eco_center $spare]
+}
+set start_length 0
+foreach net_name $patch_nets {
+    incr start_length [eco_net_length $net_name]
+}
+
+# Swap while the nets get shorter
+for {set pass 0} {$pass < 6} {incr pass} {
+    set swaps 0
+    for {set index 0} {$index < $cell_count} {incr index} {
+        set master [lindex $mapped_cells $index 0]
+        set best_gain 0
+        set best ""
+        set before_place $cell_place($index)
+        foreach other [concat [lsearch -all -exact -index 0 $mapped_cells $master] [dict get $free_of $master]] {
+            if {$other eq $index} {
+                continue
+            }
+            if {[string is integer -strict $other]} {
+                set group [list $index $other]
+                set before [eco_cell_length $group]
+                set cell_place($index) $cell_place($other)
+                set cell_place($other) $before_place
+                set gain [expr {$before - [eco_cell_length $group]}]
+                set cell_place($other) $cell_place($index)
+                set cell_place($index) $before_place
+            } else {
+                set before [eco_cell_length $index]
+                set cell_place($index) [eco_center $other]
+                set gain [expr {$before - [eco_cell_length $index]}]
+                set cell_place($index) $before_place
+            }
+            if {$gain > $best_gain} {
+                set best_gain $gain
+                set best $other
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        set spare [dict get $spare_of $index]
+        if {[string is integer -strict $best]} {
+            dict set spare_of $index [dict get $spare_of $best]
+            dict set spare_of $best $spare
+            set cell_place($index) $cell_place($best)
+            set cell_place($best) $before_place
+        } else {
+            dict set spare_of $index $best
+            dict set free_of $master [lreplace [dict get $free_of $master] \
+                [lsearch -exact [dict get $free_of $master] $best] [lsearch -exact [dict get $free_of $master] $best] $spare]
+            set cell_place($index) [eco_center $best]
+        }
+        incr swaps
+    }
+    if {$swaps == 0} {
+        break
+    }
+}
+set end_length 0
+foreach net_name $patch_nets {
+    incr end_length [eco_net_length $net_name]
+}
+puts [format "ECO: %d cells mapped to spares, weighted patch nets %.0f um after matching, %.0f um after swaps" \
+          $cell_count [expr {double($start_length) / $dbu}] [expr {double($end_length) / $dbu}]]
+
+# Wire the bound registers
+# The data input leaves its tie, and the output net, the chain link, now
+# also carries the bound.
+for {set bit 0} {$bit < 8} {incr bit} {
+    set flop [dict get $spare_of $bit]
+    set d_net [odb::dbNet_create $block [eco_bit $prefix.step_bound_next $bit]]
+    set kept [$flop isDoNotTouch]
+    $flop setDoNotTouch 0
+    eco_connect $flop D $d_net
+    $flop setDoNotTouch $kept
+    dict set port_nets "step_bound\[$bit\]" [[$flop findITerm Q] getNet]
+    dict set port_nets "step_bound_next\[$bit\]" $d_net
+    puts "ECO: step_bound\[$bit\] on [$flop getName], leaf [[[$flop findITerm CLK] getNet] getName]"
+}
+
+# Wire the patch cells into their spares
+set used_spares [dict values $spare_of]
+for {set index 8} {$index < $cell_count} {incr index} {
+    set spare [dict get $spare_of $index]
+    set kept [$spare isDoNotTouch]
+    $spare setDoNotTouch 0
+    foreach {pin net_name} [lindex $mapped_cells $index 2] {
         if {[dict exists $port_nets $net_name]} {
             set net [dict get $port_nets $net_name]
         } else {
@@ -393,144 +486,87 @@ foreach cell $patch_cells {
                 set net [odb::dbNet_create $block "$prefix.$net_name"]
             }
         }
-        eco_connect $inst $pin $net
+        eco_connect $spare $pin $net
     }
+    $spare setDoNotTouch $kept
 }
-global_connect
-puts "ECO: [llength $new_insts] cells added, [llength $touched_nets] nets touched"
+puts "ECO: [llength $used_spares] spares used, [llength $touched_nets] nets touched"
 
-# Place each new cell at the mean of what it connects to
-# Base pins stay put, while new cells start at the anchor and settle in a few
-# rounds. The bound registers stay beside the neighbour whose clock leaf they
-# join, since a register pulled away by its data lengthens the leaf's wire.
-set anchor_x [lindex $anchor 0]
-set anchor_y [lindex $anchor 1]
-foreach inst $new_insts {
-    set place($inst) [list $anchor_x $anchor_y]
-    if {[dict exists $held_places $inst]} {
-        set place($inst) [dict get $held_places $inst]
-    }
+# Split nets over the fanout limit of eight with spare buffers
+# A bound register also drives its chain link, and the patch adds loads to
+# base nets. The loads farthest from the driver move behind a free spare
+# buffer of the pool, and a chain link stays on its net.
+set free_buffers {}
+foreach master {sg13g2_buf_4 sg13g2_buf_2} {
+    set pool [expr {[dict exists $free_of $master] ? [dict get $free_of $master] : [dict get $free_spares $master]}]
+    lappend free_buffers {*}$pool
 }
-for {set round 0} {$round < 30} {incr round} {
-    foreach inst $new_insts {
-        if {[dict exists $held_places $inst]} {
-            continue
-        }
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match "clknet*" [$net getName]]} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                if {$other_inst eq $inst} {
-                    continue
-                }
-                if {[info exists place($other_inst)]} {
-                    lassign $place($other_inst) x y
-                } else {
-                    lassign [eco_center $other_inst] x y
-                }
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
-            }
-        }
-        if {$count} {
-            set place($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+set split_nets 0
+foreach net $touched_nets {
+    set driver [eco_driver $net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && ![$iterm isOutputSignal]} {
+            lappend loads $iterm
         }
     }
-}
-
-# Clear fill around the new cells
-# The legalizer needs free sites near each target. Fill that no new cell
-# lands on is put back later under its own name and place.
-set reach [expr {int($::env(ECO_FILL_REACH) * $dbu)}]
-set cleared_fill {}
-foreach inst [$block getInsts] {
-    if {![string match "sg13g2_fill_*" [[$inst getMaster] getName]]} {
+    set over [expr {[llength $loads] + [llength [$net getBTerms]] - 8}]
+    if {$driver eq "" || $over <= 0 || [$net getSigType] ne "SIGNAL"} {
         continue
     }
-    lassign [eco_center $inst] x y
-    foreach new $new_insts {
-        lassign $place($new) new_x new_y
-        if {abs($x - $new_x) < $reach && abs($y - $new_y) < $reach / 2} {
-            lappend cleared_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
-                                      [$inst getOrient] [$inst getPlacementStatus]]
-            odb::dbInst_destroy $inst
-            break
+    lassign [eco_center [$driver getInst]] driver_x driver_y
+    set movable {}
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] ne "SCD"} {
+            lassign [eco_center [$iterm getInst]] x y
+            lappend movable [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
         }
     }
-}
-puts "ECO: [llength $cleared_fill] fill cells cleared"
-
-# Legalize the new cells alone
-# Every base cell is locked for the legalizer and gets its status back after.
-set statuses {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_insts $inst] >= 0} {
-        lassign $place($inst) x y
-        set master [$inst getMaster]
-        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-        $inst setPlacementStatus PLACED
-    } else {
-        lappend statuses $inst [$inst getPlacementStatus]
-        if {[$inst isPlaced] && ![$inst isFixed]} {
-            $inst setPlacementStatus LOCKED
+    set moved [lrange [lsort -integer -decreasing -index 0 $movable] 0 $over]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $moved {
+        incr sum_x [lindex $entry 2]
+        incr sum_y [lindex $entry 3]
+    }
+    set x [expr {$sum_x / [llength $moved]}]
+    set y [expr {$sum_y / [llength $moved]}]
+    set best ""
+    foreach buffer $free_buffers {
+        lassign [eco_center $buffer] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $buffer]
         }
     }
-}
-detailed_placement -max_displacement {200 40}
-foreach {inst status} $statuses {
-    $inst setPlacementStatus $status
-}
-set moved 0
-foreach inst $new_insts {
-    lassign [eco_center $inst] x y
-    lassign $place($inst) target_x target_y
-    set moved [expr {max($moved, abs($x - $target_x) + abs($y - $target_y))}]
-}
-puts "ECO: new cells legalized, largest move [format %.1f [expr {double($moved) / $dbu}]] um"
-
-# Put back the fill that no new cell covers
-set new_boxes {}
-foreach inst $new_insts {
-    set box [$inst getBBox]
-    lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set removed_fill 0
-foreach fill $cleared_fill {
-    lassign $fill name master_name x y orient status
-    set master [[ord::get_db] findMaster $master_name]
-    set x_max [expr {$x + [$master getWidth]}]
-    set y_max [expr {$y + [$master getHeight]}]
-    set covered 0
-    foreach box $new_boxes {
-        lassign $box left bottom right top
-        if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
-            set covered 1
-            break
-        }
+    if {$best eq ""} {
+        utl::error FLW 308 "ECO: no free spare buffer for [$net getName], [expr {$over + 8}] loads"
     }
-    if {$covered} {
-        incr removed_fill
-        continue
+    set buffer [lindex $best 1]
+    set free_buffers [lsearch -all -inline -not -exact $free_buffers $buffer]
+    set split [odb::dbNet_create $block "[$net getName]_split"]
+    set kept [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    eco_connect $buffer A $net
+    eco_connect $buffer X $split
+    $buffer setDoNotTouch $kept
+    foreach entry $moved {
+        set iterm [lindex $entry 1]
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        eco_connect $inst [[$iterm getMTerm] getName] $split
+        $inst setDoNotTouch $kept
     }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus $status
+    lappend used_spares $buffer
+    incr split_nets
+    puts "ECO: [$net getName] split, [llength $moved] loads behind [$buffer getName]"
 }
-global_connect
-puts "ECO: $removed_fill fill cells removed under new cells"
-check_placement -verbose
+puts "ECO: $split_nets nets split for the fanout limit"
 
 # Route the touched nets again
 # Their old wires are taken off, and the global router plans them alone
-# around the base wiring.
+# around the base wiring. No cell is added or moved.
 foreach net $touched_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -540,9 +576,6 @@ global_route -end_incremental -guide_file $out_dir/route.guide
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $out_dir/eco_route_drc.rpt -save_guide_updates -verbose 1
 puts "ECO: routed"
-
-# Fill the gaps again
-filler_placement -prefix ECO_FILL_ {sg13g2_fill_1 sg13g2_fill_2}
 check_placement -verbose
 
 # Trace every scan chain from its input port
@@ -562,7 +595,7 @@ foreach bterm [$block getBTerms] {
         # Repair may put either on a chain's link.
         set flop ""
         set nets $net
-        for {set depth 0} {$depth < 6 && $flop eq "" && [llength $nets]} {incr depth} {
+        for {set depth 0} {$depth < 12 && $flop eq "" && [llength $nets]} {incr depth} {
             set outputs {}
             foreach {search inverted} $nets {
                 foreach iterm [$search getITerms] {
@@ -614,5 +647,5 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan: $flop_total flip-flops on the chains"
 
-write_db $out_dir/6_1_fill.odb
-puts "ECO: done, [llength $new_insts] cells added, $removed_fill fill cells removed, [llength $touched_nets] nets routed again"
+write_db $out_dir/6_0_patch.odb
+puts "ECO: done, [llength $used_spares] spares used, [llength $touched_nets] nets routed again"

@@ -1,12 +1,19 @@
 #!/usr/bin/env python3
 # Patch netlist to Tcl
 
+import argparse
 import re
 import sys
 
 
 def main():
-    netlist_path, tcl_path = sys.argv[1:3]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist_path")
+    parser.add_argument("tcl_path")
+    parser.add_argument("--types", required=True, help="spare places, whose types the patch may use")
+    args = parser.parse_args()
+    netlist_path, tcl_path = args.netlist_path, args.tcl_path
+    types = set(re.findall(r"^(sg13g2_\w+),", open(args.types).read(), flags=re.M))
     text = re.sub(r"/\*.*?\*/", "", open(netlist_path).read(), flags=re.S)
 
     # Read the ports and the cell instances
@@ -17,6 +24,11 @@ def main():
         sys.exit("patch_cells: the patch netlist has assign statements, which the layout cannot take")
     if not cells:
         sys.exit(f"patch_cells: no cells in {netlist_path}")
+
+    # Keep to the spare types
+    foreign = sorted({master for master, name, body in cells} - types)
+    if foreign:
+        sys.exit(f"patch_cells: the patch uses {', '.join(foreign)}, which no spare of {args.types} has")
 
     # Write each cell with its pin to net pairs
     lines = ["set patch_ports {"]
