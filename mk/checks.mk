@@ -33,7 +33,8 @@ FAST_LIBS = $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 .PHONY: checks check-clock-tree check-idle-power check-scan-shift check-scan-shift-cut \
     check-no-topmetal2 check-utilization
 
-checks: check-utilization check-no-topmetal2 check-clock-tree check-scan-shift check-idle-power check-eco-reserve
+checks: check-utilization check-no-topmetal2 check-clock-tree check-scan-shift check-idle-power check-eco-reserve \
+    check-spares check-spares-fault
 
 # Extract the final layout at three corners
 SPEF_OUT := $(CHECKS_OUT)/spef
