@@ -289,3 +289,150 @@ holds, so it changes the pair's age rather than its data, as mutant 21 did.
 Neither was applied by hand in this round.
 The bench and its cases are locked for release 1.2, so no case was added for
 mutant 93, and it stays a survivor.
+
+Survivors of release 1.2 beside the design
+------------------------------------------
+
+The mutant check on the RTL of release 1.2 leaves the three survivors of the
+previous section. The run ``m0`` (``--only mutants``) caught 28 of 30 drawn
+mutants and 19 of 20 control mutants, and its proofs of mutants 2, 29 and 93
+gave no answer within their time.
+
+Each of the three was applied by hand to a copy of the RTL outside the
+repository, with its modules renamed, and the copy was bound into the
+testbench beside the unchanged design. Both took the same inputs in all twelve
+runs. Every output (``cam_a_ready``, ``cam_b_ready``, ``out_valid``,
+``out_data``, ``reg_ack``, ``reg_rdata`` and ``scan_out``) was compared in the
+middle of every ``clk`` and ``reg_clk`` cycle, ``out_data`` also while
+``out_valid`` is low. The copy also counted the cycles in which the signals
+that the mutant reaches differ, so that you can see that the runs exercise
+it. For each mutant the runs compared 1,699,507 ``clk`` cycles and 692,038
+``reg_clk`` cycles, and no output differed in any of them. Every run passed,
+and no assertion of the copy fired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Seen inside the design
+     - Outputs
+     - Verdict
+   * - 2
+     - ``point_valid`` stuck at 0 in camera A's resampler ``busy``
+       (``rtl/resampler.sv``)
+     - ``resampler_enable_a`` low one cycle early at the end of
+       ``workload``, ``skew`` and ``heights``
+     - the same in every cycle
+     - changes no output
+   * - 29
+     - ``held_count_a[0]`` stuck at 0 in the estimator's ``busy``
+       (``rtl/alignment_estimator.sv``)
+     - ``held_count_a`` is 1 in 10,835 cycles, never with camera B's
+       resampler idle, and ``back_end_enable`` never differs
+     - the same in every cycle
+     - changes no output
+   * - 93
+     - ``stored_matches[2]`` stuck at 0 in camera B's resampler
+       (``rtl/resampler.sv``)
+     - 61 re-reads reach a held pair in the third slot, whose age then
+       differs for one cycle, and ``point_age`` never differs
+     - the same in every cycle
+     - changes no output
+
+Mutant 2 takes the last stage of camera A's pipeline out of the resampler's
+``busy``. The enables are registered one cycle ahead, so the edge that clears
+``point_valid`` still passes every gate. Without the term, the resampler's
+gate closes one edge earlier after camera A's last point when no profile is
+waiting. That edge only loads the point fields (``point_z`` and the rest),
+which are loaded in every cycle, valid or not. The estimator and the fusion
+stage carry such fields on, but the output buffer stores a word only with
+``word_valid``, so ``out_data`` never changes. The same term also feeds the
+front-end and back-end enables, but never decides them. The front end is held
+open in that cycle because ``finished_a`` reloads its hold count of 4 at the
+last point, and the pipeline has 4 stages. The back end is held open by camera
+B's point of the same index, still in B's pipeline or held in the estimator.
+
+Mutant 29 ignores a single held point of camera A in the estimator's
+``busy``. A point of camera A is held only while camera B's point of the same
+index has not been emitted or is still in B's resampler pipeline. In both
+cases ``resampler_busy_b`` is high and keeps the back end enabled, so
+``back_end_enable`` and every register behave as without the mutant.
+
+Mutant 93 drops the refresh of a pair that a re-read finds in the third queue
+slot. A re-read loads the words that the queue already holds, because the read
+bank is never written while it is read, so a refresh only changes the pair's
+age. The third slot is filled only when three pairs are held and none is in
+flight, and the step then fetches only when it takes the head. While the due
+pair waits in that slot there is therefore no fetch, and the re-read made two
+cycles before the pair leaves the slot arrives when the pair is in the second
+slot or at the head, where the mutant still refreshes it. The pair can be
+emitted only after that, so the latency count of the estimator sees the same
+age (the worst latency at a correction load is 14 edges with and without the
+mutant). A pair that is re-read on its way from the memories and then proves
+not to be due can keep an older age, but none of its points is a window's
+last, and only that point's age reaches the latency count. Only
+``test_mode``, which holds the memory enables low, could make a re-read return
+other words than the queue holds. The specification keeps it low in the func
+mode and sign-off's ``[[inserted]]`` holds it at 0, so no run raises it while
+profiles stream.
+
+No run, case or check was added to the bench. No output differs with any of
+the three mutants, and the reasons above hold for every input of the func
+mode, so no test can fail on them. They stay as survivors that change no
+output, within the bars of 26 of 30 and 14 of 20.
+
+You can repeat both sign-off runs from the project's root:
+
+.. code-block:: text
+
+   signoff run signoff/pfu.toml --only mutants --out build/mut/m0
+   signoff run signoff/pfu.toml --only design,bench,coverage,mutants --out build/mut/m1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``m0``)
+     - After (``m1``)
+   * - Drawn mutants caught
+     - 28 of 30
+     - 28 of 30
+   * - Control mutants caught
+     - 19 of 20
+     - 19 of 20
+   * - Proved equivalent, drawn and control
+     - 1 and 2
+     - 1 and 2
+   * - Survivors
+     - 2, 29, 93
+     - 2, 29, 93
+   * - Lines covered
+     - not run
+     - 97.1% (1,082 of 1,114)
+   * - Branches covered
+     - not run
+     - 94.8% (420 of 443)
+   * - Bench runs
+     - 12
+     - 12
+
+.. code-block:: text
+
+   m1: PASS  mutants      2 of 2 items passed, 253 s
+   m1:         note: survivor 93 (control): rtl/resampler.sv:410: u_resampler_b.stored_matches[2] stuck at 0
+   mutant 2, workload:      BESIDE resampler_enable_a differs in 1 cycles
+   mutant 29, heights:      BESIDE held_count_a is 1 in 3792 cycles; held A points with camera B's resampler idle in 0 cycles
+   mutant 93, backpressure: BESIDE camera B re-reads reaching a held pair in the third slot 48, held ages differing in 47 slot-cycles
+   mutant 93, backpressure: BESIDE 92509 clk and 39362 reg_clk cycles compared, 0 port differences
+
+The run ``m1`` passed its design, bench, coverage and mutant checks, and the
+twelve runs took 4.6 s of simulation together. The simulation targets of the
+Makefile also pass: the twelve runs in Verilator and in the four-state
+simulator, the four-state check of the control outputs after reset (3,000
+samples, none unknown) with its counterpart that must fail without a reset,
+and the 48 model tests. Because neither the RTL nor the bench changed, the
+gate-level runs of sign-off were not repeated and no case was regenerated.
+No proof was tried beyond sign-off's own, no core reset shorter than the
+interface minimum of 8 cycles was tried, and ``test_mode`` was never raised
+while profiles stream.
