@@ -79,6 +79,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PFU_ROOT)/flow/post_cts.tcl
 
 # Repair
+# Loads are held 20% under each driver's capacitance limit, because a memory
+# data output came out of routing at 72 fF against its limit of 64 fF.
+export CAP_MARGIN = 20
 # The memories' pins get 0.05 ns more hold margin from constraints/pfu_flow.sdc.
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -79,16 +79,16 @@ proc spare_pin {inst pin} {
     return [list [$inst findITerm $pin] {*}[spare_center $inst]]
 }
 
-# Hang a spare flip-flop on clk and scan_en
-# Its output gets a net for the chain link. The stitch puts it on a chain by its place and the tree builder on a leaf.
-set ::spare_clock [[$::spare_block findBTerm clk] getNet]
+# Hang a spare flip-flop on its clock and scan_en
+# The register port's kits take reg_clk, the others clk. Its output gets a
+# net for the chain link. The stitch puts it on a chain by its place and the tree builder on a leaf.
 set ::spare_scan_enable [[$::spare_block findBTerm scan_en] getNet]
 
-proc spare_flop {inst low_pins high_pins set_pins} {
+proc spare_flop {inst low_pins high_pins set_pins {clock clk}} {
     upvar $low_pins low
     upvar $high_pins high
     upvar $set_pins set
-    [$inst findITerm CLK] connect $::spare_clock
+    [$inst findITerm CLK] connect [[$::spare_block findBTerm $clock] getNet]
     [$inst findITerm SCE] connect $::spare_scan_enable
     [$inst findITerm Q] connect [spare_net [$inst getName]_q]
     lappend low [spare_pin $inst D]
@@ -182,13 +182,14 @@ foreach {unit count} $kit_units {
         set y [lindex [lsort -integer -index 1 $part] [expr {[llength $part] / 2}] 1]
         set masters $kit_gates
         set extra [lindex $kit_extras [expr {$kit % 4}]]
-        if {$extra ne ""} {
-            lappend masters $extra
+        if {$unit eq "u_register_port"} {
+            set extra {sg13g2_sdfrbpq_1 sg13g2_sdfbbp_1}
         }
+        lappend masters {*}$extra
         foreach master $masters {
             set inst [spare_create $master [format spare_general_%02d_%02d $kit [lsearch -exact $masters $master]] $x $y]
             if {[string match sg13g2_sdf* $master]} {
-                spare_flop $inst low high set_pins
+                spare_flop $inst low high set_pins [expr {$unit eq "u_register_port" ? "reg_clk" : "clk"}]
             } else {
                 spare_gate_pins $inst low
             }

@@ -8,7 +8,7 @@ import sys
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_LO", "L_HI"}
 UNIT = re.compile(r"^(u_[a-z_]+)\.")
-LEAF = re.compile(r"^clknet_leaf_\d+_clk$")
+LEAF = re.compile(r"^clknet_leaf_\d+_(clk|reg_clk)$")
 
 
 def read_def(path):
@@ -125,6 +125,10 @@ def check(args):
             misses.append(f"{row['name']} is on clock net {row['clock'] or 'none'}, not a leaf of clk")
         if not row["scan_in"] or row["scan_in"].endswith("_net"):
             misses.append(f"{row['name']} has no scan chain input")
+    for clock in args.clocks:
+        leaf = re.compile(rf"^clknet_leaf_\d+_{clock}$")
+        if not any(leaf.match(row["clock"]) for row in flops):
+            misses.append(f"no spare flip-flop on a leaf of {clock}")
     used_flops = [row for row in flops if row["state"] == "used"]
     if len(used_flops) != args.used_flops:
         misses.append(f"{len(used_flops)} spare flip-flops used, expected {args.used_flops}")
@@ -146,6 +150,7 @@ def main():
     checker.add_argument("--max-used", type=int, default=300)
     checker.add_argument("--min-spares", type=int, default=1)
     checker.add_argument("--used-flops", type=int, default=0)
+    checker.add_argument("--clocks", nargs="*", default=[], help="clocks that need a spare flip-flop")
     args = parser.parse_args()
     write(args) if args.command == "write" else check(args)
 
