@@ -101,29 +101,40 @@ expected outputs of every case follow the clamp.
 Layout
 ------
 
-The ECO is a script on the routed base database. It adds the change as
-logic of its own and leaves every base cell in place:
+The ECO is a script on the routed base database that changes only metal and
+vias. It wires the change into spare cells that the base carries for it (see
+Spare cells in :doc:`specification`), so every cell, the fill and the clock
+tree stay where they are and the ECO revision reuses the base's front-end
+masks:
 
 1. The patched RTL is synthesized in full. This netlist is the reference for
    the equivalence check and for sign-off.
 2. The change itself (``flow/eco/step_bound_patch.sv``) is synthesized alone
-   against ``flow/eco/step_bound_patch.sdc``. It contains the address decode,
-   the write and reset of the bound, an OR into the low eight read data bits
-   and the clamp. It reads only registers that exist in the base.
+   against ``flow/eco/step_bound_patch.sdc``, into the types of the step bound
+   spare pool alone. It contains the address decode, the write and reset of
+   the bound, an OR into the low eight read data bits and the clamp. It reads
+   only registers that exist in the base.
 3. ``flow/eco/eco.tcl`` opens the base's ``6_final.odb``, cuts each
-   ``u_estimator.step_x`` register from its functional loads and drives them
-   from the clamp, puts the OR in front of ``u_register_bank.read_data[7:0]``,
-   and adds the eight ``u_register_bank.step_bound`` registers.
-4. Each new register takes the clock leaf of a register bank flip-flop on an
-   ungated leaf of ``clk``, one register a leaf and the least loaded leaves
-   first, and is put into that flip-flop's scan chain just ahead of it.
-5. The new cells start at the mean place of the pins they connect to. Fill
-   within 12 um of them is cleared and every base cell is locked while the
-   legalizer places them. Fill that no new cell covers is put back under its
-   own name.
-6. The wires of the touched nets are removed, and the global and detailed
-   router route them again around the base wiring. The gaps are filled and
-   the stock flow's final report and GDS merge follow.
+   ``u_estimator.step_x`` register from its functional loads so that the
+   clamp drives them, and puts the OR in front of
+   ``u_register_bank.read_data[7:0]``.
+4. The eight bound registers are spare flip-flops of the pool, which already
+   sit on ungated leaves of ``clk`` and on the chains. Their data inputs leave
+   the tie, and their outputs, the chain links, also carry the bound. The
+   reset value of 6 comes from the patch's synchronous reset.
+5. Each patch cell settles at the mean place of the pins it connects to and
+   is matched to a free spare of its type. Swaps that shorten the patch's
+   nets are kept, with the clamp's nets counted three times.
+6. A net with more than eight loads is split by a free spare buffer. The
+   wires of the touched nets are removed, and the global and detailed router
+   route them again around the base wiring.
+7. ``flow/eco/repair.tcl`` extracts the wires and times every path through
+   the used spares at both corners. A hold miss takes a free spare delay cell
+   in front of its endpoint, and a setup miss stops the flow. The stock
+   flow's final report and GDS merge follow.
+
+The placement ECO of release 1.2, which added 194 cells in free sites, is
+rebuilt from that release's commit (see the README).
 
 An ECO that copies the changed registers' fan-in cones from the new
 netlist was not used. The cones of ``history_x``, ``pending_x`` and
@@ -151,6 +162,8 @@ is over the budget of 300 added or moved cells.
      - Runs sign-off with ``signoff/pfu_eco.toml``
 
 The base must be built first (``make final``). ``signoff/pfu_eco.toml`` uses
-the same limits as the base, and its ``[frozen]`` table holds the base's
-placement, clock tree, pins and outline. The new cells and the fill under
-them are its only exceptions. The results are in ``runs/eco.rst``.
+the same limits as the base. Its ``[frozen]`` table holds the base layers
+(every cell and fill cell in its place), the clock tree, the pins, their
+order and the outline, with no exception, and its goals allow no cell added,
+moved or resized. ``make check-spares-eco`` holds the ECO to at most 300
+used spares, eight of them flip-flops. The results are in ``runs/eco.rst``.

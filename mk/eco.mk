@@ -91,9 +91,14 @@ eco: eco-synth $(ECO_RESULTS)/6_final.gds
 	@echo "eco: layout in $(ECO_RESULTS)"
 
 # Prove the patched layout equal to the patched RTL
-# The copy's own equivalence target runs on the final netlist of the ECO.
-eco-equiv: eco-synth $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) RESULTS=$(ECO_RESULTS) EQUIV_STAGE=6_final equiv
+# The copy's own equivalence target runs on the final netlist of the ECO, in
+# which the spare flip-flops that hold the bound take the names that synthesis
+# gave those registers, so that the proof can pair them.
+$(ECO_RESULTS)/6_final_named.v: $(ECO_RESULTS)/6_final.gds flow/eco/name_registers.py
+	python3 flow/eco/name_registers.py $(ECO_DIR)/logs/6_0_eco.log $(ECO_BUILD)/synth/pfu.v $(ECO_RESULTS)/6_final.v $@
+
+eco-equiv: eco-synth $(ECO_RESULTS)/6_final_named.v
+	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) RESULTS=$(ECO_RESULTS) EQUIV_STAGE=6_final_named equiv
 
 # Sign off the ECO revision
 # ECO_SIGNOFF_ARGS=--record writes the figures of a changed ECO layout.

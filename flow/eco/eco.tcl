@@ -144,10 +144,10 @@ for {set bit 0} {$bit < 8} {incr bit} {
     dict set port_nets "read_value_next\[$bit\]" $next_net
 }
 
-# Find the free spares of the step bound pool
+# Find the free spares
 # A spare is free while every input sits on a tie net. A spare flip-flop is
 # judged by its data input alone, since its clock, scan and reset pins are
-# wired in the base.
+# wired in the base. The general pool serves too, where it is nearer.
 proc eco_tied {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -160,7 +160,7 @@ proc eco_tied {iterm} {
 set free_spares [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_bound_* $name] || [string match *_tie_* $name]} {
+    if {![string match spare_* $name] || [string match *_tie_* $name]} {
         continue
     }
     set master [[$inst getMaster] getName]
@@ -178,7 +178,7 @@ foreach inst [$block getInsts] {
         dict lappend free_spares $master $inst
     }
 }
-puts "ECO: [tcl::mathop::+ 0 {*}[lmap {master insts} $free_spares {llength $insts}]] free spares in the step bound pool"
+puts "ECO: [tcl::mathop::+ 0 {*}[lmap {master insts} $free_spares {llength $insts}]] free spares"
 
 # List the bound registers beside the patch cells
 # Each takes a spare flip-flop of the pool, which already sits on a leaf of
@@ -494,8 +494,8 @@ puts "ECO: [llength $used_spares] spares used, [llength $touched_nets] nets touc
 
 # Split nets over the fanout limit of eight with spare buffers
 # A bound register also drives its chain link, and the patch adds loads to
-# base nets. The loads farthest from the driver move behind a free spare
-# buffer of the pool, and a chain link stays on its net.
+# base nets. The loads farthest from the driver move behind the nearest free
+# spare buffer, and a chain link stays on its net.
 set free_buffers {}
 foreach master {sg13g2_buf_4 sg13g2_buf_2} {
     set pool [expr {[dict exists $free_of $master] ? [dict get $free_of $master] : [dict get $free_spares $master]}]

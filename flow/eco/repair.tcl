@@ -3,7 +3,9 @@
 set out_dir $::env(ECO_OUT)
 set platform $::env(PLATFORM_DIR)
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
-set setup_margin 0.0
+# Keep 0.1 ns of setup for sign-off's maximum wire capacitance, which is 1.12
+# times the extracted value at the slow corner
+set setup_margin 0.1
 
 # Read both corners with the memories' views
 define_corners slow fast
