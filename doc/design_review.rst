@@ -312,3 +312,124 @@ requirements beside it. The specification carries every fix.
      - Low
      - Stated as the behaviour.
      - Covered by the cycle comparison on every run.
+
+Review of the spare-cell plan
+-----------------------------
+
+The spare-cell plan (Spare cells in :doc:`specification`) and the metal-only
+ECO that uses it were read afresh against the requirements and the ECO of
+release 1.2, looking for faults at limits. The reading came after the first
+trial layouts with spares (``spares-1`` to ``spares-4``), so findings K1 to
+K6, K10 and K11 were first seen in those runs, and K7 to K9, K12 and K13
+come from the reading itself. The base layouts ``spares-1`` to ``spares-5``
+are recorded in ``runs/spares.rst`` and the ECO layouts ``spare-eco-1`` to
+``spare-eco-5`` in ``runs/eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A spare type that the patch needs is short. Kept to the pool's types,
+       synthesis mapped the patch with 5 ``mux2_2``, 25 ``nand2_2`` and 9
+       ``or2_2``, against 2, 24 and 8 in a pool sized from the ECO of
+       release 1.2, and ``spare-eco-1`` stopped (FLW-307).
+     - High
+     - Each type is sized from the larger of its count in that ECO and in
+       the patch synthesized into the pool's types, plus 10%. A patch cell
+       of a type outside the pool stops the flow.
+     - ``spare-eco-2`` to ``spare-eco-5`` map all 183 patch cells;
+       ``flow/eco/patch_cells.py``.
+   * - K2
+     - The step bound pool fits the patch as mapped for 1.0 ns only. Mapped
+       for 1.2 ns the patch had 247 cells, over the pool's 237, and the
+       general kits hold drive-1 types that the patch does not use.
+     - Medium
+     - The ECO takes the nearest free spare of either pool where the types
+       match. A fix that nobody knows yet should be synthesized into the
+       types of both pools.
+     - Partly: the step bound ECO needs only its own pool. Open for a later
+       fix.
+   * - K3
+     - A bound register drives its chain link as well as the patch: 9 loads
+       on ``spare_bound_232/Q`` against the fanout limit of 8 (sign-off of
+       ``spare-eco-3``).
+     - High
+     - A net that the patch takes over 8 loads is split by the nearest free
+       spare buffer, and the chain link stays on the register.
+     - Sign-off fanout items of ``spare-eco-4`` and ``spare-eco-5``.
+   * - K4
+     - A spare flip-flop appears off its chain: the ECO's chain trace found
+       665 flip-flops on chain 1, whose links pass through repair's inverter
+       trees of more than six stages (``spare-eco-2``).
+     - Medium
+     - The trace, and the split of the X step registers, follow buffers and
+       inverter pairs to a depth of 12.
+     - Chain lengths of 726 to 727 on ``clk`` and 89 on ``reg_clk`` in the
+       ECO log; ``make eco-checks`` (scan shift).
+   * - K5
+     - The ECO's own report kept the correction update's reserve bound, which
+       the patch spends, and showed -1.21 ns (``spare-eco-2``).
+     - Low
+     - The ECO's report constraints drop that bound
+       (``flow/eco/drop_reserve.py``).
+     - ``spare-eco-3`` to ``spare-eco-5`` reports without a miss.
+   * - K6
+     - The step bound resets to 6, and no spare flip-flop has a reset of its
+       own.
+     - Medium
+     - The reset value comes from the patch's synchronous reset, as in
+       release 1.2, and the spares' reset pins stay tied high.
+     - Sign-off's equiv and rtl checks of the ECO, with resets; the register
+       map run of the patched bench.
+   * - K7
+     - No spare flip-flop sits on ``reg_clk``, so a fix in the register port
+       would need a new cell or a changed clock net.
+     - Medium
+     - The register port's two kits carry a reset and a set flip-flop each
+       on ``reg_clk``, on chain 7.
+     - ``make check-spares`` (a spare flip-flop on a leaf of each clock).
+   * - K8
+     - The repair stage judged setup at 0 ns with nominal wires, while
+       sign-off takes 1.12 times the wire capacitance at the slow corner.
+     - Medium
+     - The stage stops on less than 0.1 ns of setup through the patch.
+     - Repair log of ``spare-eco-5``; sign-off slack of the ECO.
+   * - K9
+     - Hold on a long rewired net: the patch's nets run up to 633 um.
+     - Medium
+     - The repair stage puts a free spare delay cell in front of each
+       endpoint that misses hold by the fast corner.
+     - A scratch run of the stage with a hold margin of 0.25 ns put delay
+       cells in front of five endpoints; with the real margin no cell was
+       needed. Sign-off hold of the ECO.
+   * - K10
+     - A memory data output of the base came out of routing at 72 fF,
+       against its limit of 64 fF (``spares-4``).
+     - High
+     - Repair keeps loads 20% under each driver's capacitance limit.
+     - Sign-off electrical of ``spares-5``.
+   * - K11
+     - The base missed setup by 1.9 ps on
+       ``u_buffer_b.pair_high_word[28]`` to ``back_end_enable``
+       (``spares-3``), and the ECO inherited it.
+     - Medium
+     - None beyond the layouts that followed, which did not show it.
+     - Sign-off slack of ``spares-5``.
+   * - K12
+     - Long rewired nets can break the antenna rules, and no spare diode
+       exists to mend one in metal alone.
+     - Low
+     - None in the plan; only a change of layer can mend such a net.
+     - Sign-off's antenna check of each ECO layout.
+   * - K13
+     - Spare flip-flops are clocked in every cycle and raise idle power.
+     - Low
+     - None; 31 flip-flops add about 0.07 mW by the library's clock-pin
+       energy.
+     - ``make check-idle-power`` on both revisions.

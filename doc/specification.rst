@@ -856,7 +856,8 @@ There are two pools:
        ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``xnor2_1``, ``buf_2``, ``buf_4``
        and ``dlygate4sd3_1``. Kits 0, 4, 8 and on add a scan flip-flop with
        reset (``sdfrbpq_1``), kits 2, 6, 10 and on one with set and reset
-       (``sdfbbp_1``), and kits 3, 7, 11 and on a ``buf_8``.
+       (``sdfbbp_1``), and kits 3, 7, 11 and on a ``buf_8``. The register
+       port's two kits carry one of each flip-flop on ``reg_clk``.
      - 38 kits over the units' regions, roughly in proportion to their
        registers: four in each resampler, calibration stage, the estimator
        and the output stage, and two in each point buffer, input stage, the
@@ -864,20 +865,23 @@ There are two pools:
        halved along the longer side until there is one part for each kit, and
        the kit goes to the median of its part.
 
-The step bound pool holds 237 cells and the general pool 484, about 1% of
-the cells, with 180 tie cells, 11,369 um² in all (run ``spares-4``). The cells are placed where
+The step bound pool holds 237 cells and the general pool 487, about 1% of
+the cells, with 177 tie cells, 11,567 um² in all (run ``spares-5``). The cells are placed where
 the lists put them and legalized with the rest.
 
 Every input of a spare gate is tied low, in runs of at most eight pins on one
 ``tielo``, which keeps the library's fanout limit. A spare gate's output is
 left open. A spare flip-flop has its data input tied low, its clock on
-``clk`` and its scan enable on ``scan_en``. Its reset is tied high and shares
+``clk``, or ``reg_clk`` in the register port, and its scan enable on
+``scan_en``. Its reset is tied high and shares
 the regrouped reset ties of the base, and the set flip-flop's set and reset
 pins go to their own ``tiehi``. The tree builder hangs each spare flip-flop on
-a leaf of ``clk`` near it, and the stitch puts it on a chain by its place, so
-using one changes neither the tree nor the chain order. The spare cells are
-kept from repair: the gates and tie cells from the start, and the flip-flops
-once the tree is built, since the tree builder stops on a kept sink.
+a leaf of its clock near it, and the stitch puts it on a chain of that clock
+by its place, so using one changes neither the tree nor the chain order. The
+spare cells are kept from repair: the gates and the low tie cells from the
+start, and the flip-flops once the tree is built, since the tree builder
+stops on a kept sink. The flip-flops' reset ties stay free, so that the base
+can regroup them with its own.
 
 A spare register has no reset of its own. A reset value comes from the
 patch logic as a synchronous reset, as the step bound's reset value of 6
@@ -889,24 +893,28 @@ A metal-only ECO is made in this order (``make eco``):
 1. The patch is synthesized into the types of the step bound pool alone, and
    any other type stops the flow.
 2. Each patch cell first settles at the mean of the pins it connects to. Each
-   type is then matched to its nearest free spares, and swaps that shorten
-   the patch's nets are kept. Nets of the clamp between the X step register
+   type is then matched to its nearest free spares of either pool, and swaps
+   that shorten the patch's nets are kept. Nets of the clamp between the X step register
    and the correction adder count three times, since that path holds the
    correction update's reserve, while the decode, the write and the read
    of ``STEP_BOUND`` have a whole cycle.
 3. The spares' pins leave their tie nets and join the patch's nets, on the
    routed database.
-4. The touched nets lose their wires and are routed again.
+4. A net that the patch takes over the fanout limit of eight is split by the
+   nearest free spare buffer. The touched nets lose their wires and are
+   routed again.
 5. Paths through the patch are timed with extracted wires. A hold miss takes
-   a free spare delay cell, or a buffer, in front of its endpoint. A setup
-   miss stops the flow, since a resize would be a new cell in the base
-   layers.
+   a free spare delay cell, or a buffer, in front of its endpoint. Less than
+   0.1 ns of setup stops the flow, since a resize would be a new cell in the
+   base layers, and sign-off's maximum wire capacitance is 1.12 times the
+   extracted value.
 
 ``make spare-inventory`` writes each revision's list of spares, with their
 type, place, nearest unit, clock leaf, chain input and whether they are used
-(``doc/spares/``). ``make check-spares`` holds the base to no used spare and
-every spare flip-flop on a ``clk`` leaf and a chain, and the ECO to at most
-300 used spares, of which exactly eight are flip-flops.
+(``doc/spares/``). ``make check-spares`` holds the base to no used spare,
+every spare flip-flop on a clock leaf and a chain, and a spare flip-flop on
+each clock. ``make check-spares-eco`` holds the ECO to at most 300 used
+spares, of which exactly eight are flip-flops.
 
 RTL freeze
 ----------
