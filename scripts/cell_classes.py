@@ -14,8 +14,10 @@ CLOCK_GATE = re.compile(r"^sg13g2_[a-z]*lgcp")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 
 # Added cells, first match wins
-# Tie cells go by master, since the tie repair names each one after its load.
+# Spare cells and their ties go by name. Other tie cells go by master, since
+# the tie repair names each one after its load.
 ADDED_CLASSES = [
+    ("spare cells", lambda name, master, kind: name.startswith("spare_")),
     ("tie cells", lambda name, master, kind: bool(TIE.match(master))),
     ("clock tree buffers", lambda name, master, kind: name.startswith(("clkbuf_", "clkload", "clkinv_", "cts_"))),
     ("clock gate buffers", lambda name, master, kind: name.endswith("_gated_buffer")),

@@ -37,7 +37,7 @@ UNIT_ORDER = list(PLAN_CELLS) + ["u_core_reset", "u_port_reset", "top", "mixed",
 POWER_CLASSES = [
     "clock tree buffers", "clock gates", "register clock pins", "register data and internal",
     "logic", "repair buffers", "hold buffers", "scan_en tree", "test_mode tree",
-    "port buffers", "tie cells", "physical cells",
+    "port buffers", "tie cells", "spare cells", "physical cells",
 ]
 CLOCK_CLASSES = ("clock tree buffers", "clock gates", "register clock pins")
 
@@ -249,6 +249,8 @@ def power_class(name, master, masters, synth, roots):
             return "registers"
         return "logic"
     label = cell_classes.classify(name, master, kind, ADDED_CLASSES)
+    if label == "spare cells":
+        return label
     if label in ("clock tree buffers", "clock gate buffers", "SRAM clock taps and repeaters"):
         return "clock tree buffers"
     if label in ("timing and repair buffers", "scan_en and test_mode trees"):
