@@ -7,7 +7,8 @@ ECO_RESULTS := $(abspath $(ECO_DIR))/results
 ECO_PATCHES := eco/rtl.patch eco/tests.patch
 ECO_BASE := $(BUILD)/results/pfu/base
 
-.PHONY: eco-source eco-copy eco-model eco-sim eco-synth eco eco-equiv eco-signoff eco-scan-shift eco-checks
+.PHONY: eco-source eco-copy eco-model eco-sim eco-synth eco eco-equiv eco-signoff eco-scan-shift eco-checks \
+    report-eco-layers
 
 # Copy the committed base and apply the patches
 # The copy is taken from HEAD so that it never holds another change in progress.
@@ -100,6 +101,11 @@ $(ECO_RESULTS)/6_final_named.v: $(ECO_RESULTS)/6_final.gds flow/eco/name_registe
 eco-equiv: eco-synth $(ECO_RESULTS)/6_final_named.v
 	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) RESULTS=$(ECO_RESULTS) EQUIV_STAGE=6_final_named equiv
 
+# Compare the ECO's GDS with the base's, cell instances and layer by layer
+report-eco-layers: $(ECO_RESULTS)/6_final.gds scripts/layer_diff.py
+	$(PYTHON_EXE) scripts/layer_diff.py $(ECO_BASE)/6_final.gds $< \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map | tee $(ECO_DIR)/layer_diff.txt
+
 # Sign off the ECO revision
 # ECO_SIGNOFF_ARGS=--record writes the figures of a changed ECO layout.
 ECO_SIGNOFF_ARGS ?=
@@ -115,7 +121,7 @@ eco-scan-shift: $(ECO_RESULTS)/6_final.gds
 # Run the project's own checks on the ECO layout, as on the base
 # The four-state run and the workload use the patched copy's RTL, bench and
 # cases. Utilization is taken on the final layout, and the ECO adds no cell, so
-# its band is the base's final 52.88% (run spares-4).
+# its band is the base's final 52.95% (run spares-5).
 ECO_CHECKS := $(ECO_DIR)/checks
 
 eco-checks: eco-copy $(ECO_RESULTS)/6_final.gds
@@ -123,7 +129,7 @@ eco-checks: eco-copy $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-utilization check-no-topmetal2 check-clock-tree check-scan-shift \
 	    check-scan-shift-cut check-idle-power FINAL_DEF=$(ECO_RESULTS)/6_final.def \
 	    FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_GDS=$(ECO_RESULTS)/6_final.gds \
-	    PLACED_DEF=$(ECO_RESULTS)/6_final.def UTIL_TARGET=52.88 UTIL_MIN=52.86 UTIL_MAX=52.90 \
+	    PLACED_DEF=$(ECO_RESULTS)/6_final.def UTIL_TARGET=52.95 UTIL_MIN=52.93 UTIL_MAX=52.97 \
 	    SCAN_REPORT=$(ECO_DIR)/logs/6_0_eco.log CHECKS_OUT=$(ECO_CHECKS) CHECK_SIM_CACHE=$(ECO_DIR)/sim-cache \
 	    CHECK_BENCH=$(ECO_SRC)/tb/pfu_tb.sv CHECK_BENCH_ARGS=+cases_dir=$(ECO_SRC)/tests/cases
 	$(MAKE) --no-print-directory check-spares-eco

@@ -6,7 +6,7 @@ SPARE_COUNT := 724
 SPARE_ECO_LIMIT := 300
 SPARE_ECO_FLOPS := 8
 
-.PHONY: spare-inventory check-spares check-spares-eco check-spares-fault
+.PHONY: spare-inventory check-spares check-spares-eco check-spares-fault report-patch-paths
 
 # List each revision's spares from its final layout
 $(SPARE_OUT)/pfu_spares.csv: $(RESULTS)/6_final.def scripts/spare_inventory.py
@@ -38,3 +38,17 @@ check-spares-fault: $(SPARE_OUT)/pfu_spares.csv
 	    --used-flops $(SPARE_ECO_FLOPS) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "check-spares-fault: expected FAIL (exit 1), got exit $$status"; exit 1; fi; \
 	echo "check-spares-fault: the unused flip-flops were caught"
+
+# Report the worst setup and hold paths through the patch on the ECO's sign-off
+ECO_SIGNOFF_DIR := $(ECO_DIR)/signoff
+patch_corner_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+    $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(master)_$(2).lib)
+
+report-patch-paths: $(SPARE_OUT)/pfu_eco_spares.csv scripts/patch_paths.tcl
+	LIBS="$(call patch_corner_libs,slow_1p08V_125C,slow_1p08V_125C)" NETLIST=$(ECO_SIGNOFF_DIR)/layout/final.v \
+	    SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef SDC=constraints/pfu_func.sdc DELAY=max \
+	    SPARES=$< sta -no_init -exit scripts/patch_paths.tcl > $(ECO_DIR)/patch_paths_setup.txt
+	LIBS="$(call patch_corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)" NETLIST=$(ECO_SIGNOFF_DIR)/layout/final.v \
+	    SPEF=$(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef SDC=constraints/pfu_func.sdc DELAY=min \
+	    SPARES=$< sta -no_init -exit scripts/patch_paths.tcl > $(ECO_DIR)/patch_paths_hold.txt
+	grep -h '^patch-paths' $(ECO_DIR)/patch_paths_setup.txt $(ECO_DIR)/patch_paths_hold.txt

@@ -133,8 +133,12 @@ for {set round 0} {$round < 3} {incr round} {
         [$spare findITerm A] connect $net
         [$spare findITerm X] connect $delayed
         $spare setDoNotTouch 1
+        set endpoint_inst [$endpoint getInst]
+        set endpoint_kept [$endpoint_inst isDoNotTouch]
+        $endpoint_inst setDoNotTouch 0
         $endpoint disconnect
         $endpoint connect $delayed
+        $endpoint_inst setDoNotTouch $endpoint_kept
         $tie_net setDoNotTouch [lindex $kept 0]
         $net setDoNotTouch [lindex $kept 1]
         lappend touched $net $delayed $tie_net
