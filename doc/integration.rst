@@ -106,10 +106,11 @@ Test
 ----
 
 In scan shift, drive ``test_mode`` and ``scan_en`` high and both clocks at
-40 ns. The block has eight scan chains: chains 0 to 6 in ``clk``, of 797 or
-798 flip-flops, and chain 7 in ``reg_clk``, of 85, from ``scan_in[k]`` to
-``scan_out[k]``; 5,669 flip-flops in all. The ECO revision puts its eight
-new registers into chains of ``clk``. Every flip-flop is a
+40 ns. The block has eight scan chains: chains 0 to 6 in ``clk``, of 726 or
+727 flip-flops, and chain 7 in ``reg_clk``, of 89, from ``scan_in[k]`` to
+``scan_out[k]``; 5,171 flip-flops in all, 31 of them spares. The ECO
+revision uses eight spare flip-flops that are already on chains of ``clk``,
+so the chains are the same in both revisions. Every flip-flop is a
 scan flip-flop, and every clock gate opens through its test enable, which is
 tied to ``test_mode``. The memories are disabled in test mode and have no
 built-in self-test connected. ``scan_out`` is driven low outside scan shift.
@@ -235,3 +236,44 @@ every corner in both modes is on the setup of ``reg_wdata[25]``, with
 release read 24.0 ps. If you drive the ``reg_*`` or ``scan_in`` inputs by
 another cell, leave 25 ps of margin on their setup and hold.
 ``runs/views.rst`` gives the figures.
+
+Spare cells
+-----------
+
+Both revisions carry 724 spare cells for a fix in metal and vias alone, with
+their inputs tied and their outputs open (Spare cells in
+:doc:`specification`). ``doc/spares/pfu_spares.csv`` lists the base's and
+``doc/spares/pfu_eco_spares.csv`` the ECO revision's, each spare with its
+type, place, nearest unit, clock leaf, chain input and whether it is used.
+The ECO revision uses 184 spares of the step bound pool, so 540 are free
+there: 53 of that pool and all 487 of the general pool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pool
+     - Spares
+     - Free in the ECO revision
+     - Where
+   * - Step bound
+     - 237, drive 2 logic, ``buf_4``, ``dlygate4sd3_1`` and nine
+       ``sdfrbpq_2``
+     - 53, one ``sdfrbpq_2`` among them
+     - Between the register bank and the estimator
+   * - General
+     - 487 in 38 kits of inverters, NAND, NOR, AOI, OAI, MUX2, XOR, XNOR,
+       buffers of drive 2 to 8 and delay cells, with 9 reset and 9 set
+       flip-flops on ``clk`` and 2 of each on ``reg_clk``
+     - 487
+     - Over every unit, two to four kits a unit
+
+To make the next fix, take the inventory of the revision that the fix
+starts from, and follow ``make eco``: synthesize the patch into types that
+the free spares near its site offer, map each cell to the nearest free spare
+of its type, rewire on the routed database, split any net over eight loads
+with a spare buffer, route the touched nets again and repair hold with spare
+delay cells. A register that needs a reset value takes it from the patch's
+logic, or takes a spare's reset or set pin off its tie. A new register
+must use a spare flip-flop of its own clock. Then run
+``make check-spares-eco``, sign-off and the frozen check with
+``base_layers``, which must show no cell added, moved or resized.

@@ -272,3 +272,183 @@ eight went to drive-4 leaves by the register bank and camera B's front end.
    ECO: done, 194 cells added, 784 fill cells removed, 261 nets routed again
 
 The ECO's own utilization band follows the new base's final 52.75%.
+
+Release 1.3: the ECO in metal alone
+-----------------------------------
+
+Release 1.3 makes the step bound ECO again on the spare cells of its base
+(``runs/spares.rst``), so that the ECO revision reuses every base-layer mask.
+``make eco`` synthesizes the patch into the types of the step bound pool,
+maps it onto free spares, rewires them on the routed base, routes the
+touched nets again and runs the repair stage (:doc:`../doc/eco`). The ECO
+layouts, each on the base of the same number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO layout
+     - Seen
+     - Change that followed
+   * - ``spare-eco-1``
+     - Stopped at FLW-307: the patch, kept to the pool's types, took 5
+       ``mux2_2`` and the pool had 2 (K1)
+     - The pool is sized from the patch synthesized into its types too
+   * - ``spare-eco-2``
+     - All 183 patch cells mapped. The ECO's chain trace found 665
+       flip-flops on chain 1 (K4), and its report showed -1.21 ns against
+       the reserve bound that the patch spends (K5)
+     - Trace to a depth of 12; the ECO's report drops the bound
+   * - ``spare-eco-3``
+     - Sign-off FAIL: ``spare_bound_232/Q`` drove 9 loads (K3), and the base
+       missed setup by 2 ps (K11)
+     - Nets over 8 loads are split by a spare buffer
+   * - ``spare-eco-4``
+     - Sign-off FAIL only on the base's memory output at 72.02 fF (K10)
+     - The base keeps loads 20% under the capacitance limits
+   * - ``spare-eco-5``
+     - Sign-off PASS
+     -
+
+The patch was synthesized with every type outside the pool barred. Against
+release 1.2's patch it has 175 cells in place of 185, with five ``mux2_2``
+in place of one and no ``nor3_2``. With the eight bound registers that is
+183 spares, and one more buffer splits the bound register that drives nine
+loads: 184 spares used of 724, all from the step bound pool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Used
+     - In the pool
+   * - ``a21o_2``
+     - 25
+     - 29
+   * - ``a21oi_2``
+     - 20
+     - 27
+   * - ``and2_2``
+     - 21
+     - 28
+   * - ``and3_2``
+     - 10
+     - 11
+   * - ``buf_2``
+     - 3
+     - 4
+   * - ``buf_4``
+     - 1 (fanout split)
+     - 2
+   * - ``inv_2``
+     - 21
+     - 25
+   * - ``inv_4``
+     - 1
+     - 5
+   * - ``mux2_2``
+     - 5
+     - 6
+   * - ``nand2_2``
+     - 25
+     - 28
+   * - ``nand2b_2``
+     - 5
+     - 10
+   * - ``nor2_2``
+     - 19
+     - 21
+   * - ``nor2b_2``
+     - 7
+     - 10
+   * - ``or2_2``
+     - 9
+     - 10
+   * - ``or3_2``
+     - 2
+     - 5
+   * - ``or4_2``
+     - 2
+     - 3
+   * - ``sdfrbpq_2`` (bound registers)
+     - 8
+     - 9
+
+The weighted wire length of the patch's nets fell from 49,088 um after the
+first match to 39,921 um after the swaps. The repair stage inserted no delay
+cell. Its own timing, with extracted wires, gave 1.189 ns of setup through
+the patch at the slow corner and 0.173 ns of hold at the fast corner. A
+scratch run of the stage with a hold margin of 0.25 ns put spare delay cells
+in front of seven endpoints and routed them, which shows the repair path.
+
+Sign-off of ``spare-eco-5`` (``signoff-eco-13``, with ``--record``):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 588 s
+   PASS  electrical   19 of 19 items passed, 328 s
+   PASS  slack        42 of 42 items passed, 337 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS pfu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (placement ECO)
+     - Release 1.3 (spares)
+   * - Cells added, moved, resized
+     - 194, 0, 0
+     - 0, 0, 0
+   * - Spares used
+     -
+     - 184 of 724
+   * - Frozen items
+     - placement, clock tree (8 new sinks excepted), pins, outline
+     - base layers, clock tree, pins, pin order, outline, no exception
+   * - Nets routed again (sign-off figure)
+     - 310
+     - 302
+   * - Setup at the slow corner, sign-off (ns)
+     - +0.509
+     - +0.028 (the base's path)
+   * - Hold at the fast corner, sign-off (ns)
+     - +0.077
+     - +0.058 (the base's path)
+   * - Standard-cell area (um²)
+     - 717,690
+     - 722,231, the base's
+
+The worst setup and hold paths of the ECO are the base's own. Through the
+patch, ``make report-patch-paths`` times the signed-off netlist and
+parasitics of ``signoff-eco-13`` at the slow corner for setup and at the fast
+corner for hold:
+
+.. code-block:: text
+
+   Startpoint: spare_bound_231 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_estimator.history_x[0][10]$_SDFFE_PP0P_
+               1.056   slack (MET)
+   Startpoint: spare_bound_227 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_estimator.min_points_copy[0]$_DFFE_PP_
+               0.158   slack (MET)
+
+The setup path runs from the bound register of bit 6 through 13 spares of
+the clamp into the correction adder. The hold path is the chain link from
+the bound register of bit 2 to the next flip-flop of its chain. The
+correction update kept 3.352 ns in the base (``make check-eco-reserve``),
+and the clamp built from spares in their fixed places left 1.056 ns of it.
+
+The GDS of the
+ECO differs from the base's only in metal and vias
+(``make report-eco-layers``):
+
+.. code-block:: text
+
+   layer_diff: 901341 and 902245 instances, 0 standard cell or macro instances differ
+   layer_diff: 10/0 Metal2     224062 shapes, 961 removed, 1167 added, changed
+   layer_diff: 30/0 Metal3     136027 shapes, 339 removed, 772 added, changed
+   layer_diff: 50/0 Metal4      34009 shapes, 178 removed, 429 added, changed
+   layer_diff: 67/0 Metal5      20128 shapes, 40 removed, 82 added, changed
+
+The via instances that differ draw Via1 to Via4 with their Metal1 to Metal5
+pads. No shape of Metal1 routing, TopMetal1 or any front-end layer changed.
