@@ -14,9 +14,10 @@ The base revision is the RTL with the packed point buffer, frozen with
 ``Z_ORDER`` = 1 in the outline fixed at the first freeze (die 2,373.60 x
 1,595.16 um). Release 1.2 took power and area out of it in two rounds, a
 recovery in the layout flow with three RTL changes, then registers taken out
-of the RTL (``runs/recovery.rst``). ``make final`` builds it in about four
-minutes after synthesis, and the layout of release 1.2 is ``recovery-15``,
-signed off in ``signoff-9`` and ``release-6``.
+of the RTL (``runs/recovery.rst``). Release 1.3 adds 724 spare cells to it after global
+placement (``runs/spares.rst``). ``make final`` builds it in about three
+minutes after synthesis. The layout of release 1.3 is ``spares-5``, signed
+off in ``signoff-13``, and that of release 1.2 was ``recovery-15``.
 
 How it was closed
 ~~~~~~~~~~~~~~~~~
@@ -25,19 +26,23 @@ Setup. The slow corner binds. The memories' read data leaves them 6.4 to
 6.7 ns after their clock, so every read goes straight into a register beside
 the memory, and the memories are hung on the clock tree about 0.5 ns ahead of
 those registers (``flow/post_cts.tcl``). After the tree the flow gives the
-spare setup slack back as area (``repair_timing -recover_power``), and the
-worst path keeps +0.509 ns at the slow corner. The estimator's correction
-update is the deepest logic path. A bound of 6.01 ns in the layout's
-constraints (``constraints/pfu_flow.sdc``) keeps 2.5 ns of it for the ECO's
-clamp, and ``make check-eco-reserve`` reads 3.331 ns on the signed-off base.
-The bound also covers the X step register that ends scan chain 4, so the
-flow's own last report shows a miss on the path to ``scan_out[4]``, which
-sign-off, with scan outputs timed in shift mode, does not have.
+spare setup slack back as area (``repair_timing -recover_power``). In release
+1.3 the worst path keeps +0.028 ns at the slow corner, a clock gate enable in
+camera B's calibration (``u_calibration_b.point_index[9]`` to
+``clockgate$_333``), where release 1.2 kept +0.509 ns. The estimator's
+correction update is the deepest logic path. A bound of 6.01 ns in the
+layout's constraints (``constraints/pfu_flow.sdc``) keeps 2.5 ns of it for
+the ECO's clamp, and ``make check-eco-reserve`` reads 3.352 ns on the
+signed-off base. The bound ends on data inputs, so the X step register's
+scan path to ``scan_out[4]`` is left to the scan constraints, and the flow's
+last report shows no miss.
 
 Hold into the memories. The memories need 0.9 to 1.04 ns of hold on address,
 data and mask pins at the slow corner. The 0.5 ns advance of their clock
 covers most of it, and the flow repairs the rest with a hold margin of 0.1 ns
-at the memories' pins and 0.05 ns elsewhere.
+at the memories' pins and 0.05 ns elsewhere. Repair keeps loads 20% under
+each driver's capacitance limit, because routing took a memory data output
+to 72 fF against 64 fF on ``spares-4``.
 
 Clock tree. Leaves carry at most 8 sinks within 90 um, built from buffers only
 and aimed at 0.12 ns of slew so that the routed tree stays under the 0.15 ns
@@ -47,12 +52,12 @@ a drive-4 buffer behind them, and the five root gates a drive-8 buffer
 flip-flops is first moved there, since a gate left by its enable logic, across
 a memory, took the tree's wire to 191 ps. Each tree buffer that drives a
 memory's clock tap gets drive 8 (``flow/post_cts.tcl``). Insertion is
-2.105 ns at the slow corner and the worst clock-pin slew 136.2 ps
-(``checks-9``).
+2.024 ns at the slow corner and the worst clock-pin slew 134.5 ps on
+``spares-5``, with the 31 spare flip-flops on the leaves.
 
 Power grid. The rails reach vertical TopMetal1 straps through via stacks, and
 Metal5 straps tie each memory's Metal4 supply pins to them. The static drop is
-judged at full load, over the workload's busy window (61.1 mW at the slow
+judged at full load, over the workload's busy window (61.05 mW at the slow
 corner), with the chip's feed points every 200 um on each strap.
 
 Routing. Signals use Metal2 to Metal5. The router ended with no violation,
@@ -70,34 +75,35 @@ Margins
      - Fast, func
      - Worst, shift
    * - Setup
-     - +0.509 ns (1.1: +0.530)
-     - +2.180 ns (+2.096)
-     - +2.815 ns (+2.768)
-     - +5.953 ns, slow (+4.880)
+     - +0.028 ns (1.2: +0.509)
+     - +2.171 ns (+2.179)
+     - +2.793 ns (+2.815)
+     - +5.759 ns, slow (+5.953)
    * - Hold
-     - +0.245 ns (+0.229)
-     - +0.146 ns (+0.129)
-     - +0.077 ns (+0.067)
-     - +0.077 ns, fast (+0.090)
+     - +0.230 ns (+0.245)
+     - +0.123 ns (+0.146)
+     - +0.058 ns (+0.077)
+     - +0.082 ns, fast (+0.077)
    * - Output setup
-     - +1.164 ns (+0.829)
-     - +2.322 ns (+2.118)
-     - +2.941 ns (+2.829)
-     - +16.44 ns, slow (+18.09)
+     - +0.991 ns (+1.164)
+     - +2.205 ns (+2.322)
+     - +2.859 ns (+2.941)
+     - +16.33 ns, slow (+16.44)
    * - Recovery, removal
-     - +6.46, +0.84 ns (+5.98, +1.01)
-     - +7.24, +0.49 ns (+6.94, +0.59)
-     - +7.66, +0.30 ns (+7.46, +0.36)
-     - +1.26 ns removal, slow (+1.69)
+     - +6.78, +0.85 ns (+6.46, +0.84)
+     - +7.43, +0.50 ns (+7.24, +0.49)
+     - +7.78, +0.31 ns (+7.66, +0.30)
+     - +1.00 ns removal, slow (+1.26)
 
-Release 1.2's figures are from ``signoff-9`` and ``release-6``, and
-release 1.1's, in brackets, from ``signoff-7``. The first round of recovery
-spent 0.4 ns of setup slack at the slow corner, and the second gave most of
-it back. Port skew at the port registers is 0.108 ns on ``clk`` at the slow
-corner (limit 0.5 ns), the worst pin slew is 0.525 ns on a coefficient
-memory's address pin (limit 0.595 ns) and the static drop 0.11% on VDD and 0.11% on VSS (limit
-3%). The hold margin at the fast corner is small, 0.077 ns, and any change
-near the memories needs the hold repair again.
+Release 1.3's figures are from ``signoff-13``, and release 1.2's, in
+brackets, from ``release-6``. ``runs/margins.rst`` gives every mode and
+corner of both revisions at 1.2 and 1.3. Release 1.3 lost 0.48 ns of setup at
+the slow corner and 0.019 ns of hold at the fast corner to the spares and the
+repair buffers that keep loads under the capacitance limits. Port skew at the
+port registers stays within its limit of 0.5 ns, and the static drop is
+0.10% on VDD (limit 3%). Both the setup margin at the slow corner and the
+hold margin at the fast corner are small, and any change near the
+calibration stages or the memories needs the repair again.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -119,52 +125,29 @@ No multicycle path is used.
 ECO revision
 ------------
 
-The ECO revision adds ``STEP_BOUND`` and the X step clamp (:doc:`eco`) as a
-script on the routed base: ``make eco``. On the base of release 1.2 it adds
-194 cells and moves none, and the eight new registers take clock leaves and
-chain places of flip-flops on ungated ``clk`` leaves nearest the estimator,
-as many to a leaf as its buffer can drive within the slew limit, each set
-on a free run of sites beside a flip-flop of its leaf. Few ungated leaves
-are left near the estimator, so the registers sit by the register bank and
-camera B's front end (``runs/eco.rst``).
+The ECO revision adds ``STEP_BOUND`` and the X step clamp (:doc:`eco`) in
+metal and vias alone: ``make eco`` wires the patch into 184 free spares of
+the base's step bound pool on the routed base, routes the 302 touched nets
+again and runs the repair stage, which needed no delay cell. No cell is
+added, moved or resized, and sign-off's frozen check finds the base layers,
+the clock tree, the pins, their order and the outline unchanged
+(``signoff-eco-13``). The eight bound registers are spare flip-flops that
+the tree builder had already hung on ungated ``clk`` leaves and the stitch
+had put on chains of ``clk``, so the tree and the chains are the base's.
 
 The clamp sits between the X step register and the correction adder, so it
-lives on the reserve that the base keeps there, 3.331 ns in release 1.2. In
-the ECO layout the paths from the X step register keep 1.196 ns and those
-from the bound registers 0.971 ns (``make check-eco-reserve`` on the ECO's
-sign-off with the reserve set to 0, the second with the bound registers as
-its start points). The first ECO on release 1.0's base,
-with 2.38 ns kept, missed by 0.79 ns until the bound registers moved next to
-the estimator (``runs/eco.rst``). Timing, clock tree, grid and routing are
-otherwise the base's.
+lives on the reserve that the base keeps there, 3.352 ns in release 1.3.
+Built from spares in their fixed places, it leaves 1.056 ns of setup through
+the patch at the slow corner, and the worst hold path through the patch, the
+chain link after a bound register, keeps 0.158 ns at the fast corner
+(``make report-patch-paths``). The worst paths of the revision are the
+base's, and ``runs/margins.rst`` gives every mode and corner.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Slow, func
-     - Typical, func
-     - Fast, func
-     - Worst, shift
-   * - Setup
-     - +0.509 ns (1.1: +0.386)
-     - +2.184 ns (+2.099)
-     - +2.817 ns (+2.770)
-     - +5.952 ns, slow (+4.805)
-   * - Hold
-     - +0.245 ns (+0.229)
-     - +0.146 ns (+0.129)
-     - +0.077 ns (+0.067)
-     - +0.078 ns, fast (+0.091)
-   * - Output setup
-     - +1.091 ns (+0.826)
-     - +2.292 ns (+2.116)
-     - +2.939 ns (+2.828)
-     - +16.23 ns, slow (+17.68)
-
-Release 1.2's figures are from the ECO's sign-off in ``signoff-9`` and
-``release-6``, release 1.1's from ``release-1`` to ``release-3``. The worst
-setup path is the base's.
+Spare cells. 540 spares are left free in the ECO revision: 53 of the step
+bound pool by the register bank and the estimator, and the 487 of the
+general pool over every unit, with 18 spare flip-flops on ``clk`` and 4 on
+``reg_clk``. :doc:`integration` lists them and tells how the next fix should
+use them.
 
 What was not run or is estimated
 --------------------------------

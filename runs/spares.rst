@@ -81,3 +81,33 @@ memory output:
 
 Repair had met the limit on its own estimate, and routing took the net over
 it. The flow's repair now works with ``CAP_MARGIN`` = 20.
+
+Spares' area and power
+----------------------
+
+``make report-recovery`` on ``spares-5`` breaks the spare cells, their tie
+cells included, out as a class of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um²)
+     - Busy power, typical corner (mW)
+   * - Spare cells
+     - 901
+     - 11,501.5 (1.6%)
+     - 0.153 (0.4%)
+   * - All standard cells
+     - 46,013
+     - 722,231 (sign-off)
+     - 39.252
+
+The spares' power is that of the clock pins of the 31 spare flip-flops,
+whose data inputs are tied, and their gates do not switch. Standard-cell
+power over the busy window, 39.252 mW at the typical corner, stays under the
+target of 41.9 mW (39.27 mW in release 1.2). Idle power is 7.2% of it
+(2.822 mW, limit 15%), against 6.4% (2.50 mW) in release 1.2. The spare
+flip-flops' clock pins, which toggle in idle too, account for about 0.15 mW
+of the rise of 0.32 mW, and the rest was not traced.

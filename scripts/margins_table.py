@@ -6,7 +6,7 @@ import json
 import re
 import sys
 
-KINDS = ["setup", "hold", "recovery", "removal"]
+KINDS = ["setup", "hold", "output_setup", "output_hold", "recovery", "removal"]
 
 
 def read_margins(path):
@@ -45,7 +45,7 @@ def main():
              f"Slack in ns from the sign-off reports of {args.source}, the worst endpoint of each mode and corner.",
              ""]
     for kind in KINDS:
-        lines += [f".. list-table:: {kind.capitalize()} margin (ns)", "   :header-rows: 1", "",
+        lines += [f".. list-table:: {kind.replace('_', ' ').capitalize()} margin (ns)", "   :header-rows: 1", "",
                   "   * - Mode", "     - Corner"]
         lines += [f"     - {label}" for label, margins in columns]
         for mode, corner in keys:
