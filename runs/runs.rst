@@ -630,3 +630,66 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      -
+   * - ``spares-1``
+     - Spare cells in the base
+     - final layout, 467 spares; ``signoff-10`` stopped after its first 23 checks, all passed
+     - 0.32 (flow)
+     - 0
+     -
+     - 0
+     - 0
+     - 1,954,855
+   * - ``spares-2``
+     - Spare cells in the base
+     - final layout, step bound pool sized from the restricted patch synthesis
+     - 0.19 (flow)
+     - 0
+     -
+     - 0
+     - 0
+     - 1,953,399
+   * - ``spares-3``
+     - Spare cells in the base
+     - final layout, reserve bound on data inputs; ``signoff-11`` setup -0.0019, stopped
+     - -0.002
+     - -0.002
+     -
+     - 0
+     - 0
+     - 1,954,886
+   * - ``spares-4``
+     - Spare cells in the base
+     - final layout, 721 spares; ``signoff-12`` FAIL on a memory output's capacitance
+     - 0.24 (flow)
+     - 0
+     -
+     - 0
+     - 0
+     - 1,957,836
+   * - ``spares-5``
+     - Spare cells in the base
+     - final layout, 724 spares, loads 20% under capacitance limits; ``signoff-13`` SIGNOFF PASS
+     - 0.028
+     - 0
+     - 0.058
+     - 0
+     - 0
+     - 1,960,400
+   * - ``spare-eco-1`` to ``spare-eco-4``
+     - Step bound ECO
+     - metal-only ECO on spares-1 to spares-4: FLW-307, chain trace, fanout, base capacitance in turn
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``spare-eco-5``
+     - Step bound ECO
+     - metal-only ECO on spares-5, 184 spares used, none added, moved or resized; ``signoff-eco-13`` SIGNOFF PASS
+     - 0.028
+     - 0
+     - 0.058
+     - 0
+     - 0
+     - 1,960,400
