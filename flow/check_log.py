@@ -8,6 +8,17 @@ import sys
 ASYNCHRONOUS_INPUTS = {"rst_n", "reg_rst_n"}
 
 
+def ends_on_data_inputs(line):
+    match = re.match(r"\[WARNING STA-3441\] (\S+) line (\d+), set_max_delay: paths end at ", line)
+    if not match:
+        return False
+    try:
+        source = open(match.group(1)).read().splitlines()[int(match.group(2)) - 1]
+    except (OSError, IndexError):
+        return False
+    return source.startswith("set_max_delay") and source.rstrip().endswith("-to [get_pins */D]")
+
+
 def main(path):
     lines = open(path, errors="replace").read().splitlines()
     problems = []
@@ -23,7 +34,11 @@ def main(path):
         return lines[first + 1:last]
 
     # Flag constraints that name nothing or do nothing
+    # The reserve bound ends on flip-flop data inputs, where every path ends
+    # anyway, so the timer's note that it cuts other paths there is expected.
     for line in section("CHECK: reading", "CHECK: constraints read"):
+        if ends_on_data_inputs(line):
+            continue
         if re.match(r"\[(WARNING|ERROR) STA-", line) or line.startswith("Error"):
             problems.append(f"constraints: {line}")
 
