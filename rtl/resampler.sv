@@ -813,6 +813,12 @@ module resampler
   reread_apart_from_fetch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(tail_valid && reread_arrived));
 
+  // The point buffer answers each read at the third edge after it, unless a reset comes between
+  // The queue's rebuilt indices and the formal proof of the queue rely on it.
+  read_answered: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !($past(fetch_valid, 3) && !$past(rst, 3) && !$past(rst, 2) && !$past(rst, 1))
+    || (pair_valid && pair_index == $past(fetch_pair, 3)));
+
   // Every stored pair holds at least one grid pitch
   // Fetches still in flight after the last point read the next bank, so only
   // pairs that arrive while running count.

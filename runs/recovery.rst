@@ -823,8 +823,9 @@ netlist equal to the RTL. The resampler change was also held against the
 previous resampler in a unit-level miter, with every output compared in every
 cycle: 1-induction proved the queue, the step and the selected point, and SAT
 proved the point stages behind it, with the point buffer's read latency of
-three edges assumed. That miter ran once, in a scratch folder, and is not in
-the repository.
+three edges assumed. That miter ran once, in a scratch folder. It is now in
+the repository with its assumption held by an RTL assertion, and CI runs it
+(Proof of the resampler's queue change).
 
 Three layout changes came with the RTL. The flip-flops' reset ties are
 regrouped after placement, eight neighbours to the tie cell nearest their

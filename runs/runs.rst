@@ -693,3 +693,12 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      - 1,960,400
+   * - ``proof-1``
+     - Proof of the resampler's queue change
+     - RTL, ``make check-resampler-proof``: both configurations PASS by 1-induction, the planted change caught
+     -
+     -
+     -
+     -
+     -
+     -

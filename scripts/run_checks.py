@@ -10,6 +10,7 @@ from pathlib import Path
 CHECKS = {
     "model": "make model-test",
     "signoff-function": "make signoff-function",
+    "resampler-proof": "make check-resampler-proof check-resampler-proof-planted",
     "flow-placed": "make ci-flow",
     "equivalence": "make equiv",
     "signoff-early": "make early",
