@@ -153,8 +153,18 @@ What was not run or is estimated
 --------------------------------
 
 - The kit's extra DRC rules are left out of every sign-off run, as at a
-  release of this size. One run with them on the previous base layout is
-  recorded in ``runs/full_drc.rst``.
+  release of this size. Their run on the base of release 1.3 (``fdrc-6``) is
+  recorded in ``runs/full_drc.rst``, with the parts that did not finish.
+- The ECO's own equivalence proof, ``make eco-equiv``, gave no answer within its budget of 30 minutes (exit 2), also
+  with the spare bound registers under the names that synthesis gave them:
+  229 clock gates of the ECO netlist and 27 registers of the reference found
+  no partner through the patched synthesis's hints. Sign-off's equiv check
+  (against the patched synthesis) and rtl check (against the patched RTL,
+  440 of 17,898 points on random cycles) pass on the ECO.
+- The repair stage of the ECO judges the paths through the patch with the
+  router's extraction and a setup margin of 0.1 ns, and sign-off judged the
+  result. Its delay-cell insertion was exercised only in a scratch run with a
+  forced hold margin.
 - Density rules and metal fill were not run on the block (see
   :doc:`integration`).
 - The memories have slow, typical and fast Liberty views from the kit, so
@@ -174,18 +184,20 @@ What was not run or is estimated
 Open items
 ----------
 
+- The setup margin at the slow corner is +0.028 ns, on the enable of a clock
+  gate in camera B's calibration, and the hold margin at the fast corner
+  +0.058 ns, on a memory's data input. Release 1.2 kept +0.509 and +0.077 ns.
 - J3 of the design review: forward jumps of B's X correction cost one skip
   for each grid pitch, so a very large correction can push a profile past
   1,100 cycles. The ECO revision's step bound limits each jump.
 - J4 of the design review: one outlier column far above its neighbours makes
   about 68 grid points invalid on that camera.
-- One mutant of the control draw survives: the resampler's refresh of its
-  third queue slot (``stored_matches[2]`` stuck at 0 in camera B). The bench
-  is locked for release 1.2, so no case was added for it.
-- The resampler's queue change was proved equal to the previous resampler
-  by a unit-level miter, with the point buffer's read latency of three edges
-  assumed. The miter ran once outside the repository, so only the bench and
-  sign-off's netlist proof can be run again from here
-  (``runs/recovery.rst``).
-- The block is about 13,000 cells over the estimate of 32,000 as placed
-  (45,155 in the final layout, ``runs/recovery.rst``).
+- K2 and K12 of the review of the spare-cell plan: a later fix should be
+  synthesized into both pools' types, since the general pool holds drive-1
+  types only; and no spare antenna diode exists, so an antenna fault on a
+  rewired net can only be mended by a change of layer.
+- Mutants 2, 29 and 93 survive. Each was run beside the unchanged design over
+  every bench run and changed no output in any cycle, so no test can catch
+  them (``runs/mutants.rst``).
+- The block is about 14,000 cells over the estimate of 32,000 as placed
+  (46,013 in the final layout, 724 of them spares).

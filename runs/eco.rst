@@ -452,3 +452,18 @@ ECO differs from the base's only in metal and vias
 
 The via instances that differ draw Via1 to Via4 with their Metal1 to Metal5
 pads. No shape of Metal1 routing, TopMetal1 or any front-end layer changed.
+
+Sign-off's equiv check proves the ECO's final netlist equal to the patched
+RTL's synthesized netlist, and its rtl check matches it to the patched RTL,
+with 440 of 17,898 compare points (multiplier products) resting on 20,000
+random cycles. The project's own proof, ``make eco-equiv``, gave no answer
+within its budget of 30 minutes (exit 2). The proof pairs registers through
+the intermediate netlists of the patched synthesis, and 229 clock gates of
+the ECO netlist and 27 registers of the reference (``u_estimator.quotient``
+bits among them) found no partner. Giving the spare bound registers the
+names that synthesis gave those registers (``flow/eco/name_registers.py``)
+did not change that. The placement ECO of release 1.2, whose registers took
+the synthesized names, had passed this proof on ``layout-7``, the base of
+releases 1.0 and 1.1, and
+was not run again on the base of release 1.2, so whether the spares alone
+cause the miss was not found out.
