@@ -406,8 +406,9 @@ are recorded in ``runs/spares.rst`` and the ECO layouts ``spare-eco-1`` to
      - The repair stage puts a free spare delay cell in front of each
        endpoint that misses hold by the fast corner.
      - A scratch run of the stage with a hold margin of 0.25 ns put delay
-       cells in front of five endpoints; with the real margin no cell was
-       needed. Sign-off hold of the ECO.
+       cells in front of seven endpoints and routed them; with the real
+       margin no cell was needed. Sign-off hold of the ECO, and +0.158 ns
+       through the patch (``make report-patch-paths``).
    * - K10
      - A memory data output of the base came out of routing at 72 fF,
        against its limit of 64 fF (``spares-4``).
