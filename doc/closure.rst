@@ -175,11 +175,11 @@ What was not run or is estimated
   the specification's port drive and loads, where ``make check-views`` and
   ``make check-views-eco`` find every port's slack in a chip harness within
   1 ps of the block's own, in both modes and at every corner (runs
-  ``views-2``, ``release-3`` and ``release-6``, ``runs/views.rst``). With
-  another input driver the views of release 1.2 read up to 19.4 ps
-  optimistic at the register port, at the slow corner (run ``release-6``;
-  24 ps on the first round's base in ``release-4``), and :doc:`integration`
-  gives the margin of 25 ps.
+  ``views-2``, ``release-3``, ``release-6`` and ``release-7``,
+  ``runs/views.rst``). With another input driver the views of release 1.3
+  read up to 16.5 ps optimistic, on ``scan_in[0]`` at the typical corner
+  (run ``release-7``; 19.4 ps in release 1.2), and :doc:`integration` gives
+  the margin of 25 ps.
 
 Open items
 ----------

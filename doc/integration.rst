@@ -228,12 +228,12 @@ It then calibrates every table at the port conditions of the specification
 table above). At those conditions the views give the block's own signed-off
 slack at every port to within 1 ps. Away from them the tables' slopes are the
 writer's. With ``sg13g2_buf_1`` or ``sg13g2_buf_16`` driving the inputs in
-place of ``sg13g2_buf_4``, the views of release 1.2 read at most 19.4 ps
-optimistic, on register port inputs whose pins carry long wires, which a
-Liberty pin can only show as a lumped capacitance. The worst reading over
-every corner in both modes is on the setup of ``reg_wdata[25]``, with
-``sg13g2_buf_16`` at the slow corner, and an earlier base of the same
-release read 24.0 ps. If you drive the ``reg_*`` or ``scan_in`` inputs by
+place of ``sg13g2_buf_4``, the views of release 1.3 read at most 16.5 ps
+optimistic, on the setup of ``scan_in[0]`` with ``sg13g2_buf_16`` at the
+typical corner (run ``release-7``). Release 1.2 read up to 19.4 ps, on
+register port inputs whose pins carry long wires, which a Liberty pin can
+only show as a lumped capacitance, and an earlier base of that release read
+24.0 ps. If you drive the ``reg_*`` or ``scan_in`` inputs by
 another cell, leave 25 ps of margin on their setup and hold.
 ``runs/views.rst`` gives the figures.
 

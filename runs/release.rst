@@ -1,6 +1,101 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Run ``release-7`` was ``make signoff`` in a clean clone of commit d578613,
+placed beside the project so that the sign-off command compared the locked
+limits, with an empty build folder. It took 100 minutes on this
+machine, with the two ``--release`` runs below started once each revision's
+layout was built. It rebuilt the base with its spare cells from synthesis to
+GDS, ran the sign-off command and the project's own checks on it, wired the
+ECO into the routed base's spares and signed it off, and then ran the ECO's
+own checks, wrote both revisions' views and read them back, with other input
+drivers too. ``make signoff`` ended with exit status 0.
+
+The base and ECO layouts were byte for byte those of ``spares-5`` and
+``spare-eco-5``, on which ``runs/signoff.csv`` was recorded, and both
+revisions' ``record`` passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS model (0.5 min)
+   PASS xcheck (0.0 min)
+   PASS layout-checks (4.5 min)
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS eco-checks (4.0 min)
+   PASS views (11.9 min)
+   view drivers: worst optimistic +16.5 ps (sg13g2_buf_16 func typ scan_in[0] max fall)
+   view drivers: PASS, 0 failures, margin 25 ps optimistic
+   PASS view-checks (17.6 min)
+   3 passed, 0 failed
+
+In the same clone, ``signoff run --release`` ran on both configurations
+(``release-base-7``, ``release-eco-7``), each with three cores:
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - Setup slack, slow corner, func
+     - +0.028 ns
+     - +0.028 ns
+   * - Hold slack, fast corner
+     - +0.058 ns
+     - +0.058 ns
+   * - Standard-cell area
+     - 722,231 um²
+     - 722,231 um²
+   * - Cells after synthesis, in the final layout
+     - 39,798, 46,013 (724 spares)
+     - 40,005, 46,013
+   * - ECO cells added, moved and resized; spares used
+     -
+     - 0, 0 and 0; 184
+   * - Nets routed again by the ECO
+     -
+     - 302
+   * - Power, busy window, slow corner, and its standard cells
+     - 61.05 mW, 38.60 mW
+     - 61.05 mW
+   * - Standard-cell power, busy window, typical corner (own check)
+     - 39.25 mW
+     - 39.26 mW
+   * - Idle power over full load (own check)
+     - 7.2%
+     - 7.2%
+   * - Worst static drop
+     - 0.105%
+     - 0.105%
+   * - Coverage, lines and branches
+     - 97.1%, 94.8%
+     - 97.2%, 94.9%
+   * - Mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - Correction update's reserve (own check)
+     - 3.352 ns
+     -
+   * - Clock insertion, worst clock-pin slew (own check)
+     - 2.024 ns, 134.5 ps
+     - 2.025 ns, 134.5 ps
+   * - Spares (own check)
+     - 724, none used
+     - 184 used, 8 of them flip-flops
+
+Commit ca585b9 and later add the resampler's proof with an assertion in
+``rtl/resampler.sv`` (the synthesized netlist is byte for byte the same) and
+change documents and run records only.
+
 Release 1.2
 -----------
 

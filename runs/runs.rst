@@ -702,3 +702,30 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      -
      -
+   * - ``release-7``
+     - Releases
+     - release 1.3 at d578613 on spares-5, ``make signoff`` in a clean clone beside the locked limits: base and ECO SIGNOFF PASS, own checks and views' read-back pass, other drivers +16.5 ps against 25 ps, exit status 0
+     - 0.028 (ECO 0.028)
+     - 0
+     - 0.058
+     - 0
+     - 0
+     - 1,960,400
+   * - ``release-base-7``, ``release-eco-7``
+     - Releases
+     - ``signoff run --release`` at d578613: SIGNOFF PASS on both
+     - 0.028 (ECO 0.028)
+     - 0
+     - 0.058
+     - 0
+     - 0
+     -
+   * - ``fdrc-6``
+     - The kit's full DRC deck
+     - ``--only drc`` with the extra rules on spares-5: every finished part 0 markers
+     -
+     -
+     -
+     -
+     - 0
+     -

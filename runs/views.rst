@@ -276,3 +276,14 @@ On this machine, with four to six timing sessions side by side, writing the
 twelve views of one revision took 10 to 20 minutes and reading them back 6 to
 7 minutes. ``make check-views-drivers`` took 14 to 15 minutes with four
 sessions, about 7 minutes for each driver.
+
+Release 1.3
+-----------
+
+The release run ``release-7`` wrote both revisions' views from the layouts
+with spare cells and read them back. Every slack of both modes and three
+corners agrees with the block's own within 1 ps, on both revisions, and the
+damaged view is still caught (0.444 ns optimistic on ``out_data[0]``). With
+``sg13g2_buf_1`` or ``sg13g2_buf_16`` driving the inputs, the worst reading
+is 16.5 ps optimistic, on ``scan_in[0]`` with ``sg13g2_buf_16`` at the
+typical corner, within the 25 ps margin of the integration notes.
