@@ -94,3 +94,44 @@ extra5 found no marker within 1 h 40 min. It was stopped by hand after
 1 h 53 min, with extra0 and extra4 unfinished, once ``recovery-15`` had
 replaced ``recovery-7`` as the base. On ``recovery-15``, the base of release
 1.2, the extra rules have not run.
+
+Run ``fdrc-6``
+--------------
+
+``fdrc-6`` ran the same configuration with eight cores (``-j 8``) on the
+GDS of ``spares-5``, the base of release 1.3, as soon as that base was built,
+as ``signoff run signoff/pfu_full_drc.toml --only drc -j 8 -D
+layout=build/fdrc6_input --out build/signoff/full_drc_6``, with the layout's
+DEF, GDS and netlist copied to ``build/fdrc6_input`` first. The rebuilt base
+of ``release-7`` has the same DEF. The parts started at 01:15 after the GDS
+was prepared, each in a KLayout process of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rules
+     - Result
+     - Time
+   * - Wells, front end, back end
+     - the rules that sign-off always runs
+     - 0 markers
+     - 42, 40 and 29 min
+   * - extra1, extra2, extra3, extra5
+     - the extra rules of the metal, via and slot layers
+     - 0 markers
+     - 20, 20, 66 and 30 min
+   * - extra0
+     - 179 extra front-end rules (``NW.a`` and on)
+     - not finished
+     - over 3 h
+   * - extra4
+     - the latch-up rules ``LU.c`` and ``LU.c1``
+     - not finished
+     - over 3 h
+
+Every part that finished found no marker. extra0 and extra4 had not
+finished after 3 h, when this record was written, and the run went on in the
+background. On release 1.3's base, as on every earlier base, the front-end
+and latch-up extra rules therefore have no result. The markers, where any, would be in
+``build/signoff/full_drc_6/drc/*.lyrdb``. Density rules were not run.
