@@ -319,9 +319,9 @@ Review of the spare-cell plan
 The spare-cell plan (Spare cells in :doc:`specification`) and the metal-only
 ECO that uses it were read afresh against the requirements and the ECO of
 release 1.2, looking for faults at limits. The reading came after the first
-trial layouts with spares (``spares-1`` to ``spares-4``), so findings K1 to
-K6, K10 and K11 were first seen in those runs, and K7 to K9, K12 and K13
-come from the reading itself. The base layouts ``spares-1`` to ``spares-5``
+trial layouts with spares (``spares-1`` to ``spares-4``), so findings K1,
+K3, K4, K5, K10 and K11 were first seen in those runs, and K2, K6 to K9, K12
+and K13 come from reading the plan. The base layouts ``spares-1`` to ``spares-5``
 are recorded in ``runs/spares.rst`` and the ECO layouts ``spare-eco-1`` to
 ``spare-eco-5`` in ``runs/eco.rst``.
 
