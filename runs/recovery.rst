@@ -818,7 +818,7 @@ Synthesis then gives 39,810 cells and 5,172 registers, against 40,228 and
 straight from the calibration memories into the register bank (128
 registers), was made in recovery-8 and taken back in recovery-13, and
 recovery-15 added one register to each calibration stage: see below. The bench passes cycle for cycle in both simulators, with the RTL
-assertions in Poppy, and so does the four-state run. Sign-off proves each
+assertions in the four-state simulator, and so does the four-state run. Sign-off proves each
 netlist equal to the RTL. The resampler change was also held against the
 previous resampler in a unit-level miter, with every output compared in every
 cycle: 1-induction proved the queue, the step and the selected point, and SAT

@@ -79,7 +79,7 @@ testbench run.
      - Result
    * - Testbench in Verilator, 12 runs
      - 12 passed, 0 failed (3.0 to 3.3 min with 4 threads)
-   * - Testbench in Poppy, 12 runs
+   * - Testbench in the four-state simulator, 12 runs
      - 12 passed, 0 failed (27 to 34 s)
    * - Four-state run (``make xcheck``)
      - XCHECK PASS
