@@ -123,15 +123,19 @@ was prepared, each in a KLayout process of its own:
      - 20, 20, 66 and 30 min
    * - extra0
      - 179 extra front-end rules (``NW.a`` and on)
-     - not finished
-     - over 3 h
+     - ended by a time-out (SIGTERM) after its first 16 rules, the
+       ``NW``, ``PWB``, ``NBL`` and ``NBLB`` rules, with 0 errors each
+     - 3 h 11 min
    * - extra4
      - the latch-up rules ``LU.c`` and ``LU.c1``
      - not finished
      - over 3 h
 
-Every part that finished found no marker. extra0 and extra4 had not
-finished after 3 h, when this record was written, and the run went on in the
-background. On release 1.3's base, as on every earlier base, the front-end
-and latch-up extra rules therefore have no result. The markers, where any, would be in
+Every part that finished found no marker. extra0 was ended at 04:26 by a
+SIGTERM, which its log shows inside the rule after ``NBLB.d``. It was not
+ended by hand, and the time-out that the sign-off command gives each part,
+scaled by the patience of 12, is the likely cause. extra4 was still running
+after 3 h 13 min, when this record was written. On release 1.3's base the
+front-end extra rules therefore have a result for their first 16 rules only,
+and the latch-up rules none, as on every earlier base. The markers, where any, would be in
 ``build/signoff/full_drc_6/drc/*.lyrdb``. Density rules were not run.
