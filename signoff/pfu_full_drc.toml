@@ -2,7 +2,7 @@
 include = ["signoff/pfu.limits.toml"]
 name = "pfu-full-drc"
 design = "design.json"
-patience = 12
+patience = 30
 
 [vars]
 layout = "build/flow/results/pfu/base"
