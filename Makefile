@@ -16,20 +16,27 @@ SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
+# Speed grade
+# The 125 MHz grade overrides these from mk/grade.mk.
+SYNTH_SDC ?= constraints/pfu_func.sdc
+FLOW_SDC ?= constraints/pfu_flow.sdc
+FLOW_CONFIG ?= flow/config.mk
+SIGNOFF_CONFIG ?= signoff/pfu.toml
+
 # Build folders
-BUILD := build/flow
+BUILD ?= build/flow
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/pfu.v
 FLOORPLAN_DIR := $(BUILD)/floorplan
 RESULTS := $(BUILD)/results/pfu/base
 CHECK_DIR := $(BUILD)/checks
 EQUIV_DIR := $(BUILD)/equiv
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
     OPENROAD_EXE=$(FLOW_OPENROAD_EXE) WORK_HOME=$(abspath $(BUILD)) PFU_BUILD=$(abspath $(BUILD)) NUM_CORES=8 \
     RESULTS_DIR=$(abspath $(RESULTS)) LOG_DIR=$(abspath $(BUILD)/logs/pfu/base) \
     REPORTS_DIR=$(abspath $(BUILD)/reports/pfu/base) OBJECTS_DIR=$(abspath $(BUILD)/objects/pfu/base)
 stage_def = STAGE_ODB=$(RESULTS)/$(1).odb STAGE_DEF=$(RESULTS)/$(1).def $(call layout_script,flow/odb_to_def.tcl)
-FLOW_SETTINGS := flow/config.mk $(CONSTRAINTS)
+FLOW_SETTINGS := flow/config.mk $(FLOW_CONFIG) $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route final ci-flow check-floorplan equiv early report-place feed-points image clean-flow
 
@@ -38,11 +45,11 @@ all: final
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(wildcard $(DESIGN_JSON)) $(RTL_FILES) constraints/pfu.sdc constraints/pfu_func.sdc tools/synth.tcl
+$(NETLIST): $(wildcard $(DESIGN_JSON)) $(RTL_FILES) constraints/pfu.sdc $(SYNTH_SDC) tools/synth.tcl
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) names no RTL files"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	RTL_FILES="$(abspath $(RTL_FILES))" RTL_INCLUDE="$(abspath $(RTL_INCLUDE))" \
-	    $(call synthesize,$(SYNTH_DIR),constraints/pfu_func.sdc) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	    $(call synthesize,$(SYNTH_DIR),$(SYNTH_SDC)) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	mkdir -p $(RESULTS)
 	cp $@ $(RESULTS)/1_synth.v
 
@@ -61,7 +68,7 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOORPLAN_DIR)/outline.mk $(FLOW_SETTIN
                             flow/fastroute.tcl flow/scan_swap.tcl flow/share_ties.tcl flow/pdn.tcl
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	echo "source $(abspath constraints/pfu_flow.sdc)" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
@@ -116,12 +123,12 @@ $(RESULTS)/%.v: $(RESULTS)/%.odb
 $(CHECK_DIR)/layout.ok: $(RESULTS)/3_place.odb flow/check_layout.tcl flow/check_log.py $(CONSTRAINTS)
 	mkdir -p $(CHECK_DIR)
 	rm -f $@
-	STAGE_ODB=$< PFU_SDC=$(abspath constraints/pfu_flow.sdc) \
+	STAGE_ODB=$< PFU_SDC=$(abspath $(FLOW_SDC)) \
 	    $(call layout_script,flow/check_layout.tcl) 2>&1 | tee $(CHECK_DIR)/layout.log
 	python3 flow/check_log.py $(CHECK_DIR)/layout.log
 	touch $@
 
-$(CHECK_DIR)/floorplan.ok: $(RESULTS)/3_place.def flow/check_floorplan.py flow/config.mk
+$(CHECK_DIR)/floorplan.ok: $(RESULTS)/3_place.def flow/check_floorplan.py $(FLOW_CONFIG)
 	mkdir -p $(CHECK_DIR)
 	rm -f $@
 	openroad -python -exit flow/check_floorplan.py $< 2>&1 | grep -v '^\[INFO' | tee $(CHECK_DIR)/floorplan.log
@@ -140,14 +147,14 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).v
 
 # Early sign-off on the placed design
 early: $(RESULTS)/3_place.def
-	signoff run signoff/pfu.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Slack, channel density and global route overflow after placement
 report-place: $(BUILD)/reports/place_summary.txt
 
 $(BUILD)/reports/place_summary.txt: $(RESULTS)/3_place.odb flow/report_place.tcl
 	mkdir -p $(dir $@)
-	STAGE_ODB=$< PFU_SDC=$(abspath constraints/pfu_flow.sdc) PFU_ROOT=$(CURDIR) REPORT_DIR=$(dir $@) \
+	STAGE_ODB=$< PFU_SDC=$(abspath $(FLOW_SDC)) PFU_ROOT=$(CURDIR) REPORT_DIR=$(dir $@) \
 	    $(call layout_script,flow/report_place.tcl) > $@ 2>&1
 	grep '^REPORT done' $@ > /dev/null
 	grep -E '^(REPORT|worst|tns|\[INFO GRT-90)' $@

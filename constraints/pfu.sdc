@@ -9,12 +9,18 @@ if {![info exists ::pfu_test_pins]} {
 }
 set clock_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
+# Pick the speed grade
+# The 125 MHz grade sets an 8.0 ns core period before sourcing this file.
+if {![info exists ::pfu_period]} {
+    set ::pfu_period 8.51
+}
+
 # Clocks
 if {$::pfu_mode eq "shift"} {
     create_clock -name clk -period 40.0 [get_ports clk]
     create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 } else {
-    create_clock -name clk -period 8.51 [get_ports clk]
+    create_clock -name clk -period $::pfu_period [get_ports clk]
     create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
 }
 set_clock_uncertainty -setup 0.26 [all_clocks]
@@ -134,9 +140,9 @@ set_input_delay {*}$register_clock -min 0.2 -add_delay $test_inputs
 # of the receiving clock before they are copied, so one core period bounds the
 # skew between them.
 # Acknowledge level and read data into the register port
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $::pfu_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Request level and held fields into the core
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $::pfu_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # No hold check between unrelated clocks, core to register port
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # No hold check between unrelated clocks, register port to core
@@ -149,11 +155,11 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # wires. In shift both are tester inputs, timed above.
 if {$::pfu_mode ne "shift"} {
     # Bound both resets from their pins
-    set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+    set_max_delay $::pfu_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
     # No hold check on an input without a clock
     set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
     # rst_n also gates cam_a_ready, cam_b_ready and out_valid combinationally, so that no transfer is taken in reset
-    set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {cam_a_ready cam_b_ready out_valid}]
+    set_max_delay $::pfu_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {cam_a_ready cam_b_ready out_valid}]
 }
 
 # Derate for on-chip variation
