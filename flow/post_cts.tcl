@@ -44,7 +44,7 @@ puts "gate buffers: $late_buffers gates buffered after the tree"
 # or down the way until the SRAM arrives near its target. Aimed at 0.7 ns,
 # the taps climbed to the nets just below the root gates, and four tap
 # buffers on one of them took its slew to 187 ps at the slow corner.
-set advance 0.5
+set advance [expr {[info exists ::env(SRAM_CLOCK_ADVANCE)] ? $::env(SRAM_CLOCK_ADVANCE) : 0.5}]
 set tolerance 0.08
 set fanout_limit 8
 set ::sram_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -460,6 +460,6 @@ detailed_placement
 # Give spare setup slack back as area
 # Downsizing and buffer removal keep the repair's own margin on every path,
 # and the repair after global routing mends what the routes take back.
-repair_timing -recover_power 100 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
