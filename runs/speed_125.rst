@@ -1,0 +1,206 @@
+125 MHz speed grade
+===================
+
+The 125 MHz grade (``pfu_125``) runs the core clock at 8.0 ns in release
+1.3's outline, with the same memories, pin sides, pin order, modes and
+cycle-exact behaviour. The register port clock, scan shift, the
+uncertainties and the port budgets keep their absolute values, so the camera
+streams get 3.4 ns and the fused output 4.25 ns of the shorter period. The
+grade is a third configuration beside the two 117.5 MHz revisions of release
+1.3. It is built in ``build/pfu_125`` by ``make grade-final``, with the
+constraints ``constraints/pfu_125_*.sdc`` and the settings of
+``flow/config_125.mk``, and signed off by ``signoff/pfu_125.toml``.
+
+Release 1.3's base at 8.0 ns
+----------------------------
+
+Run ``speed-0`` timed the routed base of release 1.3 (its sign-off netlist
+and slow-corner parasitics from run ``release-7``) with the grade's
+functional constraints, and sorted every setup endpoint by the class of its
+path (``scripts/timing_classes.tcl``)::
+
+   make grade-timing-classes TIMING_SIGNOFF=<release 1.3 sign-off folder> TIMING_OUT=build/speed/base13_at8
+
+99 endpoints fail, with a worst slack of -0.482 ns and a total of
+-17.34 ns. Hold and scan shift do not depend on the core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing
+     - Worst slack (ns)
+     - Worst path and its cause
+   * - Memory reads into their registers
+     - 7
+     - -0.232
+     - ``u_buffer_b.u_bank1_even`` to ``pair_high_word[0]``. The memory
+       gives its data 6.632 ns after its clock. It is clocked only 0.283 ns
+       ahead of the register (the aim is 0.5 ns), and the read-data
+       multiplexer, an ``a22oi_1``, drives 85 fF of wire to the register with
+       a slew of 1.12 ns (1.24 ns over two cells).
+   * - Addresses and data into the memories
+     - 0
+     - +2.184
+     - ``u_calibration_a.u_coeff_odd/A_MEN``. These paths pay for the memory
+       clock's advance and have room for more.
+   * - Root-level clock gate enables
+     - 0
+     - over +3.0
+     - The five root gates take their enables straight from registers.
+   * - Leaf clock gate enables
+     - 10
+     - -0.482
+     - ``u_calibration_b.point_index[9]`` to ``clockgate$_333``, the path that
+       set release 1.3's margin. The gate is clocked at 1.136 ns, 0.752 ns
+       before the register that starts the path. The register, a drive-1
+       scan flip-flop, drives 112 fF (0.778 ns), 24 cells of drive 1 follow,
+       and a ``buf_2`` and an ``inv_1`` drive the gate and its neighbours
+       (0.80 ns).
+   * - The bracket step loop
+     - 0
+     - +0.285
+     - ``u_resampler_b.grid_index`` to ``selected_offset``. The rest of the
+       resampler fails on its fraction multiplier: 4 endpoints, -0.036 ns,
+       ``inverse`` to ``fraction_slope``.
+   * - The correction update, with the ECO reserve
+     - 0
+     - +0.393
+     - ``u_estimator.solution_exponent`` to ``u_resampler_b.pending_z``. The
+       reserve from the X step register is 2.842 ns, above the 2.5 ns that
+       the step bound needs.
+   * - The register bank
+     - 0
+     - +0.546
+     -
+   * - The camera inputs and the fused output
+     - 0
+     - +0.480
+     - ``out_data[19]``, from the output buffer's read register.
+   * - Scan
+     - 0
+     - +5.76 in shift
+     - Shift runs at 40 ns in both grades.
+   * - Point buffer write control
+     - 47
+     - -0.472
+     - The same register, ``u_calibration_b.point_index[9]``, to the write
+       count, entry and data registers of ``u_buffer_b``.
+   * - Estimator solution
+     - 9
+     - -0.352
+     - ``terms_valid`` to ``determinant[29]``, 40 cells of the determinant's
+       multiply-add with two chains of ``buf_1`` fanout buffers.
+   * - Fusion
+     - 20
+     - -0.307
+     - ``blend_total`` to ``packed_word``, the blend's divide and round.
+   * - Back-end enable
+     - 1
+     - -0.215
+     - ``u_buffer_b.pair_high_word[28]`` to ``back_end_enable``. A ``buf_1``
+       fanout buffer drives 143 fF (0.738 ns).
+   * - Calibration
+     - 1
+     - -0.049
+     - ``g_step[1].x_step_sum`` to ``g_step[0].x_product``.
+
+The memory read paths set the floor of the period. The memories' Liberty
+gives an access of 6.4 to 6.7 ns at the slow corner, and with the late derate
+of 5% sign-off reads 6.63 ns on a 512x32 buffer memory and 6.82 ns on a
+512x64 coefficient memory. The capturing flip-flop's setup takes 0.35 to
+0.49 ns, depending on the slew at its input, and the uncertainty 0.26 ns.
+That leaves 0.76 ns of the 8.0 ns for the wire and the multiplexer behind a
+buffer memory, and 0.43 ns behind a coefficient memory, plus the memory
+clock's advance over the register. Release 1.3 aims at 0.5 ns of advance and
+reached 0.24 to 0.28 ns on these two paths, so the buffer memories keep about
+1.0 ns and the coefficient memories about 0.7 ns (+0.137 ns of slack on
+``u_calibration_a.u_coeff_even`` to ``access_rdata[40]``).
+
+Why release 1.3's margin fell
+-----------------------------
+
+Release 1.2's base met 8.51 ns with +0.509 ns, and release 1.3's with
++0.028 ns, on ``u_calibration_b.point_index[9]`` to ``clockgate$_333``. Timed
+on both releases' sign-off netlists and parasitics at 8.51 ns, that path had
++1.492 ns in release 1.2 and +0.028 ns in release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Release 1.2
+     - Release 1.3
+   * - Launch clock at the register
+     - 1.922 ns
+     - 1.888 ns
+   * - Register output, its load
+     - 0.651 ns, 76 fF
+     - 0.778 ns, 112 fF
+   * - Logic to the gate
+     - 5.267 ns
+     - 6.554 ns
+   * - Last two cells
+     - ``buf_4``, ``inv_4``
+     - ``buf_2``, ``inv_1``
+   * - Capture clock at the gate
+     - 1.200 ns
+     - 1.136 ns
+   * - Slack
+     - +1.492 ns
+     - +0.028 ns
+
+Both placements start with the same cells on the path (``3_place.def``). The
+difference comes from the repair after the clock tree. In release 1.2 the
+setup repair sized the path's cells up to drive 2 and 4. In release 1.3, with
+the spare cells in,
+the placement moved, the path met on the estimate (+0.286 ns after the tree,
++0.516 ns at global routing), and the same repair, which also sizes cells
+down off the critical paths (1,524 cells in release 1.3, 1,816 in 1.2), left
+it at drive 1 and sized its last cells down. Sign-off's extraction then read
+the path 0.49 ns worse than the flow's own estimate at global routing: the
+register's wire came out at 112 fF against 79 to 89 fF estimated. The spare
+cells are not on the path, and the power recovery step sized no cell in either
+release (0 resized in both logs). The clock tree took 0.06 ns from the path.
+
+For the grade, repair and power recovery keep 0.25 ns of setup slack on the
+flow's estimate (``SETUP_SLACK_MARGIN`` in ``flow/config_125.mk``), since
+sign-off read release 1.3's worst path 0.49 ns and its worst paths in general
+about 0.2 ns under the flow's figure.
+
+Plan by class
+-------------
+
+Each fix goes to the cause that its class showed. The grade's layout starts
+from synthesis at 8.0 ns with the grade's constraints, so that synthesis
+sizes and structures the logic for the shorter period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Fix
+   * - Memory reads
+     - Hang the memories 0.7 ns ahead of their registers in place of 0.5 ns.
+       The memory inputs have 2.2 ns to give. Repair at 8.0 ns sizes the
+       read-data multiplexers that drive the wire.
+   * - Memory inputs
+     - None. They pay for the advance and keep about 2 ns.
+   * - Root gate enables
+     - None.
+   * - Leaf gate enables and point buffer write control
+     - Repair at 8.0 ns with the margin above sizes the register and the
+       chain from ``point_index``. The layout already moves each leaf gate
+       next to its flip-flops before the tree is built.
+   * - Bracket step
+     - None. It stays one cycle and is not retimed.
+   * - Correction update
+     - The flow's bound on the paths from the X step register becomes 5.5 ns
+       (8.0 ns less the 2.5 ns reserve), so that repair and recovery keep the
+       reserve.
+   * - Register bank, ports, scan
+     - None.
+   * - Estimator, fusion, calibration, back-end enable
+     - Synthesis and repair at 8.0 ns. Only a path that still fails after
+       them gets an RTL change, as a parameter of the top that the 117.5 MHz
+       configurations leave at its release 1.3 value.
