@@ -434,3 +434,105 @@ are recorded in ``runs/spares.rst`` and the ECO layouts ``spare-eco-1`` to
      - None; 31 flip-flops add about 0.07 mW by the library's clock-pin
        energy.
      - ``make check-idle-power`` on both revisions.
+
+Review of the 125 MHz grade's timing plan
+-----------------------------------------
+
+The grade's timing plan (``runs/speed_125.rst``) was read by a reviewer who
+had no part in it, with the requirements, the grade's limits, constraints and
+settings, and release 1.3's signed-off base, which the reviewer timed again at
+8.0 ns. The reading came after the grade's first trial layout (grade-1). The
+reviewer reproduced the plan's figures (99 failing endpoints, -0.482 ns,
+-17.34 ns, each class's count and worst path) and found the ECO bound of
+5.5 ns, hold, the resets and the register-port crossings sound at 8.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The planned 0.7 ns memory clock advance can't be reached. The four
+       memories whose reads fail already take their clock from their root
+       gate's net, the highest tap that the tree script allows. On
+       ``u_buffer_b.u_bank1_even`` it would leave 0.163 ns for a clock path
+       of 1,050 to 1,400 um that takes 0.58 ns.
+     - High
+     - The advance stays at 0.5 ns, and the reads close in the data path,
+       where repair at 8.0 ns buffers the read-data multiplexers.
+     - Memory reads at +0.379 ns on grade-1 and positive on every later
+       grade layout (``runs/speed_125.rst``).
+   * - L2
+     - The advance is aimed at the mean clock of every register on the
+       memory's pins (96 or 216), not at the registers that take the read
+       data. ``u_buffer_b.u_bank1_even`` is 0.470 ns ahead of that mean but
+       only 0.283 ns ahead of ``pair_high_word[0]``.
+     - Medium
+     - None in the tree script, whose aim also serves hold into the
+       memories. The plan counts the read paths with the advance that they
+       get.
+     - Sign-off's memory read paths of each grade layout.
+   * - L3
+     - A repair margin of 0.25 ns is smaller than the 0.49 ns by which
+       sign-off read release 1.3's worst path under the flow's estimate. The
+       bracket step (+0.285 ns at 8.0 ns) lies inside that gap.
+     - High
+     - The margin is 0.45 ns, from the gap measured on the grade's own
+       layouts (0.30 ns on grade-2).
+     - grade-3 and later, sign-off's setup slack.
+   * - L4
+     - Sign-off scales extracted wire capacitance by 1.12 at the slow
+       corner, which the flow does not model. That factor alone takes
+       0.286 ns from the worst path at 8.0 ns. The settings' comment called
+       it the kit's worst-case wires.
+     - Medium
+     - The comment and the plan's trace name the factor, and the margin of
+       L3 covers it.
+     - As L3.
+   * - L5
+     - Repair can't size up ``u_calibration_b.point_index[9]``, which starts
+       57 failing endpoints, because every larger scan flip-flop is barred.
+       It drives 112 fF to gates about 500 um away.
+     - Medium
+     - Repair buffers its net. The plan no longer counts on sizing the
+       register.
+     - The leaf gate and point buffer classes of each grade layout.
+   * - L6
+     - The +0.546 ns given for the register bank was ``rst_n`` to
+       ``out_valid``, a reset path held by a bound of one core period. The
+       bank's own worst is +1.444 ns.
+     - Low
+     - The class script has a reset class, and the plan a row for it.
+     - ``make grade-timing-classes``.
+   * - L7
+     - The class counts added up to 95 of 99. The fraction multiplier's 4
+       endpoints had no row.
+     - Low
+     - A row of its own, with synthesis and repair at 8.0 ns as its fix.
+     - As L6.
+   * - L8
+     - The clock tree's share of release 1.3's lost margin is 0.041 ns, not
+       0.06 ns, counting both edges and the reconvergence credit.
+     - Low
+     - Corrected in the plan.
+     - The plan's trace table.
+   * - L9
+     - Only the flow's constraints keep the 2.5 ns ECO reserve, so a base
+       whose reserve falls short at sign-off would still pass.
+     - Low
+     - ``make check-eco-reserve`` times the signed-off netlist and
+       parasitics and fails under 2.5 ns. It runs in ``make grade-checks``.
+     - ``make grade-checks``.
+   * - L10
+     - Sign-off takes power at the typical corner, and the grade's goal held
+       it to the slow corner's 43.9 mW. The typical goal of 44.6 mW was never
+       applied.
+     - Low
+     - The grade's goal on sign-off's figure is 44.6 mW. The own power
+       check holds the busy window to 44.6 mW at the typical corner and to
+       43.9 mW at the slow corner.
+     - ``goals`` of ``pfu_125``, ``make grade-checks``.

@@ -60,9 +60,11 @@ path (``scripts/timing_classes.tcl``)::
    * - The bracket step loop
      - 0
      - +0.285
-     - ``u_resampler_b.grid_index`` to ``selected_offset``. The rest of the
-       resampler fails on its fraction multiplier: 4 endpoints, -0.036 ns,
-       ``inverse`` to ``fraction_slope``.
+     - ``u_resampler_b.grid_index`` to ``selected_offset``.
+   * - The resampler's fraction
+     - 4
+     - -0.036
+     - ``u_resampler_b.inverse`` to ``fraction_slope``, the slope's multiplier.
    * - The correction update, with the ECO reserve
      - 0
      - +0.393
@@ -71,8 +73,14 @@ path (``scripts/timing_classes.tcl``)::
        the step bound needs.
    * - The register bank
      - 0
+     - +1.444
+     - ``taken_address[14]`` to ``framing_count_a[0]``. Its crossings keep
+       +5.249 ns against their bound of one core period.
+   * - Resets
+     - 0
      - +0.546
-     -
+     - ``rst_n`` to ``out_valid``, which the bound of one core period holds
+       with the output's 4.25 ns budget. It lost the whole 0.51 ns.
    * - The camera inputs and the fused output
      - 0
      - +0.480
@@ -146,6 +154,9 @@ on both releases' sign-off netlists and parasitics at 8.51 ns, that path had
    * - Capture clock at the gate
      - 1.200 ns
      - 1.136 ns
+   * - Clock reconvergence credit
+     - 0.094 ns
+     - 0.083 ns
    * - Slack
      - +1.492 ns
      - +0.028 ns
@@ -159,21 +170,30 @@ the placement moved, the path met on the estimate (+0.286 ns after the tree,
 down off the critical paths (1,524 cells in release 1.3, 1,816 in 1.2), left
 it at drive 1 and sized its last cells down. Sign-off's extraction then read
 the path 0.49 ns worse than the flow's own estimate at global routing: the
-register's wire came out at 112 fF against 79 to 89 fF estimated. The spare
-cells are not on the path, and the power recovery step sized no cell in either
-release (0 resized in both logs). The clock tree took 0.06 ns from the path.
+register's wire came out at 112 fF against 79 to 89 fF estimated. Sign-off
+extracts nominal wires and scales their capacitance by 1.12 at the slow
+corner, which the flow's estimate leaves out. That factor alone costs the path
+0.286 ns (11 fF of the register's load), and the rest is the estimate of the
+wires themselves. The spare cells are not on the path, and the power recovery
+step sized no cell in either release (0 resized in both logs). The clock tree
+took 0.041 ns from the path, counting both clock edges and the reconvergence
+credit.
 
-For the grade, repair and power recovery keep 0.25 ns of setup slack on the
-flow's estimate (``SETUP_SLACK_MARGIN`` in ``flow/config_125.mk``), since
-sign-off read release 1.3's worst path 0.49 ns and its worst paths in general
-about 0.2 ns under the flow's figure.
+Power recovery keeps the flow's setup margin on the grade, 0.45 ns on the
+flow's own estimate (``SETUP_SLACK_MARGIN`` in ``flow/config_125.mk``). The
+first two layouts of the grade kept 0.25 ns, and sign-off read them about
+0.3 ns under the flow's last figure (grade-2: +0.33 ns in the flow, +0.032 ns
+at sign-off), so 0.45 ns is that gap with 0.15 ns to spare.
 
 Plan by class
 -------------
 
 Each fix goes to the cause that its class showed. The grade's layout starts
 from synthesis at 8.0 ns with the grade's constraints, so that synthesis
-sizes and structures the logic for the shorter period.
+sizes and structures the logic for the shorter period. The plan was read by
+a reviewer who had no part in it, after the grade's first trial layout
+(grade-1) had been run, and its findings L1 to L10 are in the design review.
+The table gives the plan as it stands after them.
 
 .. list-table::
    :header-rows: 1
@@ -181,26 +201,36 @@ sizes and structures the logic for the shorter period.
    * - Class
      - Fix
    * - Memory reads
-     - Hang the memories 0.7 ns ahead of their registers in place of 0.5 ns.
-       The memory inputs have 2.2 ns to give. Repair at 8.0 ns sizes the
-       read-data multiplexers that drive the wire.
+     - Close in the data path. Repair at 8.0 ns sizes or buffers the
+       read-data multiplexers that drive the wire to the registers. The
+       memory clock stays 0.5 ns ahead of the mean of its registers, because
+       the failing memories already take their clock from their root gate's
+       net, the highest tap that the tree allows (L1), and that mean is not
+       the read registers' clock (L2).
    * - Memory inputs
-     - None. They pay for the advance and keep about 2 ns.
+     - None. They keep about 2 ns.
    * - Root gate enables
      - None.
    * - Leaf gate enables and point buffer write control
-     - Repair at 8.0 ns with the margin above sizes the register and the
-       chain from ``point_index``. The layout already moves each leaf gate
-       next to its flip-flops before the tree is built.
+     - Repair at 8.0 ns with the margin above buffers the net of
+       ``point_index[9]``, since no larger scan flip-flop may be used (L5),
+       and sizes the chain behind it. The layout already moves each leaf
+       gate next to its flip-flops before the tree is built.
    * - Bracket step
      - None. It stays one cycle and is not retimed.
    * - Correction update
      - The flow's bound on the paths from the X step register becomes 5.5 ns
        (8.0 ns less the 2.5 ns reserve), so that repair and recovery keep the
-       reserve.
-   * - Register bank, ports, scan
+       reserve, and ``make check-eco-reserve`` holds it on the signed-off
+       parasitics (L9).
+   * - Resets, register bank, ports, scan
      - None.
-   * - Estimator, fusion, calibration, back-end enable
+   * - Estimator, fusion, calibration, the resampler's fraction, back-end
+       enable
      - Synthesis and repair at 8.0 ns. Only a path that still fails after
        them gets an RTL change, as a parameter of the top that the 117.5 MHz
        configurations leave at its release 1.3 value.
+
+Sign-off's power figure is taken at the typical corner, so the grade's
+configuration holds it to the typical goal of 44.6 mW. The slow-corner goal
+of 43.9 mW is an own check over the same busy window (L10).

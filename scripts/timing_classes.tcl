@@ -51,8 +51,11 @@ proc path_class {start end} {
         }
         return leaf_gate_enable
     }
+    if {[regexp {^(rst_n|reg_rst_n)$} $from] || [regexp {^u_(core|port)_reset[.]} $from]} {
+        return reset
+    }
     if {[get_property $start is_port] || [get_property $end is_port]} {
-        if {[regexp {^(reg_|scan_|test_mode|rst_n)} $from] || [regexp {^(reg_|scan_)} $to]} {
+        if {[regexp {^(reg_|scan_|test_mode)} $from] || [regexp {^(reg_|scan_)} $to]} {
             return register_bank
         }
         return camera_and_fused_ports
@@ -67,7 +70,10 @@ proc path_class {start end} {
         return correction_update
     }
     if {[regexp {^u_resampler_([ab])[.]} $from -> side] && [string match u_resampler_$side.* $to]} {
-        return resampler_step
+        if {[regexp {[.](inverse|fraction)} $from] || [regexp {[.](fraction|point_z)} $to]} {
+            return resampler_fraction
+        }
+        return bracket_step
     }
     regexp {^(u_[a-z_]+)} $to -> unit
     if {![info exists unit]} {
