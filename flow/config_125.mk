@@ -6,11 +6,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SDC_FILE = $(PFU_ROOT)/constraints/pfu_125_flow.sdc
 
 # Repair
-# Sign-off extracts the slow corner with the kit's worst-case wires, and on
-# release 1.3's base it read the worst enable path 0.49 ns under the flow's
-# own estimate at global routing. Repair and power recovery keep a margin
-# against that gap.
-export SETUP_SLACK_MARGIN = 0.25
+# Sign-off scales extracted wire capacitance by 1.12 at the slow corner, which
+# the flow's estimate leaves out, and it read the grade's first two layouts
+# about 0.3 ns under the flow's last figure (0.33 against 0.03 on grade-2).
+# Repair and power recovery keep a margin against that gap.
+export SETUP_SLACK_MARGIN = 0.45
 
 # Keep slews 20% under each pin's limit
 # On the first layout at 8.0 ns three pins behind one drive-1 gate came out

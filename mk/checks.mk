@@ -13,6 +13,8 @@ bench_field = $(shell python3 -c 'import json; v = json.load(open("design.json")
 CHECK_BENCH_TOP := $(call bench_field,top)
 CHECK_BENCH := $(call bench_field,files)
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CHECK_FUNC_SDC ?= constraints/pfu_func.sdc
+CHECK_SHIFT_SDC ?= constraints/pfu_shift.sdc
 
 include tools/checks.mk
 
@@ -49,7 +51,7 @@ $(SPEF_OUT)/slow.spef $(SPEF_OUT)/typ.spef $(SPEF_OUT)/fast.spef &: $(FINAL_DEF)
 check-clock-tree: $(SPEF_OUT)/slow.spef $(SPEF_OUT)/typ.spef $(SPEF_OUT)/fast.spef
 	python3 scripts/check_clock_tree.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) \
 	    --slow-lib $(SLOW_LIBS) --typ-lib $(TYP_LIBS) --fast-lib $(FAST_LIBS) --spef-dir $(SPEF_OUT) \
-	    --mode func constraints/pfu_func.sdc --mode shift constraints/pfu_shift.sdc \
+	    --mode func $(CHECK_FUNC_SDC) --mode shift $(CHECK_SHIFT_SDC) \
 	    --clock clk reg_clk --latency-limit 3.0 --out-dir $(CHECKS_OUT)/clock_tree --openroad $(CHECK_OPENROAD)
 
 # Compare standard-cell power with both streams quiet against the sustained workload
@@ -70,8 +72,20 @@ $(POWER_OUT)/%.vcd: $(POWER_OUT)/%.args scripts/vcd_window.sv
 
 check-idle-power: $(POWER_OUT)/idle.vcd $(POWER_OUT)/busy.vcd $(SPEF_OUT)/typ.spef
 	python3 scripts/check_idle_power.py judge --def $(FINAL_DEF) --lef $(CHECK_LEFS) --lib $(TYP_LIBS) \
-	    --spef $(SPEF_OUT)/typ.spef --sdc constraints/pfu_func.sdc --scope $(CHECK_BENCH_TOP)/dut --limit 15 \
+	    --spef $(SPEF_OUT)/typ.spef --sdc $(CHECK_FUNC_SDC) --scope $(CHECK_BENCH_TOP)/dut --limit 15 \
 	    --busy-limit $(BUSY_POWER_LIMIT) \
+	    --out-dir $(POWER_OUT) --openroad $(CHECK_OPENROAD)
+
+# Hold the busy window's standard-cell power at the slow corner
+# Only the 125 MHz grade has a slow-corner goal, so the limit has no default.
+BUSY_POWER_SLOW_LIMIT ?=
+
+.PHONY: check-busy-power-slow
+check-busy-power-slow: $(POWER_OUT)/idle.vcd $(POWER_OUT)/busy.vcd $(SPEF_OUT)/slow.spef
+	@test -n "$(BUSY_POWER_SLOW_LIMIT)" || { echo "FAIL check-busy-power-slow: BUSY_POWER_SLOW_LIMIT is not set"; exit 2; }
+	python3 scripts/check_idle_power.py judge --def $(FINAL_DEF) --lef $(CHECK_LEFS) --lib $(SLOW_LIBS) \
+	    --spef $(SPEF_OUT)/slow.spef --sdc $(CHECK_FUNC_SDC) --scope $(CHECK_BENCH_TOP)/dut --limit 15 \
+	    --busy-limit $(BUSY_POWER_SLOW_LIMIT) --suffix -slow \
 	    --out-dir $(POWER_OUT) --openroad $(CHECK_OPENROAD)
 
 # Shift through every scan chain of the routed netlist
@@ -112,7 +126,7 @@ RESERVE_LIBS = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 .PHONY: check-eco-reserve
 check-eco-reserve:
 	LIBS="$(RESERVE_LIBS)" NETLIST=$(RESERVE_SIGNOFF)/layout/final.v \
-	    SPEF=$(RESERVE_SIGNOFF)/parasitics/slow_1p08V_125C.spef SDC=constraints/pfu_func.sdc \
+	    SPEF=$(RESERVE_SIGNOFF)/parasitics/slow_1p08V_125C.spef SDC=$(CHECK_FUNC_SDC) \
 	    RESERVE=$(ECO_RESERVE) FROM='u_estimator.step_x*' sta -no_init -exit scripts/check_eco_reserve.tcl
 
 # Look for TopMetal2 and check TopMetal1 wide-line spacing

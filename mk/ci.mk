@@ -10,12 +10,18 @@ ci:
 signoff-function:
 	signoff run signoff/pfu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Sign off both revisions from their sources
+# Sign off every configuration from its sources
 # The sign-off command runs every check on each final layout, then the
 # project's own checks cover the targets that it does not measure. The ECO
 # revision is patched onto the base's routed layout and signed off against the
 # same limits, and its own checks and both revisions' hand-off views follow.
-signoff: final
+# The 125 MHz grade shares no build folder with them, so it runs beside them.
+.PHONY: signoff-revisions signoff-grade
+
+signoff:
+	$(MAKE) --no-print-directory -j 2 signoff-revisions signoff-grade
+
+signoff-revisions: final
 	signoff run signoff/pfu.toml --out build/signoff/pfu
 	$(MAKE) signoff-own
 	$(MAKE) eco-source eco-signoff
@@ -23,3 +29,7 @@ signoff: final
 
 signoff-own:
 	python3 scripts/run_checks.py model xcheck layout-checks
+
+signoff-grade: grade-final
+	$(MAKE) grade-signoff
+	python3 scripts/run_checks.py grade-checks grade-views grade-view-checks

@@ -6,6 +6,8 @@ VIEW_DIR := build/views
 VIEW_RESULTS := $(RESULTS)
 VIEW_ODB = $(VIEW_RESULTS)/6_final.odb
 VIEW_SIGNOFF := build/signoff/pfu
+# Folder of pfu.sdc and the mode files pfu_func.sdc and pfu_shift.sdc
+VIEW_SDC_DIR := constraints
 VIEW_NETLIST = $(VIEW_SIGNOFF)/layout/final.v
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typ fast
@@ -34,13 +36,13 @@ views:
 view-files: $(VIEW_LIBS) $(VIEW_DIR)/pfu.lef
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/pfu.gds
 	$(foreach corner,$(VIEW_CORNERS),cp $(call view_spef,$(corner)) $(VIEW_DIR)/pfu_$(corner).spef;)
-	cp constraints/pfu.sdc constraints/pfu_func.sdc constraints/pfu_shift.sdc $(VIEW_DIR)/
+	cp $(VIEW_SDC_DIR)/pfu.sdc $(VIEW_SDC_DIR)/pfu_func.sdc $(VIEW_SDC_DIR)/pfu_shift.sdc $(VIEW_DIR)/
 
 # Write each corner and mode's timing model in a session of its own
 $(VIEW_DIR)/raw/%_writer.lib: $(VIEW_ODB) $(VIEW_NETLIST) flow/write_views.tcl $(CONSTRAINTS) mk/views.mk
 	mkdir -p $(VIEW_DIR)/raw
 	STAGE_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR) MODEL=$@ CORNER=$(call view_corner_of,$*) \
-	    SPEF=$(call view_spef,$(call view_corner_of,$*)) SDC=constraints/pfu_$(call view_mode,$*).sdc \
+	    SPEF=$(call view_spef,$(call view_corner_of,$*)) SDC=$(VIEW_SDC_DIR)/pfu_$(call view_mode,$*).sdc \
 	    LIBS="$(call view_libs,$(call view_corner_of,$*))" ABSTRACT=$(if $(filter func_typ,$*),1,0) \
 	    $(call layout_script,flow/write_views.tcl) > $(VIEW_DIR)/raw/$*.log 2>&1 || { tail -20 $(VIEW_DIR)/raw/$*.log; exit 1; }
 
@@ -49,7 +51,7 @@ $(VIEW_DIR)/pfu.lef: $(VIEW_DIR)/raw/func_typ_writer.lib
 # Time the block at its ports, with ideal port edges and as constrained
 view_timing = mkdir -p $(VIEW_DIR)/timing && LIBS="$(call view_libs,$(call view_corner_of,$(1)))" \
     NETLIST=$(VIEW_NETLIST) SPEF=$(call view_spef,$(call view_corner_of,$(1))) \
-    SDC=constraints/pfu_$(call view_mode,$(1)).sdc DRIVE=$(2) REPORT=$(VIEW_DIR)/timing/$(1)_$(2) \
+    SDC=$(VIEW_SDC_DIR)/pfu_$(call view_mode,$(1)).sdc DRIVE=$(2) REPORT=$(VIEW_DIR)/timing/$(1)_$(2) \
     sta -no_init -exit scripts/port_timing.tcl > $(VIEW_DIR)/timing/$(1)_$(2).log 2>&1 \
     || { tail -20 $(VIEW_DIR)/timing/$(1)_$(2).log; exit 1; }
 
@@ -94,7 +96,7 @@ CHECK_VIEWS_ARGS ?=
 
 check-views:
 	python3 scripts/check_views.py --view-dir $(VIEW_DIR) --def $(FINAL_DEF) --netlist $(VIEW_NETLIST) \
-	    $(foreach corner,$(VIEW_CORNERS),--spef $(corner) $(call view_spef,$(corner))) --sdc-dir constraints \
+	    $(foreach corner,$(VIEW_CORNERS),--spef $(corner) $(call view_spef,$(corner))) --sdc-dir $(VIEW_SDC_DIR) \
 	    $(foreach corner,$(VIEW_CORNERS),--libs $(corner) $(call view_libs,$(corner))) --modes $(VIEW_MODES) \
 	    --jobs $(VIEW_JOBS) --work-dir $(CHECK_VIEWS_OUT) $(CHECK_VIEWS_ARGS)
 
@@ -118,7 +120,7 @@ check-views-damaged: $(VIEW_LIBS)
 # sign-off may be rerun while the check runs.
 VIEW_DRIVERS := sg13g2_buf_1 sg13g2_buf_16
 VIEW_DRIVER_CORNERS := slow typ fast
-VIEW_DRIVER_DIR := build/views_drivers
+VIEW_DRIVER_DIR ?= build/views_drivers
 VIEW_DRIVER_JOBS ?= 4
 VIEW_DRIVER_SIGNOFF ?= $(VIEW_SIGNOFF)
 VIEW_DRIVER_NETLIST ?= $(VIEW_DRIVER_SIGNOFF)/layout/final.v
@@ -141,7 +143,7 @@ check-views-drivers:
 	for driver in $(VIEW_DRIVERS); do \
 	  folder=$(VIEW_DRIVER_DIR)/$${driver#sg13g2_}; \
 	  rm -rf $$folder; \
-	  python3 scripts/set_input_driver.py --driver $$driver --keep clk reg_clk --sdc-dir constraints \
+	  python3 scripts/set_input_driver.py --driver $$driver --keep clk reg_clk --sdc-dir $(VIEW_SDC_DIR) \
 	      --view-dir $(VIEW_DIR) --modes $(VIEW_MODES) --corners $(VIEW_DRIVER_CORNERS) --out $$folder || exit 1; \
 	  python3 scripts/check_views.py --view-dir $$folder/views --def $(VIEW_DRIVER_INPUTS)/final.def \
 	      --netlist $(VIEW_DRIVER_INPUTS)/final.v --sdc-dir $$folder/constraints \

@@ -59,8 +59,8 @@ def measure(args, window):
     if not vcd.exists() or not sim_log.exists() or "window ends" not in sim_log.read_text(errors="replace"):
         print(f"{window}: the dump {vcd} is missing or its run did not reach the window's end", flush=True)
         return None
-    out = out_dir / f"{window}_power.json"
-    log = out_dir / f"{window}_power.log"
+    out = out_dir / f"{window}_power{args.suffix}.json"
+    log = out_dir / f"{window}_power{args.suffix}.log"
     out.unlink(missing_ok=True)
     env = dict(os.environ)
     env.update({
@@ -139,7 +139,7 @@ def judge(args):
     if args.busy_limit is not None:
         busy = results["busy"]["cells"] * 1e3
         verdict = "PASS" if busy <= args.busy_limit else "FAIL"
-        print(f"{verdict} check-busy-power: busy {busy:.3f} mW (limit {args.busy_limit:.1f} mW)")
+        print(f"{verdict} check-busy-power{args.suffix}: busy {busy:.3f} mW (limit {args.busy_limit:.1f} mW)")
         if verdict == "FAIL":
             return 1
     return 0
@@ -156,8 +156,9 @@ def main():
     power = steps.add_parser("judge", help="report each window's power and judge the ratio")
     power.add_argument("--def", dest="def_file", required=True)
     power.add_argument("--lef", nargs="+", required=True)
-    power.add_argument("--lib", nargs="+", required=True, help="typical corner")
-    power.add_argument("--spef", required=True, help="typical corner")
+    power.add_argument("--lib", nargs="+", required=True, help="one corner, typical unless --suffix names another")
+    power.add_argument("--spef", required=True, help="the same corner")
+    power.add_argument("--suffix", default="", help="added to the reports' names and the busy verdict, such as -slow")
     power.add_argument("--sdc", required=True)
     power.add_argument("--scope", default="pfu_tb/dut")
     power.add_argument("--out-dir", required=True)

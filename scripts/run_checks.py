@@ -15,6 +15,11 @@ CHECKS = {
     "equivalence": "make equiv",
     "signoff-early": "make early",
     "floorplan-targets": "make check-floorplan",
+    "grade-function": "make grade-signoff-function",
+    "grade-flow-placed": "make grade-ci-flow",
+    "grade-equivalence": "make grade-equiv",
+    "grade-early": "make grade-early",
+    "grade-floorplan-targets": "make grade-check-floorplan",
 }
 
 # Checks of the final layout, run by make signoff and not in CI
@@ -24,6 +29,9 @@ LATER = {
     "eco-checks": "make eco-checks",
     "views": "make views views-eco",
     "view-checks": "make -k check-views check-views-eco check-views-damaged check-views-drivers",
+    "grade-checks": "make grade-checks",
+    "grade-views": "make grade-views",
+    "grade-view-checks": "make -k grade-check-views grade-check-views-damaged grade-check-views-drivers",
 }
 
 

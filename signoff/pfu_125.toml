@@ -96,8 +96,9 @@ extra_rules = false
 
 # Area and power of the grade
 # Standard-cell area is held at 750,000 um2 with the spares in. Power over the
-# busy window is release 1.2's goal scaled by 8.51/8.0, so that a profile
-# takes no more energy than at 117.5 MHz.
+# busy window, which sign-off takes at the typical corner, is release 1.2's
+# typical goal scaled by 8.51/8.0, so that a profile takes no more energy than
+# at 117.5 MHz. The slow corner's goal of 43.9 mW is an own check.
 [[goal]]
 figure = "cell_area_um2"
 max = 750000
@@ -105,4 +106,4 @@ max = 750000
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 43.9
+max = 44.6
