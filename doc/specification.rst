@@ -975,3 +975,66 @@ Each calibration stage also notes which of its memories a register access
 takes, one register, so that the select of the read's word no longer
 crosses the block from the register bank. Synthesis of the release 1.2 RTL
 gives 39,810 cells (5,172 registers).
+
+125 MHz grade
+-------------
+
+The 125 MHz grade (``pfu_125``) runs ``clk`` at 8.0 ns with the RTL, the
+outline, the memories, the pin sides and order, the modes and the
+cycle-exact behaviour of the 117.5 MHz revisions. ``reg_clk``, scan shift,
+the uncertainties and the port budgets keep their values in ns, since the
+peak detectors and the formatter do not get faster with the block. The
+grade's layout carries the spare pools of Spare cells above, with the step
+bound pool where the step bound goes, and keeps the correction update's
+reserve, so that the step bound can follow as a metal-only ECO. That ECO is
+not part of the grade yet.
+
+The grade is signed off by ``signoff/pfu_125.toml`` with its locked limits.
+Its other targets are goals of that configuration or the project's own
+checks (``make grade-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Judged by
+   * - Setup at the slow corner with 5% OCV, hold at the fast corner, both
+       modes
+     - 0.26 ns and 0.05 ns of uncertainty
+     - sign-off, ``slack``
+   * - Clock insertion delay at the slow corner
+     - 3.0 ns
+     - own clock tree check
+   * - Clock-pin slew, every corner and mode
+     - 150 ps
+     - own clock tree check
+   * - Static IR drop per rail
+     - 3%
+     - sign-off, ``ir``
+   * - Standard-cell power over the busy window, typical corner
+     - 44.6 mW
+     - goal ``cell_power_mw``, own busy power check
+   * - Standard-cell power over the busy window, slow corner
+     - 43.9 mW
+     - own busy power check (``check-busy-power-slow``)
+   * - Idle standard-cell power over full load, from the workload at 8.0 ns
+     - 15%
+     - own idle power check
+   * - Standard-cell area with the spares
+     - 750,000 um²
+     - goal ``cell_area_um2``
+   * - Correction update's reserve
+     - 2.5 ns
+     - own reserve check
+   * - Sustained throughput, bench at 8.0 ns
+     - 1,100 cycles a profile
+     - goal ``bench_profile_cycles``
+   * - Correction latency from the window's last buffer read
+     - 16 cycles
+     - bench assertion
+
+The power limits are release 1.2's goals scaled by 8.51/8.0, so a profile
+takes no more energy than at 117.5 MHz. The outline is fixed, so the placed
+utilization is only recorded, and held to the base's band of 50 to 54% by
+the own utilization check.
