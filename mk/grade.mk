@@ -18,7 +18,8 @@ grade-early: $(GRADE_BUILD)/design.json
 # Describe the design at the grade's clock
 $(GRADE_BUILD)/design.json: design.json scripts/grade_design_json.py
 	mkdir -p $(dir $@)
-	python3 scripts/grade_design_json.py $< $@ --clock clk --period 8.0
+	python3 scripts/grade_design_json.py $< $@ --clock clk --period 8.0 --sdc constraints/pfu_125_func.sdc \
+	    --flow-config flow/config_125.mk
 
 # Sign off the grade
 # GRADE_SIGNOFF_ARGS=--only slack,electrical times a layout between runs.
