@@ -729,3 +729,39 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      - 0
      -
+   * - ``speed-0``
+     - 125 MHz speed grade
+     - release 1.3's base (``release-7``) timed at 8.0 ns: 99 endpoints fail, by class in the record
+     - -0.482
+     - -17.34
+     - 0.058
+     -
+     -
+     - 1,960,400
+   * - ``grade-1``
+     - 125 MHz speed grade
+     - final, synthesis and layout at 8.0 ns; sign-off slack, electrical, clocks: 3 pins over their slew limit
+     - 0.058
+     - 0
+     - 0.075
+     -
+     -
+     - 1,970,142
+   * - ``grade-2``
+     - 125 MHz speed grade
+     - final, slews 20% under their limits; whole sign-off ``signoff-125-2``: every check but record passed
+     - 0.032
+     - 0
+     - 0.069
+     - 16
+     - 0
+     - 1,967,692
+   * - ``grade-3``
+     - 125 MHz speed grade
+     - final, repair margin 0.45 ns; whole sign-off ``signoff-125-3``
+     - 0.344
+     - 0
+     - 0.066
+     - 2
+     - 0
+     - 1,968,029

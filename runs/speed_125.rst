@@ -234,3 +234,160 @@ The table gives the plan as it stands after them.
 Sign-off's power figure is taken at the typical corner, so the grade's
 configuration holds it to the typical goal of 44.6 mW. The slow-corner goal
 of 43.9 mW is an own check over the same busy window (L10).
+
+Layouts
+-------
+
+Each layout is ``make grade-final`` from synthesis at 8.0 ns, with every
+setting of the one before except the change named in its row. The flow's
+figure is its last worst slack, on its own estimate; sign-off's are from
+``--only slack,electrical,clocks`` on the routed layout, or from the whole
+run where one was made. Area is the standard cells of the final layout, fill
+left out, which equals sign-off's ``cell_area_um2``. Power is sign-off's
+``cell_power_mw``, the busy window's standard cells at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Flow's setup (ns)
+     - Sign-off setup, hold (ns)
+     - Area (um²)
+     - Power (mW)
+   * - ``speed-0``
+     - release 1.3's base timed at 8.0 ns
+     -
+     - -0.482, +0.058
+     - 722,231
+     - 38.60 at 8.51 ns
+   * - ``grade-1``
+     - synthesis and layout at 8.0 ns, repair margin 0.25 ns
+     - +0.39
+     - +0.058, +0.075; 3 pins over their slew limit
+     - 731,973
+     -
+   * - ``grade-2``
+     - slews kept 20% under their limits
+     - +0.33
+     - +0.032, +0.069
+     - 729,523
+     - 42.01
+   * - ``grade-3``
+     - repair margin 0.45 ns
+     - +0.42
+     - +0.344, +0.066
+     - 729,861
+     - GRADE3_POWER
+
+Worst setup slack by class at the slow corner, in ns, from
+``make grade-timing-classes`` with a window of 9 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``speed-0``
+     - ``grade-1``
+     - ``grade-2``
+     - ``grade-3``
+   * - Memory reads
+     - -0.232
+     - +0.379
+     - +0.406
+     - +0.419
+   * - Memory inputs
+     - +2.184
+     - +2.038
+     - +2.367
+     - +1.557
+   * - Root gate enables
+     - +5.731
+     - +5.508
+     - +5.542
+     - +5.731
+   * - Leaf gate enables
+     - -0.482
+     - +0.280
+     - +0.329
+     - +0.636
+   * - Bracket step
+     - +0.285
+     - +1.193
+     - +0.826
+     - +0.593
+   * - Correction update
+     - +0.393
+     - +0.977
+     - +0.974
+     - +0.816
+   * - ECO reserve from the X step register
+     - 2.842
+     - 3.018
+     - 2.983
+     - 2.915
+   * - Register bank
+     - +1.444
+     - +1.669
+     - +1.858
+     - +1.694
+   * - Camera and fused ports
+     - +0.480
+     - +0.932
+     - +0.836
+     - +0.768
+   * - Resets
+     - +0.546
+     - +0.768
+     - +0.900
+     - +0.474
+   * - Point buffer write control
+     - -0.472
+     - +0.058
+     - +0.032
+     - +0.344
+   * - Estimator
+     - -0.352
+     - +0.498
+     - +0.249
+     - +0.388
+   * - Fusion
+     - -0.307
+     - +0.654
+     - +0.639
+     - +0.354
+   * - Calibration
+     - -0.049
+     - +0.720
+     - +0.690
+     - +0.542
+   * - The resampler's fraction
+     - -0.036
+     - +0.700
+     - +0.669
+     - +0.480
+
+Synthesis at 8.0 ns gives 40,065 cells (5,174 registers), against 39,810 at
+8.51 ns. With repair at 8.0 ns every class of ``speed-0`` closed in the first
+layout, without an RTL change. The memory reads closed in the data path, as
+L1 and L2 of the review expected: repair buffered the read-data multiplexers,
+and the memory clock stayed 0.5 ns ahead of the mean of its registers. The
+net of ``u_calibration_b.point_index[9]`` now carries 12 fF (a buffer) in place of
+112 fF, and its worst path has +0.931 ns.
+
+``grade-1`` met timing but failed sign-off's electrical check on three pins
+behind one drive-1 ``xor2``:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst _68430_/A2 2.627 ns (at most 2.507), _42620_/A2 2.626 ns (at most 2.507)
+
+Repair had met the limit on its estimate, and routing took the net over it,
+as it did with a memory output's capacitance in release 1.3. ``grade-2`` keeps
+slews 20% under each limit and passed. Its setup margin at sign-off, though,
+was +0.032 ns against +0.33 ns in the flow's last report, on
+``u_buffer_b.write_data[15]``: the gap of review finding L3. ``grade-3`` keeps
+0.45 ns in repair and power recovery and signs off with +0.344 ns, for 338 um²
+more than ``grade-2``. Global routing of ``grade-3`` ended with an overflow
+of 2 in its congestion report (16 on ``grade-2``, 13 on release 1.3's base),
+and detailed routing with no violation.
