@@ -149,6 +149,44 @@ general pool over every unit, with 18 spare flip-flops on ``clk`` and 4 on
 ``reg_clk``. :doc:`integration` lists them and tells how the next fix should
 use them.
 
+125 MHz grade
+-------------
+
+The 125 MHz grade (``pfu_125``) is the base's RTL and outline with ``clk`` at
+8.0 ns, built by ``make grade-final`` in ``build/pfu_125``. Its layout is
+``grade-3``, signed off in ``signoff-125-3``. The plan, the class of every
+path that failed release 1.3's base at 8.0 ns, and each layout are in
+``runs/speed_125.rst``.
+
+How it was closed
+~~~~~~~~~~~~~~~~~
+
+Release 1.3's base failed 8.0 ns at 99 endpoints, worst -0.482 ns, on a leaf
+gate enable, the point buffer's write control, the estimator's determinant,
+the fusion blend, memory reads, a calibration product and the resampler's
+fraction. Synthesis at 8.0 ns and repair at 8.0 ns closed every class with no
+RTL change. Repair and power recovery keep 0.45 ns of setup slack on the
+flow's estimate (``flow/config_125.mk``), because sign-off's slow corner
+scales wire capacitance by 1.12 and read the grade's second layout 0.30 ns
+under the flow's last figure. Slews are kept 20% under each pin's limit,
+because routing took three pins of the first layout over theirs. The memory
+clock stays 0.5 ns ahead of its registers, as in the base, and the reads
+close in the data path.
+
+The grade keeps the base's spare pools, with the step bound pool in the same
+places, and the flow's bound of 5.5 ns on the paths from the X step register
+keeps the correction update's reserve for the step bound: 2.915 ns at
+sign-off against 2.5 ns (``make grade-checks``).
+
+Margins
+~~~~~~~
+
+Setup keeps +0.344 ns at the slow corner, on ``u_buffer_b.memory_entry[7]``,
+and hold +0.066 ns at the fast corner. Clock insertion is 2.065 ns at the
+slow corner and the worst clock-pin slew 144.1 ps. ``runs/margins.rst`` gives
+every mode and corner beside release 1.3's base. The grade's exceptions are
+the base's, with the bounds of one core period at 8.0 ns.
+
 What was not run or is estimated
 --------------------------------
 

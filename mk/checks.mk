@@ -85,7 +85,7 @@ check-busy-power-slow: $(POWER_OUT)/idle.vcd $(POWER_OUT)/busy.vcd $(SPEF_OUT)/s
 	@test -n "$(BUSY_POWER_SLOW_LIMIT)" || { echo "FAIL check-busy-power-slow: BUSY_POWER_SLOW_LIMIT is not set"; exit 2; }
 	python3 scripts/check_idle_power.py judge --def $(FINAL_DEF) --lef $(CHECK_LEFS) --lib $(SLOW_LIBS) \
 	    --spef $(SPEF_OUT)/slow.spef --sdc $(CHECK_FUNC_SDC) --scope $(CHECK_BENCH_TOP)/dut --limit 15 \
-	    --busy-limit $(BUSY_POWER_SLOW_LIMIT) --suffix -slow \
+	    --busy-limit $(BUSY_POWER_SLOW_LIMIT) --suffix=-slow \
 	    --out-dir $(POWER_OUT) --openroad $(CHECK_OPENROAD)
 
 # Shift through every scan chain of the routed netlist
