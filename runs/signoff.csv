@@ -19,6 +19,26 @@ pfu,setup_slack_ns,0.027848
 pfu,synth_cells,39798
 pfu,timed_endpoints,22250
 pfu,wire_length_um,2.57853e+06
+pfu_125,bench_busy_end_ns,1.41616e+06
+pfu_125,bench_busy_start_ns,1.34984e+06
+pfu_125,bench_idle_end_ns,1.42816e+06
+pfu_125,bench_idle_start_ns,1.41696e+06
+pfu_125,bench_profile_cycles,1038
+pfu_125,bench_profiles,8
+pfu_125,cell_area_um2,729861
+pfu_125,cell_power_mw,41.1121
+pfu_125,core_area_um2,3.70225e+06
+pfu_125,die_area_um2,3.78627e+06
+pfu_125,excepted_endpoints,347
+pfu_125,exceptions,9
+pfu_125,hold_slack_ns,0.065757
+pfu_125,max_delays_ns,8
+pfu_125,period_ns,8
+pfu_125,power_mw,64.9973
+pfu_125,setup_slack_ns,0.344428
+pfu_125,synth_cells,40053
+pfu_125,timed_endpoints,22258
+pfu_125,wire_length_um,2.55412e+06
 pfu_eco,bench_busy_end_ns,1.42093e+06
 pfu_eco,bench_busy_start_ns,1.35039e+06
 pfu_eco,bench_idle_end_ns,1.4337e+06

@@ -278,7 +278,7 @@ left out, which equals sign-off's ``cell_area_um2``. Power is sign-off's
      - +0.42
      - +0.344, +0.066
      - 729,861
-     - GRADE3_POWER
+     - 41.11
 
 Worst setup slack by class at the slow corner, in ns, from
 ``make grade-timing-classes`` with a window of 9 ns:
