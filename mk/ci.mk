@@ -15,11 +15,21 @@ signoff-function:
 # project's own checks cover the targets that it does not measure. The ECO
 # revision is patched onto the base's routed layout and signed off against the
 # same limits, and its own checks and both revisions' hand-off views follow.
-# The 125 MHz grade shares no build folder with them, so it runs beside them.
+# The 125 MHz grade shares no build folder with them, so it runs beside them
+# in a shell of its own, with its output in build/signoff_grade.log. A make
+# job server would run the stock flow's stages out of order.
 .PHONY: signoff-revisions signoff-grade
 
 signoff:
-	$(MAKE) --no-print-directory -j 2 signoff-revisions signoff-grade
+	mkdir -p build
+	$(MAKE) --no-print-directory signoff-grade > build/signoff_grade.log 2>&1 & \
+	grade=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-revisions || status=1; \
+	wait $$grade || { echo "signoff: the 125 MHz grade failed"; status=1; }; \
+	echo "signoff: last lines of build/signoff_grade.log"; \
+	tail -n 30 build/signoff_grade.log; \
+	exit $$status
 
 signoff-revisions: final
 	signoff run signoff/pfu.toml --out build/signoff/pfu
