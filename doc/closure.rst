@@ -203,6 +203,10 @@ What was not run or is estimated
   router's extraction and a setup margin of 0.1 ns, and sign-off judged the
   result. Its delay-cell insertion was exercised only in a scratch run with a
   forced hold margin.
+- The 125 MHz grade's own checks, views and read-back are those of the
+  base, run on its layout with its constraints. The step bound ECO was not
+  made on the grade, so its reserve of 2.915 ns is a figure of the base
+  layout alone, and no patch has been timed through the grade's spares.
 - Density rules and metal fill were not run on the block (see
   :doc:`integration`).
 - The memories have slow, typical and fast Liberty views from the kit, so
@@ -221,6 +225,9 @@ What was not run or is estimated
 
 Open items
 ----------
+
+- The 125 MHz grade's step bound ECO is not part of release 1.4. The grade
+  carries the step bound pool and the reserve for it.
 
 - The setup margin at the slow corner is +0.028 ns, on the enable of a clock
   gate in camera B's calibration, and the hold margin at the fast corner

@@ -277,3 +277,45 @@ logic, or takes a spare's reset or set pin off its tie. A new register
 must use a spare flip-flop of its own clock. Then run
 ``make check-spares-eco``, sign-off and the frozen check with
 ``base_layers``, which must show no cell added, moved or resized.
+
+125 MHz grade
+-------------
+
+The 125 MHz grade is a block of its own, ``pfu`` again, with the same
+outline, pins, supply, fill rules and test as the base, and ``clk`` at
+8.0 ns. ``make grade-views`` writes its views under ``build/pfu_125/views``
+and ``make grade-check-views`` reads them back. Its hand-off holds the GDS,
+the LEF abstract, the routed netlist, the parasitics of the three corners,
+the Liberty views with their port constraints as above, and the constraints
+``pfu.sdc``, ``pfu_func.sdc`` and ``pfu_shift.sdc``, in which the two mode
+files set the 8.0 ns period. The port budgets are the table's above, in ns,
+so the camera streams keep 3.4 ns and the fused output 4.25 ns of the
+shorter period.
+
+The reference registers of the grade's port constraints arrive at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` reference, early and late
+     - ``reg_clk`` reference, early and late
+   * - Slow
+     - 1.705, 1.884 ns
+     - 0.733, 0.810 ns
+   * - Typical
+     - 1.079, 1.193 ns
+     - 0.462, 0.511 ns
+   * - Fast
+     - 0.727, 0.803 ns
+     - 0.314, 0.347 ns
+
+These are from run ``views-125-3``. The derate settings and the margin of
+25 ps for other input drivers are those of the base. With ``sg13g2_buf_1``
+or ``sg13g2_buf_16`` on the inputs, the grade's views read at most 12.2 ps
+optimistic, on ``reg_wdata[10]`` with ``sg13g2_buf_16`` at the typical
+corner.
+
+The grade carries the base's 724 spares in the same pools. The step bound ECO
+has not been made on it, so all of them are free
+(``build/pfu_125/spares/pfu_spares.csv`` from ``make grade-checks``).

@@ -46,3 +46,22 @@ connected``). The stitch now runs ``global_connect`` after adding them.
 
 Not checked on a faulty input: an overlapping or off-grid macro, which would
 need a damaged database, and a supply net cut from its grid.
+
+Busy power at the slow corner
+-----------------------------
+
+The slow-corner busy power check of the 125 MHz grade was run on ``grade-3``
+with its limit lowered from 43.9 to 30 mW, by hand:
+
+.. code-block:: text
+
+   make check-busy-power-slow <the variables of GRADE_CHECKS in mk/grade.mk> BUSY_POWER_SLOW_LIMIT=30
+
+.. code-block:: text
+
+   PASS check-idle-power: idle 2.375 mW over busy 34.252 mW = 6.9% (limit 15%)
+   FAIL check-busy-power-slow: busy 34.252 mW (limit 30.0 mW)
+
+make stopped with exit status 2. Without a limit the check stops before any
+run (``FAIL check-busy-power-slow: BUSY_POWER_SLOW_LIMIT is not set``), and
+at 43.9 mW it passes.

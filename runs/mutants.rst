@@ -436,3 +436,46 @@ gate-level runs of sign-off were not repeated and no case was regenerated.
 No proof was tried beyond sign-off's own, no core reset shorter than the
 interface minimum of 8 cycles was tried, and ``test_mode`` was never raised
 while profiles stream.
+
+Coverage and mutants at 125 MHz
+-------------------------------
+
+The 125 MHz grade has the RTL and the bench of release 1.3, with the bench's
+clock at 8.0 ns (``+period_ns=8.0``, which sign-off adds from the grade's
+design description). Its whole sign-off run ``signoff-125-3`` and CI's
+``make grade-signoff-function`` ran coverage and the same draw of mutants on
+it. Every bench run passed at 8.0 ns, with 1,038 cycles a profile, and the
+results are those of the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3's base, 8.51 ns
+     - 125 MHz grade, 8.0 ns
+   * - Mutants caught, all
+     - 28 of 30
+     - 28 of 30 (1 other proved equivalent)
+   * - Mutants caught, control
+     - 19 of 20
+     - 19 of 20 (2 others proved equivalent)
+   * - Survivors
+     - 2, 29, 93
+     - 2, 29, 93
+   * - Lines covered
+     - 97.1% (1,082 of 1,114)
+     - 97.1% (1,082 of 1,114)
+   * - Branches covered
+     - 94.8% (420 of 443)
+     - 94.8% (420 of 443)
+
+.. code-block:: text
+
+   note: survivor 2 (all): rtl/resampler.sv:742: u_resampler_a.point_valid stuck at 0 in 'assign busy = ...'
+   note: survivor 29 (all): rtl/alignment_estimator.sv:520: u_estimator.held_count_a[0] stuck at 0 in 'held_count_a != 2'd0'
+   note: survivor 93 (control): rtl/resampler.sv:410: u_resampler_b.stored_matches[2] stuck at 0
+
+The survivors are the three that the section above ran beside the unchanged
+design, so no new test was written for the grade. The period does not enter
+the RTL, and the bench compares every output cycle by cycle with the
+reference model's cases at either period.

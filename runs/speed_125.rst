@@ -231,6 +231,12 @@ The table gives the plan as it stands after them.
        them gets an RTL change, as a parameter of the top that the 117.5 MHz
        configurations leave at its release 1.3 value.
 
+No class needs useful skew or a change to where the gates sit in the tree.
+The root gate enables keep over 5 ns, and the leaf gates already move next
+to their flip-flops before the tree is built (``flow/pre_cts.tcl``). The
+floorplan, the macros and the pins stay as in the base, because the outline
+and the pin order are fixed.
+
 Sign-off's power figure is taken at the typical corner, so the grade's
 configuration holds it to the typical goal of 44.6 mW. The slow-corner goal
 of 43.9 mW is an own check over the same busy window (L10).
@@ -239,7 +245,10 @@ Layouts
 -------
 
 Each layout is ``make grade-final`` from synthesis at 8.0 ns, with every
-setting of the one before except the change named in its row. The flow's
+setting of the one before except the change named in its row. A layout takes
+about two minutes to GDS here, and the question each one asked was how far
+sign-off's extraction falls below the flow's estimate, so each was judged by
+sign-off's own timing of the routed layout rather than at global routing. The flow's
 figure is its last worst slack, on its own estimate; sign-off's are from
 ``--only slack,electrical,clocks`` on the routed layout, or from the whole
 run where one was made. Area is the standard cells of the final layout, fill
@@ -374,6 +383,11 @@ L1 and L2 of the review expected: repair buffered the read-data multiplexers,
 and the memory clock stayed 0.5 ns ahead of the mean of its registers. The
 net of ``u_calibration_b.point_index[9]`` now carries 12 fF (a buffer) in place of
 112 fF, and its worst path has +0.931 ns.
+
+No RTL change was needed, so the grade's RTL, and with it every netlist of
+the 117.5 MHz configurations, is release 1.3's. The memory reads keep
++0.419 ns of slack on ``grade-3``, worst into
+``u_buffer_b.pair_high_word[18]``.
 
 ``grade-1`` met timing but failed sign-off's electrical check on three pins
 behind one drive-1 ``xor2``:

@@ -287,3 +287,22 @@ damaged view is still caught (0.444 ns optimistic on ``out_data[0]``). With
 ``sg13g2_buf_1`` or ``sg13g2_buf_16`` driving the inputs, the worst reading
 is 16.5 ps optimistic, on ``scan_in[0]`` with ``sg13g2_buf_16`` at the
 typical corner, within the 25 ps margin of the integration notes.
+
+125 MHz grade
+-------------
+
+Run ``views-125-3`` wrote the grade's views from ``grade-3`` and its
+sign-off run ``signoff-125-3`` (``make grade-views``, 5.9 minutes) and read
+them back (``make grade-check-views grade-check-views-damaged
+grade-check-views-drivers``, 16.0 minutes). The views' constraints are the
+grade's mode files at 8.0 ns under the base's names. The LEF matches the
+layout, size, 225 pins and obstructions, as the base's does. All 4,593
+slacks of both modes and three corners, and the clock tree arcs, agree with
+the block's own within 1 ps. The damaged view is caught (0.440 ns optimistic
+on ``out_data[0]``). With other input drivers:
+
+.. code-block:: text
+
+   view drivers: worst optimistic +12.2 ps (sg13g2_buf_16 func typ reg_wdata[10] max fall)
+   view drivers: worst pessimistic -10.9 ps (sg13g2_buf_16 func typ reg_wdata[10] min fall), not judged
+   view drivers: PASS, 0 failures, margin 25 ps optimistic
