@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 117.5 MHz (8.51 ns)
+     - Core clock, 117.5 MHz (8.51 ns), or 125 MHz (8.0 ns) in the 125 MHz grade
    * - ``rst_n``
      - in
      - 1
