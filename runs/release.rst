@@ -1,6 +1,117 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Run ``release-8`` was ``make signoff`` in a clean clone of commit f5158e6,
+placed beside the project so that the sign-off command compared the locked
+limits and the locked bench, with an empty build folder. It took
+112 minutes on this machine. The 125 MHz grade ran beside the two
+117.5 MHz revisions in a shell of its own, and the three ``--release`` runs
+below started as soon as each configuration's sign-off run had ended, with
+three cores each. ``make signoff`` rebuilt the base from synthesis to GDS,
+ran the sign-off command and the project's own checks on it, wired the ECO
+into the routed base's spares and signed it off, ran the ECO's own checks and
+wrote and read back both revisions' views. Beside it, it built the grade from
+synthesis at 8.0 ns to GDS, signed it off, ran its own checks and wrote and
+read back its views. ``make signoff`` ended with exit status 0.
+
+The base and ECO layouts are byte for byte those of release 1.3
+(``6_final.def`` of ``release-7``: the same digests), and the grade's that of
+``grade-3``, on which ``runs/signoff.csv`` was recorded. The ``record``
+check passed on all three.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS model (0.6 min)
+   PASS xcheck (0.0 min)
+   PASS layout-checks (5.6 min)
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS eco-checks (5.6 min)
+   PASS views (11.7 min)
+   view drivers: worst optimistic +16.5 ps (sg13g2_buf_16 func typ scan_in[0] max fall)
+   view drivers: PASS, 0 failures, margin 25 ps optimistic
+   PASS view-checks (20.5 min)
+   3 passed, 0 failed
+   SIGNOFF PASS pfu_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS grade-checks (7.6 min)
+   PASS grade-views (6.7 min)
+   view drivers: worst optimistic +12.2 ps (sg13g2_buf_16 func typ reg_wdata[10] max fall)
+   view drivers: PASS, 0 failures, margin 25 ps optimistic
+   PASS grade-view-checks (20.6 min)
+
+In the same clone, ``signoff run --release`` ran on all three configurations
+(``release-base-8``, ``release-eco-8``, ``release-125-8``), in 51, 49 and
+53 minutes beside the rest:
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pfu_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+     - 125 MHz grade
+   * - Setup slack, slow corner, func
+     - +0.028 ns
+     - +0.028 ns
+     - +0.344 ns
+   * - Hold slack, fast corner
+     - +0.058 ns
+     - +0.058 ns
+     - +0.066 ns
+   * - Standard-cell area
+     - 722,231 um²
+     - 722,231 um²
+     - 729,861 um²
+   * - Cells after synthesis
+     - 39,798
+     - 40,005
+     - 40,053
+   * - Power, busy window, typical corner, and its standard cells
+     - 61.05 mW, 38.60 mW
+     - 61.05 mW
+     - 65.00 mW, 41.11 mW
+   * - Standard-cell power, busy window, typical corner (own check)
+     - 39.25 mW
+     - 39.26 mW
+     - 41.81 mW
+   * - Standard-cell power, busy window, slow corner (own check)
+     -
+     -
+     - 34.25 mW
+   * - Idle power over full load (own check)
+     - 7.2%
+     - 7.2%
+     - 7.0%
+   * - Correction update's reserve (own check)
+     - 3.352 ns
+     -
+     - 2.915 ns
+   * - Clock insertion, worst clock-pin slew (own check)
+     - 2.024 ns, 134.5 ps
+     - 2.025 ns, 134.5 ps
+     - 2.065 ns, 144.1 ps
+   * - Utilization (own check)
+     - 52.26% placed
+     - 52.95% final
+     - 52.27% placed
+   * - Scan chains, flip-flops shifted (own check)
+     - 8, 5,171
+     - 8, 5,171
+     - 8, 5,173
+   * - Views read back, other drivers
+     - within 1 ps; +16.5 ps
+     - within 1 ps
+     - within 1 ps; +12.2 ps
+
 Release 1.3
 -----------
 

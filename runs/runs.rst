@@ -765,3 +765,39 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 2
      - 0
      - 1,968,029
+   * - ``views-125-3``
+     - Hand-off views
+     - the grade's views from ``grade-3`` read back: 4,593 slacks within 1 ps, damaged view caught, other drivers at most +12.2 ps
+     - 0.344
+     - 0
+     - 0.066
+     -
+     -
+     -
+   * - ``fdrc-7``
+     - The kit's full DRC deck
+     - ``--only drc`` with the extra rules on release 1.3's base at a patience of 30
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``release-8``
+     - Releases
+     - release 1.4 at f5158e6, ``make signoff`` in a clean clone beside the locked limits: base, ECO and 125 MHz grade SIGNOFF PASS, base and ECO layouts byte for byte release 1.3's, own checks and views' read-back pass, exit status 0 after 112 minutes
+     - 0.028 (ECO 0.028, grade 0.344)
+     - 0
+     - 0.058 (grade 0.066)
+     -
+     - 0
+     - 1,960,400 (grade 1,968,030)
+   * - ``release-base-8``, ``release-eco-8``, ``release-125-8``
+     - Releases
+     - ``signoff run --release`` at f5158e6: SIGNOFF PASS on all three
+     - 0.028 (ECO 0.028, grade 0.344)
+     - 0
+     - 0.058 (grade 0.066)
+     -
+     - 0
+     -
