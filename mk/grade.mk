@@ -12,6 +12,11 @@ GRADE_VARS = BUILD=$(GRADE_BUILD) SYNTH_SDC=constraints/pfu_125_func.sdc FLOW_SD
 grade-synth grade-place grade-route grade-final grade-ci-flow grade-equiv grade-check-floorplan: grade-%:
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
 
+# Draw the grade's final layout
+.PHONY: grade-image
+grade-image:
+	$(MAKE) --no-print-directory $(GRADE_VARS) image LAYOUT_IMAGE=doc/pfu_125_layout.png
+
 grade-early: $(GRADE_BUILD)/design.json
 	$(MAKE) --no-print-directory $(GRADE_VARS) early
 

@@ -289,6 +289,13 @@ left out, which equals sign-off's ``cell_area_um2``. Power is sign-off's
      - 729,861
      - 41.11
 
+``grade-3`` (``make grade-image``, drawn from its final DEF) keeps the
+base's floorplan, with the resamplers and the estimator between the two
+columns of memories:
+
+.. image:: ../doc/pfu_125_layout.png
+   :width: 480
+
 Worst setup slack by class at the slow corner, in ns, from
 ``make grade-timing-classes`` with a window of 9 ns:
 
