@@ -112,6 +112,10 @@ In the same clone, ``signoff run --release`` ran on all three configurations
      - within 1 ps
      - within 1 ps; +12.2 ps
 
+Commits after f5158e6 change documents and run records, and add ``make
+grade-image`` with the picture's name as a variable of ``make image``. None
+of them changes a layout or a check.
+
 Release 1.3
 -----------
 
