@@ -191,8 +191,10 @@ What was not run or is estimated
 --------------------------------
 
 - The kit's extra DRC rules are left out of every sign-off run, as at a
-  release of this size. Their run on the base of release 1.3 (``fdrc-6``) is
-  recorded in ``runs/full_drc.rst``, with the parts that did not finish.
+  release of this size. Their runs on the base of release 1.3 (``fdrc-6``,
+  ``fdrc-7``) are recorded in ``runs/full_drc.rst``. Every part but the
+  latch-up rules ``LU.c`` and ``LU.c1`` found no marker, and those two have
+  not finished. The grade's GDS has had no run of the extra rules.
 - The ECO's own equivalence proof, ``make eco-equiv``, gave no answer within its budget of 30 minutes (exit 2), also
   with the spare bound registers under the names that synthesis gave them:
   229 clock gates of the ECO netlist and 27 registers of the reference found

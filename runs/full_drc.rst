@@ -139,3 +139,59 @@ after 3 h 13 min, when this record was written. On release 1.3's base the
 front-end extra rules therefore have a result for their first 16 rules only,
 and the latch-up rules none, as on every earlier base. The markers, where any, would be in
 ``build/signoff/full_drc_6/drc/*.lyrdb``. Density rules were not run.
+
+Run ``fdrc-7``
+--------------
+
+``fdrc-7`` ran the same configuration on the GDS of release 1.3's base, from
+the clean clone of ``release-7``, at the start of the work on the 125 MHz
+grade, as ``signoff run signoff/pfu_full_drc.toml --only drc -j 9 -D
+layout=build/fdrc7_input --out build/signoff/full_drc_7``. Its patience is
+now 30, so that no part is ended by the time-out that stopped extra0 in
+``fdrc-6``. With nine cores the sign-off command ran four parts at a time,
+each in a KLayout process of its own, and started the next as one ended. The
+parts started at 04:51:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rules
+     - Result
+     - Time
+   * - Wells, front end, back end
+     - the rules that sign-off always runs
+     - 0 markers
+     - 11, 10 and 8 min
+   * - extra1, extra2, extra3
+     - the latch-up rules ``LU.a``, ``LU.d`` and ``LU.d1``
+     - 0 markers
+     - 20, 19 and 18 min
+   * - extra5
+     - the extra rules of the metal, via and slot layers (93 rules,
+       ``M1.c`` and on)
+     - 0 markers
+     - 10 min
+   * - extra0
+     - 179 extra front-end rules (``NW.a`` and on)
+     - 0 markers over its 194 rule checks (``NW.a`` to ``LBE.f``)
+     - 3 h 49 min, ended 08:40
+   * - extra4
+     - the latch-up rules ``LU.c`` and ``LU.c1``
+     - FDRC_EXTRA4
+     - FDRC_EXTRA4_TIME
+
+The logs of extra1 to extra3 name their rules, and show that the record of
+``fdrc-6`` above called them metal rules in error: there, as here, they are
+the latch-up rules ``LU.a``, ``LU.d`` and ``LU.d1``, and they found no
+marker on release 1.3's base in both runs. extra0 and extra4 write their
+logs in large blocks, so a part's log can stay empty for hours while it
+runs: extra0's log was empty until the part ended.
+
+On release 1.3's base, every extra rule but ``LU.c`` and ``LU.c1`` has now
+run and found no marker, the front-end rules for the first time in full. The
+latch-up rules of extra4 have still never finished on any layout of the
+block. The markers, where any, are in
+``build/signoff/full_drc_7/drc/*.lyrdb``. Density rules were not run, and
+the grade's GDS did not get a run of the extra rules: the grade was stable
+only after the first hour, and the release run needed the cores.
