@@ -164,8 +164,8 @@ on both releases' sign-off netlists and parasitics at 8.51 ns, that path had
 Both placements start with the same cells on the path (``3_place.def``). The
 difference comes from the repair after the clock tree. In release 1.2 the
 setup repair sized the path's cells up to drive 2 and 4. In release 1.3, with
-the spare cells in,
-the placement moved, the path met on the estimate (+0.286 ns after the tree,
+the spare cells in, the placement moved, the path met on the estimate
+(+0.286 ns after the tree,
 +0.516 ns at global routing), and the same repair, which also sizes cells
 down off the critical paths (1,524 cells in release 1.3, 1,816 in 1.2), left
 it at drive 1 and sized its last cells down. Sign-off's extraction then read
@@ -248,10 +248,10 @@ Each layout is ``make grade-final`` from synthesis at 8.0 ns, with every
 setting of the one before except the change named in its row. A layout takes
 about two minutes to GDS here, and the question each one asked was how far
 sign-off's extraction falls below the flow's estimate, so each was judged by
-sign-off's own timing of the routed layout rather than at global routing. The flow's
-figure is its last worst slack, on its own estimate; sign-off's are from
-``--only slack,electrical,clocks`` on the routed layout, or from the whole
-run where one was made. Area is the standard cells of the final layout, fill
+sign-off's own timing of the routed layout rather than at global routing.
+The flow's figure is its last worst slack, on its own estimate. Sign-off's
+figures are from ``--only slack,electrical,clocks`` on the routed layout, or
+from the whole run where one was made. Area is the standard cells of the final layout, fill
 left out, which equals sign-off's ``cell_area_um2``. Power is sign-off's
 ``cell_power_mw``, the busy window's standard cells at the typical corner.
 
