@@ -194,7 +194,8 @@ What was not run or is estimated
   release of this size. Their runs on the base of release 1.3 (``fdrc-6``,
   ``fdrc-7``) are recorded in ``runs/full_drc.rst``. Every part but the
   latch-up rules ``LU.c`` and ``LU.c1`` found no marker, and those two have
-  not finished. The grade's GDS has had no run of the extra rules.
+  not finished. On the grade's GDS only the shorter parts ran
+  (``fdrc-8``), with no marker.
 - The ECO's own equivalence proof, ``make eco-equiv``, gave no answer within its budget of 30 minutes (exit 2), also
   with the spare bound registers under the names that synthesis gave them:
   229 clock gates of the ECO netlist and 27 registers of the reference found

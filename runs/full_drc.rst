@@ -178,8 +178,8 @@ parts started at 04:51:
      - 3 h 49 min, ended 08:40
    * - extra4
      - the latch-up rules ``LU.c`` and ``LU.c1``
-     - FDRC_EXTRA4
-     - FDRC_EXTRA4_TIME
+     - not finished when this release landed
+     - over 5 h 16 min
 
 The logs of extra1 to extra3 name their rules, and show that the record of
 ``fdrc-6`` above called them metal rules in error: there, as here, they are
@@ -192,6 +192,55 @@ On release 1.3's base, every extra rule but ``LU.c`` and ``LU.c1`` has now
 run and found no marker, the front-end rules for the first time in full. The
 latch-up rules of extra4 have still never finished on any layout of the
 block. The markers, where any, are in
-``build/signoff/full_drc_7/drc/*.lyrdb``. Density rules were not run, and
-the grade's GDS did not get a run of the extra rules: the grade was stable
-only after the first hour, and the release run needed the cores.
+``build/signoff/full_drc_7/drc/*.lyrdb``. Density rules were not run. The
+grade's base was stable only after the first hour, so the run stayed on
+release 1.3's base, and the grade's GDS got its own run, ``fdrc-8``, once the
+release run had ended.
+
+Run ``fdrc-8``
+--------------
+
+``fdrc-8`` ran the same configuration on the GDS of the 125 MHz grade's base
+(``grade-3``, from the clean clone of ``release-8``) once that base was
+stable, as ``signoff run signoff/pfu_full_drc.toml --only drc -j 6 -D
+layout=build/fdrc8_input --out build/signoff/full_drc_8g``, from 09:06. It
+had about an hour before this release had to land, so only the shorter parts
+could end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rules
+     - Result
+     - Time
+   * - Wells, front end, back end
+     - the rules that sign-off always runs
+     - 0 markers
+     - 13, 11 and 10 min
+   * - extra1, extra2
+     - the latch-up rules ``LU.a`` and ``LU.d``
+     - 0 markers
+     - 19 min each
+   * - extra5
+     - the extra rules of the metal, via and slot layers
+     - 0 markers
+     - 12 min
+   * - extra3
+     - the latch-up rule ``LU.d1``
+     - not finished when this release landed
+     - over 21 min (18 min on release 1.3's base)
+   * - extra0
+     - 179 extra front-end rules
+     - not finished when this release landed
+     - over 1 h 1 min
+   * - extra4
+     - the latch-up rules ``LU.c`` and ``LU.c1``
+     - not finished when this release landed
+     - over 1 h 1 min
+
+On the grade's base, the main deck, the latch-up rules ``LU.a`` and ``LU.d``
+and the extra rules of the metal, via and slot layers found no marker. The
+front-end extra rules, which took 3 h 49 min on release 1.3's base,
+``LU.d1``, ``LU.c`` and ``LU.c1`` have no result on the grade. The markers,
+where any, are in ``build/signoff/full_drc_8g/drc/*.lyrdb``.

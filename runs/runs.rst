@@ -801,3 +801,12 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      - 0
      -
+   * - ``fdrc-8``
+     - The kit's full DRC deck
+     - ``--only drc`` with the extra rules on the grade's base (``grade-3``): every finished part 0 markers, the longest parts unfinished
+     -
+     -
+     -
+     -
+     - 0
+     -
