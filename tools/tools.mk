@@ -30,11 +30,13 @@ FLOW_OPENROAD_EXE := $(PNR_EXE)
 
 # Synthesize the logic of a functional ECO alone: $(call synthesize_patch,OUTPUT,TOP,SDC,FILES,CELLS)
 # It takes only the listed cells, the types of the spares that it will use.
+# Drive-1 cells are barred unless PATCH_DRIVE_ONE is set, since the general
+# spare kits are the only ones to hold them.
 PATCH_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 PATCH_LIB_CELLS = $(shell sed -n 's/^ *cell *( *"\{0,1\}\(sg13g2_[a-z0-9_]*\)"\{0,1\} *).*/\1/p' \
     $(PATCH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib)
 synthesize_patch = $(SYNTH_EXE) --top $(2) --lib $(PATCH_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     --lef $(PATCH_PLATFORM)/lef/sg13g2_tech.lef --lef $(PATCH_PLATFORM)/lef/sg13g2_stdcell.lef --threads 8 --same-polarity \
     --dont-use 'sg13g2_dfrbp*' --dont-use 'sg13g2_sdf*' --dont-use 'sg13g2_dlygate*' --dont-use sg13g2_antennanp \
-    --dont-use 'sg13g2_slgcp*' --dont-use 'sg13g2_lgcp*' --dont-use 'sg13g2_dl*' --dont-use 'sg13g2_*_1' \
+    --dont-use 'sg13g2_slgcp*' --dont-use 'sg13g2_lgcp*' --dont-use 'sg13g2_dl*' $(if $(PATCH_DRIVE_ONE),,--dont-use 'sg13g2_*_1') \
     $(foreach cell,$(filter-out $(5),$(PATCH_LIB_CELLS)),--dont-use $(cell)) --sdc $(3) -o $(1) $(4)
