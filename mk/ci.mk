@@ -15,9 +15,10 @@ signoff-function:
 # project's own checks cover the targets that it does not measure. The ECO
 # revision is patched onto the base's routed layout and signed off against the
 # same limits, and its own checks and both revisions' hand-off views follow.
-# The 125 MHz grade shares no build folder with them, so it runs beside them
-# in a shell of its own, with its output in build/signoff_grade.log. A make
-# job server would run the stock flow's stages out of order.
+# The 125 MHz grade and its ECO revision share no build folder with them, so
+# they run beside them in a shell of their own, with their output in
+# build/signoff_grade.log. A make job server would run the stock flow's
+# stages out of order.
 .PHONY: signoff-revisions signoff-grade
 
 signoff:
@@ -43,3 +44,5 @@ signoff-own:
 signoff-grade: grade-final
 	$(MAKE) grade-signoff
 	python3 scripts/run_checks.py grade-checks grade-views grade-view-checks
+	$(MAKE) grade-eco-source grade-eco-signoff
+	python3 scripts/run_checks.py grade-eco-checks grade-eco-views grade-eco-view-checks

@@ -29,8 +29,12 @@ $(ECO_SRC)/.patched: $(ECO_PATCHES)
 # Write the ECO's design description with paths into the copy
 # The sign-off command reads paths from the project's root, and the bench
 # reads the copy's cases, which follow the patched model.
-$(ECO_DIR)/design.json: $(ECO_SRC)/.patched flow/eco/design_json.py
+# ECO_GRADE_ARGS gives a speed grade's clock and constraints, as in mk/grade.mk.
+ECO_GRADE_ARGS ?=
+
+$(ECO_DIR)/design.json: $(ECO_SRC)/.patched flow/eco/design_json.py scripts/grade_design_json.py
 	python3 flow/eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+	$(if $(ECO_GRADE_ARGS),python3 scripts/grade_design_json.py $@ $@ $(ECO_GRADE_ARGS))
 
 # Check the model and the bench on the patched copy
 eco-model: eco-copy
@@ -44,27 +48,30 @@ eco-source: eco-model eco-sim
 
 # Synthesize the patched RTL into the ECO's own folder
 eco-synth: eco-copy
-	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) synth
+	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) SYNTH_SDC=$(SYNTH_SDC) synth
 
 # Synthesize the patch logic into the types of the step bound spares
 # It holds the decode, the write and read of STEP_BOUND and the clamp. The
 # bound registers themselves are spare flip-flops, wired by the layout script.
+# ECO_PATCH_TYPES lists the types that the patch may take, one to a line.
 SPARE_BOUND_PLACES := flow/spare_bound_places.csv
-SPARE_BOUND_TYPES := $(shell sed -n 's/^\(sg13g2_[a-z0-9_]*\),.*/\1/p' $(SPARE_BOUND_PLACES) | sort -u)
+ECO_PATCH_SDC ?= flow/eco/step_bound_patch.sdc
+ECO_PATCH_TYPES ?= $(SPARE_BOUND_PLACES)
+SPARE_BOUND_TYPES := $(shell sed -n 's/^\(sg13g2_[a-z0-9_]*\),.*/\1/p' $(ECO_PATCH_TYPES) | sort -u)
 
-$(ECO_DIR)/patch/step_bound_patch.v: flow/eco/step_bound_patch.sv flow/eco/step_bound_patch.sdc tools/tools.mk $(SPARE_BOUND_PLACES)
+$(ECO_DIR)/patch/step_bound_patch.v: flow/eco/step_bound_patch.sv $(ECO_PATCH_SDC) tools/tools.mk $(ECO_PATCH_TYPES)
 	mkdir -p $(dir $@)
-	$(call synthesize_patch,$@,step_bound_patch,flow/eco/step_bound_patch.sdc,$<,$(SPARE_BOUND_TYPES)) 2>&1 \
+	$(call synthesize_patch,$@,step_bound_patch,$(ECO_PATCH_SDC),$<,$(SPARE_BOUND_TYPES)) 2>&1 \
 	    | tee $(ECO_DIR)/patch/synth.log
 
-$(ECO_DIR)/patch/patch_cells.tcl: $(ECO_DIR)/patch/step_bound_patch.v flow/eco/patch_cells.py $(SPARE_BOUND_PLACES)
-	python3 flow/eco/patch_cells.py $< $@ --types $(SPARE_BOUND_PLACES)
+$(ECO_DIR)/patch/patch_cells.tcl: $(ECO_DIR)/patch/step_bound_patch.v flow/eco/patch_cells.py $(ECO_PATCH_TYPES)
+	python3 flow/eco/patch_cells.py $< $@ --types $(ECO_PATCH_TYPES)
 
 # Patch the routed base
 # The patch is wired into free spares of the base, so only metal and vias
 # change. The patch spends the correction update's reserve, so the ECO's own
 # timing report leaves out the flow's bound on it.
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
     OPENROAD_EXE=$(FLOW_OPENROAD_EXE) WORK_HOME=$(abspath $(ECO_DIR)) PFU_BUILD=$(abspath $(BUILD)) NUM_CORES=8 \
     RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(abspath $(ECO_DIR))/logs \
     REPORTS_DIR=$(abspath $(ECO_DIR))/reports OBJECTS_DIR=$(abspath $(ECO_DIR))/objects
@@ -99,19 +106,40 @@ $(ECO_RESULTS)/6_final_named.v: $(ECO_RESULTS)/6_final.gds flow/eco/name_registe
 	python3 flow/eco/name_registers.py $(ECO_DIR)/logs/6_0_eco.log $(ECO_BUILD)/synth/pfu.v $(ECO_RESULTS)/6_final.v $@
 
 eco-equiv: eco-synth $(ECO_RESULTS)/6_final_named.v
-	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) RESULTS=$(ECO_RESULTS) EQUIV_STAGE=6_final_named equiv
+	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD) RESULTS=$(ECO_RESULTS) SYNTH_SDC=$(SYNTH_SDC) \
+	    EQUIV_STAGE=6_final_named equiv
 
 # Compare the ECO's GDS with the base's, cell instances and layer by layer
 report-eco-layers: $(ECO_RESULTS)/6_final.gds scripts/layer_diff.py
 	$(PYTHON_EXE) scripts/layer_diff.py $(ECO_BASE)/6_final.gds $< \
 	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map | tee $(ECO_DIR)/layer_diff.txt
 
+# Hold the ECO to Metal1 to Metal5 and Via1 to Via4
+# The fault run allows only the lower three metals, which the patch's wires
+# leave, and must fail.
+ECO_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+
+.PHONY: check-eco-layers check-eco-layers-fault
+
+check-eco-layers: $(ECO_RESULTS)/6_final.gds scripts/layer_diff.py
+	$(PYTHON_EXE) scripts/layer_diff.py $(ECO_BASE)/6_final.gds $< \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --allow $(ECO_LAYERS) | tee $(ECO_DIR)/layer_check.txt
+
+check-eco-layers-fault: $(ECO_RESULTS)/6_final.gds scripts/layer_diff.py
+	status=0; $(PYTHON_EXE) scripts/layer_diff.py $(ECO_BASE)/6_final.gds $< \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --allow Metal1 Metal2 Metal3 Via1 Via2 \
+	    > $(ECO_DIR)/layer_check_fault.txt || status=$$?; \
+	grep '^FAIL' $(ECO_DIR)/layer_check_fault.txt || true; \
+	if [ $$status -ne 1 ]; then echo "check-eco-layers-fault: expected FAIL (exit 1), got exit $$status"; exit 1; fi; \
+	echo "check-eco-layers-fault: the changed upper layers were caught"
+
 # Sign off the ECO revision
 # ECO_SIGNOFF_ARGS=--record writes the figures of a changed ECO layout.
 ECO_SIGNOFF_ARGS ?=
+ECO_SIGNOFF_CONFIG ?= signoff/pfu_eco.toml
 
 eco-signoff: eco-copy eco-synth $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/pfu_eco.toml --out $(ECO_DIR)/signoff $(ECO_SIGNOFF_ARGS)
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_DIR)/signoff $(ECO_SIGNOFF_ARGS)
 
 # Shift through every chain of the patched netlist, and see a cut link caught
 eco-scan-shift: $(ECO_RESULTS)/6_final.gds

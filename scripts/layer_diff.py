@@ -37,6 +37,7 @@ def main():
     parser.add_argument("base")
     parser.add_argument("changed")
     parser.add_argument("--map", required=True, help="the kit's layer map, name layer datatype per line")
+    parser.add_argument("--allow", nargs="+", help="fail unless only these layers, by the map's names, changed")
     args = parser.parse_args()
 
     # Name the layers as the kit does
@@ -56,6 +57,9 @@ def main():
     cells = [item for item in differ if item[0].startswith(("sg13g2_", "RM_"))]
     print(f"layer_diff: {len(base_instances)} and {len(changed_instances)} instances, "
           f"{len(cells)} standard cell or macro instances differ")
+    changed = set()
+    if cells:
+        changed.add("cell instances")
 
     # Count the via instances that differ, by the layers that they draw
     via_layers = {}
@@ -67,6 +71,7 @@ def main():
                 info = layout.get_info(index)
                 key = (info.layer, info.datatype)
                 via_layers[key] = via_layers.get(key, 0) + 1
+                changed.add(names.get(key, f"{key[0]}/{key[1]}"))
     for key, count in sorted(via_layers.items()):
         print(f"layer_diff: {key[0]}/{key[1]} {names.get(key, '?'):<10} in {count} via instances that differ")
 
@@ -78,8 +83,18 @@ def main():
         after = changed_shapes.get(key, set())
         removed, added = len(before - after), len(after - before)
         state = "changed" if removed or added else "same"
+        if removed or added:
+            changed.add(names.get(key, f"{key[0]}/{key[1]}"))
         print(f"layer_diff: {key[0]}/{key[1]} {names.get(key, '?'):<10} {len(before):>8} shapes, "
               f"{removed} removed, {added} added, {state}")
+
+    # Judge the changed layers
+    if args.allow is not None:
+        other = sorted(changed - set(args.allow))
+        if other:
+            print(f"FAIL layer_diff: changed outside {' '.join(args.allow)}: {', '.join(other)}")
+            sys.exit(1)
+        print(f"PASS layer_diff: only {', '.join(sorted(changed)) or 'no layer'} changed")
 
 
 if __name__ == "__main__":

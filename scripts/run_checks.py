@@ -32,6 +32,9 @@ LATER = {
     "grade-checks": "make grade-checks",
     "grade-views": "make grade-views",
     "grade-view-checks": "make -k grade-check-views grade-check-views-damaged grade-check-views-drivers",
+    "grade-eco-checks": "make grade-eco-checks",
+    "grade-eco-views": "make grade-eco-views",
+    "grade-eco-view-checks": "make -k grade-eco-check-views grade-eco-check-views-damaged grade-eco-check-views-drivers",
 }
 
 
