@@ -167,3 +167,39 @@ the same limits as the base. Its ``[frozen]`` table holds the base layers
 order and the outline, with no exception, and its goals allow no cell added,
 moved or resized. ``make check-spares-eco`` holds the ECO to at most 300
 used spares, eight of them flip-flops. The results are in ``runs/eco.rst``.
+
+125 MHz grade
+-------------
+
+The grade's ECO revision, ``pfu_125_eco``, wires the same patch into the
+routed base of the 125 MHz grade (``make grade-final``). The RTL and test
+patches, the patch netlist and the scripts are the ones above. Only the
+base, the constraints at 8.0 ns, the layout settings of the grade and the
+sign-off configuration differ, and everything is built under
+``build/pfu_125_eco``. The patch is mapped for 1.0 ns into the step bound
+pool's types, since a faster mapping does not fit the pools' free cells
+near the estimator (see the plan in ``runs/eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make grade-eco-source``
+     - Runs the model tests and every bench run on the patched copy at 8.0 ns
+   * - ``make grade-eco``
+     - Patches the grade's routed base
+   * - ``make grade-eco-signoff``
+     - Runs sign-off with ``signoff/pfu_125_eco.toml``
+   * - ``make grade-eco-checks``
+     - Runs the own checks, the spare count and the layer check
+   * - ``make grade-eco-report-patch-paths``
+     - Reports the worst setup and hold paths through the patch
+   * - ``make grade-eco-views``
+     - Writes the hand-off views of the grade's ECO revision
+   * - ``make grade-eco-image``
+     - Draws the layout with the used spares marked
+
+``make check-eco-layers`` holds either ECO's GDS to changes in Metal1 to
+Metal5 and Via1 to Via4, and ``make check-eco-layers-fault`` shows it
+failing when only the lower layers are allowed.

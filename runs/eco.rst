@@ -467,3 +467,149 @@ the synthesized names, had passed this proof on ``layout-7``, the base of
 releases 1.0 and 1.1, and
 was not run again on the base of release 1.2, so whether the spares alone
 cause the miss was not found out.
+
+Release 1.5: the ECO on the 125 MHz grade
+-----------------------------------------
+
+Release 1.5 wires the same step bound into the routed base of the 125 MHz
+grade (``grade-3``, release 1.4), as the configuration ``pfu_125_eco``. The
+RTL and test patches are the ECO revision's. The ECO uses the grade's own
+spares and is signed off at 8.0 ns against the grade's limits.
+
+Plan
+~~~~
+
+The plan below was written before any ECO layout of the grade.
+
+*Timing budget.* The grade keeps 2.915 ns of setup on the correction update
+from ``u_estimator.step_x`` (``make check-eco-reserve`` on run
+``release-8``). On release 1.3's base the reserve was 3.352 ns at 8.51 ns,
+and the clamp built from spares left 1.056 ns of it on the worst path
+through the patch, from a bound register into ``history_x``. The patch thus
+took about 2.3 ns in place.
+
+The grade's spares sit where the base's do (the step bound pool's centre is
+at (1248, 542) um in both), but the grade's placement moved the estimator's
+end of the path. The X step registers lie 164 um from the pool's centre
+(116 um in release 1.3), and the ``history_x`` registers a median of 330 um
+from the pool's cells (268 um). That is about 110 um more wire on the patch's
+path, worth about 0.1 ns for its drive-2 cells. The estimate for the patch
+as mapped in release 1.3 is therefore 2.915 - 2.3 - 0.1, about +0.5 ns from
+the X step registers, and 1.056 - 0.51 - 0.1, about +0.45 ns, from the
+bound registers, each within about 0.15 ns.
+
+*Mapping.* Finding K2 left open whether the patch should be synthesized
+into the types of both pools. The step bound pool holds 237 cells of 18
+types, all of drive 2 or more. The general kits hold 38 each of ``inv_2``,
+``inv_4``, ``buf_2``, ``buf_4``, ``dlygate4sd3_1`` and seven drive-1 logic
+types (``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``,
+``xor2_1``, ``xnor2_1``), plus 9 ``buf_8`` and 22 flip-flops, spread as
+kits over every unit. The patch was synthesized alone against virtual clocks
+of 0.5 to 1.4 ns, into three sets of types. Each mapping's cells were then
+given the nearest free spares of their function in the grade's base (any
+drive), and their distances measured from the patch's centre at
+(1300, 650) um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Types
+     - Clock (ns)
+     - Cells
+     - Estimate (ns)
+     - Short of free spares
+     - Over 400 um
+   * - Step bound pool (release 1.3's patch)
+     - 1.0
+     - 175
+     - 1.68
+     - none
+     - 0 (farthest 305 um)
+   * - Step bound pool
+     - 1.2
+     - 169
+     - 1.69
+     - ``mux2_2`` 8 of 6
+     - 0
+   * - Step bound pool
+     - 0.6 to 1.4
+     - 261 to 269
+     - 1.40 to 1.43
+     - 9 to 10 types
+     - not placed
+   * - Both pools, drive 2 and more
+     - 0.6 to 1.0
+     - 256 to 283
+     - 1.43 to 1.45
+     - ``a21o``, ``nor2b``, ``nand2``
+     - not placed
+   * - Both pools with their drive-1 types
+     - 1.2
+     - 240
+     - 1.40
+     - none
+     - 30 (farthest 1,087 um)
+   * - Both pools with their drive-1 types
+     - 1.0
+     - 244
+     - 1.43
+     - ``nor3_2`` 5 of 2
+     - 37
+
+The estimates are synthesis's own, with its model of wires and no spares.
+Mapped fast, the patch grows to 240 cells or more, and only the both-pool
+mapping for 1.2 ns fits the free cells. It needs 28 ``o21ai_1`` and 11
+``xor2_1``/``xnor2_1``, which only the general kits hold, one to a kit, so
+30 cells land over 400 um from the patch and reach 1.1 mm. A drive-1 cell
+on such a wire takes about 1 ns, four times the 0.28 ns that the faster
+mapping gains. The compact mapping of release 1.3 fits the step bound pool
+alone, with 62 of its 237 cells left free, and keeps every cell within
+305 um.
+
+The grade's ECO therefore takes release 1.3's patch netlist, mapped for
+1.0 ns into the step bound pool's types (175 cells, and 8 bound registers).
+The layout script still looks for free spares of either pool, matched by
+type, so a general kit's ``inv_2``, ``inv_4``, ``buf_2`` or ``buf_4`` serves
+where it is nearer. The spares are chosen by place. Each patch cell settles
+at the mean place of the pins it connects to and takes the nearest free spare
+of its type, and swaps that shorten the nets are kept, with the clamp's
+nets, which carry the reserve, counted three times. The bound registers are
+the eight pool flip-flops (``sdfrbpq_2``, drive 2) nearest their loads.
+
+*Hold.* The patch's short paths are the bound registers' own chain links
+and the write of the bound from the register bank's held write data. In
+release 1.3 the worst hold through the patch was +0.158 ns, on a chain link.
+The repair stage times every path through the used spares at the fast
+corner with extracted wires, and puts a free spare delay cell
+(``dlygate4sd3_1``, 2 in the pool and 38 in the general kits) in front of
+each endpoint that misses by the hold margin of 0.03 ns. ``make
+report-patch-paths`` then reports the worst hold path through the patch on
+sign-off's netlist and parasitics at the fast corner.
+
+*Clock leaves and chains.* The nine pool flip-flops of the grade already sit
+on ungated leaves of ``clk`` (four on ``clknet_leaf_31_clk``, three on
+``clknet_leaf_29_clk``, two on ``clknet_leaf_39_clk``) and are links of the
+clk chains, stitched by place. The eight that become bound registers keep
+their clock pins, scan inputs and outputs, so no leaf gains a sink and every
+chain keeps its order and length (726 or 727 flip-flops on the seven clk
+chains, 89 on the reg_clk chain). The bound is taken from the register's Q,
+which stays the chain link, and a Q with more than eight loads is split by a
+free spare buffer with the link left on the register (K3). The ECO's scan
+check traces every chain of the final netlist from its port and shifts a
+pattern through it (``make grade-eco-checks``).
+
+*Antennas.* No spare diode exists (K12). The flow's antenna check runs on
+the routed ECO, and sign-off's antenna check passes or fails each ECO
+layout. A violation would be mended by a change of layer: the net's wires
+are taken off and it is routed again with a bridge to a higher metal next to
+the gate, by the router's antenna repair with bridges alone (no diode or
+cell), and both checks run again.
+
+*Checks.* ``pfu_125_eco`` freezes the base layers, the clock tree, the pins,
+their order and the outline of the grade's signed-off base, with no cell
+added, moved or resized. The project's own checks hold the ECO to at most
+300 used spares, a GDS that differs from the base in Metal1 to Metal5 and
+Via1 to Via4 alone, every flip-flop on a chain, clock insertion of at most
+3.0 ns and clock-pin slew of at most 150 ps, IR drop within 3% a rail,
+idle power of at most 15% of full load, busy power of at most 44.6 mW
+typical and 43.9 mW slow, and 750,000 um2 of cell area.
