@@ -57,6 +57,7 @@ eco-synth: eco-copy
 SPARE_BOUND_PLACES := flow/spare_bound_places.csv
 ECO_PATCH_SDC ?= flow/eco/step_bound_patch.sdc
 ECO_PATCH_TYPES ?= $(SPARE_BOUND_PLACES)
+ECO_PATCH_EXPECT ?= 175
 SPARE_BOUND_TYPES := $(shell sed -n 's/^\(sg13g2_[a-z0-9_]*\),.*/\1/p' $(ECO_PATCH_TYPES) | sort -u)
 
 $(ECO_DIR)/patch/step_bound_patch.v: flow/eco/step_bound_patch.sv $(ECO_PATCH_SDC) tools/tools.mk $(ECO_PATCH_TYPES)
@@ -65,7 +66,7 @@ $(ECO_DIR)/patch/step_bound_patch.v: flow/eco/step_bound_patch.sv $(ECO_PATCH_SD
 	    | tee $(ECO_DIR)/patch/synth.log
 
 $(ECO_DIR)/patch/patch_cells.tcl: $(ECO_DIR)/patch/step_bound_patch.v flow/eco/patch_cells.py $(ECO_PATCH_TYPES)
-	python3 flow/eco/patch_cells.py $< $@ --types $(ECO_PATCH_TYPES)
+	python3 flow/eco/patch_cells.py $< $@ --types $(ECO_PATCH_TYPES) $(if $(ECO_PATCH_EXPECT),--expect $(ECO_PATCH_EXPECT))
 
 # Patch the routed base
 # The patch is wired into free spares of the base, so only metal and vias
@@ -86,8 +87,10 @@ $(ECO_RESULTS)/6_0_patch.odb: $(ECO_BASE)/6_final.odb $(ECO_DIR)/patch/patch_cel
 	python3 flow/eco/drop_reserve.py $(ECO_BASE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 # Repair hold through the patch with spare delay cells, and stop on any miss
+ECO_SETUP_MARGIN ?= 0.1
+
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_patch.odb flow/eco/repair.tcl
-	ECO_OUT=$(ECO_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_VIEWS=$(SRAM_VIEWS) \
+	ECO_OUT=$(ECO_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_VIEWS=$(SRAM_VIEWS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    $(call layout_script,flow/eco/repair.tcl) 2>&1 | tee $(ECO_DIR)/logs/6_0_repair.log
 	grep -q '^ECO repair: done' $(ECO_DIR)/logs/6_0_repair.log
 

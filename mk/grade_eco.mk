@@ -5,7 +5,7 @@ GRADE_ECO_RESULTS := $(GRADE_ECO_DIR)/results
 GRADE_ECO_VARS = ECO_DIR=$(GRADE_ECO_DIR) BUILD=$(GRADE_BUILD) SYNTH_SDC=constraints/pfu_125_func.sdc \
     FLOW_SDC=constraints/pfu_125_flow.sdc FLOW_CONFIG=flow/config_125.mk ECO_SIGNOFF_CONFIG=signoff/pfu_125_eco.toml \
     ECO_GRADE_ARGS='--clock clk --period 8.0 --sdc constraints/pfu_125_func.sdc --flow-config flow/config_125.mk' \
-    SPARE_OUT=$(GRADE_ECO_DIR)/spares SIM_PERIOD_NS=8.0
+    SPARE_OUT=$(GRADE_ECO_DIR)/spares SIM_PERIOD_NS=8.0 ECO_SETUP_MARGIN=0.25
 
 .PHONY: grade-eco-copy grade-eco-source grade-eco-synth grade-eco grade-eco-equiv grade-eco-signoff \
     grade-eco-scan-shift grade-eco-checks grade-eco-report-layers grade-eco-report-patch-paths grade-eco-image

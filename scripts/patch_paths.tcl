@@ -37,3 +37,10 @@ puts "[llength $pins] outputs of used spares"
 report_checks -through $pins -path_delay $::env(DELAY) -format full -digits 3
 set paths [find_timing_paths -through $pins -path_delay $::env(DELAY) -group_path_count 1]
 puts [format "patch-paths: worst %s slack through the patch %.3f ns" $::env(DELAY) [get_property [lindex $paths 0] slack]]
+
+# List the worst path to each of the twelve worst endpoints
+set paths [find_timing_paths -through $pins -path_delay $::env(DELAY) -group_path_count 12 -endpoint_path_count 1]
+foreach path $paths {
+    puts [format "patch-paths: %s slack %.3f ns from %s to %s" $::env(DELAY) [get_property $path slack] \
+              [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}

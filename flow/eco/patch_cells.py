@@ -11,6 +11,7 @@ def main():
     parser.add_argument("netlist_path")
     parser.add_argument("tcl_path")
     parser.add_argument("--types", required=True, help="spare places, whose types the patch may use")
+    parser.add_argument("--expect", type=int, help="fail unless the patch has this many cells")
     args = parser.parse_args()
     netlist_path, tcl_path = args.netlist_path, args.tcl_path
     types = set(re.findall(r"^(sg13g2_\w+),", open(args.types).read(), flags=re.M))
@@ -24,6 +25,10 @@ def main():
         sys.exit("patch_cells: the patch netlist has assign statements, which the layout cannot take")
     if not cells:
         sys.exit(f"patch_cells: no cells in {netlist_path}")
+
+    # Hold the patch to its expected size
+    if args.expect is not None and len(cells) != args.expect:
+        sys.exit(f"patch_cells: {len(cells)} cells in {netlist_path}, expected {args.expect}")
 
     # Keep to the spare types
     foreign = sorted({master for master, name, body in cells} - types)

@@ -3,9 +3,10 @@
 set out_dir $::env(ECO_OUT)
 set platform $::env(PLATFORM_DIR)
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
-# Keep 0.1 ns of setup for sign-off's maximum wire capacitance, which is 1.12
-# times the extracted value at the slow corner
-set setup_margin 0.1
+# Keep setup for sign-off's maximum wire capacitance, which is 1.12 times the
+# extracted value at the slow corner. Release 1.3's patch path read 0.133 ns
+# worse at sign-off than here, so the grade keeps 0.25 ns.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
 
 # Read both corners with the memories' views
 define_corners slow fast
@@ -164,6 +165,14 @@ set setup_misses [repair_paths max slow $setup_margin]
 set hold_misses [repair_paths min fast 0.0]
 if {[llength $setup_misses] || [llength $hold_misses]} {
     utl::error FLW 312 "ECO repair: [llength $setup_misses] setup and [llength $hold_misses] hold misses through the patch remain"
+}
+
+# Check the antennas of the routed patch
+# No spare diode exists, so a violation stops the flow for a change of layer.
+set antenna_violations [check_antennas -report_file $out_dir/repair_antenna.rpt]
+puts "ECO repair: $antenna_violations antenna violations"
+if {$antenna_violations > 0} {
+    utl::error FLW 313 "ECO repair: $antenna_violations antenna violations, see $out_dir/repair_antenna.rpt"
 }
 
 write_db $out_dir/6_1_fill.odb
