@@ -353,8 +353,11 @@ are recorded in ``runs/spares.rst`` and the ECO layouts ``spare-eco-1`` to
      - The ECO takes the nearest free spare of either pool where the types
        match. A fix that nobody knows yet should be synthesized into the
        types of both pools.
-     - Partly: the step bound ECO needs only its own pool. Open for a later
-       fix.
+     - Partly: the step bound ECO needs only its own pool. The grade's ECO
+       plan mapped the patch into both pools' types as well; the faster
+       mappings need 240 cells or more, and fit only by taking general kits
+       up to 1.1 mm away, so the grade keeps the pool mapping
+       (``runs/eco.rst``, release 1.5).
    * - K3
      - A bound register drives its chain link as well as the patch: 9 loads
        on ``spare_bound_232/Q`` against the fanout limit of 8 (sign-off of
@@ -536,3 +539,92 @@ reviewer reproduced the plan's figures (99 failing endpoints, -0.482 ns,
        check holds the busy window to 44.6 mW at the typical corner and to
        43.9 mW at the slow corner.
      - ``goals`` of ``pfu_125``, ``make grade-checks``.
+
+Review of the grade's ECO plan
+------------------------------
+
+The plan for the step bound ECO on the 125 MHz grade (release 1.5 in
+``runs/eco.rst``) was read before the first ECO layout by a reviewer who had
+no part in it. The reviewer reproduced the grade's reserve (2.915 ns to
+``u_resampler_b.pending_x[1][6]``), the distances, the pools' counts, the
+bound registers' leaves, the chain lengths and the trial mappings, and timed
+hold into the pool's flip-flops on the grade's base at the fast corner
+(chain links +0.131 to +0.186 ns, clock arrivals of the write and reset
+sources within 0.706 to 0.732 ns). The reading found the register read path,
+power and area headroom and the clock-tree figures sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The checks' defaults are release 1.3's. Run with them, the ECO's own
+       checks would hold utilization to 52.93-52.97% (the grade's base
+       reads 52.27%), time power and the patch paths at 8.51 ns, judge busy
+       power against 41.9 mW instead of 44.6 mW and skip the slow-corner
+       power goal of 43.9 mW.
+     - High
+     - ``mk/grade_eco.mk`` passes the grade's folders, constraints, sign-off
+       configuration, utilization band of 52.25-52.29%, power limits and
+       the slow power check to every ECO target.
+     - ``make grade-eco-checks`` and ``make grade-eco-report-patch-paths``.
+   * - M2
+     - The repair stage stops only under 0.1 ns of setup through the patch,
+       but release 1.3's patch path read 0.133 ns worse at sign-off than in
+       the stage (1.189 against 1.056 ns).
+     - Medium
+     - The grade's stage keeps 0.25 ns (``ECO_SETUP_MARGIN``), and the patch
+       paths are read on sign-off's netlist and parasitics.
+     - Repair log of each grade ECO layout; ``make
+       grade-eco-report-patch-paths``.
+   * - M3
+     - The estimate measured only to ``history_x`` and missed how the clamp's
+       outputs are wired in the grade. Eight of the twelve go back east
+       about 200 um to repair inverter pairs beside ``step_x[0..7]`` before
+       the adder, the reserve's worst path ends at ``pending_x`` (346 um
+       from the pool), and the pool's flip-flops are clocked 0.04 to 0.07 ns
+       later than in release 1.3.
+     - Medium
+     - The estimate is restated bit by bit: about +0.6 ns from the X step
+       registers and +0.35 to +0.4 ns from the bound registers. Should the
+       margin fall short, the clamp can drive the pair's output net and the
+       pair's input be tied, still in metal.
+     - ``make grade-eco-report-patch-paths``, which now lists the worst
+       path to each of twelve endpoints.
+   * - M4
+     - The plan named no equivalence step, and the project's own proof gave
+       no answer on release 1.3.
+     - Medium
+     - Sign-off's equiv and rtl checks against the patched RTL synthesized
+       at 8.0 ns (``make grade-eco-synth``) must pass, and ``make
+       grade-eco-equiv`` runs and is recorded as it ends.
+     - ``equiv`` and ``rtl`` of ``pfu_125_eco``; ``make grade-eco-equiv``.
+   * - M5
+     - Nothing pins the patch netlist to release 1.3's. A change of the patch
+       clock, types or drive switch would change the mapping silently.
+     - Low
+     - ``flow/eco/patch_cells.py`` fails unless the patch has the expected
+       175 cells (``ECO_PATCH_EXPECT``).
+     - The ECO log of each run.
+   * - M6
+     - No antenna check follows the repair stage's routing, so only sign-off
+       would see a violation on a rerouted net.
+     - Low
+     - The repair stage runs the router's antenna check last and stops on
+       any violation.
+     - Repair log (0 violations on the grade's ECO and on release 1.3's
+       repair stage run again, which wrote the same database).
+   * - M7
+     - Some figures were wrong: the patch took 2.15 ns from the X step
+       registers in release 1.3, not 2.3 ns; release 1.3's X step registers
+       lay 152 um from the pool's cells, not 116 um; some trial mappings were
+       missing from the table; and release 1.3's record named the bound
+       registers of bits 6 and 2 where the ECO log says bits 0 and 3.
+     - Low
+     - Corrected in the plan and the record.
+     - ``runs/eco.rst``.

@@ -432,11 +432,14 @@ corner for hold:
    Endpoint: u_estimator.min_points_copy[0]$_DFFE_PP_
                0.158   slack (MET)
 
-The setup path runs from the bound register of bit 6 through 13 spares of
+The setup path runs from the bound register of bit 0 through 13 spares of
 the clamp into the correction adder. The hold path is the chain link from
-the bound register of bit 2 to the next flip-flop of its chain. The
-correction update kept 3.352 ns in the base (``make check-eco-reserve``),
-and the clamp built from spares in their fixed places left 1.056 ns of it.
+the bound register of bit 3 to the next flip-flop of its chain (the ECO log
+names each bit's register). The correction update kept 3.352 ns in the base
+(``make check-eco-reserve``), and from the X step registers the clamp built
+from spares in their fixed places left 1.199 ns of it. An earlier version
+of this record named bits 6 and 2, and read the 1.056 ns from a bound
+register as what the clamp left of the reserve.
 
 The GDS of the
 ECO differs from the base's only in metal and vias
@@ -483,20 +486,24 @@ The plan below was written before any ECO layout of the grade.
 
 *Timing budget.* The grade keeps 2.915 ns of setup on the correction update
 from ``u_estimator.step_x`` (``make check-eco-reserve`` on run
-``release-8``). On release 1.3's base the reserve was 3.352 ns at 8.51 ns,
-and the clamp built from spares left 1.056 ns of it on the worst path
-through the patch, from a bound register into ``history_x``. The patch thus
-took about 2.3 ns in place.
+``release-8``), on the path from ``step_x[1]`` to
+``u_resampler_b.pending_x[1][6]``. On release 1.3's base the reserve was
+3.352 ns at 8.51 ns, and the clamp built from spares left 1.199 ns of it
+from the X step registers, so the patch took 2.15 ns in place. The worst
+path through the patch, with 1.056 ns, started at a bound register instead.
 
 The grade's spares sit where the base's do (the step bound pool's centre is
-at (1248, 542) um in both), but the grade's placement moved the estimator's
-end of the path. The X step registers lie 164 um from the pool's centre
-(116 um in release 1.3), and the ``history_x`` registers a median of 330 um
-from the pool's cells (268 um). That is about 110 um more wire on the patch's
-path, worth about 0.1 ns for its drive-2 cells. The estimate for the patch
-as mapped in release 1.3 is therefore 2.915 - 2.3 - 0.1, about +0.5 ns from
-the X step registers, and 1.056 - 0.51 - 0.1, about +0.45 ns, from the
-bound registers, each within about 0.15 ns.
+at (1248, 540) um in both), but the grade's placement moved the estimator's
+end of the path. The X step registers lie a median of 164 um from the pool's
+cells (152 um in release 1.3), the ``history_x`` registers about 330 um
+(268 um) and the ``pending_x`` registers 346 um (307 um). In the grade, each
+of ``step_x[0]`` to ``step_x[7]`` first drives a pair of repair inverters
+beside the register, which stay in front of the adder, so eight of the
+clamp's twelve outputs run back about 200 um east before they rise about
+260 um to the adder. The pool's flip-flops are also clocked 0.04 to 0.07 ns
+later than in release 1.3. Taken bit by bit, the estimate is about +0.6 ns
+from the X step registers and +0.35 to +0.4 ns from the bound registers, at
+sign-off's slow corner.
 
 *Mapping.* Finding K2 left open whether the patch should be synthesized
 into the types of both pools. The step bound pool holds 237 cells of 18
@@ -532,7 +539,13 @@ drive), and their distances measured from the patch's centre at
      - ``mux2_2`` 8 of 6
      - 0
    * - Step bound pool
-     - 0.6 to 1.4
+     - 0.8
+     - 186
+     - 1.75
+     - ``a21o_2`` 32 of 29, ``and3_2`` 12 of 11
+     - 0
+   * - Step bound pool
+     - 0.5 to 1.4 (others)
      - 261 to 269
      - 1.40 to 1.43
      - 9 to 10 types
@@ -540,7 +553,7 @@ drive), and their distances measured from the patch's centre at
    * - Both pools, drive 2 and more
      - 0.6 to 1.0
      - 256 to 283
-     - 1.43 to 1.45
+     - 1.40 to 1.46
      - ``a21o``, ``nor2b``, ``nand2``
      - not placed
    * - Both pools with their drive-1 types
@@ -555,6 +568,12 @@ drive), and their distances measured from the patch's centre at
      - 1.43
      - ``nor3_2`` 5 of 2
      - 37
+   * - The step bound pool's types and the drive-1 types of its functions
+     - 0.6 to 1.4
+     - 261 to 279
+     - 1.40 to 1.44
+     - ``nand2`` 79 to 92 of 66
+     - 36 to 54
 
 The estimates are synthesis's own, with its model of wires and no spares.
 Mapped fast, the patch grows to 240 cells or more, and only the both-pool
@@ -576,11 +595,23 @@ of its type, and swaps that shorten the nets are kept, with the clamp's
 nets, which carry the reserve, counted three times. The bound registers are
 the eight pool flip-flops (``sdfrbpq_2``, drive 2) nearest their loads.
 
+The figures of this plan were corrected after its reading (findings M3 and
+M7 of the design review).
+
+*Equivalence.* Sign-off's equiv check proves the ECO's final netlist equal to
+the patched RTL's netlist, synthesized at 8.0 ns (``make grade-eco-synth``),
+and its rtl check matches that netlist to the patched RTL. Both must pass.
+The project's own proof, ``make grade-eco-equiv``, runs as well; on release
+1.3 it gave no answer within its budget, and its result is recorded as it
+comes.
+
 *Hold.* The patch's short paths are the bound registers' own chain links
 and the write of the bound from the register bank's held write data. In
 release 1.3 the worst hold through the patch was +0.158 ns, on a chain link.
 The repair stage times every path through the used spares at the fast
-corner with extracted wires, and puts a free spare delay cell
+corner with extracted wires, stops on less than 0.25 ns of setup through
+the patch (0.1 ns in release 1.3, whose patch path read 0.133 ns worse at
+sign-off than in the stage), and puts a free spare delay cell
 (``dlygate4sd3_1``, 2 in the pool and 38 in the general kits) in front of
 each endpoint that misses by the hold margin of 0.03 ns. ``make
 report-patch-paths`` then reports the worst hold path through the patch on
@@ -598,9 +629,11 @@ free spare buffer with the link left on the register (K3). The ECO's scan
 check traces every chain of the final netlist from its port and shifts a
 pattern through it (``make grade-eco-checks``).
 
-*Antennas.* No spare diode exists (K12). The flow's antenna check runs on
-the routed ECO, and sign-off's antenna check passes or fails each ECO
-layout. A violation would be mended by a change of layer: the net's wires
+*Antennas.* No spare diode exists (K12). The global router of the ECO
+script already bridges a violating net to a higher layer while it routes
+the touched nets. The repair stage checks the antennas of the routed patch
+and stops on any violation, and sign-off's antenna check passes or fails
+each ECO layout. A violation would be mended by a change of layer: the net's wires
 are taken off and it is routed again with a bridge to a higher metal next to
 the gate, by the router's antenna repair with bridges alone (no diode or
 cell), and both checks run again.
