@@ -570,8 +570,11 @@ power and area headroom and the clock-tree figures sound.
        power goal of 43.9 mW.
      - High
      - ``mk/grade_eco.mk`` passes the grade's folders, constraints, sign-off
-       configuration, utilization band of 52.25-52.29%, power limits and
-       the slow power check to every ECO target.
+       configuration, power limits and the slow power check to every ECO
+       target. Utilization is taken on the final layout, as for release
+       1.3's ECO, so its band is the grade's final 53.15% (53.13-53.17%);
+       the 52.27% of the finding is the grade's figure after placement, and
+       the first check of ``grade-eco-1`` failed on it.
      - ``make grade-eco-checks`` and ``make grade-eco-report-patch-paths``.
    * - M2
      - The repair stage stops only under 0.1 ns of setup through the patch,

@@ -26,13 +26,14 @@ grade-eco-image:
 	$(MAKE) --no-print-directory $(GRADE_ECO_VARS) eco-image LAYOUT_IMAGE=doc/pfu_125_eco_layout.png
 
 # Run the project's own checks on the grade's ECO
-# The bench runs at 8.0 ns from the patched copy. Utilization is the grade's
-# final 52.27% (grade-3), since the ECO adds no cell. Busy power is held to the
-# grade's goals at the typical and the slow corner.
+# The bench runs at 8.0 ns from the patched copy. Utilization is taken on the
+# final layout, and the ECO adds no cell, so its band is the grade's final
+# 53.15% (grade-3). Busy power is held to the grade's goals at the typical and
+# the slow corner.
 GRADE_ECO_SRC := $(GRADE_ECO_DIR)/src
-GRADE_ECO_CHECKS = RESULTS=$(GRADE_ECO_RESULTS) FINAL_DEF=$(GRADE_ECO_RESULTS)/6_final.def \
+GRADE_ECO_CHECKS = FINAL_DEF=$(GRADE_ECO_RESULTS)/6_final.def \
     FINAL_NETLIST=$(GRADE_ECO_RESULTS)/6_final.v FINAL_GDS=$(GRADE_ECO_RESULTS)/6_final.gds \
-    PLACED_DEF=$(GRADE_ECO_RESULTS)/6_final.def UTIL_TARGET=52.27 UTIL_MIN=52.25 UTIL_MAX=52.29 \
+    PLACED_DEF=$(GRADE_ECO_RESULTS)/6_final.def UTIL_TARGET=53.15 UTIL_MIN=53.13 UTIL_MAX=53.17 \
     SCAN_REPORT=$(GRADE_ECO_DIR)/logs/6_0_eco.log CHECKS_OUT=$(GRADE_ECO_DIR)/checks \
     CHECK_SIM_CACHE=$(GRADE_ECO_DIR)/sim-cache CHECK_FUNC_SDC=constraints/pfu_125_func.sdc \
     CHECK_SHIFT_SDC=constraints/pfu_125_shift.sdc CHECK_BENCH=$(GRADE_ECO_SRC)/tb/pfu_tb.sv \
