@@ -84,16 +84,43 @@ The RTL and test changes are kept as patches, ``eco/rtl.patch`` and
    * - ``rtl/pfu.sv``
      - ``step_bound`` from the register bank to the estimator
    * - ``model/pfu_model.py``
-     - ``STEP_BOUND`` setting and the clamp in ``Estimator.update``
+     - ``STEP_BOUND`` setting and the clamp in ``Estimator.update``, which
+       forms the correction at edge +10, where the RTL reads the bound
    * - ``tests/gen_cases.py``
      - The degenerate case sets ``STEP_BOUND`` to 255, so that its large
-       jumps still saturate the resampler's fraction
+       jumps still saturate the resampler's fraction. Two cases of the bound
+       are added (below)
    * - ``tests/test_model.py``
      - ``test_step_bound``, which checks that no solved window moves X by more
-       than the bound and that an unbounded update is caught
+       than the bound and that an unbounded update is caught, and
+       ``test_step_bound_cases``, which refuses an unbounded update and a
+       write taken one edge late in the two cases
    * - ``tb/pfu_tb.sv``
      - ``STEP_BOUND`` joins the settings that the register map test writes,
-       reads and resets
+       reads and resets. The settings run replays the two cases of the bound,
+       and fails a case in which the model clamps no window
+   * - ``tests/cases/README.rst``
+     - Describes the two cases
+
+The two cases of the bound run inside the settings run, since the bench
+keeps to twelve runs. Each can also be run alone (``+test=step_bound``,
+``+test=step_bound_write``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bound
+     - Windows clamped
+   * - ``step_bound``
+     - The reset value of 6 (1/8 column). Camera B shifts by +1.0, -1.0,
+       +0.6 and -0.4 grid pitch over four profiles.
+     - 56 of 256 solved, of both signs
+   * - ``step_bound_write``
+     - 2, written over the register port before the profiles, then 12,
+       written so that it lands at edge +9 of window 72, which is the
+       first window to take it
+     - 30 of 192 (22 at 2, 8 at 12)
 
 The test cases are generated in the copy from the patched model, so the
 expected outputs of every case follow the clamp.

@@ -94,7 +94,6 @@ reason = "scan flip-flops are swapped and stitched in the layout flow"
 
 [power]
 mode = "func"
-workload = "test=workload"
 # Judge power and drop over the busy window, from the first fused word to the last
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
