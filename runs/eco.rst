@@ -646,3 +646,141 @@ Via1 to Via4 alone, every flip-flop on a chain, clock insertion of at most
 3.0 ns and clock-pin slew of at most 150 ps, IR drop within 3% a rail,
 idle power of at most 15% of full load, busy power of at most 44.6 mW
 typical and 43.9 mW slow, and 750,000 um2 of cell area.
+
+ECO layouts
+~~~~~~~~~~~
+
+``make grade-eco`` took under a minute for each layout: the patch is mapped,
+wired, routed and repaired on the grade's routed base, and the flow's final
+report and GDS merge follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO layout
+     - Change
+     - Patch setup, slow (ns)
+     - Patch hold, fast (ns)
+     - Spares used
+     - Layers changed
+   * - ``grade-eco-1``
+     - The plan's patch and scripts
+     - +0.531
+     - +0.177
+     - 184 of 724
+     - Metal1 to Metal5, Via1 to Via4
+
+The patch slacks are sign-off's own netlist and parasitics timed by ``make
+grade-eco-report-patch-paths``. The first own checks of ``grade-eco-1``
+failed on utilization, 53.15% against a band of 52.25 to 52.29% taken from
+the grade's figure after placement (finding M1). The band is now the grade's
+final figure, and the layout is unchanged.
+
+The script put the eight bound registers on four flip-flops of
+``clknet_leaf_31_clk``, three of ``clknet_leaf_29_clk`` and one of
+``clknet_leaf_39_clk``, and split the bound register of bit 5, which took
+nine loads, with a buffer of the general kit ``spare_general_24``:
+
+.. code-block:: text
+
+   ECO: 183 cells mapped to spares, weighted patch nets 62532 um after matching, 42764 um after swaps
+   ECO: spare_bound_232_q split, 2 loads behind spare_general_24_10
+   ECO: done, 184 spares used, 303 nets routed again
+   ECO repair: 0 spare delay cells inserted for hold
+   ECO repair: worst max slack through the patch at the slow corner 0.669 ns, from spare_bound_230/Q to u_estimator.history_x[0][7]$_SDFFE_PP0P_/D
+   ECO repair: worst min slack through the patch at the fast corner 0.172 ns, from spare_bound_224/Q to u_register_bank.profile_count[4]$_SDFFE_PP0P_/SCD
+   ECO repair: 0 antenna violations
+
+The worst setup path through the patch starts at the bound register of bit
+4 (``spare_bound_230``, on ``clknet_leaf_39_clk`` beside the estimator) and
+ends in the correction history. The twelve worst endpoints lie within
+0.531 and 0.570 ns, all from that register. From the X step registers the
+patch leaves more than 0.57 ns. The repair stage's own figure was 0.138 ns
+better than sign-off's, as the 0.133 ns gap of release 1.3 led the plan to
+expect (finding M2). The worst hold path through the patch is a bound
+register's chain link:
+
+.. code-block:: text
+
+   patch-paths: max slack 0.531 ns from spare_bound_230/Q to u_estimator.history_x[0][7]$_SDFFE_PP0P_/D
+   patch-paths: max slack 0.564 ns from spare_bound_230/Q to u_resampler_b.pending_x[1][6]$_SDFFE_PP0P_/D
+   patch-paths: min slack 0.177 ns from spare_bound_224/Q to u_register_bank.profile_count[4]$_SDFFE_PP0P_/SCD
+   patch-paths: min slack 0.281 ns from u_register_bank.taken_wdata[7]$_DFFE_PP_/Q to spare_bound_225/D
+
+The estimate of the plan was +0.35 to +0.4 ns from the bound registers, so
+the layout came out about 0.15 ns better. No second attempt was needed.
+
+Own checks of ``grade-eco-1`` (``make grade-eco-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Grade's base (``grade-3``)
+     - ``grade-eco-1``
+   * - Spares used
+     - at most 300
+     - 0
+     - 184, 8 of them flip-flops
+   * - Layers changed against the base
+     - Metal1 to Metal5, Via1 to Via4
+     -
+     - Metal1 to Metal5, Via1 to Via4 (0 cell instances differ)
+   * - Flip-flops on the scan chains
+     - all
+     - 5,173 on 8 chains
+     - 5,173 on 8 chains
+   * - Clock insertion, slow corner
+     - 3.0 ns
+     - 2.065 ns
+     - 2.070 ns
+   * - Clock-pin slew
+     - 150 ps
+     - 144.1 ps
+     - 144.1 ps
+   * - Idle power over full load, typical
+     - 15%
+     - 7.0%
+     - 7.0%
+   * - Busy power, typical
+     - 44.6 mW
+     - 41.81 mW
+     - 41.82 mW
+   * - Busy power, slow
+     - 43.9 mW
+     - 34.25 mW
+     - 34.26 mW
+   * - Utilization of the final layout
+     - the base's
+     - 53.15%
+     - 53.15%
+
+The four-state run of the patched RTL (``XCHECK PASS``), the scan shift
+through all eight chains and the cut link caught, and the layer check seen
+failing with Metal4 and Metal5 barred, all ran in the same target.
+
+Bench, coverage and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the patched copy at 8.0 ns (``make grade-eco-source``) the 54 model tests
+and all twelve bench runs passed, the cycle-exact comparison with the model
+included. The settings run replays the two cases of the bound:
+
+.. code-block:: text
+
+   step bound: STEP_BOUND 6, the model clamps the X step of 56 of 256 solved windows
+   step bound: STEP_BOUND 2 12, the model clamps the X step of 30 of 192 solved windows
+   step bound: the write lands at edge 2219, and window 72 is the first to take it
+
+The same runs passed at 8.51 ns. With the clamp taken out of the patched RTL,
+in a scratch copy, ``step_bound`` gave 940 mismatches and
+``step_bound_write`` 509, and with the bound read one edge late
+``step_bound_write`` gave 48. Setting a case's clamp count to 0 failed the
+run on the bench's own check.
+
+Writing the second case showed that the patched model read ``STEP_BOUND``
+one edge before the RTL, at edge +9 of the window rather than +10, where
+the correction is formed. No case had written the bound at that edge, so no
+run had shown it. The model now forms the correction at the load edge, and
+every earlier case regenerates byte for byte.

@@ -479,3 +479,38 @@ The survivors are the three that the section above ran beside the unchanged
 design, so no new test was written for the grade. The period does not enter
 the RTL, and the bench compares every output cycle by cycle with the
 reference model's cases at either period.
+
+Coverage and mutants of the ECO revision at 125 MHz
+---------------------------------------------------
+
+The grade's ECO revision, ``pfu_125_eco``, runs the patched RTL and bench
+of the ECO revision at 8.0 ns. Its whole sign-off run ``signoff-125-eco-1``
+ran coverage and the same draw of mutants on it, with the two cases of the
+step bound inside the settings run. Release 1.3's ECO revision was recorded
+at 8.51 ns in run ``release-7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO revision, 8.51 ns (``release-7``)
+     - Grade's ECO revision, 8.0 ns
+   * - Mutants caught, all
+     - 28 of 30 (1 other proved equivalent)
+     - 28 of 30 (1 other proved equivalent)
+   * - Mutants caught, control
+     - 19 of 20 (2 others proved equivalent)
+     - 19 of 20 (2 others proved equivalent)
+   * - Survivors
+     - 2, 29, 93
+     - 2, 29, 93
+   * - Lines covered
+     - 97.2% (1,093 of 1,125)
+     - 97.2% (1,093 of 1,125)
+   * - Branches covered
+     - 94.9% (425 of 448)
+     - 94.9% (425 of 448)
+
+The survivors are the three of the base, which change no output (see the
+sections above), so no test was written for them. The figures are the
+same with and without the two new cases of the bound.

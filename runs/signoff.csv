@@ -39,6 +39,29 @@ pfu_125,setup_slack_ns,0.344428
 pfu_125,synth_cells,40053
 pfu_125,timed_endpoints,22258
 pfu_125,wire_length_um,2.55412e+06
+pfu_125_eco,bench_busy_end_ns,1.41616e+06
+pfu_125_eco,bench_busy_start_ns,1.34984e+06
+pfu_125_eco,bench_idle_end_ns,1.42816e+06
+pfu_125_eco,bench_idle_start_ns,1.41696e+06
+pfu_125_eco,bench_profile_cycles,1038
+pfu_125_eco,bench_profiles,8
+pfu_125_eco,cell_area_um2,729861
+pfu_125_eco,cell_power_mw,41.1184
+pfu_125_eco,core_area_um2,3.70225e+06
+pfu_125_eco,die_area_um2,3.78627e+06
+pfu_125_eco,eco_cells_added,0
+pfu_125_eco,eco_cells_moved,0
+pfu_125_eco,eco_cells_resized,0
+pfu_125_eco,excepted_endpoints,347
+pfu_125_eco,exceptions,9
+pfu_125_eco,hold_slack_ns,0.065757
+pfu_125_eco,max_delays_ns,8
+pfu_125_eco,period_ns,8
+pfu_125_eco,power_mw,65.0049
+pfu_125_eco,setup_slack_ns,0.344397
+pfu_125_eco,synth_cells,40011
+pfu_125_eco,timed_endpoints,22274
+pfu_125_eco,wire_length_um,2.56924e+06
 pfu_eco,bench_busy_end_ns,1.42093e+06
 pfu_eco,bench_busy_start_ns,1.35039e+06
 pfu_eco,bench_idle_end_ns,1.4337e+06
