@@ -187,6 +187,33 @@ slow corner and the worst clock-pin slew 144.1 ps. ``runs/margins.rst`` gives
 every mode and corner beside release 1.3's base. The grade's exceptions are
 the base's, with the bounds of one core period at 8.0 ns.
 
+125 MHz grade, ECO revision
+---------------------------
+
+The grade's ECO revision (``pfu_125_eco``) wires the step bound into the
+grade's routed base exactly as the ECO revision does into the base's, with
+the same patch netlist, in metal and vias alone. ``make grade-eco`` wires
+the patch into 184 free spares (182 of the step bound pool, and an inverter
+and a buffer of a general kit), routes the 303 touched nets again and runs
+the repair stage, which needed no delay cell and found no antenna
+violation. Its layout is ``grade-eco-1``, signed off in
+``signoff-125-eco-1``. The plan, its reading and the layout are in
+``runs/eco.rst``.
+
+The grade keeps 2.915 ns on the correction update, and the clamp built from
+the grade's spares leaves +0.531 ns of setup through the patch at the slow
+corner, from the bound register of bit 4 into the correction history. The
+worst hold path through the patch, a bound register's chain link, keeps
++0.177 ns at the fast corner (``make grade-eco-report-patch-paths``). The
+revision's worst paths are the grade's own, +0.344 ns of setup and
++0.066 ns of hold, and ``runs/margins.rst`` gives every mode and corner.
+The repair stage keeps 0.25 ns of setup through the patch, where the ECO
+revision keeps 0.1 ns, because sign-off read release 1.3's patch path
+0.133 ns worse than the stage did.
+
+Spare cells. 540 spares are left free: 55 of the step bound pool and 485 of
+the general pool, with 19 spare flip-flops on ``clk`` and 4 on ``reg_clk``.
+
 What was not run or is estimated
 --------------------------------
 
@@ -207,9 +234,12 @@ What was not run or is estimated
   result. Its delay-cell insertion was exercised only in a scratch run with a
   forced hold margin.
 - The 125 MHz grade's own checks, views and read-back are those of the
-  base, run on its layout with its constraints. The step bound ECO was not
-  made on the grade, so its reserve of 2.915 ns is a figure of the base
-  layout alone, and no patch has been timed through the grade's spares.
+  base, run on its layout with its constraints, and so are those of its ECO
+  revision. The grade's ECO has the same gap in its own proof as the ECO
+  revision: ``make grade-eco-equiv`` gave no answer within 30 minutes
+  (exit 2), with 229 clock gates of the ECO netlist and 25 other registers,
+  unused spare flip-flops among them, finding no partner. Sign-off's equiv and rtl checks pass on it,
+  the rtl check with 440 of 17,904 compare points on random cycles.
 - Density rules and metal fill were not run on the block (see
   :doc:`integration`).
 - The memories have slow, typical and fast Liberty views from the kit, so
@@ -228,9 +258,6 @@ What was not run or is estimated
 
 Open items
 ----------
-
-- The 125 MHz grade's step bound ECO is not part of release 1.4. The grade
-  carries the step bound pool and the reserve for it.
 
 - The setup margin at the slow corner is +0.028 ns, on the enable of a clock
   gate in camera B's calibration, and the hold margin at the fast corner

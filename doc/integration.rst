@@ -316,6 +316,45 @@ or ``sg13g2_buf_16`` on the inputs, the grade's views read at most 12.2 ps
 optimistic, on ``reg_wdata[10]`` with ``sg13g2_buf_16`` at the typical
 corner.
 
-The grade carries the base's 724 spares in the same pools. The step bound ECO
-has not been made on it, so all of them are free
-(``build/pfu_125/spares/pfu_spares.csv`` from ``make grade-checks``).
+The grade carries the base's 724 spares in the same pools, all of them free
+in the grade's base revision (``build/pfu_125/spares/pfu_spares.csv`` from
+``make grade-checks``).
+
+125 MHz grade, ECO revision
+---------------------------
+
+The grade's ECO revision (``pfu_125_eco``) is the grade with the step bound
+wired into its spares in metal and vias (:doc:`eco`). Its outline, pins,
+supply, fill, test and front-end layers are the grade's, and it takes
+``STEP_BOUND`` at 0x0038. ``make grade-eco-views`` writes its views under
+``build/pfu_125_eco/views`` and ``make grade-eco-check-views`` reads them
+back. The hand-off holds the same files as the grade's, with the grade's
+constraints at 8.0 ns and the port budgets of the table above.
+
+The reference registers of its port constraints arrive at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` reference, early and late
+     - ``reg_clk`` reference, early and late
+   * - Slow
+     - 1.709, 1.889 ns
+     - 0.733, 0.810 ns
+   * - Typical
+     - 1.082, 1.196 ns
+     - 0.464, 0.512 ns
+   * - Fast
+     - 0.729, 0.806 ns
+     - 0.314, 0.347 ns
+
+These are from run ``views-125-eco-1``, within 5 ps of the grade's. The
+derate settings and the margin of 25 ps for other input drivers are those of
+the base.
+
+The ECO uses 184 of the grade's 724 spares. 540 are left free: 55 of the
+step bound pool and 485 of the general pool, with 19 spare flip-flops on
+``clk`` and 4 on ``reg_clk`` (``build/pfu_125_eco/spares/pfu_eco_spares.csv``
+from ``make grade-eco-checks``). A later fix on this revision should take
+them as the spare cells section above describes.
