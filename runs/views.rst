@@ -306,3 +306,22 @@ on ``out_data[0]``). With other input drivers:
    view drivers: worst optimistic +12.2 ps (sg13g2_buf_16 func typ reg_wdata[10] max fall)
    view drivers: worst pessimistic -10.9 ps (sg13g2_buf_16 func typ reg_wdata[10] min fall), not judged
    view drivers: PASS, 0 failures, margin 25 ps optimistic
+
+125 MHz grade, ECO revision
+---------------------------
+
+Run ``views-125-eco-1`` wrote the views of the grade's ECO revision from
+``grade-eco-1`` and its sign-off run ``signoff-125-eco-1`` (``make
+grade-eco-views``, 4.9 minutes) and read them back (``make
+grade-eco-check-views grade-eco-check-views-damaged
+grade-eco-check-views-drivers``, 17.2 minutes), with the grade's mode files
+at 8.0 ns. The LEF matches the layout, size, 225 pins and obstructions. All
+4,593 slacks of both modes and three corners, and the clock tree arcs, agree
+with the block's own within 1 ps. The damaged view is caught (0.441 ns
+optimistic on ``out_data[0]``). With other input drivers:
+
+.. code-block:: text
+
+   view drivers: worst optimistic +12.2 ps (sg13g2_buf_16 func typ reg_wdata[10] max fall)
+   view drivers: worst pessimistic -10.9 ps (sg13g2_buf_16 func typ reg_wdata[10] min fall), not judged
+   view drivers: PASS, 0 failures, margin 25 ps optimistic
