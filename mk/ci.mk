@@ -46,3 +46,14 @@ signoff-grade: grade-final
 	python3 scripts/run_checks.py grade-checks grade-views grade-view-checks
 	$(MAKE) grade-eco-source grade-eco-signoff
 	python3 scripts/run_checks.py grade-eco-checks grade-eco-views grade-eco-view-checks
+
+# Digest each configuration's final layout
+# A GDS stream carries its creation and modification dates, so its digest
+# is taken with them cleared, and a rebuild compares byte for byte otherwise.
+LAYOUT_DIGEST_DIRS := build/flow/results/pfu/base build/eco/results build/pfu_125/results/pfu/base \
+    build/pfu_125_eco/results
+
+.PHONY: layout-digests
+layout-digests:
+	sha256sum $(foreach dir,$(LAYOUT_DIGEST_DIRS),$(dir)/6_final.def)
+	python3 scripts/gds_digest.py $(foreach dir,$(LAYOUT_DIGEST_DIRS),$(dir)/6_final.gds)
