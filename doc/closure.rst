@@ -218,11 +218,13 @@ What was not run or is estimated
 --------------------------------
 
 - The kit's extra DRC rules are left out of every sign-off run, as at a
-  release of this size. Their runs on the base of release 1.3 (``fdrc-6``,
-  ``fdrc-7``) are recorded in ``runs/full_drc.rst``. Every part but the
-  latch-up rules ``LU.c`` and ``LU.c1`` found no marker, and those two have
-  not finished. On the grade's GDS only the shorter parts ran
-  (``fdrc-8``), with no marker.
+  release of this size. Their runs are recorded in ``runs/full_drc.rst``.
+  On release 1.3's base every part but the latch-up rules ``LU.c`` and
+  ``LU.c1`` found no marker (``fdrc-7``). On the grade's base and its ECO
+  revision every extra rule but ``LU.c1`` found no marker, ``LU.c``, the
+  front-end rules and ``LU.d1`` run alone in the deck's deep mode
+  (``fdrc-9``). ``LU.c1`` has not finished on any layout; it was still
+  running after 4 h 30 min alone in deep mode.
 - The ECO's own equivalence proof, ``make eco-equiv``, gave no answer within its budget of 30 minutes (exit 2), also
   with the spare bound registers under the names that synthesis gave them:
   229 clock gates of the ECO netlist and 27 registers of the reference found

@@ -244,3 +244,79 @@ and the extra rules of the metal, via and slot layers found no marker. The
 front-end extra rules, which took 3 h 49 min on release 1.3's base,
 ``LU.d1``, ``LU.c`` and ``LU.c1`` have no result on the grade. The markers,
 where any, are in ``build/signoff/full_drc_8g/drc/*.lyrdb``.
+
+Run ``fdrc-9``: the extra rules alone, in deep mode
+---------------------------------------------------
+
+The kit's maximal deck offers two run modes, flat and deep, and a thread
+count (its ``run_mode`` and ``threads`` switches). Its own runner defaults to
+deep mode. Sign-off runs each part of the deck flat on one thread. Deep mode
+keeps the layout's hierarchy, so a rule is computed once for each cell and
+its surroundings rather than for every placed copy. It checks the same rules
+over the whole layout, and its results stand for the flat layout.
+
+``LU.c`` and ``LU.c1`` check that an NWell tie, or a substrate tie, that
+abuts a transistor's diffusion lies within 6 um of a contact. Each grows the
+contacts next to the tie by 0.21 um at a time, 29 steps, inside the
+diffusion of the transistors, and flags the part of the tie that the growth
+does not reach. Flat, every step is a sizing and an AND over every
+diffusion shape of the die.
+
+``make drc-rules`` cuts the kit's deck at run time to the named rules and
+the derivations that they need (``scripts/drc_rule_deck.py``: 22 of 573
+derivations for ``LU.c``), and runs KLayout in deep mode. ``fdrc-9`` ran it
+on the GDS of the grade's base (release 1.4, copied to
+``build/fdrc9_input``) from the start of the session, ``LU.c`` and ``LU.c1``
+each alone with four threads, and the front-end extra rules with ``LU.d1``
+(165 rules) with two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rules
+     - Result
+     - Time
+   * - ``lu_c``
+     - ``LU.c``
+     - 0 markers
+     - 12 min (1.06 cores used, 2.7 GB)
+   * - ``lu_c1``
+     - ``LU.c1``
+     - not finished when this record was written
+     - over 4 h 30 min (1 core, 2.9 GB)
+   * - ``front_lu_d1``
+     - 164 front-end extra rules and ``LU.d1`` (195 rule checks)
+     - 0 markers
+     - 2 h 4 min (4.7 GB)
+   * - ``lu_c_eco``
+     - ``LU.c`` on the GDS of the grade's ECO revision (``grade-eco-1``)
+     - 0 markers
+     - 18 min, beside the release run
+   * - ``front_lu_d1_eco``
+     - the front-end extra rules and ``LU.d1`` on the ECO's GDS
+     - 0 markers (195 rule checks)
+     - 2 h 13 min, beside the release run
+
+The front-end extra rules, which took 3 h 49 min flat on release 1.3's base
+(``fdrc-7``), took 2 h 4 min in deep mode on the grade's, and every rule
+that sign-off leaves out has now run on the grade's base except as the table
+shows. The grade's ECO revision changes only Metal1 to Metal5 and Via1 to
+Via4 against that base (``make check-eco-layers``). The latch-up rules read
+none of those layers, so their results hold for the ECO's GDS, and ``LU.c``
+ran on it as well, with the same result. Some front-end extra rules (the
+seal ring, pad and MIM rules) read the metal layers, so that part ran again
+on the ECO's GDS (``front_lu_d1_eco``).
+
+``LU.c1`` is the one extra rule that has no result on any layout. Read from
+the deck, it grows the contacts of every N+ diffusion beside an abutted
+substrate tie inside all diffusion that poly does not cover, while
+``LU.c`` grows only inside the diffusion of transistors, and it writes
+nothing to its log until it ends. In deep mode it kept one core busy for the
+whole run, with four threads allowed, so more threads would not have shortened
+it. It was still running when this record was written, and the end of the
+session stops it.
+
+``make drc-rules-fault`` draws a PMOS beside an abutted NWell tie of 15 um
+with no contact of its own (``scripts/drc_fault_layout.py``), and the cut
+deck reports one ``LU.c`` marker on it. A tie of 2 um gave none.

@@ -1,6 +1,88 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Run ``release-9`` was ``make signoff`` in a clean clone of commit e83a294,
+placed beside the project so that the sign-off command compared the locked
+limits, with an empty build folder. It took 152 minutes on this machine,
+beside the extra DRC runs of ``fdrc-9``. The 117.5 MHz revisions ran in one
+shell and the grade with its ECO revision in another, and the four
+``--release`` runs below started as soon as each configuration's sign-off
+run had ended, with three cores each. Beside rebuilding and signing off the
+three configurations of release 1.4, ``make signoff`` now wires the step
+bound into the grade's routed base, signs the grade's ECO revision off, runs
+its own checks and writes and reads back its views. ``make signoff`` ended
+with exit status 0.
+
+The base, ECO and grade layouts are byte for byte those of release 1.4, the
+GDS files once the dates in their headers are cleared (``make
+layout-digests``), and the grade's ECO layout is that of ``grade-eco-1``,
+on which ``runs/signoff.csv`` was recorded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``6_final.def``, MD5
+     - ``6_final.gds`` without dates, SHA-256
+   * - ``pfu``
+     - 0afa1c75..., as ``release-8``
+     - 614d6fab..., as ``release-8``
+   * - ``pfu_eco``
+     - 84a80659..., as ``release-8``
+     - e5808cfa..., as ``release-8``
+   * - ``pfu_125``
+     - 47ca0498..., as ``release-8``
+     - 80851f25..., as ``release-8``
+   * - ``pfu_125_eco``
+     - as ``grade-eco-1`` (SHA-256 e57d9a5c...)
+     - 2698ac78..., as ``grade-eco-1``
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS model (0.5 min)
+   PASS xcheck (0.0 min)
+   PASS layout-checks (7.6 min)
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS eco-checks (10.2 min)
+   PASS views (15.7 min)
+   view drivers: worst optimistic +16.5 ps (sg13g2_buf_16 func typ scan_in[0] max fall)
+   PASS view-checks (20.0 min)
+   3 passed, 0 failed
+   SIGNOFF PASS pfu_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS grade-checks (10.0 min)
+   PASS grade-views (9.0 min)
+   view drivers: worst optimistic +12.2 ps (sg13g2_buf_16 func typ reg_wdata[10] max fall)
+   PASS grade-view-checks (20.5 min)
+   SIGNOFF PASS pfu_125_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS grade-eco-checks (8.4 min)
+   PASS grade-eco-views (5.9 min)
+   view drivers: worst optimistic +12.2 ps (sg13g2_buf_16 func typ reg_wdata[10] max fall)
+   PASS grade-eco-view-checks (15.3 min)
+   3 passed, 0 failed
+
+In the same clone, ``signoff run --release`` ran on all four configurations
+(``release-base-9``, ``release-eco-9``, ``release-125-9``,
+``release-125-eco-9``), in 65, 60, 64 and 48 minutes beside the rest:
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pfu_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_125_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The ``record`` check passed on all four, so the figures of the grade's ECO
+revision are those of ``signoff-125-eco-1`` and of its own checks in
+``runs/eco.rst``, and the other three configurations' are those of
+``release-8``. Commits after e83a294 change documents and run records, and
+add ``make layout-digests``. None of them changes a layout or a check. CI's
+test command, run in a clean clone of 9354f57 with an empty home folder,
+passed 12 of 12 checks in 11.6 minutes.
+
 Release 1.4
 -----------
 

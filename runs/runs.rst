@@ -810,3 +810,57 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      - 0
      -
+   * - ``fdrc-9``
+     - The kit's full DRC deck
+     - ``LU.c``, ``LU.c1``, the front-end extra rules and ``LU.d1`` alone in the deck's deep mode on the grade's base: ``LU.c`` 0 markers in 12 min, front-end rules and ``LU.d1`` 0 markers in 2 h 4 min (2 h 13 min on the ECO's GDS), ``LU.c1`` unfinished after 4 h 30 min
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``grade-eco-1``
+     - Step bound ECO
+     - the step bound wired into 184 spares of the grade's routed base (``grade-3``), metal and vias only; repair's own figures
+     - 0.669 (through the patch)
+     -
+     - 0.172 (through the patch)
+     - 0
+     - 0
+     - 1,968,030
+   * - ``signoff-125-eco-1``
+     - Step bound ECO
+     - sign-off of ``grade-eco-1`` with ``--record``: SIGNOFF PASS, 30 checks
+     - 0.344 (0.531 through the patch)
+     - 0
+     - 0.066 (0.177 through the patch)
+     -
+     - 0
+     - 1,968,030
+   * - ``views-125-eco-1``
+     - Hand-off views
+     - views of ``grade-eco-1`` read back: 4,593 slacks within 1 ps, damaged view caught, other drivers at most 12.2 ps optimistic
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``release-9``
+     - Releases
+     - release 1.5 at e83a294, ``make signoff`` in a clean clone beside the locked limits: base, ECO, grade and grade ECO SIGNOFF PASS, the first three layouts byte for byte release 1.4's, own checks and views' read-back pass, exit status 0 after 152 minutes
+     - 0.028 (ECO 0.028, grade 0.344, grade ECO 0.344)
+     - 0
+     - 0.058 (grade 0.066, grade ECO 0.066)
+     -
+     - 0
+     - 1,960,400 (grade and grade ECO 1,968,030)
+   * - ``release-base-9``, ``release-eco-9``, ``release-125-9``, ``release-125-eco-9``
+     - Releases
+     - ``signoff run --release`` at e83a294: SIGNOFF PASS on all four
+     - 0.028 (ECO 0.028, grade 0.344, grade ECO 0.344)
+     - 0
+     - 0.058 (grade 0.066, grade ECO 0.066)
+     -
+     - 0
+     -
