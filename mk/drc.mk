@@ -20,6 +20,8 @@ DRC_NAME ?= lu_c
 DRC_EXCEPT ?=
 DRC_MODE ?= deep
 DRC_THREADS ?= 4
+# DRC_TILES="SIZE BORDER" runs flat in tiles instead, in um
+DRC_TILES ?=
 DRC_OUT ?= build/drc_rules
 
 .PHONY: drc-rules
@@ -27,7 +29,8 @@ DRC_OUT ?= build/drc_rules
 drc-rules: scripts/drc_rule_deck.py
 	mkdir -p $(DRC_OUT)
 	python3 scripts/drc_rule_deck.py $(KIT_DRC_DECK) $(DRC_OUT)/$(DRC_NAME).drc \
-	    $(foreach r,$(DRC_RULES),'$(r)') $(if $(DRC_EXCEPT),--except $(foreach r,$(DRC_EXCEPT),'$(r)'))
+	    $(foreach r,$(DRC_RULES),'$(r)') $(if $(DRC_EXCEPT),--except $(foreach r,$(DRC_EXCEPT),'$(r)')) \
+	    $(if $(DRC_TILES),--tiles $(DRC_TILES))
 	cd $(DRC_OUT) && /usr/bin/time -v klayout -b -r $(abspath $(DRC_OUT))/$(DRC_NAME).drc \
 	    -rd input=$(abspath $(DRC_GDS)) -rd topcell=pfu -rd report=$(abspath $(DRC_OUT))/$(DRC_NAME).lyrdb \
 	    -rd log=$(abspath $(DRC_OUT))/$(DRC_NAME).log -rd run_mode=$(DRC_MODE) -rd threads=$(DRC_THREADS) \

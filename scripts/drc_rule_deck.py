@@ -20,10 +20,17 @@ def fail(message):
 # The deck derives every layer before its first rule, so a run of a few rules
 # would still compute them all. A rule may be a pattern, and the rules after
 # --except are left out. The switches around a rule's block are dropped.
+# --tiles SIZE BORDER runs the deck flat in tiles of SIZE um with BORDER um
+# of context round each, on the deck's thread count.
 def main(argv):
     if len(argv) < 4:
         fail('usage: drc_rule_deck.py DECK OUT RULE [RULE ...] [--except PATTERN ...]')
     deck, out, args = argv[1], argv[2], argv[3:]
+    tiles = None
+    if '--tiles' in args:
+        at = args.index('--tiles')
+        tiles = args[at + 1:at + 3]
+        args = args[:at] + args[at + 3:]
     patterns, exceptions = args, []
     if '--except' in args:
         at = args.index('--except')
@@ -92,7 +99,15 @@ def main(argv):
         todo |= (set(NAME.findall(line_of[name].split(' = ', 1)[1])) & defined) - needed
 
     kept = [line for name, line in derivations if name in needed]
-    text = '\n'.join(lines[:start + 1]) + '\n'
+    preamble = lines[:start + 1]
+    if tiles:
+        # Switch to flat tiles with borders wider than any rule's reach
+        at = next((i for i, l in enumerate(preamble) if l.startswith('setup_run_mode($run_mode)')), None)
+        if at is None:
+            fail('no "setup_run_mode($run_mode)" line in the deck')
+        preamble = preamble[:at + 1] + [f'tiles({float(tiles[0])}.um)', f'tile_borders({float(tiles[1])}.um)',
+                                        'threads($threads.to_i)', 'logger.info("tiled mode")'] + preamble[at + 1:]
+    text = '\n'.join(preamble) + '\n'
     text += f'# Run-time cut of {deck} to {len(wanted)} rules: {", ".join(wanted)},\n'
     text += f'# written by scripts/drc_rule_deck.py: {len(kept)} of {len(derivations)} derivations kept.\n'
     text += '\n'.join(kept) + '\n'
