@@ -221,10 +221,11 @@ What was not run or is estimated
   release of this size. Their runs are recorded in ``runs/full_drc.rst``.
   On release 1.3's base every part but the latch-up rules ``LU.c`` and
   ``LU.c1`` found no marker (``fdrc-7``). On the grade's base and its ECO
-  revision every extra rule but ``LU.c1`` found no marker, ``LU.c``, the
-  front-end rules and ``LU.d1`` run alone in the deck's deep mode
-  (``fdrc-9``). ``LU.c1`` has not finished on any layout; it was still
-  running after 4 h 30 min alone in deep mode.
+  revision every extra rule found no marker (``fdrc-9``): ``LU.c``, the
+  front-end rules and ``LU.d1`` run alone in the deck's deep mode, and
+  ``LU.c1``, which did not finish in deep mode after 4 h 50 min, flat in
+  tiles of 200 um with 20 um borders on 12 threads. On release 1.3's base
+  ``LU.c1`` and ``LU.c`` have not run to the end.
 - The ECO's own equivalence proof, ``make eco-equiv``, gave no answer within its budget of 30 minutes (exit 2), also
   with the spare bound registers under the names that synthesis gave them:
   229 clock gates of the ECO netlist and 27 registers of the reference found

@@ -37,15 +37,21 @@ drc-rules: scripts/drc_rule_deck.py
 	    -rd no_recommended=false > $(abspath $(DRC_OUT))/$(DRC_NAME).out 2>&1
 	grep -H "^Rule " $(DRC_OUT)/$(DRC_NAME).out
 
-# See LU.c catch a long abutted NWell tie
-# The tie reaches 12 um past what its neighbour's contact covers, so the run
-# must report at least one marker.
+# See LU.c and LU.c1 catch a long abutted tie
+# Each tie reaches 12 um past what its neighbour's contact covers, so each
+# run must report at least one marker: LU.c in deep mode and LU.c1 in tiles
+# with the borders of its run on the block.
 .PHONY: drc-rules-fault
 drc-rules-fault: scripts/drc_fault_layout.py
 	mkdir -p $(DRC_OUT)/fault
 	$(PYTHON_EXE) scripts/drc_fault_layout.py $(DRC_OUT)/fault/lu_c_fault.gds 20
+	$(PYTHON_EXE) scripts/drc_fault_layout.py $(DRC_OUT)/fault/lu_c1_fault.gds 20 substrate
 	$(MAKE) --no-print-directory drc-rules DRC_RULES=LU.c DRC_NAME=lu_c_fault DRC_THREADS=1 \
 	    DRC_GDS=$(DRC_OUT)/fault/lu_c_fault.gds DRC_OUT=$(DRC_OUT)/fault
+	$(MAKE) --no-print-directory drc-rules DRC_RULES=LU.c1 DRC_NAME=lu_c1_fault DRC_THREADS=2 DRC_MODE=flat \
+	    DRC_TILES="200 20" DRC_GDS=$(DRC_OUT)/fault/lu_c1_fault.gds DRC_OUT=$(DRC_OUT)/fault
 	grep -q "^Rule LU.c: [1-9][0-9]* error" $(DRC_OUT)/fault/lu_c_fault.out || \
 	    { echo "drc-rules-fault: LU.c found no marker on the fault layout"; exit 1; }
-	echo "drc-rules-fault: LU.c caught the long tie"
+	grep -q "^Rule LU.c1: [1-9][0-9]* error" $(DRC_OUT)/fault/lu_c1_fault.out || \
+	    { echo "drc-rules-fault: LU.c1 found no marker on the fault layout"; exit 1; }
+	echo "drc-rules-fault: LU.c and LU.c1 caught the long ties"

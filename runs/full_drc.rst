@@ -284,7 +284,19 @@ each alone with four threads, and the front-end extra rules with ``LU.d1``
    * - ``lu_c1``
      - ``LU.c1``
      - not finished when this record was written
-     - over 4 h 30 min (1 core, 2.9 GB)
+     - over 4 h 50 min (1 core, 2.9 GB)
+   * - ``lu_c1_tiled``
+     - ``LU.c1``, flat in tiles of 200 um with 20 um borders, 12 threads
+     - 0 markers
+     - 12 min (3.2 GB)
+   * - ``lu_c_tiled``
+     - ``LU.c``, as ``lu_c1_tiled`` with 4 threads
+     - 0 markers, as in deep mode
+     - 14 min
+   * - ``lu_c1_tiled_eco``
+     - ``LU.c1`` on the ECO's GDS, as ``lu_c1_tiled``
+     - @LUC1ECO@
+     - @LUC1ECOTIME@
    * - ``front_lu_d1``
      - 164 front-end extra rules and ``LU.d1`` (195 rule checks)
      - 0 markers
@@ -308,15 +320,31 @@ ran on it as well, with the same result. Some front-end extra rules (the
 seal ring, pad and MIM rules) read the metal layers, so that part ran again
 on the ECO's GDS (``front_lu_d1_eco``).
 
-``LU.c1`` is the one extra rule that has no result on any layout. Read from
-the deck, it grows the contacts of every N+ diffusion beside an abutted
-substrate tie inside all diffusion that poly does not cover, while
-``LU.c`` grows only inside the diffusion of transistors, and it writes
-nothing to its log until it ends. In deep mode it kept one core busy for the
-whole run, with four threads allowed, so more threads would not have shortened
-it. It was still running when this record was written, and the end of the
-session stops it.
+``LU.c1`` did not finish in deep mode. Read from the deck, it grows the
+contacts of every N+ diffusion beside an abutted substrate tie inside all
+diffusion that poly does not cover, while ``LU.c`` grows only inside the
+diffusion of transistors, and it writes nothing to its log until it ends. In
+deep mode it kept one core busy for the whole run, with four threads
+allowed, so more threads did not shorten it. It was still running after
+4 h 50 min, and the end of the session stops it.
+
+``LU.c1`` was then run flat in KLayout's tiled mode (``DRC_TILES``), which
+the deck does not offer as a switch: the script adds the tile size and
+border after the deck sets its mode. Tiled mode runs the same rules flat,
+tile by tile over the whole layout, each tile with every shape within its
+border, and spreads the tiles over the threads. A marker depends only on
+shapes within the rule's reach of it, 6 um of growth from the contacts and
+the tie's own edges, so with borders of 20 um every tile sees all that
+decides its markers. A marker that crosses tile edges can be counted once in
+each tile, so counts can exceed deep mode's, but a clean result is clean
+either way. Run so, ``LU.c1`` ended with no marker in 12 minutes, using up
+to 11 cores, and ``LU.c`` gave the same result as in deep mode. Every extra
+rule of the kit now has a result on the grade's base, with no marker.
 
 ``make drc-rules-fault`` draws a PMOS beside an abutted NWell tie of 15 um
-with no contact of its own (``scripts/drc_fault_layout.py``), and the cut
-deck reports one ``LU.c`` marker on it. A tie of 2 um gave none.
+with no contact of its own, and an NMOS beside such a substrate tie
+(``scripts/drc_fault_layout.py``). ``LU.c`` in deep mode and ``LU.c1`` in
+tiles of 200 um with 20 um borders each report a marker, and ties of 2 um
+gave none in either mode. In tiles of 5 um the long ties gave three markers
+with borders of 10 um, and none with a border of 1 um, under the rule's
+reach.
