@@ -224,8 +224,10 @@ What was not run or is estimated
   revision every extra rule found no marker (``fdrc-9``): ``LU.c``, the
   front-end rules and ``LU.d1`` run alone in the deck's deep mode, and
   ``LU.c1``, which did not finish in deep mode after 4 h 50 min, flat in
-  tiles of 200 um with 20 um borders on 12 threads. On release 1.3's base
-  ``LU.c1`` and ``LU.c`` have not run to the end.
+  tiles of 200 um with 20 um borders on 12 threads. Both latch-up rules
+  ran the same way on release 1.3's base with no marker. The front-end
+  rules that read the metal layers have not run on the 117.5 MHz ECO
+  revision's GDS.
 - The ECO's own equivalence proof, ``make eco-equiv``, gave no answer within its budget of 30 minutes (exit 2), also
   with the spare bound registers under the names that synthesis gave them:
   229 clock gates of the ECO netlist and 27 registers of the reference found

@@ -283,8 +283,8 @@ each alone with four threads, and the front-end extra rules with ``LU.d1``
      - 12 min (1.06 cores used, 2.7 GB)
    * - ``lu_c1``
      - ``LU.c1``
-     - not finished when this record was written
-     - over 4 h 50 min (1 core, 2.9 GB)
+     - not finished, stopped by hand once ``lu_c1_tiled`` had ended
+     - over 5 h (1 core, 2.9 GB)
    * - ``lu_c1_tiled``
      - ``LU.c1``, flat in tiles of 200 um with 20 um borders, 12 threads
      - 0 markers
@@ -295,8 +295,17 @@ each alone with four threads, and the front-end extra rules with ``LU.d1``
      - 14 min
    * - ``lu_c1_tiled_eco``
      - ``LU.c1`` on the ECO's GDS, as ``lu_c1_tiled``
-     - @LUC1ECO@
-     - @LUC1ECOTIME@
+     - 0 markers
+     - 12 min
+   * - ``lu_c_tiled_base13``
+     - ``LU.c`` on release 1.3's base (``fdrc7_input``), as ``lu_c_tiled``
+       with 3 threads
+     - 0 markers
+     - 18 min
+   * - ``lu_c1_tiled_base13``
+     - ``LU.c1`` on release 1.3's base, as ``lu_c1_tiled`` with 11 threads
+     - 0 markers
+     - 10 min
    * - ``front_lu_d1``
      - 164 front-end extra rules and ``LU.d1`` (195 rule checks)
      - 0 markers
@@ -325,8 +334,8 @@ contacts of every N+ diffusion beside an abutted substrate tie inside all
 diffusion that poly does not cover, while ``LU.c`` grows only inside the
 diffusion of transistors, and it writes nothing to its log until it ends. In
 deep mode it kept one core busy for the whole run, with four threads
-allowed, so more threads did not shorten it. It was still running after
-4 h 50 min, and the end of the session stops it.
+allowed, so more threads did not shorten it. It was stopped by hand after
+5 h 1 min, unfinished, once the tiled run below had ended.
 
 ``LU.c1`` was then run flat in KLayout's tiled mode (``DRC_TILES``), which
 the deck does not offer as a switch: the script adds the tile size and
@@ -339,7 +348,12 @@ decides its markers. A marker that crosses tile edges can be counted once in
 each tile, so counts can exceed deep mode's, but a clean result is clean
 either way. Run so, ``LU.c1`` ended with no marker in 12 minutes, using up
 to 11 cores, and ``LU.c`` gave the same result as in deep mode. Every extra
-rule of the kit now has a result on the grade's base, with no marker.
+rule of the kit now has a result on the grade's base, with no marker. Both
+latch-up rules then ran the same way on release 1.3's base, whose layout
+releases 1.4 and 1.5 rebuild, and found no marker there either, so with
+``fdrc-7`` every extra rule has a clean result on the 117.5 MHz base too.
+The two ECO revisions change only metal and vias, which the latch-up rules
+do not read.
 
 ``make drc-rules-fault`` draws a PMOS beside an abutted NWell tie of 15 um
 with no contact of its own, and an NMOS beside such a substrate tie

@@ -812,7 +812,7 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
    * - ``fdrc-9``
      - The kit's full DRC deck
-     - ``LU.c``, ``LU.c1``, the front-end extra rules and ``LU.d1`` alone in the deck's deep mode on the grade's base: ``LU.c`` 0 markers in 12 min, front-end rules and ``LU.d1`` 0 markers in 2 h 4 min (2 h 13 min on the ECO's GDS), ``LU.c1`` unfinished after 4 h 50 min in deep mode and 0 markers in 12 min flat in tiles on 12 threads
+     - ``LU.c``, ``LU.c1``, the front-end extra rules and ``LU.d1`` alone in the deck's deep mode on the grade's base: ``LU.c`` 0 markers in 12 min, front-end rules and ``LU.d1`` 0 markers in 2 h 4 min (2 h 13 min on the ECO's GDS), ``LU.c1`` unfinished after 4 h 50 min in deep mode and 0 markers in 12 min flat in tiles on 12 threads; both latch-up rules 0 markers in tiles on release 1.3's base
      -
      -
      -
