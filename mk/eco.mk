@@ -77,20 +77,32 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
     RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(abspath $(ECO_DIR))/logs \
     REPORTS_DIR=$(abspath $(ECO_DIR))/reports OBJECTS_DIR=$(abspath $(ECO_DIR))/objects
 
-$(ECO_RESULTS)/6_0_patch.odb: $(ECO_BASE)/6_final.odb $(ECO_DIR)/patch/patch_cells.tcl flow/eco/eco.tcl \
+# ECO_SCRIPT wires the patch, ECO_PATCH_TCL lists its cells, and
+# ECO_KEEP_RESERVE set keeps the flow's bound on the correction update for an
+# ECO that does not use the reserve.
+ECO_SCRIPT ?= flow/eco/eco.tcl
+ECO_PATCH_TCL ?= $(ECO_DIR)/patch/patch_cells.tcl
+ECO_KEEP_RESERVE ?=
+ECO_RESERVE_STEP = $(if $(ECO_KEEP_RESERVE),cp,python3 flow/eco/drop_reserve.py)
+
+$(ECO_RESULTS)/6_0_patch.odb: $(ECO_BASE)/6_final.odb $(ECO_PATCH_TCL) $(ECO_SCRIPT) flow/eco/eco_lib.tcl \
                               flow/fastroute.tcl flow/global_route.tcl flow/eco/drop_reserve.py
 	mkdir -p $(ECO_RESULTS) $(ECO_DIR)/logs
-	ECO_BASE_ODB=$(abspath $<) ECO_OUT=$(ECO_RESULTS) ECO_PATCH_CELLS=$(abspath $(ECO_DIR))/patch/patch_cells.tcl \
-	    PFU_ROOT=$(CURDIR) $(call layout_script,flow/eco/eco.tcl) 2>&1 | tee $(ECO_DIR)/logs/6_0_eco.log
+	ECO_BASE_ODB=$(abspath $<) ECO_OUT=$(ECO_RESULTS) ECO_PATCH_CELLS=$(abspath $(ECO_PATCH_TCL)) \
+	    PFU_ROOT=$(CURDIR) $(call layout_script,$(ECO_SCRIPT)) 2>&1 | tee $(ECO_DIR)/logs/6_0_eco.log
 	grep -q '^ECO: done' $(ECO_DIR)/logs/6_0_eco.log
-	python3 flow/eco/drop_reserve.py $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	python3 flow/eco/drop_reserve.py $(ECO_BASE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_RESERVE_STEP) $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_RESERVE_STEP) $(ECO_BASE)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 # Repair hold through the patch with spare delay cells, and stop on any miss
 ECO_SETUP_MARGIN ?= 0.1
 
+# ECO_PATCH_PATTERN names the patch's own cells, where the patch is not in spares.
+ECO_PATCH_PATTERN ?=
+
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_patch.odb flow/eco/repair.tcl
 	ECO_OUT=$(ECO_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_VIEWS=$(SRAM_VIEWS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    ECO_PATCH_PATTERN="$(ECO_PATCH_PATTERN)" \
 	    $(call layout_script,flow/eco/repair.tcl) 2>&1 | tee $(ECO_DIR)/logs/6_0_repair.log
 	grep -q '^ECO repair: done' $(ECO_DIR)/logs/6_0_repair.log
 

@@ -38,9 +38,26 @@ proc repair_tied {net} {
     return 0
 }
 
+# A patch of cells of its own is found by their names instead.
+set patch_pattern [expr {[info exists ::env(ECO_PATCH_PATTERN)] ? $::env(ECO_PATCH_PATTERN) : ""}]
+
 proc repair_patch_pins {} {
     set pins {}
     foreach inst [$::block getInsts] {
+        if {$::patch_pattern ne ""} {
+            foreach pattern $::patch_pattern {
+                if {![string match $pattern [$inst getName]]} {
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend pins [sta::db_to_sta_pin $iterm]
+                    }
+                }
+                break
+            }
+            continue
+        }
         if {![string match spare_* [$inst getName]] || [string match *_tie_* [$inst getName]]} {
             continue
         }
