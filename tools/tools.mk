@@ -22,6 +22,10 @@ equiv_reference = $(SYNTH_EXE) ref --top pfu $(foreach folder,$(RTL_INCLUDE),-I 
 equiv_check = EQUIV_LIBERTY="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(master)_slow_1p08V_125C.lib)" tools/equiv.sh $(1)
 
+# Prove a patch netlist equal to its module: $(call equiv_patch,FOLDER,TOP,MODULE,NETLIST)
+equiv_patch = PATCH_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    tools/equiv_patch.sh $(1) $(2) $(3) $(4)
+
 # Run a layout script: $(call layout_script,SCRIPT)
 layout_script = $(PNR_EXE) -no_splash -exit $(1)
 
