@@ -230,3 +230,134 @@ near the estimator (see the plan in ``runs/eco.rst``).
 ``make check-eco-layers`` holds either ECO's GDS to changes in Metal1 to
 Metal5 and Via1 to Via4, and ``make check-eco-layers-fault`` shows it
 failing when only the lower layers are allowed.
+
+Outlier column ECO
+==================
+
+The revision ``pfu_outlier`` of ``pfu`` changes how a camera's point buffer
+treats a column that jumps above the profile for one column. In the base
+revision such a column is stored and raises L, the X of the last stored
+column, so every later column below it counts as a fall and is dropped. One
+column at an X offset of +2,047 leaves about 68 grid points of that camera
+invalid (J4 in :doc:`design_review`). In ``pfu_outlier`` the write stage
+discards that column when the next column falls back below it. The base
+revision ships without the change, which needs the customer's approval, and
+``pfu_outlier`` is delivered beside it. Registers and ports are those of
+:doc:`interface`.
+
+Rule
+----
+
+The write stage of :doc:`specification` (Column X and selection, Entries)
+keeps L, the entry count N and the gap mark. The revision adds H_L and H_N,
+the values of L and N from before the latest column, and a take-back flag U,
+which reset clears. In a cycle in which U is set, the write stage uses H_L
+and H_N in place of L and N, for the column in that cycle and for the
+bank's entry count if the bank completes at the end of that cycle. The
+values that the stage uses are called L' and N' below.
+
+For each column c other than column 0 of its profile:
+
+1. Column c-1 is the held column when N' differs from H_N, which is the
+   case exactly when column c-1 was stored.
+2. The held column jumps when it took a filler entry (N' - H_N = 2) or when
+   the rise of its point entry is above ``MAX_GAP``. ``MAX_GAP`` is read
+   from the register in the cycle of column c. The resamplers' copies are
+   not used.
+3. Column c discards the held column when the held column jumps, column c
+   is valid (confidence above 0) and column c falls (X < L').
+
+Column c itself is always handled by the base rules against L' and N'. A
+column that discards is therefore dropped as a fall and sets the gap mark.
+At the edge that ends the cycle of column c:
+
+- U takes the discard decision, 1 or 0.
+- Unless column c discards, H_L and H_N take the values L' and N' that column
+  c used, which are -1,056 and 0 for column 0. A column that discards leaves
+  them holding the values from before the held column.
+
+In the cycle after a discard, whether the next column arrives then or later,
+L' and N' are the values from before the discarded column, so the discarded
+entries lie at and above N' and the next stored column overwrites them. A
+discard takes nothing else back. The gap mark set by the discarding column
+stays, so the next stored entry carries it, and the X of entry 0 kept with
+the bank is written again by the next store into entry 0. Column 0 of a
+profile discards nothing, since the stage starts over there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What happens
+   * - The held column took a filler entry
+     - It jumps, whatever ``MAX_GAP`` holds, and a discard takes both of its
+       entries back (N' falls by 2).
+   * - The held column is column 0
+     - H_L is -1,056 and H_N is 0, so a discard starts the profile's entries
+       over, as at column 0. Column 1 is dropped as a fall, and the next
+       stored column becomes entry 0.
+   * - The profile's last column
+     - Column 1,023 is never held, since no later column of its profile
+       follows, and it stays when it jumps. Column 1,023 can discard column
+       1,022, and the bank's entry count kept at completion is then H_N.
+   * - The held column is the bank's last entry
+     - A held column stored as entry 1,023 (N' = 1,024) is discarded like
+       any other, and entry 1,023 takes the next stored column.
+   * - A column that does not fit
+     - It is not stored, so it is never held, and it closes the bank for the
+       rest of the profile as in the base revision.
+   * - Gap mark
+     - The discarding column sets it, so the pair from the last column kept
+       to the next stored one gives invalid points. A gap mark that the
+       discarded entry carried is not lost, since the mark is set again.
+   * - The column after a stored one is invalid, stored, or too close (L'
+       <= X < L' + 32)
+     - The held column stays. Only the column that directly follows a stored
+       column can discard it.
+
+Cost of one outlier
+-------------------
+
+Take an outlier at column c of camera K, in a profile that would otherwise
+store columns c-1, c and c+2 at X(c-1), X(c) and X(c+2), with X(c+2) >=
+X(c-1) + 32. Under the rule, column c is discarded, column c+1 is dropped as
+a fall, column c+2 is stored with the gap mark, and the pair from column c-1
+to column c+2 gives invalid points. The cost is counted as grid points of
+camera K that are usable without the outlier and not usable with it, and it
+is at most B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outlier at
+     - B counts the grid points with targets in
+   * - Column 0
+     - X(0) to X(2)
+   * - Columns 1 to 1,021
+     - X(c-1) to X(c+2)
+   * - Column 1,022
+     - X(1,021) up to the end of the grid, since no column follows column
+       1,023
+   * - Column 1,023
+     - X(1,022) to X(1,023). The column is not discarded, and the base
+       revision loses the same points.
+
+Each range includes its lower end and excludes its upper end, so a range of
+width W holds at most floor((W - 1) / 32) + 1 targets. The targets are 32i
+for camera A and 32i + Cx for camera B, with the X correction of the point's
+window. At the reset pitch of 1.5 grid pitches a column (48 units), B is 5
+for a column inside the profile. Without the rule the same outlier costs
+every grid point from X(c-1) up to the first column above the outlier's X.
+
+The jump is judged against ``MAX_GAP`` as the register holds it when the
+columns are written, while occlusion is judged against the resamplers' copy
+taken when the profile is read. If ``MAX_GAP`` rises in between, the rule can
+cost more points than the base revision, because a discarded column's pair
+would then have been usable.
+
+A genuine fold, where X rises by more than ``MAX_GAP`` for one column and
+then falls back, looks the same as an outlier. Its top column is discarded,
+at the cost B against the same profile without that column. The base
+revision cannot use that column either, because its pairs are occluded or
+carry the gap mark. A fold whose top is two or more columns wide, or whose
+top column rises by ``MAX_GAP`` or less, is handled as in the base revision.

@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+# Outlier column patch netlist
+#
+# Writes the patch logic of flow/eco/outlier_patch.sv for one camera as a
+# gate netlist, mapped by hand for the fewest cells, since every cell that the
+# ECO adds counts against its limit. make proves the netlist equal to the
+# module before the layout takes it.
+
+import sys
+
+# L at the start of a profile, in 21 bits
+START_X = (1 << 21) - 1056
+FANOUT = 8
+
+
+class Netlist:
+    def __init__(self):
+        self.cells = []
+        self.count = {}
+
+    def cell(self, master, output, pins, name=None):
+        """Add a cell and return its output net."""
+        prefix = name or master.replace("sg13g2_", "").split("_")[0]
+        index = self.count.get(prefix, 0)
+        self.count[prefix] = index + 1
+        out_pin, out_net = output
+        self.cells.append([f"sg13g2_{master}", f"{prefix}_{index}", dict(pins, **{out_pin: out_net})])
+        return out_net
+
+    def loads(self, net):
+        return [(cell, pin) for cell in self.cells for pin, other in cell[2].items()
+                if other == net and pin not in ("X", "Y", "L_HI", "L_LO")]
+
+    def buffer(self, net, room):
+        """Move loads behind buffers until the net itself has at most room pins."""
+        loads = self.loads(net)
+        if len(loads) <= room:
+            return
+        buffers = -(-(len(loads) - room) // (FANOUT - 1))
+        kept = max(0, len(loads) - FANOUT * buffers)
+        spread = loads[kept:]
+        for number in range(buffers):
+            copy = f"{net.replace('[', '_').rstrip(']')}_buffered_{number}"
+            for cell, pin in spread[number::buffers]:
+                cell[2][pin] = copy
+            self.cell("buf_2", ("X", copy), {"A": net}, name="buffer")
+
+
+def build():
+    net = Netlist()
+
+    # Find column 0
+    low = net.cell("nor4_1", ("Y", "index_low_zero"),
+                   {"A": "point_index[0]", "B": "point_index[1]", "C": "point_index[2]", "D": "point_index[3]"})
+    middle = net.cell("nor4_1", ("Y", "index_middle_zero"),
+                      {"A": "point_index[4]", "B": "point_index[5]", "C": "point_index[6]", "D": "point_index[7]"})
+    high = net.cell("nor2_1", ("Y", "index_high_zero"), {"A": "point_index[8]", "B": "point_index[9]"})
+    net.cell("and3_1", ("X", "first_column"), {"A": low, "B": middle, "C": high})
+
+    # Take back the count of a discarded column
+    for bit in range(10):
+        net.cell("mux4_1", ("X", f"stage_count[{bit}]"),
+                 {"A0": f"entry_count[{bit}]", "A1": f"entry_count[{bit}]", "A2": f"even_entry[{bit}]",
+                  "A3": f"odd_entry[{bit}]", "S0": "fill_bank", "S1": "undo"})
+    net.cell("nor2b_1", ("Y", "stage_count[10]"), {"A": "undo", "B_N": "entry_count[10]"})
+
+    # Keep L and the count's low bits from before each column
+    # Column 0 starts from L = -1,056, which the ties give.
+    net.cell("tiehi", ("L_HI", "start_high_0"), {}, name="tie_high")
+    net.cell("tiehi", ("L_HI", "start_high_1"), {}, name="tie_high")
+    net.cell("tielo", ("L_LO", "start_low"), {}, name="tie_low")
+    high_loads = 0
+    for bit in range(21):
+        if START_X >> bit & 1:
+            start = f"start_high_{high_loads // FANOUT}"
+            high_loads += 1
+        else:
+            start = "start_low"
+        net.cell("mux4_1", ("X", f"held_x_next[{bit}]"),
+                 {"A0": f"held_x[{bit}]", "A1": f"last_x[{bit}]", "A2": f"held_x[{bit}]", "A3": start,
+                  "S0": "point_valid", "S1": "first_column"})
+    net.cell("nor2b_1", ("Y", "keep_low"), {"A": "discard_1", "B_N": "point_valid"})
+    for bit in range(2):
+        net.cell("nor2b_1", ("Y", f"previous_low_{bit}"), {"A": "first_column", "B_N": f"stage_count[{bit}]"})
+        net.cell("mux2_1", ("X", f"held_low_next[{bit}]"),
+                 {"A0": f"held_low[{bit}]", "A1": f"previous_low_{bit}", "S": "keep_low"})
+
+    # Compare the held column's rise with MAX_GAP
+    # Each bit that differs decides, from the low bit up. These cells lie off
+    # the late paths, so the layout may take free spares for them.
+    for bit in range(11):
+        net.cell("mux2_1", ("X", f"held_rise_{bit}"),
+                 {"A0": f"even_rise[{bit}]", "A1": f"odd_rise[{bit}]", "S": "held_low[0]"}, name="compare")
+    above = net.cell("nor2b_1", ("Y", "above_0"), {"A": "max_gap[0]", "B_N": "held_rise_0"})
+    for bit in range(1, 11):
+        differs = net.cell("xor2_1", ("X", f"rise_differs_{bit}"), {"A": f"held_rise_{bit}", "B": f"max_gap[{bit}]"},
+                           name="compare")
+        above = net.cell("mux2_1", ("X", f"above_{bit}"), {"A0": above, "A1": f"held_rise_{bit}", "S": differs},
+                         name="compare")
+    net.cell("nor2b_1", ("Y", "rise_above"), {"A": "max_gap[11]", "B_N": above})
+
+    # Judge the column stored last
+    # mark_next comes late, so it enters last, in one gate for each group of loads.
+    for bit in range(2):
+        net.cell("xor2_1", ("X", f"count_moved_{bit}"), {"A": f"stage_count[{bit}]", "B": f"held_low[{bit}]"})
+    net.cell("or2_1", ("X", "held_stored"), {"A": "count_moved_0", "B": "count_moved_1"})
+    net.cell("xnor2_1", ("Y", "held_filler"), {"A": "stage_count[0]", "B": "held_low[0]"})
+    net.cell("or2_1", ("X", "held_jump"), {"A": "held_filler", "B": "rise_above"})
+    net.cell("or4_1", ("X", "column_valid"),
+             {"A": "point_confidence[0]", "B": "point_confidence[1]", "C": "point_confidence[2]",
+              "D": "point_confidence[3]"})
+    net.cell("and3_1", ("X", "held_case"), {"A": "held_stored", "B": "held_jump", "C": "column_valid"})
+    net.cell("nor2_1", ("Y", "unmarked"), {"A": "first_column", "B": "gap_mark"})
+    net.cell("and2_1", ("X", "ready"), {"A": "held_case", "B": "unmarked"})
+    for copy in range(3):
+        net.cell("and2_1", ("X", f"discard_{copy}"), {"A": "ready", "B": "mark_next"}, name="discard")
+
+    # Put L back at once and take the count back in the next cycle
+    for bit in range(21):
+        net.cell("mux2_1", ("X", f"patched_x_next[{bit}]"),
+                 {"A0": f"last_x_next[{bit}]", "A1": f"held_x[{bit}]", "S": f"discard_{bit % 3}"})
+    net.cell("mux2_1", ("X", "undo_kept"), {"A0": "undo", "A1": "discard_2", "S": "point_valid"})
+    net.cell("nor2b_1", ("Y", "undo_next"), {"A": "rst", "B_N": "undo_kept"})
+
+    # Buffer the wide nets
+    # undo and held_low[0] also carry their flip-flops' scan links, and base
+    # nets take only two pins more.
+    for name, room in (("undo", FANOUT - 1), ("first_column", FANOUT), ("held_low[0]", FANOUT - 1),
+                       ("fill_bank", 2), ("point_valid", 2)):
+        net.buffer(name, room)
+    return net
+
+
+PORTS = [
+    ("input", None, "rst"), ("input", None, "point_valid"), ("input", 9, "point_index"),
+    ("input", 3, "point_confidence"), ("input", 11, "max_gap"), ("input", 20, "last_x"),
+    ("input", 20, "last_x_next"), ("input", 10, "entry_count"), ("input", None, "gap_mark"),
+    ("input", None, "mark_next"), ("input", 9, "even_entry"), ("input", 9, "odd_entry"),
+    ("input", None, "fill_bank"), ("input", 10, "even_rise"), ("input", 10, "odd_rise"),
+    ("input", 20, "held_x"), ("input", 1, "held_low"), ("input", None, "undo"),
+    ("output", 20, "patched_x_next"), ("output", 10, "stage_count"), ("output", 20, "held_x_next"),
+    ("output", 1, "held_low_next"), ("output", None, "undo_next"),
+]
+
+
+def main():
+    path = sys.argv[1]
+    net = build()
+    ports = {name for _, _, name in PORTS}
+    wires = sorted({other for cell in net.cells for other in cell[2].values()
+                    if other.split("[")[0] not in ports})
+    lines = ["// Generated by flow/eco/outlier_cells.py: the outlier column patch, mapped by hand",
+             f"module outlier_patch({', '.join(name for _, _, name in PORTS)});"]
+    for direction, high, name in PORTS:
+        lines.append(f"  {direction} {f'[{high}:0] ' if high is not None else ''}{name};")
+    lines += [f"  wire {wire};" for wire in wires]
+    for master, name, pins in net.cells:
+        connections = ", ".join(f".{pin}({other})" for pin, other in pins.items())
+        lines.append(f"  {master} {name} ({connections});")
+    lines.append("endmodule")
+    open(path, "w").write("\n".join(lines) + "\n")
+
+    # Report the size and the widest net
+    widest = max((len(net.loads(other)), other) for cell in net.cells for other in cell[2].values())
+    print(f"outlier_cells: {len(net.cells)} cells written to {path}, widest net {widest[1]} with {widest[0]} loads")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,59 @@
+// Outlier column patch logic
+
+module outlier_patch (
+  input  logic        rst,
+  input  logic        point_valid,
+  input  logic [9:0]  point_index,
+  input  logic [3:0]  point_confidence,
+  input  logic [11:0] max_gap,
+  input  logic [20:0] last_x,
+  input  logic [20:0] last_x_next,
+  input  logic [10:0] entry_count,
+  input  logic        gap_mark,
+  input  logic        mark_next,
+  input  logic [9:0]  even_entry,
+  input  logic [9:0]  odd_entry,
+  input  logic        fill_bank,
+  input  logic [10:0] even_rise,
+  input  logic [10:0] odd_rise,
+  input  logic [20:0] held_x,
+  input  logic [1:0]  held_low,
+  input  logic        undo,
+  output logic [20:0] patched_x_next,
+  output logic [10:0] stage_count,
+  output logic [20:0] held_x_next,
+  output logic [1:0]  held_low_next,
+  output logic        undo_next
+);
+
+  logic        first_column;
+  logic [9:0]  held_index;
+  logic [1:0]  previous_low;
+  logic        held_stored;
+  logic        held_filler;
+  logic [10:0] held_rise;
+  logic        held_jump;
+  logic        discard;
+
+  // Take back the count of a discarded column
+  assign held_index = fill_bank ? odd_entry : even_entry;
+  assign stage_count = undo ? {1'b0, held_index} : entry_count;
+
+  // Keep L and the count's low bits from before each column
+  assign first_column = point_index == 10'd0;
+  assign previous_low = first_column ? 2'd0 : stage_count[1:0];
+  assign held_x_next = point_valid ? (first_column ? -21'sd1056 : last_x) : held_x;
+  assign held_low_next = (point_valid && !discard) ? previous_low : held_low;
+
+  // Judge the column stored last
+  assign held_stored = stage_count[1:0] != held_low;
+  assign held_filler = stage_count[0] == held_low[0];
+  assign held_rise = held_low[0] ? odd_rise : even_rise;
+  assign held_jump = held_filler || ({1'b0, held_rise} > max_gap);
+  assign discard = !first_column && held_stored && held_jump && (point_confidence != 4'd0) && !gap_mark && mark_next;
+
+  // Put L back at once and take the count back in the next cycle
+  assign patched_x_next = discard ? held_x : last_x_next;
+  assign undo_next = rst ? 1'b0 : point_valid ? discard : undo;
+
+endmodule
