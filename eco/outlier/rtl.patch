@@ -19,7 +19,7 @@ index 1244110..a3ea5d8 100644
      .profile_complete(profile_complete_b),
      .profile_abandon(profile_abandon_b),
 diff --git a/rtl/point_buffer.sv b/rtl/point_buffer.sv
-index 5b57dbd..ab868f8 100644
+index 5b57dbd..2dee9fa 100644
 --- a/rtl/point_buffer.sv
 +++ b/rtl/point_buffer.sv
 @@ -14,6 +14,7 @@ module point_buffer
@@ -67,7 +67,7 @@ index 5b57dbd..ab868f8 100644
      previous_mark = first_column ? 1'b0 : gap_mark;
      previous_full = first_column ? 1'b0 : bank_full;
    end
-@@ -173,16 +196,49 @@ module point_buffer
+@@ -173,16 +196,41 @@ module point_buffer
      entry_write[1] = store && (long_rise || entry_index[0]);
    end
  
@@ -76,7 +76,7 @@ index 5b57dbd..ab868f8 100644
 +  // so sets the gap mark, discards that column. The held column's point
 +  // entry is still in the write register of its memory.
 +  always_comb begin
-+    held_stored = stage_count[1:0] != held_low;
++    held_stored = !undo && (stage_count[1:0] != held_low);
 +    held_filler = stage_count[0] == held_low[0];
 +    held_rise = held_low[0] ? write_data[1][26:16] : write_data[0][26:16];
 +    held_jump = held_filler || ({1'b0, held_rise} > max_gap);
@@ -97,20 +97,12 @@ index 5b57dbd..ab868f8 100644
    end
  
 +  // Keep L and the count's low bits from before each column
-+  // A column that discards keeps the count's from before the held column.
++  // The column after a discard never holds a stored column, whatever the low
++  // bits say, so they need no exception at a discard and take no late select.
 +  always_ff @(posedge clk) begin
 +    if (point_valid) begin
 +      held_x <= previous_x;
-+    end
-+    if (point_valid && !discard) begin
 +      held_low <= previous_count[1:0];
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      undo <= 1'b0;
-+    end else if (point_valid) begin
 +      undo <= discard;
 +    end
 +  end
@@ -118,7 +110,7 @@ index 5b57dbd..ab868f8 100644
    // Keep the X of entry 0 with its bank
    always_ff @(posedge clk) begin
      if (store && (entry_index == 10'd0)) begin
-@@ -316,7 +372,7 @@ module point_buffer
+@@ -316,7 +364,7 @@ module point_buffer
        bank_number[write_bank] <= profile_number;
      end
      if (last_column) begin

@@ -31,7 +31,7 @@ class Netlist:
         return [(cell, pin) for cell in self.cells for pin, other in cell[2].items()
                 if other == net and pin not in ("X", "Y", "L_HI", "L_LO")]
 
-    def buffer(self, net, room):
+    def buffer(self, net, room, master="buf_2", name="buffer"):
         """Move loads behind buffers until the net itself has at most room pins."""
         loads = self.loads(net)
         if len(loads) <= room:
@@ -43,7 +43,7 @@ class Netlist:
             copy = f"{net.replace('[', '_').rstrip(']')}_buffered_{number}"
             for cell, pin in spread[number::buffers]:
                 cell[2][pin] = copy
-            self.cell("buf_2", ("X", copy), {"A": net}, name="buffer")
+            self.cell(master, ("X", copy), {"A": net}, name=name)
 
 
 def build():
@@ -79,11 +79,10 @@ def build():
         net.cell("mux4_1", ("X", f"held_x_next[{bit}]"),
                  {"A0": f"held_x[{bit}]", "A1": f"last_x[{bit}]", "A2": f"held_x[{bit}]", "A3": start,
                   "S0": "point_valid", "S1": "first_column"})
-    net.cell("nor2b_1", ("Y", "keep_low"), {"A": "discard_1", "B_N": "point_valid"})
     for bit in range(2):
         net.cell("nor2b_1", ("Y", f"previous_low_{bit}"), {"A": "first_column", "B_N": f"stage_count[{bit}]"})
         net.cell("mux2_1", ("X", f"held_low_next[{bit}]"),
-                 {"A0": f"held_low[{bit}]", "A1": f"previous_low_{bit}", "S": "keep_low"})
+                 {"A0": f"held_low[{bit}]", "A1": f"previous_low_{bit}", "S": "point_valid"})
 
     # Compare the held column's rise with MAX_GAP
     # Each bit that differs decides, from the low bit up. These cells lie off
@@ -100,39 +99,47 @@ def build():
     net.cell("nor2b_1", ("Y", "rise_above"), {"A": "max_gap[11]", "B_N": above})
 
     # Judge the column stored last
-    # mark_next comes late, so it enters last, in one gate for each group of loads.
+    # mark_next comes late, so it enters last, in one gate for each group of
+    # loads. The cells that judge are named judge and the cells after it late,
+    # and the layout places both first.
     for bit in range(2):
-        net.cell("xor2_1", ("X", f"count_moved_{bit}"), {"A": f"stage_count[{bit}]", "B": f"held_low[{bit}]"})
-    net.cell("or2_1", ("X", "held_stored"), {"A": "count_moved_0", "B": "count_moved_1"})
-    net.cell("xnor2_1", ("Y", "held_filler"), {"A": "stage_count[0]", "B": "held_low[0]"})
-    net.cell("or2_1", ("X", "held_jump"), {"A": "held_filler", "B": "rise_above"})
+        net.cell("xor2_1", ("X", f"count_moved_{bit}"), {"A": f"stage_count[{bit}]", "B": f"held_low[{bit}]"},
+                 name="judge")
+    net.cell("or2_1", ("X", "held_stored"), {"A": "count_moved_0", "B": "count_moved_1"}, name="judge")
+    net.cell("xnor2_1", ("Y", "held_filler"), {"A": "stage_count[0]", "B": "held_low[0]"}, name="judge")
+    net.cell("or2_1", ("X", "held_jump"), {"A": "held_filler", "B": "rise_above"}, name="judge")
     net.cell("or4_1", ("X", "column_valid"),
              {"A": "point_confidence[0]", "B": "point_confidence[1]", "C": "point_confidence[2]",
               "D": "point_confidence[3]"})
-    net.cell("and3_1", ("X", "held_case"), {"A": "held_stored", "B": "held_jump", "C": "column_valid"})
-    net.cell("nor2_1", ("Y", "unmarked"), {"A": "first_column", "B": "gap_mark"})
-    net.cell("and2_1", ("X", "ready"), {"A": "held_case", "B": "unmarked"})
+    net.cell("and3_1", ("X", "held_case"), {"A": "held_stored", "B": "held_jump", "C": "column_valid"},
+             name="judge")
+    net.cell("nor3_1", ("Y", "unmarked"), {"A": "first_column", "B": "gap_mark", "C": "undo"}, name="judge")
+    net.cell("and2_1", ("X", "ready"), {"A": "held_case", "B": "unmarked"}, name="judge")
+    net.cell("nand2_2", ("Y", "keep"), {"A": "ready", "B": "mark_next"}, name="late")
     for copy in range(3):
-        net.cell("and2_1", ("X", f"discard_{copy}"), {"A": "ready", "B": "mark_next"}, name="discard")
+        net.cell("inv_8", ("Y", f"discard_{copy}"), {"A": "keep"}, name="late")
 
     # Put L back at once and take the count back in the next cycle
+    # A NAND gate and an inverter are the fastest way from the late decision
+    # to the multiplexers, and mark_next, a base net, takes that one gate alone.
     for bit in range(21):
         net.cell("mux2_1", ("X", f"patched_x_next[{bit}]"),
-                 {"A0": f"last_x_next[{bit}]", "A1": f"held_x[{bit}]", "S": f"discard_{bit % 3}"})
-    net.cell("mux2_1", ("X", "undo_kept"), {"A0": "undo", "A1": "discard_2", "S": "point_valid"})
-    net.cell("nor2b_1", ("Y", "undo_next"), {"A": "rst", "B_N": "undo_kept"})
+                 {"A0": f"last_x_next[{bit}]", "A1": f"held_x[{bit}]", "S": f"discard_{bit % 3}"}, name="late")
+    net.cell("mux2_1", ("X", "undo_next"), {"A0": "undo", "A1": "discard_0", "S": "point_valid"}, name="late")
 
     # Buffer the wide nets
-    # undo and held_low[0] also carry their flip-flops' scan links, and base
-    # nets take only two pins more.
-    for name, room in (("undo", FANOUT - 1), ("first_column", FANOUT), ("held_low[0]", FANOUT - 1),
+    # undo also carries its flip-flop's scan link, held_low[0] starts the
+    # comparator's path and keeps few loads, and base nets take only two pins
+    # more.
+    for name, room in (("undo", FANOUT - 1), ("first_column", FANOUT), ("held_low[0]", 3),
                        ("fill_bank", 2), ("point_valid", 2)):
         net.buffer(name, room)
+
     return net
 
 
 PORTS = [
-    ("input", None, "rst"), ("input", None, "point_valid"), ("input", 9, "point_index"),
+    ("input", None, "point_valid"), ("input", 9, "point_index"),
     ("input", 3, "point_confidence"), ("input", 11, "max_gap"), ("input", 20, "last_x"),
     ("input", 20, "last_x_next"), ("input", 10, "entry_count"), ("input", None, "gap_mark"),
     ("input", None, "mark_next"), ("input", 9, "even_entry"), ("input", 9, "odd_entry"),

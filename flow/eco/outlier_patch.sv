@@ -1,7 +1,6 @@
 // Outlier column patch logic
 
 module outlier_patch (
-  input  logic        rst,
   input  logic        point_valid,
   input  logic [9:0]  point_index,
   input  logic [3:0]  point_confidence,
@@ -43,10 +42,10 @@ module outlier_patch (
   assign first_column = point_index == 10'd0;
   assign previous_low = first_column ? 2'd0 : stage_count[1:0];
   assign held_x_next = point_valid ? (first_column ? -21'sd1056 : last_x) : held_x;
-  assign held_low_next = (point_valid && !discard) ? previous_low : held_low;
+  assign held_low_next = point_valid ? previous_low : held_low;
 
   // Judge the column stored last
-  assign held_stored = stage_count[1:0] != held_low;
+  assign held_stored = !undo && (stage_count[1:0] != held_low);
   assign held_filler = stage_count[0] == held_low[0];
   assign held_rise = held_low[0] ? odd_rise : even_rise;
   assign held_jump = held_filler || ({1'b0, held_rise} > max_gap);
@@ -54,6 +53,6 @@ module outlier_patch (
 
   // Put L back at once and take the count back in the next cycle
   assign patched_x_next = discard ? held_x : last_x_next;
-  assign undo_next = rst ? 1'b0 : point_valid ? discard : undo;
+  assign undo_next = point_valid ? discard : undo;
 
 endmodule
