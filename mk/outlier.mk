@@ -3,7 +3,7 @@
 OUTLIER_DIR := build/pfu_outlier
 OUTLIER_PATCHES := eco/outlier/rtl.patch eco/outlier/tests.patch
 OUTLIER_PATCH := $(OUTLIER_DIR)/patch
-OUTLIER_PATTERN := u_eco_outlier_* u_buffer_?.held_* u_buffer_?.undo
+OUTLIER_PATTERN := u_eco_outlier* u_buffer_?.held_* u_buffer_?.undo
 OUTLIER_VARS = ECO_DIR=$(OUTLIER_DIR) ECO_PATCHES="$(OUTLIER_PATCHES)" ECO_SIGNOFF_CONFIG=signoff/pfu_outlier.toml \
     ECO_SCRIPT=flow/eco/outlier.tcl ECO_PATCH_TCL=$(OUTLIER_PATCH)/outlier_cells.tcl ECO_KEEP_RESERVE=1 \
     ECO_PATCH_PATTERN="$(OUTLIER_PATTERN)"
@@ -40,7 +40,7 @@ $(OUTLIER_PATCH)/types.csv: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 	printf '%s,\n' $(PATCH_LIB_CELLS) > $@
 
 $(OUTLIER_PATCH)/outlier_cells.tcl: $(OUTLIER_PATCH)/outlier_patch_cells.v flow/eco/patch_cells.py $(OUTLIER_PATCH)/types.csv
-	python3 flow/eco/patch_cells.py $< $@ --types $(OUTLIER_PATCH)/types.csv --expect 122
+	python3 flow/eco/patch_cells.py $< $@ --types $(OUTLIER_PATCH)/types.csv --expect 123
 
 # Patch the routed base, repair and finish the layout
 outlier: outlier-patch-equiv $(OUTLIER_PATCH)/outlier_cells.tcl
@@ -48,3 +48,49 @@ outlier: outlier-patch-equiv $(OUTLIER_PATCH)/outlier_cells.tcl
 
 outlier-signoff: $(OUTLIER_PATCH)/outlier_cells.tcl
 	$(MAKE) --no-print-directory $(OUTLIER_VARS) eco-signoff
+
+# Shift through every chain of the patched netlist
+outlier-scan-shift:
+	$(MAKE) --no-print-directory $(OUTLIER_VARS) eco-scan-shift
+
+# Run the project's own checks on the outlier layout, as on the base
+# The four-state run and the workload use the patched copy's RTL, bench and
+# cases. The patch adds cells, so utilization is held near the final
+# layout's own figure, and busy power to the base's goal. The spare check
+# counts the base's spares that the patch took, all gates.
+OUTLIER_RESULTS = $(OUTLIER_DIR)/results
+OUTLIER_SRC = $(OUTLIER_DIR)/src
+OUTLIER_UTIL ?= 53.15
+OUTLIER_CHECKS = FINAL_DEF=$(OUTLIER_RESULTS)/6_final.def FINAL_NETLIST=$(OUTLIER_RESULTS)/6_final.v \
+    FINAL_GDS=$(OUTLIER_RESULTS)/6_final.gds PLACED_DEF=$(OUTLIER_RESULTS)/6_final.def \
+    UTIL_TARGET=$(OUTLIER_UTIL) UTIL_MIN=$(shell echo "$(OUTLIER_UTIL) - 0.02" | bc) \
+    UTIL_MAX=$(shell echo "$(OUTLIER_UTIL) + 0.02" | bc) SCAN_REPORT=$(OUTLIER_DIR)/logs/6_0_eco.log \
+    CHECKS_OUT=$(OUTLIER_DIR)/checks CHECK_SIM_CACHE=$(OUTLIER_DIR)/sim-cache \
+    CHECK_BENCH=$(OUTLIER_SRC)/tb/pfu_tb.sv CHECK_BENCH_ARGS=+cases_dir=$(abspath $(OUTLIER_SRC))/tests/cases
+
+.PHONY: outlier-checks outlier-report-patch-paths outlier-image outlier-views outlier-check-views \
+    outlier-check-views-damaged outlier-check-views-drivers
+
+outlier-checks: outlier-copy
+	$(MAKE) --no-print-directory -C $(OUTLIER_SRC) xcheck SIM_DIR=$(abspath $(OUTLIER_DIR))/xcheck
+	$(MAKE) --no-print-directory check-utilization check-no-topmetal2 check-clock-tree check-scan-shift \
+	    check-scan-shift-cut check-idle-power $(OUTLIER_CHECKS)
+	$(MAKE) --no-print-directory check-spares-eco $(OUTLIER_VARS) SPARE_OUT=$(OUTLIER_DIR)/spares SPARE_ECO_FLOPS=0
+
+# Report the worst setup and hold paths through the patch on its sign-off
+outlier-report-patch-paths:
+	$(MAKE) --no-print-directory report-patch-paths $(OUTLIER_VARS) SPARE_OUT=$(OUTLIER_DIR)/spares \
+	    PATCH_PATTERN="$(OUTLIER_PATTERN)"
+
+# Draw the outlier layout with the patch's cells marked
+outlier-image:
+	$(MAKE) --no-print-directory eco-image $(OUTLIER_VARS) SPARE_OUT=$(OUTLIER_DIR)/spares \
+	    PATCH_PATTERN="$(OUTLIER_PATTERN)" LAYOUT_IMAGE=doc/pfu_outlier_layout.png
+
+# Hand off the outlier revision's views
+outlier-views:
+	$(MAKE) --no-print-directory views-eco $(OUTLIER_VARS)
+
+outlier-check-views outlier-check-views-damaged outlier-check-views-drivers: outlier-%:
+	$(MAKE) --no-print-directory $* $(OUTLIER_VARS) $(ECO_VIEWS) ECO_DIR=$(OUTLIER_DIR) \
+	    ECO_RESULTS=$(abspath $(OUTLIER_DIR))/results

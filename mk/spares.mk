@@ -47,16 +47,19 @@ patch_corner_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).li
 report-patch-paths: $(SPARE_OUT)/pfu_eco_spares.csv scripts/patch_paths.tcl
 	LIBS="$(call patch_corner_libs,slow_1p08V_125C,slow_1p08V_125C)" NETLIST=$(ECO_SIGNOFF_DIR)/layout/final.v \
 	    SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef SDC=$(SYNTH_SDC) DELAY=max \
-	    SPARES=$< sta -no_init -exit scripts/patch_paths.tcl > $(ECO_DIR)/patch_paths_setup.txt
+	    SPARES=$< $(if $(PATCH_PATTERN),PATCH_PATTERN="$(PATCH_PATTERN)") sta -no_init -exit scripts/patch_paths.tcl \
+	    > $(ECO_DIR)/patch_paths_setup.txt
 	LIBS="$(call patch_corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)" NETLIST=$(ECO_SIGNOFF_DIR)/layout/final.v \
 	    SPEF=$(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef SDC=$(SYNTH_SDC) DELAY=min \
-	    SPARES=$< sta -no_init -exit scripts/patch_paths.tcl > $(ECO_DIR)/patch_paths_hold.txt
+	    SPARES=$< $(if $(PATCH_PATTERN),PATCH_PATTERN="$(PATCH_PATTERN)") sta -no_init -exit scripts/patch_paths.tcl \
+	    > $(ECO_DIR)/patch_paths_hold.txt
 	grep -h '^patch-paths' $(ECO_DIR)/patch_paths_setup.txt $(ECO_DIR)/patch_paths_hold.txt
 
 # Draw the ECO's layout with the used spares marked
 .PHONY: eco-image
 eco-image: $(SPARE_OUT)/pfu_eco_spares.csv scripts/mark_image.py
 	awk -F, '$$7 == "used" { print $$1 }' $< > $(ECO_DIR)/marked_cells.txt
+	$(if $(PATCH_PATTERN),python3 scripts/def_cells.py $(ECO_RESULTS)/6_final.def $(foreach pattern,$(PATCH_PATTERN),'$(pattern)') >> $(ECO_DIR)/marked_cells.txt)
 	test -s $(ECO_DIR)/marked_cells.txt
 	$(call draw_layout,$(ECO_RESULTS)/6_final.def,$(LAYOUT_IMAGE),$(ECO_DIR)/marked_cells.txt)
 	python3 scripts/mark_image.py $(LAYOUT_IMAGE) $(LAYOUT_IMAGE).marks

@@ -27,8 +27,17 @@ foreach line [split [read $inventory] "\n"] {
     }
 }
 close $inventory
+
+# Add the outputs of the patch's own cells, where it has any
+if {[info exists ::env(PATCH_PATTERN)]} {
+    foreach pattern $::env(PATCH_PATTERN) {
+        foreach cell [get_cells -quiet $pattern] {
+            lappend pins {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+        }
+    }
+}
 if {![llength $pins]} {
-    puts "FAIL patch-paths: no used spare in $::env(SPARES)"
+    puts "FAIL patch-paths: no used spare in $::env(SPARES) and no cell of the patch"
     exit 2
 }
 puts "[llength $pins] outputs of used spares"

@@ -1,0 +1,111 @@
+# Profile fusion unit, outlier column ECO revision
+include = ["signoff/pfu.limits.toml", "signoff/pfu_feed_points.toml"]
+design = "build/pfu_outlier/design.json"
+patience = 3
+
+[vars]
+base = "build/flow/results/pfu/base"
+layout = "build/pfu_outlier/results"
+
+[files]
+synth = "build/pfu_outlier/flow/synth/pfu.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# Base layout held by the ECO
+# The patch adds cells in free sites beside the point buffers' write stages,
+# so the base cells keep their places and the clock tree its buffers.
+[frozen]
+start = "$base/6_final.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_buffer_a.held_*", "u_buffer_a.undo", "u_buffer_b.held_*", "u_buffer_b.undo"]
+reason = "the patch's flip-flops join clock leaves of their camera's front clock as new sinks"
+
+# ECO size
+# At most 300 cells added, moved or resized together.
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved + cells_resized"
+max = 300
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pfu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfu_shift.sdc"]
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level*"]
+reason = "four-phase request level into the core, two-flop synchronizer in the register bank"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bank.acknowledge_level*"]
+reason = "four-phase acknowledge level into the register port, two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_*"]
+reason = "request fields held stable while the request level is high, taken on the synchronized level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bank.read_data*"]
+reason = "read data held stable while the acknowledge level is high, taken on the synchronized level"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets enter through their own two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test controls, held for the whole of a test mode"
+
+# Scan inserted after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped and stitched in the layout flow"
+
+[power]
+mode = "func"
+# Judge power and drop over the busy window, from the first fused word to the last
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["out_data[25]", "out_data[26]", "out_data[27]"]
+reason = "the confidence field is 8 bits wide and carries a sum of two 4-bit weights, at most 30"
+
+[[allow]]
+what = "unread_input"
+names = ["cam_a_data[16]", "cam_a_data[17]", "cam_a_data[18]", "cam_a_data[19]", "cam_a_data[20]", "cam_a_data[21]", "cam_a_data[22]",
+         "cam_a_data[28]", "cam_a_data[29]", "cam_a_data[30]", "cam_a_data[31]",
+         "cam_b_data[16]", "cam_b_data[17]", "cam_b_data[18]", "cam_b_data[19]", "cam_b_data[20]", "cam_b_data[21]", "cam_b_data[22]",
+         "cam_b_data[28]", "cam_b_data[29]", "cam_b_data[30]", "cam_b_data[31]",
+         "reg_addr[0]", "reg_addr[1]"]
+reason = "the confidence uses the upper five bits of intensity and the upper four of width, and the register port ignores the byte address bits"
+
+# Decks
+# Over 10,000 cells a release run leaves the kit's extra rules out, and on this
+# die they take most of an hour, so every run leaves them out as a release does.
+[decks]
+extra_rules = false
