@@ -784,3 +784,160 @@ one edge before the RTL, at edge +9 of the window rather than +10, where
 the correction is formed. No case had written the bound at that edge, so no
 run had shown it. The model now forms the correction at the load edge, and
 every earlier case regenerates byte for byte.
+
+Release 1.6: the outlier column ECO
+-----------------------------------
+
+Release 1.6 adds the revision ``pfu_outlier``, which discards an outlier
+column in each camera's point buffer (:doc:`../doc/eco`, Outlier column ECO),
+as an ECO on the 117.5 MHz base's routed database. Its RTL and test changes
+are the patches in ``eco/outlier``.
+
+Plan
+~~~~
+
+The plan below was written before the first ECO layout that make records
+(``outlier-1``). Its placement and timing figures come from trial runs of
+the patch stage alone on the base (``flow/eco/outlier.tcl`` on
+``build/flow/results/pfu/base/6_final.odb``), each timed after routing
+with the repair stage's parasitic estimate. No trial went on to repair,
+sign-off or a GDS.
+
+*The change.* The base's write stage decides every column in the cycle in
+which it arrives. The rule needs, besides L and the entry count, the value
+of L from before the latest column (21 bits), the count's two low bits from
+before it and the take-back flag, so 24 flip-flops for each camera. The
+entry index of the discarded store is still in the bank's entry register,
+and its rise in the write data register, so the count and the jump come
+from base registers.
+
+*Patch size.* Synthesis of the patched RTL (``make outlier-synth``) gives
+the size in the table. The patch logic of one camera alone
+(``flow/eco/outlier_patch.sv``) takes 190 cells when synthesized into the
+full library and 227 in the general kits' types. Mapped by hand
+(``flow/eco/outlier_cells.py``), it takes 124 cells, buffers and ties
+included, and ``make outlier-patch-equiv`` proves the netlist equal to the
+module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Flip-flops
+   * - Base, synthesis of release 1.5's RTL
+     - 39,810
+     - 5,172
+   * - Patched RTL, synthesis
+     - 40,034
+     - 5,222
+   * - Patch of one camera, by hand
+     - 124
+     - 24
+
+*Timing.* The base leaves little on the write stage's own registers. From
+sign-off's views of release 1.5 (``views-6``), at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint or startpoint
+     - Camera A (ns)
+     - Camera B (ns)
+   * - Data input of L
+     - +0.724
+     - +0.666
+   * - Data input of the entry count
+     - +0.637
+     - +0.038
+   * - Data input of the write registers
+     - +1.010
+     - +0.097
+   * - Data input of the gap mark
+     - +1.230
+     - +0.980
+   * - Paths from L
+     - +1.642
+     - +1.008
+   * - Paths from the entry count
+     - +4.218
+     - +1.914
+
+Nothing can be added on the count's or the write registers' data inputs of
+camera B, and the jump cannot be judged from the column in hand, whose rise
+comes later than those inputs. The patch therefore judges the held column
+from registered values, and the only late signal it takes is the gap mark's
+next value (``mark_next``), which arrives about 8.8 ns after the clock edge.
+It puts L back through a multiplexer on L's data input, where 0.67 ns are
+left, and the count in the next cycle through a multiplexer on the count's
+output, where 1.9 ns are left. The late decision passes one NAND gate, a
+buffer and the multiplexer: about 0.8 ns, which the trials met within 0.1 ns
+at the slow corner. The comparator of the rise with ``MAX_GAP`` starts at
+registers and has until then.
+
+*Way (a), metal only.* The patch needs 2 x 124 gates, 24 flip-flops a camera
+and 76 multiplexers a camera, all within about 100 um of the write stage for
+the late ones. The base's 31 spare flip-flops are on the core clock and on
+``reg_clk``, none on a camera's front clock, and within 500 um of the write
+stages there are 57 and 37 spare gates, five of them multiplexers. Way (a)
+cannot be built, so no layout was made under it.
+
+*Way (b), the requirements' ECO rule.* New cells go into free sites, the
+base placement, macros and clock tree stay, and new flip-flops join clock
+leaves and scan chains. The count is the sum of the patch cells, the
+flip-flops, four scan enable buffers a camera (every scan enable leaf near
+the write stages already drives eight pins), tie cells where the base's ties
+have no room, and buffers for ``MAX_GAP``'s long wires, less the free spares
+within 150 um that the script takes for gates off the late paths. The
+trials added 292 to 297 cells, under the limit of 300, with 14 to 26 spares.
+Way (b) is chosen.
+
+*Clock leaves.* Synthesis gated the clocks of L and the count with clock
+gates of seven registers each, which have no room. The new registers join
+leaves of their camera's front clock gate with no other gate between, on
+buffers of drive 4 (up to six pins) or more (up to eight), and each goes
+beside its leaf's buffer. The patch's data inputs hold them between
+columns, and the equivalence check proves the base's clock gates as
+enables.
+
+*Scan chains.* Each new register joins its chain right behind the register
+that it follows (the bit of L, the count bit, the gap mark), so the chains
+grow by 48 flip-flops to 5,219, and their lengths change by 3 to 21.
+
+*Hold.* The held values are loaded from L's outputs through two gates on
+the same clock; the repair stage inserts free spare delay cells where hold
+misses at the fast corner, as for the step bound.
+
+*Antennas.* There is no spare antenna diode (K12). The router's antenna
+repair is kept, and the repair stage fails on any violation left.
+
+*Equivalence.* Sign-off's ``equiv`` compares the layout with synthesis of
+the patched RTL and ``rtl`` with the patched RTL. The project's own proof
+(``make outlier-equiv``) runs on the final netlist.
+
+*Trials.* The trial patch stages settled these choices, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial finding
+     - Choice
+   * - The patch cells settled at the mean of their pins, crowded into the
+       write stages' dense rows, and the legalizer moved 150 of them by up
+       to 325 um
+     - Each net pulls with one weight, the cells are steered to the nearest
+       40 um bin with a free gap that fits them, and the late cells go first
+       (farthest 97 um)
+   * - Leaves of the front clock gate on buffers of drive 1 took the new
+       registers with 0.56 ns of slew
+     - Only leaves on buffers of drive 4 or more, and the register beside
+       the buffer
+   * - ``MAX_GAP``'s registers drove 1 mm wires to both write stages
+     - A spare buffer beside each setting register drives the patch's loads
+   * - The discard decision, through two gates and a loaded AND gate, missed
+       by 2.4 ns, and ``mark_next`` slowed with four loads
+     - One NAND gate takes ``mark_next``, three buffers of drive 8 share the
+       multiplexers by place, and the low bits and the flag need no late
+       select (an RTL change that keeps the rule)
+   * - New tie cells for the new registers' reset pins
+     - Base ties with room within 1,200 um serve first
