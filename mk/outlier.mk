@@ -26,7 +26,7 @@ outlier-patch-equiv: $(OUTLIER_PATCH)/outlier_patch_cells.v flow/eco/outlier_pat
 
 # See the proof fail on a netlist whose take-back of L picks the wrong input
 outlier-patch-equiv-fault: $(OUTLIER_PATCH)/outlier_patch_cells.v flow/eco/outlier_patch.sv
-	sed 's/\.A0(last_x_next\[0\]), \.A1(held_x\[0\])/.A0(held_x[0]), .A1(last_x_next[0])/' $< \
+	sed 's/\.A0(held_x\[0\]), \.A1(last_x_next\[0\])/.A0(last_x_next[0]), .A1(held_x[0])/' $< \
 	    > $(OUTLIER_PATCH)/outlier_patch_fault.v
 	! cmp -s $< $(OUTLIER_PATCH)/outlier_patch_fault.v
 	status=0; $(call equiv_patch,$(OUTLIER_PATCH)/equiv_fault,outlier_patch,flow/eco/outlier_patch.sv,$(OUTLIER_PATCH)/outlier_patch_fault.v) \
@@ -40,7 +40,7 @@ $(OUTLIER_PATCH)/types.csv: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 	printf '%s,\n' $(PATCH_LIB_CELLS) > $@
 
 $(OUTLIER_PATCH)/outlier_cells.tcl: $(OUTLIER_PATCH)/outlier_patch_cells.v flow/eco/patch_cells.py $(OUTLIER_PATCH)/types.csv
-	python3 flow/eco/patch_cells.py $< $@ --types $(OUTLIER_PATCH)/types.csv --expect 123
+	python3 flow/eco/patch_cells.py $< $@ --types $(OUTLIER_PATCH)/types.csv --expect 125
 
 # Patch the routed base, repair and finish the layout
 outlier: outlier-patch-equiv $(OUTLIER_PATCH)/outlier_cells.tcl
@@ -48,6 +48,14 @@ outlier: outlier-patch-equiv $(OUTLIER_PATCH)/outlier_cells.tcl
 
 outlier-signoff: $(OUTLIER_PATCH)/outlier_cells.tcl
 	$(MAKE) --no-print-directory $(OUTLIER_VARS) eco-signoff
+
+# Prove the outlier layout equal to the patched RTL
+# The patch's registers carry the names of the RTL's, so the final netlist
+# goes to the copy's own proof as it is.
+.PHONY: outlier-equiv
+outlier-equiv: outlier-synth
+	$(MAKE) --no-print-directory -C $(OUTLIER_DIR)/src BUILD=$(abspath $(OUTLIER_DIR))/flow \
+	    RESULTS=$(abspath $(OUTLIER_DIR))/results SYNTH_SDC=$(SYNTH_SDC) EQUIV_STAGE=6_final equiv
 
 # Shift through every chain of the patched netlist
 outlier-scan-shift:

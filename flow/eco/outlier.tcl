@@ -66,40 +66,46 @@ proc clock_root {inst} {
 
 # Tell the cells that judge or follow the late discard decision
 proc late_cell {inst} {
-    return [regexp {\.(late_|judge_|held_low|undo$)} [$inst getName]]
+    return [regexp {\.(late_|judge_|held_low|undo)} [$inst getName]]
 }
 
-# Find the nearest clock leaf with room for another flip-flop
+# Find the nearest clock leaf within reach with room for another flip-flop
 # Each leaf comes with the most loads that its buffer may drive.
-proc leaf_with_room {place leaves} {
+proc leaf_with_room {place leaves reach} {
     set best ""
     foreach leaf $leaves {
         lassign $leaf net leaf_place most
-        if {[loads_of $net] >= $most} {
+        set gap [distance $place $leaf_place]
+        if {[loads_of $net] >= $most || $gap > $reach * $::dbu} {
             continue
         }
-        set gap [distance $place $leaf_place]
         if {$best eq "" || $gap < [lindex $best 0]} {
             set best [list $gap $net]
         }
     }
     if {$best eq ""} {
-        utl::error FLW 312 "ECO: no clock leaf of the front clock gate has room for another flip-flop"
+        utl::error FLW 312 "ECO: no clock leaf of the front clock gate within $reach um has room for another flip-flop"
     }
     return [lindex $best 1]
 }
 
 # Find a tie net with room for more pins, or add a tie cell
 # A base tie of the kind within 1,200 um serves first, the nearest one, since
-# a constant's wire has no timing.
-set ties [dict create sg13g2_tiehi {} sg13g2_tielo {}]
-set tie_room [dict create]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set net [[lindex [$inst getITerms] 0] getNet]
-    if {[dict exists $ties $master] && $net ne "NULL"} {
-        dict lappend ties $master [list $net [eco_center $inst]]
-        dict set tie_room $net [expr {8 - [loads_of $net]}]
+# a constant's wire has no timing. The ties are indexed once the spares that
+# the patch takes have left theirs.
+proc index_ties {} {
+    set ::ties [dict create sg13g2_tiehi {} sg13g2_tielo {}]
+    set ::tie_room [dict create]
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::ties $master]} {
+            continue
+        }
+        set net [[$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+        if {$net ne "NULL"} {
+            dict lappend ::ties $master [list $net [eco_center $inst]]
+            dict set ::tie_room $net [expr {8 - [loads_of $net]}]
+        }
     }
 }
 
@@ -204,6 +210,8 @@ set flop_master [$db findMaster sg13g2_sdfrbpq_1]
 set strong_flop_master [$db findMaster sg13g2_sdfrbpq_2]
 set new_cells {}
 set new_flops {}
+set reset_pins {}
+set constants {}
 foreach camera {a b} {
     set unit u_buffer_$camera
     set source u_calibration_$camera
@@ -231,9 +239,32 @@ foreach camera {a b} {
         dict set port_nets "odd_rise\[$bit\]" [pin_net "$unit.write_data\[[expr {48 + $bit}]\]" Q]
     }
     puts "ECO: camera $camera, base registers tapped"
+
+
     set anchor [eco_center [register $unit.gap_mark]]
 
-    # Put the patch in front of L's data inputs
+    # Take the enable of L's clock gates
+    # Synthesis gated L's clock where it changes, at a store or at column 0,
+    # with one enable for all bits.
+    set x_update ""
+    set x_gates {}
+    for {set bit 0} {$bit < 21} {incr bit} {
+        set gate [$block findInst [clock_root [register "$unit.last_x\[$bit\]"]]]
+        if {[lsearch -exact $x_gates $gate] < 0} {
+            lappend x_gates $gate
+        }
+        if {$gate eq "NULL" || [$gate findITerm GATE] eq "NULL"} {
+            utl::error FLW 314 "ECO: the clock of $unit.last_x\[$bit\] comes through no clock gate"
+        }
+        set enable [[$gate findITerm GATE] getNet]
+        if {$x_update ne "" && $enable ne $x_update} {
+            utl::error FLW 315 "ECO: the bits of $unit.last_x have clock gates with different enables"
+        }
+        set x_update $enable
+    }
+    dict set port_nets x_update $x_update
+
+    # Put the patch in front of L's data inputs, and its gate enable in front of L's clock gates
     for {set bit 0} {$bit < 21} {incr bit} {
         set name "$unit.last_x\[$bit\]"
         dict set port_nets "last_x\[$bit\]" [pin_net $name Q]
@@ -242,7 +273,10 @@ foreach camera {a b} {
         eco_move_loads [list [list [register $name] D]] $patched
         dict set port_nets "patched_x_next\[$bit\]" $patched
     }
-    puts "ECO: camera $camera, L's data inputs moved to the patch"
+    set x_gate [odb::dbNet_create $block "$prefix.x_gate"]
+    eco_move_loads [lmap gate $x_gates {list $gate GATE}] $x_gate
+    dict set port_nets x_gate $x_gate
+    puts "ECO: camera $camera, L's data inputs and [llength $x_gates] clock gate enables moved to the patch"
 
     # Split the count from its functional loads
     # The count keeps its scan path, and the patch drives its old net with
@@ -275,9 +309,9 @@ foreach camera {a b} {
     foreach inst $clocked {
         set leaf [[$inst findITerm CLK] getNet]
         set driver [eco_driver $leaf]
-        if {$driver ne "" && [regexp {^sg13g2_buf_(4|8|16)$} [[[$driver getInst] getMaster] getName] -> drive]
+        if {$driver ne "" && [regexp {^sg13g2_buf_(2|4|8|16)$} [[[$driver getInst] getMaster] getName] -> drive]
             && [lsearch -exact -index 0 $leaves $leaf] < 0 && [clock_root $inst] eq "u_gate_front_$camera.u_cg"} {
-            lappend leaves [list $leaf [eco_center [$driver getInst]] [expr {$drive == 4 ? 6 : 8}]]
+            lappend leaves [list $leaf [eco_center [$driver getInst]] [dict get {2 5 4 7 8 8 16 8} $drive]]
         }
     }
     puts "ECO: camera $camera, [llength $leaves] leaves of the front clock gate"
@@ -285,18 +319,21 @@ foreach camera {a b} {
     # Add the patch's registers, each after the register that it follows
     # Each joins the nearest net with room of the camera's front clock tree
     # that feeds registers or clock gates, with no other gate between, and is
-    # placed beside the net's buffer to keep its slew. A leaf takes up to 8 flip-flops on a buffer of drive 8 or
-    # more, and up to 6 on one of drive 4. Synthesis
+    # placed beside the net's buffer to keep its slew. A leaf takes up to 8
+    # pins on a buffer of drive 8 or more, 7 on one of drive 4 and 5 on one of
+    # drive 2. The registers that the late decision loads go beside the gap
+    # mark register, on a leaf within 150 um, and the held values of L on a
+    # leaf within 500 um of their bit of L. Synthesis
     # gated the clocks of L and the count, and those gates have no room, so
     # the patch's data inputs hold the new registers between columns instead.
     # Each register also joins its scan chain right behind the register that
     # it follows.
     set following [list undo $unit.fill_bank]
-    for {set bit 0} {$bit < 21} {incr bit} {
-        lappend following "held_x\[$bit\]" "$unit.last_x\[$bit\]"
-    }
     for {set bit 0} {$bit < 2} {incr bit} {
         lappend following "held_low\[$bit\]" "$unit.entry_count\[$bit\]"
+    }
+    for {set bit 0} {$bit < 21} {incr bit} {
+        lappend following "held_x\[$bit\]" "$unit.last_x\[$bit\]"
     }
     foreach {register_name reference_name} $following {
         set reference [register $reference_name]
@@ -305,12 +342,15 @@ foreach camera {a b} {
         set flop [odb::dbInst_create $block [expr {$register_name eq "held_low\[0\]" ? $strong_flop_master : $flop_master}] \
                       "$unit.$escaped"]
         lappend new_flops $flop
-        set leaf [leaf_with_room [expr {[string match held_x* $register_name] ? $spot
-                                        : [eco_center [register $unit.gap_mark]]}] $leaves]
+        if {[string match held_x* $register_name]} {
+            set leaf [leaf_with_room $spot $leaves 500]
+        } else {
+            set leaf [leaf_with_room [eco_center [register $unit.gap_mark]] $leaves 150]
+        }
         eco_connect $flop CLK $leaf
         set leaf_place($flop) [eco_center [[eco_driver $leaf] getInst]]
         eco_connect $flop SCE [scan_enable_net $spot $prefix $neighbours]
-        eco_connect $flop RESET_B [tie_net sg13g2_tiehi $spot 1 $prefix]
+        lappend reset_pins [list $flop $spot $prefix]
         set reference_out [[$reference findITerm Q] getNet]
         set out [odb::dbNet_create $block "$unit.$escaped"]
         eco_connect $flop Q $out
@@ -323,23 +363,18 @@ foreach camera {a b} {
         puts "ECO: $unit.$register_name after $reference_name, leaf [[[$flop findITerm CLK] getNet] getName]"
     }
 
-    # Take the patch's constants from tie nets with room
+    # Note the patch's constants, which take tie nets later
     foreach cell $patch_cells {
         lassign $cell master name pins
-        if {[dict exists $ties $master]} {
-            set net_name [lindex $pins 1]
-            set loads 0
-            foreach other $patch_cells {
-                incr loads [llength [lsearch -all -exact [lindex $other 2] $net_name]]
-            }
-            dict set port_nets $net_name [tie_net $master $anchor [expr {$loads - 1}] $prefix]
+        if {[string match sg13g2_tie* $master]} {
+            lappend constants [list $master "$prefix.[lindex $pins 1]" $anchor $prefix]
         }
     }
 
     # Add the patch cells
     foreach cell $patch_cells {
         lassign $cell master name pins
-        if {[dict exists $ties $master]} {
+        if {[string match sg13g2_tie* $master]} {
             continue
         }
         set inst [odb::dbInst_create $block [$db findMaster $master] "$prefix.$name"]
@@ -357,10 +392,10 @@ foreach camera {a b} {
         }
     }
 
-    # Share the inverters of the late select among the bits of L by place
-    # Each inverter drives the multiplexers of seven bits that lie together,
-    # so that its wires stay short. The inverters sit beside the NAND gate,
-    # which then drives short wires alone.
+    # Share the buffers of the late select among the bits of L by place
+    # Each buffer drives the multiplexers of seven bits that lie together, so
+    # that its wires stay short. The buffers sit beside the NAND gate, which
+    # then drives short wires alone.
     set points {}
     for {set bit 0} {$bit < 21} {incr bit} {
         lappend points $bit [eco_center [register "$unit.last_x\[$bit\]"]]
@@ -390,13 +425,14 @@ foreach camera {a b} {
         }]
     }
     foreach group $groups copy {0 1 2} {
-        set select [$block findNet "$prefix.discard_$copy"]
+        set select [$block findNet "$prefix.keep_buffered_$copy"]
         foreach entry $group {
             set mux [$block findNet [eco_bit $prefix.patched_x_next [lindex $entry 0]]]
             set mux [[eco_driver $mux] getInst]
             eco_connect $mux S $select
         }
     }
+
 }
 set added [concat $new_cells $new_flops]
 puts "ECO: [llength $new_cells] patch cells and [llength $new_flops] flip-flops added"
@@ -420,7 +456,7 @@ for {set round 0} {$round < 30} {incr round} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [[$iterm getMTerm] getName] ni $signal_pins || [$net getSigType] ne "SIGNAL"
-                || [string match *max_gap* [$net getName]] || [string match *tie_* [$net getName]]} {
+                || [regexp {max_gap|tie_|start_(high|low)} [$net getName]]} {
                 continue
             }
             set net_x 0
@@ -492,8 +528,16 @@ foreach inst $added {
     odb::dbInst_destroy $inst
 }
 
-# Find where each camera's comparator goes, amid the registers of the rises
+# Find where each camera's comparator and column 0 detector go
 foreach camera {a b} {
+    set sum_x 0
+    set sum_y 0
+    for {set bit 0} {$bit < 10} {incr bit} {
+        lassign [eco_center [register "u_calibration_$camera.point_index\[$bit\]"]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set index_place($camera) [list [expr {$sum_x / 10}] [expr {$sum_y / 10}]]
     set sum_x 0
     set sum_y 0
     foreach bit {16 17 18 19 20 21 22 23 24 25 26 48 49 50 51 52 53 54 55 56 57 58} {
@@ -504,28 +548,33 @@ foreach camera {a b} {
     set compare_place($camera) [list [expr {$sum_x / 22}] [expr {$sum_y / 22}]]
 }
 
-# Gather the late cells where the late decision comes from
+# Gather the cells by where their signals come from
 # The cells that judge and follow the late decision, and the registers that
 # they load, go beside their camera's gap mark register, whose data input
 # brings the decision, and the multiplexer of each bit of L beside that bit.
-# The comparator and the buffers of its select go together amid the
-# registers of the rises, and the held values of L beside their clock leaf's
-# buffer.
+# The comparator and the buffers of its select go
+# together amid the registers of the rises, the detector of column 0 amid the
+# column index registers, and the held values of L, with the multiplexers
+# that load them, beside their clock leaf's buffer.
 foreach inst $added {
     set name [$inst getName]
     set camera [expr {[string match *_b.* $name] ? "b" : "a"}]
     if {[regexp {held_x\\\[} $name]} {
         set place($inst) $leaf_place($inst)
+    } elseif {[string match *.hold_* $name]} {
+        regexp {held_x_next\\\[(\d+)} [[[$inst findITerm X] getNet] getName] -> bit
+        set place($inst) $leaf_place([$block findInst "u_buffer_$camera.held_x\\\[$bit\\\]"])
     } elseif {[string match *.compare_* $name] || ([string match *.buffer_* $name]
                                                     && [string match *held_low_0_buffered* [[[$inst findITerm X] getNet] getName]])} {
         set place($inst) $compare_place($camera)
+    } elseif {[late_cell $inst] && [$inst findITerm X] ne "NULL"
+              && [regexp {patched_x_next\\\[(\d+)} [[[$inst findITerm X] getNet] getName] -> bit]} {
+        set place($inst) [eco_center [register "u_buffer_$camera.last_x\[$bit\]"]]
     } elseif {[late_cell $inst]} {
-        set output [expr {[$inst findITerm X] ne "NULL" ? [[$inst findITerm X] getNet] : "NULL"}]
-        if {$output ne "NULL" && [regexp {patched_x_next\\\[(\d+)} [$output getName] -> bit]} {
-            set place($inst) [eco_center [register "u_buffer_$camera.last_x\[$bit\]"]]
-        } else {
-            set place($inst) [eco_center [register u_buffer_$camera.gap_mark]]
-        }
+        set place($inst) [eco_center [register u_buffer_$camera.gap_mark]]
+    } elseif {[regexp {index_(low|middle|high)_zero|first_column$} [[lindex [lsearch -all -inline -not \
+                   [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : ""}}] {}] 0] getName]]} {
+        set place($inst) $index_place($camera)
     }
 }
 
@@ -567,6 +616,27 @@ for {set bit 0} {$bit < 12} {incr bit} {
     eco_connect $buffer X $driven
     $buffer setDoNotTouch $kept
     eco_move_loads $loads $driven
+}
+
+# Tie the new registers' reset pins and the patch's constants
+index_ties
+foreach request $reset_pins {
+    lassign $request flop spot prefix
+    eco_connect $flop RESET_B [tie_net sg13g2_tiehi $spot 1 $prefix]
+}
+foreach constant $constants {
+    lassign $constant master net_name spot prefix
+    set placeholder [$block findNet $net_name]
+    set loads [lmap iterm [$placeholder getITerms] {list [$iterm getInst] [[$iterm getMTerm] getName]}]
+    eco_move_loads $loads [tie_net $master $spot [llength $loads] $prefix]
+    set touched_nets [lsearch -all -inline -not -exact $touched_nets $placeholder]
+    odb::dbNet_destroy $placeholder
+}
+foreach inst $new_cells {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [lsearch -exact $added $inst] < 0} {
+        lappend added $inst
+        set place($inst) [eco_center $inst]
+    }
 }
 puts "ECO: [llength $spares_used] spares used, [llength $added] cells added"
 

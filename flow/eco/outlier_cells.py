@@ -78,7 +78,7 @@ def build():
             start = "start_low"
         net.cell("mux4_1", ("X", f"held_x_next[{bit}]"),
                  {"A0": f"held_x[{bit}]", "A1": f"last_x[{bit}]", "A2": f"held_x[{bit}]", "A3": start,
-                  "S0": "point_valid", "S1": "first_column"})
+                  "S0": "point_valid", "S1": "first_column"}, name="hold")
     for bit in range(2):
         net.cell("nor2b_1", ("Y", f"previous_low_{bit}"), {"A": "first_column", "B_N": f"stage_count[{bit}]"})
         net.cell("mux2_1", ("X", f"held_low_next[{bit}]"),
@@ -99,9 +99,9 @@ def build():
     net.cell("nor2b_1", ("Y", "rise_above"), {"A": "max_gap[11]", "B_N": above})
 
     # Judge the column stored last
-    # mark_next comes late, so it enters last, in one gate for each group of
-    # loads. The cells that judge are named judge and the cells after it late,
-    # and the layout places both first.
+    # mark_next comes late, so it enters last. The cells that judge are named
+    # judge and the cells after mark_next late, and the layout places both
+    # first.
     for bit in range(2):
         net.cell("xor2_1", ("X", f"count_moved_{bit}"), {"A": f"stage_count[{bit}]", "B": f"held_low[{bit}]"},
                  name="judge")
@@ -116,16 +116,15 @@ def build():
     net.cell("nor3_1", ("Y", "unmarked"), {"A": "first_column", "B": "gap_mark", "C": "undo"}, name="judge")
     net.cell("and2_1", ("X", "ready"), {"A": "held_case", "B": "unmarked"}, name="judge")
     net.cell("nand2_2", ("Y", "keep"), {"A": "ready", "B": "mark_next"}, name="late")
-    for copy in range(3):
-        net.cell("inv_8", ("Y", f"discard_{copy}"), {"A": "keep"}, name="late")
+    net.cell("a21o_2", ("X", "x_gate"), {"A1": "ready", "A2": "mark_next", "B1": "x_update"}, name="late")
 
-    # Put L back at once and take the count back in the next cycle
-    # A NAND gate and an inverter are the fastest way from the late decision
-    # to the multiplexers, and mark_next, a base net, takes that one gate alone.
+    # Put L back at once, with its clock gates opened, and take the count back in the next cycle
+    # The selects of L's multiplexers are inverted, since a NAND gate is the
+    # fastest way from the late decision to them.
     for bit in range(21):
         net.cell("mux2_1", ("X", f"patched_x_next[{bit}]"),
-                 {"A0": f"last_x_next[{bit}]", "A1": f"held_x[{bit}]", "S": f"discard_{bit % 3}"}, name="late")
-    net.cell("mux2_1", ("X", "undo_next"), {"A0": "undo", "A1": "discard_0", "S": "point_valid"}, name="late")
+                 {"A0": f"held_x[{bit}]", "A1": f"last_x_next[{bit}]", "S": "keep"}, name="late")
+    net.cell("mux2_1", ("X", "undo_next"), {"A0": "undo", "A1": "discard", "S": "point_valid"}, name="late")
 
     # Buffer the wide nets
     # undo also carries its flip-flop's scan link, held_low[0] starts the
@@ -134,6 +133,10 @@ def build():
     for name, room in (("undo", FANOUT - 1), ("first_column", FANOUT), ("held_low[0]", 3),
                        ("fill_bank", 2), ("point_valid", 2)):
         net.buffer(name, room)
+    net.buffer("keep", 3, master="buf_8", name="late")
+
+    # Take the decision for the take-back flag straight from the NAND gate
+    net.cell("inv_1", ("Y", "discard"), {"A": "keep"}, name="late")
 
     return net
 
@@ -141,12 +144,13 @@ def build():
 PORTS = [
     ("input", None, "point_valid"), ("input", 9, "point_index"),
     ("input", 3, "point_confidence"), ("input", 11, "max_gap"), ("input", 20, "last_x"),
-    ("input", 20, "last_x_next"), ("input", 10, "entry_count"), ("input", None, "gap_mark"),
+    ("input", 20, "last_x_next"), ("input", None, "x_update"), ("input", 10, "entry_count"),
+    ("input", None, "gap_mark"),
     ("input", None, "mark_next"), ("input", 9, "even_entry"), ("input", 9, "odd_entry"),
     ("input", None, "fill_bank"), ("input", 10, "even_rise"), ("input", 10, "odd_rise"),
     ("input", 20, "held_x"), ("input", 1, "held_low"), ("input", None, "undo"),
     ("output", 20, "patched_x_next"), ("output", 10, "stage_count"), ("output", 20, "held_x_next"),
-    ("output", 1, "held_low_next"), ("output", None, "undo_next"),
+    ("output", 1, "held_low_next"), ("output", None, "undo_next"), ("output", None, "x_gate"),
 ]
 
 

@@ -7,6 +7,7 @@ module outlier_patch (
   input  logic [11:0] max_gap,
   input  logic [20:0] last_x,
   input  logic [20:0] last_x_next,
+  input  logic        x_update,
   input  logic [10:0] entry_count,
   input  logic        gap_mark,
   input  logic        mark_next,
@@ -22,7 +23,8 @@ module outlier_patch (
   output logic [10:0] stage_count,
   output logic [20:0] held_x_next,
   output logic [1:0]  held_low_next,
-  output logic        undo_next
+  output logic        undo_next,
+  output logic        x_gate
 );
 
   logic        first_column;
@@ -54,5 +56,9 @@ module outlier_patch (
   // Put L back at once and take the count back in the next cycle
   assign patched_x_next = discard ? held_x : last_x_next;
   assign undo_next = point_valid ? discard : undo;
+
+  // Open L's clock gates at a discard too
+  // x_update is their enable in the base, high at a store or at column 0.
+  assign x_gate = x_update || discard;
 
 endmodule
