@@ -631,3 +631,81 @@ power and area headroom and the clock-tree figures sound.
      - Low
      - Corrected in the plan and the record.
      - ``runs/eco.rst``.
+
+Review of the outlier ECO plan
+------------------------------
+
+The plan for the outlier column ECO (release 1.6 in ``runs/eco.rst``) was
+read by a reviewer who had no part in it, beside the first two ECO layouts
+(``outlier-1`` and ``outlier-2``), whose results came before the findings.
+The reviewer checked the RTL change against the rule case by case (column 0,
+the middle, column 1,022 discarded by 1,023, column 1,023, a filler, the
+bank's last entry, a column that does not fit, idle cycles, profiles back to
+back, the first column after reset), the bank entry register under fetches,
+the patch netlist gate by gate, the script's taps and scan moves, and timed
+the base and ``outlier-1`` the same way at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Synthesis gated L's clock with an enable that is high only at a store
+       or at column 0. At a discard (camera B, N = 4, L = 500, column 4 at
+       X = 1,500 stored, column 5 at X = 700 falls) the multiplexer on L's
+       data input is never clocked in, L stays at 1,500, column 6 at 800 is
+       dropped as a fall, and every later entry of the profile is 1,000 units
+       low. The patch proof and the repair stage pass; sign-off's ``equiv``
+       would fail.
+     - High
+     - L is taken back on its output side until it is next written, with a
+       flag that the enable of L's clock gates clears, and the held value of
+       L loads on that enable. The RTL follows the layout (L written only at
+       a store or column 0), and the patch module takes the enable.
+     - ``make outlier-source``, ``make outlier-patch-equiv``, sign-off
+       ``equiv`` of ``pfu_outlier``.
+   * - N2
+     - The repair stage timed only paths through patch pins. ``outlier-1``
+       took camera B's base paths from ``u_calibration_b.point_index[6]`` to
+       -0.092 ns (count bit 0, write data bit 37, a clock gate of calibration,
+       L bit 10) through extra load on the column index, coupling to new wires
+       and a later launch clock.
+     - High
+     - The repair stage holds every path to the setup margin when the patch
+       has cells of its own, and the column 0 detector sits amid the column
+       index registers.
+     - ``flow/eco/repair.tcl``, the ECO layouts' repair logs.
+   * - N3
+     - Registers of the late decision were placed beside the gap mark but
+       took a leaf as far as 604 um away; leaf ``clknet_leaf_78__00518_`` rose
+       from 0.067 to 0.30 ns of slew, over the 0.15 ns limit, on seven base
+       pins too.
+     - Medium
+     - Those registers take a leaf within 150 um of the gap mark register,
+       the held values of L a leaf within 500 um of their bit and a place
+       beside the leaf's buffer.
+     - ``make outlier-checks`` (clock tree).
+   * - N4
+     - The script filed every base tie under its supply pin, so no base tie
+       was reused, and ``outlier-1`` added 12 tie cells against a margin of 3.
+     - Medium
+     - The tie's output pin is taken by name.
+     - The ECO logs' cell count.
+   * - N5
+     - The plan cited ``make outlier-equiv``, which did not exist.
+     - Low
+     - The target runs the copy's own proof on the final netlist.
+     - ``mk/outlier.mk``.
+   * - N6
+     - The plan said that the held values load from L through two gates on the
+       same clock. They load through one multiplexer on another leaf, and the
+       hold misses were scan links from a held value to the next bit of L
+       (+0.031 ns), mended with spare delay cells.
+     - Low
+     - Corrected in the plan.
+     - ``runs/eco.rst``.
