@@ -85,10 +85,14 @@ ECO_PATCH_TCL ?= $(ECO_DIR)/patch/patch_cells.tcl
 ECO_KEEP_RESERVE ?=
 ECO_RESERVE_STEP = $(if $(ECO_KEEP_RESERVE),cp,python3 flow/eco/drop_reserve.py)
 
+# ECO_INPUTS lists further files that the ECO script reads.
+ECO_INPUTS ?=
+
 $(ECO_RESULTS)/6_0_patch.odb: $(ECO_BASE)/6_final.odb $(ECO_PATCH_TCL) $(ECO_SCRIPT) flow/eco/eco_lib.tcl \
-                              flow/fastroute.tcl flow/global_route.tcl flow/eco/drop_reserve.py
+                              flow/fastroute.tcl flow/global_route.tcl flow/eco/drop_reserve.py $(ECO_INPUTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_DIR)/logs
 	ECO_BASE_ODB=$(abspath $<) ECO_OUT=$(ECO_RESULTS) ECO_PATCH_CELLS=$(abspath $(ECO_PATCH_TCL)) \
+	    ECO_INPUTS="$(abspath $(ECO_INPUTS))" \
 	    PFU_ROOT=$(CURDIR) $(call layout_script,$(ECO_SCRIPT)) 2>&1 | tee $(ECO_DIR)/logs/6_0_eco.log
 	grep -q '^ECO: done' $(ECO_DIR)/logs/6_0_eco.log
 	$(ECO_RESERVE_STEP) $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc

@@ -3,10 +3,10 @@
 OUTLIER_DIR := build/pfu_outlier
 OUTLIER_PATCHES := eco/outlier/rtl.patch eco/outlier/tests.patch
 OUTLIER_PATCH := $(OUTLIER_DIR)/patch
-OUTLIER_PATTERN := u_eco_outlier* u_buffer_?.held_* u_buffer_?.undo
+OUTLIER_PATTERN := u_eco_outlier* u_buffer_?.held_* u_buffer_?.undo*
 OUTLIER_VARS = ECO_DIR=$(OUTLIER_DIR) ECO_PATCHES="$(OUTLIER_PATCHES)" ECO_SIGNOFF_CONFIG=signoff/pfu_outlier.toml \
     ECO_SCRIPT=flow/eco/outlier.tcl ECO_PATCH_TCL=$(OUTLIER_PATCH)/outlier_cells.tcl ECO_KEEP_RESERVE=1 \
-    ECO_PATCH_PATTERN="$(OUTLIER_PATTERN)"
+    ECO_PATCH_PATTERN="$(OUTLIER_PATTERN)" ECO_INPUTS=$(OUTLIER_PATCH)/leaf_slack.csv
 
 .PHONY: outlier-copy outlier-model outlier-sim outlier-source outlier-synth outlier outlier-signoff \
     outlier-patch-equiv outlier-patch-equiv-fault
@@ -40,10 +40,37 @@ $(OUTLIER_PATCH)/types.csv: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 	printf '%s,\n' $(PATCH_LIB_CELLS) > $@
 
 $(OUTLIER_PATCH)/outlier_cells.tcl: $(OUTLIER_PATCH)/outlier_patch_cells.v flow/eco/patch_cells.py $(OUTLIER_PATCH)/types.csv
-	python3 flow/eco/patch_cells.py $< $@ --types $(OUTLIER_PATCH)/types.csv --expect 125
+	python3 flow/eco/patch_cells.py $< $@ --types $(OUTLIER_PATCH)/types.csv --expect 122
 
-# Patch the routed base, repair and finish the layout
-outlier: outlier-patch-equiv $(OUTLIER_PATCH)/outlier_cells.tcl
+# Time the base's clock leaves under the functional mode's constraints
+$(OUTLIER_PATCH)/leaf_slack.csv: $(ECO_BASE)/6_final.odb flow/eco/leaf_slack.tcl constraints/pfu_func.sdc constraints/pfu.sdc
+	mkdir -p $(dir $@)
+	BASE_ODB=$(abspath $<) BASE_SDC=constraints/pfu_func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    SRAM_VIEWS=$(SRAM_VIEWS) LEAF_SLACK=$(abspath $@).tmp $(call layout_script,flow/eco/leaf_slack.tcl) \
+	    2>&1 | tee $(OUTLIER_PATCH)/leaf_slack.log
+	mv $@.tmp $@
+
+# Hold every path of the repaired layout to the margins, in both modes
+# The patch adds cells and wires, so the base's own paths are checked too.
+# The margins are the repair stage's: ECO_SETUP_MARGIN for setup and
+# OUTLIER_HOLD_MARGIN for hold.
+OUTLIER_HOLD_MARGIN ?= 0.0
+
+.PHONY: outlier-check-paths
+outlier-check-paths:
+	for mode in func shift; do \
+	    CHECK_ODB=$(OUTLIER_RESULTS)/6_1_fill.odb CHECK_SDC=constraints/pfu_$$mode.sdc CHECK_MODE=$$mode \
+	    CHECK_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CHECK_HOLD_MARGIN=$(OUTLIER_HOLD_MARGIN) \
+	    CHECK_REPORT=$(OUTLIER_DIR)/logs/check_paths_$$mode.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    SRAM_VIEWS=$(SRAM_VIEWS) $(call layout_script,flow/eco/check_paths.tcl) \
+	    2>&1 | tee $(OUTLIER_DIR)/logs/check_paths_$$mode.log; \
+	    grep -q "^check_paths: mode $$mode passes" $(OUTLIER_DIR)/logs/check_paths_$$mode.log || exit 1; \
+	done
+
+# Patch the routed base, repair, check every path and finish the layout
+outlier: outlier-patch-equiv $(OUTLIER_PATCH)/outlier_cells.tcl $(OUTLIER_PATCH)/leaf_slack.csv
+	$(MAKE) --no-print-directory $(OUTLIER_VARS) eco-synth $(abspath $(OUTLIER_RESULTS))/6_1_fill.odb
+	$(MAKE) --no-print-directory $(OUTLIER_VARS) outlier-check-paths
 	$(MAKE) --no-print-directory $(OUTLIER_VARS) eco
 
 outlier-signoff: $(OUTLIER_PATCH)/outlier_cells.tcl

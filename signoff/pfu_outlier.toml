@@ -18,7 +18,7 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "$base/6_final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_buffer_a.held_*", "u_buffer_a.undo", "u_buffer_b.held_*", "u_buffer_b.undo"]
+except = ["u_buffer_a.held_*", "u_buffer_a.undo*", "u_buffer_b.held_*", "u_buffer_b.undo*"]
 reason = "the patch's flip-flops join clock leaves of their camera's front clock as new sinks"
 
 # ECO size

@@ -48,6 +48,36 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Read the slack of the base's clock leaves
+# A new sink delays its leaf's clock: four more flip-flops on leaf 79 of
+# camera B's front clock made it 0.07 ns later at the slow corner, and the
+# slower edge and the rerouted leaf cost its launching flip-flop 0.13 ns more
+# (a trial of layout outlier-3's patch stage).
+# That costs setup on the paths that the leaf launches and hold on those that
+# it captures, so a leaf takes new flip-flops only with 0.5 ns of setup slack
+# on the first and 0.05 ns of hold slack on the second, and at most two of
+# them. This extraction reads camera B's worst write stage path 0.22 ns
+# better than sign-off does (+0.249 against +0.028 ns, release 1.5), so a
+# leaf at the bound keeps about 0.2 ns at sign-off.
+set leaf_added [dict create]
+set most_added 2
+set leaf_slack_file [lsearch -inline $::env(ECO_INPUTS) *leaf_slack.csv]
+if {$leaf_slack_file eq "" || ![file readable $leaf_slack_file]} {
+    utl::error FLW 316 "ECO: no leaf slack file among ECO_INPUTS"
+}
+set leaf_slack [dict create]
+set stream [open $leaf_slack_file]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^([^#,][^,]*),([-0-9.e+]+),([-0-9.e+]+)$} $line -> leaf setup hold]} {
+        dict set leaf_slack $leaf [list $setup $hold]
+    } elseif {$line ne "" && ![string match "#*" $line] && ![string match "leaf,*" $line]} {
+        utl::error FLW 317 "ECO: unread line in $leaf_slack_file: $line"
+    }
+}
+close $stream
+set least_setup 0.5
+set least_hold 0.05
+
 # Find the clock gate or port at the root of a register's clock leaf
 set clock_roots [dict create]
 
@@ -71,22 +101,26 @@ proc late_cell {inst} {
 
 # Find the nearest clock leaf within reach with room for another flip-flop
 # Each leaf comes with the most loads that its buffer may drive.
-proc leaf_with_room {place leaves reach} {
-    set best ""
-    foreach leaf $leaves {
-        lassign $leaf net leaf_place most
-        set gap [distance $place $leaf_place]
-        if {[loads_of $net] >= $most || $gap > $reach * $::dbu} {
-            continue
+proc leaf_with_room {place leaves reaches} {
+    foreach reach $reaches {
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf net leaf_place most
+            set gap [distance $place $leaf_place]
+            if {[loads_of $net] >= $most || $gap > $reach * $::dbu
+                || ([dict exists $::leaf_added $net] && [dict get $::leaf_added $net] >= $::most_added)} {
+                continue
+            }
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $net]
+            }
         }
-        if {$best eq "" || $gap < [lindex $best 0]} {
-            set best [list $gap $net]
+        if {$best ne ""} {
+            dict incr ::leaf_added [lindex $best 1]
+            return [lindex $best 1]
         }
     }
-    if {$best eq ""} {
-        utl::error FLW 312 "ECO: no clock leaf of the front clock gate within $reach um has room for another flip-flop"
-    }
-    return [lindex $best 1]
+    utl::error FLW 312 "ECO: no clock leaf of the front clock gate within $reach um has room for another flip-flop"
 }
 
 # Find a tie net with room for more pins, or add a tie cell
@@ -224,7 +258,6 @@ foreach camera {a b} {
     dict set port_nets mark_next [pin_net $unit.gap_mark D]
     dict set port_nets fill_bank [pin_net $unit.fill_bank Q]
     for {set bit 0} {$bit < 10} {incr bit} {
-        dict set port_nets "point_index\[$bit\]" [pin_net "$source.point_index\[$bit\]" Q]
         dict set port_nets "even_entry\[$bit\]" [pin_net "$unit.memory_entry\[$bit\]" Q]
         dict set port_nets "odd_entry\[$bit\]" [pin_net "$unit.memory_entry\[[expr {10 + $bit}]\]" Q]
     }
@@ -239,6 +272,102 @@ foreach camera {a b} {
         dict set port_nets "odd_rise\[$bit\]" [pin_net "$unit.write_data\[[expr {48 + $bit}]\]" Q]
     }
     puts "ECO: camera $camera, base registers tapped"
+
+    # Take a valid column 0 from the base's own logic
+    # The base finds column 0 from the index registers, which launch camera
+    # B's worst paths: sign-off reads +0.028 ns from bit 9 of its index to a
+    # clock gate of the write stage (release 1.5). Tapping bit 8 cost its
+    # register 0.13 ns (a trial of layout outlier-3's patch stage), and every
+    # net where all ten bits meet lies on those paths too. The base also loads the bank register at
+    # a valid column 0, from a NAND gate of column 0 and point_valid with
+    # ample slack, and that is the flag that the patch takes (first_valid_n,
+    # low at a valid column 0), with one pin more. Each net is followed from
+    # the index registers and point_valid as the index bits whose zero it
+    # tells, high or low, and whether point_valid joins: a NOR or an OR gate
+    # of index bits, a buffer or an inverter, AND or NAND gates of high flags
+    # and point_valid, and OR or NOR gates of low flags. A high flag gets an
+    # inverter beside its gate.
+    set flag_of [dict create]
+    for {set bit 0} {$bit < 10} {incr bit} {
+        dict set flag_of [pin_net "$source.point_index\[$bit\]" Q] [list index $bit 0]
+    }
+    dict set flag_of [dict get $port_nets point_valid] [list high {} 1]
+    set candidates {}
+    set frontier [dict keys $flag_of]
+    while {![llength $candidates] && [llength $frontier]} {
+        set next {}
+        foreach from $frontier {
+            foreach iterm [$from getITerms] {
+                set gate [$iterm getInst]
+                if {![$iterm isInputSignal]
+                    || ![regexp {^sg13g2_(nor|or|and|nand|inv|buf)[234]?_} [[$gate getMaster] getName] -> kind]} {
+                    continue
+                }
+                set out [[lindex [lsearch -all -inline -not [lmap term [$gate getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] {}] 0] getNet]
+                if {$out eq "NULL" || [dict exists $flag_of $out]} {
+                    continue
+                }
+                set polarities {}
+                set bits {}
+                set valid 0
+                set known 1
+                foreach input [$gate getITerms] {
+                    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                        continue
+                    }
+                    if {![dict exists $flag_of [$input getNet]]} {
+                        set known 0
+                        break
+                    }
+                    lassign [dict get $flag_of [$input getNet]] polarity input_bits input_valid
+                    lappend polarities $polarity
+                    lappend bits {*}$input_bits
+                    set valid [expr {$valid || $input_valid}]
+                }
+                set polarities [lsort -unique $polarities]
+                if {!$known || [llength $polarities] != 1 || [llength [lsort -unique $bits]] != [llength $bits]} {
+                    continue
+                }
+                # An index bit is high at one; a flag is high or low at zero
+                set polarity [switch -- "$kind,$polarities" {
+                    nor,index - nor,low - and,high - buf,high - inv,low {list high}
+                    or,index - or,low - nand,high - buf,low - inv,high {list low}
+                    default {list}
+                }]
+                if {$polarity eq "" || ($valid && [string match *index* $polarities])} {
+                    continue
+                }
+                dict set flag_of $out [list $polarity $bits $valid]
+                lappend next $out
+                if {[llength $bits] == 10 && $valid && [loads_of $out] < 8} {
+                    lappend candidates [list $out $polarity $gate]
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {![llength $candidates]} {
+        utl::error FLW 319 "ECO: camera $camera, no net of the base tells a valid column 0"
+    }
+    # A low flag needs no inverter, and the net with fewer loads comes first
+    set candidates [lsort -command {apply {{a b} {
+        set order [string compare [lindex $b 1] [lindex $a 1]]
+        expr {$order != 0 ? $order : [loads_of [lindex $a 0]] - [loads_of [lindex $b 0]]}
+    }}} $candidates]
+    lassign [lindex $candidates 0] flag_net polarity flag_gate
+    set flag_place($camera) [eco_center $flag_gate]
+    if {$polarity eq "high"} {
+        set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] "$prefix.first_valid_inverter"]
+        lappend new_cells $inverter
+        set first_valid_n [odb::dbNet_create $block "$prefix.first_valid_n"]
+        eco_connect $inverter A $flag_net
+        eco_connect $inverter Y $first_valid_n
+        dict set port_nets first_valid_n $first_valid_n
+    } else {
+        dict set port_nets first_valid_n $flag_net
+    }
+    puts "ECO: camera $camera, a valid column 0 from [$flag_net getName] of [$flag_gate getName], $polarity at it,\
+          [llength $candidates] candidates"
 
 
     set anchor [eco_center [register $unit.gap_mark]]
@@ -306,11 +435,23 @@ foreach camera {a b} {
         }
     }
     set leaves {}
+    set left_out {}
     foreach inst $clocked {
         set leaf [[$inst findITerm CLK] getNet]
         set driver [eco_driver $leaf]
         if {$driver ne "" && [regexp {^sg13g2_buf_(2|4|8|16)$} [[[$driver getInst] getMaster] getName] -> drive]
             && [lsearch -exact -index 0 $leaves $leaf] < 0 && [clock_root $inst] eq "u_gate_front_$camera.u_cg"} {
+            if {![dict exists $leaf_slack [$leaf getName]]} {
+                utl::error FLW 318 "ECO: leaf [$leaf getName] has no slack in $leaf_slack_file"
+            }
+            lassign [dict get $leaf_slack [$leaf getName]] setup hold
+            if {$setup < $least_setup || $hold < $least_hold} {
+                if {[lsearch -exact $left_out $leaf] < 0} {
+                    puts [format "ECO: leaf %s left out, setup %.3f ns and hold %.3f ns" [$leaf getName] $setup $hold]
+                    lappend left_out $leaf
+                }
+                continue
+            }
             lappend leaves [list $leaf [eco_center [$driver getInst]] [dict get {2 5 4 7 8 8 16 8} $drive]]
         }
     }
@@ -322,8 +463,9 @@ foreach camera {a b} {
     # placed beside the net's buffer to keep its slew. A leaf takes up to 8
     # pins on a buffer of drive 8 or more, 7 on one of drive 4 and 5 on one of
     # drive 2. The registers that the late decision loads go beside the gap
-    # mark register, on a leaf within 150 um, and the held values of L on a
-    # leaf within 500 um of their bit of L. Synthesis
+    # mark register, on a leaf within 150 um, or 300 um where no leaf that
+    # close has room and slack, and the held values of L on a leaf within
+    # 500 um of their bit of L. Synthesis
     # gated the clocks of L and the count, and those gates have no room, so
     # the patch's data inputs hold the new registers between columns instead.
     # Each register also joins its scan chain right behind the register that
@@ -340,12 +482,12 @@ foreach camera {a b} {
         set spot [eco_center $reference]
         set escaped [string map {[ \\[ ] \\]} $register_name]
         set flop [odb::dbInst_create $block [expr {$register_name eq "held_low\[0\]" ? $strong_flop_master : $flop_master}] \
-                      "$unit.$escaped"]
+                      "$unit.$escaped\$_DFF_P_"]
         lappend new_flops $flop
         if {[string match held_x* $register_name]} {
-            set leaf [leaf_with_room $spot $leaves 500]
+            set leaf [leaf_with_room $spot $leaves {500 800}]
         } else {
-            set leaf [leaf_with_room [eco_center [register $unit.gap_mark]] $leaves 150]
+            set leaf [leaf_with_room [eco_center [register $unit.gap_mark]] $leaves {150 300}]
         }
         eco_connect $flop CLK $leaf
         set leaf_place($flop) [eco_center [[eco_driver $leaf] getInst]]
@@ -490,7 +632,8 @@ for {set round 0} {$round < 30} {incr round} {
 foreach inst $added {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[late_cell $inst] || [string match sg13g2_sdf* $master] || [string match sg13g2_tie* $master]} {
+    if {[late_cell $inst] || [string match sg13g2_sdf* $master] || [string match sg13g2_tie* $master]
+        || [string match *.first_valid_inverter $name]} {
         continue
     }
     set kinds [expr {$master eq "sg13g2_buf_2" ? {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} : [list $master]}]
@@ -528,16 +671,8 @@ foreach inst $added {
     odb::dbInst_destroy $inst
 }
 
-# Find where each camera's comparator and column 0 detector go
+# Find where each camera's comparator goes
 foreach camera {a b} {
-    set sum_x 0
-    set sum_y 0
-    for {set bit 0} {$bit < 10} {incr bit} {
-        lassign [eco_center [register "u_calibration_$camera.point_index\[$bit\]"]] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set index_place($camera) [list [expr {$sum_x / 10}] [expr {$sum_y / 10}]]
     set sum_x 0
     set sum_y 0
     foreach bit {16 17 18 19 20 21 22 23 24 25 26 48 49 50 51 52 53 54 55 56 57 58} {
@@ -552,10 +687,10 @@ foreach camera {a b} {
 # The cells that judge and follow the late decision, and the registers that
 # they load, go beside their camera's gap mark register, whose data input
 # brings the decision, and the multiplexer of each bit of L beside that bit.
-# The comparator and the buffers of its select go
-# together amid the registers of the rises, the detector of column 0 amid the
-# column index registers, and the held values of L, with the multiplexers
-# that load them, beside their clock leaf's buffer.
+# The comparator and the buffers of its select go together amid the
+# registers of the rises, the inverter of a valid column 0, where one is
+# needed, beside the base gate that it reads, and the held values of L, with the multiplexers that load them,
+# beside their clock leaf's buffer.
 foreach inst $added {
     set name [$inst getName]
     set camera [expr {[string match *_b.* $name] ? "b" : "a"}]
@@ -563,7 +698,7 @@ foreach inst $added {
         set place($inst) $leaf_place($inst)
     } elseif {[string match *.hold_* $name]} {
         regexp {held_x_next\\\[(\d+)} [[[$inst findITerm X] getNet] getName] -> bit
-        set place($inst) $leaf_place([$block findInst "u_buffer_$camera.held_x\\\[$bit\\\]"])
+        set place($inst) $leaf_place([$block findInst "u_buffer_$camera.held_x\\\[$bit\\\]\$_DFF_P_"])
     } elseif {[string match *.compare_* $name] || ([string match *.buffer_* $name]
                                                     && [string match *held_low_0_buffered* [[[$inst findITerm X] getNet] getName]])} {
         set place($inst) $compare_place($camera)
@@ -572,9 +707,8 @@ foreach inst $added {
         set place($inst) [eco_center [register "u_buffer_$camera.last_x\[$bit\]"]]
     } elseif {[late_cell $inst]} {
         set place($inst) [eco_center [register u_buffer_$camera.gap_mark]]
-    } elseif {[regexp {index_(low|middle|high)_zero|first_column$} [[lindex [lsearch -all -inline -not \
-                   [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : ""}}] {}] 0] getName]]} {
-        set place($inst) $index_place($camera)
+    } elseif {[string match *.first_valid_inverter $name]} {
+        set place($inst) $flag_place($camera)
     }
 }
 

@@ -37,6 +37,14 @@ class Netlist:
         if len(loads) <= room:
             return
         buffers = -(-(len(loads) - room) // (FANOUT - 1))
+        if buffers > room:
+            # One trunk buffer takes all the loads, and its net is buffered in turn
+            trunk = f"{net.replace('[', '_').rstrip(']')}_trunk"
+            for cell, pin in loads:
+                cell[2][pin] = trunk
+            self.cell("buf_4", ("X", trunk), {"A": net}, name=name)
+            self.buffer(trunk, FANOUT, master, name)
+            return
         kept = max(0, len(loads) - FANOUT * buffers)
         spread = loads[kept:]
         for number in range(buffers):
@@ -49,14 +57,6 @@ class Netlist:
 def build():
     net = Netlist()
 
-    # Find column 0
-    low = net.cell("nor4_1", ("Y", "index_low_zero"),
-                   {"A": "point_index[0]", "B": "point_index[1]", "C": "point_index[2]", "D": "point_index[3]"})
-    middle = net.cell("nor4_1", ("Y", "index_middle_zero"),
-                      {"A": "point_index[4]", "B": "point_index[5]", "C": "point_index[6]", "D": "point_index[7]"})
-    high = net.cell("nor2_1", ("Y", "index_high_zero"), {"A": "point_index[8]", "B": "point_index[9]"})
-    net.cell("and3_1", ("X", "first_column"), {"A": low, "B": middle, "C": high})
-
     # Take back the count of a discarded column
     for bit in range(10):
         net.cell("mux4_1", ("X", f"stage_count[{bit}]"),
@@ -65,7 +65,8 @@ def build():
     net.cell("nor2b_1", ("Y", "stage_count[10]"), {"A": "undo", "B_N": "entry_count[10]"})
 
     # Keep L and the count's low bits from before each column
-    # Column 0 starts from L = -1,056, which the ties give.
+    # Column 0 starts from L = -1,056, which the ties give. first_valid_n is
+    # low when a valid column 0 arrives, and the base drives it.
     net.cell("tiehi", ("L_HI", "start_high_0"), {}, name="tie_high")
     net.cell("tiehi", ("L_HI", "start_high_1"), {}, name="tie_high")
     net.cell("tielo", ("L_LO", "start_low"), {}, name="tie_low")
@@ -77,10 +78,10 @@ def build():
         else:
             start = "start_low"
         net.cell("mux4_1", ("X", f"held_x_next[{bit}]"),
-                 {"A0": f"held_x[{bit}]", "A1": f"last_x[{bit}]", "A2": f"held_x[{bit}]", "A3": start,
-                  "S0": "point_valid", "S1": "first_column"}, name="hold")
+                 {"A0": f"held_x[{bit}]", "A1": start, "A2": f"held_x[{bit}]", "A3": f"last_x[{bit}]",
+                  "S0": "point_valid", "S1": "first_valid_n"}, name="hold")
     for bit in range(2):
-        net.cell("nor2b_1", ("Y", f"previous_low_{bit}"), {"A": "first_column", "B_N": f"stage_count[{bit}]"})
+        net.cell("and2_1", ("X", f"previous_low_{bit}"), {"A": "first_valid_n", "B": f"stage_count[{bit}]"})
         net.cell("mux2_1", ("X", f"held_low_next[{bit}]"),
                  {"A0": f"held_low[{bit}]", "A1": f"previous_low_{bit}", "S": "point_valid"})
 
@@ -113,8 +114,8 @@ def build():
               "D": "point_confidence[3]"})
     net.cell("and3_1", ("X", "held_case"), {"A": "held_stored", "B": "held_jump", "C": "column_valid"},
              name="judge")
-    net.cell("nor3_1", ("Y", "unmarked"), {"A": "first_column", "B": "gap_mark", "C": "undo"}, name="judge")
-    net.cell("and2_1", ("X", "ready"), {"A": "held_case", "B": "unmarked"}, name="judge")
+    net.cell("nor2_1", ("Y", "unmarked"), {"A": "gap_mark", "B": "undo"}, name="judge")
+    net.cell("and3_1", ("X", "ready"), {"A": "held_case", "B": "unmarked", "C": "first_valid_n"}, name="judge")
     net.cell("nand2_2", ("Y", "keep"), {"A": "ready", "B": "mark_next"}, name="late")
     net.cell("a21o_2", ("X", "x_gate"), {"A1": "ready", "A2": "mark_next", "B1": "x_update"}, name="late")
 
@@ -129,8 +130,8 @@ def build():
     # Buffer the wide nets
     # undo also carries its flip-flop's scan link, held_low[0] starts the
     # comparator's path and keeps few loads, and base nets take only two pins
-    # more.
-    for name, room in (("undo", FANOUT - 1), ("first_column", FANOUT), ("held_low[0]", 3),
+    # more, or one trunk buffer where more buffers are needed.
+    for name, room in (("undo", FANOUT - 1), ("first_valid_n", 2), ("held_low[0]", 3),
                        ("fill_bank", 2), ("point_valid", 2)):
         net.buffer(name, room)
     net.buffer("keep", 3, master="buf_8", name="late")
@@ -142,7 +143,7 @@ def build():
 
 
 PORTS = [
-    ("input", None, "point_valid"), ("input", 9, "point_index"),
+    ("input", None, "point_valid"), ("input", None, "first_valid_n"),
     ("input", 3, "point_confidence"), ("input", 11, "max_gap"), ("input", 20, "last_x"),
     ("input", 20, "last_x_next"), ("input", None, "x_update"), ("input", 10, "entry_count"),
     ("input", None, "gap_mark"),

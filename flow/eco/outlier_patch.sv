@@ -2,7 +2,7 @@
 
 module outlier_patch (
   input  logic        point_valid,
-  input  logic [9:0]  point_index,
+  input  logic        first_valid_n,
   input  logic [3:0]  point_confidence,
   input  logic [11:0] max_gap,
   input  logic [20:0] last_x,
@@ -27,7 +27,6 @@ module outlier_patch (
   output logic        x_gate
 );
 
-  logic        first_column;
   logic [9:0]  held_index;
   logic [1:0]  previous_low;
   logic        held_stored;
@@ -41,9 +40,14 @@ module outlier_patch (
   assign stage_count = undo ? {1'b0, held_index} : entry_count;
 
   // Keep L and the count's low bits from before each column
-  assign first_column = point_index == 10'd0;
-  assign previous_low = first_column ? 2'd0 : stage_count[1:0];
-  assign held_x_next = point_valid ? (first_column ? -21'sd1056 : last_x) : held_x;
+  // first_valid_n is low when column 0 of a profile arrives, point_valid
+  // high and the column index zero: the layout takes it from the base's own
+  // logic, where it loads the point buffer's bank register. Every use of
+  // column 0 below comes with point_valid: the held values load only at
+  // point_valid, and a discard needs mark_next high with the gap mark low,
+  // which the gap mark register holds only at point_valid.
+  assign previous_low = first_valid_n ? stage_count[1:0] : 2'd0;
+  assign held_x_next = point_valid ? (first_valid_n ? last_x : -21'sd1056) : held_x;
   assign held_low_next = point_valid ? previous_low : held_low;
 
   // Judge the column stored last
@@ -51,7 +55,7 @@ module outlier_patch (
   assign held_filler = stage_count[0] == held_low[0];
   assign held_rise = held_low[0] ? odd_rise : even_rise;
   assign held_jump = held_filler || ({1'b0, held_rise} > max_gap);
-  assign discard = !first_column && held_stored && held_jump && (point_confidence != 4'd0) && !gap_mark && mark_next;
+  assign discard = first_valid_n && held_stored && held_jump && (point_confidence != 4'd0) && !gap_mark && mark_next;
 
   // Put L back at once and take the count back in the next cycle
   assign patched_x_next = discard ? held_x : last_x_next;

@@ -184,20 +184,6 @@ if {[llength $setup_misses] || [llength $hold_misses]} {
     utl::error FLW 312 "ECO repair: [llength $setup_misses] setup and [llength $hold_misses] hold misses through the patch remain"
 }
 
-# Hold every path of a patch of new cells to the setup margin too
-# New cells and wires load and couple to base nets that no patch pin shows.
-if {$patch_pattern ne ""} {
-    set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1] 0]
-    puts [format "ECO repair: worst max slack of any path at the slow corner %.3f ns, from %s to %s" \
-              [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
-              [get_full_name [get_property $worst endpoint]]]
-    set base_misses [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 200 \
-                         -endpoint_path_count 1]
-    if {[llength $base_misses]} {
-        utl::error FLW 314 "ECO repair: [llength $base_misses] endpoints within the setup margin of $setup_margin ns"
-    }
-}
-
 # Check the antennas of the routed patch
 # No spare diode exists, so a violation stops the flow for a change of layer.
 set antenna_violations [check_antennas -report_file $out_dir/repair_antenna.rpt]
