@@ -159,7 +159,7 @@ proc tie_net {kind place loads prefix} {
         set net [lindex $best 1]
     } else {
         set number [llength $::new_cells]
-        set tie [odb::dbInst_create $::block [$::db findMaster $kind] "$prefix.tie_$number"]
+        set tie [odb::dbInst_create $::block [$::db findMaster $kind] "$prefix.tie_cell_$number"]
         $tie setLocation {*}$place
         lappend ::new_cells $tie
         set net [odb::dbNet_create $::block "$prefix.tie_$number"]
@@ -196,7 +196,7 @@ proc scan_enable_net {place prefix candidates} {
     set taken [lindex $best 1]
     set leaf [[$taken findITerm SCE] getNet]
     set number [llength $::scan_buffers]
-    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] "$prefix.scan_enable_$number"]
+    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] "$prefix.scan_enable_buffer_$number"]
     lappend ::new_cells $buffer
     set net [odb::dbNet_create $::block "$prefix.scan_enable_$number"]
     eco_connect $buffer X $net
@@ -924,6 +924,19 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $out_dir/eco_route_drc.rpt -save_guide_updates -verbose 1
 puts "ECO: routed"
 check_placement -verbose
+
+# Keep each new instance's name apart from every net's
+# A netlist may not give a cell and a wire one name, and sign-off's reader
+# refused layouts outlier-3 and outlier-4 for it.
+set clashes {}
+foreach inst [concat $new_cells $new_flops $added] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        lappend clashes [$inst getName]
+    }
+}
+if {[llength $clashes]} {
+    utl::error FLW 322 "ECO: [llength [lsort -unique $clashes]] new instances share their names with nets, such as [lindex $clashes 0]"
+}
 
 # Trace every scan chain
 eco_trace_chains
