@@ -115,7 +115,10 @@ def build():
     net.cell("and3_1", ("X", "held_case"), {"A": "held_stored", "B": "held_jump", "C": "column_valid"},
              name="judge")
     net.cell("nor2_1", ("Y", "unmarked"), {"A": "gap_mark", "B": "undo"}, name="judge")
-    net.cell("and3_1", ("X", "ready"), {"A": "held_case", "B": "unmarked", "C": "first_valid_n"}, name="judge")
+    # Synthesis gated the gap mark's clock with point_valid, so its data input,
+    # mark_next, is not held between columns, and point_valid joins here.
+    net.cell("and4_1", ("X", "ready"), {"A": "held_case", "B": "unmarked", "C": "first_valid_n", "D": "point_valid"},
+             name="judge")
     net.cell("nand2_2", ("Y", "keep"), {"A": "ready", "B": "mark_next"}, name="late")
     net.cell("a21o_2", ("X", "x_gate"), {"A1": "ready", "A2": "mark_next", "B1": "x_update"}, name="late")
 

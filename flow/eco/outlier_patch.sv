@@ -51,11 +51,15 @@ module outlier_patch (
   assign held_low_next = point_valid ? previous_low : held_low;
 
   // Judge the column stored last
+  // mark_next is the gap mark register's data input, which the layout does
+  // not hold between columns, since synthesis gated that register's clock
+  // with point_valid. The RTL's discard needs point_valid too, through its
+  // held mark_next, so point_valid enters the discard here.
   assign held_stored = !undo && (stage_count[1:0] != held_low);
   assign held_filler = stage_count[0] == held_low[0];
   assign held_rise = held_low[0] ? odd_rise : even_rise;
   assign held_jump = held_filler || ({1'b0, held_rise} > max_gap);
-  assign discard = first_valid_n && held_stored && held_jump && (point_confidence != 4'd0) && !gap_mark && mark_next;
+  assign discard = point_valid && first_valid_n && held_stored && held_jump && (point_confidence != 4'd0) && !gap_mark && mark_next;
 
   // Put L back at once and take the count back in the next cycle
   assign patched_x_next = discard ? held_x : last_x_next;
