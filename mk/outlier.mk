@@ -129,3 +129,27 @@ outlier-views:
 outlier-check-views outlier-check-views-damaged outlier-check-views-drivers: outlier-%:
 	$(MAKE) --no-print-directory $* $(OUTLIER_VARS) $(ECO_VIEWS) ECO_DIR=$(OUTLIER_DIR) \
 	    ECO_RESULTS=$(abspath $(OUTLIER_DIR))/results
+
+# Run the patched bench's outlier cases on the base RTL, where they must fail
+# The copy takes the patched bench, model and cases with the RTL of HEAD, and
+# runs the heights run, which holds the outlier cases. Each outlier prints the
+# grid points that it takes; on the base RTL they exceed the bounds.
+OUTLIER_BASE_BENCH := $(OUTLIER_DIR)/base_rtl_bench
+
+.PHONY: outlier-bench-base
+outlier-bench-base: SHELL := /bin/bash
+outlier-bench-base: outlier-copy
+	rm -rf $(OUTLIER_BASE_BENCH)
+	mkdir -p $(OUTLIER_BASE_BENCH)
+	cp -r $(OUTLIER_SRC)/. $(OUTLIER_BASE_BENCH)/
+	git archive HEAD rtl | tar -x -C $(OUTLIER_BASE_BENCH)
+	! cmp -s $(OUTLIER_BASE_BENCH)/rtl/point_buffer.sv $(OUTLIER_SRC)/rtl/point_buffer.sv
+	$(MAKE) --no-print-directory -C $(OUTLIER_BASE_BENCH) sim-build SIM_DIR=$(abspath $(OUTLIER_BASE_BENCH))/bench
+	status=0; cd $(OUTLIER_BASE_BENCH) && bench/verilator/bench +test=heights +period_ns=$(SIM_PERIOD_NS) \
+	    > bench/heights.log 2>&1 || status=$$?; \
+	grep "^outlier: " bench/heights.log | sed 's/^/    /'; \
+	grep -m 8 -E "ERROR|MISMATCH" bench/heights.log | sed 's/^/    /'; \
+	if [ $$status -eq 0 ] && grep -q "^BENCH PASS" bench/heights.log && ! grep -q "BENCH FAIL" bench/heights.log; then \
+	    echo "outlier-bench-base: the outlier cases passed on the base RTL"; exit 1; \
+	fi; \
+	echo "outlier-bench-base: the outlier cases failed on the base RTL, as they must (exit $$status)"
