@@ -214,6 +214,19 @@ revision keeps 0.1 ns, because sign-off read release 1.3's patch path
 Spare cells. 540 spares are left free: 55 of the step bound pool and 485 of
 the general pool, with 19 spare flip-flops on ``clk`` and 4 on ``reg_clk``.
 
+Outlier column ECO revision
+---------------------------
+
+``pfu_outlier`` is not closed. Its layouts (``runs/eco.rst``, Release 1.6)
+add 283 cells to the routed base in free sites, and its best, ``outlier-6``,
+misses setup at the slow corner by 0.718 ns at sign-off, from camera B's
+bank register through the count's take-back multiplexer and the late
+decision to bit 10 of L (86 endpoints). Hold passes (+0.021 ns). Camera B's
+write stage keeps +0.028 to +0.097 ns in the base, and the patch's own late
+path, its heavy nets and the coupling of its wires to the write stage's long
+nets each take more than that. Three attempts followed the first layout,
+and the miss stands with that figure.
+
 What was not run or is estimated
 --------------------------------
 
@@ -226,8 +239,8 @@ What was not run or is estimated
   ``LU.c1``, which did not finish in deep mode after 4 h 50 min, flat in
   tiles of 200 um with 20 um borders on 12 threads. Both latch-up rules
   ran the same way on release 1.3's base with no marker. The front-end
-  rules that read the metal layers have not run on the 117.5 MHz ECO
-  revision's GDS.
+  rules and ``LU.d1`` then ran on the 117.5 MHz ECO revision's GDS with no
+  marker (``fdrc-10``).
 - The ECO's own equivalence proof, ``make eco-equiv``, gave no answer within its budget of 30 minutes (exit 2), also
   with the spare bound registers under the names that synthesis gave them:
   229 clock gates of the ECO netlist and 27 registers of the reference found
@@ -236,7 +249,11 @@ What was not run or is estimated
   440 of 17,898 points on random cycles) pass on the ECO.
 - The repair stage of the ECO judges the paths through the patch with the
   router's extraction and a setup margin of 0.1 ns, and sign-off judged the
-  result. Its delay-cell insertion was exercised only in a scratch run with a
+  result. It times with the flow's SDC of the base, which cuts the paths
+  from bit 9 of camera B's column index (N7 of the design review); the
+  outlier revision's layouts are therefore also timed under the modes' own
+  SDCs (``make outlier-check-paths``), and the other ECO revisions rest on
+  sign-off for those paths, which they pass. Its delay-cell insertion was exercised only in a scratch run with a
   forced hold margin.
 - The 125 MHz grade's own checks, views and read-back are those of the
   base, run on its layout with its constraints, and so are those of its ECO
@@ -271,7 +288,8 @@ Open items
   for each grid pitch, so a very large correction can push a profile past
   1,100 cycles. The ECO revision's step bound limits each jump.
 - J4 of the design review: one outlier column far above its neighbours makes
-  about 68 grid points invalid on that camera.
+  about 68 grid points invalid on that camera. The revision ``pfu_outlier``
+  carries the fix but misses setup (above).
 - K2 and K12 of the review of the spare-cell plan: a later fix should be
   synthesized into both pools' types, since the general pool holds drive-1
   types only; and no spare antenna diode exists, so an antenna fault on a

@@ -643,7 +643,9 @@ the middle, column 1,022 discarded by 1,023, column 1,023, a filler, the
 bank's last entry, a column that does not fit, idle cycles, profiles back to
 back, the first column after reset), the bank entry register under fetches,
 the patch netlist gate by gate, the script's taps and scan moves, and timed
-the base and ``outlier-1`` the same way at the slow corner.
+the base and ``outlier-1`` the same way at the slow corner. N7 to N9 were
+not found by that reading: they came later, from the ECO layouts and their
+sign-off runs, and are listed with the same fields.
 
 .. list-table::
    :header-rows: 1
@@ -676,18 +678,22 @@ the base and ``outlier-1`` the same way at the slow corner.
        L bit 10) through extra load on the column index, coupling to new wires
        and a later launch clock.
      - High
-     - The repair stage holds every path to the setup margin when the patch
-       has cells of its own, and the column 0 detector sits amid the column
-       index registers.
-     - ``flow/eco/repair.tcl``, the ECO layouts' repair logs.
+     - Every path of the repaired layout is held to the margins (first in
+       the repair stage, then, after N7, in ``make outlier-check-paths``).
+       The patch takes a valid column 0 from the base's bank load instead of
+       the index registers, and new flip-flops keep off leaves with little
+       slack.
+     - ``make outlier-check-paths``, the ECO layouts' logs (``runs/eco.rst``,
+       ECO layouts).
    * - N3
      - Registers of the late decision were placed beside the gap mark but
        took a leaf as far as 604 um away; leaf ``clknet_leaf_78__00518_`` rose
        from 0.067 to 0.30 ns of slew, over the 0.15 ns limit, on seven base
        pins too.
      - Medium
-     - Those registers take a leaf within 150 um of the gap mark register,
-       the held values of L a leaf within 500 um of their bit and a place
+     - Those registers take a leaf within 150 um of the gap mark register
+       (300 um where none that close has room and slack), the held values of
+       L a leaf within 500 um of their bit (800 um likewise) and a place
        beside the leaf's buffer.
      - ``make outlier-checks`` (clock tree).
    * - N4
@@ -709,3 +715,39 @@ the base and ``outlier-1`` the same way at the slow corner.
      - Low
      - Corrected in the plan.
      - ``runs/eco.rst``.
+   * - N7
+     - Found after the review, by comparing the ECO's own timing with
+       sign-off's. The repair stage times with the flow's SDC of the base,
+       which cuts the paths from bit 9 of camera B's column index: it read
+       them as met by 6 ns, where sign-off reads +0.028 ns on the base. The
+       check of every path that N2 added therefore passed layouts that
+       sign-off failed by 0.65 ns.
+     - High
+     - ``make outlier-check-paths`` times every path of the repaired layout
+       under the functional and shift SDCs, as sign-off reads them, and stops
+       ``make outlier`` on a miss. The repair stage of the other ECO
+       revisions keeps the flow's SDC for the paths through their patches,
+       whose results sign-off judged.
+     - ``flow/eco/check_paths.tcl``: +0.222 ns on the base, 48 endpoints
+       under the margin on ``outlier-4``.
+   * - N8
+     - Found by sign-off of ``outlier-3`` and ``outlier-4``. New instances
+       had the names of their output nets (the held registers, then the scan
+       enable buffers), which a netlist may not hold, so sign-off's reader
+       refused the layout and the checks that read the netlist did not run.
+     - High
+     - The registers carry synthesis's suffix and the buffers names of their
+       own, and the patch stage stops on any new instance named as a net.
+     - The patch stage's FLW-0322, seen failing with 8 instances on
+       ``outlier-4``'s names; sign-off of ``outlier-5``.
+   * - N9
+     - Found by sign-off of ``outlier-5``: synthesis gated the gap mark
+       register's clock with ``point_valid``, so its data input, which the
+       patch takes as ``mark_next``, is not held between columns. Between
+       columns the patch could put L back where the RTL holds it, and equiv
+       and rtl found the next state of all 42 bits of L different. The
+       bench's gate-level runs passed, since no run reached such a state.
+     - High
+     - ``point_valid`` enters the late decision's AND gate.
+     - ``make outlier-patch-equiv``; sign-off ``equiv`` and ``rtl`` of
+       ``outlier-6``.

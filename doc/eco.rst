@@ -361,3 +361,30 @@ at the cost B against the same profile without that column. The base
 revision cannot use that column either, because its pairs are occluded or
 carry the gap mark. A fold whose top is two or more columns wide, or whose
 top column rises by ``MAX_GAP`` or less, is handled as in the base revision.
+
+Layout
+------
+
+``pfu_outlier`` is made from the 117.5 MHz base's routed database under the
+requirements' ECO rule: at most 300 cells added, moved or resized together,
+macros, the clock tree and the base placement kept, new cells in free
+sites, and new flip-flops on existing clock leaves and scan chains
+(``signoff/pfu_outlier.toml``). Each camera's patch is 122 cells mapped by
+hand (``flow/eco/outlier_cells.py``, proved equal to
+``flow/eco/outlier_patch.sv``) and 24 flip-flops. It takes a valid column 0
+from the base's own logic and puts L back on its data input, with L's clock
+gates opened, at a discard, and the count through a multiplexer on the
+count's output in the next cycle.
+
+.. code-block:: text
+
+   make outlier-source        model tests and the bench on the patched RTL
+   make outlier-bench-base    the outlier cases on the base RTL, which must fail
+   make outlier-patch-equiv   the patch netlist against its module (and -fault)
+   make outlier               the layout: patch stage, repair, path check, GDS
+   make outlier-signoff       sign-off of the layout
+
+The revision is not signed off: its layouts miss setup at the slow corner
+on camera B's write stage, where the base keeps +0.028 to +0.097 ns. The
+layouts and their figures are in ``runs/eco.rst`` (Release 1.6: the
+outlier column ECO).

@@ -362,3 +362,71 @@ tiles of 200 um with 20 um borders each report a marker, and ties of 2 um
 gave none in either mode. In tiles of 5 um the long ties gave three markers
 with borders of 10 um, and none with a border of 1 um, under the rule's
 reach.
+
+Run ``fdrc-10``: front-end extra rules on the ECO revision's GDS
+----------------------------------------------------------------
+
+Some front-end extra rules (the seal ring, pad and MIM rules) read the metal
+layers, so their result on the 117.5 MHz base did not stand for its ECO
+revision, whose patch changes Metal1 to Metal5 and Via1 to Via4.
+``fdrc-10`` ran the front-end extra rules and ``LU.d1`` on the ECO
+revision's GDS (release 1.5's ``pfu_eco``, copied to
+``build/fdrc10_eco_input``), in the deck's deep mode on two threads, as
+``front_lu_d1_eco`` did on the grade's ECO:
+
+.. code-block:: text
+
+   make drc-rules DRC_RULES='*' DRC_EXCEPT="LU.a LU.c LU.c1 LU.d M[1-5].* M[1-5]Fil.* TM[12]Fil.* Slt.* V[1-4].*" \
+       DRC_NAME=front_lu_d1_pfu_eco DRC_THREADS=2 DRC_GDS=build/fdrc10_eco_input/6_final.gds DRC_OUT=build/drc_rules/fdrc10
+
+It checked 195 rules and found no marker, in 1 h 41 min with 4.7 GB. Every
+extra rule of the kit now has a clean result on both 117.5 MHz revisions.
+
+Run ``fdrc-11``: extra rules on the outlier revision's GDS
+-----------------------------------------------------------
+
+The outlier revision (``pfu_outlier``, ``runs/eco.rst``) adds cells, so its
+GDS changes the front-end layers where they sit, and all the latch-up rules
+and the front-end rules apply. None of its layouts passed sign-off. The runs
+took the GDS of ``outlier-4`` and then of ``outlier-6`` (copied to
+``build/fdrc11_outlier_input`` and ``build/fdrc11_outlier6_input``), with
+the commands of ``fdrc-9`` and ``fdrc-10``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Layout
+     - Rules
+     - Result
+     - Time
+   * - ``lu_c_tiled_outlier``
+     - ``outlier-4``
+     - ``LU.c``, flat in tiles of 200 um with 20 um borders, 4 threads
+     - 0 markers
+     - 16 min (3.2 GB)
+   * - ``lu_c1_tiled_outlier``
+     - ``outlier-4``
+     - ``LU.c1``, as ``lu_c_tiled_outlier``
+     - 0 markers
+     - 20 min (2.7 GB)
+   * - ``front_lu_d1_outlier``
+     - ``outlier-4``
+     - the front-end extra rules and ``LU.d1``, deep mode, 2 threads
+     - stopped by hand after 38 min, unfinished, to run on ``outlier-6``
+     -
+   * - ``lu_c_tiled_outlier6``
+     - ``outlier-6``
+     - ``LU.c``, as ``lu_c_tiled_outlier``
+     - 0 markers
+     - 15 min
+   * - ``lu_c1_tiled_outlier6``
+     - ``outlier-6``
+     - ``LU.c1``, as ``lu_c_tiled_outlier``
+     - 0 markers
+     - 19 min
+   * - ``front_lu_d1_outlier6``
+     - ``outlier-6``
+     - the front-end extra rules and ``LU.d1``, deep mode, 2 threads
+     - running, not finished at this record
+     - started at 20:06

@@ -864,3 +864,57 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      - 0
      -
+   * - ``fdrc-10``
+     - The kit's full DRC deck
+     - the front-end extra rules and ``LU.d1`` in deep mode on the 117.5 MHz ECO revision's GDS (release 1.5): 195 rule checks, 0 markers, 1 h 41 min
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``outlier-1``, ``outlier-2``
+     - Outlier column ECO
+     - patch stage and repair on the 117.5 MHz base, from working trees that were not kept; stopped at the repair stage's margin
+     - 0.028 and -0.082 (through the patch, repair's extraction)
+     -
+     - 0.031 and 0.032 (through the patch)
+     -
+     -
+     -
+   * - ``outlier-3``
+     - Outlier column ECO
+     - N1 to N6 mended, 289 cells added, margins set below any slack to complete the layout; sign-off could not read its netlist (N8)
+     - -0.651 (sign-off)
+     -
+     - -0.141 (sign-off, 56 nets without parasitics)
+     -
+     - 0
+     -
+   * - ``outlier-4``, ``outlier-5``
+     - Outlier column ECO
+     - column 0 from the base's bank load, leaves by slack, the path check under the modes' SDCs, 283 cells added; ``outlier-5`` mends the names, and its sign-off found N9
+     - -0.276 (path check); -0.729 (sign-off of ``outlier-5``)
+     - -29.05 (sign-off)
+     - 0.031 (path check); 0.021 (sign-off)
+     -
+     - 0
+     - 1,968,432
+   * - ``outlier-6``, ``signoff-outlier-6``
+     - Outlier column ECO
+     - ``point_valid`` in the late decision (N9); sign-off with ``--record``: SIGNOFF FAIL, 28 checks passed, slack failed, equiv left 19 fusion registers undecided; 283 cells added, 0 moved or resized
+     - -0.718 (sign-off)
+     - -29.71
+     - 0.022
+     -
+     - 0
+     - 1,968,436
+   * - ``fdrc-11``
+     - The kit's full DRC deck
+     - extra rules on the outlier revision's GDS: ``LU.c`` and ``LU.c1`` in tiles 0 markers on ``outlier-4`` (16 and 20 min) and on ``outlier-6`` (15 and 19 min); front-end rules and ``LU.d1`` on ``outlier-6`` running, not finished at this record
+     -
+     -
+     -
+     -
+     - 0
+     -

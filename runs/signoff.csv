@@ -84,3 +84,23 @@ pfu_eco,setup_slack_ns,0.027849
 pfu_eco,synth_cells,40005
 pfu_eco,timed_endpoints,22266
 pfu_eco,wire_length_um,2.58926e+06
+pfu_outlier,bench_busy_end_ns,1.42093e+06
+pfu_outlier,bench_busy_start_ns,1.35039e+06
+pfu_outlier,bench_idle_end_ns,1.4337e+06
+pfu_outlier,bench_idle_start_ns,1.42178e+06
+pfu_outlier,bench_profile_cycles,1038
+pfu_outlier,bench_profiles,8
+pfu_outlier,cell_area_um2,730267
+pfu_outlier,core_area_um2,3.70225e+06
+pfu_outlier,die_area_um2,3.78627e+06
+pfu_outlier,eco_cells_changed,283
+pfu_outlier,excepted_endpoints,347
+pfu_outlier,exceptions,9
+pfu_outlier,hold_slack_ns,0.021851
+pfu_outlier,max_delays_ns,8.51
+pfu_outlier,period_ns,8.51
+pfu_outlier,power_mw,61.9165
+pfu_outlier,setup_slack_ns,-0.717501
+pfu_outlier,synth_cells,40022
+pfu_outlier,timed_endpoints,22442
+pfu_outlier,wire_length_um,2.72052e+06
