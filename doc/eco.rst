@@ -388,3 +388,20 @@ The revision is not signed off: its layouts miss setup at the slow corner
 on camera B's write stage, where the base keeps +0.028 to +0.097 ns. The
 layouts and their figures are in ``runs/eco.rst`` (Release 1.6: the
 outlier column ECO).
+
+Combining with the step bound
+-----------------------------
+
+The two changes touch different units: the step bound the estimator's
+correction update and the register bank, the outlier rule the point
+buffers' write stages. Their RTL and test patches apply one after the
+other, and the model would carry both. A combined revision would start from
+the routed base, wire the step bound into its spare pool in metal and vias
+as ``pfu_eco`` does, and then add the outlier patch in free sites under the
+ECO rule, with the step bound's spares barred from the outlier script's
+search: ``outlier-6`` took 25 spares, and four of them (the buffers
+``spare_bound_095``, ``spare_bound_096``, ``spare_bound_098`` and
+``spare_bound_234``, which drive ``MAX_GAP``'s loads) carry the step bound
+in ``pfu_eco``. Both patches' paths would then be timed together; the
+outlier rule's miss on camera B's write stage would remain. The combination
+has not been built.
