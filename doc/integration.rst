@@ -358,3 +358,13 @@ step bound pool and 485 of the general pool, with 19 spare flip-flops on
 ``clk`` and 4 on ``reg_clk`` (``build/pfu_125_eco/spares/pfu_eco_spares.csv``
 from ``make grade-eco-checks``). A later fix on this revision should take
 them as the spare cells section above describes.
+
+Outlier revision
+----------------
+
+The outlier revision (``pfu_outlier``, :doc:`eco`, Outlier column ECO) is
+not handed off: its layouts miss setup at the slow corner, so no views were
+written for it and it is not part of a release. Its outline, pins, supply
+and test are the base's. It adds 283 cells in free sites and 48 flip-flops
+on the scan chains (5,219 in all), and of the base's spares it takes 25,
+four of which the ECO revision uses for the step bound.
