@@ -428,5 +428,9 @@ the commands of ``fdrc-9`` and ``fdrc-10``:
    * - ``front_lu_d1_outlier6``
      - ``outlier-6``
      - the front-end extra rules and ``LU.d1``, deep mode, 2 threads
-     - running, not finished at this record
-     - started at 20:06
+     - 0 markers (195 rule checks)
+     - 1 h 48 min (4.6 GB)
+
+Every extra rule of the kit has a clean result on ``outlier-6``'s GDS. The
+revision is not signed off (``runs/eco.rst``), so these results describe a
+layout that is not released.

@@ -911,7 +911,7 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 1,968,436
    * - ``fdrc-11``
      - The kit's full DRC deck
-     - extra rules on the outlier revision's GDS: ``LU.c`` and ``LU.c1`` in tiles 0 markers on ``outlier-4`` (16 and 20 min) and on ``outlier-6`` (15 and 19 min); front-end rules and ``LU.d1`` on ``outlier-6`` running, not finished at this record
+     - extra rules on the outlier revision's GDS: ``LU.c`` and ``LU.c1`` in tiles 0 markers on ``outlier-4`` (16 and 20 min) and on ``outlier-6`` (15 and 19 min); front-end rules and ``LU.d1`` on ``outlier-6`` 0 markers (195 rule checks) in 1 h 48 min
      -
      -
      -
