@@ -240,7 +240,8 @@ What was not run or is estimated
   tiles of 200 um with 20 um borders on 12 threads. Both latch-up rules
   ran the same way on release 1.3's base with no marker. The front-end
   rules and ``LU.d1`` then ran on the 117.5 MHz ECO revision's GDS with no
-  marker (``fdrc-10``).
+  marker (``fdrc-10``), and every extra rule ran clean on the outlier
+  revision's best layout (``fdrc-11``).
 - The ECO's own equivalence proof, ``make eco-equiv``, gave no answer within its budget of 30 minutes (exit 2), also
   with the spare bound registers under the names that synthesis gave them:
   229 clock gates of the ECO netlist and 27 registers of the reference found
