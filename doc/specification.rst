@@ -454,10 +454,9 @@ Fusion
 The pair registered at edge T(i)+4 is fused, and the fused word enters the
 output buffer at edge T(i)+7.
 
-- If both points are usable: ``Z = (wA*zA + wB*zB) * Q(wA+wB) >> 16``, where
-  ``Q(s) = floor((65536 + s/2) / s)`` for s = 2 to 30, and
-  ``Z`` is clamped to 0..2**20-1. The confidence is wA+wB, and both source
-  flags are set.
+- If both points are usable: ``Z = floor((wA*zA + wB*zB) / (wA+wB))``, their
+  weighted mean, so two equal points give that same Z. The confidence is
+  wA+wB, and both source flags are set.
 - If only one is usable, its zi and weight are sent, with its source flag.
 - If neither is, Z, confidence and both source flags are 0.
 

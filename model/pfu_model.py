@@ -42,10 +42,6 @@ def reciprocal(value):
     return exponent, 65536 // (64 + mantissa)
 
 
-def blend_factor(total):
-    return (65536 + total // 2) // total
-
-
 # Settings
 
 REGISTERS = {
@@ -546,9 +542,8 @@ class Estimator:
 def fuse(point_a, point_b):
     if point_a.usable and point_b.usable:
         total = point_a.weight + point_b.weight
-        z = ((point_a.weight * point_a.z + point_b.weight * point_b.z)
-             * blend_factor(total)) >> 16
-        z, weight, flags = clamp(z, 0, Z_MAX), total, 0b11
+        z = (point_a.weight * point_a.z + point_b.weight * point_b.z) // total
+        weight, flags = total, 0b11
     elif point_a.usable:
         z, weight, flags = point_a.z, point_a.weight, 0b01
     elif point_b.usable:

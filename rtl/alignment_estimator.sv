@@ -41,10 +41,8 @@ module alignment_estimator
   // Pair to fusion
   output logic        pair_valid,
   output logic [9:0]  pair_index,
-  output logic [19:0] z_a,
-  output logic [19:0] z_b,
-  output logic [3:0]  weight_a,
-  output logic [3:0]  weight_b,
+  output logic [24:0] weighted_sum,
+  output logic [4:0]  weight_total,
   output logic        usable_a,
   output logic        usable_b,
 
@@ -165,7 +163,8 @@ module alignment_estimator
     end
   end
 
-  // Register the pair with its residual
+  // Register the pair with its residual and weighted sum
+  // A point that is not usable has weight 0, so it adds nothing to the sum.
   logic signed [11:0] pair_slope;
   logic signed [11:0] pair_residual;
   logic               pair_included;
@@ -196,10 +195,8 @@ module alignment_estimator
 
   always_ff @(posedge clk) begin
     pair_index <= head_a.index;
-    z_a <= head_a.z;
-    z_b <= head_b.z;
-    weight_a <= head_a.weight;
-    weight_b <= head_b.weight;
+    weighted_sum <= 25'(head_a.weight * head_a.z) + 25'(head_b.weight * head_b.z);
+    weight_total <= 5'(head_a.weight) + 5'(head_b.weight);
     usable_a <= head_a.usable;
     usable_b <= head_b.usable;
     pair_slope <= head_slope;

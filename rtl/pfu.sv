@@ -227,10 +227,8 @@ module pfu
   logic        correction_busy;
   logic        fused_valid;
   logic [9:0]  fused_index;
-  logic [19:0] fused_z_a;
-  logic [19:0] fused_z_b;
-  logic [3:0]  fused_weight_a;
-  logic [3:0]  fused_weight_b;
+  logic [24:0] fused_sum;
+  logic [4:0]  fused_total;
   logic        fused_usable_a;
   logic        fused_usable_b;
   logic        word_valid;
@@ -563,10 +561,8 @@ module pfu
     .point_age_b(point_age_b),
     .pair_valid(fused_valid),
     .pair_index(fused_index),
-    .z_a(fused_z_a),
-    .z_b(fused_z_b),
-    .weight_a(fused_weight_a),
-    .weight_b(fused_weight_b),
+    .weighted_sum(fused_sum),
+    .weight_total(fused_total),
     .usable_a(fused_usable_a),
     .usable_b(fused_usable_b),
     .correction_load(correction_load),
@@ -582,10 +578,8 @@ module pfu
     .rst(rst),
     .pair_valid(fused_valid),
     .pair_index(fused_index),
-    .z_a(fused_z_a),
-    .z_b(fused_z_b),
-    .weight_a(fused_weight_a),
-    .weight_b(fused_weight_b),
+    .weighted_sum(fused_sum),
+    .weight_total(fused_total),
     .usable_a(fused_usable_a),
     .usable_b(fused_usable_b),
     .word_valid(word_valid),

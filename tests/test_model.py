@@ -481,3 +481,26 @@ def test_wide_pairs(pitch, invalid_runs):
     run = flat_run(pitch, invalid_runs)
     assert throughput_problems(run) == []
     assert latency_problems(windows_of(run)) == []
+
+
+def fused_z(weight_a, z_a, weight_b, z_b):
+    def point(camera, weight, z):
+        return pfu.Point(camera=camera, index=5, profile=0, emit_edge=0, sample_edge=0, target=0,
+                         correction_z=0, z=z, usable=True, weight=weight)
+    return pfu.fuse(point(0, weight_a, z_a), point(1, weight_b, z_b)) & pfu.Z_MAX
+
+
+def test_fusion_weighted_mean():
+    print("\nweighted mean of two usable points", flush=True)
+    generator = np.random.default_rng(7)
+    for z in (0, 1, 0x512C4, pfu.Z_MAX - 1, pfu.Z_MAX):
+        for weight_a in range(1, 16):
+            for weight_b in range(1, 16):
+                assert fused_z(weight_a, z, weight_b, z) == z
+    print("  equal points give the same Z at every weight pair", flush=True)
+    for _ in range(20000):
+        weight_a, weight_b = (int(value) for value in generator.integers(1, 16, 2))
+        z_a, z_b = (int(value) for value in generator.integers(0, pfu.Z_MAX + 1, 2))
+        mean = (weight_a * z_a + weight_b * z_b) // (weight_a + weight_b)
+        assert fused_z(weight_a, z_a, weight_b, z_b) == mean
+    print("  20,000 random pairs give the floor of the weighted mean", flush=True)
