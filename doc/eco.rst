@@ -51,7 +51,8 @@ The correction update of :doc:`specification` becomes:
 
 The clamp acts on the X step after its own saturation to 12 bits and before
 the 16-bit saturation of the sum. A rejected window is unchanged. With
-``STEP_BOUND`` at 0 the X correction holds its value, and at 255 the
+``STEP_BOUND`` at 0 each window parity keeps its X correction, and a rejected
+window still passes on the other parity's. At 255 the
 response equals the base for every step of up to 255.
 
 Note that the estimator reads ``STEP_BOUND`` at edge +10 of each window,

@@ -113,7 +113,9 @@ revision uses eight spare flip-flops that are already on chains of ``clk``,
 so the chains are the same in both revisions. Every flip-flop is a
 scan flip-flop, and every clock gate opens through its test enable, which is
 tied to ``test_mode``. The memories are disabled in test mode and have no
-built-in self-test connected. ``scan_out`` is driven low outside scan shift.
+built-in self-test connected. Outside scan shift, ``scan_out[k]`` follows the
+last flip-flop of chain k, on ``clk`` for chains 0 to 6 and on ``reg_clk`` for
+chain 7.
 
 Timing at the ports
 -------------------

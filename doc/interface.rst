@@ -180,7 +180,9 @@ takes about 4 ``reg_clk`` cycles and 4 ``clk`` cycles, and a calibration
 memory read 3 ``clk`` cycles more, or 4 when the stream holds that memory
 or when that camera's front end is idle and its clock must first start. Addresses are byte addresses of 32-bit
 registers; bits 1:0 are ignored. An address not listed reads 0 and ignores
-writes, and is acknowledged as usual.
+writes, and is acknowledged as usual. Bits outside a register's fields read 0
+and ignore writes, so ``CORRECTION_X`` and ``CORRECTION_Z`` are not
+sign-extended.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +207,8 @@ writes, and is acknowledged as usual.
      - RO
      -
      - Bit 0 resampler A running, bit 1 resampler B running, bits 3:2 banks
-       of camera A holding a complete profile, bits 5:4 the same for camera B
+       of camera A that are complete and not yet being read, bits 5:4 the
+       same for camera B
    * - 0x000C
      - ``PROFILE_COUNT``
      - RO
@@ -267,13 +270,15 @@ writes, and is acknowledged as usual.
      - ``CORRECTION_X``
      - RO
      - 0
-     - Bits 15:0 the X correction that steers camera B's current window,
-       signed, in 1/32 grid pitch
+     - Bits 15:0 camera B's active X correction, which B takes from its
+       pending register at the edge at which it emits a window's first
+       point, signed, in 1/32 grid pitch
    * - 0x0044
      - ``CORRECTION_Z``
      - RO
      - 0
-     - Bits 19:0 the Z correction of that window, signed, in 1/16 Z unit
+     - Bits 19:0 camera B's active Z correction, taken with the X correction,
+       signed, in 1/16 Z unit
    * - 0x0080
      - ``COEFF_INDEX``
      - RW
@@ -400,7 +405,9 @@ access, and raises its acknowledge level.
      - The transfer has completed
 
 A host that sees no ``reg_ack`` after a ``reg_rst_n`` repeats the access. A
-write repeated this way writes the same value again. ``COEFF_INDEX`` moves on
+write repeated this way writes the same value again. Before you repeat a
+``COEFF_HIGH`` access, write ``COEFF_INDEX`` again, because an access that was
+performed has already moved the column on. ``COEFF_INDEX`` moves on
 when an access to ``COEFF_HIGH`` finishes, and an access that the core repeats
 after its own reset uses the same column, so it moves on once. After
 either reset, the register port accepts a request in the first ``reg_clk``

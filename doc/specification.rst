@@ -448,6 +448,11 @@ estimator's pairing stage, which holds up to two points of each camera and
 lets the later one straight through, so the pair is registered at edge
 ``max(T_A, T_B) + 4``. Let ``T(i)`` be that later emit edge.
 
+Occlusion is judged with the ``MAX_GAP`` copy held after edge T and steepness
+with the ``MAX_SLOPE`` copy held after edge T+2, so a point emitted within two
+edges of the next profile start is judged by the next profile's
+``MAX_SLOPE``.
+
 Fusion
 ------
 
@@ -541,9 +546,10 @@ correction is formed from the step and the history and loaded into camera B's
 pending register for its parity, and into the history, at edge +10.
 
 The estimator reads ``EST_ENABLE`` at the edge at which a window's sums are
-complete. It copies ``MIN_POINTS`` and ``DET_MIN`` at each profile start, so the
-last windows of a profile, which are solved after the next start, use the
-next profile's copies.
+complete. It copies ``MIN_POINTS`` and ``DET_MIN`` at each profile start.
+Window k's solution uses the ``MIN_POINTS`` and ``DET_MIN`` copies held after
+edge T(16k+15)+5, so a window whose sums are complete at or after the next
+start uses the next profile's.
 
 Correction hand-over
 ~~~~~~~~~~~~~~~~~~~~
@@ -961,8 +967,8 @@ it. Every output keeps its value in every cycle:
   these registers to itself, and an assertion (``solve_apart``) holds the
   spacing. The pair's slope products are formed after the pair register
   (239 registers in all).
-- The fusion stage looks up the reciprocal of the weight total after its
-  register (16 registers).
+- The fusion stage looks up the reciprocals of the weight total after the
+  register that holds the total (16 registers).
 - Each point buffer bank has one entry register for both memories, since a
   memory that the entry does not enable ignores its address (34 registers).
 - Each queued pair of a resampler keeps neither its index nor its lower X.
