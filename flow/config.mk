@@ -82,6 +82,10 @@ export POST_CTS_TCL = $(PFU_ROOT)/flow/post_cts.tcl
 # Loads are held 20% under each driver's capacitance limit, because a memory
 # data output came out of routing at 72 fF against its limit of 64 fF.
 export CAP_MARGIN = 20
+# Slews are held 20% under each pin's limit, because routing left nets of
+# drive-1 gates over the Liberty limit of 2.51 ns, at 2.63 ns on the 125 MHz
+# grade's first layout and at 2.76 ns on a base net of 1,169 um.
+export SLEW_MARGIN = 20
 # The memories' pins get 0.05 ns more hold margin from constraints/pfu_flow.sdc.
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -12,7 +12,3 @@ export SDC_FILE = $(PFU_ROOT)/constraints/pfu_125_flow.sdc
 # Repair and power recovery keep a margin against that gap.
 export SETUP_SLACK_MARGIN = 0.45
 
-# Keep slews 20% under each pin's limit
-# On the first layout at 8.0 ns three pins behind one drive-1 gate came out
-# of routing at 2.63 ns against the Liberty limit of 2.51 ns.
-export SLEW_MARGIN = 20
