@@ -99,7 +99,7 @@ $(RESULTS)/4_cts.def: $(RESULTS)/4_cts.odb
 # Routing
 route: $(RESULTS)/5_route.def
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/post_route.tcl
 	$(FLOW) do-route
 
 $(RESULTS)/5_route.def: $(RESULTS)/5_route.odb

@@ -93,3 +93,4 @@ export TNS_END_PERCENT = 100
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PFU_ROOT)/flow/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PFU_ROOT)/flow/post_route.tcl
