@@ -94,3 +94,8 @@ export TNS_END_PERCENT = 100
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PFU_ROOT)/flow/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PFU_ROOT)/flow/post_route.tcl
+# Recover area on the routed wires down to 0.3 ns of setup slack
+# The repair after global routing left 0.45 ns on this extraction and the
+# block 270 um2 over its area goal. Sign-off then read the recovered layout
+# 0.35 ns under this extraction (+0.043 ns against +0.397 ns).
+export ROUTE_RECOVER_MARGIN = 0.3

@@ -11,4 +11,6 @@ export SDC_FILE = $(PFU_ROOT)/constraints/pfu_125_flow.sdc
 # about 0.3 ns under the flow's last figure (0.33 against 0.03 on grade-2).
 # Repair and power recovery keep a margin against that gap.
 export SETUP_SLACK_MARGIN = 0.45
+# The grade keeps its routed slack, since it is inside its area goal.
+export ROUTE_RECOVER_MARGIN =
 
