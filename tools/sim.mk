@@ -17,6 +17,8 @@ SIM_MODELS = -DFUNCTIONAL $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(S
   $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+# The register port monitor reaches into the RTL, so only these targets bind it
+SIM_MONITOR = +define+PORT_MONITOR tb/register_port_monitor.sv
 SIM_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
 # Run every plusargs entry of the bench with one simulator command, $(1), logging to $(2).*.log
@@ -40,13 +42,13 @@ define sim_each_run
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-.PHONY: sim sim-build sim-poppy xcheck xcheck-no-reset
+.PHONY: sim sim-build sim-poppy sim-reset-short xcheck xcheck-no-reset
 
 sim-build:
 	@mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(SIM_TB_TOP) -o bench --Mdir $(SIM_DIR)/verilator -j $(SIM_THREADS) \
-	  --output-split-cfuncs 1000 -CFLAGS -O1 $(SIM_RTL_INC) $(SIM_TB_INC) $(SIM_MODELS) $(SIM_RTL) $(SIM_TB) > $(SIM_DIR)/verilator.log 2>&1 \
+	  --output-split-cfuncs 1000 -CFLAGS -O1 $(SIM_RTL_INC) $(SIM_TB_INC) $(SIM_MODELS) $(SIM_RTL) $(SIM_TB) $(SIM_MONITOR) > $(SIM_DIR)/verilator.log 2>&1 \
 	  || (tail -20 $(SIM_DIR)/verilator.log; false)
 
 sim: SHELL := /bin/bash
@@ -57,7 +59,23 @@ sim: sim-build
 sim-poppy: SHELL := /bin/bash
 sim-poppy:
 	@mkdir -p $(SIM_DIR)/poppy-cache
-	$(call sim_each_run,poppy sim --top $(SIM_TB_TOP) --timescale 1ns/1ps --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy-cache $(SIM_RTL_INC) $(SIM_TB_INC) $(SIM_MODELS) $(SIM_RTL) $(SIM_TB),poppy)
+	$(call sim_each_run,poppy sim --top $(SIM_TB_TOP) --timescale 1ns/1ps --threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy-cache $(SIM_RTL_INC) $(SIM_TB_INC) $(SIM_MODELS) $(SIM_RTL) $(SIM_TB) $(SIM_MONITOR),poppy)
+
+# The read reset sweep with an 8-cycle core reset, half the minimum, must fail on the register
+# port monitor
+sim-reset-short: SHELL := /bin/bash
+sim-reset-short: sim-build
+	@mkdir -p $(SIM_DIR)/logs
+	@log=$(SIM_DIR)/logs/verilator.reset-short.log; \
+	$(SIM_DIR)/verilator/bench +test=read_reset +core_reset_cycles=8 +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || true; \
+	if grep -q "^BENCH PASS" $$log; then \
+	  echo "read_reset passed with an 8-cycle core reset, so the monitor misses the port's loads"; false; \
+	elif grep -E "^ERROR register port monitor: [0-9]+ reg_rdata loads within" $$log; then \
+	  grep -E "^(port resets|register port monitor):" $$log; \
+	  echo "read_reset failed with an 8-cycle core reset, as it must"; \
+	else \
+	  tail -5 $$log; echo "read_reset failed with an 8-cycle core reset, but not on the register port monitor"; false; \
+	fi
 
 # Four-state run in which no control output may be unknown once the resets have acted
 xcheck:
