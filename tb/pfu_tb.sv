@@ -32,8 +32,8 @@ module pfu_tb;
   localparam logic [31:0] SETTING_MASK [SETTINGS] = '{32'h1, 32'hFFF, 32'hFFF, 32'hFFF, 32'h7FF, 32'h1F, 32'hFFFF};
   localparam logic [31:0] SETTING_RESET [SETTINGS] = '{32'h1, 32'h180, 32'h180, 32'h100, 32'h7FF, 32'h8, 32'h400};
 
-  // Reset lengths at the interface minimum
-  localparam int CORE_RESET_CYCLES = 8;
+  // Reset lengths at the interface minimum; +core_reset_cycles=N tries another rst_n length
+  int core_reset_cycles = 16;
   localparam int PORT_RESET_CYCLES = 3;
 
   // A core reset long enough that the host finishes one access and raises the next inside it
@@ -142,6 +142,7 @@ module pfu_tb;
   endfunction
 
   task automatic finish_run();
+    report_port_monitor();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -185,6 +186,85 @@ module pfu_tb;
       fail($sformatf("at %0.1f ns rst_n is low but cam_a_ready %b cam_b_ready %b out_valid %b",
                      $realtime, cam_a_ready, cam_b_ready, out_valid));
   end
+
+  // Register port monitor
+  // The port copies the core's read data into reg_rdata at the edge that finishes a transfer, and
+  // the crossing allows one clk period of skew, so the data must be steady for that long on either
+  // side of the load. The ports do not show this, so the project's own simulation binds
+  // tb/register_port_monitor.sv into the port and defines PORT_MONITOR. Sign-off's bench reaches no
+  // signal inside the design, and a netlist has no register port, so there it runs without it.
+  bit port_monitor_attached = 1'b0;
+  int rdata_loads = 0;
+  int read_data_changes = 0;
+  int close_loads = 0;
+  int acknowledge_rises = 0;
+  real last_load_ns = -1.0e9;
+  real last_change_ns = -1.0e9;
+  real nearest_load_after_ns = 1.0e9;
+  real nearest_change_after_ns = 1.0e9;
+
+  function automatic void note_port_monitor();
+    port_monitor_attached = 1'b1;
+  endfunction
+
+  function automatic void note_acknowledge_rise();
+    acknowledge_rises++;
+  endfunction
+
+  function automatic void note_rdata_load(real at_ns);
+    real distance;
+    distance = at_ns - last_change_ns;
+    rdata_loads++;
+    last_load_ns = at_ns;
+    if (distance < nearest_load_after_ns)
+      nearest_load_after_ns = distance;
+    if (distance < clk_period_ns) begin
+      close_loads++;
+      fail($sformatf("register port monitor: reg_rdata loaded at %0.2f ns, %0.2f ns after the core's read data changed",
+                     at_ns, distance));
+    end
+  endfunction
+
+  function automatic void note_read_data_change(real at_ns);
+    real distance;
+    distance = at_ns - last_load_ns;
+    read_data_changes++;
+    last_change_ns = at_ns;
+    if (distance < nearest_change_after_ns)
+      nearest_change_after_ns = distance;
+    if (distance < clk_period_ns) begin
+      close_loads++;
+      fail($sformatf("register port monitor: the core's read data changed at %0.2f ns, %0.2f ns after reg_rdata was loaded",
+                     at_ns, distance));
+    end
+  endfunction
+
+  function automatic string distance_text(real distance);
+    return distance > 1.0e8 ? "none" : $sformatf("%0.2f ns", distance);
+  endfunction
+
+  // Report the monitor's figures
+  function automatic void report_port_monitor();
+`ifdef PORT_MONITOR
+    if (!port_monitor_attached) begin
+      fail("register port monitor: not attached to the register port, so no reg_rdata load was checked");
+      return;
+    end
+`else
+    $display("register port monitor: not in this build");
+    return;
+`endif
+    $display("register port monitor: %0d reg_rdata loads, %0d read data changes, nearest load after a change %s, nearest change after a load %s, bound %0.2f ns",
+             rdata_loads, read_data_changes, distance_text(nearest_load_after_ns), distance_text(nearest_change_after_ns),
+             clk_period_ns);
+
+    // Print the count even past the error limit, since the short reset target looks for it
+    if (close_loads > 0) begin
+      errors++;
+      $display("ERROR register port monitor: %0d reg_rdata loads within %0.2f ns of a change of the core's read data",
+               close_loads, clk_period_ns);
+    end
+  endfunction
 
   // Register host
   bit host_waiting = 1'b0;
@@ -266,7 +346,7 @@ module pfu_tb;
     #(DRIVE_NS);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    repeat (2 * CORE_RESET_CYCLES) @(posedge clk);
+    repeat (2 * core_reset_cycles) @(posedge clk);
     repeat (PORT_RESET_CYCLES + 1) @(posedge reg_clk);
     #(DRIVE_NS);
     reg_rst_n = 1'b1;
@@ -281,7 +361,7 @@ module pfu_tb;
     @(posedge clk);
     #(DRIVE_NS);
     rst_n = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    repeat (core_reset_cycles) @(posedge clk);
     #(DRIVE_NS);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
@@ -486,6 +566,7 @@ module pfu_tb;
   int new_only = 0;
   int either = 0;
   int fused_words = 0;
+  logic [31:0] fused_data [$];
 
   // What the stimulus itself holds back, for the log
   int ready_low_cycles = 0;
@@ -585,6 +666,7 @@ module pfu_tb;
     profile_starts.delete();
     cycle_start_ns.delete();
     fused_words = 0;
+    fused_data.delete();
     last_out_cycle = -1;
     last_in_cycle = -1;
     ready_low_cycles = 0;
@@ -635,6 +717,7 @@ module pfu_tb;
       // Gather the figures from the outputs as the design drives them
       if (out_valid && stim_out_ready) begin
         fused_words++;
+        fused_data.push_back(out_data);
         last_out_cycle = cycle;
         if (out_data[28])
           profile_starts.push_back(cycle);
@@ -939,6 +1022,55 @@ module pfu_tb;
     check_counts();
   endtask
 
+  // Blend of two equal points
+  // The blend case sends a profile from camera A alone, then the same words from both cameras,
+  // which share one calibration and get no correction. The second profile must therefore carry
+  // the first one's Z, fused from both cameras, whatever the expected words say.
+  localparam int GRID_POINTS = 1024;
+
+  task automatic check_blend();
+    logic [31:0] alone, both;
+    int compared = 0, differing = 0;
+
+    if (fused_data.size() != 2 * GRID_POINTS || !fused_data[0][28] || !fused_data[GRID_POINTS][28]) begin
+      fail($sformatf("blend: %0d fused words came out, not two profiles of %0d", fused_data.size(), GRID_POINTS));
+      return;
+    end
+    for (int point = 0; point < GRID_POINTS; point++) begin
+      alone = fused_data[point];
+      both = fused_data[GRID_POINTS + point];
+      if (alone[29] !== both[29])
+        fail($sformatf("blend: grid point %0d is valid in one profile only (0x%08h from camera A alone, 0x%08h from both)",
+                       point, alone, both));
+      if (alone[29] !== 1'b1 || both[29] !== 1'b1)
+        continue;
+      compared++;
+      if (alone[31:30] !== 2'b01 || alone[27:20] !== 8'd15)
+        fail($sformatf("blend: grid point %0d of the first profile is 0x%08h, not camera A alone with confidence 15",
+                       point, alone));
+      if (both[31:30] !== 2'b11 || both[27:20] !== 8'd30)
+        fail($sformatf("blend: grid point %0d of the second profile is 0x%08h, not both cameras with confidence 30",
+                       point, both));
+      if (both[19:0] !== alone[19:0]) begin
+        differing++;
+        if (differing <= 5)
+          fail($sformatf("blend: grid point %0d has Z 0x%05h from camera A alone and 0x%05h fused from both cameras",
+                         point, alone[19:0], both[19:0]));
+      end
+    end
+    $display("blend: %0d grid points compared, %0d fuse two equal points to another Z", compared, differing);
+    if (differing > 0)
+      fail($sformatf("blend: %0d of %0d grid points fuse two equal points to another Z", differing, compared));
+    if (compared != GRID_POINTS)
+      fail($sformatf("blend: %0d grid points are valid in both profiles, the case makes all %0d usable", compared,
+                     GRID_POINTS));
+  endtask
+
+  task automatic run_blend();
+    run_case("blend");
+    check_blend();
+  endtask
+
   // Rewrite camera B's coefficients while the profiles stream
   task automatic run_recal(string name);
     longint start_cycle;
@@ -1038,7 +1170,7 @@ module pfu_tb;
           #(DRIVE_NS);
           rst_n = 1'b0;
           assert_ns = $realtime;
-          repeat (CORE_RESET_CYCLES) @(posedge clk);
+          repeat (core_reset_cycles) @(posedge clk);
           #(DRIVE_NS);
           rst_n = 1'b1;
           release_ns = $realtime;
@@ -1127,7 +1259,7 @@ module pfu_tb;
             end
             begin
               if (with_core) begin
-                repeat (CORE_RESET_CYCLES) @(posedge clk);
+                repeat (core_reset_cycles) @(posedge clk);
                 #(DRIVE_NS);
                 rst_n = 1'b1;
               end
@@ -1186,6 +1318,87 @@ module pfu_tb;
       sweep_port_reset(kind, 1'b0);
     for (int kind = 0; kind < 3; kind++)
       sweep_port_reset(kind, 1'b1);
+    sweep_read_reset();
+  endtask
+
+  // rst_n just after the acknowledge of a read
+  // reg_clk is held low so that the port takes the read READ_PHASE_START + phase ns after a clk
+  // edge, which moves its sampling of the acknowledge against the reset. The port then either
+  // finishes the first read or misses its acknowledge, and the core reads again after its reset.
+  localparam logic [31:0] PITCH_READ = 32'h0FF;
+  localparam int READ_RESET_OFFSETS = 6;
+  localparam int READ_RESET_PHASES = 50;
+  localparam real READ_PHASE_START = 0.5;
+
+  // The core's acknowledge of a register read rises at the fourth clk edge after the port takes it,
+  // through the two-flop request synchronizer, the take and the access. The sweep times rst_n from
+  // that edge, and the monitor, where it is bound, checks that the acknowledge rose there.
+  localparam int ACKNOWLEDGE_EDGES = 4;
+
+  task automatic wait_acknowledge_edge(input real take_ns, input int seen, input string where);
+    wait ($realtime >= take_ns);
+    repeat (ACKNOWLEDGE_EDGES) @(posedge clk);
+    #(DRIVE_NS);
+`ifdef PORT_MONITOR
+    if (acknowledge_rises != seen + 1)
+      abort_run($sformatf("%s: the core's acknowledge did not rise at clk edge %0d after the take",
+                          where, ACKNOWLEDGE_EDGES));
+`endif
+  endtask
+
+  task automatic sweep_read_reset();
+    logic [31:0] rdata;
+    bit acked;
+    int seen, lead_cycles;
+    int first_read = 0, second_read = 0;
+    real take_ns;
+    string where;
+
+    lead_cycles = int'($ceil((reg_period_ns + 1.0) / clk_period_ns));
+    for (int offset = 0; offset < READ_RESET_OFFSETS; offset++) begin
+      for (int phase = 0; phase < READ_RESET_PHASES; phase++) begin
+        where = $sformatf("read reset, offset %0d, phase %0d ns", offset, phase);
+        reg_write_word(PITCH_A_ADDR, PITCH_READ);
+        repeat (IDLE_REG_CYCLES) @(posedge reg_clk);
+
+        // Place the rising reg_clk edge that takes the read
+        @(posedge clk);
+        take_ns = $realtime + real'(lead_cycles) * clk_period_ns + READ_PHASE_START + real'(phase);
+        reg_rise_ns = take_ns;
+        #(DRIVE_NS);
+        seen = acknowledge_rises;
+        acked = 1'b0;
+        fork
+          reg_access(1'b0, PITCH_A_ADDR, '0, rdata, acked, 1'b1);
+          begin
+            wait_acknowledge_edge(take_ns, seen, where);
+            if (offset > 0) begin
+              repeat (offset) @(posedge clk);
+              #(DRIVE_NS);
+            end
+            rst_n = 1'b0;
+            repeat (core_reset_cycles) @(posedge clk);
+            #(DRIVE_NS);
+            rst_n = 1'b1;
+          end
+        join
+
+        // Judge the read by the two outcomes that the interface allows
+        if (!acked)
+          fail($sformatf("%s: the read of PITCH_A got no reg_ack", where));
+        else if ((rdata & 32'hFFF) === PITCH_READ)
+          first_read++;
+        else if ((rdata & 32'hFFF) === SETTING_RESET[1])
+          second_read++;
+        else
+          fail($sformatf("%s: the read of PITCH_A returned 0x%08h, neither 0x%03h nor the reset value 0x%03h",
+                         where, rdata, PITCH_READ, SETTING_RESET[1]));
+        repeat (4) @(posedge clk);
+        expect_register(PITCH_A_ADDR, 32'hFFF, SETTING_RESET[1], where);
+      end
+    end
+    $display("port resets: rst_n 0 to %0d clk cycles after the acknowledge of a read of PITCH_A, %0d reg_clk phases each: %0d returned the value written, %0d the reset value",
+             READ_RESET_OFFSETS - 1, READ_RESET_PHASES, first_read, second_read);
   endtask
 
   // rst_n in each clk cycle of a COEFF_HIGH write, then a read-back of every coefficient
@@ -1229,7 +1442,7 @@ module pfu_tb;
           #(DRIVE_NS);
           rst_n = 1'b0;
           assert_ns = $realtime;
-          repeat (CORE_RESET_CYCLES) @(posedge clk);
+          repeat (core_reset_cycles) @(posedge clk);
           #(DRIVE_NS);
           rst_n = 1'b1;
         end
@@ -1285,7 +1498,7 @@ module pfu_tb;
           @(posedge clk);
           #(DRIVE_NS);
           rst_n = 1'b0;
-          repeat (CORE_RESET_CYCLES) @(posedge clk);
+          repeat (core_reset_cycles) @(posedge clk);
           #(DRIVE_NS);
           rst_n = 1'b1;
         end
@@ -1649,14 +1862,16 @@ module pfu_tb;
     // The register port runs at its 50 ns in the workload and in the reset sweeps, whose reset
     // lengths are counted in its cycles. Elsewhere a faster reg_clk shortens the set-up, and in
     // the rewrite run it lets the rewrite cross more columns while the profiles stream.
-    if (test == "workload" || test == "regport")
+    if (test == "workload" || test == "regport" || test == "read_reset")
       reg_period_ns = 50.0;
     else if (test == "recal")
       reg_period_ns = 10.0;
     else
       reg_period_ns = 20.0;
     void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
-    $display("run %s: clk %0.2f ns, reg_clk %0.2f ns", test, clk_period_ns, reg_period_ns);
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    $display("run %s: clk %0.2f ns, reg_clk %0.2f ns, core reset %0d clk cycles", test, clk_period_ns, reg_period_ns,
+             core_reset_cycles);
 
     case (test)
       "workload": begin
@@ -1679,12 +1894,19 @@ module pfu_tb;
         run_case("sparse");
         run_case("walls");
         run_case("overflow");
+        run_blend();
       end
+      "blend":
+        run_blend();
       "recal":
         run_recal(case_name);
       "regport": begin
         run_register_port_resets();
         $display("figures: run %s streams no profile, so profile_cycles is not measured", test);
+      end
+      "read_reset": begin
+        reset_both();
+        sweep_read_reset();
       end
       "calreset":
         run_calibration_reset(test == case_name ? "degenerate" : case_name);

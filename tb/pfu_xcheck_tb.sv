@@ -125,7 +125,7 @@ module pfu_xcheck_tb;
       rst_n = 1'b0;
       reg_rst_n = 1'b0;
     end
-    repeat (8) @(posedge clk);
+    repeat (16) @(posedge clk);
     repeat (3) @(posedge reg_clk);
     reg_rst_n = 1'b1;
     @(posedge clk);

@@ -23,6 +23,9 @@ CYCLE_LIMIT = 12000
 # Cycles after its stream cycle within which a case's register write must land
 WRITE_LANDING = 64
 
+# Z field of a fused word
+Z_MASK = (1 << 20) - 1
+
 # X offset slope of the height cameras, and the height of a box
 HEIGHT_X1 = 240
 BOX_HEIGHT = 27500
@@ -502,7 +505,7 @@ def case_reset():
             source_b.until(2600)
         source_b.words(profile_words(cameras[1], number))
 
-    resets = ((2350, 8), (5200, 20))
+    resets = ((2350, 16), (5200, 20))
 
     def rst_n(cycle):
         return 0 if any(start <= cycle < start + length for start, length in resets) else 1
@@ -827,6 +830,53 @@ def case_overflow():
     return run
 
 
+def blend_words(rows, number, rng):
+    """Valid, unsaturated camera words of width 0 and intensity 1,920 to 2,047 (confidence 15)."""
+    words = []
+    for column in range(COLUMNS):
+        intensity = int(rng.integers(1920, 2048))
+        word = int(rows[column]) | intensity << 16 | 1 << 37
+        if column == 0:
+            word |= 1 << 36
+        if column < 8:
+            word |= ((number >> column) & 1) << 39
+        words.append(word)
+    return words
+
+
+def case_blend():
+    rng = np.random.default_rng(1701)
+    coefficients = [pfu.pack_coefficients((0, 0, 0), (10000, 256, 0, 0))] * COLUMNS
+    run = Run(pfu.Settings(CONTROL=0), None, None, coefficients=(coefficients, coefficients))
+
+    # Place column c at 1.5c grid pitches, where Z is 10,000 plus half the row
+    surface = Surface(20000, ((2500, 311, 0.7), (600, 127, 0.2)))
+    rows = np.clip(np.rint(2 * (surface(1.5 * np.arange(COLUMNS)) - 10000)), 0, 65535)
+    words_a = blend_words(rows.astype(np.int64), 1, rng)
+    words_b = [word & ~(1 << 37) for word in words_a]
+
+    # Send camera A alone, then A's words from both cameras
+    run.sources[0].words(words_a + words_a)
+    run.sources[1].words(words_b + words_a)
+    run.run()
+
+    # Check that every grid point of the second profile is the first one's, fused from both
+    words = [word for _, word in run.out_words]
+    if len(words) != 2 * pfu.GRID_POINTS or run.model.pair_drops != [0, 0]:
+        raise RuntimeError(f"the blend case sends {len(words)} fused words and drops "
+                           f"{run.model.pair_drops} profiles")
+    for point, (alone, both) in enumerate(zip(words, words[pfu.GRID_POINTS:])):
+        if alone >> 20 & 0xFF != 15 or alone >> 29 != 0b011:
+            raise RuntimeError(f"grid point {point} of camera A alone is 0x{alone:08X}")
+        if both >> 20 & 0xFF != 30 or both >> 29 != 0b111 or both & Z_MASK != alone & Z_MASK:
+            raise RuntimeError(f"grid point {point} from both cameras is 0x{both:08X}, "
+                               f"alone 0x{alone:08X}")
+    z_values = [word & Z_MASK for word in words]
+    run.meta.update(blend_points=pfu.GRID_POINTS, profile_number=1,
+                    z_range=f"{min(z_values):05X} {max(z_values):05X}")
+    return run
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -844,6 +894,7 @@ CASES = {
     "pitch_write": case_pitch_write,
     "pitch_admit": case_pitch_admit,
     "overflow": case_overflow,
+    "blend": case_blend,
 }
 
 
