@@ -136,9 +136,11 @@ set_input_delay {*}$register_clock -min 0.2 -add_delay $test_inputs
 
 # Bound the crossings between clk and reg_clk
 # The clocks have no phase relation. Only the request and acknowledge levels
-# cross through synchronizers, and the held fields are stable for two cycles
-# of the receiving clock before they are copied, so one core period bounds the
-# skew between them.
+# cross through synchronizers. The held fields and the read data are stable for
+# two cycles of the receiving clock before they are copied, so one core period
+# bounds the skew between them. The read data stays so across a core reset only
+# when rst_n is held for the interface's minimum, which ends after the port has
+# dropped its request.
 # Acknowledge level and read data into the register port
 set_max_delay $::pfu_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Request level and held fields into the core

@@ -98,7 +98,8 @@ arcs, so balance the chip's tree to the block's clock pins, not to its
 registers.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous inputs. Hold ``rst_n`` low for at
-least 8 ``clk`` cycles with ``clk`` running, and ``reg_rst_n`` for at least 3
+least 16 ``clk`` cycles with both clocks running (two ``reg_clk`` periods and
+three ``clk`` cycles, see :doc:`interface`), and ``reg_rst_n`` for at least 3
 ``reg_clk`` cycles. Each can be applied alone; :doc:`interface` gives what
 each does to a register transfer in progress.
 

@@ -663,7 +663,9 @@ gives ``reg_ack`` for one cycle when it rises, lowers the request level, and
 raises a new one only when both synchronized levels are low. Only the levels
 and their synchronizers are reset; the held fields and the read data are not,
 so a reset of one side never changes data that the other side is about to
-take.
+take. For a core reset this needs ``rst_n`` held for its minimum length
+(:doc:`interface`, Resets), which lets the register port finish a transfer
+and drop its request before the core leaves reset.
 
 The core resets synchronously. ``rst_n`` passes through the two-flop
 ``reset_synchronizer``: when ``rst_n`` is first sampled low at edge n, every

@@ -62,7 +62,7 @@ reason = "request fields held stable while the request level is high, taken on t
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_bank.read_data*"]
-reason = "read data held stable while the acknowledge level is high, taken on the synchronized level"
+reason = "read data loaded before the acknowledge level rises and held until the port drops its request, also across a core reset of the minimum length, taken on the synchronized level"
 
 # Resets
 [[crossing]]
