@@ -5,48 +5,48 @@ pfu,bench_idle_end_ns,1.4337e+06
 pfu,bench_idle_start_ns,1.42178e+06
 pfu,bench_profile_cycles,1038
 pfu,bench_profiles,8
-pfu,cell_area_um2,722231
-pfu,cell_power_mw,38.5962
+pfu,cell_area_um2,718722
+pfu,cell_power_mw,39.479
 pfu,core_area_um2,3.70225e+06
 pfu,die_area_um2,3.78627e+06
 pfu,excepted_endpoints,347
 pfu,exceptions,9
-pfu,hold_slack_ns,0.057754
+pfu,hold_slack_ns,0.075197
 pfu,max_delays_ns,8.51
 pfu,period_ns,8.51
-pfu,power_mw,61.0497
-pfu,setup_slack_ns,0.027848
-pfu,synth_cells,39798
-pfu,timed_endpoints,22250
-pfu,wire_length_um,2.57853e+06
+pfu,power_mw,61.9335
+pfu,setup_slack_ns,0.043461
+pfu,synth_cells,40085
+pfu,timed_endpoints,22086
+pfu,wire_length_um,2.69982e+06
 pfu_125,bench_busy_end_ns,1.41616e+06
 pfu_125,bench_busy_start_ns,1.34984e+06
 pfu_125,bench_idle_end_ns,1.42816e+06
 pfu_125,bench_idle_start_ns,1.41696e+06
 pfu_125,bench_profile_cycles,1038
 pfu_125,bench_profiles,8
-pfu_125,cell_area_um2,729861
-pfu_125,cell_power_mw,41.1121
+pfu_125,cell_area_um2,734320
+pfu_125,cell_power_mw,41.7913
 pfu_125,core_area_um2,3.70225e+06
 pfu_125,die_area_um2,3.78627e+06
 pfu_125,excepted_endpoints,347
 pfu_125,exceptions,9
-pfu_125,hold_slack_ns,0.065757
+pfu_125,hold_slack_ns,0.032519
 pfu_125,max_delays_ns,8
 pfu_125,period_ns,8
-pfu_125,power_mw,64.9973
-pfu_125,setup_slack_ns,0.344428
-pfu_125,synth_cells,40053
-pfu_125,timed_endpoints,22258
-pfu_125,wire_length_um,2.55412e+06
+pfu_125,power_mw,65.677
+pfu_125,setup_slack_ns,0.2244
+pfu_125,synth_cells,40390
+pfu_125,timed_endpoints,22086
+pfu_125,wire_length_um,2.70127e+06
 pfu_125_eco,bench_busy_end_ns,1.41616e+06
 pfu_125_eco,bench_busy_start_ns,1.34984e+06
 pfu_125_eco,bench_idle_end_ns,1.42816e+06
 pfu_125_eco,bench_idle_start_ns,1.41696e+06
 pfu_125_eco,bench_profile_cycles,1038
 pfu_125_eco,bench_profiles,8
-pfu_125_eco,cell_area_um2,729861
-pfu_125_eco,cell_power_mw,41.1184
+pfu_125_eco,cell_area_um2,734320
+pfu_125_eco,cell_power_mw,41.7981
 pfu_125_eco,core_area_um2,3.70225e+06
 pfu_125_eco,die_area_um2,3.78627e+06
 pfu_125_eco,eco_cells_added,0
@@ -54,21 +54,21 @@ pfu_125_eco,eco_cells_moved,0
 pfu_125_eco,eco_cells_resized,0
 pfu_125_eco,excepted_endpoints,347
 pfu_125_eco,exceptions,9
-pfu_125_eco,hold_slack_ns,0.065757
+pfu_125_eco,hold_slack_ns,0.032519
 pfu_125_eco,max_delays_ns,8
 pfu_125_eco,period_ns,8
-pfu_125_eco,power_mw,65.0049
-pfu_125_eco,setup_slack_ns,0.344397
-pfu_125_eco,synth_cells,40011
-pfu_125_eco,timed_endpoints,22274
-pfu_125_eco,wire_length_um,2.56924e+06
+pfu_125_eco,power_mw,65.685
+pfu_125_eco,setup_slack_ns,0.22987
+pfu_125_eco,synth_cells,40427
+pfu_125_eco,timed_endpoints,22102
+pfu_125_eco,wire_length_um,2.71547e+06
 pfu_eco,bench_busy_end_ns,1.42093e+06
 pfu_eco,bench_busy_start_ns,1.35039e+06
 pfu_eco,bench_idle_end_ns,1.4337e+06
 pfu_eco,bench_idle_start_ns,1.42178e+06
 pfu_eco,bench_profile_cycles,1038
 pfu_eco,bench_profiles,8
-pfu_eco,cell_area_um2,722231
+pfu_eco,cell_area_um2,718722
 pfu_eco,core_area_um2,3.70225e+06
 pfu_eco,die_area_um2,3.78627e+06
 pfu_eco,eco_cells_added,0
@@ -76,14 +76,14 @@ pfu_eco,eco_cells_moved,0
 pfu_eco,eco_cells_resized,0
 pfu_eco,excepted_endpoints,347
 pfu_eco,exceptions,9
-pfu_eco,hold_slack_ns,0.057754
+pfu_eco,hold_slack_ns,0.075197
 pfu_eco,max_delays_ns,8.51
 pfu_eco,period_ns,8.51
-pfu_eco,power_mw,61.054
-pfu_eco,setup_slack_ns,0.027849
-pfu_eco,synth_cells,40005
-pfu_eco,timed_endpoints,22266
-pfu_eco,wire_length_um,2.58926e+06
+pfu_eco,power_mw,61.9372
+pfu_eco,setup_slack_ns,0.031442
+pfu_eco,synth_cells,40197
+pfu_eco,timed_endpoints,22102
+pfu_eco,wire_length_um,2.71296e+06
 pfu_outlier,bench_busy_end_ns,1.42093e+06
 pfu_outlier,bench_busy_start_ns,1.35039e+06
 pfu_outlier,bench_idle_end_ns,1.4337e+06
