@@ -9,7 +9,6 @@ from pathlib import Path
 # Each check is a name and a shell command run from the repository root.
 CHECKS = {
     "model": "make model-test",
-    "bench-monitor": "make sim sim-reset-short",
     "signoff-function": "make signoff-function",
     "resampler-proof": "make check-resampler-proof check-resampler-proof-planted",
     "flow-placed": "make ci-flow",

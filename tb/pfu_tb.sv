@@ -1336,7 +1336,8 @@ module pfu_tb;
   localparam int ACKNOWLEDGE_EDGES = 4;
 
   task automatic wait_acknowledge_edge(input real take_ns, input int seen, input string where);
-    wait ($realtime >= take_ns);
+    if (take_ns > $realtime)
+      #(take_ns - $realtime);
     repeat (ACKNOWLEDGE_EDGES) @(posedge clk);
     #(DRIVE_NS);
 `ifdef PORT_MONITOR
