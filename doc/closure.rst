@@ -217,7 +217,8 @@ the general pool, with 19 spare flip-flops on ``clk`` and 4 on ``reg_clk``.
 Outlier column ECO revision
 ---------------------------
 
-``pfu_outlier`` is not closed. Its layouts (``runs/eco.rst``, Release 1.6)
+``pfu_outlier`` is not closed. Its layouts (``runs/eco.rst``, The outlier
+column ECO on release 1.5's base), made at commit 90ab023,
 add 283 cells to the routed base in free sites, and its best, ``outlier-6``,
 misses setup at the slow corner by 0.718 ns at sign-off, from camera B's
 bank register through the count's take-back multiplexer and the late

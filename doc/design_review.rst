@@ -635,7 +635,8 @@ power and area headroom and the clock-tree figures sound.
 Review of the outlier ECO plan
 ------------------------------
 
-The plan for the outlier column ECO (release 1.6 in ``runs/eco.rst``) was
+The plan for the outlier column ECO (``runs/eco.rst``, The outlier column
+ECO on release 1.5's base) was
 read by a reviewer who had no part in it, beside the first two ECO layouts
 (``outlier-1`` and ``outlier-2``), whose results came before the findings.
 The reviewer checked the RTL change against the rule case by case (column 0,

@@ -385,10 +385,11 @@ count's output in the next cycle.
    make outlier               the layout: patch stage, repair, path check, GDS
    make outlier-signoff       sign-off of the layout
 
-The revision is not signed off: its layouts miss setup at the slow corner
-on camera B's write stage, where the base keeps +0.028 to +0.097 ns. The
-layouts and their figures are in ``runs/eco.rst`` (Release 1.6: the
-outlier column ECO).
+These targets run at commit 90ab023, on release 1.5's base, and take no part
+in ``make signoff`` or CI. The revision is not signed off: its layouts miss
+setup at the slow corner on camera B's write stage, where that base keeps
++0.028 to +0.097 ns. The layouts and their figures are in ``runs/eco.rst``
+(The outlier column ECO on release 1.5's base).
 
 Combining with the step bound
 -----------------------------

@@ -918,3 +918,66 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      - 0
      -
+   * - ``divide-1``
+     - Exact blend and the minimum core reset
+     - GDS; sign-off slack passes, electrical fails (4 pins at 2.757 ns)
+     - +0.337 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 0
+     - 0
+     - -
+   * - ``divide-2``
+     - Exact blend and the minimum core reset
+     - slew 20% under limits; whole sign-off fails electrical (2 pins at 2.515 ns), area goal and record
+     - +0.250 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 1,962,423
+   * - ``divide-3``
+     - Exact blend and the minimum core reset
+     - post-route slew repair on extracted wires, 2 buffers; slack and electrical pass
+     - +0.250 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 1,962,441
+   * - ``divide-4``, ``signoff-16-base``
+     - Exact blend and the minimum core reset
+     - post-route area recovery to 0.3 ns; sign-off with ``--record``: SIGNOFF PASS
+     - +0.043 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 1,956,891
+   * - ``signoff-16-eco``
+     - Exact blend and the minimum core reset
+     - step bound wired into ``divide-4``'s spares, 184 used; sign-off with ``--record``: SIGNOFF PASS
+     - +0.031 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 1,956,891
+   * - ``divide-125-1``, ``signoff-16-125``
+     - Exact blend and the minimum core reset
+     - the grade; sign-off with ``--record``: SIGNOFF PASS
+     - +0.224 (sign-off)
+     - 0
+     - +0.033 (sign-off)
+     - 0
+     - 0
+     - 1,972,489
+   * - ``signoff-16-125-eco``
+     - Exact blend and the minimum core reset
+     - step bound wired into the grade's spares, 184 used; sign-off with ``--record``: SIGNOFF PASS (the first run ended for memory)
+     - +0.230 (sign-off)
+     - 0
+     - +0.033 (sign-off)
+     - 0
+     - 0
+     - 1,972,489

@@ -1,0 +1,228 @@
+Exact blend and the minimum core reset
+======================================
+
+Release 1.6 mends two defects of release 1.5 in all four configurations.
+The fusion stage blended two usable points with a 16-bit reciprocal of the
+weight total, whose gain is off by -0.017% to +0.021%, so two equal points
+moved by up to 14 Z units with the total. The minimum ``rst_n`` of 8 ``clk``
+cycles could end while the register port still held a finished read's
+request, so the core took the read again and loaded its read data as the port
+loaded ``reg_rdata``. The RTL change is in ``rtl/fusion.sv`` and
+``rtl/alignment_estimator.sv``. The reset needed no RTL change: the minimum is
+now two ``reg_clk`` periods and three ``clk`` cycles, 16 ``clk`` cycles at
+either clock period (interface, Resets).
+
+The divide
+----------
+
+The blend is now ``floor((wA*zA + wB*zB) / (wA+wB))``. The block had
+1,769 um² left under its area goal, so the divide was chosen by synthesizing
+the fusion unit alone at 8.51 ns with the block's library and options:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fusion unit
+     - Cells
+     - Registers
+     - Area (um²)
+   * - Release 1.5, 16-bit reciprocal, rounded and clamped
+     - 2,493
+     - 88
+     - 27,567
+   * - One exact product, 25 x 26 bits
+     - 3,419
+     - 64
+     - 35,550
+   * - Two exact digits of 10 bits, both after the register
+     - 3,125
+     - 64
+     - 32,604
+   * - Upper digit allowed one short, lower digit exact from the remainder
+     - 2,854
+     - 65
+     - 29,759
+   * - The same with the weighted sum in the estimator's pair register
+       (pair stage and fusion together, against 30,633 um² and 149
+       registers in release 1.5)
+     - 2,777
+     - 108
+     - 30,946
+
+The last row was built. ``tests/test_fusion_divide.py`` reads the tables of
+``rtl/fusion.sv`` and checks the divide against floor division for every sum
+below total x 2**20 at every total from 1 to 30 (30 s), and it catches one
+reciprocal one short. Synthesis of the block then gives 40,097 cells and
+5,131 registers against 39,810 and 5,172, and 239 um² more.
+
+Layouts
+-------
+
+Every stage of the flow takes about a minute on 8 threads, so each change
+below is a whole layout. Figures are sign-off's at the slow and fast corners
+unless marked as the flow's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup, hold (ns)
+     - Standard cells (um²)
+     - Result
+   * - ``divide-1``
+     - New RTL, release 1.5's flow
+     - +0.337, +0.068
+     -
+     - electrical fails: 4 pins at 2.757 ns against 2.507 ns
+   * - ``divide-2``
+     - Slew held 20% under each limit, as the grade already did
+     - +0.250, +0.075
+     - 724,250
+     - electrical fails on 2 pins (2.515 ns), goals fail on area
+   * - ``divide-3``
+     - Post-route stage: slew repaired on extracted wires against 2.2 ns
+     - +0.250, +0.075
+     - 724,268 (flow)
+     - slack and electrical pass, 2 buffers added
+   * - ``divide-4``
+     - The same stage gives setup slack above 0.3 ns back as area
+     - +0.043, +0.075
+     - 718,722
+     - SIGNOFF PASS (``signoff-16-base``)
+   * - ``divide-125-1``
+     - The grade, with the same flow; the post-route stages change nothing
+     - +0.224, +0.033
+     - 734,320
+     - SIGNOFF PASS (``signoff-16-125``)
+
+The slew faults of ``divide-1`` and ``divide-2`` sat on one net each from a
+drive-1 gate of camera A's calibration, in the channel below buffer A's bank
+0, to a register above it. The nets cross the bank through the 5 um gap
+between its two memories on the global routes, and detailed routing took
+them round the bank: 1,169 um and 1,251 um of wire for spans of 250 and
+390 um. The global routes and the flow's own extraction read them under the
+limit, so the repair now also runs on the extracted wires of the detailed
+route (``flow/post_route.tcl``).
+
+``divide-2`` missed the area goal of 724,000 um² by 250 um², although
+synthesis grew by only 239 um². Against release 1.5's layout, built again with
+this flow, the cells that layout adds differ by class (``scripts/cell_classes.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.5
+     - ``divide-3``
+   * - Clock tree buffers
+     - 1,006 cells, 14,836 um²
+     - 1,307 cells, 16,780 um²
+   * - Logic rebuilt by timing repair
+     - 206 cells, 2,045 um²
+     - 567 cells, 5,329 um²
+   * - Timing and repair buffers
+     - 2,867 cells, 22,225 um²
+     - 2,765 cells, 22,150 um²
+   * - ``scan_en`` and ``test_mode`` trees
+     - 804 cells, 9,627 um²
+     - 798 cells, 8,074 um²
+
+The repair after global routing left 0.45 ns of setup on the flow's
+extraction, more than sign-off needs, so ``divide-4`` gives the slack above
+0.3 ns back as area on the routed wires. Sign-off then read setup 0.354 ns
+under the flow's figure (+0.043 ns against +0.397 ns). The grade keeps its
+slack, since it lies 15,680 um² inside its own goal.
+
+ECO revisions
+-------------
+
+``make eco`` and ``make grade-eco`` wired the step bound into the new bases'
+spares with the scripts of release 1.5. Each uses 184 spares and adds, moves
+or resizes no cell. On the base the flow's repair reads +0.492 ns of setup
+and +0.162 ns of hold through the patch. Sign-off: ``pfu_eco`` setup
++0.031 ns and hold +0.075 ns (``signoff-16-eco``), ``pfu_125_eco`` +0.230 ns
+and +0.033 ns (``signoff-16-125-eco``), both SIGNOFF PASS.
+
+The outlier column ECO (``mk/outlier.mk``, ``flow/eco/outlier*``,
+``eco/outlier/``) finds its nets in release 1.5's base, so it is not run on
+these layouts. It runs at commit 90ab023.
+
+Sign-off records
+----------------
+
+``signoff-16-base``, ``signoff-16-eco``, ``signoff-16-125`` and
+``signoff-16-125-eco`` ran with ``--record`` in a clone of commit 29f3d96,
+four at a time. The first run of the grade's ECO revision was ended by the
+kernel for memory beside a testbench build, and the second passed alone.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pfu_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS pfu_125: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pfu_125_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pfu``
+     - ``pfu_eco``
+     - ``pfu_125``
+     - ``pfu_125_eco``
+   * - Setup, hold (ns)
+     - +0.043, +0.075
+     - +0.031, +0.075
+     - +0.224, +0.033
+     - +0.230, +0.033
+   * - Standard-cell area (um²)
+     - 718,722
+     - 718,722
+     - 734,320
+     - 734,320
+   * - Standard-cell power, busy window, typical corner (mW)
+     - 39.48
+     -
+     - 41.79
+     - 41.80
+   * - Wire length (m)
+     - 2.700
+     - 2.713
+     - 2.701
+     - 2.716
+
+Coverage of ``signoff-16-base`` (bench of commit 29f3d96) was 96.5% of lines
+and 93.5% of branches, and 28 of 30 mutants and 19 of 20 in control logic
+were caught. The survivors are 2, 29 and 93, as before.
+
+The minimum core reset
+----------------------
+
+The bench's core resets are now 16 ``clk`` cycles, and a sweep resets the core
+0 to 5 ``clk`` cycles after a read's acknowledge at 50 ``reg_clk`` phases
+(300 reads). The register port monitor, which the project's own simulation
+binds into the RTL, fails a load of ``reg_rdata`` within one ``clk`` period of
+a change of the core's read data. It reports the nearest distances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n``
+     - 8.51 ns
+     - 8.0 ns
+   * - 16 cycles, ``regport`` run
+     - 102.85 ns, 175.53 ns
+     - 100.30 ns, 174.50 ns
+   * - 8 cycles, the sweep alone (``make sim-reset-short``)
+     - 0.28 ns, 0.19 ns: fails
+     - 0.50 ns, 0.50 ns: fails
+
+In zero-delay simulation the port takes one whole word, so only the monitor
+sees the 8-cycle defect. At 8.51 ns every read of the sweep returned the value
+written, so the read performed again after the reset is reached only at
+8.0 ns (12 of 300). No reset before the acknowledge's rise is swept.
+Sign-off's bench runs the sweep without the monitor, which it cannot bind into
+a netlist. With the monitor, Verilator's build of the bench takes about 26 CPU
+minutes against about 2 without it, so CI leaves it out and ``make sim`` and
+``make sim-reset-short`` run it.
