@@ -1,8 +1,8 @@
 diff --git a/model/pfu_model.py b/model/pfu_model.py
-index 568cf2c..310a7c8 100644
+index e65bc63..d229497 100644
 --- a/model/pfu_model.py
 +++ b/model/pfu_model.py
-@@ -56,6 +56,7 @@ REGISTERS = {
+@@ -52,6 +52,7 @@ REGISTERS = {
      "MAX_SLOPE": (0x002C, 0x7FF),
      "MIN_POINTS": (0x0030, 0x1F),
      "DET_MIN": (0x0034, 0xFFFF),
@@ -10,7 +10,7 @@ index 568cf2c..310a7c8 100644
  }
  
  RESET_VALUES = {
-@@ -66,6 +67,7 @@ RESET_VALUES = {
+@@ -62,6 +63,7 @@ RESET_VALUES = {
      "MAX_SLOPE": 0x7FF,
      "MIN_POINTS": 8,
      "DET_MIN": 0x400,
@@ -18,7 +18,7 @@ index 568cf2c..310a7c8 100644
  }
  
  
-@@ -528,13 +530,14 @@ class Estimator:
+@@ -524,13 +526,14 @@ class Estimator:
          step_z = clamp((numerator_z * inverse + (1 << (exponent + 9))) >> (exponent + 10), -32768, 32767)
          return determinant, (step_x, step_z)
  
@@ -35,7 +35,7 @@ index 568cf2c..310a7c8 100644
                            clamp(base_z + step[1], -(1 << 19), (1 << 19) - 1))
          self.history[parity] = correction
          return correction
-@@ -947,23 +950,23 @@ class PfuModel:
+@@ -942,23 +945,23 @@ class PfuModel:
          else:
              item = None
  
@@ -70,7 +70,7 @@ index 568cf2c..310a7c8 100644
          # Accumulate the window sums
          summed = estimator.sum_line.shift(item)
 diff --git a/tb/pfu_tb.sv b/tb/pfu_tb.sv
-index c101435..fab199e 100644
+index 0e12507..ed69fea 100644
 --- a/tb/pfu_tb.sv
 +++ b/tb/pfu_tb.sv
 @@ -27,10 +27,10 @@ module pfu_tb;
@@ -86,10 +86,10 @@ index c101435..fab199e 100644
 +  localparam logic [31:0] SETTING_MASK [SETTINGS] = '{32'h1, 32'hFFF, 32'hFFF, 32'hFFF, 32'h7FF, 32'h1F, 32'hFFFF, 32'hFF};
 +  localparam logic [31:0] SETTING_RESET [SETTINGS] = '{32'h1, 32'h180, 32'h180, 32'h100, 32'h7FF, 32'h8, 32'h400, 32'h6};
  
-   // Reset lengths at the interface minimum
-   localparam int CORE_RESET_CYCLES = 8;
-@@ -939,6 +939,22 @@ module pfu_tb;
-     check_counts();
+   // Reset lengths at the interface minimum; +core_reset_cycles=N tries another rst_n length
+   int core_reset_cycles = 16;
+@@ -1071,6 +1071,22 @@ module pfu_tb;
+     check_blend();
    endtask
  
 +  // Replay a step bound case
@@ -111,7 +111,7 @@ index c101435..fab199e 100644
    // Rewrite camera B's coefficients while the profiles stream
    task automatic run_recal(string name);
      longint start_cycle;
-@@ -1475,7 +1491,7 @@ module pfu_tb;
+@@ -1689,7 +1705,7 @@ module pfu_tb;
      logic [31:0] value, previous;
      logic [31:0] pattern [SETTINGS];
      logic [15:0] unlisted [8] = '{16'h0018, 16'h001C, 16'h003C, 16'h0048, 16'h007C, 16'h008C, 16'h0100, 16'hFFFC};
@@ -120,7 +120,7 @@ index c101435..fab199e 100644
      logic [63:0] word;
      longint raise_cycle, ack_cycle, last_cycle;
      int count_a, count_b;
-@@ -1490,7 +1506,6 @@ module pfu_tb;
+@@ -1704,7 +1720,6 @@ module pfu_tb;
      expect_register(PROFILE_COUNT_ADDR, 32'hFFFF, 32'h0, "reset value of PROFILE_COUNT");
      expect_register(ERROR_COUNT_ADDR, 32'hFFFF_FFFF, 32'h0, "reset value of ERROR_COUNT");
      expect_register(PAIR_DROP_COUNT_ADDR, 32'hFFFF, 32'h0, "reset value of PAIR_DROP_COUNT");
@@ -128,7 +128,7 @@ index c101435..fab199e 100644
      expect_register(CORRECTION_X_ADDR, 32'hFFFF, 32'h0, "reset value of CORRECTION_X");
      expect_register(CORRECTION_Z_ADDR, 32'hF_FFFF, 32'h0, "reset value of CORRECTION_Z");
      $display("register map: reset values read");
-@@ -1672,6 +1687,8 @@ module pfu_tb;
+@@ -1888,6 +1903,8 @@ module pfu_tb;
          run_case("settings");
          run_case("pitch_write");
          run_case("pitch_admit");
@@ -137,17 +137,17 @@ index c101435..fab199e 100644
        end
        "heights": begin
          run_case("height_steps");
-@@ -1680,6 +1697,8 @@ module pfu_tb;
-         run_case("walls");
+@@ -1897,6 +1914,8 @@ module pfu_tb;
          run_case("overflow");
+         run_blend();
        end
 +      "step_bound", "step_bound_write":
 +        run_bound_case(case_name);
+       "blend":
+         run_blend();
        "recal":
-         run_recal(case_name);
-       "regport": begin
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 5c95ef0..3109aa0 100644
+index 7ec23cd..de91b6c 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -30,8 +30,10 @@ Files of a case
@@ -175,10 +175,10 @@ index 5c95ef0..3109aa0 100644
  ``coeff_b_new.hex``, ``expect_new.hex``
    Only in a calibration rewrite case. The same stimulus with camera B's new
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 7ee01ab..16108d3 100644
+index 6b642f3..7a499e6 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -419,7 +419,7 @@ def case_degenerate():
+@@ -422,7 +422,7 @@ def case_degenerate():
      column_x_b = column_positions(-0.5, lambda c: 1.0)
      cameras = (Camera(0x180, column_x_a, rng, z_curve=False),
                 Camera(0x100, column_x_b, rng, z_curve=False))
@@ -187,7 +187,7 @@ index 7ee01ab..16108d3 100644
      run = Run(settings, *cameras)
  
      # Flat plate with one bevelled edge, and integer heights so that flat windows have no slope
-@@ -827,6 +827,106 @@ def case_overflow():
+@@ -877,6 +877,106 @@ def case_blend():
      return run
  
  
@@ -294,16 +294,16 @@ index 7ee01ab..16108d3 100644
  CASES = {
      "workload": case_workload,
      "backpressure": case_backpressure,
-@@ -844,6 +944,8 @@ CASES = {
-     "pitch_write": case_pitch_write,
+@@ -895,6 +995,8 @@ CASES = {
      "pitch_admit": case_pitch_admit,
      "overflow": case_overflow,
+     "blend": case_blend,
 +    "step_bound": case_step_bound,
 +    "step_bound_write": case_step_bound_write,
  }
  
  
-@@ -899,7 +1001,9 @@ def main():
+@@ -950,7 +1052,9 @@ def main():
          figures = run.figures()
          print(f"{name}: {figures['cycles']} cycles, {figures['profiles']} profiles, "
                f"profile_cycles {figures['profile_cycles']}, latency_max {figures['latency_max']}, "
@@ -315,7 +315,7 @@ index 7ee01ab..16108d3 100644
  
  if __name__ == "__main__":
 diff --git a/tests/test_model.py b/tests/test_model.py
-index 6b33b76..b2413e0 100644
+index ccd1229..42e8adf 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
 @@ -158,8 +158,8 @@ def test_convergence_constant_shift(monkeypatch):
