@@ -223,6 +223,6 @@ sees the 8-cycle defect. At 8.51 ns every read of the sweep returned the value
 written, so the read performed again after the reset is reached only at
 8.0 ns (12 of 300). No reset before the acknowledge's rise is swept.
 Sign-off's bench runs the sweep without the monitor, which it cannot bind into
-a netlist. With the monitor, Verilator's build of the bench takes about 26 CPU
+a netlist. With the monitor, Verilator's build of the bench takes about 12 CPU
 minutes against about 2 without it, so CI leaves it out and ``make sim`` and
 ``make sim-reset-short`` run it.

@@ -193,52 +193,6 @@ module pfu_tb;
   // side of the load. The ports do not show this, so the project's own simulation binds
   // tb/register_port_monitor.sv into the port and defines PORT_MONITOR. Sign-off's bench reaches no
   // signal inside the design, and a netlist has no register port, so there it runs without it.
-  bit port_monitor_attached = 1'b0;
-  int rdata_loads = 0;
-  int read_data_changes = 0;
-  int close_loads = 0;
-  int acknowledge_rises = 0;
-  real last_load_ns = -1.0e9;
-  real last_change_ns = -1.0e9;
-  real nearest_load_after_ns = 1.0e9;
-  real nearest_change_after_ns = 1.0e9;
-
-  function automatic void note_port_monitor();
-    port_monitor_attached = 1'b1;
-  endfunction
-
-  function automatic void note_acknowledge_rise();
-    acknowledge_rises++;
-  endfunction
-
-  function automatic void note_rdata_load(real at_ns);
-    real distance;
-    distance = at_ns - last_change_ns;
-    rdata_loads++;
-    last_load_ns = at_ns;
-    if (distance < nearest_load_after_ns)
-      nearest_load_after_ns = distance;
-    if (distance < clk_period_ns) begin
-      close_loads++;
-      fail($sformatf("register port monitor: reg_rdata loaded at %0.2f ns, %0.2f ns after the core's read data changed",
-                     at_ns, distance));
-    end
-  endfunction
-
-  function automatic void note_read_data_change(real at_ns);
-    real distance;
-    distance = at_ns - last_load_ns;
-    read_data_changes++;
-    last_change_ns = at_ns;
-    if (distance < nearest_change_after_ns)
-      nearest_change_after_ns = distance;
-    if (distance < clk_period_ns) begin
-      close_loads++;
-      fail($sformatf("register port monitor: the core's read data changed at %0.2f ns, %0.2f ns after reg_rdata was loaded",
-                     at_ns, distance));
-    end
-  endfunction
-
   function automatic string distance_text(real distance);
     return distance > 1.0e8 ? "none" : $sformatf("%0.2f ns", distance);
   endfunction
@@ -246,24 +200,20 @@ module pfu_tb;
   // Report the monitor's figures
   function automatic void report_port_monitor();
 `ifdef PORT_MONITOR
-    if (!port_monitor_attached) begin
-      fail("register port monitor: not attached to the register port, so no reg_rdata load was checked");
-      return;
+    $display("register port monitor: %0d reg_rdata loads, %0d read data changes, nearest load after a change %s, nearest change after a load %s, bound %0.2f ns",
+             dut.u_register_port.u_monitor.rdata_loads, dut.u_register_port.u_monitor.read_data_changes,
+             distance_text(dut.u_register_port.u_monitor.nearest_load_after_ns),
+             distance_text(dut.u_register_port.u_monitor.nearest_change_after_ns), dut.u_register_port.u_monitor.bound_ns);
+
+    // Print the count even past the error limit, since the short reset target looks for it
+    if (dut.u_register_port.u_monitor.close_loads > 0) begin
+      errors++;
+      $display("ERROR register port monitor: %0d reg_rdata loads within %0.2f ns of a change of the core's read data",
+               dut.u_register_port.u_monitor.close_loads, dut.u_register_port.u_monitor.bound_ns);
     end
 `else
     $display("register port monitor: not in this build");
-    return;
 `endif
-    $display("register port monitor: %0d reg_rdata loads, %0d read data changes, nearest load after a change %s, nearest change after a load %s, bound %0.2f ns",
-             rdata_loads, read_data_changes, distance_text(nearest_load_after_ns), distance_text(nearest_change_after_ns),
-             clk_period_ns);
-
-    // Print the count even past the error limit, since the short reset target looks for it
-    if (close_loads > 0) begin
-      errors++;
-      $display("ERROR register port monitor: %0d reg_rdata loads within %0.2f ns of a change of the core's read data",
-               close_loads, clk_period_ns);
-    end
   endfunction
 
   // Register host
@@ -1341,7 +1291,7 @@ module pfu_tb;
     repeat (ACKNOWLEDGE_EDGES) @(posedge clk);
     #(DRIVE_NS);
 `ifdef PORT_MONITOR
-    if (acknowledge_rises != seen + 1)
+    if (dut.u_register_port.u_monitor.acknowledge_rises != seen + 1)
       abort_run($sformatf("%s: the core's acknowledge did not rise at clk edge %0d after the take",
                           where, ACKNOWLEDGE_EDGES));
 `endif
@@ -1367,7 +1317,9 @@ module pfu_tb;
         take_ns = $realtime + real'(lead_cycles) * clk_period_ns + READ_PHASE_START + real'(phase);
         reg_rise_ns = take_ns;
         #(DRIVE_NS);
-        seen = acknowledge_rises;
+`ifdef PORT_MONITOR
+        seen = dut.u_register_port.u_monitor.acknowledge_rises;
+`endif
         acked = 1'b0;
         fork
           reg_access(1'b0, PITCH_A_ADDR, '0, rdata, acked, 1'b1);
