@@ -168,7 +168,7 @@ eco-scan-shift: $(ECO_RESULTS)/6_final.gds
 # Run the project's own checks on the ECO layout, as on the base
 # The four-state run and the workload use the patched copy's RTL, bench and
 # cases. Utilization is taken on the final layout, and the ECO adds no cell, so
-# its band is the base's final 52.95% (run spares-5).
+# its band is the base's final 52.85% (run divide-4).
 ECO_CHECKS := $(ECO_DIR)/checks
 
 eco-checks: eco-copy $(ECO_RESULTS)/6_final.gds
@@ -176,7 +176,7 @@ eco-checks: eco-copy $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-utilization check-no-topmetal2 check-clock-tree check-scan-shift \
 	    check-scan-shift-cut check-idle-power FINAL_DEF=$(ECO_RESULTS)/6_final.def \
 	    FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_GDS=$(ECO_RESULTS)/6_final.gds \
-	    PLACED_DEF=$(ECO_RESULTS)/6_final.def UTIL_TARGET=52.95 UTIL_MIN=52.93 UTIL_MAX=52.97 \
+	    PLACED_DEF=$(ECO_RESULTS)/6_final.def UTIL_TARGET=52.85 UTIL_MIN=52.83 UTIL_MAX=52.87 \
 	    SCAN_REPORT=$(ECO_DIR)/logs/6_0_eco.log CHECKS_OUT=$(ECO_CHECKS) CHECK_SIM_CACHE=$(ECO_DIR)/sim-cache \
 	    CHECK_BENCH=$(ECO_SRC)/tb/pfu_tb.sv CHECK_BENCH_ARGS=+cases_dir=$(ECO_SRC)/tests/cases
 	$(MAKE) --no-print-directory check-spares-eco
