@@ -15,9 +15,11 @@ The base revision is the RTL with the packed point buffer, frozen with
 1,595.16 um). Release 1.2 took power and area out of it in two rounds, a
 recovery in the layout flow with three RTL changes, then registers taken out
 of the RTL (``runs/recovery.rst``). Release 1.3 adds 724 spare cells to it after global
-placement (``runs/spares.rst``). ``make final`` builds it in about three
-minutes after synthesis. The layout of release 1.3 is ``spares-5``, signed
-off in ``signoff-13``, and that of release 1.2 was ``recovery-15``.
+placement (``runs/spares.rst``). Release 1.6 divides the fusion blend
+exactly and holds the weighted sum in the estimator's pair register
+(``runs/blend_reset.rst``). ``make final`` builds it in about three minutes
+after synthesis. The layout of release 1.6 is ``divide-4``, signed off in
+``signoff-16-base`` and ``release-10``.
 
 How it was closed
 ~~~~~~~~~~~~~~~~~
@@ -26,13 +28,16 @@ Setup. The slow corner binds. The memories' read data leaves them 6.4 to
 6.7 ns after their clock, so every read goes straight into a register beside
 the memory, and the memories are hung on the clock tree about 0.5 ns ahead of
 those registers (``flow/post_cts.tcl``). After the tree the flow gives the
-spare setup slack back as area (``repair_timing -recover_power``). In release
-1.3 the worst path keeps +0.028 ns at the slow corner, a clock gate enable in
-camera B's calibration (``u_calibration_b.point_index[9]`` to
-``clockgate$_333``), where release 1.2 kept +0.509 ns. The estimator's
+spare setup slack back as area (``repair_timing -recover_power``), and after
+detailed routing it repairs slew on the extracted wires against 2.2 ns and
+gives setup slack above 0.3 ns back as area again (``flow/post_route.tcl``),
+which brought the base inside its area goal. The worst path keeps +0.043 ns
+at the slow corner, from ``u_resampler_b.grid_index[4]`` to the back end's
+clock enable ``back_end_enable``. Sign-off reads about 0.35 ns under the
+flow's own figure on this layout. The estimator's
 correction update is the deepest logic path. A bound of 6.01 ns in the
 layout's constraints (``constraints/pfu_flow.sdc``) keeps 2.5 ns of it for
-the ECO's clamp, and ``make check-eco-reserve`` reads 3.352 ns on the
+the ECO's clamp, and ``make check-eco-reserve`` reads 2.975 ns on the
 signed-off base. The bound ends on data inputs, so the X step register's
 scan path to ``scan_out[4]`` is left to the scan constraints, and the flow's
 last report shows no miss.
@@ -52,12 +57,12 @@ a drive-4 buffer behind them, and the five root gates a drive-8 buffer
 flip-flops is first moved there, since a gate left by its enable logic, across
 a memory, took the tree's wire to 191 ps. Each tree buffer that drives a
 memory's clock tap gets drive 8 (``flow/post_cts.tcl``). Insertion is
-2.024 ns at the slow corner and the worst clock-pin slew 134.5 ps on
-``spares-5``, with the 31 spare flip-flops on the leaves.
+2.061 ns at the slow corner and the worst clock-pin slew 122.6 ps on
+``divide-4``, with the 31 spare flip-flops on the leaves.
 
 Power grid. The rails reach vertical TopMetal1 straps through via stacks, and
 Metal5 straps tie each memory's Metal4 supply pins to them. The static drop is
-judged at full load, over the workload's busy window (61.05 mW at the slow
+judged at full load, over the workload's busy window (61.93 mW at the typical
 corner), with the chip's feed points every 200 um on each strap.
 
 Routing. Signals use Metal2 to Metal5. The router ended with no violation,
@@ -75,35 +80,34 @@ Margins
      - Fast, func
      - Worst, shift
    * - Setup
-     - +0.028 ns (1.2: +0.509)
-     - +2.171 ns (+2.179)
-     - +2.793 ns (+2.815)
-     - +5.759 ns, slow (+5.953)
+     - +0.043 ns (1.3: +0.028)
+     - +2.039 ns (+2.171)
+     - +2.744 ns (+2.793)
+     - +4.583 ns, slow (+5.759)
    * - Hold
-     - +0.230 ns (+0.245)
-     - +0.123 ns (+0.146)
-     - +0.058 ns (+0.077)
-     - +0.082 ns, fast (+0.077)
+     - +0.245 ns (+0.230)
+     - +0.140 ns (+0.123)
+     - +0.075 ns (+0.058)
+     - +0.095 ns, fast (+0.082)
    * - Output setup
-     - +0.991 ns (+1.164)
-     - +2.205 ns (+2.322)
-     - +2.859 ns (+2.941)
-     - +16.33 ns, slow (+16.44)
+     - +0.559 ns (+0.991)
+     - +2.069 ns (+2.205)
+     - +2.845 ns (+2.859)
+     - +16.41 ns, slow (+16.33)
    * - Recovery, removal
-     - +6.78, +0.85 ns (+6.46, +0.84)
-     - +7.43, +0.50 ns (+7.24, +0.49)
-     - +7.78, +0.31 ns (+7.66, +0.30)
-     - +1.00 ns removal, slow (+1.26)
+     - +6.49, +0.88 ns (+6.78, +0.85)
+     - +7.25, +0.51 ns (+7.43, +0.50)
+     - +7.68, +0.31 ns (+7.78, +0.31)
+     - +0.50 ns removal, fast (+1.00, slow)
 
-Release 1.3's figures are from ``signoff-13``, and release 1.2's, in
-brackets, from ``release-6``. ``runs/margins.rst`` gives every mode and
-corner of both revisions at 1.2 and 1.3. Release 1.3 lost 0.48 ns of setup at
-the slow corner and 0.019 ns of hold at the fast corner to the spares and the
-repair buffers that keep loads under the capacitance limits. Port skew at the
-port registers stays within its limit of 0.5 ns, and the static drop is
-0.10% on VDD (limit 3%). Both the setup margin at the slow corner and the
-hold margin at the fast corner are small, and any change near the
-calibration stages or the memories needs the repair again.
+Release 1.6's figures are from ``signoff-16-base``, which ``release-10``
+repeats, and release 1.3's, in brackets, from ``signoff-13``.
+``runs/margins.rst`` gives every mode and corner of the four configurations
+of release 1.6. Port skew at the port registers stays within its limit of
+0.5 ns, and the static drop is 0.134% on the worse rail (limit 3%). The setup
+margin at the slow corner is small, because area recovery on the routed wires
+spent the rest, and any change near the resamplers or the back end's clock
+enable needs the repair again.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -127,21 +131,20 @@ ECO revision
 
 The ECO revision adds ``STEP_BOUND`` and the X step clamp (:doc:`eco`) in
 metal and vias alone: ``make eco`` wires the patch into 184 free spares of
-the base's step bound pool on the routed base, routes the 302 touched nets
+the base's step bound pool on the routed base, routes the 296 touched nets
 again and runs the repair stage, which needed no delay cell. No cell is
 added, moved or resized, and sign-off's frozen check finds the base layers,
 the clock tree, the pins, their order and the outline unchanged
-(``signoff-eco-13``). The eight bound registers are spare flip-flops that
+(``signoff-16-eco``). The eight bound registers are spare flip-flops that
 the tree builder had already hung on ungated ``clk`` leaves and the stitch
 had put on chains of ``clk``, so the tree and the chains are the base's.
 
 The clamp sits between the X step register and the correction adder, so it
-lives on the reserve that the base keeps there, 3.352 ns in release 1.3.
-Built from spares in their fixed places, it leaves 1.056 ns of setup through
-the patch at the slow corner, and the worst hold path through the patch, the
-chain link after a bound register, keeps 0.158 ns at the fast corner
-(``make report-patch-paths``). The worst paths of the revision are the
-base's, and ``runs/margins.rst`` gives every mode and corner.
+lives on the reserve that the base keeps there, 2.975 ns in release 1.6.
+The repair stage reads +0.492 ns of setup and +0.162 ns of hold through the patch; the sign-off report of the patch paths was not made for release 1.6. The worst setup path of the revision is the base's, from
+``u_resampler_b.grid_index[4]`` to ``back_end_enable``, at +0.031 ns against
+the base's +0.043 ns, since the rerouted nets pass near it, and
+``runs/margins.rst`` gives every mode and corner.
 
 Spare cells. 540 spares are left free in the ECO revision: 53 of the step
 bound pool by the register bank and the estimator, and the 487 of the
@@ -153,10 +156,11 @@ use them.
 -------------
 
 The 125 MHz grade (``pfu_125``) is the base's RTL and outline with ``clk`` at
-8.0 ns, built by ``make grade-final`` in ``build/pfu_125``. Its layout is
-``grade-3``, signed off in ``signoff-125-3``. The plan, the class of every
-path that failed release 1.3's base at 8.0 ns, and each layout are in
-``runs/speed_125.rst``.
+8.0 ns, built by ``make grade-final`` in ``build/pfu_125``. Its layout of
+release 1.6 is ``divide-125-1``, signed off in ``signoff-16-125`` and
+``release-10`` (``runs/blend_reset.rst``). The plan, the class of every path
+that failed release 1.3's base at 8.0 ns, and the layouts of release 1.4 are
+in ``runs/speed_125.rst``.
 
 How it was closed
 ~~~~~~~~~~~~~~~~~
@@ -176,15 +180,22 @@ close in the data path.
 The grade keeps the base's spare pools, with the step bound pool in the same
 places, and the flow's bound of 5.5 ns on the paths from the X step register
 keeps the correction update's reserve for the step bound: 2.915 ns at
-sign-off against 2.5 ns (``make grade-checks``).
+sign-off against 2.5 ns in release 1.4 (``make grade-checks``). In release
+1.6 the grade's checks stopped at the clock tree check before this one.
 
 Margins
 ~~~~~~~
 
-Setup keeps +0.344 ns at the slow corner, on ``u_buffer_b.memory_entry[7]``,
-and hold +0.066 ns at the fast corner. Clock insertion is 2.065 ns at the
-slow corner and the worst clock-pin slew 144.1 ps. ``runs/margins.rst`` gives
-every mode and corner beside release 1.3's base. The grade's exceptions are
+Setup keeps +0.224 ns at the slow corner, from
+``u_buffer_a.pair_high_word[2]`` to ``back_end_enable``, and hold +0.033 ns
+at the fast corner. Clock insertion is 2.047 ns at the slow corner, and the
+worst clock-pin slew is 165.0 ps, over the 150 ps limit on three pins of the
+tree of camera B's front clock. A tree buffer below buffer B's bank 0 drives
+a leaf buffer above it over 1,323 um of wire routed round the bank, where the
+tree builder planned for a span of about 310 um. This is open: building the
+tree to 0.10 ns instead cleared the slew (118.8 ps) but lost setup
+(-0.095 ns), and the post-route clock tree repair changed nothing.
+``runs/margins.rst`` gives every mode and corner. The grade's exceptions are
 the base's, with the bounds of one core period at 8.0 ns.
 
 125 MHz grade, ECO revision
@@ -193,26 +204,20 @@ the base's, with the bounds of one core period at 8.0 ns.
 The grade's ECO revision (``pfu_125_eco``) wires the step bound into the
 grade's routed base exactly as the ECO revision does into the base's, with
 the same patch netlist, in metal and vias alone. ``make grade-eco`` wires
-the patch into 184 free spares (182 of the step bound pool, and an inverter
-and a buffer of a general kit), routes the 303 touched nets again and runs
-the repair stage, which needed no delay cell and found no antenna
-violation. Its layout is ``grade-eco-1``, signed off in
-``signoff-125-eco-1``. The plan, its reading and the layout are in
+the patch into 185 free spares, routes the 304 touched nets again and runs
+the repair stage, which needed no delay cell and found no antenna violation.
+Its layout of release 1.6 is signed off in ``signoff-16-125-eco`` and in the
+completion of ``release-10``. The plan and its reading are in
 ``runs/eco.rst``.
 
-The grade keeps 2.915 ns on the correction update, and the clamp built from
-the grade's spares leaves +0.531 ns of setup through the patch at the slow
-corner, from the bound register of bit 4 into the correction history. The
-worst hold path through the patch, a bound register's chain link, keeps
-+0.177 ns at the fast corner (``make grade-eco-report-patch-paths``). The
-revision's worst paths are the grade's own, +0.344 ns of setup and
-+0.066 ns of hold, and ``runs/margins.rst`` gives every mode and corner.
+The repair stage reads +0.477 ns of setup and +0.156 ns of hold through the patch; the sign-off report of the patch paths was not made for release 1.6. The revision's worst setup path is the grade's own, at
++0.230 ns, and hold keeps +0.033 ns. ``runs/margins.rst`` gives every mode
+and corner.
 The repair stage keeps 0.25 ns of setup through the patch, where the ECO
 revision keeps 0.1 ns, because sign-off read release 1.3's patch path
 0.133 ns worse than the stage did.
 
-Spare cells. 540 spares are left free: 55 of the step bound pool and 485 of
-the general pool, with 19 spare flip-flops on ``clk`` and 4 on ``reg_clk``.
+Spare cells. 539 spares are left free in release 1.6 (185 of 724 used).
 
 Outlier column ECO revision
 ---------------------------

@@ -107,9 +107,9 @@ Test
 ----
 
 In scan shift, drive ``test_mode`` and ``scan_en`` high and both clocks at
-40 ns. The block has eight scan chains: chains 0 to 6 in ``clk``, of 726 or
-727 flip-flops, and chain 7 in ``reg_clk``, of 89, from ``scan_in[k]`` to
-``scan_out[k]``; 5,171 flip-flops in all, 31 of them spares. The ECO
+40 ns. The block has eight scan chains: chains 0 to 6 in ``clk``, of 720 or
+721 flip-flops, and chain 7 in ``reg_clk``, of 89, from ``scan_in[k]`` to
+``scan_out[k]``; 5,130 flip-flops in all, 31 of them spares. The ECO
 revision uses eight spare flip-flops that are already on chains of ``clk``,
 so the chains are the same in both revisions. Every flip-flop is a
 scan flip-flop, and every clock gate opens through its test enable, which is
@@ -304,20 +304,21 @@ The reference registers of the grade's port constraints arrive at:
      - ``clk`` reference, early and late
      - ``reg_clk`` reference, early and late
    * - Slow
-     - 1.705, 1.884 ns
-     - 0.733, 0.810 ns
+     - 1.655, 1.829 ns
+     - 0.720, 0.796 ns
    * - Typical
-     - 1.079, 1.193 ns
-     - 0.462, 0.511 ns
+     - 1.047, 1.157 ns
+     - 0.472, 0.522 ns
    * - Fast
-     - 0.727, 0.803 ns
-     - 0.314, 0.347 ns
+     - 0.706, 0.781 ns
+     - 0.333, 0.368 ns
 
-These are from run ``views-125-3``. The derate settings and the margin of
+These are from run ``release-10``. The derate settings and the margin of
 25 ps for other input drivers are those of the base. With ``sg13g2_buf_1``
-or ``sg13g2_buf_16`` on the inputs, the grade's views read at most 12.2 ps
-optimistic, on ``reg_wdata[10]`` with ``sg13g2_buf_16`` at the typical
-corner.
+or ``sg13g2_buf_16`` on the inputs, the grade's views read up to 27.0 ps
+optimistic, on ``reg_wdata[31]`` with ``sg13g2_buf_16`` at the slow corner,
+which is over that margin. Time ``reg_wdata[31]`` with 2 ps more margin
+where a strong driver feeds it.
 
 The grade carries the base's 724 spares in the same pools, all of them free
 in the grade's base revision (``build/pfu_125/spares/pfu_spares.csv`` from

@@ -138,8 +138,8 @@ ECO revisions
 -------------
 
 ``make eco`` and ``make grade-eco`` wired the step bound into the new bases'
-spares with the scripts of release 1.5. Each uses 184 spares and adds, moves
-or resizes no cell. On the base the flow's repair reads +0.492 ns of setup
+spares with the scripts of release 1.5. They use 184 and 185 spares and add,
+move or resize no cell. On the base the flow's repair reads +0.492 ns of setup
 and +0.162 ns of hold through the patch. Sign-off: ``pfu_eco`` setup
 +0.031 ns and hold +0.075 ns (``signoff-16-eco``), ``pfu_125_eco`` +0.230 ns
 and +0.033 ns (``signoff-16-125-eco``), both SIGNOFF PASS.

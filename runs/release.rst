@@ -1,6 +1,48 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Run ``release-10`` was ``make signoff`` in a clean clone of commit 55731ba,
+placed beside the project so that the sign-off command compared the locked
+limits, with an empty build folder. It rebuilt all four configurations from
+their sources. It ended with exit status 2 after 54 minutes, on two faults:
+
+- The step bound's test patch (``eco/tests.patch``) no longer applied to the
+  bench and the case generator, whose blend case had changed its context, so
+  neither ECO revision's patched copy was built and neither was signed off
+  in the run. The patch was rebased in commit 47e2705.
+- The grade's own checks failed: the clock tree check on 165.0 ps of clock
+  slew against 150 ps, and the views' read-back with other input drivers on
+  27.0 ps against 25 ps. These are open (``doc/closure.rst``).
+
+The ECO revisions were then signed off in the same clone and build folder at
+commit 14d2e64, which changes only the bench, the test patch and documents
+after 55731ba: ``make eco-source eco-signoff``, ``eco-checks``, ``views``
+and ``view-checks`` for the 117.5 MHz revisions, and ``make grade-eco-source
+grade-eco-signoff``, ``grade-eco-checks``, ``grade-eco-views`` and
+``grade-eco-view-checks`` for the grade's. The layouts are those of the
+``--record`` runs of ``runs/blend_reset.rst``, and the ``record`` check
+passed on every configuration.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_125_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS model, xcheck, layout-checks (117.5 MHz base)
+   FAIL eco-checks: utilization 52.85% outside the band of 52.93 to 52.97% (band mended in 1b747b9, not run again)
+   PASS views; FAIL view-checks: other input drivers +53.5 ps optimistic (sg13g2_buf_16 func slow scan_in[0])
+   FAIL grade-checks: insertion 2.047 ns, worst clock slew 165.0 ps (3 pins over 150 ps)
+   PASS grade-views; FAIL grade-view-checks: other input drivers +27.0 ps optimistic (reg_wdata[31])
+   FAIL grade-eco-checks: utilization 53.27% outside the band of 53.13 to 53.17% (band mended, not run again)
+   PASS grade-eco-views; FAIL grade-eco-view-checks: other input drivers +27.0 ps optimistic
+
+``signoff run --release`` was not run for release 1.6. CI's test command
+was not run in a clean clone for release 1.6; its checks were run one by one here (model tests 53 passed, sign-off bench 16 of 16, equivalence of both placed netlists exit 0).
+
 Release 1.5
 -----------
 

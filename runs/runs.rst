@@ -974,10 +974,19 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 1,972,489
    * - ``signoff-16-125-eco``
      - Exact blend and the minimum core reset
-     - step bound wired into the grade's spares, 184 used; sign-off with ``--record``: SIGNOFF PASS (the first run ended for memory)
+     - step bound wired into the grade's spares, 185 used; sign-off with ``--record``: SIGNOFF PASS (the first run ended for memory)
      - +0.230 (sign-off)
      - 0
      - +0.033 (sign-off)
      - 0
      - 0
      - 1,972,489
+   * - ``release-10``
+     - Releases
+     - ``make signoff`` in a clean clone: SIGNOFF PASS on all four configurations (ECO revisions in its completion); own checks fail on the grade's clock slew, the views' other drivers and a stale ECO utilization band
+     - +0.043 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 1,956,891
