@@ -78,7 +78,7 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/share_reset_ties.tcl \
-                              flow/spares.tcl flow/spare_bound_places.csv
+                              flow/spares.tcl flow/spare_bound_places.csv flow/port_buffers.tcl
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb

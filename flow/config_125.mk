@@ -14,3 +14,14 @@ export SETUP_SLACK_MARGIN = 0.45
 # The grade keeps its routed slack, since it is inside its area goal.
 export ROUTE_RECOVER_MARGIN =
 
+
+# Ports and clock nets
+# Each port buffer stands at its port (flow/port_buffers.tcl). The clock
+# nets above the tree's leaves are routed at twice the minimum width
+# (flow/post_cts.tcl), and the buffers of the root clock gates, which also
+# drive up to four memory clock taps, are drive 16 (flow/pre_cts.tcl): at
+# drive 8, the grade's release 1.6 layout gave 123 ps at one such buffer's
+# output and 160 ps at a tree buffer on its net, at the slow corner.
+export PORT_BUFFERS_AT_PORTS = 1
+export CLOCK_NDR_WIDTH_SCALE = 2
+export ROOT_GATE_BUFFER = sg13g2_buf_16

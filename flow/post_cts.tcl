@@ -453,6 +453,38 @@ dict for {name pins} $sram_registers {
         $count $length]
 }
 
+# Widen the upper clock nets where CLOCK_NDR_WIDTH_SCALE is set
+# The tree builder gives the nets above its leaves a rule of double spacing
+# at minimum width. On the 125 MHz grade's release 1.6 layout, one of them
+# ran from a buffer in the channel between camera B's coefficient memory and
+# buffer memory round the memory to its two loads, 661 um of wire with
+# 1,349 ohm, and its far load saw 165 ps of clock slew at the slow corner
+# against the constraints' 150 ps. The same rule at the scaled width lowers
+# the resistance of every such net.
+if {[info exists ::env(CLOCK_NDR_WIDTH_SCALE)] && $::env(CLOCK_NDR_WIDTH_SCALE) ne ""} {
+    set ndr [$block findNonDefaultRule CTS_NDR_0]
+    if {$ndr eq "NULL"} {
+        utl::error FLW 131 "the clock tree left no non-default rule CTS_NDR_0 to widen"
+    }
+    set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+    foreach rule [$ndr getLayerRules] {
+        set layer [[$rule getLayer] getName]
+        if {![regexp {^Metal[1-5]$} $layer]} {
+            continue
+        }
+        set width [expr {int(round([$rule getWidth] * $::env(CLOCK_NDR_WIDTH_SCALE) / $grid) * $grid)}]
+        $rule setWidth $width
+        puts "clock rule: $layer width [expr {$width / double($dbu)}] um"
+    }
+    set ruled 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq $ndr} {
+            incr ruled
+        }
+    }
+    puts "clock rule: CTS_NDR_0 widened by $::env(CLOCK_NDR_WIDTH_SCALE) on $ruled nets"
+}
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement

@@ -32,7 +32,8 @@ puts "sram clock: took [dict size $::sram_clock_roots] SRAM clock pins off the t
 # buffer is kept from the builder, which would copy it or move it away from
 # the gate. A root gate's buffer also drives the taps of its memories'
 # clocks (flow/post_cts.tcl), and three of them took a drive-4 buffer's
-# output to 151 ps at the slow corner, so root gates get drive 8.
+# output to 151 ps at the slow corner, so root gates get drive 8, or the
+# drive that ROOT_GATE_BUFFER names.
 proc buffer_gate {gate {master sg13g2_buf_4}} {
     set block [ord::get_db_block]
     set output [$gate findITerm GCLK]
@@ -114,6 +115,10 @@ foreach inst [$block getInsts] {
 puts "gate moves: $moved_gates leaf gates moved to their flip-flops"
 
 set cluster_span [expr {0.8 * $::env(CTS_CLUSTER_DIAMETER)}]
+set root_buffer sg13g2_buf_8
+if {[info exists ::env(ROOT_GATE_BUFFER)] && $::env(ROOT_GATE_BUFFER) ne ""} {
+    set root_buffer $::env(ROOT_GATE_BUFFER)
+}
 set root_gates 0
 set leaf_gates 0
 foreach inst [$block getInsts] {
@@ -123,7 +128,7 @@ foreach inst [$block getInsts] {
     lassign [gate_loads $inst] loads flops span
     if {$flops < $loads} {
         incr root_gates
-        buffer_gate $inst sg13g2_buf_8
+        buffer_gate $inst $root_buffer
     } elseif {$loads > 4 || $span > $cluster_span} {
         incr leaf_gates
         buffer_gate $inst

@@ -169,3 +169,6 @@ source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # Share the reset ties of the flip-flops
 source [file join [file dirname [info script]] share_reset_ties.tcl]
+
+# Put the port buffers at their ports
+source [file join [file dirname [info script]] port_buffers.tcl]

@@ -28,12 +28,12 @@ grade-eco-image:
 # Run the project's own checks on the grade's ECO
 # The bench runs at 8.0 ns from the patched copy. Utilization is taken on the
 # final layout, and the ECO adds no cell, so its band is the grade's final
-# 53.27% (divide-125-1). Busy power is held to the grade's goals at the typical and
+# 53.31% (ports-125-3). Busy power is held to the grade's goals at the typical and
 # the slow corner.
 GRADE_ECO_SRC := $(GRADE_ECO_DIR)/src
 GRADE_ECO_CHECKS = FINAL_DEF=$(GRADE_ECO_RESULTS)/6_final.def \
     FINAL_NETLIST=$(GRADE_ECO_RESULTS)/6_final.v FINAL_GDS=$(GRADE_ECO_RESULTS)/6_final.gds \
-    PLACED_DEF=$(GRADE_ECO_RESULTS)/6_final.def UTIL_TARGET=53.27 UTIL_MIN=53.25 UTIL_MAX=53.29 \
+    PLACED_DEF=$(GRADE_ECO_RESULTS)/6_final.def UTIL_TARGET=53.31 UTIL_MIN=53.29 UTIL_MAX=53.33 \
     SCAN_REPORT=$(GRADE_ECO_DIR)/logs/6_0_eco.log CHECKS_OUT=$(GRADE_ECO_DIR)/checks \
     CHECK_SIM_CACHE=$(GRADE_ECO_DIR)/sim-cache CHECK_FUNC_SDC=constraints/pfu_125_func.sdc \
     CHECK_SHIFT_SDC=constraints/pfu_125_shift.sdc CHECK_BENCH=$(GRADE_ECO_SRC)/tb/pfu_tb.sv \
