@@ -180,21 +180,21 @@ close in the data path.
 The grade keeps the base's spare pools, with the step bound pool in the same
 places, and the flow's bound of 5.5 ns on the paths from the X step register
 keeps the correction update's reserve for the step bound: 2.915 ns at
-sign-off against 2.5 ns in release 1.4 (``make grade-checks``). In release
-1.6 the grade's checks stopped at the clock tree check before this one.
+sign-off against 2.5 ns in release 1.4 (``make grade-checks``), and 2.839 ns
+on the grade's layout of ``ports-125-3``.
 
 Margins
 ~~~~~~~
 
-Setup keeps +0.224 ns at the slow corner, from
-``u_buffer_a.pair_high_word[2]`` to ``back_end_enable``, and hold +0.033 ns
-at the fast corner. Clock insertion is 2.047 ns at the slow corner, and the
-worst clock-pin slew is 165.0 ps, over the 150 ps limit on three pins of the
-tree of camera B's front clock. A tree buffer below buffer B's bank 0 drives
-a leaf buffer above it over 1,323 um of wire routed round the bank, where the
-tree builder planned for a span of about 310 um. This is open: building the
-tree to 0.10 ns instead cleared the slew (118.8 ps) but lost setup
-(-0.095 ns), and the post-route clock tree repair changed nothing.
+The grade's layout is that of ``ports-125-3`` (``runs/blend_reset.rst``,
+Port buffers and the grade's clock tree), signed off in
+``signoff-125-ports``. Its flow differs from the base's in three settings of
+``flow/config_125.mk``: each port buffer stands at its port, the clock nets
+under the tree's non-default rule are routed at twice the minimum width, and
+the root clock gates' buffers are drive 16. Setup keeps +0.029 ns at the slow
+corner, from ``u_buffer_a.pair_high_word[2]`` to ``back_end_enable``, and
+hold +0.072 ns at the fast corner. Clock insertion is 2.005 ns at the slow
+corner, and the worst clock-pin slew 132.7 ps, against the limit of 150 ps.
 ``runs/margins.rst`` gives every mode and corner. The grade's exceptions are
 the base's, with the bounds of one core period at 8.0 ns.
 
@@ -204,14 +204,17 @@ the base's, with the bounds of one core period at 8.0 ns.
 The grade's ECO revision (``pfu_125_eco``) wires the step bound into the
 grade's routed base exactly as the ECO revision does into the base's, with
 the same patch netlist, in metal and vias alone. ``make grade-eco`` wires
-the patch into 185 free spares, routes the 304 touched nets again and runs
+the patch into 185 free spares, routes the touched nets again (302 on
+``ports-125-3``) and runs
 the repair stage, which needed no delay cell and found no antenna violation.
-Its layout of release 1.6 is signed off in ``signoff-16-125-eco`` and in the
-completion of ``release-10``. The plan and its reading are in
+Its layout on the grade's base of ``ports-125-3`` is signed off in
+``signoff-125-eco-ports``. The plan and its reading are in
 ``runs/eco.rst``.
 
-The repair stage reads +0.477 ns of setup and +0.156 ns of hold through the patch; the sign-off report of the patch paths was not made for release 1.6. The revision's worst setup path is the grade's own, at
-+0.230 ns, and hold keeps +0.033 ns. ``runs/margins.rst`` gives every mode
+The repair stage reads +0.563 ns of setup and +0.123 ns of hold through the
+patch; the sign-off report of the patch paths was not made for these
+layouts. The revision's worst setup path is the grade's own, at +0.027 ns,
+and hold keeps +0.072 ns. ``runs/margins.rst`` gives every mode
 and corner.
 The repair stage keeps 0.25 ns of setup through the patch, where the ECO
 revision keeps 0.1 ns, because sign-off read release 1.3's patch path

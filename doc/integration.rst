@@ -231,13 +231,14 @@ It then calibrates every table at the port conditions of the specification
 table above). At those conditions the views give the block's own signed-off
 slack at every port to within 1 ps. Away from them the tables' slopes are the
 writer's. With ``sg13g2_buf_1`` or ``sg13g2_buf_16`` driving the inputs in
-place of ``sg13g2_buf_4``, the views of release 1.3 read at most 16.5 ps
+place of ``sg13g2_buf_4``, the views of release 1.6 read up to 53.5 ps
 optimistic, on the setup of ``scan_in[0]`` with ``sg13g2_buf_16`` at the
-typical corner (run ``release-7``). Release 1.2 read up to 19.4 ps, on
-register port inputs whose pins carry long wires, which a Liberty pin can
-only show as a lumped capacitance, and an earlier base of that release read
-24.0 ps. If you drive the ``reg_*`` or ``scan_in`` inputs by
-another cell, leave 25 ps of margin on their setup and hold.
+slow corner (run ``release-10``), which is over the margin below. The
+block's port buffers lie where placement put them, up to 636 um from their
+pins (``scan_in[0]``), and a Liberty pin can show that wire only as a lumped
+capacitance. If you drive the ``reg_*`` or ``scan_in`` inputs by another
+cell, leave 25 ps of margin on their setup and hold, and 55 ps on
+``scan_in[0]``.
 ``runs/views.rst`` gives the figures.
 
 Spare cells
@@ -304,21 +305,21 @@ The reference registers of the grade's port constraints arrive at:
      - ``clk`` reference, early and late
      - ``reg_clk`` reference, early and late
    * - Slow
-     - 1.655, 1.829 ns
-     - 0.720, 0.796 ns
+     - 1.679, 1.856 ns
+     - 0.711, 0.786 ns
    * - Typical
-     - 1.047, 1.157 ns
-     - 0.472, 0.522 ns
+     - 1.060, 1.172 ns
+     - 0.455, 0.503 ns
    * - Fast
-     - 0.706, 0.781 ns
-     - 0.333, 0.368 ns
+     - 0.715, 0.790 ns
+     - 0.315, 0.348 ns
 
-These are from run ``release-10``. The derate settings and the margin of
-25 ps for other input drivers are those of the base. With ``sg13g2_buf_1``
-or ``sg13g2_buf_16`` on the inputs, the grade's views read up to 27.0 ps
-optimistic, on ``reg_wdata[31]`` with ``sg13g2_buf_16`` at the slow corner,
-which is over that margin. Time ``reg_wdata[31]`` with 2 ps more margin
-where a strong driver feeds it.
+These are from the views of ``ports-125-3``. The derate settings and the
+margin of 25 ps for other input drivers are those of the base. Each of the
+grade's port buffers stands at its port, so a pin's load is one buffer and a
+short wire. With ``sg13g2_buf_1`` or ``sg13g2_buf_16`` on the inputs, the
+grade's views read at most 1.5 ps optimistic (``out_ready`` with
+``sg13g2_buf_16`` at the slow corner).
 
 The grade carries the base's 724 spares in the same pools, all of them free
 in the grade's base revision (``build/pfu_125/spares/pfu_spares.csv`` from
@@ -344,22 +345,23 @@ The reference registers of its port constraints arrive at:
      - ``clk`` reference, early and late
      - ``reg_clk`` reference, early and late
    * - Slow
-     - 1.709, 1.889 ns
-     - 0.733, 0.810 ns
+     - 1.680, 1.857 ns
+     - 0.712, 0.787 ns
    * - Typical
-     - 1.082, 1.196 ns
-     - 0.464, 0.512 ns
+     - 1.061, 1.172 ns
+     - 0.456, 0.504 ns
    * - Fast
-     - 0.729, 0.806 ns
-     - 0.314, 0.347 ns
+     - 0.715, 0.790 ns
+     - 0.315, 0.348 ns
 
-These are from run ``views-125-eco-1``, within 5 ps of the grade's. The
-derate settings and the margin of 25 ps for other input drivers are those of
-the base.
+These are from the views of the ECO revision on ``ports-125-3``, within 1 ps
+of the grade's. The derate settings and the margin of 25 ps for other input
+drivers are those of the base; with ``sg13g2_buf_1`` or ``sg13g2_buf_16`` on
+the inputs these views read at most 1.5 ps optimistic.
 
-The ECO uses 184 of the grade's 724 spares. 540 are left free: 55 of the
-step bound pool and 485 of the general pool, with 19 spare flip-flops on
-``clk`` and 4 on ``reg_clk`` (``build/pfu_125_eco/spares/pfu_eco_spares.csv``
+The ECO uses 185 of the grade's 724 spares on ``ports-125-3``. 539 are left
+free: 56 of the step bound pool and 483 of the general pool, with 19 spare
+flip-flops on ``clk`` and 4 on ``reg_clk`` (``build/pfu_125_eco/spares/pfu_eco_spares.csv``
 from ``make grade-eco-checks``). A later fix on this revision should take
 them as the spare cells section above describes.
 

@@ -226,3 +226,114 @@ Sign-off's bench runs the sweep without the monitor, which it cannot bind into
 a netlist. With the monitor, Verilator's build of the bench takes about 12 CPU
 minutes against about 2 without it, so CI leaves it out and ``make sim`` and
 ``make sim-reset-short`` run it.
+
+Port buffers and the grade's clock tree
+---------------------------------------
+
+Release 1.6's grade failed two of its own checks: 165.0 ps of clock slew
+against 150 ps, and 27.0 ps of optimism in its views behind
+``sg13g2_buf_16`` on ``reg_wdata[31]`` against the 25 ps margin. The base's
+views read 53.5 ps optimistic on ``scan_in[0]``. These runs were made in a
+clone of commit 5dc2284 with the changes of commit eed92c5, from release
+1.6's floorplans.
+
+The views' optimism came from the wire between a port and its buffer. The
+flow buffers each port before global placement, which puts the buffer
+anywhere on the way to its logic: in release 1.6, 47 ports of the base and
+67 of the grade reached their buffer over more than 200 um of wire, and
+``scan_in[0]`` over 636 um (0.29 pF at the slow corner), with the buffer's
+input slew at 307 ps behind ``sg13g2_buf_16``. A view holds one capacitance
+for the pin, so it cannot follow that wire. ``flow/port_buffers.tcl`` moves
+each port buffer to its port after global placement, and the repair after
+placement buffers the wire inside.
+
+The clock slew had two causes on camera B's front clock. A tree buffer in
+the 31 um channel between camera B's odd coefficient memory and buffer B's
+bank 0 drove two loads across them, over 661 um of wire with 1,349 ohm, and
+its far load saw 165.0 ps. The root gate's buffer, at drive 8, also drove
+four memory clock taps, and its output was at 123 ps. ``flow/post_cts.tcl``
+now widens the tree's non-default rule (double spacing, until now at
+minimum width) to twice the minimum width where CLOCK_NDR_WIDTH_SCALE is
+set, and ``flow/pre_cts.tcl`` takes the root gates' buffer from
+ROOT_GATE_BUFFER.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Routed setup in the flow (ns)
+     - Result
+   * - ``ports-base-1``
+     - base, port buffers at their ports
+     - 0.369, against 0.450 in release 1.6
+     - under the level at which the area recovery after routing starts
+       (0.385 ns), so 6,626 um² over release 1.6's design area
+   * - ``ports-base-2``
+     - the same, area recovery to 0.27 ns
+     - 0.338
+     - 693 um² over release 1.6; not signed off, since release 1.6's base
+       came out 0.354 ns under the flow's figure at sign-off
+   * - ``ports-125-1``
+     - grade, port buffers at their ports
+     - 0.219, against 0.459 in release 1.6
+     - not carried on
+   * - ``ports-125-2``
+     - and clock nets under the tree's rule at twice the width
+     - 0.228
+     - own clock tree check 157.6 ps, on a root net of camera A's front clock
+       whose drive-8 buffer's output was at 122 ps
+   * - ``ports-125-3``
+     - and root gate buffers at drive 16
+     - 0.348
+     - own clock tree check 132.7 ps; sign-off passes every check but the
+       record of the old layout, with setup +0.029 ns
+
+The base keeps release 1.6's layout, byte for byte (``6_final.def`` MD5
+2ea7fff4...), since it does not set PORT_BUFFERS_AT_PORTS, CLOCK_NDR_WIDTH_SCALE
+or ROOT_GATE_BUFFER, and its views' 53.5 ps stand. On ``ports-125-3``, 192
+port buffers moved, 82 of them from over 200 um away, and the rule covers 32
+nets. The grade's setup margin fell from +0.224 to +0.029 ns on the same
+path, from ``u_buffer_a.pair_high_word[2]`` through 31 gates to
+``back_end_enable``, whose launch clock comes through camera A's front clock
+gate and two more levels of gating.
+
+``signoff-125-ports`` and ``signoff-125-eco-ports`` ran with ``--record`` on
+``ports-125-3`` and its ECO revision, beside the grade's own checks
+(``make grade-checks``' targets, ``make grade-eco-checks``), views and
+read-back, which all passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pfu_125_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS check-clock-tree: insertion 2.005 ns, worst clock slew 132.7 ps
+   PASS check-utilization: 52.30% (placed); ECO revision 53.31% (final)
+   PASS check-idle-power: idle 3.040 mW over busy 42.475 mW = 7.2% (limit 15%)
+   PASS check-eco-reserve: 2.839 ns of setup slack from the X step register (reserve 2.50 ns)
+   view drivers: worst optimistic +1.5 ps (sg13g2_buf_16 func slow out_ready max rise)
+   PASS grade-view-checks, grade-eco-views, grade-eco-view-checks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pfu_125``
+     - ``pfu_125_eco``
+   * - Setup, hold (ns)
+     - +0.029, +0.072
+     - +0.027, +0.072
+   * - Standard-cell area (um²)
+     - 735,458
+     - 735,458
+   * - Standard-cell power, busy window, typical corner (mW)
+     - 41.78
+     - 41.78
+   * - Wire length (m)
+     - 2.702
+     - 2.716
+
+The first sign-off runs of the two layouts failed only the record check,
+which held release 1.6's setup of +0.224 and +0.230 ns. ``make signoff`` was
+not run in a clean clone on these layouts, and the grade's extra DRC rules,
+``signoff run --release`` and the patch-path reports were not run.

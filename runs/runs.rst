@@ -990,3 +990,57 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      - 1,956,891
+   * - ``ports-base-1``
+     - Exact blend and the minimum core reset
+     - base, port buffers at their ports; no area recovery after routing (slack under its start)
+     - 0.369 (routed, flow)
+     - 0
+     - 0.032 (routed, flow)
+     - -
+     - 0
+     - 1,963,517
+   * - ``ports-base-2``
+     - Exact blend and the minimum core reset
+     - the same, area recovery to 0.27 ns; not signed off
+     - 0.338 (routed, flow)
+     - 0
+     - 0.047 (routed, flow)
+     - -
+     - 0
+     - 1,957,584
+   * - ``ports-125-1``
+     - Exact blend and the minimum core reset
+     - grade, port buffers at their ports
+     - 0.219 (routed, flow)
+     - 0
+     - 0.039 (routed, flow)
+     - -
+     - 0
+     - 1,974,481
+   * - ``ports-125-2``
+     - Exact blend and the minimum core reset
+     - and clock nets under the tree's rule at twice the width; own clock tree check 157.6 ps
+     - 0.228 (routed, flow)
+     - 0
+     - 0.031 (routed, flow)
+     - -
+     - 0
+     - 1,974,940
+   * - ``ports-125-3``, ``signoff-125-ports``
+     - Exact blend and the minimum core reset
+     - and root gate buffers at drive 16; own clock tree check 132.7 ps; sign-off with ``--record``: SIGNOFF PASS
+     - +0.029 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 0
+     - 0
+     - 1,973,627
+   * - ``signoff-125-eco-ports``
+     - Exact blend and the minimum core reset
+     - step bound wired into ``ports-125-3``'s spares, 185 used; sign-off with ``--record``: SIGNOFF PASS
+     - +0.027 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 0
+     - 0
+     - 1,973,627

@@ -19,34 +19,34 @@ pfu,setup_slack_ns,0.043461
 pfu,synth_cells,40085
 pfu,timed_endpoints,22086
 pfu,wire_length_um,2.69982e+06
-pfu_125,bench_busy_end_ns,1.41616e+06
-pfu_125,bench_busy_start_ns,1.34984e+06
-pfu_125,bench_idle_end_ns,1.42816e+06
-pfu_125,bench_idle_start_ns,1.41696e+06
+pfu_125,bench_busy_end_ns,1.41625e+06
+pfu_125,bench_busy_start_ns,1.34994e+06
+pfu_125,bench_idle_end_ns,1.42826e+06
+pfu_125,bench_idle_start_ns,1.41705e+06
 pfu_125,bench_profile_cycles,1038
 pfu_125,bench_profiles,8
-pfu_125,cell_area_um2,734320
-pfu_125,cell_power_mw,41.7913
+pfu_125,cell_area_um2,735458
+pfu_125,cell_power_mw,41.7778
 pfu_125,core_area_um2,3.70225e+06
 pfu_125,die_area_um2,3.78627e+06
 pfu_125,excepted_endpoints,347
 pfu_125,exceptions,9
-pfu_125,hold_slack_ns,0.032519
+pfu_125,hold_slack_ns,0.071957
 pfu_125,max_delays_ns,8
 pfu_125,period_ns,8
-pfu_125,power_mw,65.677
-pfu_125,setup_slack_ns,0.2244
+pfu_125,power_mw,65.6652
+pfu_125,setup_slack_ns,0.02863
 pfu_125,synth_cells,40390
 pfu_125,timed_endpoints,22086
-pfu_125,wire_length_um,2.70127e+06
-pfu_125_eco,bench_busy_end_ns,1.41616e+06
-pfu_125_eco,bench_busy_start_ns,1.34984e+06
-pfu_125_eco,bench_idle_end_ns,1.42816e+06
-pfu_125_eco,bench_idle_start_ns,1.41696e+06
+pfu_125,wire_length_um,2.70169e+06
+pfu_125_eco,bench_busy_end_ns,1.41625e+06
+pfu_125_eco,bench_busy_start_ns,1.34994e+06
+pfu_125_eco,bench_idle_end_ns,1.42826e+06
+pfu_125_eco,bench_idle_start_ns,1.41705e+06
 pfu_125_eco,bench_profile_cycles,1038
 pfu_125_eco,bench_profiles,8
-pfu_125_eco,cell_area_um2,734320
-pfu_125_eco,cell_power_mw,41.7981
+pfu_125_eco,cell_area_um2,735458
+pfu_125_eco,cell_power_mw,41.7825
 pfu_125_eco,core_area_um2,3.70225e+06
 pfu_125_eco,die_area_um2,3.78627e+06
 pfu_125_eco,eco_cells_added,0
@@ -54,14 +54,14 @@ pfu_125_eco,eco_cells_moved,0
 pfu_125_eco,eco_cells_resized,0
 pfu_125_eco,excepted_endpoints,347
 pfu_125_eco,exceptions,9
-pfu_125_eco,hold_slack_ns,0.032519
+pfu_125_eco,hold_slack_ns,0.071971
 pfu_125_eco,max_delays_ns,8
 pfu_125_eco,period_ns,8
-pfu_125_eco,power_mw,65.685
-pfu_125_eco,setup_slack_ns,0.22987
+pfu_125_eco,power_mw,65.6712
+pfu_125_eco,setup_slack_ns,0.027192
 pfu_125_eco,synth_cells,40427
 pfu_125_eco,timed_endpoints,22102
-pfu_125_eco,wire_length_um,2.71547e+06
+pfu_125_eco,wire_length_um,2.71585e+06
 pfu_eco,bench_busy_end_ns,1.42093e+06
 pfu_eco,bench_busy_start_ns,1.35039e+06
 pfu_eco,bench_idle_end_ns,1.4337e+06
