@@ -43,6 +43,12 @@ passed on every configuration.
 ``signoff run --release`` was not run for release 1.6. CI's test command
 was not run in a clean clone for release 1.6; its checks were run one by one here (model tests 53 passed, sign-off bench 16 of 16, equivalence of both placed netlists exit 0).
 
+After this run the grade and its ECO revision were laid out again, with
+port buffers at their ports, wider upper clock nets and drive-16 root gate
+buffers, and signed off in ``signoff-125-ports`` and
+``signoff-125-eco-ports`` (``runs/blend_reset.rst``, Port buffers and the
+grade's clock tree). No release run was made on those layouts.
+
 Release 1.5
 -----------
 
