@@ -49,6 +49,16 @@ buffers, and signed off in ``signoff-125-ports`` and
 ``signoff-125-eco-ports`` (``runs/blend_reset.rst``, Port buffers and the
 grade's clock tree). No release run was made on those layouts.
 
+In the same work, ``eco-checks`` ran on the 117.5 MHz ECO revision of
+``release-10`` (rebuilt byte for byte, ``6_final.def`` MD5 5f624eea...) with
+the mended band, and ``make check-eco-layers`` after it:
+
+.. code-block:: text
+
+   PASS eco-checks: utilization 52.85%, insertion 2.062 ns, clock slew 122.6 ps,
+        8 chains of 5130 flip-flops, idle 7.1%, busy 40.144 mW, 184 spares used
+   PASS layer_diff: only Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4 changed
+
 Release 1.5
 -----------
 
