@@ -355,16 +355,16 @@ Resets
 ``rst_n`` resets the core. It is asserted asynchronously at the port, and the
 core sees it two ``clk`` edges later through a synchronizer, and then resets
 synchronously. The two stream ready outputs and ``out_valid`` fall as soon as
-``rst_n`` falls. The minimum length of ``rst_n`` is two ``reg_clk`` periods
-and three ``clk`` cycles, rounded up to whole ``clk`` cycles, with both clocks
-running: 16 ``clk`` cycles at 8.51 ns or 8.0 ns with ``reg_clk`` at 50 ns. The
-acknowledge level falls at the synchronous clear, and the register port can
-still complete a transfer whose acknowledge it has begun to synchronize up to
-two ``reg_clk`` periods later, when it drops its request. The three ``clk``
-cycles cover the synchronizer, the clear and the core's request synchronizer,
-so the core sees that request low before it leaves reset and never takes it
-again while the port loads ``reg_rdata``. ``reg_rst_n`` resets the register
-port side. It is asserted
+``rst_n`` falls. The minimum length of ``rst_n`` is 16 ``clk`` cycles at 8.51
+ns or 8.0 ns with ``reg_clk`` at 50 ns, with both clocks running. It must
+cover two ``reg_clk`` periods and three ``clk`` cycles, which is 15 ``clk``
+cycles at 8.51 ns and 16 at 8.0 ns. The acknowledge level falls at the
+synchronous clear, and the register port can still complete a transfer whose
+acknowledge it has begun to synchronize up to two ``reg_clk`` periods later,
+when it drops its request. The three ``clk`` cycles cover the synchronizer,
+the clear and the core's request synchronizer, so the core sees that request
+low before it leaves reset and never takes it again while the port loads
+``reg_rdata``. ``reg_rst_n`` resets the register port side. It is asserted
 asynchronously and released after two ``reg_clk`` edges. Its minimum length is
 3 ``reg_clk`` cycles.
 

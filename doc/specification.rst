@@ -458,8 +458,8 @@ Fusion
 
 The pair registered at edge T(i)+4 is fused, and the fused word enters the
 output buffer at edge T(i)+7. The pair register holds ``wA*zA + wB*zB`` and
-``wA+wB``, and the fusion stage divides the sum by the total in two digits of
-10 bits, one in each of its two cycles.
+``wA+wB``, and the fusion stage divides the sum by the total in a 12-bit upper
+digit and an 8-bit lower digit, one in each of its two cycles.
 
 - If both points are usable: ``Z = floor((wA*zA + wB*zB) / (wA+wB))``, their
   weighted mean, so two equal points give that same Z. The confidence is

@@ -9,8 +9,11 @@ cycles could end while the register port still held a finished read's
 request, so the core took the read again and loaded its read data as the port
 loaded ``reg_rdata``. The RTL change is in ``rtl/fusion.sv`` and
 ``rtl/alignment_estimator.sv``. The reset needed no RTL change: the minimum is
-now two ``reg_clk`` periods and three ``clk`` cycles, 16 ``clk`` cycles at
-either clock period (interface, Resets).
+now 16 ``clk`` cycles at 8.51 ns or 8.0 ns, which covers two ``reg_clk``
+periods and three ``clk`` cycles: 15 ``clk`` cycles at 8.51 ns and 16 at
+8.0 ns (interface, Resets). Release 1.6's interface first gave the minimum as
+that sum rounded up, "16 at either period", which is 15 at 8.51 ns; the
+documents now state 16 cycles as the minimum and the sum as what it covers.
 
 The divide
 ----------
@@ -49,11 +52,15 @@ the fusion unit alone at 8.51 ns with the block's library and options:
      - 108
      - 30,946
 
-The last row was built. ``tests/test_fusion_divide.py`` reads the tables of
-``rtl/fusion.sv`` and checks the divide against floor division for every sum
-below total x 2**20 at every total from 1 to 30 (30 s), and it catches one
-reciprocal one short. Synthesis of the block then gives 40,097 cells and
-5,131 registers against 39,810 and 5,172, and 239 um² more.
+The last row was built. Its upper quotient digit comes from bits 24:8 of the
+weighted sum and has 12 bits (Z bits 19:8); the lower digit comes from the
+remainder and bits 7:0 of the sum and has 8 bits and a carry into the upper
+digit. Release 1.6's specification and README first called these two digits of
+10 bits, which is the row above, not built. ``tests/test_fusion_divide.py``
+reads the tables of ``rtl/fusion.sv`` and checks the divide against floor
+division for every sum below total x 2**20 at every total from 1 to 30 (30 s),
+and it catches one reciprocal one short. Synthesis of the block then gives
+40,097 cells and 5,131 registers against 39,810 and 5,172, and 239 um² more.
 
 Layouts
 -------
