@@ -32,6 +32,9 @@ layout_script = $(PNR_EXE) -no_splash -exit $(1)
 # Layout tool for the stock flow
 FLOW_OPENROAD_EXE := $(PNR_EXE)
 
+# Repair on the detailed routes, sourced by flow/post_route.tcl
+export ROUTE_REPAIR_TCL := $(CURDIR)/tools/route_repair.tcl
+
 # Synthesize the logic of a functional ECO alone: $(call synthesize_patch,OUTPUT,TOP,SDC,FILES,CELLS)
 # It takes only the listed cells, the types of the spares that it will use.
 # Drive-1 cells are barred unless PATCH_DRIVE_ONE is set, since the general
