@@ -99,8 +99,12 @@ $(RESULTS)/4_cts.def: $(RESULTS)/4_cts.odb
 # Routing
 route: $(RESULTS)/5_route.def
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/post_route.tcl
-	$(FLOW) do-route
+$(RESULTS)/5_2_route.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/post_route.tcl $(ROUTE_REPAIR_TCL)
+	$(FLOW) do-5_1_grt do-5_2_route
+
+# Port buffers to their ports on the routes, then fill
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb flow/port_eco.tcl flow/fastroute.tcl
+	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/5_route.def: $(RESULTS)/5_route.odb
 	$(call stage_def,5_route)

@@ -23,5 +23,6 @@ export ROUTE_RECOVER_MARGIN =
 # drive 8, the grade's release 1.6 layout gave 123 ps at one such buffer's
 # output and 160 ps at a tree buffer on its net, at the slow corner.
 export PORT_BUFFERS_AT_PORTS = 1
+export PORT_ECO_PORTS =
 export CLOCK_NDR_WIDTH_SCALE = 2
 export ROOT_GATE_BUFFER = sg13g2_buf_16

@@ -8,11 +8,10 @@
 # capacitance by 1.12 at the slow corner, so the repair aims at 2.2 ns.
 set_max_transition 2.2 [current_design]
 
-# Give setup slack above ROUTE_RECOVER_MARGIN back as area, where it is set
-set recover_args {}
-if {[info exists ::env(ROUTE_RECOVER_MARGIN)] && $::env(ROUTE_RECOVER_MARGIN) ne ""} {
-    set recover_args [list -recover -setup_margin $::env(ROUTE_RECOVER_MARGIN)]
+# The repair on the extracted routes, with setup slack above
+# ROUTE_RECOVER_MARGIN given back as area where it is set, is the router's
+# own (ROUTE_REPAIR_TCL, see tools/).
+if {![info exists ::env(ROUTE_REPAIR_TCL)] || ![file exists $::env(ROUTE_REPAIR_TCL)]} {
+    error "post route: ROUTE_REPAIR_TCL names no repair script"
 }
-repair_routed_timing -rounds 2 -skip_hold {*}$recover_args \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -design_args [list -cap_margin 20]
+source $::env(ROUTE_REPAIR_TCL)
