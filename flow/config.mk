@@ -95,11 +95,15 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_ROUTE_TCL = $(PFU_ROOT)/flow/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PFU_ROOT)/flow/post_route.tcl
 # Port buffers moved to their ports on the routes (flow/port_eco.tcl)
-# The timing views of release 1.6 read these ports 20 to 53.5 ps optimistic
-# behind sg13g2_buf_16, against the integration notes' margin of 25 ps: their
-# buffers sat 1,050 to 1,260 um from their ports, by the logic they feed.
+# The timing views of release 1.6 read scan_in[0] 53.5 ps optimistic behind
+# sg13g2_buf_16, against the integration notes' margin of 25 ps, and the
+# register port's inputs up to 24.9 ps: placement had left their buffers up
+# to 1,270 um from their ports, by the logic they feed. The camera and
+# output streams' ports keep their buffers, since their paths are the
+# block's tight ones.
 export PRE_FILLCELL_TCL = $(PFU_ROOT)/flow/port_eco.tcl
-export PORT_ECO_PORTS = scan_in[0] reg_wdata[18] reg_wdata[29] reg_wdata[26]
+export PORT_ECO_PORTS = reg_wdata* reg_addr* reg_req reg_write scan_in*
+export PORT_ECO_MIN_UM = 400
 # Recover area on the routed wires down to 0.3 ns of setup slack
 # The repair after global routing left 0.45 ns on this extraction and the
 # block 270 um2 over its area goal. Sign-off then read the recovered layout

@@ -3,11 +3,14 @@
 # Runs before fill on the detailed routes. The block's timing views hold one
 # capacitance for each input pin, so a port that reaches its buffer over a
 # long wire reads optimistic behind a driver stronger than the specified one.
-# Each port in PORT_ECO_PORTS gets its buffer moved to the port, as
+# Each port that matches a pattern of PORT_ECO_PORTS and whose buffer lies
+# over PORT_ECO_MIN_UM from it gets its buffer moved to the port, as
 # flow/port_buffers.tcl does for all ports before placement; the buffer then
-# drives the wire inside the block. PORT_ECO_BUFFER, where set, is the
-# buffer's new type. Only the moved cells' nets are routed again, and the
-# stage stops on a slew or capacitance fault or a setup or hold miss.
+# drives the wire inside the block. Antenna diodes on the port's net move
+# with the buffer, since the net would run to them otherwise.
+# PORT_ECO_BUFFER, where set, is the buffer's new type. Only the moved
+# cells' nets are routed again, and the stage stops on a slew or capacitance
+# fault or a setup or hold miss.
 if {![info exists ::env(PORT_ECO_PORTS)] || [string trim $::env(PORT_ECO_PORTS)] eq ""} {
     puts "port ECO: no ports listed"
     return
@@ -15,24 +18,38 @@ if {![info exists ::env(PORT_ECO_PORTS)] || [string trim $::env(PORT_ECO_PORTS)]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set min_distance 0
+if {[info exists ::env(PORT_ECO_MIN_UM)] && $::env(PORT_ECO_MIN_UM) ne ""} {
+    set min_distance [expr {$::env(PORT_ECO_MIN_UM) * $dbu}]
+}
 
-# Find each listed port's buffer: the only cell but antenna diodes on its net
-proc port_eco_buffer {bterm} {
+# Find a port's buffer and diodes: a buffer alone, or with antenna diodes
+# The result is empty for a port without a net or cell.
+proc port_eco_cells {bterm} {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
-        error "port ECO: [$bterm getName] has no net of its own"
+    if {$net eq "NULL"} {
+        return {}
     }
-    set cells {}
+    if {[llength [$net getBTerms]] != 1} {
+        error "port ECO: [$bterm getName] shares its net with another port"
+    }
+    set buffers {}
+    set diodes {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-            lappend cells $inst
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            lappend diodes $inst
+        } else {
+            lappend buffers $inst
         }
     }
-    if {[llength $cells] != 1 || ![string match sg13g2_buf_* [[[lindex $cells 0] getMaster] getName]]} {
+    if {[llength $buffers] == 0} {
+        return {}
+    }
+    if {[llength $buffers] != 1 || ![string match sg13g2_buf_* [[[lindex $buffers 0] getMaster] getName]]} {
         error "port ECO: [$bterm getName] does not drive one buffer alone"
     }
-    return [lindex $cells 0]
+    return [list [lindex $buffers 0] $diodes]
 }
 
 # Note where every cell stands, so that cells moved by legalization are found
@@ -45,28 +62,53 @@ source [file join [file dirname [info script]] fastroute.tcl]
 source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
 set buffers {}
-foreach port $::env(PORT_ECO_PORTS) {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} {
-        error "port ECO: no port $port"
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set matched 0
+    foreach pattern $::env(PORT_ECO_PORTS) {
+        if {[string match $pattern $port]} {
+            set matched 1
+        }
     }
-    set inst [port_eco_buffer $bterm]
-    if {[info exists ::env(PORT_ECO_BUFFER)] && $::env(PORT_ECO_BUFFER) ne ""} {
-        replace_cell [$inst getName] $::env(PORT_ECO_BUFFER)
+    if {!$matched} {
+        continue
     }
+    set cells [port_eco_cells $bterm]
+    if {$cells eq ""} {
+        puts "port ECO: $port drives no cell, left"
+        continue
+    }
+    lassign $cells inst diodes
     set pin_box [$bterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [$inst getLocation] old_x old_y
+    set old_distance [expr {abs($old_x - $pin_x) + abs($old_y - $pin_y)}]
+    if {$old_distance <= $min_distance} {
+        continue
+    }
+    if {[info exists ::env(PORT_ECO_BUFFER)] && $::env(PORT_ECO_BUFFER) ne ""} {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell [$inst getName] $::env(PORT_ECO_BUFFER)
+        $inst setDoNotTouch $kept
+    }
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
     set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
     set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
-    lassign [$inst getLocation] old_x old_y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    foreach diode $diodes {
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+    }
     lappend buffers $inst
-    puts [format "port ECO: %s buffer %s (%s) moved %.1f um" $port [$inst getName] \
-        [[$inst getMaster] getName] [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}]]
+    puts [format "port ECO: %s buffer %s (%s) and %d diodes moved from %.1f um away" $port [$inst getName] \
+        [[$inst getMaster] getName] [llength $diodes] [expr {$old_distance / double($dbu)}]]
+}
+if {[llength $buffers] == 0} {
+    error "port ECO: no port buffer to move"
 }
 detailed_placement
 check_placement
