@@ -32,8 +32,12 @@ signoff:
 	tail -n 30 build/signoff_grade.log; \
 	exit $$status
 
+# SIGNOFF_ARGS, GRADE_SIGNOFF_ARGS and ECO_SIGNOFF_ARGS (both ECO revisions)
+# pass options to the sign-off runs, such as --release or --record.
+SIGNOFF_ARGS ?=
+
 signoff-revisions: final
-	signoff run signoff/pfu.toml --out build/signoff/pfu
+	signoff run signoff/pfu.toml --out build/signoff/pfu $(SIGNOFF_ARGS)
 	$(MAKE) signoff-own
 	$(MAKE) eco-source eco-signoff
 	python3 scripts/run_checks.py eco-checks views view-checks

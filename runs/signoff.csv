@@ -1,12 +1,12 @@
 name,figure,value
-pfu,bench_busy_end_ns,1.42093e+06
-pfu,bench_busy_start_ns,1.35039e+06
-pfu,bench_idle_end_ns,1.4337e+06
-pfu,bench_idle_start_ns,1.42178e+06
+pfu,bench_busy_end_ns,1.42103e+06
+pfu,bench_busy_start_ns,1.35049e+06
+pfu,bench_idle_end_ns,1.4338e+06
+pfu,bench_idle_start_ns,1.42188e+06
 pfu,bench_profile_cycles,1038
 pfu,bench_profiles,8
 pfu,cell_area_um2,718722
-pfu,cell_power_mw,39.479
+pfu,cell_power_mw,39.4795
 pfu,core_area_um2,3.70225e+06
 pfu,die_area_um2,3.78627e+06
 pfu,excepted_endpoints,347
@@ -14,11 +14,11 @@ pfu,exceptions,9
 pfu,hold_slack_ns,0.075197
 pfu,max_delays_ns,8.51
 pfu,period_ns,8.51
-pfu,power_mw,61.9335
-pfu,setup_slack_ns,0.043461
+pfu,power_mw,61.9332
+pfu,setup_slack_ns,0.033861
 pfu,synth_cells,40085
 pfu,timed_endpoints,22086
-pfu,wire_length_um,2.69982e+06
+pfu,wire_length_um,2.69955e+06
 pfu_125,bench_busy_end_ns,1.41625e+06
 pfu_125,bench_busy_start_ns,1.34994e+06
 pfu_125,bench_idle_end_ns,1.42826e+06
@@ -62,10 +62,10 @@ pfu_125_eco,setup_slack_ns,0.027192
 pfu_125_eco,synth_cells,40427
 pfu_125_eco,timed_endpoints,22102
 pfu_125_eco,wire_length_um,2.71585e+06
-pfu_eco,bench_busy_end_ns,1.42093e+06
-pfu_eco,bench_busy_start_ns,1.35039e+06
-pfu_eco,bench_idle_end_ns,1.4337e+06
-pfu_eco,bench_idle_start_ns,1.42178e+06
+pfu_eco,bench_busy_end_ns,1.42103e+06
+pfu_eco,bench_busy_start_ns,1.35049e+06
+pfu_eco,bench_idle_end_ns,1.4338e+06
+pfu_eco,bench_idle_start_ns,1.42188e+06
 pfu_eco,bench_profile_cycles,1038
 pfu_eco,bench_profiles,8
 pfu_eco,cell_area_um2,718722
@@ -79,11 +79,11 @@ pfu_eco,exceptions,9
 pfu_eco,hold_slack_ns,0.075197
 pfu_eco,max_delays_ns,8.51
 pfu_eco,period_ns,8.51
-pfu_eco,power_mw,61.9372
-pfu_eco,setup_slack_ns,0.031442
+pfu_eco,power_mw,61.9371
+pfu_eco,setup_slack_ns,0.026158
 pfu_eco,synth_cells,40197
 pfu_eco,timed_endpoints,22102
-pfu_eco,wire_length_um,2.71296e+06
+pfu_eco,wire_length_um,2.71277e+06
 pfu_outlier,bench_busy_end_ns,1.42093e+06
 pfu_outlier,bench_busy_start_ns,1.35039e+06
 pfu_outlier,bench_idle_end_ns,1.4337e+06
