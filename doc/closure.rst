@@ -18,8 +18,9 @@ of the RTL (``runs/recovery.rst``). Release 1.3 adds 724 spare cells to it after
 placement (``runs/spares.rst``). Release 1.6 divides the fusion blend
 exactly and holds the weighted sum in the estimator's pair register
 (``runs/blend_reset.rst``). ``make final`` builds it in about three minutes
-after synthesis. The layout of release 1.6 is ``divide-4``, signed off in
-``signoff-16-base`` and ``release-10``.
+after synthesis. The layout of release 1.6 is ``divide-4`` with the buffers
+of the register port's and scan inputs moved to their ports on the routes
+(``ports-base-eco-4``), signed off in ``signoff-ports-base``.
 
 How it was closed
 ~~~~~~~~~~~~~~~~~
@@ -31,9 +32,9 @@ those registers (``flow/post_cts.tcl``). After the tree the flow gives the
 spare setup slack back as area (``repair_timing -recover_power``), and after
 detailed routing it repairs slew on the extracted wires against 2.2 ns and
 gives setup slack above 0.3 ns back as area again (``flow/post_route.tcl``),
-which brought the base inside its area goal. The worst path keeps +0.043 ns
+which brought the base inside its area goal. The worst path keeps +0.034 ns
 at the slow corner, from ``u_resampler_b.grid_index[4]`` to the back end's
-clock enable ``back_end_enable``. Sign-off reads about 0.35 ns under the
+clock enable ``back_end_enable``. Sign-off reads about 0.36 ns under the
 flow's own figure on this layout. The estimator's
 correction update is the deepest logic path. A bound of 6.01 ns in the
 layout's constraints (``constraints/pfu_flow.sdc``) keeps 2.5 ns of it for
@@ -57,8 +58,8 @@ a drive-4 buffer behind them, and the five root gates a drive-8 buffer
 flip-flops is first moved there, since a gate left by its enable logic, across
 a memory, took the tree's wire to 191 ps. Each tree buffer that drives a
 memory's clock tap gets drive 8 (``flow/post_cts.tcl``). Insertion is
-2.061 ns at the slow corner and the worst clock-pin slew 122.6 ps on
-``divide-4``, with the 31 spare flip-flops on the leaves.
+2.065 ns at the slow corner and the worst clock-pin slew 122.6 ps on
+``ports-base-eco-4``, with the 31 spare flip-flops on the leaves.
 
 Power grid. The rails reach vertical TopMetal1 straps through via stacks, and
 Metal5 straps tie each memory's Metal4 supply pins to them. The static drop is
@@ -67,6 +68,16 @@ corner), with the chip's feed points every 200 um on each strap.
 
 Routing. Signals use Metal2 to Metal5. The router ended with no violation,
 and sign-off's DRC (without the kit's extra rules) found no marker.
+
+Port buffers. Placement leaves each port's buffer by the logic it feeds, and
+a timing view holds the wire from the port to it as one pin capacitance,
+which reads optimistic behind a stronger driver than the specified one. On
+the detailed routes, before fill, ``flow/port_eco.tcl`` moves the buffers of
+the register port's and scan inputs that lie over 400 um from their ports,
+with the antenna diodes on their nets, to the ports, and routes their nets
+again: 39 buffers and 12 diodes, with every other cell left within 1.4 um.
+The camera and output streams' ports keep their buffers, since their paths
+are the tight ones.
 
 Margins
 ~~~~~~~
@@ -80,7 +91,7 @@ Margins
      - Fast, func
      - Worst, shift
    * - Setup
-     - +0.043 ns (1.3: +0.028)
+     - +0.034 ns (1.3: +0.028)
      - +2.039 ns (+2.171)
      - +2.744 ns (+2.793)
      - +4.583 ns, slow (+5.759)
@@ -90,8 +101,8 @@ Margins
      - +0.075 ns (+0.058)
      - +0.095 ns, fast (+0.082)
    * - Output setup
-     - +0.559 ns (+0.991)
-     - +2.069 ns (+2.205)
+     - +0.557 ns (+0.991)
+     - +2.068 ns (+2.205)
      - +2.845 ns (+2.859)
      - +16.41 ns, slow (+16.33)
    * - Recovery, removal
@@ -100,8 +111,8 @@ Margins
      - +7.68, +0.31 ns (+7.78, +0.31)
      - +0.50 ns removal, fast (+1.00, slow)
 
-Release 1.6's figures are from ``signoff-16-base``, which ``release-10``
-repeats, and release 1.3's, in brackets, from ``signoff-13``.
+Release 1.6's figures are from ``signoff-ports-base``, and release 1.3's, in
+brackets, from ``signoff-13``.
 ``runs/margins.rst`` gives every mode and corner of the four configurations
 of release 1.6. Port skew at the port registers stays within its limit of
 0.5 ns, and the static drop is 0.134% on the worse rail (limit 3%). The setup
@@ -135,15 +146,15 @@ the base's step bound pool on the routed base, routes the 296 touched nets
 again and runs the repair stage, which needed no delay cell. No cell is
 added, moved or resized, and sign-off's frozen check finds the base layers,
 the clock tree, the pins, their order and the outline unchanged
-(``signoff-16-eco``). The eight bound registers are spare flip-flops that
+(``signoff-eco-ports-base``). The eight bound registers are spare flip-flops that
 the tree builder had already hung on ungated ``clk`` leaves and the stitch
 had put on chains of ``clk``, so the tree and the chains are the base's.
 
 The clamp sits between the X step register and the correction adder, so it
 lives on the reserve that the base keeps there, 2.975 ns in release 1.6.
 The repair stage reads +0.492 ns of setup and +0.162 ns of hold through the patch; the sign-off report of the patch paths was not made for release 1.6. The worst setup path of the revision is the base's, from
-``u_resampler_b.grid_index[4]`` to ``back_end_enable``, at +0.031 ns against
-the base's +0.043 ns, since the rerouted nets pass near it, and
+``u_resampler_b.grid_index[4]`` to ``back_end_enable``, at +0.026 ns against
+the base's +0.034 ns, since the rerouted nets pass near it, and
 ``runs/margins.rst`` gives every mode and corner.
 
 Spare cells. 540 spares are left free in the ECO revision: 53 of the step
@@ -283,17 +294,19 @@ What was not run or is estimated
   ``make check-views-eco`` find every port's slack in a chip harness within
   1 ps of the block's own, in both modes and at every corner (runs
   ``views-2``, ``release-3``, ``release-6`` and ``release-7``,
-  ``runs/views.rst``). With another input driver the views of release 1.3
-  read up to 16.5 ps optimistic, on ``scan_in[0]`` at the typical corner
-  (run ``release-7``; 19.4 ps in release 1.2), and :doc:`integration` gives
-  the margin of 25 ps.
+  ``runs/views.rst``, and ``ports-base-eco-4`` for release 1.6). With
+  ``sg13g2_buf_1`` or ``sg13g2_buf_16`` driving the inputs, the views of
+  release 1.6 read at most 1.3 ps optimistic on ``ports-base-eco-4`` and
+  1.5 ps on the grade's ``ports-125-3``, since each port's buffer stands
+  at or near its port, and :doc:`integration` gives the margin of 25 ps.
 
 Open items
 ----------
 
-- The setup margin at the slow corner is +0.028 ns, on the enable of a clock
-  gate in camera B's calibration, and the hold margin at the fast corner
-  +0.058 ns, on a memory's data input. Release 1.2 kept +0.509 and +0.077 ns.
+- The setup margin at the slow corner is +0.034 ns (ECO revision
+  +0.026 ns), on the back end's clock enable ``back_end_enable``, and the
+  hold margin at the fast corner +0.075 ns, on a memory's data input in
+  buffer B. Release 1.2 kept +0.509 and +0.077 ns.
 - J3 of the design review: forward jumps of B's X correction cost one skip
   for each grid pitch, so a very large correction can push a profile past
   1,100 cycles. The ECO revision's step bound limits each jump.

@@ -207,17 +207,17 @@ same in both modes:
      - ``clk`` reference, early and late
      - ``reg_clk`` reference, early and late
    * - Slow
-     - 1.900, 2.100 ns
-     - 0.667, 0.737 ns
+     - 1.722, 1.904 ns
+     - 0.680, 0.752 ns
    * - Typical
-     - 1.206, 1.333 ns
-     - 0.432, 0.478 ns
+     - 1.088, 1.202 ns
+     - 0.442, 0.488 ns
    * - Fast
-     - 0.823, 0.909 ns
-     - 0.303, 0.335 ns
+     - 0.734, 0.811 ns
+     - 0.310, 0.343 ns
 
-These are the base revision's, from run ``views-2`` with ``sg13g2_buf_4``
-driving the clock pins. The ECO revision's files give its own. The file also
+These are the base revision's, from the views of ``ports-base-eco-4`` with
+``sg13g2_buf_4`` driving the clock pins. The ECO revision's files give its own. The file also
 holds the clocks, their uncertainty, the drivers and loads, and the bounds of
 the clock crossings and resets. Use it to budget the chip's paths to the
 block, or source it around the block in a timing run of its own.
@@ -230,15 +230,16 @@ It then calibrates every table at the port conditions of the specification
 (``sg13g2_buf_4`` driving each input and the clock pins, the loads of the
 table above). At those conditions the views give the block's own signed-off
 slack at every port to within 1 ps. Away from them the tables' slopes are the
-writer's. With ``sg13g2_buf_1`` or ``sg13g2_buf_16`` driving the inputs in
-place of ``sg13g2_buf_4``, the views of release 1.6 read up to 53.5 ps
-optimistic, on the setup of ``scan_in[0]`` with ``sg13g2_buf_16`` at the
-slow corner (run ``release-10``), which is over the margin below. The
-block's port buffers lie where placement put them, up to 636 um from their
-pins (``scan_in[0]``), and a Liberty pin can show that wire only as a lumped
-capacitance. If you drive the ``reg_*`` or ``scan_in`` inputs by another
-cell, leave 25 ps of margin on their setup and hold, and 55 ps on
-``scan_in[0]``.
+writer's. A Liberty pin holds one capacitance, so the wire from a port to its
+buffer is the views' weak point: the register port's and scan inputs, whose
+buffers placement had left up to 1,270 um inside, now have their buffers at
+their ports (``flow/port_eco.tcl``), and no input's net runs over 400 um
+(364 um at most, on ``scan_in[4]``). With ``sg13g2_buf_1`` or ``sg13g2_buf_16`` driving the inputs
+in place of ``sg13g2_buf_4``, the views read at most 1.3 ps optimistic
+(``out_ready`` with ``sg13g2_buf_16`` at the slow corner, run
+``ports-base-eco-4``). If you drive the inputs by another cell, leave 25 ps
+of margin on their setup and hold all the same, since the tables' slopes
+away from the specified drive are not calibrated.
 ``runs/views.rst`` gives the figures.
 
 Spare cells

@@ -344,3 +344,81 @@ The first sign-off runs of the two layouts failed only the record check,
 which held release 1.6's setup of +0.224 and +0.230 ns. ``make signoff`` was
 not run in a clean clone on these layouts, and the grade's extra DRC rules,
 ``signoff run --release`` and the patch-path reports were not run.
+
+Port buffers of the base, moved on the routes
+---------------------------------------------
+
+The base's layout of release 1.6 kept its port buffers where placement had
+put them, and its views read 53.5 ps optimistic on ``scan_in[0]`` behind
+``sg13g2_buf_16`` (26.9 ps behind ``sg13g2_buf_1``), against the 25 ps
+margin, and up to 24.9 ps on the register port's data inputs. Moving every
+port buffer before placement cost the base its routed setup slack
+(``ports-base-1`` and ``-2`` above), so ``flow/port_eco.tcl`` moves chosen
+port buffers on the detailed routes instead, before fill: it legalizes the
+moved cells, routes their nets again incrementally and stops on a slew or
+load fault or a setup or hold miss. The route rule of the Makefile now ends
+at ``5_2_route.odb``, so that this stage reruns alone. These runs started
+from release 1.6's routed base, which the new rule rebuilt byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Views read back behind other drivers (worst optimistic)
+     - Result
+   * - ``ports-base-eco-1``
+     - the buffers of ``scan_in[0]``, ``reg_wdata[18]``, ``[29]`` and
+       ``[26]``, the four ports over 20 ps in release 1.6
+     - ``scan_in[0]`` and ``reg_wdata[26]`` 0.0 ps; ``reg_wdata[18]``
+       27.0 ps and ``reg_wdata[29]`` 21.0 ps, at the fast corner
+     - SIGNOFF PASS for the base (+0.040 ns) and the ECO revision
+       (+0.028 ns); read-back fails
+   * - ``ports-base-eco-2``
+     - the same, with the four buffers at drive 4 (``PORT_ECO_BUFFER``);
+       sign-off's extraction alone (``--only parasitics``)
+     - ``reg_wdata[26]`` 0.1 ps; ``reg_wdata[18]`` 22.3 ps,
+       ``reg_wdata[29]`` 21.9 ps
+     - the drive was not the cause: the nets of ``reg_wdata[18]`` and
+       ``[29]`` also hold an antenna diode, which stayed by the old buffer
+       and kept the port's wire over 1,000 um
+   * - ``ports-base-eco-3``
+     - diodes move with their buffer; every input of the register port and
+       of scan whose buffer lies over 400 um from its port; drive 1 kept
+     - 1.3 ps (``sg13g2_buf_16``), 1.1 ps (``sg13g2_buf_1``)
+     - 39 buffers and 12 diodes moved, every other cell within 1.4 um
+       (17.3 um in all), 78 nets routed again with no violation; the flow's
+       setup and hold unchanged at 0.398 and 0.033 ns
+   * - ``ports-base-eco-4``
+     - the settings of ``ports-base-eco-3``, committed in
+       ``flow/config.mk``
+     - 1.3 ps (``sg13g2_buf_16``, ``out_ready`` at the slow corner) on
+       both revisions
+     - the same layout (``6_final.def`` MD5 354f4f89...), signed off with
+       ``--record``: SIGNOFF PASS in ``signoff-ports-base`` (setup
+       +0.034 ns, hold +0.075 ns) and ``signoff-eco-ports-base`` (+0.026,
+       +0.075 ns); own checks, views and read-back pass
+
+The camera and output streams' ports keep their buffers, since their paths
+are the block's tight ones. The base's setup at sign-off fell from +0.043 to
++0.034 ns on the same path, from ``u_resampler_b.grid_index[4]`` to
+``back_end_enable``, which the moved cells do not touch, and the area stayed
+at 718,722 um², since no cell was added or resized. The records of
+``ports-base-eco-1``'s two ``--record`` runs were replaced by those of
+``ports-base-eco-4``.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pfu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS check-clock-tree: insertion 2.065 ns, worst clock slew 122.6 ps
+   PASS check-idle-power: idle 2.846 mW over busy 40.142 mW = 7.1% (limit 15%)
+   PASS check-eco-reserve: 2.975 ns of setup slack from the X step register (reserve 2.50 ns)
+   PASS eco-checks: utilization 52.85%, insertion 2.066 ns, idle 7.1%, busy 40.145 mW, 184 spares
+   PASS layer_diff: only Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4 changed
+   check views: PASS, 0 failures (both revisions, both modes, three corners)
+   view drivers: worst optimistic +1.3 ps (sg13g2_buf_16 func slow out_ready max rise)
+   view drivers: PASS, 0 failures, margin 25 ps optimistic
+The ECO revision is wired into this base by the same scripts, with 184 spares
+as before, and the layer check finds only Metal1 to Metal5 and Via1 to Via4
+changed between the two.

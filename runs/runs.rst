@@ -1044,3 +1044,48 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      - 1,973,627
+   * - ``ports-base-eco-1``
+     - Exact blend and the minimum core reset
+     - base, four port buffers moved on the routes; sign-off SIGNOFF PASS (ECO revision +0.028 ns), views' read-back behind ``sg13g2_buf_16`` 27.0 ps on ``reg_wdata[18]``: fails
+     - +0.040 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - -
+     - 0
+     - 1,956,891
+   * - ``ports-base-eco-2``
+     - Exact blend and the minimum core reset
+     - the same at drive 4; sign-off's extraction only; read-back 22.3 ps on ``reg_wdata[18]``, whose antenna diode stayed behind
+     - 0.398 (routed, flow)
+     - 0
+     - 0.033 (routed, flow)
+     - -
+     - 0
+     - 1,956,920
+   * - ``ports-base-eco-3``
+     - Exact blend and the minimum core reset
+     - 39 buffers of the register port and scan inputs and 12 diodes moved on the routes; sign-off's extraction only; read-back at most 1.3 ps
+     - 0.398 (routed, flow)
+     - 0
+     - 0.033 (routed, flow)
+     - -
+     - 0
+     - 1,956,891
+   * - ``ports-base-eco-4``, ``signoff-ports-base``
+     - Exact blend and the minimum core reset
+     - 39 buffers and 12 diodes moved on the routes, as ``ports-base-eco-3`` (same DEF); sign-off with ``--record``: SIGNOFF PASS; own checks, views and read-back pass (at most 1.3 ps behind other drivers)
+     - +0.034 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 1,956,891
+   * - ``signoff-eco-ports-base``
+     - Exact blend and the minimum core reset
+     - step bound wired into ``ports-base-eco-4``'s spares, 184 used; sign-off with ``--record``: SIGNOFF PASS; own checks, layer check, views and read-back pass
+     - +0.026 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 1,956,891
