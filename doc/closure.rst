@@ -168,8 +168,8 @@ use them.
 
 The 125 MHz grade (``pfu_125``) is the base's RTL and outline with ``clk`` at
 8.0 ns, built by ``make grade-final`` in ``build/pfu_125``. Its layout of
-release 1.6 is ``divide-125-1``, signed off in ``signoff-16-125`` and
-``release-10`` (``runs/blend_reset.rst``). The plan, the class of every path
+release 1.6 is ``ports-125-3``, signed off in ``signoff-125-ports``
+(``runs/blend_reset.rst``). The plan, the class of every path
 that failed release 1.3's base at 8.0 ns, and the layouts of release 1.4 are
 in ``runs/speed_125.rst``.
 

@@ -4,6 +4,38 @@ Releases
 Release 1.6
 -----------
 
+Run ``release-11`` was ``make signoff SIGNOFF_ARGS=--release
+GRADE_SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release`` in a clean clone
+of commit dccfdb4, placed beside the project so that the sign-off command
+compared the locked limits, with an empty build folder. It rebuilt all four
+configurations from their sources, signed each off with the release bars,
+and ran every own check, the views and their read-back. It ended with exit
+status 0 after 87 minutes. The four final DEF files equal, byte for byte,
+those of ``ports-base-eco-4``, its ECO revision and ``ports-125-3`` with its
+ECO revision (``runs/blend_reset.rst``), and the ``record`` check passed on
+every configuration. Commits after dccfdb4 change only documents.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pfu_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_125_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS model, xcheck, layout-checks, eco-checks, views, view-checks
+   PASS grade-checks, grade-views, grade-view-checks
+   PASS grade-eco-checks, grade-eco-views, grade-eco-view-checks
+   PASS check-clock-tree: insertion 2.065 ns, worst clock slew 122.6 ps (base)
+   PASS check-clock-tree: insertion 2.005 ns, worst clock slew 132.7 ps (grade)
+   view drivers: worst optimistic +1.3 ps (base), +1.5 ps (grade and its ECO revision)
+
+The ``--release`` runs leave out the kit's extra DRC rules, as sign-off does
+for a block of over 10,000 cells. The project's own equivalence proof of the
+117.5 MHz ECO revision (``make eco-equiv``) ran on the same layout outside
+this run and gave no answer within its budget of 30 minutes (exit 2,
+10,346 compare points undecided, 660 registers without a partner); the
+grade's (``make grade-eco-equiv``) was not run. Sign-off's equiv and rtl
+checks pass on both revisions.
+
 Run ``release-10`` was ``make signoff`` in a clean clone of commit 55731ba,
 placed beside the project so that the sign-off command compared the locked
 limits, with an empty build folder. It rebuilt all four configurations from
@@ -40,14 +72,17 @@ passed on every configuration.
    FAIL grade-eco-checks: utilization 53.27% outside the band of 53.13 to 53.17% (band mended, not run again)
    PASS grade-eco-views; FAIL grade-eco-view-checks: other input drivers +27.0 ps optimistic
 
-``signoff run --release`` was not run for release 1.6. CI's test command
-was not run in a clean clone for release 1.6; its checks were run one by one here (model tests 53 passed, sign-off bench 16 of 16, equivalence of both placed netlists exit 0).
+``release-10`` did not use ``--release``. CI's test command was not run in
+a clean clone at that point; its checks were run one by one (model tests 53
+passed, sign-off bench 16 of 16, equivalence of both placed netlists exit
+0).
 
 After this run the grade and its ECO revision were laid out again, with
 port buffers at their ports, wider upper clock nets and drive-16 root gate
 buffers, and signed off in ``signoff-125-ports`` and
 ``signoff-125-eco-ports`` (``runs/blend_reset.rst``, Port buffers and the
-grade's clock tree). No release run was made on those layouts.
+grade's clock tree), and the base was given its port ECO; ``release-11``
+above is the release run of those layouts.
 
 In the same work, ``eco-checks`` ran on the 117.5 MHz ECO revision of
 ``release-10`` (rebuilt byte for byte, ``6_final.def`` MD5 5f624eea...) with

@@ -1089,3 +1089,21 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      - 1,956,891
+   * - ``eco-equiv-16``
+     - Releases
+     - the project's own equivalence proof of the 117.5 MHz ECO revision on ``ports-base-eco-4``: no answer in 30 minutes (exit 2, 10,346 compare points undecided)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``release-11``
+     - Releases
+     - ``make signoff`` with ``--release`` on every sign-off run in a clean clone of dccfdb4: SIGNOFF PASS on all four configurations, the same DEF files, every own check, view and read-back passes, exit status 0
+     - +0.034 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 1,956,891
