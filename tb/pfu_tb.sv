@@ -731,6 +731,11 @@ module pfu_tb;
         && drops[15:0] !== {saturated(drops_b), saturated(drops_a)})
       fail($sformatf("PAIR_DROP_COUNT reads %0d and %0d, the model counts %0d and %0d", drops[7:0], drops[15:8],
                      drops_a, drops_b));
+    // Bits outside a register's fields read 0
+    if (profiles[31:16] !== 16'd0)
+      fail($sformatf("PROFILE_COUNT reads 0x%08h, bits 31:16 are not 0", profiles));
+    if (drops[31:16] !== 16'd0)
+      fail($sformatf("PAIR_DROP_COUNT reads 0x%08h, bits 31:16 are not 0", drops));
   endtask
 
   // Profile time and count, from the fused words as the design sends them
@@ -1661,17 +1666,26 @@ module pfu_tb;
     expect_register(CORRECTION_Z_ADDR, 32'hF_FFFF, 32'h0, "reset value of CORRECTION_Z");
     $display("register map: reset values read");
 
+    // Bits outside a register's fields read 0: all 32 bits of each reset value
+    for (int s = 0; s < SETTINGS; s++)
+      expect_register(SETTING_ADDR[s], 32'hFFFF_FFFF, SETTING_RESET[s], "all bits of the reset value");
+    expect_register(STATUS_ADDR, 32'hFFFF_FFFF, 32'h0, "all bits of the reset value of STATUS");
+    expect_register(PROFILE_COUNT_ADDR, 32'hFFFF_FFFF, 32'h0, "all bits of the reset value of PROFILE_COUNT");
+    expect_register(PAIR_DROP_COUNT_ADDR, 32'hFFFF_FFFF, 32'h0, "all bits of the reset value of PAIR_DROP_COUNT");
+    expect_register(CORRECTION_X_ADDR, 32'hFFFF_FFFF, 32'h0, "all bits of the reset value of CORRECTION_X");
+    expect_register(CORRECTION_Z_ADDR, 32'hFFFF_FFFF, 32'h0, "all bits of the reset value of CORRECTION_Z");
+
     // Write and read every setting with two patterns
     for (int s = 0; s < SETTINGS; s++) begin
       reg_write_word(SETTING_ADDR[s], 32'hFFFF_FFFF);
-      expect_register(SETTING_ADDR[s], SETTING_MASK[s], SETTING_MASK[s], "all ones");
+      expect_register(SETTING_ADDR[s], 32'hFFFF_FFFF, SETTING_MASK[s], "all ones");
       reg_write_word(SETTING_ADDR[s], 32'h5555_5555 ^ 32'(s));
       expect_register(SETTING_ADDR[s], SETTING_MASK[s], 32'h5555_5555 ^ 32'(s), "alternate bits");
       pattern[s] = (32'hAAAA_AAAA ^ 32'(s << 1)) & SETTING_MASK[s];
       reg_write_word(SETTING_ADDR[s], pattern[s]);
     end
     reg_write_word(COEFF_INDEX_ADDR, 32'h0000_05A5);
-    expect_register(COEFF_INDEX_ADDR, 32'h7FF, 32'h5A5, "COEFF_INDEX");
+    expect_register(COEFF_INDEX_ADDR, 32'hFFFF_FFFF, 32'h5A5, "COEFF_INDEX");
 
     // Bits 1:0 of the address are ignored
     expect_register(16'h0003, 32'hFFFF_FFFF, ID_VALUE, "ID at byte address 0x0003");
@@ -1783,12 +1797,12 @@ module pfu_tb;
 
     // Profile numbers 0 on A and 1 on B: A is the older and is dropped
     wait_complete_banks(0, 1, "camera A profile 0 dropped against camera B profile 1");
-    expect_register(PAIR_DROP_COUNT_ADDR, 32'hFFFF, 32'h0001, "camera A drop");
+    expect_register(PAIR_DROP_COUNT_ADDR, 32'hFFFF_FFFF, 32'h0001, "camera A drop");
 
     // Profile number 2 on A: now B is the older and is dropped
     send_columns(1'b0, 8'd2, 0, 1023);
     wait_complete_banks(1, 0, "camera B profile 1 dropped against camera A profile 2");
-    expect_register(PAIR_DROP_COUNT_ADDR, 32'hFFFF, 32'h0101, "camera B drop");
+    expect_register(PAIR_DROP_COUNT_ADDR, 32'hFFFF_FFFF, 32'h0101, "camera B drop");
     expect_register(PROFILE_COUNT_ADDR, 32'hFFFF, 32'h0, "PROFILE_COUNT with no profile started");
     reg_write_word(PAIR_DROP_COUNT_ADDR, 32'hFFFF_FFFF);
     expect_register(PAIR_DROP_COUNT_ADDR, 32'hFFFF, 32'h0, "PAIR_DROP_COUNT after a write");
