@@ -514,3 +514,48 @@ at 8.51 ns in run ``release-7``:
 The survivors are the three of the base, which change no output (see the
 sections above), so no test was written for them. The figures are the
 same with and without the two new cases of the bound.
+
+Bits outside the register fields
+--------------------------------
+
+A read value of ``PAIR_DROP_COUNT`` with bit 16 stuck at 1 (in
+``rtl/register_bank.sv``, ``{16'd1, drop_count_b, drop_count_a}`` in place of
+``{16'd0, drop_count_b, drop_count_a}``) passed every run of the bench. The
+interface says that bits outside a register's fields read 0, but the bench
+read ``PAIR_DROP_COUNT``, ``PROFILE_COUNT``, ``STATUS``, ``CORRECTION_X``,
+``CORRECTION_Z``, ``COEFF_INDEX`` and the settings under a mask of their
+fields, so no read saw bits 31:16.
+
+The bench now checks those bits in two places:
+
+- The ``regmap`` run reads all 32 bits of each of these registers after
+  reset, of each setting after a write of all ones, of ``COEFF_INDEX`` after
+  its write, and of ``PAIR_DROP_COUNT`` after camera A's drop and after camera
+  B's.
+- The count check at the end of every case that reads the counts requires bits
+  31:16 of ``PROFILE_COUNT`` and ``PAIR_DROP_COUNT`` to be 0, while the counts
+  themselves are not.
+
+Run ``regfield-0`` is ``make sim`` at commit 81b056a: all 12 runs pass. Run
+``regfield-1`` is ``make sim`` on a copy of that commit with the fault applied
+by hand: 10 of the 12 runs fail, and ``regport`` and ``calreset``, which read
+no counts, pass.
+
+.. code-block:: text
+
+   regmap:   ERROR all bits of the reset value of PAIR_DROP_COUNT: register 0x0014 reads 0x00010000, expected 0x00000000 under mask 0xffffffff
+   regmap:   ERROR camera B drop: register 0x0014 reads 0x00010101, expected 0x00000101 under mask 0xffffffff
+   workload: ERROR PAIR_DROP_COUNT reads 0x00010000, bits 31:16 are not 0
+
+No other fault of this kind was applied. The reads above cover the other
+registers' bits 31:16 (or above their fields) only at reset and, for the
+settings and ``COEFF_INDEX``, after a write; ``STATUS``, ``CORRECTION_X`` and
+``CORRECTION_Z`` are read in all 32 bits only with their fields at 0.
+
+The ECO revision's bench (``make eco-sim``, on the patched copy of 81b056a)
+passes all 12 runs. CI's test command in a clean clone of 81b056a with an
+empty ``HOME`` (run ``ci-regfield``) passed 12 of 12 checks in 10.5 min; in
+it, sign-off's mutant check on the RTL caught 28 of 30 drawn mutants and 19
+of 20 control mutants, with the survivors 2, 29 and 93 of the sections above,
+and coverage reached 96.7% of lines (1,100 of 1,138) and 94.0% of branches
+(435 of 463).

@@ -1107,3 +1107,30 @@ flow's own parasitic estimate. Area counts cells and macros.
      - 0
      - 0
      - 1,956,891
+   * - ``regfield-0``
+     - Tests for the surviving mutants
+     - ``make sim`` at 81b056a, whose bench reads all 32 bits of the registers with narrower fields: 12 of 12 runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``regfield-1``
+     - Tests for the surviving mutants
+     - ``make sim`` on a copy of 81b056a with bit 16 of the ``PAIR_DROP_COUNT`` read value stuck at 1: 10 of 12 runs fail, ``regport`` and ``calreset`` pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ci-regfield``
+     - Tests for the surviving mutants
+     - CI's test command in a clean clone of 81b056a with an empty ``HOME``: 12 of 12 checks pass; mutants 28 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
