@@ -4,6 +4,55 @@ Releases
 Release 1.6
 -----------
 
+Run ``release-12`` was ``make signoff SIGNOFF_ARGS=--release
+GRADE_SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release`` in a clean clone
+of commit 81b056a, whose bench reads all 32 bits of the registers with
+narrower fields (``runs/mutants.rst``, Bits outside the register fields), with
+an empty build folder. It rebuilt all four configurations from their sources,
+signed each off with the release bars, and ran every own check, the views and
+their read-back. It ended with exit status 0 after 102 minutes, and the
+``record`` check passed on every configuration. The slacks are those of
+``release-11``. The clone was not placed beside the project, so the sign-off
+runs found no locked limits to compare (lock not applicable); run
+``lock-12``, ``--only lock`` on each of the four configurations from the
+project's checkout at 81b056a, passed on all four. Commits after 81b056a
+change only documents.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfu: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS pfu_125: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfu_125_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   setup +0.034 / hold +0.075 ns (pfu), +0.026 / +0.075 (pfu_eco)
+   setup +0.029 / hold +0.072 ns (pfu_125), +0.027 / +0.072 (pfu_125_eco)
+   PASS model, xcheck, layout-checks, eco-checks, views, view-checks
+   PASS grade-checks, grade-views, grade-view-checks
+   PASS grade-eco-checks, grade-eco-views, grade-eco-view-checks
+   PASS check-clock-tree: insertion 2.065 ns, worst clock slew 122.6 ps (base)
+   PASS check-clock-tree: insertion 2.005 ns, worst clock slew 132.7 ps (grade)
+   view drivers: worst optimistic +1.3 ps (base), +1.5 ps (grade and its ECO revision)
+   PASS lock (lock-12): pfu 2 of 2, pfu_eco 1 of 1, pfu_125 2 of 2, pfu_125_eco 1 of 1
+
+Digests of the final layouts (``make layout-digests``; GDS with its dated
+records cleared):
+
+.. code-block:: text
+
+   a8cdda26787c07c152f4eac8a40c289b902939af17ecf577a6320121d361bb9a  build/flow/results/pfu/base/6_final.def
+   3b8973621497e37cfda590255363e52b86ce2717ff963eecf5d6d8a618438b2c  build/eco/results/6_final.def
+   002e6e87bb20f97b6a7f3973f815718cbe3e2097319df8690dd549d3d625cdd3  build/pfu_125/results/pfu/base/6_final.def
+   0d8beedc77c6c7e6c5afd66b65a6f70514b2f85421cd2a5c7bd3ec0cd0b836ad  build/pfu_125_eco/results/6_final.def
+   202f0c45d3a665ad2af4111d4967fcc9838a5864134f38666e77b5a8b782f899  build/flow/results/pfu/base/6_final.gds
+   285b3af862b3b171048e02328e755dcc68712110f7eb19d33265eb27913e1518  build/eco/results/6_final.gds
+   365d028c613e90fde767f0e48f313a3074297cfa1d9e11cc8f9b84f1f08ec0e1  build/pfu_125/results/pfu/base/6_final.gds
+   877c5e8b6b918a4797331f674a04b6a02fd97dd35eb63d5fa70f3f60c3b28ea8  build/pfu_125_eco/results/6_final.gds
+
+The builds of ``release-11`` were not kept, so these digests were not compared
+with its layouts; the slacks, areas and powers in the sign-off reports are the
+same as those of ``release-11``. The project's own equivalence proofs of the
+ECO revisions were not run again.
+
 Run ``release-11`` was ``make signoff SIGNOFF_ARGS=--release
 GRADE_SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release`` in a clean clone
 of commit dccfdb4, placed beside the project so that the sign-off command

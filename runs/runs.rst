@@ -1134,3 +1134,21 @@ flow's own parasitic estimate. Area counts cells and macros.
      -
      -
      -
+   * - ``release-12``
+     - Releases
+     - ``make signoff`` with ``--release`` on every sign-off run in a clean clone of 81b056a: SIGNOFF PASS on all four configurations, every own check, view and read-back passes, exit status 0 after 102 min
+     - +0.034 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 1,956,891
+   * - ``lock-12``
+     - Releases
+     - ``--only lock`` on the four configurations at 81b056a: passes on all four
+     -
+     -
+     -
+     -
+     -
+     -
